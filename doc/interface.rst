@@ -1,0 +1,184 @@
+Madura-LDEC interface specification
+===================================
+
+This document states what is seen at the ports and registers of
+``madura_ldec``, fully enough to verify the block from outside. The
+algorithms behind it are in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+===================  ===  =====  =========  ==============================================
+port                 dir  width  clock      function
+===================  ===  =====  =========  ==============================================
+dec_clk              in   1                 decoder clock, 115 MHz
+rx_clk               in   1                 forwarded sample clock, 50 MHz
+hclk                 in   1                 AHB and pass-through clock, 50 MHz
+scan_clk             in   1                 scan shift clock, 25 MHz
+dec_rst_n            in   1     async      decoder-domain reset, active low
+rx_rst_n             in   1     async      receive-domain reset, active low
+hresetn              in   1     async      AHB-domain reset, active low
+rx_sample            in   3     rx_clk     soft sample, two's complement
+rx_sof               in   1     rx_clk     first sample of a block
+out_data             out  32    dec_clk    decoded stream data
+out_valid            out  1     dec_clk    decoded stream valid
+out_last             out  1     dec_clk    last beat of a record
+out_ready            in   1     dec_clk    decoded stream ready
+req_tag              out  8     dec_clk    retransmission request tag
+req_valid            out  1     dec_clk    request valid
+req_ready            in   1     dec_clk    request ready
+ahb_hsel             in   1     hclk       AHB-Lite slave select
+ahb_haddr            in   12    hclk       byte address
+ahb_htrans           in   2     hclk       transfer type
+ahb_hwrite           in   1     hclk       write
+ahb_hsize            in   3     hclk       transfer size
+ahb_hwdata           in   32    hclk       write data
+ahb_hready           in   1     hclk       bus ready in
+ahb_hreadyout        out  1     hclk       slave ready
+ahb_hrdata           out  32    hclk       read data
+ahb_hresp            out  1     hclk       error response
+pt_in                in   144   hclk       pass-through bus in (north)
+pt_out               out  144   hclk       pass-through bus out (south), two stages later
+test_mode            in   1     static     1 in shift and capture
+scan_en              in   1     scan_clk   scan shift enable
+scan_in              in   8     scan_clk   scan chain inputs
+scan_out             out  8     scan_clk   scan chain outputs
+occ_trig_dec         in   1     async      capture trigger of the dec_clk OCC
+occ_trig_rx          in   1     async      capture trigger of the rx_clk OCC
+===================  ===  =====  =========  ==============================================
+
+Both valid/ready outputs follow the usual rule: once valid is high, valid and
+the payload hold until the cycle in which ready is high.
+
+Decoded stream
+--------------
+
+A record is one status word, followed by 18 data words for a decoded
+codeword. ``out_last`` marks the last beat of each record.
+
+==========  ================================================================
+bits        status word field
+==========  ================================================================
+7:0         tag
+8           1 when the codeword decoded, 0 when it is released uncorrected
+9           1 when 18 data words follow
+13:10       iterations run (0 for a release that was not decoded last)
+17:14       copy count
+19:18       release reason: 0 decoded, 1 failed, 2 aged out, 3 tag reused
+31:20       0
+==========  ================================================================
+
+Data word ``n`` holds data bits ``32 n`` .. ``32 n + 31`` of the codeword,
+bit ``32 n`` in bit 0.
+
+Decoded records leave in decode order. Release records wait in a 16-entry
+FIFO; one is sent whenever no decoded record is in progress or pending, so a
+release record can pass decoded records that are still being decoded but never
+splits a record. A release that finds the FIFO full is counted and not sent.
+
+Retransmission requests
+-----------------------
+
+A request carries the tag of a codeword that failed and is held. Requests wait
+in an 8-entry FIFO. When a request must be queued while the FIFO is full, the
+oldest entry that is not on the port is dropped and counted; the entry on the
+port is never dropped or changed. If ``req_ready`` accepts the entry on the
+port in the same cycle, nothing is dropped.
+
+Where requests meet
+-------------------
+
+========================================  =================================================
+case                                      outcome
+========================================  =================================================
+combiner write and decoder load on one    the load wins; the combiner's write waits; the
+soft-buffer bank in one cycle             combiner never loses data (its staging is double
+                                          buffered and its writes fit in the next window)
+AHB write to a configuration register     the write is refused with an ERROR response and
+while an apply is in progress             changes nothing
+AHB write of APPLY or SNAPSHOT while the  refused with an ERROR response
+same operation is in progress
+copy for a codeword that is queued or in  the copy is discarded and counted as a late copy;
+decode                                    the decode is not affected
+first copy reusing the tag of a held      the held codeword is released (reason 3), then the
+codeword                                  new codeword takes a fresh descriptor
+release while the output is blocked       the release takes effect at once (pages freed);
+                                          its record waits in the release FIFO
+two codewords with one tag in one header  each entry is judged in entry order against the
+                                          table as left by the entries before it
+request queue full, request accepted in   the accepted entry leaves, the new one is queued,
+the same cycle                            nothing is dropped
+========================================  =================================================
+
+Registers
+---------
+
+Every register is 32 bits wide at a word-aligned byte address. Only 32-bit
+transfers (``ahb_hsize = 2``) are accepted. A transfer to an address that is
+not listed, a write to a read-only register, or a transfer of another size
+gets the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout``
+low, then both high) and changes nothing. Otherwise every transfer completes
+with zero wait states.
+
+=======  ===========  ====  =============================================
+address  name         type  content
+=======  ===========  ====  =============================================
+0x000    ID           RO    0x4C444543
+0x004    RX_CONFIG    RW    3:0 fade_min (2..15; 0 and 1 read back as 2), reset 6
+0x008    DEC_CONFIG   RW    3:0 max_iter (1..15; 0 reads back as 1), reset 5;
+                            4 et_enable, reset 1; 11:8 copy_limit (1..15), reset 4;
+                            23:16 age_limit, reset 128
+0x00C    APPLY        RW    write 1 to bit 0: apply RX_CONFIG and DEC_CONFIG;
+                            reads bit 0 = apply in progress
+0x010    SNAPSHOT     RW    write 1 to bit 0: copy the counters and histogram;
+                            bit 1 with it: then clear the histogram and the
+                            performance registers; reads bit 0 = in progress
+0x020    DECODED      RO    codewords decoded (snapshot)
+0x024    HELD         RO    failed decodes that were held and requested
+0x028    RELEASED     RO    release records made (all reasons)
+0x02C    DROPPED      RO    new codewords dropped (no descriptor or no page)
+0x030    CRC_ERRORS   RO    headers that failed their CRC
+0x034    REQ_DROPPED  RO    requests dropped from a full queue
+0x038    ABANDONED    RO    blocks abandoned (overrun, rx reset, early rx_sof)
+0x03C    LATE_COPIES  RO    copies for codewords queued or in decode
+0x040    REL_DROPPED  RO    release records lost to a full release FIFO
+0x044    ITER_CYCLES  RO    longest iteration in dec_clk cycles
+0x048    LOAD_INTVL   RO    longest interval between load starts while queued
+0x04C    STATE        RO    7:0 held codewords, 15:8 queued codewords,
+                            19:16 depth of the last good header minus one
+0x100+4n HIST[n]      RO    fade-length histogram bin n, n = 0..15 (snapshot)
+=======  ===========  ====  =============================================
+
+Counters are 16 bits wide (bits 31:16 read 0) and saturate. They are kept in
+the ``dec_clk`` domain, the histogram in the ``rx_clk`` domain; the values read
+over AHB are those of the last completed snapshot (0 after ``hresetn``).
+Configuration written over AHB takes effect in the other domains only through
+APPLY; until then both domains run with their reset values.
+
+Resets
+------
+
+==========  ==================  ===============================================
+reset       minimum length      what it clears
+==========  ==================  ===============================================
+dec_rst_n   4 dec_clk cycles    every dec_clk register: combiner, soft-buffer
+                                tables, decoder, output, counters, applied
+                                configuration (back to reset values). The dec
+                                OCC control is reset from the pin.
+rx_rst_n    4 rx_clk cycles     every rx_clk register: capture, fade state,
+                                histogram, write pointer, applied fade_min.
+                                Also sets the dec-side rx reset flag
+hresetn     4 hclk cycles       AHB slave, configuration registers, snapshot
+                                copies, pass-through stages
+==========  ==================  ===============================================
+
+A reset of one domain clears that domain only. While a domain is in reset its
+ports accept nothing: ``out_valid`` and ``req_valid`` are 0 during
+``dec_rst_n``, samples are ignored during ``rx_rst_n``, and
+``ahb_hreadyout`` is 1 with ``ahb_hresp`` 0 during ``hresetn``. The first
+transfer may come in the first cycle after the reset ends.
+
+An apply or snapshot that one side's reset interrupts completes or is dropped
+cleanly: the handshakes are four-phase with level request and acknowledge,
+each side returning to idle from its own reset. A domain that leaves reset
+while the other's request is still raised answers it as a new request.

@@ -1,0 +1,340 @@
+Madura-LDEC specification
+=========================
+
+Madura-LDEC is the receive decoder of a terrestrial free-space-optical modem.
+It takes one 3-bit soft sample per ``rx_clk`` cycle, marks fades as erasures,
+carries the samples into the ``dec_clk`` domain through a circular buffer,
+deinterleaves them, adds every copy of a codeword into 4-bit saturating LLRs,
+and decodes each codeword with a 16-lane layered offset min-sum decoder. A
+decoded codeword leaves as a status word and 576 data bits on a 32-bit stream.
+A codeword that fails raises an 8-bit retransmission request and stays in the
+soft buffer until its next copy arrives. Firmware controls the block over
+AHB-Lite. A 144-bit transmit-path bus crosses the block through two ``hclk``
+register stages.
+
+The block is one flat level, ``madura_ldec``, on IHP SG13G2 at 115 MHz. The
+port-level behaviour, the register map and every ordering rule are in the
+interface specification (``doc/interface.rst``). This document fixes the
+algorithms bit-exactly, the units and their internal interfaces, and the
+floorplan and clocking. The reference model in ``model/`` follows it bit for
+bit.
+
+Units
+-----
+
+========  ==========  =============================================================
+instance  clock       job
+========  ==========  =============================================================
+u_clk     all         OCCs, hclk test clock mux, reset synchronizers
+u_rx      rx_clk      capture, fade marking, histogram, packing, RXBUF write, Gray pointer
+u_rxbuf   rx / dec    RXBUF wrapper (port A write on rx_clk, port B read on dec_clk)
+u_comb    dec_clk     RXBUF reader, header decode, deinterleaving, window staging
+u_sbuf    dec_clk     soft buffer banks, arbiter, page and descriptor manager, decode queue
+u_dec     dec_clk     APP and check-message memories, load, schedule, shifters, lanes
+u_out     dec_clk     output buffer, decoded stream, release FIFO, request queue
+u_stats   dec_clk     event counters, performance registers, dec-side snapshot and apply
+u_regs    hclk        AHB-Lite slave, configuration, apply and snapshot handshakes
+u_pt      hclk        two register stages on the 144-bit pass-through bus
+========  ==========  =============================================================
+
+Every SRAM, clock gate, clock mux and synchronizer is instantiated through a
+wrapper module (``madura_sram_*``, ``madura_clock_gate``, ``madura_clock_mux``,
+``madura_sync``, ``madura_reset_sync``). The lane count is the parameter
+``LANES`` of ``madura_dec`` (legal values 8 and 16, default 16).
+
+Memories
+--------
+
+========  ==================================  ============  ==========================
+instance  macro                               clock         use
+========  ==================================  ============  ==========================
+RXBUF     RM_IHPSG13_2P_512x32_c2_bm_bist     A rx, B dec   circular sample buffer
+SOFT0/1   RM_IHPSG13_1P_512x64_c2_bm_bist     dec_clk       soft buffer banks 0 and 1
+APP0..3   RM_IHPSG13_2P_256x32_c2_bm_bist     dec_clk       APP values, lanes 4m..4m+3
+CHK0/1    RM_IHPSG13_1P_64x64_c2_bm_bist      dec_clk       check messages, even / odd layers
+========  ==================================  ============  ==========================
+
+Wrapper instance names are ``u_rxbuf``, ``u_sbuf/u_soft0``, ``u_sbuf/u_soft1``,
+``u_dec/u_app0`` .. ``u_dec/u_app3``, ``u_dec/u_chk0``, ``u_dec/u_chk1``, and
+the macro inside each wrapper is ``u_mem``. Read data of every macro is
+registered in the using unit in the cycle after the read (the register is
+placed at the macro pins). ``A_DLY``/``B_DLY`` are tied to 1, BIST inputs to 0,
+bit masks to all ones except the APP masks at ``LANES = 8``. A macro returns on
+DOUT the word of its last read and holds it until the next read.
+
+Samples and the receive unit
+----------------------------
+
+``rx_sample`` is a two's-complement value ``s`` in -4..3, captured with
+``rx_sof`` in four registers at the west pins. Its LLR is ``l = 2s + 1``
+(odd, -7..7); a positive LLR means bit 0.
+
+A sample is *weak* when ``s`` is -1 or 0. A *fade* is a run of at least
+``fade_min`` consecutive weak samples (configuration, 2..15, default 6). Every
+sample of a fade, including the first ``fade_min - 1``, is erased (LLR 0). The
+receive unit delays the stream by 16 samples to do this. ``rx_sof`` travels
+with its sample.
+
+The fade-length histogram has 16 saturating 16-bit bins. When a fade ends (a
+sample that is not weak follows it), bin ``min(floor(log2(length)), 15)`` is
+incremented, where ``length`` is the run length, saturating at 65,535. A fade
+that is still open when ``rx_rst_n`` is asserted is not counted.
+
+The stream is packed into 32-bit RXBUF words of seven samples. Sample ``j``
+(0 = oldest) of a word is in bits ``4j+3:4j`` as a 4-bit two's-complement LLR
+(0 for an erasure). Bit 31 is set when one of the seven samples carried
+``rx_sof``, and bits 30:28 give its index. Words are written at consecutive
+addresses from 0 after reset, one every seven samples. The write pointer is a
+10-bit binary count (9 address bits and a wrap bit); its Gray code is held in a
+register in the rx domain and is the only signal that crosses to the reader.
+
+RXBUF crossing
+--------------
+
+The reader follows the circular-buffer scheme of the reference design report
+(Real-time High Dynamic Range Video Processing, section 4.5): the writer fills
+a dual-port memory and the reader, on its own clock, reads a fixed distance
+behind. The Gray pointer passes a two-flop synchronizer and two further
+``dec_clk`` registers. The reader reads word ``rd`` when the distance
+``(wr - rd) mod 1024`` is at least 3. When the distance exceeds 480 the reader
+has lost the writer: it abandons the block in progress (see below), counts an
+overrun, sets ``rd = wr - 2`` and hunts for the next ``rx_sof``.
+
+``rx_rst_n`` sets a ``dec_clk`` flag asynchronously; the flag is released
+through a reset synchronizer (two flops) and then passes two more ``dec_clk``
+registers before any logic reads it. While the flag is set, the combiner
+ignores the write pointer, abandons the block in progress and hunts. When the
+flag clears, it sets ``rd`` to the current synchronized pointer and hunts for
+the next ``rx_sof``.
+
+Block format
+------------
+
+A block starts with the sample that carries ``rx_sof``. It is a header of 624
+samples followed by a body of 768 D samples, where D (1..16) is the depth.
+
+The header is four identical copies of a 156-bit header word, sent one after
+the other, one sample per bit. The header word is, in order of transmission,
+each field most significant bit first:
+
+* depth minus one, 4 bits;
+* sixteen entries of 9 bits: the codeword tag (8 bits) and the first-copy bit.
+  Entries D..15 are transmitted as zeros;
+* CRC-8 of the 148 preceding bits, polynomial x^8 + x^2 + x + 1, initial
+  value 0, no final inversion.
+
+Bit ``i`` of the header word is decided on the sum of the LLRs of its four
+copies (samples ``i``, ``156 + i``, ``312 + i`` and ``468 + i`` of the block):
+it is 1 when the sum is negative. The padding to the 16-codeword length puts
+the copies at fixed places, so the depth field is summed like every other
+bit. A header whose CRC fails drops the block: the body is not read, the
+error is counted and the combiner hunts for the next ``rx_sof``.
+
+Body sample ``k`` belongs to codeword ``k mod D`` and is its bit ``k div D``.
+Bit ``b`` of a codeword is in block column ``b div 16``, lane ``b mod 16``.
+
+Combining
+---------
+
+The combiner stages one *window*: the 16 D samples of block column ``w`` of
+every codeword of the block. Staging is double-buffered. At the end of window
+``w`` the combiner issues one soft-buffer write for each codeword of the
+block: a new codeword is written with its staged LLRs, a copy is read,
+combined and written back. Combining adds each staged LLR to the stored LLR
+and saturates the result to -7..7 (4-bit two's complement; -8 never occurs).
+An erased sample adds 0.
+
+A soft-buffer word holds one block column of one codeword: lane ``j`` in bits
+``4j+3:4j``. Block column ``c`` of a codeword is in bank ``c mod 2``.
+
+Pages and descriptors
+---------------------
+
+The soft buffer is managed in 128 pages. A page is eight block columns: four
+words in each bank, at bank addresses ``4p`` .. ``4p+3``. Block column ``c`` of
+a codeword whose page list is ``P[0..5]`` is at bank address
+``4 P[c div 8] + (c mod 8) div 2`` in bank ``c mod 2``. A page is allocated
+when the first write into it is due, at the end of window ``8g`` for page
+group ``g``; the lowest free page number is taken.
+
+The descriptor table has 34 entries. Each holds the tag, the state (free,
+filling, held, queued, decoding), the copy count (1..15), the age (0..255) and
+the page list. Every decision below is made in the order of the header's
+entries, entry 0 first.
+
+Codeword lifecycle
+------------------
+
+When a header passes its CRC, for each entry ``i < D`` with tag ``t`` and
+first-copy bit ``f``:
+
+1. If ``f`` is 1 and a held codeword has tag ``t``, that codeword is released
+   with reason *tag reused* (the tag has wrapped). The entry is then new.
+2. If ``f`` is 0 and a held codeword has tag ``t``, the entry is a copy of it.
+   Its copy count increases by one (saturating at 15), its age is set to 0,
+   and it is pinned until the block ends.
+3. If ``f`` is 0 and a queued or decoding codeword has tag ``t``, the entry is a
+   late copy: it is counted and its samples are discarded.
+4. Otherwise the entry is new. It takes the lowest free descriptor with copy
+   count 1 and state filling. With no free descriptor it is dropped for the
+   whole block and counted.
+
+Then every held codeword that the header did not match ages by D (saturating
+at 255). A held codeword whose age now exceeds ``age_limit`` (configuration,
+default 128) is released with reason *aged out*.
+
+A new codeword that cannot get a page when its page group is due is dropped for
+the rest of the block, its pages are freed and it is counted. Nothing else
+is released to make room.
+
+When window 47 has been written, every codeword of the block that was not
+dropped is appended to the decode queue in entry order, and becomes queued.
+
+When the decoder reports the result of a codeword:
+
+* success: the status record and data are sent, then its pages and descriptor
+  are freed;
+* failure: if its copy count is below ``copy_limit`` (configuration, default 4)
+  and the number of held codewords is below the budget for the depth of the
+  most recent good header, it becomes held with age 0 and a request for its
+  tag is queued; otherwise it is released with reason *failed*.
+
+The held budget is ``B(D) = floor((128 - 7 D) / 6)``:
+
+== == == == == == == == == == == == == == == ==
+1  2  3  4  5  6  7  8  9  10 11 12 13 14 15 16
+== == == == == == == == == == == == == == == ==
+20 19 17 16 15 14 13 12 10 9  8  7  6  5  3  2
+== == == == == == == == == == == == == == == ==
+
+A release frees the pages and the descriptor at once and pushes a one-beat
+status record into the release FIFO. It never waits for the output or the
+decoder. Codewords that are pinned, queued or decoding are never released.
+
+An abandoned block (CRC failures aside: an ``rx_sof`` inside a block, an
+overrun, or the rx reset flag) frees the pages and descriptors of its new
+codewords without any record, and counts one abandoned block. Held codewords
+that it matched stay held (their LLRs may hold part of the copy) and are
+unpinned.
+
+Decoder
+-------
+
+The code is a rate-3/4 quasi-cyclic LDPC code with a 12 x 48 base matrix of
+16 x 16 circulants, generated by ``model/gen_code.py`` into
+``model/code.json`` and ``rtl/madura_dec_schedule.sv``. Columns 0..35 carry
+data and have weight 3; columns 36..47 are the dual-diagonal parity part
+(column 36 has weight 3, the others 2). There are 133 edges; girth is at
+least 6. An edge of layer ``L`` in column ``c`` with shift ``s`` joins check
+``16 L + r`` to bit ``16 c + (r + s) mod 16`` for ``r`` in 0..15. Each layer's
+edges are stored in a fixed processing order; the edge's *position* ``k``
+(0..11) is its index in that order.
+
+APP values are 8-bit two's complement, saturated to -127..127. At the load,
+``APP = 4 x LLR``. For check lane ``r`` of layer ``L`` the decoder reads, for
+each edge ``k`` in position order, ``a_k = APP[c_k][(r + s_k) mod 16]`` and
+computes:
+
+* ``R_old_k`` from the record of layer ``L`` stored in the previous
+  iteration (0 in the first iteration);
+* ``Q_k = sat(a_k - R_old_k)``;
+* ``min1`` = least ``|Q_k|``, ``idx`` = the first position that has it, ``min2``
+  = least ``|Q_k|`` over the other positions (127 if the layer had one edge),
+  ``sign_k = (Q_k < 0)``, ``S`` = XOR of all ``sign_k``;
+* ``R_new_k = (-1)^(S xor sign_k) x max((k == idx ? min2 : min1) - 2, 0)``;
+* ``APP[c_k][(r + s_k) mod 16] = sat(Q_k + R_new_k)``.
+
+``R_old_k`` is computed by the same formula as ``R_new_k`` from the stored
+record. The record of a layer is 32 bits per lane: ``min1`` in bits 6:0,
+``min2`` in 13:7, ``idx`` in 17:14, ``sign_k`` in bit ``18 + k``, bits 31:30
+zero. Lane ``r`` of layer ``L`` is in CHK``L mod 2`` at word
+``8 (L div 2) + r div 2``, bits ``32 (r mod 2) + 31 : 32 (r mod 2)``.
+
+Layers are processed in order 0..11 within an iteration. The hard decision of
+an APP value is 1 when it is negative. During each iteration the decoder
+tracks:
+
+* for each layer, whether every check of the layer is satisfied by the hard
+  decisions of the values ``a_k`` as read;
+* whether any write changed a hard decision (``hard(new) != hard(a_k)``);
+* for each column, whether its last write in the iteration left any lane at 0.
+
+An iteration *passes* when all 12 layers were satisfied, no hard decision
+changed and no column holds a zero. With early termination on (configuration,
+default on), the decode ends with success after the first iteration that
+passes. Otherwise it runs ``max_iter`` iterations (configuration, 1..15,
+default 5) and succeeds when the last one passes. The zero rule makes a fully
+or largely erased codeword fail instead of passing as the all-zero word.
+
+Data bits are the hard decisions of columns 0..35: data bit ``16 c + j`` is
+the hard decision of ``APP[c][j]``.
+
+Decoder schedule and pipeline
+-----------------------------
+
+=====  ===========================================================
+stage  work
+=====  ===========================================================
+R      APP read address issued (port B)
+D      read data registered at the macro pins
+S      cyclic shift by ``s_k``
+Q      ``Q = a - R_old``, sign and magnitude
+M      per-lane serial min finder
+F      layer record finalized after its last column
+U      ``R_new``, ``APP_new = Q + R_new`` with Q from the flop FIFO
+I      inverse shift
+W      APP write (port A)
+=====  ===========================================================
+
+A column read in cycle ``t`` is written back in cycle ``t + 8 + (d - 1)`` where
+``d`` is the layer's degree and the column is the first of its layer; the
+layer loop (read of a layer's last column to write-back of its first) is 8
+cycles. The first read of the next layer is issued in the cycle after the
+write-back of the current layer's first column, so a layer takes ``d + 8``
+cycles and an iteration 133 + 12 x 8 = 229 cycles when nothing stalls. A
+scoreboard holds a read while the column's write-back from the previous layer
+is still pending; the generator orders each layer's edges so that the column
+shared with the previous layer comes last and the one shared with the next
+comes first, so no stall occurs with the committed code. The longest iteration
+is limited to 280 cycles.
+
+The check-message record of layer ``L + 1`` is prefetched from its CHK macro
+into a register during layer ``L``; the record of layer ``L`` is written back
+to its CHK macro after F. The two macros see each access pattern in separate
+cycles.
+
+A codeword is loaded from the soft buffer into one of two APP slots (48
+addresses each) and decoded there. While a slot is decoded, the output unit may
+read the other on any cycle in which the decoder does not use the read port. A
+load into a slot waits until the output unit has read it.
+
+The figure ``iteration_cycles`` is the longest iteration: cycles from the
+first read of layer 0 to the first read of layer 0 of the next iteration, or
+for the last iteration to the cycle after its last write-back. The figure
+``load_interval`` is the longest time in cycles between two consecutive load
+starts where the queue was not empty at the first of them. Both are held in
+performance registers until cleared by a snapshot with clear.
+
+At ``LANES = 8`` each layer runs as two half-layers (lanes 0..7, then 8..15 of
+the shifted word); shifters stay 16 wide and the write-back uses the APP bit
+masks. An iteration then takes at least 2 x 133 + 12 x 9 cycles.
+
+Output
+------
+
+Each codeword leaves as records on the decoded stream:
+
+* a decoded codeword: the status word and 18 data words (19 beats), data word
+  ``n`` holding data bits ``32 n`` .. ``32 n + 31`` (bit ``32 n`` in bit 0);
+* a released codeword: the status word alone.
+
+``out_last`` is set on the last beat of a record. Decoded records leave in
+decode order. The order between a release record and other records is given in
+the interface specification.
+
+Clocks, modes and resets
+------------------------
+
+See the clocking section of the plan (``doc/plan.rst``) for the OCCs, the test
+clock mux and the mode table, and the interface specification for each
+reset's effect and minimum length.
