@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work began by working concrete cases
+through it and recomputing its budgets. Each finding below gives the case
+that failed, how serious it was, what changed and which test or run shows
+the case now passes. Rows R and M are from that review and rows S from a
+second round. The specification, the interface specification and the plan
+carry the fixes.
+
+Bench runs are named as in the testbench. Sign-off runs are named by the
+check they read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - D = 16 and every codeword of block k fails and is held (96 pages).
+       The next block's page groups released the oldest held codewords
+       while copies of them were being combined, so a copy wrote into pages
+       already given to a new codeword.
+     - serious
+     - A held budget of B(D) = floor((128 - 7D) / 6) codewords. A failure
+       beyond it is released at once with no request. Codewords matched by
+       the block in progress, queued or in decode are pinned. A new codeword
+       that cannot get a page is dropped and counted.
+     - bench runs budget and copies
+   * - R2
+     - D = 1 with 20 held codewords, or ``out_ready`` low for 50 us at
+       D = 16. A release waited on the APP read path or the blocked stream,
+       while the combiner has one window of slack (37 cycles at D = 1), so
+       samples were lost and the codeword mapping slipped.
+     - serious
+     - A release frees its pages at once and queues a one-beat record. The
+       combiner never waits on allocation. A full request queue drops an
+       old entry and counts it. The reader abandons a block whose distance
+       to the write pointer leaves the buffer.
+     - bench run backpressure
+   * - R3
+     - Tags 1 to 4 at D = 1, tag 1 fails and its copy comes with tag 4. The
+       stream carried 2, 3, 1, 4 as bare data, and a release could not be
+       told from a decode.
+     - serious
+     - Every record starts with a status word (tag, result, iterations,
+       copies). A decode is 19 beats and a release one beat. The order is
+       stated in the interface specification.
+     - bench run copies
+   * - R4
+     - ``LANES`` = 8. Two half-layers per layer give at least
+       2 x 133 + 12 x 9 = 374 cycles an iteration and 1,925 for five, above
+       the 1,766 cycles of line time.
+     - serious
+     - The throughput limits are written for 16 lanes. The first synthesis
+       runs at both lane counts, and if 8 is chosen the limits are
+       rewritten for two iterations at line rate before layout goes on.
+     - first synthesis at ``LANES`` 16 and 8, recorded in ``runs/``
+   * - R5
+     - At line rate the decoder idles between codewords (45.3 Mb/s at
+       D = 1, 47.8 Mb/s at D = 16), so a capacity figure read from the line
+       failed a correct design.
+     - serious
+     - ``capacity_mbps`` is 768 x 115 over the longest interval between load
+       starts while codewords are queued, with five iterations forced and
+       early termination off, read from ``LOAD_INTVL``.
+     - bench run workload
+   * - R6
+     - D = 1, tag T held and its request lost. 256 codewords later a new
+       codeword tagged T was combined into the stale LLRs.
+     - serious
+     - A first-copy bit in each header entry. A first copy never combines
+       and releases a held codeword of its tag. A held codeword is released
+       when its age passes ``age_limit`` (default 128).
+     - bench run copies
+   * - R7
+     - ``rx_rst_n`` in mid-block clears Gray(300) = 1_1011_1010 to 0 in one
+       step. Six bits change at once, and the decoder side can capture any
+       of 64 values before it sees the reset.
+     - serious
+     - ``rx_rst_n`` sets a ``dec_clk`` flag at once. While it is set the
+       combiner ignores the pointer, abandons the block, frees the pages of
+       its new codewords and keeps held ones, then restarts at the next
+       ``rx_sof``.
+     - bench run reset_rx
+   * - R8
+     - A 0 shifted into the second stage of a reset synchronizer reset its
+       whole domain in the middle of shift.
+     - serious
+     - In ``test_mode`` the synchronizer wrapper passes the reset pin
+       straight through. The OCCs are reset from the raw pins.
+     - scan shift simulation through all eight chains
+   * - M1
+     - At D = 16 the last codeword of a block waited about 6,270 cycles for
+       the next load before it was read out, and with ``out_ready`` low the
+       rule could deadlock.
+     - minor
+     - The output unit reads a finished slot on any cycle in which the APP
+       read port is free. A load into that slot waits for the read.
+     - bench run backpressure
+   * - M2
+     - A 7-sample fade in the header erased one header bit, and the failed
+       CRC dropped all 16 codewords of a D = 16 block.
+     - minor
+     - The header is sent four times in a row and each bit is decided on
+       the sum of its four copies.
+     - bench run fades
+   * - M3
+     - A load that meets a window burst at the arbiter costs up to 32
+       cycles, and the drain of the last layer competes with the next load,
+       against the 60 Mb/s capacity limit.
+     - minor
+     - The load has priority at the arbiter, and the drain is counted in
+       the codeword budget.
+     - bench run workload (``capacity_mbps``)
+   * - M4
+     - Samples are held 1 ns after ``rx_clk`` at the pin. Against 1.0 to
+       1.2 ns of insertion, hold failed by up to 0.25 ns at the slow corner.
+     - minor
+     - Capture registers by the west pins with at most 1.3 ns of insertion
+       and a delay cell on each input.
+     - sign-off hold on ``rx_sample`` and ``rx_sof`` at both corners
+   * - M5
+     - SRAM address, data and control inputs need about 0.9 ns of hold at
+       the slow corner, and the roughly 700 delay cells for it were missing
+       from the area estimate.
+     - minor
+     - Counted in the estimate. Unused bit masks are tied high.
+     - sign-off hold on the SRAM inputs
+   * - M6
+     - Pages are freed six at a time, so at D = 16 the decoder frees 18
+       pages in 8 windows against the 16 that the next block needs.
+     - minor
+     - None. The margin of two pages is enough.
+     - bench run workload at D = 16
+   * - S1
+     - A fully erased codeword passed as the all-zero word and was sent as
+       576 zero bits, marked decoded.
+     - serious
+     - Success also needs no APP value at 0 in the final iteration
+       (specification, Decoder).
+     - bench run fades
+   * - S2
+     - The rx reset flag changed asynchronously inside running ``dec_clk``
+       logic.
+     - serious
+     - The flag passes two more ``dec_clk`` registers before any logic
+       reads it, and the synchronized Gray pointer passes two more stages
+       as well.
+     - bench run reset_rx, with the reset at each cycle offset of a word
+   * - S3
+     - The header copies could not be found before D was known, because
+       the header length depended on D.
+     - serious
+     - Every header copy is padded to the 16-codeword length (156 bits).
+       The copies then sit at fixed places and the depth field is summed
+       like any other bit.
+     - bench run fades, with a fade over part of the header
+   * - S4
+     - With the request queue full, a new request changed ``req_tag`` while
+       ``req_valid`` was high and the entry waited on the port.
+     - serious
+     - The entry on the port is never dropped. The oldest entry behind it
+       is. An acceptance in the same cycle frees its place first.
+     - bench run backpressure
+   * - S5
+     - At D = 1 and 2 the held budget was found to overfill the soft buffer
+       before the next block's first page group.
+     - none
+     - No change. The case holds for the unpadded 84-sample header of the
+       first plan. With the 624-sample header of S3, the first page group
+       of the next block is due at least (624 + 32) x 2.3 = 1,509
+       ``dec_clk`` cycles after the block ends (D = 2). By then the block's
+       first decode has freed its six pages, which takes at most
+       55 + 5 x 280 + 20 = 1,475 cycles. B(D) therefore holds (20 at D = 1,
+       19 at D = 2).
+     - bench run budget
+
+The review also recomputed the following and found them to close: the macro
+area and utilization, the height of the row stack, the pin count on each
+edge, the SRAM read slack, the stream, AHB and pass-through budgets, the
+crossing paths against their 8 ns bound, the check-message port use (16
+accesses per layer on each single-port macro), and the ``dec_clk`` tree
+estimate, which is tight and is measured at the first clock tree run.

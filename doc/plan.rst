@@ -1,0 +1,379 @@
+Madura-LDEC floorplan and clocking
+==================================
+
+The floorplan follows the samples. They enter on the west edge at the receive
+unit, drop into the circular buffer (RXBUF) on the south edge, come back up
+through the combiner into the two soft-buffer banks, and cross the middle of
+the block to the decoder, whose APP memories fill the north half. Decoded
+words leave on the east edge. The AHB slave and the 144-bit pass-through bus
+have a zone of their own along the east side, so they stay clear of the
+decoder's shifters and the soft-buffer bank mux, which are the worst
+``dec_clk`` paths.
+
+The block is one flat level. Every number in this note that does not come
+from a library or a LEF is an estimate until the run that measures it has
+been made, and is marked as such.
+
+Size
+----
+
+Macro sizes are read from the SIZE lines of the kit's SRAM LEFs.
+
+=========  ================================  ================  ===  ==========
+instance   macro                             size (um)         n    area (um2)
+=========  ================================  ================  ===  ==========
+RXBUF      RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77   1    150,650
+SOFT0/1    RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34   2    300,205
+APP0..3    RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97   4    385,067
+CHK0/1     RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36    2    100,978
+total                                                          9    936,900
+=========  ================================  ================  ===  ==========
+
+We estimate the standard cells at 0.75 mm2 until the first synthesis gives a
+figure. The estimate includes the delay cells on the SRAM inputs (see
+Memories). At 52% starting utilization the core needs
+(0.750 + 0.937) / 0.52 = 3.24 mm2, which is 2,080 x 1,560 um at 4:3.
+
+We take a core of 2,070 x 1,550 um (3.21 mm2, aspect 1.34), which gives 52.6%
+with the estimate. The height is the macro stack below (1,489 um) plus 61 um
+of halos, and the width is the two soft-buffer banks with the channel between
+them (1,648 um) plus the east zone. Once synthesis reports the cell area the
+core is resized to 52% at the same aspect.
+
+Macro rows and logic bands
+--------------------------
+
+Only two of the wide macros fit side by side in 2,070 um, so the nine macros
+stand in five rows with three logic bands between them. Each row faces its
+pins toward the band that uses it. The kit's SRAMs have all their signal pins
+on one long edge (the bottom edge in R0), so a row that faces north is placed
+MX. Heights below assume a 10 um halo on each side of a band that faces
+macro pins.
+
+======  ============  ===================================================  ===========
+y (um)  row or band   content                                              orientation
+======  ============  ===================================================  ===========
+0       row 5         RXBUF at x 60 to 745, on the south edge              MX, pins up
+230     band S        receive unit at the west end, combiner, arbiter,
+                      bank mux, page and descriptor manager, OCCs by the
+                      clock pins
+470     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,648         R0, pins down
+661     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
+                      row 4
+736     band C        check-message unit, decoder control and schedule,
+                      load unit
+896     row 2         APP2 at x 81 to 784, APP3 at x 864 to 1,567          MX, pins up
+1,043   band D        shifters, 16 lanes, Q FIFO
+1,413   row 1         APP0 at x 0 to 703, APP1 beside it to about 1,416,   R0, pins down
+                      on the north edge
+======  ============  ===================================================  ===========
+
+The stack is 749 um of macros and 740 um of bands (230, 150 and 360), 1,489 um
+in all. Band S also takes the strip of row 5 east of RXBUF, where the ``dec_clk``
+OCC sits by its pin.
+
+The reasons for this order are:
+
+* RXBUF and the two SOFT banks face band S from both sides, so the combiner
+  reads one and writes the other over short wires.
+* CHK0 and CHK1 face band C, where the check-message unit prefetches layer
+  L+1 and writes back layer L. They sit back to back with the SOFT banks
+  because neither side of that joint has pins.
+* APP2 and APP3 face band D from below and APP0 and APP1 face it from above,
+  so all four APP read ports are next to the shifters and lanes. Each APP
+  macro holds four of the 16 lanes.
+* The kit's macros block Metal1 to Metal4, and Metal2 and Metal4 are the
+  vertical layers. A vertical wire can therefore only cross a row in a gap.
+  Metal5 is horizontal and may cross the macros.
+
+Channel and vertical passages
+-----------------------------
+
+A central channel at x 784 to 864 runs through rows 2 to 5. It carries the
+load path from the bank mux in band S to the load unit in band C and on to
+band D, the load and result handshakes between the soft buffer and the
+decoder, and the ``dec_clk`` trunk from its pin.
+
+Band C and band D talk through three passages in row 2: the west gap at x 0
+to 81 (this is why APP2 starts at x 81), the channel, and the east gap from
+x 1,567 to the east zone. Together they are about 244 um wide. At the 0.48 um
+pitch of Metal2 and Metal4 that is about 500 tracks on each layer, some 1,000
+in all before the grid and the clock take their share. The check-message
+traffic between band C and the lanes is the largest user, so the first
+global route is read for overflow in these passages before anything else.
+
+East zone
+---------
+
+The east zone runs the full height from x 1,650 to 2,070. It holds:
+
+* The pass-through bus on Metal2 and Metal4, with its first ``hclk`` stage
+  under the ``pt_in`` pins on the north edge and its second over the
+  ``pt_out`` pins on the south edge.
+* The AHB slave and the ``hclk`` side of the apply and snapshot handshakes
+  at the north-east corner, next to the AHB pins.
+* The output unit on the east edge at the height of band D, between the APP
+  read ports and the stream and request pins.
+
+The bus is 144 wires over 1,550 um, which is 72 tracks or about 35 um on each
+of the two layers. Keeping it and its 288 flops in this zone keeps them out
+of band D and band S.
+
+Pins
+----
+
+North and south pins are placed on the vertical layers (Metal2 and Metal4,
+pitch 0.48 um), east and west pins on Metal3 (pitch 0.42 um).
+
+=====  ===============================================  ====  ===================  ==========
+edge   ports                                            pins  span (um)            pitch (um)
+=====  ===============================================  ====  ===================  ==========
+north  ``ahb_*``                                        86    x 1,420 to 1,650     2.7
+north  ``pt_in``                                        144   x 1,650 to 2,070     2.9
+south  ``pt_out``                                       144   x 1,650 to 2,070     2.9
+south  clocks, resets, ``test_mode``, ``scan_en``,      27    x 0 to 60 and        over 20
+       ``scan_in``, ``scan_out``, ``occ_trig_*``              745 to 1,650
+east   ``out_*``, ``req_*``                             45    band D, 360          8
+west   ``rx_sample``, ``rx_sof``                        4     band S               over 20
+=====  ===============================================  ====  ===================  ==========
+
+That is 230 pins north, 171 south, 45 east and 4 west. The tightest pitch,
+2.7 um on the north edge, is more than five Metal2 tracks. ``rx_clk`` enters
+at x 30, west of RXBUF, and runs up the 60 um gap beside it to band S.
+``dec_clk`` enters at the foot of the channel (x 824). ``hclk`` enters just
+west of the ``pt_out`` pins, and ``scan_clk``, the resets and the test pins
+sit between ``dec_clk`` and ``hclk``.
+
+Clocks
+------
+
+==========  ========  ====================  ===================================  ===============================
+clock       period    source                tree root and position               sinks
+==========  ========  ====================  ===================================  ===============================
+dec_clk     8.695 ns  SoC clock generator   OCC at the foot of the channel       bands S, C and D, the output
+                                                                                 unit, SOFT, APP, CHK, RXBUF port B
+rx_clk      20 ns     forwarded with the    OCC at the south-west corner         receive unit, RXBUF port A
+                      samples
+hclk        20 ns     SoC fabric            test clock mux by its pin            AHB slave, pass-through stages
+scan_clk    40 ns     test controller       the shift input of both OCCs and     every register in shift
+                                            of the ``hclk`` mux
+==========  ========  ====================  ===================================  ===============================
+
+The three functional clocks are asynchronous to each other. The
+specification's limits for each domain are 0.6 ns of skew and 2.7 ns of
+insertion delay from the pin, OCC or test mux included. Skew and insertion
+are measured at every sink, SRAM clock pins too. The tree builder is given
+the skew bound explicitly, because without it skew is traded for setup
+slack.
+
+OCCs and the test clock mux
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dec_clk`` and ``rx_clk`` each have an OCC (``madura_occ``) at the root of
+their tree. It passes ``scan_clk`` while ``test_mode`` and ``scan_en`` are
+both high. After ``scan_en`` falls it waits for its trigger (``occ_trig_dec``
+or ``occ_trig_rx``), which it synchronizes into the fast clock, and then opens
+its clock gate for two cycles of that clock. Its mux switches only while both
+of its inputs are stopped. The OCC's own registers run on the functional
+clock, are reset from the raw reset pin and are not on a scan chain, so that
+shift and capture cannot disturb the pulse count.
+
+``hclk`` has no at-speed capture. Its root is a plain mux that selects
+``scan_clk`` whenever ``test_mode`` is high, so the ``hclk`` registers shift
+and capture on ``scan_clk``.
+
+dec_clk insertion
+~~~~~~~~~~~~~~~~~
+
+The ``dec_clk`` tree is the long one. From its pin at (824, 0) to the far
+corners of band D at (0, 1,403) and (1,650, 1,403) is about 2.23 mm
+Manhattan, and the APP0 and APP1 clock pins lie just above. We allow 2.4 mm
+for the trunk as it will route. The library's fanout limit of 8 also binds
+the tree, so 4,100 to 32,000 sinks need five levels below the trunk.
+
+=================================================================  ==============
+part (slow corner, estimate)                                       delay (ns)
+=================================================================  ==============
+pin to OCC                                                         0.05
+OCC clock gate and mux (sg13g2_lgcp_1, sg13g2_mux2_1), light load  0.53
+trunk, 2.4 mm on Metal4 and Metal5, a sg13g2_buf_16 every 600 um   0.77
+five levels at fanout 8, about 0.2 ns each                         1.00
+total                                                              2.35
+with the 5% late derate                                            2.47
+=================================================================  ==============
+
+The trunk figure uses about 0.63 ohm/um and 0.17 fF/um for the upper layers,
+which gives 380 ohm and 100 fF per 600 um segment and about 0.19 ns per
+segment with its buffer. The margin against 2.7 ns is about 0.23 ns. It is
+tight, so the first clock tree run measures it before routing goes on. If it
+misses, the trunk moves to wider Metal5 and Metal4 wires first.
+
+rx_clk and the sample capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rx_clk`` domain stays in the west end of band S next to its pins. The
+four capture registers for ``rx_sample`` and ``rx_sof`` sit by the west
+pins, with a delay cell on each input, and their insertion delay is held to
+1.3 ns.
+
+The reason is hold. The samples are held only 1 ns after ``rx_clk`` at the
+pin, and the input delay counts from the pin, so every picosecond of
+insertion delay adds to the hold need. With derates, the hold check at the
+slow corner is::
+
+    1.0 + 0.95 x d_in  >=  1.05 x L + t_hold + 0.05
+
+where ``d_in`` is the input path (port buffer, wire and delay cell) and ``L``
+is the insertion delay. One sg13g2_dlygate4sd3_1 gives 0.66 ns at slow, so
+``d_in`` is about 0.76 ns and, with ``t_hold`` about 0.05 ns, the check holds
+up to ``L`` = 1.54 ns. At 1.3 ns the margin is about 0.25 ns. Without the
+delay cell the check fails by about 0.37 ns at ``L`` = 1.3 ns. At the fast
+corner the clock and the cell shrink together and the margin is larger.
+Setup has over 10 ns to spare (valid 9 ns after the edge in a 20 ns period),
+so the delay cell costs nothing there.
+
+The pin and the OCC take about 0.58 ns of the 1.3 ns. A balanced tree of
+three levels (up to 512 sinks) with 0.3 mm of wire comes to about 1.28 ns,
+1.34 ns with derate, which is just over. The capture registers therefore
+hang on the first branch of the tree, at about 0.9 ns. The rest of the
+domain then arrives about 0.4 ns later, inside the 0.6 ns skew limit.
+
+hclk
+~~~~
+
+The ``hclk`` tree serves only the east zone. Its trunk runs 1,550 um up the
+zone from the test mux at the south end. With the mux (about 0.27 ns), the
+trunk (about 0.5 ns) and three levels for some 600 registers, we estimate
+1.4 ns. The two pass-through stages are 1.5 mm apart, but they have a whole
+20 ns period between them.
+
+Modes
+-----
+
+=======  =============  ===========  ========================  ========================  =================
+mode     ``test_mode``  ``scan_en``  dec_clk registers         rx_clk registers          hclk registers
+=======  =============  ===========  ========================  ========================  =================
+func     0              0            ``dec_clk``               ``rx_clk``                ``hclk``
+shift    1              1            ``scan_clk``              ``scan_clk``              ``scan_clk``
+capture  1              0            two ``dec_clk`` pulses    two ``rx_clk`` pulses     ``scan_clk``
+                                     per ``occ_trig_dec``      per ``occ_trig_rx``
+=======  =============  ===========  ========================  ========================  =================
+
+Each mode has its own constraints, which set ``test_mode`` and ``scan_en`` by
+case analysis. ``dec_clk`` and ``rx_clk`` are defined in all three, because
+the OCC registers run on them in every mode. In shift and capture the reset
+synchronizers pass their pins straight through, so that a value shifted into
+a synchronizer cannot reset its domain.
+
+The two OCCs fire in separate capture procedures, so paths between
+``dec_clk`` and ``rx_clk`` registers are not captured at speed. Every such
+path is a synchronized crossing.
+
+Scan
+----
+
+Every register except the OCC registers is a scan cell. The chains are built
+as follows.
+
+* There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. The longest
+  and the shortest differ by less than 5% of the longest.
+* The scan cells are swapped in after the floorplan and stitched by location
+  after the first global placement, so that chain wires stay short. Detailed
+  placement follows the stitch.
+* Where a chain passes from one clock tree to another, a lockup latch
+  (sg13g2_dllrq_1) is inserted. Its ``GATE_N`` is driven by the tree of the
+  cell before it, so the bit moves on half a ``scan_clk`` period later and
+  the insertion difference between the trees (up to about 1.2 ns here)
+  cannot race it. Chains are ordered to keep these changes few.
+* No chain ends on the first stage of a synchronizer. That stage must feed
+  nothing but its second stage, and the last cell of a chain also drives
+  ``scan_out``.
+* The OCC registers stay off the chains, since they count the capture
+  pulses.
+* ``scan_en`` reaches about as many pins as there are registers, so it gets
+  a buffer tree of its own. It is timed in shift at the 40 ns ``scan_clk``
+  period.
+
+Memories
+--------
+
+The read data of every macro goes straight into a register placed at the
+macro's pins, and that register hangs on the same leaf of the tree as the
+macro's clock pin. The access times below are the kit's slow-corner Liberty
+values at a light load.
+
+=======  ==================  =====================  =============
+macro    read data (ns)      with 5% derate (ns)    slack (ns)
+=======  ==================  =====================  =============
+RXBUF    6.57                6.90                   1.30
+SOFT     6.43                6.75                   1.44
+APP      5.27                5.53                   2.66
+CHK      5.17                5.43                   2.77
+=======  ==================  =====================  =============
+
+Slack is 8.695 ns less 0.3 ns of uncertainty, the derated access time and
+0.2 ns for the register's setup and local skew. SOFT0 and SOFT1 have their
+pins about 860 um apart, so a bank mux with that wire in front of the
+register would take most of the 1.44 ns. Each bank is therefore registered at
+its own pins and the bank mux follows in the next stage.
+
+Inputs need hold margin instead. The kit gives about 0.85 to 1.0 ns of hold
+on address, data and control pins at the slow corner, rising with the clock
+slew at the macro (0.85 ns at 8 ps, 1.02 ns at 190 ps), and about 0.34 ns at
+the fast corner. A launching register gives about 0.35 ns at slow, so each
+timed input needs about 0.6 to 0.7 ns more. That is one sg13g2_dlygate4sd3_1
+(0.66 ns at slow, 0.29 ns at fast) on most inputs and a second on some. The
+macro clock pins get a strong leaf driver to keep the hold need near its low
+end.
+
+There are about 560 timed SRAM inputs at ``LANES`` = 16 and 690 at 8, where
+the APP bit masks are used. Unused bit masks are tied high, ``B_DIN`` and
+``B_WEN`` of the read ports are tied off, and the BIST pins are tied low, so
+none of these needs a delay cell. The area estimate counts about 700 delay
+cells.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 and
+TopMetal1, and TopMetal2 is left to the chip.
+
+* Metal1 rails follow the standard-cell rows.
+* TopMetal1 stripes run north to south over the whole core, macros
+  included, and connect to the rails by via stacks. These stripes are the
+  block's ``VDD`` and ``VSS`` pins.
+* The SRAM supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are upright
+  Metal4 strips along each macro's pin edge. Metal5 stripes cross them there,
+  and TopMetal1 connects to the Metal5 stripes. ``VDDARRAY!`` joins ``VDD``.
+* Metal5 is the only signal layer that crosses a macro, so Metal5 stripes are
+  kept to the macro pin edges and the rest of Metal5 stays with the signals.
+
+The drop estimate starts from an estimate of the power.
+
+================================  =============================================  ==========
+consumer                          basis (typical corner)                         mW
+================================  =============================================  ==========
+APP0..3                           133 reads (26.0 pJ) and 133 writes (33.4 pJ)   15.9
+                                  per 229-cycle iteration, decoding nonstop
+CHK0/1                            192 accesses of about 50 pJ per iteration      4.8
+SOFT0/1, RXBUF                    one load and one combine per codeword,         1.2
+                                  one RXBUF word per seven samples
+registers and clock tree          about 8,000 registers at 115 MHz, 0.045 pJ     41
+                                  per register and cycle
+other logic                       allowance                                      10
+total                                                                            73
+================================  =============================================  ==========
+
+We take 80 mW, which is 67 mA at 1.2 V. For the estimate the grid has one
+``VDD`` and one ``VSS`` TopMetal1 stripe every 75 um, 2.2 um wide, so 27 of
+each. A stripe is 0.021 x 1,550 / 2.2 = 14.8 ohm and carries 2.5 mA. If the
+chip feeds each stripe only at its two ends, the drop at mid-length is
+2.5 mA x 14.8 ohm / 8 = 4.6 mV. The via stacks and Metal1 rails add under
+1 mV, because each stack feeds only 75 um of rail. The total is about 5.5 mV,
+0.46% of 1.2 V, against the specification's limit of 3% per rail. If the
+chip lands its TopMetal2 straps along the stripes, the drop falls to about
+1 mV.
+
+In a hierarchy the drop limit is shared between the levels, since the block's
+drop adds to the chip grid's. Sign-off judges the block alone against 3%, so
+we aim to keep the block under 1% (12 mV) and leave the rest to the chip.
