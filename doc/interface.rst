@@ -15,36 +15,36 @@ dec_clk              in   1                 decoder clock, 115 MHz
 rx_clk               in   1                 forwarded sample clock, 50 MHz
 hclk                 in   1                 AHB and pass-through clock, 50 MHz
 scan_clk             in   1                 scan shift clock, 25 MHz
-dec_rst_n            in   1     async      decoder-domain reset, active low
-rx_rst_n             in   1     async      receive-domain reset, active low
-hresetn              in   1     async      AHB-domain reset, active low
-rx_sample            in   3     rx_clk     soft sample, two's complement
-rx_sof               in   1     rx_clk     first sample of a block
-out_data             out  32    dec_clk    decoded stream data
-out_valid            out  1     dec_clk    decoded stream valid
-out_last             out  1     dec_clk    last beat of a record
-out_ready            in   1     dec_clk    decoded stream ready
-req_tag              out  8     dec_clk    retransmission request tag
-req_valid            out  1     dec_clk    request valid
-req_ready            in   1     dec_clk    request ready
-ahb_hsel             in   1     hclk       AHB-Lite slave select
-ahb_haddr            in   12    hclk       byte address
-ahb_htrans           in   2     hclk       transfer type
-ahb_hwrite           in   1     hclk       write
-ahb_hsize            in   3     hclk       transfer size
-ahb_hwdata           in   32    hclk       write data
-ahb_hready           in   1     hclk       bus ready in
-ahb_hreadyout        out  1     hclk       slave ready
-ahb_hrdata           out  32    hclk       read data
-ahb_hresp            out  1     hclk       error response
-pt_in                in   144   hclk       pass-through bus in (north)
-pt_out               out  144   hclk       pass-through bus out (south), two stages later
-test_mode            in   1     static     1 in shift and capture
-scan_en              in   1     scan_clk   scan shift enable
-scan_in              in   8     scan_clk   scan chain inputs
-scan_out             out  8     scan_clk   scan chain outputs
-occ_trig_dec         in   1     async      capture trigger of the dec_clk OCC
-occ_trig_rx          in   1     async      capture trigger of the rx_clk OCC
+dec_rst_n            in   1      async      decoder-domain reset, active low
+rx_rst_n             in   1      async      receive-domain reset, active low
+hresetn              in   1      async      AHB-domain reset, active low
+rx_sample            in   3      rx_clk     soft sample, two's complement
+rx_sof               in   1      rx_clk     first sample of a block
+out_data             out  32     dec_clk    decoded stream data
+out_valid            out  1      dec_clk    decoded stream valid
+out_last             out  1      dec_clk    last beat of a record
+out_ready            in   1      dec_clk    decoded stream ready
+req_tag              out  8      dec_clk    retransmission request tag
+req_valid            out  1      dec_clk    request valid
+req_ready            in   1      dec_clk    request ready
+ahb_hsel             in   1      hclk       AHB-Lite slave select
+ahb_haddr            in   12     hclk       byte address
+ahb_htrans           in   2      hclk       transfer type
+ahb_hwrite           in   1      hclk       write
+ahb_hsize            in   3      hclk       transfer size
+ahb_hwdata           in   32     hclk       write data
+ahb_hready           in   1      hclk       bus ready in
+ahb_hreadyout        out  1      hclk       slave ready
+ahb_hrdata           out  32     hclk       read data
+ahb_hresp            out  1      hclk       error response
+pt_in                in   144    hclk       pass-through bus in (north)
+pt_out               out  144    hclk       pass-through bus out (south), two stages later
+test_mode            in   1      static     1 in shift and capture
+scan_en              in   1      scan_clk   scan shift enable
+scan_in              in   8      scan_clk   scan chain inputs
+scan_out             out  8      scan_clk   scan chain outputs
+occ_trig_dec         in   1      async      capture trigger of the dec_clk OCC
+occ_trig_rx          in   1      async      capture trigger of the rx_clk OCC
 ===================  ===  =====  =========  ==============================================
 
 Both valid/ready outputs follow the usual rule: once valid is high, valid and
@@ -62,7 +62,7 @@ bits        status word field
 7:0         tag
 8           1 when the codeword decoded, 0 when it is released uncorrected
 9           1 when 18 data words follow
-13:10       iterations run (0 for a release that was not decoded last)
+13:10       iterations of the decode (decoded, or released with reason 1), else 0
 17:14       copy count
 19:18       release reason: 0 decoded, 1 failed, 2 aged out, 3 tag reused
 31:20       0
@@ -120,34 +120,34 @@ gets the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout``
 low, then both high) and changes nothing. Otherwise every transfer completes
 with zero wait states.
 
-=======  ===========  ====  =============================================
-address  name         type  content
-=======  ===========  ====  =============================================
-0x000    ID           RO    0x4C444543
-0x004    RX_CONFIG    RW    3:0 fade_min (2..15; 0 and 1 read back as 2), reset 6
-0x008    DEC_CONFIG   RW    3:0 max_iter (1..15; 0 reads back as 1), reset 5;
-                            4 et_enable, reset 1; 11:8 copy_limit (1..15), reset 4;
-                            23:16 age_limit, reset 128
-0x00C    APPLY        RW    write 1 to bit 0: apply RX_CONFIG and DEC_CONFIG;
-                            reads bit 0 = apply in progress
-0x010    SNAPSHOT     RW    write 1 to bit 0: copy the counters and histogram;
-                            bit 1 with it: then clear the histogram and the
-                            performance registers; reads bit 0 = in progress
-0x020    DECODED      RO    codewords decoded (snapshot)
-0x024    HELD         RO    failed decodes that were held and requested
-0x028    RELEASED     RO    release records made (all reasons)
-0x02C    DROPPED      RO    new codewords dropped (no descriptor or no page)
-0x030    CRC_ERRORS   RO    headers that failed their CRC
-0x034    REQ_DROPPED  RO    requests dropped from a full queue
-0x038    ABANDONED    RO    blocks abandoned (overrun, rx reset, early rx_sof)
-0x03C    LATE_COPIES  RO    copies for codewords queued or in decode
-0x040    REL_DROPPED  RO    release records lost to a full release FIFO
-0x044    ITER_CYCLES  RO    longest iteration in dec_clk cycles
-0x048    LOAD_INTVL   RO    longest interval between load starts while queued
-0x04C    STATE        RO    7:0 held codewords, 15:8 queued codewords,
-                            19:16 depth of the last good header minus one
-0x100+4n HIST[n]      RO    fade-length histogram bin n, n = 0..15 (snapshot)
-=======  ===========  ====  =============================================
+=========  ===========  ====  =============================================
+address    name         type  content
+=========  ===========  ====  =============================================
+0x000      ID           RO    0x4C444543
+0x004      RX_CONFIG    RW    3:0 fade_min (2..15; 0 and 1 read back as 2), reset 6
+0x008      DEC_CONFIG   RW    3:0 max_iter (1..15; 0 reads back as 1), reset 5;
+                              4 et_enable, reset 1; 11:8 copy_limit (1..15), reset 4;
+                              23:16 age_limit, reset 128
+0x00C      APPLY        RW    write 1 to bit 0: apply RX_CONFIG and DEC_CONFIG;
+                              reads bit 0 = apply in progress
+0x010      SNAPSHOT     RW    write 1 to bit 0: copy the counters and histogram;
+                              bit 1 with it: then clear the histogram and the
+                              performance registers; reads bit 0 = in progress
+0x020      DECODED      RO    codewords decoded (snapshot)
+0x024      HELD         RO    failed decodes that were held and requested
+0x028      RELEASED     RO    release records made (all reasons)
+0x02C      DROPPED      RO    new codewords dropped (no descriptor or no page)
+0x030      CRC_ERRORS   RO    headers that failed their CRC
+0x034      REQ_DROPPED  RO    requests dropped from a full queue
+0x038      ABANDONED    RO    blocks abandoned (overrun, rx reset, early rx_sof)
+0x03C      LATE_COPIES  RO    copies for codewords queued or in decode
+0x040      REL_DROPPED  RO    release records lost to a full release FIFO
+0x044      ITER_CYCLES  RO    longest iteration in dec_clk cycles
+0x048      LOAD_INTVL   RO    longest interval between load starts while queued
+0x04C      STATE        RO    7:0 held codewords, 15:8 queued codewords,
+                              19:16 depth of the last good header minus one
+0x100+4n   HIST[n]      RO    fade-length histogram bin n, n = 0..15 (snapshot)
+=========  ===========  ====  =============================================
 
 Counters are 16 bits wide (bits 31:16 read 0) and saturate. They are kept in
 the ``dec_clk`` domain, the histogram in the ``rx_clk`` domain; the values read
