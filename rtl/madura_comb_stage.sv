@@ -1,0 +1,101 @@
+// Double-buffered window staging: one shift chain per lane, read out one codeword at a time.
+module madura_comb_stage (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [3:0]  depth_field,
+    input  logic        clear,
+    input  logic        fill_take,
+    input  logic [3:0]  fill_lane,
+    input  logic        fill_window_end,
+    input  logic [3:0]  fill_llr,
+    output logic        fill_ready,
+    output logic        stage_valid,
+    output logic [63:0] stage_data,
+    input  logic        stage_pop
+);
+
+    // BUFFER STATE
+    logic [1:0] full;
+    logic       fill_buffer;
+    logic       flush_buffer;
+    logic [3:0] shift_count;
+    logic [3:0] pop_count;
+    logic [3:0] align_shifts;
+    logic       aligning;
+    logic       popping;
+    logic       flush_done;
+
+    // Codeword c of the window sits at chain position D - 1 - c after the
+    // fill. Shifting 16 - D more times brings codeword 0 to position 15,
+    // where every read is taken.
+    assign align_shifts = 4'd15 - depth_field;
+    assign aligning     = full[flush_buffer] && (shift_count != align_shifts);
+    assign stage_valid  = full[flush_buffer] && (shift_count == align_shifts);
+    assign popping      = stage_valid && stage_pop;
+    assign flush_done   = popping && (pop_count == depth_field);
+    assign fill_ready   = !full[fill_buffer];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            full         <= '0;
+            fill_buffer  <= 1'b0;
+            flush_buffer <= 1'b0;
+            shift_count  <= '0;
+            pop_count    <= '0;
+        end else if (clear) begin
+            full         <= '0;
+            fill_buffer  <= 1'b0;
+            flush_buffer <= 1'b0;
+            shift_count  <= '0;
+            pop_count    <= '0;
+        end else begin
+            if (fill_take && fill_window_end) begin
+                full[fill_buffer] <= 1'b1;
+                fill_buffer       <= !fill_buffer;
+            end
+            if (aligning) begin
+                shift_count <= shift_count + 4'd1;
+            end
+            if (flush_done) begin
+                full[flush_buffer] <= 1'b0;
+                flush_buffer       <= !flush_buffer;
+                shift_count        <= '0;
+                pop_count          <= '0;
+            end else if (popping) begin
+                pop_count <= pop_count + 4'd1;
+            end
+        end
+    end
+
+    // LANE CHAINS
+    logic [1:0][15:0][15:0][3:0] chain;
+    logic [1:0]                  flush_shift;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            flush_shift[b] = (flush_buffer == b[0]) && (aligning || popping);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain <= '0;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                for (int lane = 0; lane < 16; lane++) begin
+                    if (flush_shift[b] || (fill_take && (fill_buffer == b[0]) && (fill_lane == lane[3:0]))) begin
+                        chain[b][lane] <= {chain[b][lane][14:0], fill_llr};
+                    end
+                end
+            end
+        end
+    end
+
+    // READ WORD
+    always_comb begin
+        for (int lane = 0; lane < 16; lane++) begin
+            stage_data[4*lane +: 4] = chain[flush_buffer][lane][15];
+        end
+    end
+
+endmodule
