@@ -241,11 +241,14 @@ computes:
 * ``min1`` = least ``|Q_k|``, ``idx`` = the first position that has it, ``min2``
   = least ``|Q_k|`` over the other positions (127 if the layer had one edge),
   ``sign_k = (Q_k < 0)``, ``S`` = XOR of all ``sign_k``;
-* ``R_new_k = (-1)^(S xor sign_k) x max((k == idx ? min2 : min1) - 2, 0)``;
+* ``R_new_k = (-1)^(S xor sign_k) x min(max((k == idx ? min2 : min1) - 2, 0), 31)``;
 * ``APP[c_k][(r + s_k) mod 16] = sat(Q_k + R_new_k)``.
 
 ``R_old_k`` is computed by the same formula as ``R_new_k`` from the stored
-record. The record of a layer is 32 bits per lane: ``min1`` in bits 6:0,
+record. The limit of 31 on a check message keeps the largest APP value
+(4 x 7 + 3 x 31 = 121) below saturation; without it the messages reach 125,
+APP clips, ``Q`` loses the channel value and decoding diverges from the third
+iteration. The record of a layer is 32 bits per lane: ``min1`` in bits 6:0,
 ``min2`` in 13:7, ``idx`` in 17:14, ``sign_k`` in bit ``18 + k``, bits 31:30
 zero. Lane ``r`` of layer ``L`` is in CHK``L mod 2`` at word
 ``8 (L div 2) + r div 2``, bits ``32 (r mod 2) + 31 : 32 (r mod 2)``.

@@ -24,11 +24,9 @@ APP_LIMIT = 127
 MIN_OFFSET = 2
 SINGLE_EDGE_MIN2 = 127
 
-# The specification leaves the check-message magnitude unbounded (up to 125).
-# With APP saturating at 127 that makes the decoder diverge from the third
-# iteration on, so MESSAGE_LIMIT = 31 (4 x 7 + 3 x 31 = 121, no saturation)
-# is kept ready for when the specification adopts a bound. None follows it.
-MESSAGE_LIMIT = None
+# Check messages are limited to 31: APP = 4 x 7 plus three messages (121)
+# then never saturates, and the decoder keeps the channel value.
+MESSAGE_LIMIT = 31
 PROPOSED_MESSAGE_LIMIT = 31
 
 PIPELINE = ("R", "D", "S", "Q", "M", "F", "U", "I", "W")

@@ -70,6 +70,13 @@ module madura_dec_lane (
         return (minimum > 7'd2) ? minimum - 7'd2 : 7'd0;
     endfunction
 
+    // Check messages are limited to 31 so that APP = 4 x LLR plus three
+    // messages (28 + 93 = 121) never saturates; without the limit the decoder
+    // loses the channel value once APP clips and diverges from iteration 3.
+    function automatic logic [6:0] limit_of(input logic [6:0] offset);
+        return (offset[6] | offset[5]) ? 7'd31 : offset;
+    endfunction
+
     function automatic logic [7:0] saturate(input logic [8:0] sum);
         logic over;
         logic under;
@@ -89,7 +96,7 @@ module madura_dec_lane (
     assign record_index  = s_record[17:14];
     assign record_signs  = {4'd0, s_record[29:18]};
     assign rold_selected = (s_position == record_index) ? record_min2 : record_min1;
-    assign rold_offset   = offset_of(rold_selected);
+    assign rold_offset   = limit_of(offset_of(rold_selected));
     assign rold_negative = (^record_signs) ^ record_signs[s_position];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,7 +190,7 @@ module madura_dec_lane (
     assign final_signs_wide = {4'd0, final_signs};
 
     // U: APP_NEW = SAT(Q + R_NEW)
-    assign rnew_magnitude = (u_position == final_index) ? offset2 : offset1;
+    assign rnew_magnitude = limit_of((u_position == final_index) ? offset2 : offset1);
     assign rnew_negative  = sign_product ^ final_signs_wide[u_position];
     assign update_sum     = rnew_negative ? {u_value[7], u_value} - {2'b00, rnew_magnitude}
                                           : {u_value[7], u_value} + {2'b00, rnew_magnitude};

@@ -108,14 +108,14 @@ def test_erased_word_fails_instead_of_decoding_zeros():
     assert not any(app)
 
 
-def test_unbounded_messages_diverge_without_early_termination():
+def test_message_limit_keeps_a_clean_word_through_five_iterations():
     data, bits = random_word(13)
     llrs = [-7 if bit else 7 for bit in bits]
-    assert model.MESSAGE_LIMIT is None
-    ok, iterations, _decoded, _app = model.decode(llrs, 5, 0)
+    assert model.MESSAGE_LIMIT == 31
+    ok, iterations, decoded, _app = model.decode(llrs, 5, 0)
+    assert (ok, iterations) == (True, 5) and decoded == data
+    ok, iterations, _decoded, _app = model.decode(llrs, 5, 0, message_limit=None)
     assert (ok, iterations) == (False, 5)
-    ok, _iterations, decoded, _app = model.decode(llrs, 5, 0, message_limit=model.PROPOSED_MESSAGE_LIMIT)
-    assert ok and decoded == data
 
 
 def test_message_record_layout():
