@@ -121,7 +121,6 @@ module madura_sbuf_control (
         ENTRY_MATCH,
         ENTRY_DECIDE,
         ENTRY_NEW,
-        REUSE_PICK,
         REUSE_RELEASE,
         AGE,
         RESULT,
@@ -171,7 +170,6 @@ module madura_sbuf_control (
     logic [2:0]             current_pages;
     logic [DESCRIPTORS-1:0] match_held;
     logic [DESCRIPTORS-1:0] match_busy;
-    logic [DESCRIPTORS-1:0] release_vector;
     logic [5:0]             age_index;
     logic                   age_valid;
     logic                   age_candidate;
@@ -187,10 +185,8 @@ module madura_sbuf_control (
     // DERIVED VALUES
     logic [DESCRIPTORS-1:0] free_desc;
     logic [DESCRIPTORS-1:0] held_unpinned;
-    logic [DESCRIPTORS-1:0] match_unpinned;
     logic [5:0]             held_choice;
     logic [5:0]             free_choice;
-    logic [5:0]             release_choice;
     logic [2:0]             group;
     logic [4:0]             depth;
     logic                   last_entry;
@@ -206,10 +202,8 @@ module madura_sbuf_control (
         end
     end
 
-    assign match_unpinned = match_held & held_unpinned;
     assign held_choice    = lowest_descriptor(match_held);
     assign free_choice    = lowest_descriptor(free_desc);
-    assign release_choice = lowest_descriptor(release_vector);
     assign group          = window[5:3];
     assign depth          = {1'b0, depth_field} + 5'd1;
     assign last_entry     = (entry == depth_field);
@@ -223,8 +217,6 @@ module madura_sbuf_control (
     logic [5:0][6:0] lookup_pages;
     logic [7:0]      lookup_tag;
     logic [3:0]      lookup_copies;
-    logic [1:0]      lookup_state;
-    logic            lookup_pinned;
     logic [6:0]      group_page;
     logic [7:0]      age_next;
     logic            candidate_next;
@@ -233,8 +225,6 @@ module madura_sbuf_control (
         lookup_pages   = '0;
         lookup_tag     = '0;
         lookup_copies  = '0;
-        lookup_state   = FREE;
-        lookup_pinned  = 1'b0;
         age_next       = '0;
         candidate_next = 1'b0;
         for (int k = 0; k < DESCRIPTORS; k++) begin
@@ -242,8 +232,6 @@ module madura_sbuf_control (
                 lookup_pages  = desc_pages[k];
                 lookup_tag    = desc_tag[k];
                 lookup_copies = desc_copies[k];
-                lookup_state  = desc_state[k];
-                lookup_pinned = desc_pinned[k];
             end
             if (age_index == 6'(k)) begin
                 age_next       = desc_age[k];
@@ -299,7 +287,6 @@ module madura_sbuf_control (
             current_pages          <= '0;
             match_held             <= '0;
             match_busy             <= '0;
-            release_vector         <= '0;
             age_index              <= '0;
             age_valid              <= 1'b0;
             age_candidate          <= 1'b0;
@@ -404,16 +391,16 @@ module madura_sbuf_control (
                     current_tag   <= header_tags[8*entry +: 8];
                     current_first <= header_first[entry];
                     for (int k = 0; k < DESCRIPTORS; k++) begin
-                        match_held[k] <= (desc_state[k] == HELD) && (desc_tag[k] == header_tags[8*entry +: 8]);
+                        match_held[k] <= held_unpinned[k] && (desc_tag[k] == header_tags[8*entry +: 8]);
                         match_busy[k] <= (desc_state[k] == BUSY) && (desc_tag[k] == header_tags[8*entry +: 8]);
                     end
                     state <= ENTRY_DECIDE;
                 end
 
                 ENTRY_DECIDE: begin
-                    if (current_first && (match_unpinned != '0)) begin
-                        release_vector <= match_unpinned;
-                        state          <= REUSE_PICK;
+                    if (current_first && (match_held != '0)) begin
+                        lookup_desc <= held_choice;
+                        state       <= REUSE_RELEASE;
                     end else if (!current_first && (match_held != '0)) begin
                         for (int k = 0; k < DESCRIPTORS; k++) begin
                             if (6'(k) == held_choice) begin
@@ -452,17 +439,7 @@ module madura_sbuf_control (
                     state <= last_entry ? AGE : ENTRY_MATCH;
                 end
 
-                // TAG REUSE RELEASES
-                REUSE_PICK: begin
-                    if (release_vector != '0) begin
-                        lookup_desc                    <= release_choice;
-                        release_vector[release_choice] <= 1'b0;
-                        state                          <= REUSE_RELEASE;
-                    end else begin
-                        state <= ENTRY_NEW;
-                    end
-                end
-
+                // TAG REUSE
                 REUSE_RELEASE: begin
                     rel_valid               <= 1'b1;
                     rel_tag                 <= lookup_tag;
@@ -475,7 +452,7 @@ module madura_sbuf_control (
                     free_valid              <= 1'b1;
                     free_pages              <= lookup_pages;
                     free_count              <= 3'd6;
-                    state                   <= REUSE_PICK;
+                    state                   <= ENTRY_NEW;
                 end
 
                 // AGING
@@ -608,13 +585,12 @@ module madura_sbuf_control (
                 end
 
                 END_QUEUE: begin
-                    if (current_active
-                        && ((lookup_state == FILLING) || ((lookup_state == HELD) && lookup_pinned))) begin
+                    if (current_active) begin
                         desc_state[lookup_desc]  <= BUSY;
                         desc_pinned[lookup_desc] <= 1'b0;
                         queue_push               <= 1'b1;
                         queue_push_desc          <= lookup_desc;
-                        if (lookup_state == HELD) begin
+                        if (!current_new) begin
                             held_count <= held_count - 8'd1;
                         end
                     end
