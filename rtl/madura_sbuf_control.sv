@@ -330,6 +330,8 @@ module madura_sbuf_control (
             assert (!(result_valid && result_pending));
             assert (!(result_valid && (desc_state[result_desc] != BUSY)));
             assert (!((state == PAGE_FIND) && free_valid));
+            assert (!(header_valid && header_pending));
+            assert (!(block_abandon && header_pending && block_active));
 
             // Incoming events
             if (header_valid) begin
