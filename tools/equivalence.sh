@@ -1,0 +1,44 @@
+#!/bin/bash
+set -euo pipefail
+synth_dir=$1
+netlist=$2
+# The checker refuses paths through links and inputs in its own folder.
+out=$(realpath -m "$3")
+platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# The SRAMs are compared at their pins, as cells of their Liberty.
+libraries="'$platform/sg13g2_stdcell_slow_1p08V_125C.lib'"
+for macro in $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "${DESIGN:-design.json}"); do
+    view=$platform/${macro}_slow_1p08V_125C.lib
+    [ -f "$view" ] || view=$sram/${macro}_slow_1p08V_125C.lib
+    libraries="$libraries, '$view'"
+done
+
+rm -rf "$out"
+mkdir -p "$out/in"
+cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" "$out/in/"
+cp "$netlist" "$out/in/netlist.v"
+cp -r "$synth_dir/stages" "$out/in/stages"
+
+cat > "$out/job.yaml" <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: 'madura_ldec'
+verilog_design2_top: 'madura_ldec'
+liberty_files: [$libraries]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['dec_clk', 'rx_clk', 'hclk', 'scan_clk']
+control_rule: off
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: ${THREADS:-4}
+budget_wall_s: 1200
+JOB
+
+cd "$out"
+eqcheck --config job.yaml
