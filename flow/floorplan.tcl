@@ -1,0 +1,148 @@
+source [file join [file dirname [info script]] views.tcl]
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $top
+read_timing
+
+# OUTLINE
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+
+foreach library [[ord::get_db] getLibs] {
+    if {[set site [$library findSite $PLACE_SITE]] ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_width [expr {ceil(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+
+set x0 [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
+set y0 [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $x0}]
+set die_height [expr {$core_height + 2 * $y0}]
+initialize_floorplan -site $PLACE_SITE \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $x0 $y0 [expr {$x0 + $core_width}] [expr {$y0 + $core_height}]]
+source $PLATFORM_DIR/make_tracks.tcl
+
+# MACROS
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [$inst getName] }
+    }
+    if {![llength $found]} { error "no instance of $master_name" }
+    return [lsort -dictionary $found]
+}
+proc size_of {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+lassign [macros_of $RXBUF_MACRO] rxbuf
+lassign [macros_of $SOFT_MACRO] soft0 soft1
+lassign [macros_of $CHK_MACRO] chk0 chk1
+lassign [macros_of $APP_MACRO] app0 app1 app2 app3
+lassign [size_of $RXBUF_MACRO] rxbuf_width rxbuf_height
+lassign [size_of $SOFT_MACRO] soft_width soft_height
+lassign [size_of $CHK_MACRO] chk_width chk_height
+lassign [size_of $APP_MACRO] app_width app_height
+
+# The stack from the south edge: RXBUF, band S, SOFT with CHK on top of it,
+# band C, APP2/APP3, band D, APP0/APP1 on the north edge. Each band takes
+# its share of the height left by the macros and the six keep-outs.
+set halo $MACRO_PLACE_HALO
+set free_height [expr {$core_height - $rxbuf_height - $soft_height - $chk_height - 2 * $app_height - 6 * $halo}]
+lassign $BAND_SHARES share_s share_c share_d
+set shares [expr {$share_s + $share_c + $share_d}]
+set band_s [expr {$free_height * $share_s / $shares}]
+set band_c [expr {$free_height * $share_c / $shares}]
+set band_d [expr {$free_height * $share_d / $shares}]
+if {$band_s < 100 || $band_c < 100 || $band_d < 100} {
+    error [format "the core is %.0f um high, too low for the macro stack (bands %.0f, %.0f, %.0f um)" $core_height $band_s $band_c $band_d]
+}
+set y_rxbuf $y0
+set y_soft [expr {$y_rxbuf + $rxbuf_height + 2 * $halo + $band_s}]
+set y_chk [expr {$y_soft + $soft_height}]
+set y_app_low [expr {$y_chk + $chk_height + 2 * $halo + $band_c}]
+set y_app_high [expr {$y0 + $core_height - $app_height}]
+
+# West column from the west edge, east column past the central channel.
+# RXBUF is centred under SOFT0, and APP2 ends at the channel like SOFT0.
+set x_west $x0
+set x_east [expr {$x0 + $soft_width + $MACRO_CHANNEL}]
+set x_rxbuf [expr {$x0 + ($soft_width - $rxbuf_width) / 2}]
+set x_app2 [expr {$x0 + $soft_width - $app_width}]
+set east_zone [expr {$x_east + $soft_width}]
+
+# The AHB and pass-through pins stand on the north edge of the east zone,
+# two vertical pin tracks apart.
+set north_pins [llength [get_ports {ahb_* pt_in[*]}]]
+set pin_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $IO_PLACER_V] getPitch]]
+if {$east_zone + $halo + 2 * $north_pins * $pin_pitch > $x0 + $core_width} {
+    error [format "the core is %.0f um wide, too narrow for the %d north pins beside the macros" $core_width $north_pins]
+}
+
+# Pins face the logic: R0 has them on the south edge, MX on the north.
+proc place_on_grid {name x y orientation} {
+    set grid 0.005
+    place_macro -macro_name $name -location [list [expr {round($x / $grid) * $grid}] [expr {round($y / $grid) * $grid}]] \
+        -orientation $orientation -exact
+}
+place_on_grid $rxbuf $x_rxbuf $y_rxbuf MX
+place_on_grid $soft0 $x_west $y_soft R0
+place_on_grid $soft1 $x_east $y_soft R0
+place_on_grid $chk0 $x_west $y_chk MX
+place_on_grid $chk1 $x_east $y_chk MX
+place_on_grid $app2 $x_app2 $y_app_low MX
+place_on_grid $app3 $x_east $y_app_low MX
+place_on_grid $app0 $x_west $y_app_high R0
+place_on_grid $app1 $x_east $y_app_high R0
+
+foreach name [list $rxbuf $soft0 $soft1 $chk0 $chk1 $app0 $app1 $app2 $app3] {
+    [$block findInst $name] setPlacementStatus FIRM
+    set_macro_halo -macro_name $name -halo [list $halo $halo]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+# Edge positions count along the die from its south-west corner.
+set band_s_low [expr {$y_rxbuf + $rxbuf_height + $halo}]
+set band_d_low [expr {$y_app_low + $app_height + $halo}]
+set band_d_high [expr {$y_app_high - $halo}]
+set channel_low [expr {$x0 + $soft_width}]
+set_io_pin_constraint -region left:[format %.2f-%.2f $band_s_low [expr {$band_s_low + $band_s}]] \
+    -pin_names {rx_sample[*] rx_sof}
+set_io_pin_constraint -region right:[format %.2f-%.2f $band_d_low $band_d_high] \
+    -pin_names {out_data[*] out_valid out_last out_ready req_tag[*] req_valid req_ready}
+set_io_pin_constraint -region top:[format %.2f-%.2f [expr {$x_east + $soft_width + $halo}] $die_width] \
+    -pin_names {ahb_* pt_in[*]}
+set_io_pin_constraint -region bottom:[format %.2f-%.2f $east_zone $die_width] \
+    -pin_names {pt_out[*]}
+set_io_pin_constraint -region bottom:[format %.2f-%.2f $channel_low $x_east] \
+    -pin_names {dec_clk}
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$x_rxbuf + $rxbuf_width + $halo}] $east_zone] \
+    -pin_names {rx_clk hclk scan_clk dec_rst_n rx_rst_n hresetn test_mode scan_en scan_in[*] scan_out[*] occ_trig_dec occ_trig_rx}
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+
+# SCAN FLOP SWAP
+# Scan flops replace the plain ones here, before the power grid is built.
+
+# CHECKS
+check_setup -verbose > $flow_dir/reports/floorplan_constraints.rpt
+report_design_area
+
+write_db $flow_dir/floorplan.odb

@@ -1,0 +1,111 @@
+include = "signoff/madura_ldec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/madura_ldec.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# TEST-MODE PORT BUDGETS
+# In shift and capture the functional ports keep their functional budgets,
+# on the clock that runs their registers in that mode. The samples count
+# from the mean clock arrival there, since only func times them at the pin.
+[[timing.port]]
+name = "rx_sample*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "rx_sof"
+modes = ["shift", "capture"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so scan_in and scan_out join the logic only in the layout"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["dec_rst_n", "rx_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset pin asserts at once and is released through a two-flop synchronizer of its own domain; rx_rst_n also sets the dec_clk rx reset flag"
+
+[[crossing]]
+scheme = "other"
+from = ["dec_rst_n", "rx_rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizers pass the pins straight through, so that a shifted zero cannot reset a domain; the tester holds the resets steady"
+
+# TEST CONTROL
+[[crossing]]
+scheme = "synchroniser"
+from = ["occ_trig_dec", "occ_trig_rx"]
+reason = "the capture triggers come from the tester at any time and pass a two-flop synchronizer on the OCC's own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_en"]
+reason = "each OCC samples scan_en through a two-flop synchronizer on its fast clock before it arms the pulse counter"
+
+# RXBUF WRITE POINTER
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.wr_ptr_gray*"]
+reason = "the Gray-coded RXBUF write pointer changes one bit per write and passes a two-flop synchronizer into dec_clk"
+
+# APPLY AND SNAPSHOT HANDSHAKES
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apply.req*", "u_regs.u_snapshot.req*", "u_stats.u_apply.ack*", "u_stats.u_snapshot.ack*", "u_rx_handshake.u_apply.ack*", "u_rx_handshake.u_snapshot.ack*"]
+reason = "four-phase handshakes with level request and acknowledge, each passing a two-flop synchronizer on the receiving clock"
