@@ -1,9 +1,13 @@
 include = "signoff/madura_ldec.limits.toml"
 design = "design.json"
 
+# A trial on an earlier layout names its stage: -D stage=place.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/madura_ldec.v"
-def = "build/flow/final.def"
+def = "build/flow/$stage.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -76,10 +80,17 @@ reason = "scan chains are stitched after global placement, so scan_in and scan_o
 
 # RESETS
 [[crossing]]
+scheme = "other"
+from = ["dec_rst_n", "rx_rst_n"]
+to = ["u_clk.u_occ_dec.trigger_previous", "u_clk.u_occ_dec.first_pulse", "u_clk.u_occ_dec.pulse_enable", "u_clk.u_occ_rx.trigger_previous", "u_clk.u_occ_rx.first_pulse", "u_clk.u_occ_rx.pulse_enable"]
+modes = ["func"]
+reason = "the OCC control registers are reset from the raw pin so that a reset stops the capture pulses at once; they leave reset with the trigger synchronizer low, so none of them takes a changing value"
+
+[[crossing]]
 scheme = "reset"
 from = ["dec_rst_n", "rx_rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset pin asserts at once and is released through a two-flop synchronizer of its own domain; rx_rst_n also sets the dec_clk rx reset flag"
+reason = "each reset pin asserts at once and is released through a two-flop synchronizer of its own domain; rx_rst_n also sets the dec_clk rx reset flag through one"
 
 [[crossing]]
 scheme = "other"
@@ -87,25 +98,35 @@ from = ["dec_rst_n", "rx_rst_n", "hresetn"]
 modes = ["shift", "capture"]
 reason = "in test modes the reset synchronizers pass the pins straight through, so that a shifted zero cannot reset a domain; the tester holds the resets steady"
 
-# TEST CONTROL
+# CAPTURE TRIGGERS
 [[crossing]]
 scheme = "synchroniser"
 from = ["occ_trig_dec", "occ_trig_rx"]
 reason = "the capture triggers come from the tester at any time and pass a two-flop synchronizer on the OCC's own clock"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-reason = "each OCC samples scan_en through a two-flop synchronizer on its fast clock before it arms the pulse counter"
-
 # RXBUF WRITE POINTER
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx.wr_ptr_gray*"]
+from = ["u_rx.wr_ptr_gray"]
 reason = "the Gray-coded RXBUF write pointer changes one bit per write and passes a two-flop synchronizer into dec_clk"
 
 # APPLY AND SNAPSHOT HANDSHAKES
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_apply.req*", "u_regs.u_snapshot.req*", "u_stats.u_apply.ack*", "u_stats.u_snapshot.ack*", "u_rx_handshake.u_apply.ack*", "u_rx_handshake.u_snapshot.ack*"]
+from = ["u_regs.u_apply.req", "u_regs.u_snapshot.req", "u_stats.u_apply.ack", "u_stats.u_snapshot.ack", "u_rx_handshake.u_apply.ack", "u_rx_handshake.u_snapshot.ack"]
 reason = "four-phase handshakes with level request and acknowledge, each passing a two-flop synchronizer on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apply_max_iter", "u_regs.apply_et_enable", "u_regs.apply_copy_limit", "u_regs.apply_age_limit", "u_regs.apply_fade_min"]
+reason = "the configuration to apply is held in hclk registers while the apply request is raised, and each domain loads it when its synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stats.snapshot_counters", "u_stats.snapshot_state", "u_rx_handshake.hist_held"]
+reason = "the snapshot copies are held while the acknowledge is raised, and the hclk side loads them when the synchronized acknowledges arrive"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.snapshot_clear"]
+reason = "the clear bit changes only while no snapshot request is raised and is sampled every cycle on the other side, so it is settled two cycles before the synchronized request that uses it"
