@@ -39,15 +39,26 @@ set IO_PLACER_V Metal2
 # POWER GRID
 # Metal1 rails along the rows, TopMetal1 straps over the whole block as its
 # supply pins, and Metal5 straps over each SRAM across its Metal4 pins.
+# The rails match the cells' own supply pins.
 set PDN_RAIL_WIDTH 0.44
+
+# A strap pair every 75.6 um (20 rows' height) leaves no rail more than
+# 38 um from a feed, which keeps its static drop far below 1%.
 set PDN_TOP_WIDTH 2.2
 set PDN_TOP_PITCH 75.6
 set PDN_TOP_OFFSET 13.6
+
+# At a 20 um pitch every SRAM, CHK (64 um high) included, gets at least
+# three straps of each net across both its VDD! and VDDARRAY! pins.
 set PDN_MACRO_WIDTH 1.8
 set PDN_MACRO_PITCH 20.0
 set PDN_MACRO_OFFSET 5.0
 
 # PLACEMENT
+# Signals route on Metal2 to Metal5. Metal1 holds the cell pins and rails.
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
+
+# Cells fill about 40% of the free rows, and a target of 0.6 keeps them
+# near their macros while leaving room for repair and the clock tree.
 set PLACE_DENSITY 0.60
