@@ -40,7 +40,7 @@ def design(folder):
         ],
         "bench": {"top": "madura_ldec_tb", "files": ["tb/madura_ldec_tb.sv"], "inc": [], "data": [], "plusargs": []},
         "spec": "doc/spec.rst",
-        "model": None,
+        "model": "model/ldec_model.py",
         "macros": macros(files),
         "platform": "ihp-sg13g2",
         "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},

@@ -88,6 +88,13 @@ reason = "the OCC control registers are reset from the raw pin so that a reset s
 
 [[crossing]]
 scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_clk.u_rx_flag_sync.stage1", "u_clk.u_rx_flag_sync.stage2"]
+modes = ["func"]
+reason = "rx_rst_n sets the dec_clk rx reset flag at once, and the flag is released through two dec_clk flops"
+
+[[crossing]]
+scheme = "reset"
 from = ["dec_rst_n", "rx_rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset pin asserts at once and is released through a two-flop synchronizer of its own domain; rx_rst_n also sets the dec_clk rx reset flag through one"
