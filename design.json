@@ -94,7 +94,7 @@
     "plusargs": []
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/ldec_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
