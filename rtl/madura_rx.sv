@@ -1,0 +1,213 @@
+// Receive unit: sample capture, fade erasure, fade histogram and RXBUF writes.
+module madura_rx (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic [2:0]   rx_sample,
+    input  logic         rx_sof,
+    input  logic [3:0]   cfg_fade_min,
+    output logic         ram_wr_en,
+    output logic [8:0]   ram_wr_addr,
+    output logic [31:0]  ram_wr_data,
+    output logic [9:0]   wr_ptr_gray,
+    output logic [255:0] hist,
+    input  logic         hist_clear
+);
+
+    localparam int DEPTH = 16;
+
+    logic [2:0]  sample_captured;
+    logic        sof_captured;
+    logic        captured_valid;
+
+    logic        sample_weak;
+    logic [15:0] run_length;
+    logic        run_full;
+    logic        in_fade;
+    logic        fade_reached;
+    logic        fade_start;
+    logic        erase_new;
+    logic        fade_end;
+
+    logic [2:0]  line_sample [DEPTH];
+    logic        line_sof    [DEPTH];
+    logic        line_erase  [DEPTH];
+    logic [4:0]  fill;
+    logic        line_valid;
+
+    logic [3:0]  llr_out;
+    logic [2:0]  position;
+    logic [9:0]  wr_ptr;
+
+    logic        hist_bump;
+    logic [3:0]  hist_bin;
+    logic [3:0]  run_bin;
+    logic [15:0] bin_counts [16];
+    logic [15:0] bin_selected;
+    logic [15:0] bin_incremented;
+
+    // CAPTURE
+    // These four registers are placed at the west pins.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_captured <= 3'd0;
+            sof_captured    <= 1'b0;
+        end else begin
+            sample_captured <= rx_sample;
+            sof_captured    <= rx_sof;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            captured_valid <= 1'b0;
+        end else begin
+            captured_valid <= 1'b1;
+        end
+    end
+
+    // FADE DETECTION
+    assign sample_weak  = (sample_captured == 3'b111) | (sample_captured == 3'b000);
+    assign run_full     = &run_length;
+    assign fade_reached = run_length >= 16'(cfg_fade_min - 4'd1);
+    assign fade_start   = captured_valid & sample_weak & ~in_fade & fade_reached;
+    assign erase_new    = sample_weak & (in_fade | fade_reached);
+    assign fade_end     = captured_valid & ~sample_weak & in_fade;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_length <= 16'd0;
+            in_fade    <= 1'b0;
+        end else if (captured_valid) begin
+            if (!sample_weak) begin
+                run_length <= 16'd0;
+            end else if (!run_full) begin
+                run_length <= run_length + 16'd1;
+            end
+            in_fade <= erase_new;
+        end
+    end
+
+    // DELAY LINE
+    // When a run becomes a fade, the weak samples before it that are still
+    // in the line are marked too. A run reaches fade_min at most 14 samples
+    // after its start, so 16 stages always hold all of them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int stage = 0; stage < DEPTH; stage++) begin
+                line_sample[stage] <= 3'd0;
+                line_sof[stage]    <= 1'b0;
+                line_erase[stage]  <= 1'b0;
+            end
+        end else begin
+            line_sample[0] <= sample_captured;
+            line_sof[0]    <= sof_captured;
+            line_erase[0]  <= captured_valid & erase_new;
+            for (int stage = 1; stage < DEPTH; stage++) begin
+                line_sample[stage] <= line_sample[stage-1];
+                line_sof[stage]    <= line_sof[stage-1];
+                line_erase[stage]  <= line_erase[stage-1] | (fade_start & (run_length >= 16'(stage)));
+            end
+        end
+    end
+
+    // The line is valid once the first captured sample reaches its end.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill <= 5'd0;
+        end else if (captured_valid && !line_valid) begin
+            fill <= fill + 5'd1;
+        end
+    end
+
+    assign line_valid = fill[4];
+
+    // PACKING
+    assign llr_out = line_erase[DEPTH-1] ? 4'd0 : {line_sample[DEPTH-1], 1'b1};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position    <= 3'd0;
+            ram_wr_data <= 32'd0;
+            ram_wr_en   <= 1'b0;
+        end else begin
+            ram_wr_en <= line_valid & (position == 3'd6);
+            if (line_valid) begin
+                ram_wr_data[4*position +: 4] <= llr_out;
+                if (position == 3'd0) begin
+                    ram_wr_data[31]    <= line_sof[DEPTH-1];
+                    ram_wr_data[30:28] <= 3'd0;
+                end else if (line_sof[DEPTH-1]) begin
+                    ram_wr_data[31]    <= 1'b1;
+                    ram_wr_data[30:28] <= position;
+                end
+                position <= (position == 3'd6) ? 3'd0 : position + 3'd1;
+            end
+        end
+    end
+
+    // WRITE POINTER
+    // The pointer advances at the clock edge that writes the word, and its
+    // Gray code follows one cycle later, so the reader never sees a word
+    // before the macro holds it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_ptr      <= 10'd0;
+            wr_ptr_gray <= 10'd0;
+        end else begin
+            if (ram_wr_en) begin
+                wr_ptr <= wr_ptr + 10'd1;
+            end
+            wr_ptr_gray <= wr_ptr ^ (wr_ptr >> 1);
+        end
+    end
+
+    assign ram_wr_addr = wr_ptr[8:0];
+
+    // HISTOGRAM
+    always_comb begin
+        run_bin = 4'd0;
+        for (int bit_index = 1; bit_index < 16; bit_index++) begin
+            if (run_length[bit_index]) begin
+                run_bin = 4'(bit_index);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_bump <= 1'b0;
+            hist_bin  <= 4'd0;
+        end else begin
+            hist_bump <= fade_end;
+            hist_bin  <= run_bin;
+        end
+    end
+
+    assign bin_selected    = bin_counts[hist_bin];
+    assign bin_incremented = (&bin_selected) ? bin_selected : bin_selected + 16'd1;
+
+    // A clear keeps an event of the same cycle, so that a snapshot with
+    // clear loses no fade.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int bin = 0; bin < 16; bin++) begin
+                bin_counts[bin] <= 16'd0;
+            end
+        end else begin
+            for (int bin = 0; bin < 16; bin++) begin
+                if (hist_clear) begin
+                    bin_counts[bin] <= (hist_bump && hist_bin == 4'(bin)) ? 16'd1 : 16'd0;
+                end else if (hist_bump && hist_bin == 4'(bin)) begin
+                    bin_counts[bin] <= bin_incremented;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int bin = 0; bin < 16; bin++) begin
+            hist[16*bin +: 16] = bin_counts[bin];
+        end
+    end
+
+endmodule

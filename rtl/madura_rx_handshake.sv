@@ -1,0 +1,67 @@
+// Receive-domain side of the apply and snapshot handshakes.
+module madura_rx_handshake (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         apply_req,
+    input  logic [3:0]   apply_fade_min,   // held while apply_req is high
+    output logic         apply_ack,
+    input  logic         snapshot_req,
+    input  logic         snapshot_clear,   // held while snapshot_req is high
+    output logic         snapshot_ack,
+    input  logic [255:0] hist,
+    output logic [255:0] hist_held,
+    output logic         hist_clear,
+    output logic [3:0]   cfg_fade_min
+);
+
+    logic apply_take;
+    logic snapshot_take;
+    logic clear_held;
+
+    // APPLY
+    madura_handshake_target u_apply (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .req   (apply_req),
+        .ack   (apply_ack),
+        .take  (apply_take)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_fade_min <= 4'd6;
+        end else if (apply_take) begin
+            cfg_fade_min <= apply_fade_min;
+        end
+    end
+
+    // SNAPSHOT
+    madura_handshake_target u_snapshot (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .req   (snapshot_req),
+        .ack   (snapshot_ack),
+        .take  (snapshot_take)
+    );
+
+    // The clear bit is sampled every cycle. It only changes while the
+    // request is low, so it is settled by the time the request arrives.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_held <= 1'b0;
+        end else begin
+            clear_held <= snapshot_clear;
+        end
+    end
+
+    assign hist_clear = snapshot_take & clear_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_held <= 256'd0;
+        end else if (snapshot_take) begin
+            hist_held <= hist;
+        end
+    end
+
+endmodule
