@@ -36,7 +36,15 @@ set die_height [expr {$core_height + 2 * $y0}]
 initialize_floorplan -site $PLACE_SITE \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $x0 $y0 [expr {$x0 + $core_width}] [expr {$y0 + $core_height}]]
-source $PLATFORM_DIR/make_tracks.tcl
+
+# TRACKS
+# Signal tracks follow the cells' grid: one site across and a ninth of a
+# row up, which is each layer's own pitch in its direction.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch [expr {$row_height / 9}]
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 # MACROS
 proc macros_of {master_name} {
