@@ -3,7 +3,6 @@ set parameters [lrange $argv 2 end]
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 file mkdir $out_dir
 
 # DESIGN
@@ -37,7 +36,7 @@ foreach macro $macros {
 }
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
-set_thread_count $threads
+set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 
 # SETTINGS
 # Registers keep their names, values and polarity, so that the check of
