@@ -85,6 +85,12 @@ if {[llength $faults]} {
 }
 report_design_area
 
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $flow_dir/reports/place_timing.rpt
+report_tns >> $flow_dir/reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $flow_dir/reports/place_timing.rpt
+
 write_db $flow_dir/place.odb
 write_def $flow_dir/place.def
 write_verilog $flow_dir/place.v
