@@ -5,7 +5,7 @@ THREADS ?= 4
 DESIGN ?= design.json
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
-EQUIV_DIR ?= build/eqcheck
+EQUIV_DIR ?= $(FLOW_DIR)/equivalence
 SIGNOFF_CONFIG := signoff/madura_ldec.toml
 
 RTL := $(wildcard rtl/*.sv)
