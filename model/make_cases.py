@@ -20,6 +20,8 @@ WORKLOAD_NOISE = 1.8
 CLEAN_NOISE = 0.5
 HEAVY_NOISE = 2.8
 MIXED_SAMPLES = 26000
+MIXED_DECODE_CYCLES = max(timing.decode_cycles(5) for timing in model.TIMING_VARIANTS)
+MIXED_COPY_MARGIN = 3000
 DRAIN_MARGIN = 3000
 
 FLAG_FIGURES = 1
@@ -333,6 +335,7 @@ def copies():
     case.block([(4, 1), (1, 0)], noise=CLEAN_NOISE)
     case.block([(10, 1), (11, 1), (12, 1), (13, 1)], noise=HEAVY_NOISE)
     case.block([(14, 1), (13, 0), (15, 1), (16, 1)], noise=CLEAN_NOISE)
+    case.idle(1000)
     case.block([(10, 0), (11, 0)], noise=[CLEAN_NOISE, "garbage"])
     case.idle(2000)
     case.block([(12, 1)], noise=CLEAN_NOISE)
@@ -349,6 +352,7 @@ def fades():
                fades=[(200, 156), (body + 100, 12), (body + 900, 40), (body + 2000, 8)])
     case.block([(5, 1), (6, 1), (7, 1), (8, 1)], noise=1.0, fades=[(body, 4 * model.CODE_BITS)])
     case.block([(9, 1), (10, 1), (11, 1), (12, 1)], noise=1.0, fades=[(body + 1000, 120)])
+    case.idle(1000)
     case.block([(5, 0), (6, 0), (7, 0), (8, 0)], noise=1.0)
     case.finish()
     return case
@@ -433,7 +437,7 @@ def budget():
 
     # D = 16, every codeword fails: two are held, the rest released.
     case.block([(index, 1) for index in range(16)], noise="garbage")
-    case.idle(3400)
+    case.idle(4400)
 
     # Held codewords up to the D = 1 budget of 20.
     tag = 20
@@ -444,18 +448,22 @@ def budget():
         case.block([(tag, 1)], noise="garbage")
         tag += 1
 
-    # With 20 held, a new codeword still decodes and a failed one is released.
+    # With 20 held, a new codeword still decodes.
     case.block([(tag, 1)], noise=CLEAN_NOISE)
     case.idle(700)
-    case.block([(tag + 1, 1)], noise="garbage")
+
+    # The budget follows the depth of the last header, so 20 held codewords
+    # leave too few pages for D = 2. Entry 0 is dropped at page group 4, and
+    # entry 1 fails and is released.
+    case.block([(tag + 1, 1), (tag + 2, 1)], noise=[CLEAN_NOISE, "garbage"])
     case.idle(500)
 
     # Every held codeword ages out at one header while the stream is blocked.
-    start = case.block([(tag + 2, 1)], noise=CLEAN_NOISE)
+    start = case.block([(tag + 3, 1)], noise=CLEAN_NOISE)
     case.event(start + model.HEADER_SAMPLES + model.CODE_BITS - 200, model.EVENT_OUT_READY, 9000)
     case.event(case.body_line(start, 1, 0.5), model.EVENT_APPLY, dec_config(max_iter=1, age_limit=0))
     case.idle(800)
-    case.block([(tag + 3, 1)], noise=CLEAN_NOISE)
+    case.block([(tag + 4, 1)], noise=CLEAN_NOISE)
     case.finish()
     return case
 
@@ -483,7 +491,8 @@ def random_mix(seed):
         depth = rng.choice((1, 2, 3, 4, 6, 8))
         entries = []
         noises = []
-        ready = [item for item in pending if item[1] + 3000 < model.line_time(len(case.lines) + model.HEADER_SAMPLES)]
+        header_time = model.line_time(len(case.lines) + model.HEADER_SAMPLES)
+        ready = [item for item in pending if item[1] + MIXED_COPY_MARGIN < header_time]
         for _index in range(depth):
             if ready and rng.random() < 0.5:
                 copy_tag = ready.pop(0)[0]
@@ -508,7 +517,7 @@ def random_mix(seed):
         start = case.block(entries, noise=noises, fades=fades)
         end_time = model.line_time(start + model.HEADER_SAMPLES + model.CODE_BITS * depth)
         for tag_entry, _first in entries:
-            decoder_free = max(decoder_free, end_time) + 1500
+            decoder_free = max(decoder_free, end_time) + MIXED_DECODE_CYCLES
             finish[tag_entry] = decoder_free
         for item in pending:
             if item[1] is None:

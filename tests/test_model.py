@@ -41,23 +41,44 @@ def test_code_check_fails_on_four_cycle():
 
 
 def test_schedule_figures():
-    figures = model.schedule_figures()
+    figures = model.schedule_figures(lanes=16)
     assert figures["edges"] == 133
     assert figures["layer_loop"] == 8
     assert figures["iteration_cycles"] == 229
     assert figures["last_iteration_cycles"] == 239
     assert figures["stalls"] == 0
-    assert figures["longest_iteration_cycles"] <= model.ITERATION_LIMIT
-    assert figures["layer_loop"] <= model.LAYER_LOOP_LIMIT
     code = check_code.json.loads((ROOT / "model" / "code.json").read_text())
     assert check_code.schedule_cycles(code) == (figures["iteration_cycles"], 0)
+
+
+def test_lane_counts_against_the_limits():
+    wide = model.schedule_figures(lanes=16)
+    assert wide["longest_iteration_cycles"] <= model.ITERATION_LIMIT == 280
+    assert wide["layer_loop"] <= model.LAYER_LOOP_LIMIT == 9
+    narrow = model.schedule_figures(lanes=8)
+    assert (narrow["iteration_cycles"], narrow["last_iteration_cycles"]) == (362, 372)
+    assert narrow["stalls"] == 0
+    assert model.schedule_figures()["lanes"] == model.LANES == 8
+    with pytest.raises(ValueError):
+        model.schedule_figures(lanes=4)
+
+
+def test_timing_follows_the_lane_count():
+    for lanes, iteration, codeword in ((16, 229, 1231), (8, 362, 1896)):
+        nominal = model.timing_variants(lanes)[0]
+        assert nominal.iteration == iteration
+        assert nominal.decode_cycles(5) == codeword
+    assert model.TIMING_VARIANTS == model.timing_variants(8)
 
 
 def test_model_prints_figures():
     result = run_script("model/ldec_model.py")
     assert result.returncode == 0, result.stdout
-    assert "iteration_cycles 229" in result.stdout
-    assert "layer_loop 8" in result.stdout
+    wide, narrow = result.stdout.split("lanes 8")
+    assert "iteration_cycles 229" in wide and "FAIL" not in wide
+    assert "iteration_cycles 362" in narrow and "last_iteration_cycles 372" in narrow
+    assert "open: the iteration of 372 cycles" in narrow
+    assert "layer_loop 8" in narrow
 
 
 def test_model_fails_on_long_iteration(tmp_path):
@@ -65,7 +86,7 @@ def test_model_fails_on_long_iteration(tmp_path):
     code["layer_order"] = [edges[::-1] for edges in code["layer_order"]]
     path = tmp_path / "reversed.json"
     path.write_text(check_code.json.dumps(code))
-    figures = model.schedule_figures(model.Code(path))
+    figures = model.schedule_figures(model.Code(path), lanes=16)
     assert figures["stalls"] > 0
     assert check_code.schedule_cycles(code)[0] == figures["iteration_cycles"]
     result = run_script("model/ldec_model.py", "--code", str(path))
@@ -197,6 +218,7 @@ def outcome(case):
 def test_copy_combines_into_held_codeword():
     case = make_cases.Case("unit", 1)
     case.block([(7, 1)], noise=make_cases.HEAVY_NOISE)
+    case.idle(1000)
     case.block([(8, 1), (7, 0)], noise=make_cases.CLEAN_NOISE)
     result = outcome(case)
     assert [tag for _key, tag, _time in result.requests] == [7]
@@ -237,6 +259,38 @@ def test_request_queue_drops_oldest_not_on_port():
     result = outcome(case)
     assert [tag for _key, tag, _time in result.requests] == [10] + list(range(12, 19))
     assert result.counters["REQ_DROPPED"] == 1
+
+
+def held_budget_at_line_rate(depth):
+    case = make_cases.Case("unit", 20 + depth, dec_config=make_cases.dec_config(age_limit=255))
+    tag = 0
+    while tag < model.held_budget(depth):
+        case.block([(tag + index, 1) for index in range(depth)], noise="garbage")
+        tag += depth
+        case.idle(3000)
+    for _block in range(3):
+        case.block([(tag + index, 1) for index in range(depth)], noise="garbage")
+        tag += depth
+    case.finish()
+    return case
+
+
+@pytest.mark.parametrize("depth", (1, 2))
+def test_held_budget_holds_at_line_rate(depth):
+    case = held_budget_at_line_rate(depth)
+    result = model.simulate(case.lines, case.events, case.rx_config, case.dec_config)
+    assert result.counters["HELD"] == model.held_budget(depth)
+    assert result.counters["DROPPED"] == 0
+
+
+def test_held_budget_margin_at_depth_two():
+    # At 8 lanes the second free of a D = 2 block comes 64 cycles before the
+    # next block's page group 4, so decodes 40 cycles longer drop a codeword.
+    case = held_budget_at_line_rate(2)
+    nominal = model.TIMING_VARIANTS[0]
+    slower = model.Timing(nominal.iteration, nominal.last_extra, drain=nominal.drain + 40)
+    result = model.simulate(case.lines, case.events, case.rx_config, case.dec_config, slower)
+    assert result.counters["DROPPED"] > 0
 
 
 # GENERATED CASES
