@@ -38,6 +38,8 @@ module madura_ldec (
     input  logic         occ_trig_rx
 );
 
+    localparam int LANES = 8;   // fixed by the first synthesis
+
     // CLOCKS AND RESETS
     logic dec_clk_root;
     logic rx_clk_root;
@@ -169,6 +171,7 @@ module madura_ldec (
     madura_rx u_rx (
         .clk          (rx_clk_root),
         .rst_n        (rx_rst_n_sync),
+        .reset_pin    (rx_rst_n),
         .rx_sample    (rx_sample),
         .rx_sof       (rx_sof),
         .cfg_fade_min (cfg_fade_min),
@@ -272,7 +275,9 @@ module madura_ldec (
     );
 
     // DECODER
-    madura_dec u_dec (
+    madura_dec #(
+        .LANES (LANES)
+    ) u_dec (
         .clk              (dec_clk_root),
         .rst_n            (dec_rst_n_sync),
         .cfg_max_iter     (cfg_max_iter),
@@ -381,6 +386,7 @@ module madura_ldec (
     madura_regs u_regs (
         .clk               (hclk_root),
         .rst_n             (hresetn_sync),
+        .reset_pin         (hresetn),
         .ahb_hsel          (ahb_hsel),
         .ahb_haddr         (ahb_haddr),
         .ahb_htrans        (ahb_htrans),

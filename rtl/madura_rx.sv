@@ -2,6 +2,7 @@
 module madura_rx (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         reset_pin,      // rx_rst_n before its synchronizer
     input  logic [2:0]   rx_sample,
     input  logic         rx_sof,
     input  logic [3:0]   cfg_fade_min,
@@ -18,6 +19,9 @@ module madura_rx (
     logic [2:0]  sample_captured;
     logic        sof_captured;
     logic        captured_valid;
+    logic [2:0]  sample_staged;
+    logic        sof_staged;
+    logic        staged_valid;
 
     logic        sample_weak;
     logic [15:0] run_length;
@@ -46,38 +50,41 @@ module madura_rx (
     logic [15:0] bin_incremented;
 
     // CAPTURE
-    // These four registers are placed at the west pins.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The capture and staging registers are reset by the pin itself, so that
+    // the sample of the first cycle after rx_rst_n is kept while the
+    // synchronizer still holds the rest of the unit for two cycles. The four
+    // capture registers are placed at the west pins.
+    always_ff @(posedge clk or negedge reset_pin) begin
+        if (!reset_pin) begin
             sample_captured <= 3'd0;
             sof_captured    <= 1'b0;
+            captured_valid  <= 1'b0;
+            sample_staged   <= 3'd0;
+            sof_staged      <= 1'b0;
+            staged_valid    <= 1'b0;
         end else begin
             sample_captured <= rx_sample;
             sof_captured    <= rx_sof;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            captured_valid <= 1'b0;
-        end else begin
-            captured_valid <= 1'b1;
+            captured_valid  <= 1'b1;
+            sample_staged   <= sample_captured;
+            sof_staged      <= sof_captured;
+            staged_valid    <= captured_valid;
         end
     end
 
     // FADE DETECTION
-    assign sample_weak  = (sample_captured == 3'b111) | (sample_captured == 3'b000);
+    assign sample_weak  = (sample_staged == 3'b111) | (sample_staged == 3'b000);
     assign run_full     = &run_length;
     assign fade_reached = run_length >= 16'(cfg_fade_min - 4'd1);
-    assign fade_start   = captured_valid & sample_weak & ~in_fade & fade_reached;
+    assign fade_start   = staged_valid & sample_weak & ~in_fade & fade_reached;
     assign erase_new    = sample_weak & (in_fade | fade_reached);
-    assign fade_end     = captured_valid & ~sample_weak & in_fade;
+    assign fade_end     = staged_valid & ~sample_weak & in_fade;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run_length <= 16'd0;
             in_fade    <= 1'b0;
-        end else if (captured_valid) begin
+        end else if (staged_valid) begin
             if (!sample_weak) begin
                 run_length <= 16'd0;
             end else if (!run_full) begin
@@ -99,9 +106,9 @@ module madura_rx (
                 line_erase[stage]  <= 1'b0;
             end
         end else begin
-            line_sample[0] <= sample_captured;
-            line_sof[0]    <= sof_captured;
-            line_erase[0]  <= captured_valid & erase_new;
+            line_sample[0] <= sample_staged;
+            line_sof[0]    <= sof_staged;
+            line_erase[0]  <= staged_valid & erase_new;
             for (int stage = 1; stage < DEPTH; stage++) begin
                 line_sample[stage] <= line_sample[stage-1];
                 line_sof[stage]    <= line_sof[stage-1];
@@ -114,7 +121,7 @@ module madura_rx (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fill <= 5'd0;
-        end else if (captured_valid && !line_valid) begin
+        end else if (staged_valid && !line_valid) begin
             fill <= fill + 5'd1;
         end
     end
