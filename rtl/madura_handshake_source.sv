@@ -58,7 +58,7 @@ module madura_handshake_source (
                         req   <= 1'b0;
                     end
                 end
-                default: begin
+                RELEASE: begin
                     if (all_low) begin
                         state <= IDLE;
                     end
