@@ -175,8 +175,15 @@ hresetn     4 hclk cycles       AHB slave, configuration registers, snapshot
 A reset of one domain clears that domain only. While a domain is in reset its
 ports accept nothing: ``out_valid`` and ``req_valid`` are 0 during
 ``dec_rst_n``, samples are ignored during ``rx_rst_n``, and
-``ahb_hreadyout`` is 1 with ``ahb_hresp`` 0 during ``hresetn``. The first
-transfer may come in the first cycle after the reset ends.
+``ahb_hreadyout`` is 1 with ``ahb_hresp`` 0 during ``hresetn``. A domain leaves
+reset on the second rising edge of its own clock after its pin rises, when its
+reset synchronizer releases. The AHB slave takes its first transfer in the
+cycle after that edge, so a master must leave the bus idle for the two
+``hclk`` cycles after ``hresetn`` rises. The receive unit's capture and
+staging registers are reset from the ``rx_rst_n`` pin itself, so the sample of
+the first ``rx_clk`` edge after the pin rises is kept. The decoded-stream and
+request ports show valid low until the ``dec_clk`` domain runs, and a
+handshake may complete in any cycle after that.
 
 An apply or snapshot that one side's reset interrupts completes or is dropped
 cleanly: the handshakes are four-phase with level request and acknowledge,

@@ -320,7 +320,23 @@ performance registers until cleared by a snapshot with clear.
 
 At ``LANES = 8`` each layer runs as two half-layers (lanes 0..7, then 8..15 of
 the shifted word); shifters stay 16 wide and the write-back uses the APP bit
-masks. An iteration then takes at least 2 x 133 + 12 x 9 cycles.
+masks. The second half follows the first directly, so a layer takes
+``2 d + 8`` cycles and an iteration 2 x 133 + 12 x 8 = 362 cycles (372 for
+the last, counted to the cycle after its last write-back).
+
+Lane count
+----------
+
+The lane count was fixed by the first synthesis of the whole block, as the
+plan required: the count whose netlist comes nearest the planned size of
+about 31,000 cells is used. The first synthesis gave 61,385 logic cells at
+``LANES = 16`` and 56,492 at ``LANES = 8`` (run record ``runs/synth-first.rst``),
+so the block is built with ``LANES = 8``. At 8 lanes two iterations keep up
+with the line. The throughput limits (iteration at most 280 cycles, capacity
+at least 60 Mb/s with five iterations) are written for 16 lanes and are not
+met at 8: an iteration takes 372 cycles and a five-iteration codeword about
+1,900 cycles, or about 46 Mb/s. Both stay open until the limits are rewritten
+for 8 lanes.
 
 Output
 ------

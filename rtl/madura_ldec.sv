@@ -386,7 +386,6 @@ module madura_ldec (
     madura_regs u_regs (
         .clk               (hclk_root),
         .rst_n             (hresetn_sync),
-        .reset_pin         (hresetn),
         .ahb_hsel          (ahb_hsel),
         .ahb_haddr         (ahb_haddr),
         .ahb_htrans        (ahb_htrans),

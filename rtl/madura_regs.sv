@@ -2,7 +2,6 @@
 module madura_regs (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         reset_pin,        // hresetn before its synchronizer
 
     input  logic         ahb_hsel,
     input  logic [11:0]  ahb_haddr,
@@ -123,10 +122,7 @@ module madura_regs (
         end
     end
 
-    // The synchronizer holds the slave in reset for two cycles after the pin
-    // is released. Ready stays low in those cycles, so that a transfer issued
-    // in the first cycle after the reset waits in its address phase.
-    assign ahb_hreadyout = ~error_first & (rst_n | ~reset_pin);
+    assign ahb_hreadyout = ~error_first;
     assign ahb_hresp     = error_first | error_second;
 
     // CONFIGURATION
