@@ -40,7 +40,7 @@ u_pt      hclk        two register stages on the 144-bit pass-through bus
 Every SRAM, clock gate, clock mux and synchronizer is instantiated through a
 wrapper module (``madura_sram_*``, ``madura_clock_gate``, ``madura_clock_mux``,
 ``madura_sync``, ``madura_reset_sync``). The lane count is the parameter
-``LANES`` of ``madura_dec`` (legal values 8 and 16, default 16).
+``LANES`` of ``madura_dec`` (legal values 8 and 16); the top sets it to 8 (see Lane count).
 
 Memories
 --------
@@ -294,7 +294,7 @@ A column read in cycle ``t`` is written back in cycle ``t + 8 + (d - 1)`` where
 layer loop (read of a layer's last column to write-back of its first) is 8
 cycles. The first read of the next layer is issued in the cycle after the
 write-back of the current layer's first column, so a layer takes ``d + 8``
-cycles and an iteration 133 + 12 x 8 = 229 cycles when nothing stalls. A
+cycles and, at 16 lanes, an iteration 133 + 12 x 8 = 229 cycles when nothing stalls. A
 scoreboard holds a read while the column's write-back from the previous layer
 is still pending; the generator orders each layer's edges so that the column
 shared with the previous layer comes last and the one shared with the next
