@@ -108,3 +108,6 @@ signoff: place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.log $(FLOW_DIR)/reports $(EQUIV_DIR)
+
+# OWN CHECKS
+include scripts/checks.mk

@@ -1,0 +1,118 @@
+# OWN CHECKS
+# A trial on an earlier layout names its stage: CHECK_STAGE=place.
+CHECK_DIR ?= build/checks
+CHECK_STAGE ?= final
+CHECK_DB ?= $(FLOW_DIR)/$(CHECK_STAGE).odb
+CHECK_MODES := func shift capture
+CHECK_CORNERS := slow fast
+CLOCK_PREFIX := $(CHECK_DIR)/clocks/$(CHECK_STAGE)
+
+.PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs
+
+own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff
+signoff: own-checks
+test: own-bad-inputs
+
+# CLOCK TREE
+# The tables are made again on every call, so that no check here starts a
+# build of the layout it measures.
+clock-tables:
+	mkdir -p $(CHECK_DIR)/clocks
+	for corner in $(CHECK_CORNERS); do \
+		FLOW_DIR=$(CHECK_DIR) RC_DB=$(CHECK_DB) RC_CORNER=$$corner RC_OUT=$(CLOCK_PREFIX)_$$corner.spef \
+			$(PNR_RUN) -log $(CLOCK_PREFIX)_$${corner}_rc.log scripts/extract_rc.tcl > /dev/null \
+			&& $(PNR_LOG_CHECK) $(CLOCK_PREFIX)_$${corner}_rc.log || exit 1; \
+		for mode in $(CHECK_MODES); do \
+			FLOW_DIR=$(CHECK_DIR) CLOCK_DB=$(CHECK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+				CLOCK_SDC=constraints/$$mode.sdc CLOCK_SPEF=$(CLOCK_PREFIX)_$$corner.spef CLOCK_OUT=$(CLOCK_PREFIX)_$${mode}_$$corner \
+				$(PNR_RUN) -log $(CLOCK_PREFIX)_$${mode}_$$corner.log scripts/clock_arrivals.tcl > /dev/null \
+				&& $(PNR_LOG_CHECK) $(CLOCK_PREFIX)_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+
+clock-tree: clock-tables
+	python3 scripts/check_clocks.py $(CLOCK_PREFIX) --figures $(CHECK_DIR)/clock_tree.txt
+
+clock-slew: clock-tables
+	python3 scripts/check_clock_slew.py $(CLOCK_PREFIX) --figures $(CHECK_DIR)/clock_slew.txt
+
+# SIMULATIONS
+SIMULATE = bash tools/simulate.sh
+OCC_RTL := rtl/madura_sync.sv rtl/madura_reset_sync.sv rtl/madura_clock_gate.sv rtl/madura_clock_mux.sv rtl/madura_occ.sv rtl/madura_clk.sv
+
+occ-sim:
+	mkdir -p $(CHECK_DIR)/occ
+	python3 scripts/sim_files.py tb/occ_tb.sv --only $(OCC_RTL) > $(CHECK_DIR)/occ/files.f
+	$(SIMULATE) rtl occ_tb $(CHECK_DIR)/occ/files.f $(CHECK_DIR)/occ/sim.log; \
+		python3 scripts/check_sim.py occ-sim $(CHECK_DIR)/occ/sim.log $$? --figures $(CHECK_DIR)/occ_sim.txt
+
+reset-x:
+	mkdir -p $(CHECK_DIR)/reset_x
+	python3 scripts/sim_files.py tb/reset_x_tb.sv > $(CHECK_DIR)/reset_x/files.f
+	$(SIMULATE) rtl reset_x_tb $(CHECK_DIR)/reset_x/files.f $(CHECK_DIR)/reset_x/sim.log; \
+		python3 scripts/check_sim.py reset-x $(CHECK_DIR)/reset_x/sim.log $$? --figures $(CHECK_DIR)/reset_x.txt
+
+# SCAN SHIFT
+# The bench runs only when every chain could be traced, and the judge
+# reports the trace faults otherwise.
+SCAN_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
+SCAN_DEFINITION ?= $(firstword $(wildcard $(FLOW_DIR)/scan_chains.*))
+SCAN_DIR := $(CHECK_DIR)/scan
+
+scan-shift:
+	python3 scripts/scan_shift.py prepare $(SCAN_NETLIST) $(SCAN_DIR)
+	status=none; \
+	if [ -f $(SCAN_DIR)/scan_shift_tb.sv ]; then \
+		python3 scripts/sim_files.py $(SCAN_DIR)/scan_shift_tb.sv --netlist $(SCAN_NETLIST) --cells $(SCAN_DIR)/cells.v \
+			> $(SCAN_DIR)/files.f || exit 1; \
+		$(SIMULATE) gates scan_shift_tb $(SCAN_DIR)/files.f $(SCAN_DIR)/sim.log; status=$$?; \
+	fi; \
+	python3 scripts/scan_shift.py judge $(SCAN_DIR) $(SCAN_DIR)/sim.log $$status \
+		$(if $(SCAN_DEFINITION),--definition $(SCAN_DEFINITION)) --figures $(CHECK_DIR)/scan_shift.txt
+
+# FLOORPLAN
+# The utilization range of the floorplan check allows for the port buffers
+# and repairs of placement, so it reads the placed database.
+floorplan-signoff:
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
+
+# CHECKS OF THE OWN CHECKS
+# Each bad input must be refused.
+BAD_DIR := $(CHECK_DIR)/bad
+
+own-bad-inputs:
+	mkdir -p $(BAD_DIR)
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		FLOW_DIR=$(CHECK_DIR) CLOCK_NETLIST=tests/cases/clock_tree_late.v CLOCK_TOP=clock_tree_late \
+		CLOCK_SDC=tests/cases/clock_tree_late.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+		CLOCK_OUT=$(BAD_DIR)/clock_tree_late_$${mode}_$$corner \
+		$(PNR_RUN) -log $(BAD_DIR)/clock_tree_late_$${mode}_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
+	done; done
+	! python3 scripts/check_clocks.py $(BAD_DIR)/clock_tree_late --pending /dev/null > $(BAD_DIR)/clock_tree_late.txt
+	grep -q '^FAIL  clock-skew-dec_clk-pin  2\.9' $(BAD_DIR)/clock_tree_late.txt
+	grep -q '^FAIL  clock-insertion-dec_clk-pin  2\.9' $(BAD_DIR)/clock_tree_late.txt
+	! python3 scripts/check_clock_slew.py $(BAD_DIR)/clock_tree_late --constraints tests/cases/clock_slew_tight \
+		--pending /dev/null > $(BAD_DIR)/clock_slew_tight.txt
+	grep -q '^FAIL  clock-slew-dec_clk  0\.05.*, slow in func' $(BAD_DIR)/clock_slew_tight.txt
+	python3 scripts/sim_files.py tb/occ_tb.sv --only $(OCC_RTL) --replace rtl/madura_occ.sv=tests/cases/occ_three_pulses.sv \
+		> $(BAD_DIR)/occ_three_pulses.f
+	$(SIMULATE) rtl occ_tb $(BAD_DIR)/occ_three_pulses.f $(BAD_DIR)/occ_three_pulses.log; \
+		! python3 scripts/check_sim.py occ-sim $(BAD_DIR)/occ_three_pulses.log $$? --pending /dev/null
+	grep -q 'rising edges, expected 2' $(BAD_DIR)/occ_three_pulses.log
+	python3 scripts/sim_files.py tb/reset_x_tb.sv --replace rtl/madura_request_queue.sv=tests/cases/request_queue_count_unreset.sv \
+		> $(BAD_DIR)/request_queue_count_unreset.f
+	$(SIMULATE) rtl reset_x_tb $(BAD_DIR)/request_queue_count_unreset.f $(BAD_DIR)/request_queue_count_unreset.log; \
+		! python3 scripts/check_sim.py reset-x $(BAD_DIR)/request_queue_count_unreset.log $$? --pending /dev/null
+	grep -q 'req_valid is x' $(BAD_DIR)/request_queue_count_unreset.log
+	python3 scripts/scan_shift.py prepare tests/cases/scan_chain_faults.v $(BAD_DIR)/scan
+	python3 scripts/sim_files.py $(BAD_DIR)/scan/scan_shift_tb.sv --netlist tests/cases/scan_chain_faults.v \
+		--cells $(BAD_DIR)/scan/cells.v > $(BAD_DIR)/scan/files.f
+	$(SIMULATE) gates scan_shift_tb $(BAD_DIR)/scan/files.f $(BAD_DIR)/scan/sim.log; \
+		! python3 scripts/scan_shift.py judge $(BAD_DIR)/scan $(BAD_DIR)/scan/sim.log $$? --pending /dev/null \
+		> $(BAD_DIR)/scan_chain_faults.txt
+	grep -q '^FAIL  scan-shift  chain 2 gave' $(BAD_DIR)/scan_chain_faults.txt
+	grep -q '^FAIL  scan-balance  2 to 3 scan cells' $(BAD_DIR)/scan_chain_faults.txt
+	python3 scripts/scan_shift.py prepare tests/cases/clock_tree_late.v $(BAD_DIR)/unstitched
+	! python3 scripts/scan_shift.py judge $(BAD_DIR)/unstitched $(BAD_DIR)/unstitched/sim.log none --pending /dev/null \
+		> $(BAD_DIR)/unstitched.txt
+	grep -q '^FAIL  scan-shift  scan_in\[0\] drives nothing' $(BAD_DIR)/unstitched.txt
