@@ -46,11 +46,21 @@ occ-sim:
 	$(SIMULATE) rtl occ_tb $(CHECK_DIR)/occ/files.f $(CHECK_DIR)/occ/sim.log; \
 		python3 scripts/check_sim.py occ-sim $(CHECK_DIR)/occ/sim.log $$? --figures $(CHECK_DIR)/occ_sim.txt
 
+RESET_X_NETLISTS ?= synth:$(SYNTH_DIR)/$(TOP).v $(CHECK_STAGE):$(FLOW_DIR)/$(CHECK_STAGE).v
+
 reset-x:
 	mkdir -p $(CHECK_DIR)/reset_x
-	python3 scripts/sim_files.py tb/reset_x_tb.sv > $(CHECK_DIR)/reset_x/files.f
-	$(SIMULATE) rtl reset_x_tb $(CHECK_DIR)/reset_x/files.f $(CHECK_DIR)/reset_x/sim.log; \
-		python3 scripts/check_sim.py reset-x $(CHECK_DIR)/reset_x/sim.log $$? --figures $(CHECK_DIR)/reset_x.txt
+	python3 scripts/sim_files.py tb/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	$(SIMULATE) rtl reset_x_tb $(CHECK_DIR)/reset_x/rtl.f $(CHECK_DIR)/reset_x/rtl.log; \
+		python3 scripts/check_sim.py reset-x $(CHECK_DIR)/reset_x/rtl.log $$? --figures $(CHECK_DIR)/reset_x.txt
+	for entry in $(RESET_X_NETLISTS); do \
+		name=$${entry%%:*}; \
+		netlist=$${entry#*:}; \
+		python3 scripts/sim_files.py tb/reset_x_tb.sv --netlist $$netlist > $(CHECK_DIR)/reset_x/$$name.f || exit 1; \
+		$(SIMULATE) gates reset_x_tb $(CHECK_DIR)/reset_x/$$name.f $(CHECK_DIR)/reset_x/$$name.log; \
+		python3 scripts/check_sim.py reset-x-$$name $(CHECK_DIR)/reset_x/$$name.log $$? \
+			--figures $(CHECK_DIR)/reset_x_$$name.txt || exit 1; \
+	done
 
 # SCAN SHIFT
 # The bench runs only when every chain could be traced, and the judge
@@ -74,7 +84,9 @@ scan-shift:
 # The utilization range of the floorplan check allows for the port buffers
 # and repairs of placement, so it reads the placed database.
 floorplan-signoff:
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def > $(CHECK_DIR)/floorplan.txt 2>&1; \
+		status=$$?; cat $(CHECK_DIR)/floorplan.txt; exit $$status
 
 # CHECKS OF THE OWN CHECKS
 # Each bad input must be refused.
