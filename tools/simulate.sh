@@ -19,8 +19,9 @@ case $kind in
     *) echo "simulate.sh: kind is rtl or gates, not $kind" >&2; exit 2 ;;
 esac
 
+# A run that hangs ends with status 124.
 threads=$(( ${THREADS:-4} < 4 ? ${THREADS:-4} : 4 ))
-poppy sim -f "$files" --top "$top" --seed 1 --timescale 1ns/1ps \
+timeout "${SIM_TIMEOUT:-1800}" poppy sim -f "$files" --top "$top" --seed 1 --timescale 1ns/1ps \
     --threads "$threads" --build-threads "$threads" "${words[@]}" "$@" > "$log" 2>&1
 status=$?
 tail -n 3 "$log"
