@@ -7,6 +7,9 @@ CHECK_MODES := func shift capture
 CHECK_CORNERS := slow fast
 CLOCK_PREFIX := $(CHECK_DIR)/clocks/$(CHECK_STAGE)
 
+# A run that hangs fails like one that stops on an error.
+CHECK_TIMEOUT ?= 1800
+
 .PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs
 
 own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff
@@ -20,12 +23,12 @@ clock-tables:
 	mkdir -p $(CHECK_DIR)/clocks
 	for corner in $(CHECK_CORNERS); do \
 		FLOW_DIR=$(CHECK_DIR) RC_DB=$(CHECK_DB) RC_CORNER=$$corner RC_OUT=$(CLOCK_PREFIX)_$$corner.spef \
-			$(PNR_RUN) -log $(CLOCK_PREFIX)_$${corner}_rc.log scripts/extract_rc.tcl > /dev/null \
+			timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(CLOCK_PREFIX)_$${corner}_rc.log scripts/extract_rc.tcl > /dev/null \
 			&& $(PNR_LOG_CHECK) $(CLOCK_PREFIX)_$${corner}_rc.log || exit 1; \
 		for mode in $(CHECK_MODES); do \
 			FLOW_DIR=$(CHECK_DIR) CLOCK_DB=$(CHECK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 				CLOCK_SDC=constraints/$$mode.sdc CLOCK_SPEF=$(CLOCK_PREFIX)_$$corner.spef CLOCK_OUT=$(CLOCK_PREFIX)_$${mode}_$$corner \
-				$(PNR_RUN) -log $(CLOCK_PREFIX)_$${mode}_$$corner.log scripts/clock_arrivals.tcl > /dev/null \
+				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(CLOCK_PREFIX)_$${mode}_$$corner.log scripts/clock_arrivals.tcl > /dev/null \
 				&& $(PNR_LOG_CHECK) $(CLOCK_PREFIX)_$${mode}_$$corner.log || exit 1; \
 		done; \
 	done
@@ -37,7 +40,7 @@ clock-slew: clock-tables
 	python3 scripts/check_clock_slew.py $(CLOCK_PREFIX) --figures $(CHECK_DIR)/clock_slew.txt
 
 # SIMULATIONS
-SIMULATE = bash tools/simulate.sh
+SIMULATE = SIM_TIMEOUT=$(CHECK_TIMEOUT) bash tools/simulate.sh
 OCC_RTL := rtl/madura_sync.sv rtl/madura_reset_sync.sv rtl/madura_clock_gate.sv rtl/madura_clock_mux.sv rtl/madura_occ.sv rtl/madura_clk.sv
 
 occ-sim:
@@ -98,7 +101,7 @@ own-bad-inputs:
 		FLOW_DIR=$(CHECK_DIR) CLOCK_NETLIST=tests/cases/clock_tree_late.v CLOCK_TOP=clock_tree_late \
 		CLOCK_SDC=tests/cases/clock_tree_late.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 		CLOCK_OUT=$(BAD_DIR)/clock_tree_late_$${mode}_$$corner \
-		$(PNR_RUN) -log $(BAD_DIR)/clock_tree_late_$${mode}_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
+		timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(BAD_DIR)/clock_tree_late_$${mode}_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
 	done; done
 	! python3 scripts/check_clocks.py $(BAD_DIR)/clock_tree_late --pending /dev/null > $(BAD_DIR)/clock_tree_late.txt
 	grep -q '^FAIL  clock-skew-dec_clk-pin  2\.9' $(BAD_DIR)/clock_tree_late.txt
