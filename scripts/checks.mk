@@ -20,6 +20,7 @@ test: own-bad-inputs
 # The tables are made again on every call, so that no check here starts a
 # build of the layout it measures.
 clock-tables:
+	@test -f $(CHECK_DB) || { echo "clock tree: $(CHECK_DB) does not exist"; exit 1; }
 	mkdir -p $(CHECK_DIR)/clocks
 	for corner in $(CHECK_CORNERS); do \
 		FLOW_DIR=$(CHECK_DIR) RC_DB=$(CHECK_DB) RC_CORNER=$$corner RC_OUT=$(CLOCK_PREFIX)_$$corner.spef \
