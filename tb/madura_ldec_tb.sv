@@ -1,0 +1,1595 @@
+`timescale 1ns/1ps
+
+module madura_ldec_tb;
+
+    // REGISTER MAP
+    localparam logic [11:0] ADDR_ID          = 12'h000;
+    localparam logic [11:0] ADDR_RX_CONFIG   = 12'h004;
+    localparam logic [11:0] ADDR_DEC_CONFIG  = 12'h008;
+    localparam logic [11:0] ADDR_APPLY       = 12'h00C;
+    localparam logic [11:0] ADDR_SNAPSHOT    = 12'h010;
+    localparam logic [11:0] ADDR_COUNTERS    = 12'h020;
+    localparam logic [11:0] ADDR_ABANDONED   = 12'h038;
+    localparam logic [11:0] ADDR_ITER_CYCLES = 12'h044;
+    localparam logic [11:0] ADDR_LOAD_INTVL  = 12'h048;
+    localparam logic [11:0] ADDR_STATE       = 12'h04C;
+    localparam logic [11:0] ADDR_HIST        = 12'h100;
+
+    localparam logic [31:0] ID_VALUE          = 32'h4C44_4543;
+    localparam logic [31:0] RX_CONFIG_RESET   = 32'h0000_0006;
+    localparam logic [31:0] DEC_CONFIG_RESET  = 32'h0080_0415;
+    localparam logic [31:0] RX_CONFIG_FIELDS  = 32'h0000_000F;
+    localparam logic [31:0] DEC_CONFIG_FIELDS = 32'h00FF_0F1F;
+
+    localparam int COUNTER_REGISTERS = 12;
+    localparam int HIST_BINS         = 16;
+
+    // AHB
+    localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+    localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+    localparam logic [2:0] HSIZE_WORD    = 3'd2;
+
+    localparam int AHB_OKAY  = 0;
+    localparam int AHB_ERROR = 1;
+    localparam int AHB_RESET = 2;
+    localparam int AHB_HUNG  = 3;
+
+    // CLOCKS
+    localparam real RX_PERIOD   = 20.0;
+    localparam real HCLK_PERIOD = 20.0;
+    localparam real SCAN_PERIOD = 40.0;
+    localparam real SKEW        = 1.0;      // inputs change this long after their clock edge
+
+    localparam int RESET_MIN_CYCLES = 4;
+
+    // STREAM
+    localparam int DECODED_BEATS = 19;
+
+    // Record starts trail load starts by a read of the finished slot, 48 to 181
+    // cycles depending on how many of the decoder's 133 reads an iteration fall
+    // into it, and by up to one record of 19 beats.
+    localparam int FIGURE_TOLERANCE = 133 + DECODED_BEATS;
+    localparam int ITERATION_LIMIT  = 280;
+    localparam real CAPACITY_LIMIT  = 60.0;
+
+    // CASE FILE LIMITS
+    localparam int MAX_STIM     = 1 << 18;
+    localparam int MAX_BEATS    = 1 << 16;
+    localparam int MAX_REQUESTS = 1 << 12;
+    localparam int MAX_EVENTS   = 1024;
+    localparam int META_WORDS   = 8;
+
+    // PORTS
+    logic         dec_clk = 1'b0;
+    logic         rx_clk = 1'b0;
+    logic         hclk = 1'b0;
+    logic         scan_clk = 1'b0;
+    logic         dec_rst_n = 1'b1;
+    logic         rx_rst_n = 1'b1;
+    logic         hresetn = 1'b1;
+    logic [2:0]   rx_sample = 3'd0;
+    logic         rx_sof = 1'b0;
+    logic [31:0]  out_data;
+    logic         out_valid;
+    logic         out_last;
+    logic         out_ready = 1'b1;
+    logic [7:0]   req_tag;
+    logic         req_valid;
+    logic         req_ready = 1'b1;
+    logic         ahb_hsel = 1'b0;
+    logic [11:0]  ahb_haddr = 12'h000;
+    logic [1:0]   ahb_htrans = HTRANS_IDLE;
+    logic         ahb_hwrite = 1'b0;
+    logic [2:0]   ahb_hsize = HSIZE_WORD;
+    logic [31:0]  ahb_hwdata = 32'h0;
+    logic         ahb_hready;
+    logic         ahb_hreadyout;
+    logic [31:0]  ahb_hrdata;
+    logic         ahb_hresp;
+    logic [143:0] pt_in = '0;
+    logic [143:0] pt_out;
+    logic         test_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [7:0]   scan_in = 8'h00;
+    logic [7:0]   scan_out;
+    logic         occ_trig_dec = 1'b0;
+    logic         occ_trig_rx = 1'b0;
+
+    // A single slave on the bus, so its own ready is the bus ready.
+    assign ahb_hready = ahb_hreadyout;
+
+    madura_ldec dut (
+        .dec_clk       (dec_clk),
+        .rx_clk        (rx_clk),
+        .hclk          (hclk),
+        .scan_clk      (scan_clk),
+        .dec_rst_n     (dec_rst_n),
+        .rx_rst_n      (rx_rst_n),
+        .hresetn       (hresetn),
+        .rx_sample     (rx_sample),
+        .rx_sof        (rx_sof),
+        .out_data      (out_data),
+        .out_valid     (out_valid),
+        .out_last      (out_last),
+        .out_ready     (out_ready),
+        .req_tag       (req_tag),
+        .req_valid     (req_valid),
+        .req_ready     (req_ready),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hresp     (ahb_hresp),
+        .pt_in         (pt_in),
+        .pt_out        (pt_out),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .occ_trig_dec  (occ_trig_dec),
+        .occ_trig_rx   (occ_trig_rx)
+    );
+
+    // RESULT
+    int errors = 0;
+    int notes = 0;
+    int matched_records [0:1] = '{0, 0};
+    int skipped_records = 0;
+    int matched_requests = 0;
+
+    task automatic finish_run();
+        $display("[%t] %0d errors, %0d decoded and %0d release records matched, %0d optional records absent, %0d requests matched",
+                 $realtime, errors, matched_records[0], matched_records[1], skipped_records, matched_requests);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", errors);
+        end
+        $finish;
+    endtask
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 25) begin
+            $display("[%t] ERROR: %s", $realtime, message);
+        end
+        if (errors == 60) begin
+            $display("[%t] too many errors, stopping", $realtime);
+            finish_run();
+        end
+    endtask
+
+    task automatic note(input string message);
+        notes++;
+        if (notes <= 40) begin
+            $display("[%t] note: %s", $realtime, message);
+        end
+    endtask
+
+    // CLOCK GENERATION
+    real dec_period = 8.695;
+
+    initial begin
+        $timeformat(-9, 3, " ns", 12);
+        if ($value$plusargs("period_ns=%f", dec_period)) begin
+            $display("dec_clk period %0.3f ns", dec_period);
+        end
+        forever begin
+            #(dec_period / 2.0);
+            dec_clk = ~dec_clk;
+        end
+    end
+
+    initial begin
+        #(RX_PERIOD / 4.0);
+        forever begin
+            #(RX_PERIOD / 2.0);
+            rx_clk = ~rx_clk;
+        end
+    end
+
+    initial begin
+        #(HCLK_PERIOD / 8.0);
+        forever begin
+            #(HCLK_PERIOD / 2.0);
+            hclk = ~hclk;
+        end
+    end
+
+    initial begin
+        forever begin
+            #(SCAN_PERIOD / 2.0);
+            scan_clk = ~scan_clk;
+        end
+    end
+
+    longint dec_cycle = 0;
+    longint hclk_cycle = 0;
+
+    always @(posedge dec_clk) dec_cycle <= dec_cycle + 1;
+    always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+    // CASE FILES
+    string test_name = "";
+    string case_dir = "";
+
+    logic [32:0] meta [0:META_WORDS];
+    logic [7:0]  stim [0:MAX_STIM-1];
+    logic [39:0] beats [0:MAX_BEATS-1];
+    logic [11:0] requests [0:MAX_REQUESTS-1];
+    logic [32:0] counters [0:2*COUNTER_REGISTERS];
+    logic [32:0] event_words [0:3*MAX_EVENTS];
+
+    int stim_lines = 0;
+    int beat_lines = 0;
+    int request_lines = 0;
+    int event_count = 0;
+    logic [31:0] rx_config = RX_CONFIG_RESET;
+    logic [31:0] dec_config = DEC_CONFIG_RESET;
+    logic [31:0] run_flags = 32'h0;
+    int drain_cycles = 0;
+
+    int event_line [0:MAX_EVENTS-1];
+    int event_code [0:MAX_EVENTS-1];
+    logic [31:0] event_argument [0:MAX_EVENTS-1];
+
+    int record_first [$];
+    int record_length [$];
+    bit record_optional [$];
+    bit record_release [$];
+
+    function automatic bit file_exists(input string path);
+        int fd;
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            return 1'b0;
+        end
+        $fclose(fd);
+        return 1'b1;
+    endfunction
+
+    task automatic load_case();
+        string path;
+        int count;
+
+        if (!$value$plusargs("test=%s", test_name)) begin
+            fail("no +test=NAME given");
+            finish_run();
+        end
+        if (!$value$plusargs("cases=%s", case_dir)) begin
+            case_dir = "tests/cases";
+        end
+        case_dir = {case_dir, "/", test_name};
+
+        path = {case_dir, "/meta.hex"};
+        if (!file_exists(path)) begin
+            fail({"missing case file ", path});
+            finish_run();
+        end
+        foreach (meta[i]) meta[i] = '1;
+        $readmemh(path, meta);
+        count = 0;
+        while (count <= META_WORDS && !meta[count][32]) count++;
+        if (count != META_WORDS) begin
+            fail($sformatf("%s holds %0d words, expected %0d", path, count, META_WORDS));
+            finish_run();
+        end
+
+        stim_lines = meta[0][31:0];
+        beat_lines = meta[1][31:0];
+        request_lines = meta[2][31:0];
+        rx_config = meta[3][31:0];
+        dec_config = meta[4][31:0];
+        run_flags = meta[5][31:0];
+        event_count = meta[6][31:0] / 3;
+        if (meta[6][31:0] % 3 != 0) fail($sformatf("meta.hex gives %0d event lines, not a multiple of 3", meta[6][31:0]));
+        drain_cycles = meta[7][31:0];
+        if (stim_lines > MAX_STIM || beat_lines > MAX_BEATS || request_lines > MAX_REQUESTS ||
+            event_count > MAX_EVENTS) begin
+            fail($sformatf("case %s is larger than the bench holds", test_name));
+            finish_run();
+        end
+
+        // stimulus
+        foreach (stim[i]) stim[i] = 8'hFF;
+        if (stim_lines > 0) begin
+            path = {case_dir, "/stimulus.hex"};
+            if (!file_exists(path)) fail({"missing case file ", path});
+            else $readmemh(path, stim);
+        end
+        count = 0;
+        while (count < MAX_STIM && stim[count][7:4] == 4'h0) count++;
+        if (count != stim_lines) fail($sformatf("stimulus.hex holds %0d lines, meta says %0d", count, stim_lines));
+
+        // decoded stream
+        foreach (beats[i]) beats[i] = '1;
+        if (beat_lines > 0) begin
+            path = {case_dir, "/records.hex"};
+            if (!file_exists(path)) fail({"missing case file ", path});
+            else $readmemh(path, beats);
+        end
+        count = 0;
+        while (count < MAX_BEATS && beats[count][39:35] == 5'h0) count++;
+        if (count != beat_lines) fail($sformatf("records.hex holds %0d lines, meta says %0d", count, beat_lines));
+        build_records();
+
+        // requests
+        foreach (requests[i]) requests[i] = '1;
+        if (request_lines > 0) begin
+            path = {case_dir, "/requests.hex"};
+            if (!file_exists(path)) fail({"missing case file ", path});
+            else $readmemh(path, requests);
+        end
+        count = 0;
+        while (count < MAX_REQUESTS && requests[count][11:9] == 3'h0) count++;
+        if (count != request_lines) fail($sformatf("requests.hex holds %0d lines, meta says %0d", count, request_lines));
+
+        // counters
+        foreach (counters[i]) counters[i] = '1;
+        if (run_flags[1]) begin
+            path = {case_dir, "/counters.hex"};
+            if (!file_exists(path)) fail({"missing case file ", path});
+            else $readmemh(path, counters);
+            count = 0;
+            while (count <= 2 * COUNTER_REGISTERS && !counters[count][32]) count++;
+            if (count != 2 * COUNTER_REGISTERS) fail($sformatf("counters.hex holds %0d lines, expected %0d", count, 2 * COUNTER_REGISTERS));
+        end
+
+        // events
+        foreach (event_words[i]) event_words[i] = '1;
+        if (event_count > 0) begin
+            path = {case_dir, "/events.hex"};
+            if (!file_exists(path)) fail({"missing case file ", path});
+            else $readmemh(path, event_words);
+            count = 0;
+            while (count <= 3 * MAX_EVENTS && !event_words[count][32]) count++;
+            if (count != 3 * event_count) fail($sformatf("events.hex holds %0d lines, meta says %0d", count, 3 * event_count));
+            sort_events();
+        end
+        if (event_count > 0 && !run_flags[2]) note("events.hex is given but flag bit 2 is clear; the events are applied");
+
+        $display("case %s: %0d samples, %0d beats in %0d records, %0d requests, %0d events, RX_CONFIG %08h, DEC_CONFIG %08h, flags %0h, drain %0d",
+                 test_name, stim_lines, beat_lines, record_first.size(), request_lines, event_count,
+                 rx_config, dec_config, run_flags, drain_cycles);
+    endtask
+
+    task automatic build_records();
+        int line;
+        int first;
+        int length;
+        bit optional;
+        bit release_record;
+
+        line = 0;
+        while (line < beat_lines) begin
+            first = line;
+            while (line < beat_lines && !beats[line][32]) line++;
+            if (line == beat_lines) begin
+                fail("records.hex: the last record has no out_last");
+                return;
+            end
+            line++;
+            length = line - first;
+            optional = beats[first][33];
+            release_record = beats[first][34];
+            for (int b = first; b < line; b++) begin
+                if (beats[b][33] != optional || beats[b][34] != release_record) begin
+                    fail($sformatf("records.hex line %0d: flags differ within a record", b));
+                end
+            end
+            if (release_record && (length != 1 || beats[first][9])) begin
+                fail($sformatf("records.hex line %0d: a release record is one beat with status bit 9 clear", first));
+            end
+            if (!release_record && (length != DECODED_BEATS || !beats[first][9])) begin
+                fail($sformatf("records.hex line %0d: a decoded record is %0d beats with status bit 9 set", first, DECODED_BEATS));
+            end
+            record_first.push_back(first);
+            record_length.push_back(length);
+            record_optional.push_back(optional);
+            record_release.push_back(release_record);
+        end
+    endtask
+
+    task automatic sort_events();
+        int key_line;
+        int key_code;
+        logic [31:0] key_argument;
+        int j;
+
+        for (int i = 0; i < event_count; i++) begin
+            event_line[i] = event_words[3 * i][31:0];
+            event_code[i] = event_words[3 * i + 1][31:0];
+            event_argument[i] = event_words[3 * i + 2][31:0];
+        end
+        for (int i = 1; i < event_count; i++) begin
+            key_line = event_line[i];
+            key_code = event_code[i];
+            key_argument = event_argument[i];
+            j = i - 1;
+            while (j >= 0 && event_line[j] > key_line) begin
+                event_line[j + 1] = event_line[j];
+                event_code[j + 1] = event_code[j];
+                event_argument[j + 1] = event_argument[j];
+                j--;
+            end
+            event_line[j + 1] = key_line;
+            event_code[j + 1] = key_code;
+            event_argument[j + 1] = key_argument;
+        end
+    endtask
+
+    // RESET DRIVERS
+    int dec_reset_holds = 0;
+    int rx_reset_holds = 0;
+    int h_reset_holds = 0;
+    bit ahb_reserved = 1'b0;
+    bit ahb_busy = 1'b0;
+    logic [31:0] shadow_rx_config = RX_CONFIG_RESET;
+    logic [31:0] shadow_dec_config = DEC_CONFIG_RESET;
+
+    task automatic dec_reset(input int cycles);
+        @(posedge dec_clk);
+        #(SKEW);
+        dec_reset_holds++;
+        dec_rst_n = 1'b0;
+        repeat (cycles) @(posedge dec_clk);
+        #(SKEW);
+        dec_reset_holds--;
+        if (dec_reset_holds == 0) dec_rst_n = 1'b1;
+    endtask
+
+    // Called at an rx_clk edge plus SKEW, so that a stimulus line and the
+    // reset start together.
+    task automatic rx_reset_now(input int cycles);
+        rx_reset_holds++;
+        rx_rst_n = 1'b0;
+        repeat (cycles) @(posedge rx_clk);
+        #(SKEW);
+        rx_reset_holds--;
+        if (rx_reset_holds == 0) rx_rst_n = 1'b1;
+    endtask
+
+    task automatic rx_reset(input int cycles);
+        @(posedge rx_clk);
+        #(SKEW);
+        rx_reset_now(cycles);
+    endtask
+
+    // The bus is reserved from assertion until the read that follows the
+    // release, which is issued in the first cycle after the reset ends.
+    task automatic h_reset(input int cycles, input bit read_after);
+        logic [31:0] data;
+        int status;
+
+        @(posedge hclk);
+        #(SKEW);
+        h_reset_holds++;
+        ahb_reserved = 1'b1;
+        hresetn = 1'b0;
+        shadow_rx_config = RX_CONFIG_RESET;
+        shadow_dec_config = DEC_CONFIG_RESET;
+        ahb_idle();
+        repeat (cycles) @(posedge hclk);
+        #(SKEW);
+        h_reset_holds--;
+        if (h_reset_holds == 0) begin
+            hresetn = 1'b1;
+            if (read_after) begin
+                ahb_address(1'b0, ADDR_ID, HSIZE_WORD);
+                ahb_complete(1'b0, 32'h0, data, status);
+                if (status != AHB_OKAY || data !== ID_VALUE) begin
+                    fail($sformatf("read of ID in the first cycle after hresetn: status %0d, data %08h", status, data));
+                end
+            end
+            ahb_reserved = 1'b0;
+        end
+    endtask
+
+    task automatic all_reset(input int length_ns);
+        int dec_cycles;
+        int rx_cycles;
+        int h_cycles;
+
+        dec_cycles = int'($ceil(real'(length_ns) / dec_period));
+        rx_cycles = int'($ceil(real'(length_ns) / RX_PERIOD));
+        h_cycles = int'($ceil(real'(length_ns) / HCLK_PERIOD));
+        fork
+            dec_reset(dec_cycles);
+            rx_reset_now(rx_cycles);
+            h_reset(h_cycles, 1'b1);
+        join
+    endtask
+
+    // AHB MASTER
+    task automatic ahb_idle();
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+        ahb_hwrite = 1'b0;
+    endtask
+
+    task automatic ahb_address(input logic write, input logic [11:0] address, input logic [2:0] size);
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_hwrite = write;
+        ahb_haddr = address;
+        ahb_hsize = size;
+    endtask
+
+    // Entered with the address phase on the bus, at a clock edge plus SKEW.
+    // Returns in the middle of the last data-phase cycle.
+    task automatic ahb_complete(input logic write, input logic [31:0] write_data,
+                                output logic [31:0] read_data, output int status);
+        int waits;
+
+        read_data = 32'h0;
+        status = AHB_HUNG;
+        waits = 0;
+
+        // address phase
+        forever begin
+            @(negedge hclk);
+            if (hresetn !== 1'b1) begin
+                ahb_idle();
+                status = AHB_RESET;
+                return;
+            end
+            if (ahb_hreadyout === 1'b1) break;
+            waits++;
+            if (waits > 64) begin
+                fail($sformatf("ahb_hreadyout low for %0d cycles before an address phase", waits));
+                ahb_idle();
+                return;
+            end
+        end
+        @(posedge hclk);
+        #(SKEW);
+        ahb_idle();
+        if (write) ahb_hwdata = write_data;
+
+        // data phase
+        waits = 0;
+        forever begin
+            @(negedge hclk);
+            if (hresetn !== 1'b1) begin
+                status = AHB_RESET;
+                return;
+            end
+            if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+                read_data = ahb_hrdata;
+                status = AHB_OKAY;
+                return;
+            end
+            if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+                @(negedge hclk);
+                if (hresetn !== 1'b1) begin
+                    status = AHB_RESET;
+                    return;
+                end
+                if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1) begin
+                    fail($sformatf("second cycle of an ERROR response to %03h has hreadyout %b hresp %b",
+                                   ahb_haddr, ahb_hreadyout, ahb_hresp));
+                end
+                status = AHB_ERROR;
+                return;
+            end
+            if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0) begin
+                if (waits == 0) fail($sformatf("wait state in a transfer to %03h", ahb_haddr));
+                waits++;
+                if (waits > 64) begin
+                    fail($sformatf("transfer to %03h never completed", ahb_haddr));
+                    return;
+                end
+            end else begin
+                fail($sformatf("bad response to %03h: hreadyout %b hresp %b", ahb_haddr, ahb_hreadyout, ahb_hresp));
+                status = AHB_HUNG;
+                return;
+            end
+        end
+    endtask
+
+    task automatic ahb_acquire();
+        while (ahb_busy || ahb_reserved || hresetn !== 1'b1) @(posedge hclk);
+        ahb_busy = 1'b1;
+    endtask
+
+    task automatic ahb_release();
+        ahb_busy = 1'b0;
+    endtask
+
+    task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                input logic [2:0] size, output logic [31:0] read_data, output int status);
+        ahb_acquire();
+        @(posedge hclk);
+        #(SKEW);
+        ahb_address(write, address, size);
+        ahb_complete(write, write_data, read_data, status);
+        if (write && status == AHB_OKAY && size == HSIZE_WORD) begin
+            if (address == ADDR_RX_CONFIG) shadow_rx_config = write_data;
+            if (address == ADDR_DEC_CONFIG) shadow_dec_config = write_data;
+        end
+        ahb_release();
+    endtask
+
+    task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output int status);
+        ahb_transfer(1'b0, address, 32'h0, HSIZE_WORD, data, status);
+    endtask
+
+    task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output int status);
+        logic [31:0] unused;
+        ahb_transfer(1'b1, address, data, HSIZE_WORD, unused, status);
+    endtask
+
+    function automatic string pick(input bit condition, input string when_true, input string when_false);
+        return condition ? when_true : when_false;
+    endfunction
+
+    function automatic string status_name(input int status);
+        case (status)
+            AHB_OKAY:  return "OKAY";
+            AHB_ERROR: return "ERROR";
+            AHB_RESET: return "reset";
+            default:   return "hung";
+        endcase
+    endfunction
+
+    task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                               input string what);
+        logic [31:0] data;
+        int status;
+        ahb_read(address, data, status);
+        if (status == AHB_RESET) begin
+            note($sformatf("%s: read of %03h cut by hresetn", what, address));
+        end else if (status != AHB_OKAY) begin
+            fail($sformatf("%s: read of %03h got %s", what, address, status_name(status)));
+        end else if (((data ^ expected) & mask) != 32'h0 || $isunknown(data & mask)) begin
+            fail($sformatf("%s: %03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
+        end
+    endtask
+
+    task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input int expected_status,
+                                input string what);
+        int status;
+        ahb_write(address, data, status);
+        if (status == AHB_RESET) begin
+            note($sformatf("%s: write to %03h cut by hresetn", what, address));
+        end else if (status != expected_status) begin
+            fail($sformatf("%s: write of %08h to %03h got %s, expected %s", what, data, address,
+                           status_name(status), status_name(expected_status)));
+        end
+    endtask
+
+    task automatic expect_sized(input logic write, input logic [11:0] address, input logic [2:0] size,
+                                input string what);
+        logic [31:0] data;
+        int status;
+        ahb_transfer(write, address, 32'hFFFF_FFFF, size, data, status);
+        if (status != AHB_ERROR) begin
+            fail($sformatf("%s: %s of %03h with hsize %0d got %s, expected ERROR", what,
+                           pick(write, "write", "read"), address, size, status_name(status)));
+        end
+    endtask
+
+    // Polls bit 0 of APPLY or SNAPSHOT until it clears.
+    task automatic wait_idle(input logic [11:0] address, input int limit_cycles, input string what,
+                             output int cycles, output bit done);
+        logic [31:0] data;
+        int status;
+        longint start;
+
+        start = hclk_cycle;
+        done = 1'b0;
+        cycles = 0;
+        while (hclk_cycle - start < limit_cycles) begin
+            ahb_read(address, data, status);
+            if (status == AHB_OKAY && data[0] === 1'b0) begin
+                done = 1'b1;
+                break;
+            end
+            if (status == AHB_ERROR) fail($sformatf("%s: read of %03h got ERROR", what, address));
+        end
+        cycles = int'(hclk_cycle - start);
+        if (!done) fail($sformatf("%s: %03h bit 0 still set after %0d hclk cycles", what, address, cycles));
+    endtask
+
+    task automatic apply_config(input logic [31:0] rx_value, input logic [31:0] dec_value, input string what);
+        int cycles;
+        bit done;
+        expect_write(ADDR_RX_CONFIG, rx_value, AHB_OKAY, what);
+        expect_write(ADDR_DEC_CONFIG, dec_value, AHB_OKAY, what);
+        expect_write(ADDR_APPLY, 32'h1, AHB_OKAY, what);
+        wait_idle(ADDR_APPLY, 4000, what, cycles, done);
+    endtask
+
+    task automatic take_snapshot(input bit clear, input string what);
+        int cycles;
+        bit done;
+        expect_write(ADDR_SNAPSHOT, clear ? 32'h3 : 32'h1, AHB_OKAY, what);
+        wait_idle(ADDR_SNAPSHOT, 4000, what, cycles, done);
+    endtask
+
+    function automatic logic [31:0] rx_readback(input logic [31:0] value);
+        logic [3:0] fade_min;
+        fade_min = value[3:0] < 4'd2 ? 4'd2 : value[3:0];
+        return {28'h0, fade_min};
+    endfunction
+
+    function automatic logic [31:0] dec_readback(input logic [31:0] value);
+        logic [31:0] result;
+        result = value & DEC_CONFIG_FIELDS;
+        if (result[3:0] == 4'd0) result[3:0] = 4'd1;
+        return result;
+    endfunction
+
+    // STREAM CHECKER
+    logic [32:0] got [0:DECODED_BEATS-1];
+    int got_count = 0;
+    int got_length = 0;
+    int next_record [0:1] = '{0, 0};
+    int next_request = 0;
+    longint decoded_starts [$];
+
+    bit out_waiting = 1'b0;
+    logic [32:0] out_held = '0;
+    bit req_waiting = 1'b0;
+    logic [7:0] req_held = 8'h0;
+    bit dec_checks = 1'b0;
+
+    function automatic string status_text(input logic [31:0] status);
+        return $sformatf("%08h (tag %0d, %s, data %0d, iterations %0d, copies %0d, reason %0d)", status,
+                         status[7:0], pick(status[8], "decoded", "uncorrected"), status[9], status[13:10],
+                         status[17:14], status[19:18]);
+    endfunction
+
+    function automatic bit record_matches(input int index);
+        if (record_length[index] != got_count) return 1'b0;
+        for (int b = 0; b < got_count; b++) begin
+            if (beats[record_first[index] + b][32:0] !== got[b]) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    task automatic report_mismatch(input int kind, input int index);
+        int first;
+        $display("    got      status %s, %0d beats", status_text(got[0][31:0]), got_count);
+        if (index >= record_first.size()) begin
+            $display("    expected no further %s record", pick(kind != 0, "release", "decoded"));
+            return;
+        end
+        first = record_first[index];
+        $display("    expected status %s, %0d beats%s (records.hex line %0d)", status_text(beats[first][31:0]),
+                 record_length[index], pick(record_optional[index], ", optional", ""), first + 1);
+        for (int b = 0; b < got_count && b < record_length[index]; b++) begin
+            if (beats[first + b][32:0] !== got[b]) begin
+                $display("    first difference at beat %0d: got %09h, expected %09h", b, got[b], beats[first + b][32:0]);
+                break;
+            end
+        end
+    endtask
+
+    task automatic take_record();
+        int kind;
+        int index;
+        int found;
+
+        kind = got[0][9] ? 0 : 1;
+        index = next_record[kind];
+        found = -1;
+        while (index < record_first.size()) begin
+            if (record_release[index] == kind[0]) begin
+                if (record_matches(index)) begin
+                    found = index;
+                    break;
+                end
+                if (!record_optional[index]) break;
+            end
+            index++;
+        end
+
+        if (found < 0) begin
+            fail($sformatf("%s record %0d does not match", pick(kind != 0, "release", "decoded"), matched_records[kind]));
+            index = next_record[kind];
+            while (index < record_first.size() && record_release[index] != kind[0]) index++;
+            report_mismatch(kind, index);
+            return;
+        end
+
+        for (int i = next_record[kind]; i < found; i++) begin
+            if (record_release[i] == kind[0]) skipped_records++;
+        end
+        next_record[kind] = found + 1;
+        matched_records[kind]++;
+    endtask
+
+    task automatic take_request(input logic [7:0] tag);
+        int index;
+        index = next_request;
+        while (index < request_lines) begin
+            if (requests[index][7:0] == tag) break;
+            if (!requests[index][8]) begin
+                index = request_lines;
+                break;
+            end
+            index++;
+        end
+        if (index >= request_lines) begin
+            if (next_request < request_lines) begin
+                fail($sformatf("request %0d has tag %0d, expected %0d%s", matched_requests, tag,
+                               requests[next_request][7:0], pick(requests[next_request][8], " (optional)", "")));
+            end else begin
+                fail($sformatf("request %0d has tag %0d, no further request expected", matched_requests, tag));
+            end
+            return;
+        end
+        next_request = index + 1;
+        matched_requests++;
+    endtask
+
+    // Outputs are sampled at the falling edge, where everything the bench
+    // drives for the coming rising edge is already in place.
+    always @(negedge dec_clk) begin
+        if (dec_checks) begin
+            if ($isunknown(out_valid)) fail("out_valid is unknown");
+            if ($isunknown(req_valid)) fail("req_valid is unknown");
+            if (dec_rst_n !== 1'b1) begin
+                if (out_valid !== 1'b0) fail("out_valid is high during dec_rst_n");
+                if (req_valid !== 1'b0) fail("req_valid is high during dec_rst_n");
+                if (got_count != 0) begin
+                    note($sformatf("dec_rst_n cut a record after %0d beats", got_count));
+                    got_count = 0;
+                end
+                out_waiting = 1'b0;
+                req_waiting = 1'b0;
+            end else begin
+                if (out_waiting && (out_valid !== 1'b1 || {out_last, out_data} !== out_held)) begin
+                    fail($sformatf("decoded stream changed while stalled: valid %b, %09h after %09h",
+                                   out_valid, {out_last, out_data}, out_held));
+                end
+                if (req_waiting && (req_valid !== 1'b1 || req_tag !== req_held)) begin
+                    fail($sformatf("request changed while stalled: valid %b, tag %02h after %02h",
+                                   req_valid, req_tag, req_held));
+                end
+                out_waiting = out_valid === 1'b1 && out_ready !== 1'b1;
+                out_held = {out_last, out_data};
+                req_waiting = req_valid === 1'b1 && req_ready !== 1'b1;
+                req_held = req_tag;
+
+                if (out_valid === 1'b1 && out_ready === 1'b1) begin
+                    if (got_count == 0) begin
+                        got_length = out_data[9] ? DECODED_BEATS : 1;
+                        if (out_data[9]) decoded_starts.push_back(dec_cycle);
+                    end
+                    got[got_count] = {out_last, out_data};
+                    got_count++;
+                    if (out_last !== (got_count == got_length)) begin
+                        fail($sformatf("out_last is %b on beat %0d of a %0d-beat record", out_last, got_count - 1, got_length));
+                    end
+                    if (out_last === 1'b1 || got_count == got_length) begin
+                        take_record();
+                        got_count = 0;
+                    end
+                end
+                if (req_valid === 1'b1 && req_ready === 1'b1) begin
+                    take_request(req_tag);
+                end
+            end
+        end
+    end
+
+    // AHB DOMAIN CHECKS
+    logic [143:0] pt_history [0:2];
+    int pt_edges_out_of_reset = 0;
+    bit h_checks = 1'b0;
+    int pt_errors = 0;
+
+    always @(posedge hclk) begin
+        #(SKEW);
+        pt_history[2] = pt_history[1];
+        pt_history[1] = pt_history[0];
+        pt_history[0] = {$urandom, $urandom, $urandom, $urandom, 16'($urandom)};
+        pt_in = pt_history[0];
+        if (hresetn !== 1'b1) pt_edges_out_of_reset = 0;
+        else if (pt_edges_out_of_reset < 8) pt_edges_out_of_reset++;
+    end
+
+    always @(negedge hclk) begin
+        if (h_checks) begin
+            if ($isunknown(ahb_hreadyout)) fail("ahb_hreadyout is unknown");
+            if ($isunknown(ahb_hresp)) fail("ahb_hresp is unknown");
+            if (hresetn !== 1'b1) begin
+                if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+                    fail($sformatf("during hresetn ahb_hreadyout is %b and ahb_hresp is %b", ahb_hreadyout, ahb_hresp));
+                end
+                if (pt_out !== '0 && pt_errors < 3) begin
+                    pt_errors++;
+                    fail("pt_out is not cleared during hresetn");
+                end
+            end else if (pt_edges_out_of_reset >= 5 && pt_out !== pt_history[2] && pt_errors < 3) begin
+                pt_errors++;
+                fail($sformatf("pt_out %036h, expected %036h from two hclk cycles earlier", pt_out, pt_history[2]));
+            end
+        end
+    end
+
+    // STIMULUS AND EVENTS
+    int out_holds = 0;
+    int req_holds = 0;
+    int actions_running = 0;
+    int stream_line = 0;
+    bit traffic = 1'b0;
+
+    localparam logic [2:0] SAMPLE_IDLE   = 3'b000;
+    localparam logic [2:0] SAMPLE_STRONG = 3'b011;
+
+    task automatic drive_line(input int line);
+        if (line < stim_lines) begin
+            rx_sof = stim[line][3];
+            rx_sample = stim[line][2:0];
+        end else begin
+            rx_sof = 1'b0;
+            rx_sample = SAMPLE_IDLE;
+        end
+    endtask
+
+    task automatic hold_out_ready(input int cycles);
+        @(posedge dec_clk);
+        #(SKEW);
+        out_holds++;
+        out_ready = 1'b0;
+        repeat (cycles) @(posedge dec_clk);
+        #(SKEW);
+        out_holds--;
+        if (out_holds == 0) out_ready = 1'b1;
+    endtask
+
+    task automatic hold_req_ready(input int cycles);
+        @(posedge dec_clk);
+        #(SKEW);
+        req_holds++;
+        req_ready = 1'b0;
+        repeat (cycles) @(posedge dec_clk);
+        #(SKEW);
+        req_holds--;
+        if (req_holds == 0) req_ready = 1'b1;
+    endtask
+
+    task automatic run_action(input int code, input logic [31:0] argument);
+        actions_running++;
+        case (code)
+            1: hold_out_ready(int'(argument));
+            2: hold_req_ready(int'(argument));
+            3: dec_reset(int'(argument));
+            4: rx_reset_now(int'(argument));
+            5: h_reset(int'(argument), 1'b1);
+            6: all_reset(int'(argument));
+            7: take_snapshot(1'b0, "snapshot event");
+            8: begin
+                expect_write(ADDR_DEC_CONFIG, argument, AHB_OKAY, "apply event");
+                begin
+                    int cycles;
+                    bit done;
+                    expect_write(ADDR_APPLY, 32'h1, AHB_OKAY, "apply event");
+                    wait_idle(ADDR_APPLY, 4000, "apply event", cycles, done);
+                end
+            end
+            default: fail($sformatf("unknown event code %0d", code));
+        endcase
+        actions_running--;
+    endtask
+
+    // Register accesses are kept in one process while traffic runs, so that
+    // snapshot and apply events keep their order.
+    int ahb_job_code [$];
+    logic [31:0] ahb_job_argument [$];
+    bit ahb_worker_busy = 1'b0;
+
+    initial begin
+        forever begin
+            while (ahb_job_code.size() == 0) @(posedge hclk);
+            ahb_worker_busy = 1'b1;
+            begin
+                int code;
+                logic [31:0] argument;
+                code = ahb_job_code.pop_front();
+                argument = ahb_job_argument.pop_front();
+                if (code == 0) exercise_registers();
+                else run_action(code, argument);
+            end
+            ahb_worker_busy = 1'b0;
+        end
+    end
+
+    task automatic start_action(input int code, input logic [31:0] argument);
+        if (code == 7 || code == 8) begin
+            ahb_job_code.push_back(code);
+            ahb_job_argument.push_back(argument);
+        end else begin
+            fork
+                run_action(code, argument);
+            join_none
+        end
+    endtask
+
+    int next_event = 0;
+
+    task automatic dispatch_events(input int line);
+        while (next_event < event_count && event_line[next_event] <= line) begin
+            start_action(event_code[next_event], event_argument[next_event]);
+            next_event++;
+        end
+    endtask
+
+    // One line per rx_clk cycle from the edge after the call; events fire
+    // with the line of their index, and lines past the end are idle.
+    task automatic run_stimulus(input bit start_now);
+        longint drain_end;
+
+        traffic = 1'b1;
+        stream_line = 0;
+        while (stream_line < stim_lines) begin
+            if (!start_now || stream_line != 0) begin
+                @(posedge rx_clk);
+                #(SKEW);
+            end
+            drive_line(stream_line);
+            dispatch_events(stream_line);
+            stream_line++;
+        end
+        drain_end = dec_cycle + longint'(drain_cycles);
+        while (dec_cycle < drain_end) begin
+            @(posedge rx_clk);
+            #(SKEW);
+            drive_line(stream_line);
+            dispatch_events(stream_line);
+            stream_line++;
+        end
+        if (next_event < event_count) fail($sformatf("%0d events lie past the end of the drain", event_count - next_event));
+        while (actions_running != 0 || ahb_job_code.size() != 0 || ahb_worker_busy) @(posedge hclk);
+        traffic = 1'b0;
+    endtask
+
+    // FINAL CHECKS
+    logic [31:0] snapshot_words [0:COUNTER_REGISTERS-1];
+    logic [31:0] hist_words [0:HIST_BINS-1];
+    int abandon_extra = 0;
+
+    task automatic read_snapshot_words(input bit with_hist);
+        int status;
+        for (int i = 0; i < COUNTER_REGISTERS; i++) begin
+            ahb_read(ADDR_COUNTERS + 12'(4 * i), snapshot_words[i], status);
+            if (status != AHB_OKAY) fail($sformatf("read of %03h got %s", ADDR_COUNTERS + 12'(4 * i), status_name(status)));
+        end
+        if (with_hist) begin
+            for (int n = 0; n < HIST_BINS; n++) begin
+                ahb_read(ADDR_HIST + 12'(4 * n), hist_words[n], status);
+                if (status != AHB_OKAY) fail($sformatf("read of HIST[%0d] got %s", n, status_name(status)));
+            end
+        end
+    endtask
+
+    task automatic check_counters();
+        logic [31:0] expected;
+        logic [31:0] mask;
+        logic [11:0] address;
+        for (int i = 0; i < COUNTER_REGISTERS; i++) begin
+            address = ADDR_COUNTERS + 12'(4 * i);
+            expected = counters[2 * i][31:0];
+            mask = counters[2 * i + 1][31:0];
+            if (address == ADDR_ABANDONED && abandon_extra != 0) begin
+                expected = expected + 32'(abandon_extra);
+                if (expected > 32'hFFFF) expected = 32'hFFFF;
+            end
+            if (((snapshot_words[i] ^ expected) & mask) != 32'h0) begin
+                fail($sformatf("counter %03h reads %0d (%08h), expected %0d (%08h) under mask %08h", address,
+                               snapshot_words[i], snapshot_words[i], expected, expected, mask));
+            end
+        end
+    endtask
+
+    task automatic check_figures();
+        int iteration_cycles;
+        int load_interval;
+        real capacity;
+        longint measured;
+        int iterations;
+
+        iteration_cycles = int'(snapshot_words[(ADDR_ITER_CYCLES - ADDR_COUNTERS) / 4]);
+        load_interval = int'(snapshot_words[(ADDR_LOAD_INTVL - ADDR_COUNTERS) / 4]);
+        $display("FIGURE iteration_cycles %0d", iteration_cycles);
+        if (load_interval == 0) begin
+            fail("LOAD_INTVL reads 0");
+            return;
+        end
+        capacity = 768.0 * 115.0 / real'(load_interval);
+        $display("FIGURE capacity_mbps %0.2f", capacity);
+
+        if (iteration_cycles > ITERATION_LIMIT) fail($sformatf("iteration_cycles %0d exceeds %0d", iteration_cycles, ITERATION_LIMIT));
+        if (capacity < CAPACITY_LIMIT) fail($sformatf("capacity_mbps %0.2f is below %0.2f", capacity, CAPACITY_LIMIT));
+
+        measured = 0;
+        for (int i = 1; i < decoded_starts.size(); i++) begin
+            if (measured == 0 || decoded_starts[i] - decoded_starts[i - 1] < measured) begin
+                measured = decoded_starts[i] - decoded_starts[i - 1];
+            end
+        end
+        if (measured == 0) begin
+            fail("fewer than two decoded records, so the load interval cannot be cross-checked");
+            return;
+        end
+        iterations = dec_config[3:0] == 4'd0 ? 1 : int'(dec_config[3:0]);
+        $display("shortest interval between decoded record starts %0d cycles (%0.2f Mb/s), LOAD_INTVL %0d, tolerance %0d",
+                 measured, 768.0 * 115.0 / real'(measured), load_interval, FIGURE_TOLERANCE);
+        if (measured > longint'(load_interval) + FIGURE_TOLERANCE || longint'(load_interval) > measured + FIGURE_TOLERANCE) begin
+            fail($sformatf("LOAD_INTVL %0d and the measured record interval %0d differ by more than %0d",
+                           load_interval, measured, FIGURE_TOLERANCE));
+        end
+        if (longint'(iterations * iteration_cycles + 48) > measured + FIGURE_TOLERANCE) begin
+            fail($sformatf("%0d iterations of %0d cycles and the load do not fit the measured interval %0d",
+                           iterations, iteration_cycles, measured));
+        end
+    endtask
+
+    task automatic check_stream_complete();
+        for (int index = 0; index < record_first.size(); index++) begin
+            if (index >= next_record[record_release[index]] && !record_optional[index]) begin
+                fail($sformatf("%s record missing: status %s (records.hex line %0d)",
+                               pick(record_release[index], "release", "decoded"),
+                               status_text(beats[record_first[index]][31:0]), record_first[index] + 1));
+                break;
+            end
+            if (index >= next_record[record_release[index]] && record_optional[index]) skipped_records++;
+        end
+        for (int index = next_request; index < request_lines; index++) begin
+            if (!requests[index][8]) begin
+                fail($sformatf("request missing: tag %0d (requests.hex line %0d)", requests[index][7:0], index + 1));
+                break;
+            end
+        end
+        if (got_count != 0) fail($sformatf("the stream ended inside a record after %0d beats", got_count));
+    endtask
+
+    // DIRECTED CHECKS
+    task automatic check_reset_values();
+        expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "reset value");
+        expect_read(ADDR_RX_CONFIG, RX_CONFIG_RESET, RX_CONFIG_FIELDS, "reset value");
+        expect_read(ADDR_DEC_CONFIG, DEC_CONFIG_RESET, DEC_CONFIG_FIELDS, "reset value");
+        expect_read(ADDR_APPLY, 32'h0, 32'h1, "reset value");
+        expect_read(ADDR_SNAPSHOT, 32'h0, 32'h1, "reset value");
+        for (int i = 0; i < COUNTER_REGISTERS; i++) begin
+            expect_read(ADDR_COUNTERS + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "reset value");
+        end
+        for (int n = 0; n < HIST_BINS; n++) begin
+            expect_read(ADDR_HIST + 12'(4 * n), 32'h0, 32'hFFFF_FFFF, "reset value");
+        end
+    endtask
+
+    task automatic check_read_write();
+        logic [31:0] value;
+
+        for (int v = 0; v < 16; v++) begin
+            expect_write(ADDR_RX_CONFIG, 32'(v), AHB_OKAY, "RX_CONFIG");
+            expect_read(ADDR_RX_CONFIG, rx_readback(32'(v)), RX_CONFIG_FIELDS, $sformatf("RX_CONFIG fade_min %0d", v));
+        end
+        expect_write(ADDR_RX_CONFIG, 32'hFFFF_FFF5, AHB_OKAY, "RX_CONFIG");
+        expect_read(ADDR_RX_CONFIG, 32'h5, RX_CONFIG_FIELDS, "RX_CONFIG with upper bits set");
+
+        for (int v = 0; v < 16; v++) begin
+            value = {8'h00, 8'(8 * v + 3), 4'h0, 4'(v == 0 ? 1 : v), 3'h0, v[0], 4'(v)};
+            expect_write(ADDR_DEC_CONFIG, value, AHB_OKAY, "DEC_CONFIG");
+            expect_read(ADDR_DEC_CONFIG, dec_readback(value), DEC_CONFIG_FIELDS, $sformatf("DEC_CONFIG max_iter %0d", v));
+        end
+        value = 32'hFFFF_FFFF;
+        expect_write(ADDR_DEC_CONFIG, value, AHB_OKAY, "DEC_CONFIG");
+        expect_read(ADDR_DEC_CONFIG, dec_readback(value), DEC_CONFIG_FIELDS, "DEC_CONFIG all ones");
+        value = 32'h0000_0100;
+        expect_write(ADDR_DEC_CONFIG, value, AHB_OKAY, "DEC_CONFIG");
+        expect_read(ADDR_DEC_CONFIG, dec_readback(value), DEC_CONFIG_FIELDS, "DEC_CONFIG max_iter 0, age_limit 0");
+
+        expect_write(ADDR_RX_CONFIG, RX_CONFIG_RESET, AHB_OKAY, "RX_CONFIG");
+        expect_write(ADDR_DEC_CONFIG, DEC_CONFIG_RESET, AHB_OKAY, "DEC_CONFIG");
+    endtask
+
+    task automatic check_refused();
+        logic [11:0] unmapped [0:6] = '{12'h014, 12'h018, 12'h01C, 12'h050, 12'h0FC, 12'h140, 12'hFFC};
+        logic [11:0] read_only [0:5] = '{ADDR_ID, ADDR_COUNTERS, ADDR_ITER_CYCLES, ADDR_STATE, ADDR_HIST, ADDR_HIST + 12'h03C};
+        logic [31:0] data;
+        int status;
+
+        foreach (unmapped[i]) begin
+            ahb_read(unmapped[i], data, status);
+            if (status != AHB_ERROR) fail($sformatf("read of unmapped %03h got %s", unmapped[i], status_name(status)));
+            expect_write(unmapped[i], 32'hFFFF_FFFF, AHB_ERROR, "unmapped address");
+        end
+
+        foreach (read_only[i]) begin
+            expect_write(read_only[i], 32'hFFFF_FFFF, AHB_ERROR, "read-only register");
+        end
+        expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a refused write");
+        expect_read(ADDR_COUNTERS, 32'h0, 32'hFFFF_FFFF, "DECODED after a refused write");
+        expect_read(ADDR_STATE, 32'h0, 32'hFFFF_FFFF, "STATE after a refused write");
+
+        expect_write(ADDR_RX_CONFIG, 32'h9, AHB_OKAY, "RX_CONFIG");
+        expect_sized(1'b1, ADDR_RX_CONFIG, 3'd0, "byte write");
+        expect_sized(1'b1, ADDR_RX_CONFIG, 3'd1, "halfword write");
+        expect_sized(1'b1, ADDR_RX_CONFIG, 3'd3, "doubleword write");
+        expect_sized(1'b0, ADDR_ID, 3'd1, "halfword read");
+        expect_sized(1'b0, ADDR_RX_CONFIG, 3'd0, "byte read");
+        expect_read(ADDR_RX_CONFIG, 32'h9, RX_CONFIG_FIELDS, "RX_CONFIG after refused sizes");
+        expect_sized(1'b1, ADDR_APPLY, 3'd0, "byte write of APPLY");
+        expect_read(ADDR_APPLY, 32'h0, 32'h1, "APPLY after a refused byte write");
+        expect_write(ADDR_RX_CONFIG, RX_CONFIG_RESET, AHB_OKAY, "RX_CONFIG");
+    endtask
+
+    // dec_rst_n is held low so that the apply or snapshot cannot be answered
+    // and stays in progress for as long as the checks need.
+    task automatic check_apply_in_progress();
+        logic [31:0] data;
+        int status;
+        int cycles;
+        bit done;
+
+        expect_write(ADDR_RX_CONFIG, rx_config, AHB_OKAY, "configuration");
+        expect_write(ADDR_DEC_CONFIG, dec_config, AHB_OKAY, "configuration");
+        expect_write(ADDR_APPLY, 32'h1, AHB_OKAY, "APPLY");
+        expect_write(ADDR_DEC_CONFIG, dec_config ^ 32'h0000_0300, AHB_ERROR, "DEC_CONFIG write just after APPLY");
+        wait_idle(ADDR_APPLY, 4000, "apply", cycles, done);
+
+        @(posedge dec_clk);
+        #(SKEW);
+        dec_reset_holds++;
+        dec_rst_n = 1'b0;
+        expect_write(ADDR_APPLY, 32'h1, AHB_OKAY, "APPLY");
+        expect_write(ADDR_DEC_CONFIG, dec_config ^ 32'h0000_0300, AHB_ERROR, "DEC_CONFIG write during an apply");
+        expect_write(ADDR_RX_CONFIG, rx_config ^ 32'h0000_0001, AHB_ERROR, "RX_CONFIG write during an apply");
+        expect_write(ADDR_APPLY, 32'h1, AHB_ERROR, "APPLY during an apply");
+        expect_read(ADDR_APPLY, 32'h1, 32'h1, "APPLY while dec_rst_n holds the apply");
+        expect_read(ADDR_RX_CONFIG, rx_readback(rx_config), RX_CONFIG_FIELDS, "RX_CONFIG after a refused write");
+        expect_read(ADDR_DEC_CONFIG, dec_readback(dec_config), DEC_CONFIG_FIELDS, "DEC_CONFIG after a refused write");
+        @(posedge dec_clk);
+        #(SKEW);
+        dec_reset_holds--;
+        dec_rst_n = 1'b1;
+        wait_idle(ADDR_APPLY, 4000, "apply after dec_rst_n", cycles, done);
+    endtask
+
+    task automatic check_snapshot_in_progress();
+        int cycles;
+        bit done;
+
+        expect_write(ADDR_SNAPSHOT, 32'h1, AHB_OKAY, "SNAPSHOT");
+        expect_write(ADDR_SNAPSHOT, 32'h1, AHB_ERROR, "SNAPSHOT just after SNAPSHOT");
+        wait_idle(ADDR_SNAPSHOT, 4000, "snapshot", cycles, done);
+
+        @(posedge dec_clk);
+        #(SKEW);
+        dec_reset_holds++;
+        dec_rst_n = 1'b0;
+        expect_write(ADDR_SNAPSHOT, 32'h1, AHB_OKAY, "SNAPSHOT");
+        expect_write(ADDR_SNAPSHOT, 32'h1, AHB_ERROR, "SNAPSHOT during a snapshot");
+        expect_write(ADDR_SNAPSHOT, 32'h3, AHB_ERROR, "SNAPSHOT with clear during a snapshot");
+        expect_read(ADDR_SNAPSHOT, 32'h1, 32'h1, "SNAPSHOT while dec_rst_n holds the snapshot");
+        @(posedge dec_clk);
+        #(SKEW);
+        dec_reset_holds--;
+        dec_rst_n = 1'b1;
+        wait_idle(ADDR_SNAPSHOT, 4000, "snapshot after dec_rst_n", cycles, done);
+    endtask
+
+    // The copy is taken before the clear, so the second snapshot repeats the
+    // first and only the third shows the cleared registers.
+    task automatic check_snapshot_clear();
+        logic [31:0] first [0:COUNTER_REGISTERS-1];
+        logic [31:0] first_hist [0:HIST_BINS-1];
+        logic [11:0] address;
+        bit cleared;
+
+        read_snapshot_words(1'b1);
+        first = snapshot_words;
+        first_hist = hist_words;
+        if (first[(ADDR_ITER_CYCLES - ADDR_COUNTERS) / 4] == 32'h0) fail("ITER_CYCLES is 0 after traffic, so its clear cannot be seen");
+
+        take_snapshot(1'b1, "snapshot with clear");
+        read_snapshot_words(1'b1);
+        for (int i = 0; i < COUNTER_REGISTERS; i++) begin
+            if (snapshot_words[i] != first[i]) begin
+                fail($sformatf("snapshot with clear: %03h reads %08h, the snapshot before read %08h",
+                               ADDR_COUNTERS + 12'(4 * i), snapshot_words[i], first[i]));
+            end
+        end
+        for (int n = 0; n < HIST_BINS; n++) begin
+            if (hist_words[n] != first_hist[n]) begin
+                fail($sformatf("snapshot with clear: HIST[%0d] reads %08h, the snapshot before read %08h",
+                               n, hist_words[n], first_hist[n]));
+            end
+        end
+
+        take_snapshot(1'b0, "snapshot after the clear");
+        read_snapshot_words(1'b1);
+        for (int i = 0; i < COUNTER_REGISTERS; i++) begin
+            address = ADDR_COUNTERS + 12'(4 * i);
+            cleared = address == ADDR_ITER_CYCLES || address == ADDR_LOAD_INTVL;
+            if (snapshot_words[i] != (cleared ? 32'h0 : first[i])) begin
+                fail($sformatf("after a snapshot with clear %03h reads %08h, expected %08h", address,
+                               snapshot_words[i], cleared ? 32'h0 : first[i]));
+            end
+        end
+        for (int n = 0; n < HIST_BINS; n++) begin
+            if (hist_words[n] != 32'h0) fail($sformatf("after a snapshot with clear HIST[%0d] reads %08h", n, hist_words[n]));
+        end
+    endtask
+
+    task automatic exercise_registers();
+        logic [31:0] data;
+        int status;
+        expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during traffic");
+        expect_read(ADDR_RX_CONFIG, rx_readback(shadow_rx_config), RX_CONFIG_FIELDS, "RX_CONFIG during traffic");
+        expect_read(ADDR_DEC_CONFIG, dec_readback(shadow_dec_config), DEC_CONFIG_FIELDS, "DEC_CONFIG during traffic");
+        ahb_read(12'h0F0, data, status);
+        if (status != AHB_ERROR && status != AHB_RESET) fail($sformatf("read of unmapped 0F0 during traffic got %s", status_name(status)));
+        expect_write(ADDR_STATE, 32'h0, AHB_ERROR, "write of STATE during traffic");
+    endtask
+
+    // FADE PROBE
+    task automatic drive_samples(input logic [2:0] sample, input int count);
+        repeat (count) begin
+            @(posedge rx_clk);
+            #(SKEW);
+            rx_sof = 1'b0;
+            rx_sample = sample;
+        end
+    endtask
+
+    // A run of exactly fade_min weak samples is a fade and one sample shorter
+    // is not, so exactly one count in bin floor(log2(fade_min)) shows that the
+    // applied fade_min is in use.
+    task automatic fade_probe(input int fade_min, input string what);
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        int status;
+        int bin;
+
+        bin = fade_min >= 8 ? 3 : (fade_min >= 4 ? 2 : 1);
+        drive_samples(SAMPLE_STRONG, 40);
+        take_snapshot(1'b0, what);
+        ahb_read(ADDR_HIST + 12'(4 * bin), count_before, status);
+        drive_samples(SAMPLE_IDLE, fade_min);
+        drive_samples(SAMPLE_STRONG, 1);
+        drive_samples(SAMPLE_IDLE, fade_min - 1);
+        drive_samples(SAMPLE_STRONG, 40);
+        take_snapshot(1'b0, what);
+        ahb_read(ADDR_HIST + 12'(4 * bin), count_after, status);
+        rx_sample = SAMPLE_IDLE;
+        if (count_after !== count_before + 32'h1) begin
+            fail($sformatf("%s: HIST[%0d] went from %0d to %0d over one fade of %0d samples", what, bin, count_before, count_after, fade_min));
+        end
+    endtask
+
+    // RESET SEQUENCES
+    task automatic measure_apply(output int cycles);
+        bit done;
+        expect_write(ADDR_RX_CONFIG, rx_config, AHB_OKAY, "configuration");
+        expect_write(ADDR_DEC_CONFIG, dec_config, AHB_OKAY, "configuration");
+        expect_write(ADDR_APPLY, 32'h1, AHB_OKAY, "APPLY");
+        wait_idle(ADDR_APPLY, 4000, "apply", cycles, done);
+        $display("apply completes within %0d hclk cycles", cycles);
+    endtask
+
+    // kind: 0 dec_rst_n, 1 rx_rst_n, 2 hresetn; target: APPLY or SNAPSHOT
+    task automatic reset_during_handshake(input int kind, input logic [11:0] target, input int offset);
+        int cycles;
+        bit done;
+        int fade_min;
+        string what;
+
+        what = $sformatf("%s %0d cycles into %s", pick(kind == 0, "dec_rst_n", pick(kind == 1, "rx_rst_n", "hresetn")),
+                         offset, pick(target == ADDR_APPLY, "an apply", "a snapshot"));
+        expect_write(target, 32'h1, AHB_OKAY, what);
+        case (kind)
+            0: begin
+                repeat (offset) @(posedge dec_clk);
+                dec_reset(RESET_MIN_CYCLES);
+            end
+            1: begin
+                repeat (offset) @(posedge rx_clk);
+                rx_reset(RESET_MIN_CYCLES);
+            end
+            default: begin
+                repeat (offset) @(posedge hclk);
+                h_reset(RESET_MIN_CYCLES, 1'b1);
+            end
+        endcase
+        wait_idle(target, 4000, what, cycles, done);
+
+        if (target == ADDR_APPLY) begin
+            fade_min = 2 + offset % 4;
+            apply_config({28'h0, 4'(fade_min)}, dec_config, {what, ", then a fresh apply"});
+            if (kind != 0) fade_probe(fade_min, {what, ", then a fresh apply"});
+        end else begin
+            take_snapshot(1'b0, {what, ", then a fresh snapshot"});
+        end
+    endtask
+
+    task automatic handshake_offsets(input int kind, input int apply_cycles);
+        int offsets;
+        real period;
+        period = kind == 0 ? dec_period : (kind == 1 ? RX_PERIOD : HCLK_PERIOD);
+        offsets = int'($ceil(real'(apply_cycles) * HCLK_PERIOD / period)) + 3;
+        $display("reset kind %0d at %0d offsets of an apply and of a snapshot", kind, offsets);
+        for (int offset = 0; offset < offsets; offset++) begin
+            reset_during_handshake(kind, ADDR_APPLY, offset);
+        end
+        for (int offset = 0; offset < offsets; offset++) begin
+            reset_during_handshake(kind, ADDR_SNAPSHOT, offset);
+        end
+    endtask
+
+    task automatic reset_dec_sequence();
+        int apply_cycles;
+        dec_reset(RESET_MIN_CYCLES);
+        measure_apply(apply_cycles);
+        handshake_offsets(0, apply_cycles);
+    endtask
+
+    task automatic reset_all_sequence();
+        int apply_cycles;
+        h_reset(RESET_MIN_CYCLES, 1'b1);
+        measure_apply(apply_cycles);
+        handshake_offsets(2, apply_cycles);
+        fork
+            dec_reset(RESET_MIN_CYCLES);
+            rx_reset(RESET_MIN_CYCLES);
+            h_reset(RESET_MIN_CYCLES, 1'b1);
+        join
+        check_reset_values();
+    endtask
+
+    // Each pass replays the case from line 0, which starts in the first cycle
+    // after the previous rx_rst_n, and resets one sample later into the body
+    // of the first block, so that the seven passes cover every sample of an
+    // RXBUF word. Every pass abandons one block.
+    task automatic rx_word_offsets(output bit started);
+        int first_sof;
+        int reset_line;
+
+        started = 1'b0;
+        first_sof = 0;
+        while (first_sof < stim_lines && !stim[first_sof][3]) first_sof++;
+        reset_line = first_sof + 800;
+        if (reset_line + 7 >= stim_lines) begin
+            fail("the case is too short for rx_rst_n inside its first block");
+            return;
+        end
+
+        @(posedge rx_clk);
+        #(SKEW);
+        for (int pass = 0; pass < 7; pass++) begin
+            for (int line = 0; line < reset_line + pass; line++) begin
+                drive_line(line);
+                @(posedge rx_clk);
+                #(SKEW);
+            end
+            drive_line(reset_line + pass);
+            rx_reset_now(RESET_MIN_CYCLES);
+            abandon_extra++;
+        end
+
+        if (rx_readback(rx_config) == RX_CONFIG_RESET) begin
+            started = 1'b1;
+        end else begin
+            note("RX_CONFIG differs from its reset value, so the case starts after a fresh apply");
+            drive_line(stim_lines);
+        end
+    endtask
+
+    task automatic reset_rx_sequence(output bit started);
+        int apply_cycles;
+        rx_reset(RESET_MIN_CYCLES);
+        measure_apply(apply_cycles);
+        handshake_offsets(1, apply_cycles);
+        dec_reset(RESET_MIN_CYCLES);
+        apply_config(rx_config, dec_config, "configuration");
+        rx_word_offsets(started);
+        if (!started) apply_config(rx_config, dec_config, "configuration");
+    endtask
+
+    // MAIN
+    task automatic initial_reset();
+        #(2.0);
+        dec_rst_n = 1'b0;
+        rx_rst_n = 1'b0;
+        hresetn = 1'b0;
+        fork
+            begin
+                repeat (2) @(negedge dec_clk);
+                dec_checks = 1'b1;
+            end
+            begin
+                repeat (2) @(negedge hclk);
+                h_checks = 1'b1;
+            end
+        join_none
+        fork
+            begin
+                repeat (10) @(posedge dec_clk);
+                #(SKEW);
+                dec_rst_n = 1'b1;
+            end
+            begin
+                repeat (10) @(posedge rx_clk);
+                #(SKEW);
+                rx_rst_n = 1'b1;
+            end
+            begin
+                repeat (10) @(posedge hclk);
+                #(SKEW);
+                hresetn = 1'b1;
+            end
+        join
+        repeat (4) @(posedge hclk);
+    endtask
+
+    initial begin
+        bit started;
+        real budget_ns;
+
+        load_case();
+        budget_ns = 400000.0 + 2.0 * RX_PERIOD * real'(stim_lines) + 1.5 * dec_period * real'(drain_cycles);
+        if (test_name == "reset_rx") budget_ns += 8.0 * RX_PERIOD * real'(stim_lines < 2000 ? stim_lines : 2000);
+        fork
+            begin
+                #(budget_ns);
+                fail($sformatf("watchdog: the run did not end within %0.0f ns", budget_ns));
+                finish_run();
+            end
+        join_none
+
+        initial_reset();
+
+        started = 1'b0;
+        case (test_name)
+            "ahb": begin
+                check_reset_values();
+                check_read_write();
+                check_refused();
+                check_snapshot_in_progress();
+                check_apply_in_progress();
+                fork
+                    forever begin
+                        #(10000.0);
+                        if (traffic && stream_line < stim_lines && ahb_job_code.size() == 0) begin
+                            ahb_job_code.push_back(0);
+                            ahb_job_argument.push_back(32'h0);
+                        end
+                    end
+                join_none
+            end
+            "reset_dec": begin
+                reset_dec_sequence();
+                apply_config(rx_config, dec_config, "configuration");
+            end
+            "reset_rx": reset_rx_sequence(started);
+            "reset_all": begin
+                reset_all_sequence();
+                apply_config(rx_config, dec_config, "configuration");
+            end
+            default: apply_config(rx_config, dec_config, "configuration");
+        endcase
+
+        run_stimulus(started);
+
+        if (run_flags[1:0] != 2'b00 || test_name == "ahb") begin
+            take_snapshot(1'b0, "final snapshot");
+            read_snapshot_words(1'b0);
+            if (run_flags[1]) check_counters();
+            if (run_flags[0]) check_figures();
+        end
+        check_stream_complete();
+        if (test_name == "ahb") check_snapshot_clear();
+        finish_run();
+    end
+
+endmodule
