@@ -538,7 +538,10 @@ module madura_ldec_tb;
                 status = AHB_RESET;
                 return;
             end
-            if (ahb_hreadyout === 1'b1) break;
+            if (ahb_hreadyout === 1'b1) begin
+                if (waits > 0) note($sformatf("ahb_hreadyout held an address phase for %0d cycles", waits));
+                break;
+            end
             waits++;
             if (waits > 64) begin
                 fail($sformatf("ahb_hreadyout low for %0d cycles before an address phase", waits));
@@ -1450,7 +1453,8 @@ module madura_ldec_tb;
     // Each pass replays the case from line 0, which starts in the first cycle
     // after the previous rx_rst_n, and resets one sample later into the body
     // of the first block, so that the seven passes cover every sample of an
-    // RXBUF word. Every pass abandons one block.
+    // RXBUF word. Every pass abandons one block. rx_sof is held high during
+    // the reset, where it must be ignored.
     task automatic rx_word_offsets(output bit started);
         int first_sof;
         int reset_line;
@@ -1473,6 +1477,7 @@ module madura_ldec_tb;
                 #(SKEW);
             end
             drive_line(reset_line + pass);
+            rx_sof = 1'b1;
             rx_reset_now(RESET_MIN_CYCLES);
             abandon_extra++;
         end
