@@ -18,7 +18,13 @@ done
 rm -rf "$out"
 mkdir -p "$out/in"
 cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" "$out/in/"
-cp "$netlist" "$out/in/netlist.v"
+# The chains drive scan_out, which the RTL ties low until they are
+# stitched. The copy compared keeps the chains on wires of their own and
+# ties its ports low as the RTL does, with scan_en held low.
+sed -e 's/scan_out\[/scan_out_chain[/g' \
+    -e 's/^\( *\)output \[7:0\] scan_out;/&\n\1wire [7:0] scan_out_chain;\n\1assign scan_out = 8'"'"'b0;/' \
+    "$netlist" > "$out/in/netlist.v"
+grep -q "assign scan_out = 8'b0;" "$out/in/netlist.v"
 cp -r "$synth_dir/stages" "$out/in/stages"
 
 cat > "$out/job.yaml" <<JOB
@@ -32,6 +38,7 @@ mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: ['dec_clk', 'rx_clk', 'hclk', 'scan_clk']
+constants: {scan_en: 0}
 control_rule: off
 hints: ['in/stages']
 report_json: 'report.json'
