@@ -10,16 +10,18 @@ SIGNOFF_CONFIG := signoff/madura_ldec.toml
 
 RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/views.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/scan.tcl $(CONSTRAINTS)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMP = python3 scripts/stamp.py
+MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['macros']))")
+PYTHON_EXE ?= python3
 
 export FLOW_DIR TOP THREADS
 export NETLIST := $(NETLIST)
 export SDC := constraints/func.sdc
 export DESIGN
 
-.PHONY: all synth floorplan pdn place test ci early eqcheck model signoff design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final picture test ci early eqcheck model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -60,13 +62,64 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/pdn.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/pdn.sha flow/place.tcl $(FLOW_COMMON)
 
+# The layout tool writes no scan chains into a DEF, so the chains traced
+# in its netlist are added.
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 	$(PNR_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/place.log
+	python3 scripts/scan_chains.py $(FLOW_DIR)/place.def --insert
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+
+# CLOCK TREES
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/place.sha flow/cts.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
+	$(PNR_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/cts.log
+
+cts: $(FLOW_DIR)/cts.odb
+
+# GLOBAL ROUTE, DETAILED ROUTE
+$(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/cts.sha flow/grt.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sha
+	$(PNR_RUN) -log $(FLOW_DIR)/grt.log flow/grt.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/grt.log
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/grt.sha flow/route.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
+	$(PNR_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/route.log
+
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/route.sha flow/final.tcl $(FLOW_COMMON)
+
+# The scan definition for hand-off is written beside the final netlist.
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
+	$(PNR_RUN) -log $(FLOW_DIR)/final.log flow/final.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/final.log
+	python3 scripts/scan_chains.py $(FLOW_DIR)/final.def --insert \
+		--def-out $(FLOW_DIR)/scan_chains.def --summary $(FLOW_DIR)/scan_chains.txt
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(FLOW_DIR)/final.def $@ --macros $(MACROS)
+
+final: $(FLOW_DIR)/final.gds
+
+# The picture in the documents is drawn from the routed GDS.
+picture: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/final.gds doc/layout.png
 
 # CHECKS
 early: $(FLOW_DIR)/place.odb
@@ -75,9 +128,8 @@ early: $(FLOW_DIR)/place.odb
 eqcheck: $(FLOW_DIR)/place.odb
 	bash tools/equivalence.sh $(SYNTH_DIR) $(FLOW_DIR)/place.v $(EQUIV_DIR)
 
-# Scan chains are stitched in a later step, so the chain check waits.
 floorplan-check: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan.py --before-scan $(FLOW_DIR)/place.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
 
 # CHECKS OF THE CHECKS
 # Each bad input in tests/cases must be refused.
@@ -88,6 +140,7 @@ bad-inputs: $(NETLIST)
 		$(PNR_RUN) -log $(FLOW_DIR)/bad/floorplan.log flow/floorplan.tcl > /dev/null 2>&1
 	! $(PNR_LOG_CHECK) $(FLOW_DIR)/bad/floorplan.log > $(FLOW_DIR)/bad/check.txt 2>&1
 	grep no_such_port $(FLOW_DIR)/bad/check.txt
+	python3 scripts/scan_chains.py --expect-fail tests/cases/scan_chain_ends_on_first_stage.def
 
 front-end:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -103,11 +156,16 @@ model:
 	bash protocol/run.sh
 
 # SIGN-OFF
-signoff: place
+# A full run from a clean checkout takes the flow to GDS first. The own
+# checks hang on signoff too, so make -k signoff runs all of them.
+signoff: signoff-run
+
+signoff-run: final
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.log $(FLOW_DIR)/reports $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.log $(FLOW_DIR)/reports $(EQUIV_DIR) \
+		$(FLOW_DIR)/*.v $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.guide $(FLOW_DIR)/scan_chains.*
 
 # OWN CHECKS
 include scripts/checks.mk

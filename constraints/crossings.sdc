@@ -37,3 +37,13 @@ if {$ahb_clock ne $rx_clock} {
 set async_inputs [get_ports {dec_rst_n rx_rst_n hresetn occ_trig_dec occ_trig_rx}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# SCAN PORTS
+# Outside shift the tester neither drives nor reads the chain ports, so
+# they are only bounded, as the asynchronous inputs are.
+if {$mode ne "shift"} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}

@@ -1,9 +1,16 @@
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_views
 read_verilog $::env(NETLIST)
 link_design $top
 read_timing
+
+# SCAN FLOP SWAP
+# Scan flops replace the plain ones before the outline is sized, so that
+# the core counts their area, and before the power grid, which makes the
+# swap fail.
+swap_scan_flops
 
 # OUTLINE
 set block [ord::get_db_block]
@@ -126,6 +133,17 @@ foreach name [list $rxbuf $soft0 $soft1 $chk0 $chk1 $app0 $app1 $app2 $app3] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# ROUTING PASSAGES
+# Bands C and D talk through the three gaps in the APP2/APP3 row, which
+# only Metal2 and Metal4 cross. Global placement keeps its cells out of
+# them, so that their tracks stay free for the wires.
+set passage_low [expr {$y_app_low - $halo}]
+set passage_high [expr {$y_app_low + $app_height + $halo}]
+foreach {low high} [list $x0 $x_app2 [expr {$x0 + $soft_width}] $x_east [expr {$x_east + $app_width}] $east_zone] {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value [list $low $passage_low $high $passage_high] { ord::microns_to_dbu $value }]]
+    $blockage setSoft
+}
+
 # PINS
 # Edge positions count along the die from its south-west corner.
 set band_s_low [expr {$y_rxbuf + $rxbuf_height + $halo}]
@@ -142,12 +160,43 @@ set_io_pin_constraint -region bottom:[format %.2f-%.2f $east_zone $die_width] \
     -pin_names {pt_out[*]}
 set_io_pin_constraint -region bottom:[format %.2f-%.2f $channel_low $x_east] \
     -pin_names {dec_clk}
-set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$x_rxbuf + $rxbuf_width + $halo}] $east_zone] \
-    -pin_names {rx_clk hclk scan_clk dec_rst_n rx_rst_n hresetn test_mode scan_en scan_in[*] scan_out[*] occ_trig_dec occ_trig_rx}
+set_io_pin_constraint -region bottom:[format %.2f-%.2f $x0 [expr {$x_rxbuf - $halo}]] \
+    -pin_names {rx_clk rx_rst_n occ_trig_rx}
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$east_zone - 4 * $halo}] $east_zone] \
+    -pin_names {hclk}
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$x_rxbuf + $rxbuf_width + $halo}] [expr {$east_zone - 4 * $halo}]] \
+    -pin_names {scan_clk dec_rst_n hresetn test_mode scan_en scan_in[*] scan_out[*] occ_trig_dec}
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
 
-# SCAN FLOP SWAP
-# Scan flops replace the plain ones here, before the power grid is built.
+# CLOCK ROOTS
+# The cells at the root of each tree stand side by side in the first row
+# over their clock pin and stay there.
+set site_dbu [$site getWidth]
+set x0_dbu [ord::microns_to_dbu $x0]
+set y0_dbu [ord::microns_to_dbu $y0]
+foreach {port names} $CLOCK_ROOT_CELLS {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set cells [lmap name $names { $block findInst $name }]
+    set width [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}]
+    set orientation ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y0_dbu || [$box xMax] - [$box xMin] < $width} continue
+        if {[$box xMin] <= $x + $width && $x <= [$box xMax]} {
+            set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+            set orientation [$row getOrient]
+        }
+    }
+    if {$orientation eq ""} { error "no room in the first row over $port for $names" }
+    set x [expr {$x0_dbu + int(($x - $x0_dbu) / $site_dbu) * $site_dbu}]
+    foreach inst $cells {
+        $inst setOrient $orientation
+        $inst setLocation $x $y0_dbu
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+    }
+}
 
 # CHECKS
 check_setup -verbose > $flow_dir/reports/floorplan_constraints.rpt

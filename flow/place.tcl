@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_views
 read_db $flow_dir/pdn.odb
@@ -9,7 +10,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # SCAN CHAIN STITCHING
-# Chains are stitched here by location, after the first global placement.
+stitch_scan_chains
 
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement

@@ -3,9 +3,17 @@ set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
 set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
-set LIB_FILES $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set PLACE_SITE CoreSite
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Every stage times the three modes at both corners, func first. Setup
+# binds at the slow corner and hold at both: the kit's SRAMs want most hold
+# at slow, the flops at fast. The SRAMs' fast views are at -55 C.
+set MODES {func shift capture}
+set CORNERS {
+    slow {stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
 
 # Macro masters by their role in the plan.
 set RXBUF_MACRO RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -33,6 +41,14 @@ set BAND_SHARES {230 150 360}
 # load path, the check messages and the dec_clk trunk (166 tracks a layer).
 set MACRO_CHANNEL 80.0
 
+# The OCC gate and mux of each fast clock, and the hclk test mux, stand by
+# the pin of their clock. rx_clk enters west of RXBUF, by its own domain.
+set CLOCK_ROOT_CELLS {
+    dec_clk {u_clk.u_occ_dec.u_gate.u_cell u_clk.u_occ_dec.u_mux.u_cell}
+    rx_clk {u_clk.u_occ_rx.u_gate.u_cell u_clk.u_occ_rx.u_mux.u_cell}
+    hclk {u_clk.u_hclk_mux.u_cell}
+}
+
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal2
 
@@ -54,6 +70,34 @@ set PDN_MACRO_WIDTH 1.8
 set PDN_MACRO_PITCH 20.0
 set PDN_MACRO_OFFSET 5.0
 
+# SCAN
+# Every register but the OCC control takes its scan twin. The OCC
+# registers count the capture pulses and stay off the chains.
+set SCAN_TWINS {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set SCAN_EXCLUDE {u_clk.u_occ_*}
+set SCAN_CHAINS 8
+
+# Chains run through the receive tree first and the hclk tree last, each
+# tree named by the driver of its root. Every change of tree then goes in
+# a direction that the crossing constraints already bound in func and
+# capture (rx_clk to dec_clk, dec_clk to hclk).
+set SCAN_TREE_ORDER {u_clk.u_occ_rx.* u_clk.u_occ_dec.* u_clk.u_hclk_mux.*}
+
+# A lockup latch, open while the clock of the cell before it is low, joins
+# two clock trees in one chain. Its reset is tied off.
+set SCAN_LOCKUP_CELL sg13g2_dllrq_1
+set SCAN_TIE_CELL sg13g2_tiehi
+set SCAN_TIE_PIN L_HI
+
+# The enable tree keeps to the library's fanout limit of 8.
+set SCAN_ENABLE_BUFFER sg13g2_buf_4
+set SCAN_ENABLE_FANOUT 8
+
 # PLACEMENT
 # Signals route on Metal2 to Metal5. Metal1 holds the cell pins and rails.
 set MIN_ROUTING_LAYER Metal2
@@ -62,3 +106,27 @@ set MAX_ROUTING_LAYER Metal5
 # Cells fill about 40% of the free rows, and a target of 0.6 keeps them
 # near their macros while leaving room for repair and the clock tree.
 set PLACE_DENSITY 0.60
+
+# CLOCK TREES
+# Leaves take at most eight sinks, the library's fanout limit. The skew
+# bound is half the 0.6 ns allowed to each domain, the rest being left to
+# routing and extraction.
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.3
+set CTS_MAX_SLEW 0.25
+
+# TIMING REPAIR
+set SETUP_MARGIN 0.0
+set HOLD_MARGIN 0.05
+
+# ROUTING
+# Share of each layer that global routing leaves to detailed routing. Most
+# is kept on Metal2 and Metal3, which carry the pin access, so that the
+# detailed router finds its way into the pins without long searches.
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Diodes go on every net that comes within 30% of an antenna limit.
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 30
+
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

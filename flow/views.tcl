@@ -11,20 +11,44 @@ proc macro_view {kind name} {
     error "no $kind view $name"
 }
 
+# Libraries are read once, and each corner's set times every mode.
 proc read_views {} {
     read_lef $::TECH_LEF
     read_lef $::SC_LEF
     foreach macro [list $::RXBUF_MACRO $::SOFT_MACRO $::APP_MACRO $::CHK_MACRO] {
         read_lef [macro_view lef $macro.lef]
     }
-    read_liberty $::LIB_FILES
-    foreach macro [list $::RXBUF_MACRO $::SOFT_MACRO $::APP_MACRO $::CHK_MACRO] {
-        read_liberty [macro_view lib ${macro}_slow_1p08V_125C.lib]
+    set ::corner_libraries [dict create]
+    dict for {corner suffixes} $::CORNERS {
+        lassign $suffixes cells macros
+        set files [list $::PLATFORM_DIR/lib/sg13g2_$cells.lib]
+        foreach macro [list $::RXBUF_MACRO $::SOFT_MACRO $::APP_MACRO $::CHK_MACRO] {
+            lappend files [macro_view lib ${macro}_$macros.lib]
+        }
+        foreach file $files {
+            read_liberty $file
+        }
+        dict set ::corner_libraries $corner $files
     }
 }
 
+# The main mode's constraints come from SDC in the environment.
+proc read_constraints {} {
+    foreach mode $::MODES {
+        set file [expr {$mode eq [lindex $::MODES 0] ? $::env(SDC) : "constraints/$mode.sdc"}]
+        read_sdc -mode $mode $file
+    }
+    set_mode [lindex $::MODES 0]
+}
+
 proc read_timing {} {
-    read_sdc $::env(SDC)
+    read_constraints
+    foreach mode $::MODES {
+        dict for {corner files} $::corner_libraries {
+            define_scene ${mode}_$corner -mode $mode -liberty $files
+        }
+    }
+    set_mode [lindex $::MODES 0]
     source $::PLATFORM_DIR/setRC.tcl
     set_dont_use $::DONT_USE_CELLS
 }

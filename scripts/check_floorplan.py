@@ -47,6 +47,8 @@ EAST_COLUMN = ["u_sbuf.u_soft1.u_mem", "u_dec.u_chk1.u_mem", "u_dec.u_app3.u_mem
 UTILIZATION_RANGE = (51.5, 54.0)
 # Rounding to sites and rows moves the aspect by under 0.3%.
 ASPECT_TOLERANCE = 0.01
+# Abutting macros share an edge, which sums of microns miss by a rounding.
+ABUTTING = 0.001
 
 CHECKS = ["settings", "utilization", "aspect", "macros", "keepouts", "pins", "layers", "scan"]
 
@@ -114,7 +116,7 @@ class Def:
             name = entry.split()[0]
             ordered = re.search(r"\+\s+ORDERED(.*?)(?=\+\s+(?:START|STOP|FLOATING|PARTITION)|$)", entry, re.S)
             floating = re.search(r"\+\s+FLOATING(.*?)(?=\+\s+(?:START|STOP|ORDERED|PARTITION)|$)", entry, re.S)
-            chains[name] = sum(len(re.findall(r"\(", part[1])) for part in (ordered, floating) if part)
+            chains[name] = sum(len(re.sub(r"\([^)]*\)", " ", part[1]).split()) for part in (ordered, floating) if part)
         return chains
 
     @property
@@ -227,7 +229,8 @@ def check_macros(layout, cells):
     for index, first in enumerate(names):
         for second in names[index + 1:]:
             one, two = boxes[first], boxes[second]
-            if one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]:
+            if (one[0] < two[2] - ABUTTING and two[0] < one[2] - ABUTTING
+                    and one[1] < two[3] - ABUTTING and two[1] < one[3] - ABUTTING):
                 yield f"{first} overlaps {second}"
 
 

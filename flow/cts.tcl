@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] views.tcl]
+
+read_views
+read_db $flow_dir/place.odb
+read_timing
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+estimate_parasitics -placement
+
+# CLOCK TREES
+# Every mode's clocks are built at once, so scan_clk gets its own wires
+# from the pin to the three roots, timed into the trees below them. The
+# skew bound keeps the builder from trading skew for setup slack.
+clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
+
+# TIMING REPAIR
+# Port budgets count from the mean arrival at the tree's registers, so the
+# constraints are read again now that the trees stand.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency > $flow_dir/reports/cts_clocks.rpt
+report_clock_skew >> $flow_dir/reports/cts_clocks.rpt
+
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency >> $flow_dir/reports/cts_clocks.rpt
+report_clock_skew >> $flow_dir/reports/cts_clocks.rpt
+report_worst_slack -max > $flow_dir/reports/cts_timing.rpt
+report_worst_slack -min >> $flow_dir/reports/cts_timing.rpt
+report_tns >> $flow_dir/reports/cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $flow_dir/reports/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/reports/cts_timing.rpt
+report_design_area
+
+write_db $flow_dir/cts.odb
