@@ -58,11 +58,11 @@ module madura_dec #(
     logic                 r_iteration_start;
     logic                 r_prefetch;
     logic [3:0]           r_prefetch_layer;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                 d_half;         // half-layers only
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0]           s_shift;
     logic [3:0]           s_position;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic                 s_half;         // half-layers only
-    /* verilator lint_on UNUSEDSIGNAL */
     logic                 s_zero_rold;
     logic                 q_valid;
     logic [3:0]           q_position;
@@ -86,7 +86,9 @@ module madura_dec #(
     logic [7:0]           app_write_address;
     logic [127:0]         app_write_data;
     logic [127:0]         app_write_mask;
-    logic [127:0]         shifted;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [127:0]         shifted;        // lanes 8..15 unused at 8 lanes
+    /* verilator lint_on UNUSEDSIGNAL */
     logic                 hd_waiting;
 
     // lanes
@@ -97,7 +99,6 @@ module madura_dec #(
     logic [LANES*9-1:0]   fifo_read_data;
     logic [LANES-1:0]     q_hards;
     logic [LANES*34-1:0]  f_records;
-    logic [3:0]           u_position;
     logic [3:0]           u_position_next;
     logic                 u_half_next;
     logic [LANES*8-1:0]   i_values;
@@ -193,7 +194,7 @@ module madura_dec #(
         .r_prefetch_layer  (r_prefetch_layer),
         .s_shift           (s_shift),
         .s_position        (s_position),
-        .s_half            (s_half),
+        .d_half            (d_half),
         .s_zero_rold       (s_zero_rold),
         .q_valid           (q_valid),
         .q_position        (q_position),
@@ -285,35 +286,50 @@ module madura_dec #(
         .data_out (shifted)
     );
 
+    // The sequencer turns the second half-layer eight lanes further, so its lanes arrive in lanes
+    // 0..7. Each lane takes its own copy of the half tag for the record select, to keep the fan-out
+    // of the select low.
+    assign lane_values = shifted[LANES*8-1:0];
+
     if (HALVES == 2) begin : g_half_select
-        assign lane_values  = s_half ? shifted[127:64] : shifted[63:0];
-        assign lane_records = s_half ? records[479:240] : records[239:0];
+        logic [LANES-1:0] lane_half;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                lane_half <= '0;
+            end else begin
+                lane_half <= {LANES{d_half}};
+            end
+        end
+
+        for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_half
+            assign lane_records[30*lane +: 30] = lane_half[lane] ? records[240+30*lane +: 30] : records[30*lane +: 30];
+        end
     end else begin : g_full_select
-        assign lane_values  = shifted;
         assign lane_records = records;
     end
 
     // LANES
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         madura_dec_lane u_lane (
-            .clk         (clk),
-            .rst_n       (rst_n),
-            .s_value     (lane_values[8*lane +: 8]),
-            .s_record    (lane_records[30*lane +: 30]),
-            .s_position  (s_position),
-            .s_zero_rold (s_zero_rold),
-            .q_value     (fifo_write_data[9*lane +: 8]),
-            .q_hard      (q_hards[lane]),
-            .m_valid     (m_valid),
-            .m_first     (m_first),
-            .m_position  (m_position),
-            .f_valid     (f_valid),
-            .f_record    (f_records[34*lane +: 34]),
-            .u_value     (fifo_read_data[9*lane +: 8]),
-            .u_hard      (fifo_read_data[9*lane+8]),
-            .u_position  (u_position),
-            .i_value     (i_values[8*lane +: 8]),
-            .i_hard      (i_hards[lane])
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .s_value         (lane_values[8*lane +: 8]),
+            .s_record        (lane_records[30*lane +: 30]),
+            .s_position      (s_position),
+            .s_zero_rold     (s_zero_rold),
+            .q_value         (fifo_write_data[9*lane +: 8]),
+            .q_hard          (q_hards[lane]),
+            .m_valid         (m_valid),
+            .m_first         (m_first),
+            .m_position      (m_position),
+            .f_valid         (f_valid),
+            .f_record        (f_records[34*lane +: 34]),
+            .u_value         (fifo_read_data[9*lane +: 8]),
+            .u_hard          (fifo_read_data[9*lane+8]),
+            .u_position_next (u_position_next),
+            .i_value         (i_values[8*lane +: 8]),
+            .i_hard          (i_hards[lane])
         );
 
         assign fifo_write_data[9*lane+8] = q_hards[lane];
@@ -389,7 +405,6 @@ module madura_dec #(
         .slot              (slot),
         .f_valid           (f_valid),
         .f_half            (f_half),
-        .u_position        (u_position),
         .u_position_next   (u_position_next),
         .u_half_next       (u_half_next),
         .i_values          (i_values),

@@ -20,7 +20,7 @@ module madura_dec_lane (
 
     input  logic [7:0]  u_value,        // Q from the FIFO
     input  logic        u_hard,
-    input  logic [3:0]  u_position,
+    input  logic [3:0]  u_position_next,
 
     output logic [7:0]  i_value,        // APP_new
     output logic        i_hard
@@ -62,6 +62,7 @@ module madura_dec_lane (
     logic [15:0] final_signs_wide;
     logic        sign_product;
 
+    logic [3:0]  update_position;
     logic [6:0]  rnew_magnitude;
     logic        rnew_negative;
     logic [8:0]  update_sum;
@@ -190,8 +191,18 @@ module madura_dec_lane (
     assign final_signs_wide = {4'd0, final_signs};
 
     // U: APP_NEW = SAT(Q + R_NEW)
-    assign rnew_magnitude = limit_of((u_position == final_index) ? offset2 : offset1);
-    assign rnew_negative  = sign_product ^ final_signs_wide[u_position];
+    // Each lane keeps its own copy of the update position, so that the position does not fan out to
+    // the selects of every lane.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_position <= 4'd0;
+        end else begin
+            update_position <= u_position_next;
+        end
+    end
+
+    assign rnew_magnitude = limit_of((update_position == final_index) ? offset2 : offset1);
+    assign rnew_negative  = sign_product ^ final_signs_wide[update_position];
     assign update_sum     = rnew_negative ? {u_value[7], u_value} - {2'b00, rnew_magnitude}
                                           : {u_value[7], u_value} + {2'b00, rnew_magnitude};
 

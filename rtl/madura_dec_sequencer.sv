@@ -21,9 +21,10 @@ module madura_dec_sequencer #(
     output logic       r_prefetch,          // last read of a layer
     output logic [3:0] r_prefetch_layer,
 
-    output logic [3:0] s_shift,
+    output logic       d_half,
+
+    output logic [3:0] s_shift,             // the second half-layer turns eight lanes further
     output logic [3:0] s_position,
-    output logic       s_half,
     output logic       s_zero_rold,
 
     output logic       q_valid,
@@ -45,6 +46,20 @@ module madura_dec_sequencer #(
     localparam logic [7:0] LAST_EDGE  = 8'd132;
     localparam logic [3:0] LAST_LAYER = 4'd11;
 
+    // schedule entry: column, shift, position, layer, first and last in layer
+    localparam int ENTRY = 20;
+
+    logic [ENTRY-1:0] entry_first;        // edge 0
+    logic [ENTRY-1:0] entry_second;       // edge 1
+    logic [ENTRY-1:0] entry_ahead;        // edge ahead_index
+    logic [ENTRY-1:0] current;            // edge being offered for issue
+    logic [ENTRY-1:0] following;          // edge after it
+    logic [7:0]       ahead_index;        // edge after that
+    logic [7:0]       ahead_next;
+    logic [ENTRY-1:0] base_current;       // first edge of the layer and the two after it
+    logic [ENTRY-1:0] base_following;
+    logic [7:0]       base_ahead_index;
+
     logic [5:0]  column;
     logic [3:0]  shift;
     logic [3:0]  position;
@@ -53,7 +68,6 @@ module madura_dec_sequencer #(
     logic        last_in_layer;
 
     logic        active;
-    logic [7:0]  edge_index;
     logic [3:0]  iteration;
     logic        hold;                  // next layer waits for the first write-back
     logic [47:0] pending;               // columns with a write-back outstanding
@@ -61,8 +75,8 @@ module madura_dec_sequencer #(
     logic [47:0] pending_set;
     logic [47:0] pending_clear;
     logic        half;
-    logic [7:0]  layer_base;
     logic        final_half;
+    logic        rewind;                // second half-layer starts over at the base
 
     logic        write_frees_column;
     logic        scoreboard_clear;
@@ -99,27 +113,82 @@ module madura_dec_sequencer #(
 
     logic        m_last;
 
-    madura_dec_schedule u_schedule (
-        .index          (edge_index),
-        .column         (column),
-        .shift          (shift),
-        .position       (position),
-        .layer          (layer),
-        .first_in_layer (first_in_layer),
-        .last_in_layer  (last_in_layer)
+    // SCHEDULE LOOKAHEAD
+    // The ROM is read two edges ahead into registers, so that the issue decision starts from
+    // flops. Edges 0 and 1 are constants that reload the registers while the sequencer is idle.
+    madura_dec_schedule u_schedule_first (
+        .index          (8'd0),
+        .column         (entry_first[19:14]),
+        .shift          (entry_first[13:10]),
+        .position       (entry_first[9:6]),
+        .layer          (entry_first[5:2]),
+        .first_in_layer (entry_first[1]),
+        .last_in_layer  (entry_first[0])
     );
+
+    madura_dec_schedule u_schedule_second (
+        .index          (8'd1),
+        .column         (entry_second[19:14]),
+        .shift          (entry_second[13:10]),
+        .position       (entry_second[9:6]),
+        .layer          (entry_second[5:2]),
+        .first_in_layer (entry_second[1]),
+        .last_in_layer  (entry_second[0])
+    );
+
+    madura_dec_schedule u_schedule (
+        .index          (ahead_index),
+        .column         (entry_ahead[19:14]),
+        .shift          (entry_ahead[13:10]),
+        .position       (entry_ahead[9:6]),
+        .layer          (entry_ahead[5:2]),
+        .first_in_layer (entry_ahead[1]),
+        .last_in_layer  (entry_ahead[0])
+    );
+
+    assign column         = current[19:14];
+    assign shift          = current[13:10];
+    assign position       = current[9:6];
+    assign layer          = current[5:2];
+    assign first_in_layer = current[1];
+    assign last_in_layer  = current[0];
+
+    assign ahead_next = (ahead_index == LAST_EDGE) ? 8'd0 : ahead_index + 8'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current     <= '0;
+            following   <= '0;
+            ahead_index <= 8'd0;
+        end else if (!active) begin
+            current     <= entry_first;
+            following   <= entry_second;
+            ahead_index <= 8'd2;
+        end else if (issue) begin
+            if (rewind) begin
+                current     <= base_current;
+                following   <= base_following;
+                ahead_index <= base_ahead_index;
+            end else begin
+                current     <= following;
+                following   <= entry_ahead;
+                ahead_index <= ahead_next;
+            end
+        end
+    end
 
     // ISSUE
     // A layer's first read waits for the write-back of the previous layer's first column. Only the
     // first half checks the scoreboard, because the second half reads the same columns after it.
     assign final_half         = (32'(half) == HALVES - 1);
+    assign rewind             = last_in_layer & ~final_half;
     assign write_frees_column = w_valid & w_final_half & (w_column == column);
     assign pending_wide       = {16'd0, pending};
     assign scoreboard_clear   = ~pending_wide[column] | write_frees_column;
     assign gate_open          = ~hold | (w_valid & w_first & w_final_half);
     assign issue              = active & gate_open & (half | scoreboard_clear);
     assign layer_done         = issue & last_in_layer & final_half;
-    assign iteration_done     = layer_done & (edge_index == LAST_EDGE);
+    assign iteration_done     = layer_done & (layer == LAST_LAYER);
     assign last_iteration     = (iteration == max_iteration);
     assign next_layer         = (layer == LAST_LAYER) ? 4'd0 : layer + 4'd1;
     assign next_needs_record  = (layer == LAST_LAYER) ? ~last_iteration : (iteration != 4'd1);
@@ -131,22 +200,6 @@ module madura_dec_sequencer #(
             active <= 1'b1;
         end else if (finish || (iteration_done && last_iteration)) begin
             active <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            edge_index <= 8'd0;
-        end else if (start) begin
-            edge_index <= 8'd0;
-        end else if (issue) begin
-            if (last_in_layer && !final_half) begin
-                edge_index <= layer_base;
-            end else if (edge_index == LAST_EDGE) begin
-                edge_index <= 8'd0;
-            end else begin
-                edge_index <= edge_index + 8'd1;
-            end
         end
     end
 
@@ -176,23 +229,32 @@ module madura_dec_sequencer #(
     if (HALVES == 2) begin : g_halves
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                half       <= 1'b0;
-                layer_base <= 8'd0;
-            end else if (start) begin
-                half       <= 1'b0;
-                layer_base <= 8'd0;
-            end else if (issue) begin
-                if (first_in_layer && !half) begin
-                    layer_base <= edge_index;
-                end
-                if (last_in_layer) begin
-                    half <= ~half;
-                end
+                half <= 1'b0;
+            end else if (!active) begin
+                half <= 1'b0;
+            end else if (issue && last_in_layer) begin
+                half <= ~half;
+            end
+        end
+
+        // The base is copied while a first half waits on its first edge, so the copy does not wait
+        // for the issue decision.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                base_current     <= '0;
+                base_following   <= '0;
+                base_ahead_index <= 8'd0;
+            end else if (first_in_layer && !half) begin
+                base_current     <= current;
+                base_following   <= following;
+                base_ahead_index <= ahead_index;
             end
         end
     end else begin : g_full
-        assign half       = 1'b0;
-        assign layer_base = 8'd0;
+        assign half             = 1'b0;
+        assign base_current     = '0;
+        assign base_following   = '0;
+        assign base_ahead_index = 8'd0;
     end
 
     // SCOREBOARD
@@ -217,7 +279,7 @@ module madura_dec_sequencer #(
             r_prefetch        <= 1'b0;
         end else begin
             r_valid           <= issue & ~finish;
-            r_iteration_start <= issue & ~finish & (edge_index == 8'd0) & ~half;
+            r_iteration_start <= issue & ~finish & first_in_layer & (layer == 4'd0) & ~half;
             r_prefetch        <= layer_done & ~finish & next_needs_record;
         end
     end
@@ -297,7 +359,7 @@ module madura_dec_sequencer #(
             d_layer_last <= r_layer_last;
             s_first      <= d_first;
             s_last       <= d_last;
-            s_shift      <= d_shift;
+            s_shift      <= d_shift ^ {d_half, 3'b000};
             s_position   <= d_position;
             s_zero_rold  <= d_zero_rold;
             s_layer_zero <= d_layer_zero;
@@ -315,7 +377,7 @@ module madura_dec_sequencer #(
 
     if (HALVES == 2) begin : g_half_tags
         logic r_half;
-        logic d_half;
+        logic s_half;
         logic m_half;
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -336,9 +398,17 @@ module madura_dec_sequencer #(
             end
         end
     end else begin : g_full_tags
-        assign s_half = 1'b0;
+        assign d_half = 1'b0;
         assign q_half = 1'b0;
         assign f_half = 1'b0;
+    end
+
+    // CHECKS
+    // The idle reload of the lookahead registers relies on a start never meeting a decode in progress.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!(start && active));
+        end
     end
 
 endmodule

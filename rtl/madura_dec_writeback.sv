@@ -14,7 +14,6 @@ module madura_dec_writeback #(
     input  logic               f_half,              // half-layers only
     /* verilator lint_on UNUSEDSIGNAL */
 
-    output logic [3:0]         u_position,
     output logic [3:0]         u_position_next,
     output logic               u_half_next,
 
@@ -51,6 +50,7 @@ module madura_dec_writeback #(
     logic         last_in_layer;
 
     logic         u_active;
+    logic [3:0]   u_position;
     logic [7:0]   u_edge;
     logic [7:0]   u_base;              // first edge of the layer being updated
     logic         u_half;
