@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: protocol/run.sh [--no-broken]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -11,7 +10,8 @@ broken=1
 
 if ! command -v rumur > /dev/null; then
   if [ "$(id -u)" = 0 ]; then
-    apt-get install -y rumur > /dev/null || { echo "FAIL: rumur could not be installed"; exit 1; }
+    { apt-get update -qq && apt-get install -y rumur; } > /dev/null 2>&1 ||
+      { echo "FAIL: rumur could not be installed"; exit 1; }
   else
     echo "FAIL: rumur is missing (apt-get install rumur)"
     exit 1
