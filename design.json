@@ -90,8 +90,23 @@
       "tb/madura_ldec_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=depths",
+      "+test=copies",
+      "+test=fades",
+      "+test=backpressure",
+      "+test=crc",
+      "+test=reset_dec",
+      "+test=reset_rx",
+      "+test=reset_all",
+      "+test=ahb",
+      "+test=budget",
+      "+test=mixed_random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ldec_model.py",

@@ -21,6 +21,11 @@ def macros(files):
     return sorted(found)
 
 
+# The twelve runs of the top-level testbench, one case folder each.
+BENCH_RUNS = ["workload", "depths", "copies", "fades", "backpressure", "crc", "reset_dec", "reset_rx",
+              "reset_all", "ahb", "budget", "mixed_random"]
+
+
 def design(folder):
     files = sources(folder)
     return {
@@ -38,7 +43,8 @@ def design(folder):
             {"port": "rx_rst_n", "active": "low", "sync": False},
             {"port": "hresetn", "active": "low", "sync": False},
         ],
-        "bench": {"top": "madura_ldec_tb", "files": ["tb/madura_ldec_tb.sv"], "inc": [], "data": [], "plusargs": []},
+        "bench": {"top": "madura_ldec_tb", "files": ["tb/madura_ldec_tb.sv"], "inc": [], "data": ["tests/cases"],
+                  "plusargs": ["+test=" + name for name in BENCH_RUNS]},
         "spec": "doc/spec.rst",
         "model": "model/ldec_model.py",
         "macros": macros(files),
