@@ -5,7 +5,9 @@ The plan was reviewed before design work began by working concrete cases
 through it and recomputing its budgets. Each finding below gives the case
 that failed, how serious it was, what changed and which test or run shows
 the case now passes. Rows R and M are from that review and rows S from a
-second round. The specification, the interface specification and the plan
+second round. Rows T are cases that the reference model, the first synthesis
+and the first placement found later, and M6 and S5 are restated for the
+8-lane decoder. The specification, the interface specification and the plan
 carry the fixes.
 
 Bench runs are named as in the testbench. Sign-off runs are named by the
@@ -135,8 +137,12 @@ check they read.
      - Pages are freed six at a time, so at D = 16 the decoder frees 18
        pages in 8 windows against the 16 that the next block needs.
      - minor
-     - None. The margin of two pages is enough.
-     - bench run workload at D = 16
+     - None. The margin of two pages was enough at 16 lanes. At 8 lanes
+       with five iterations the decoder frees about 14.9 pages in 8
+       windows against 16, so the third D = 16 block in a row at line rate
+       with five iterations forced drops a codeword. This stays an open
+       weakness.
+     - reference model at D = 16, open
    * - S1
      - A fully erased codeword passed as the all-zero word and was sent as
        576 zero bits, marked decoded.
@@ -172,13 +178,48 @@ check they read.
        before the next block's first page group.
      - none
      - No change. The case holds for the unpadded 84-sample header of the
-       first plan. With the 624-sample header of S3, the first page group
-       of the next block is due at least (624 + 32) x 2.3 = 1,509
-       ``dec_clk`` cycles after the block ends (D = 2). By then the block's
-       first decode has freed its six pages, which takes at most
-       55 + 5 x 280 + 20 = 1,475 cycles. B(D) therefore holds (20 at D = 1,
-       19 at D = 2).
+       first plan. With the 624-sample header of S3 and 8 lanes, page
+       group 0 of the next block fits in the pages left free, and the
+       later groups wait for the frees. With five iterations the first
+       decode frees its pages 1,896 cycles after the block ends. At D = 1
+       group 2 is due at 2,055 cycles (margin 159). At D = 2 group 1 is
+       due at 2,101 (margin 205), and group 4 at 3,856 against the second
+       free at 3,792 (margin 64). B(D) still holds (20 at D = 1, 19 at
+       D = 2), but at D = 2 decodes about 35 cycles longer drop a
+       codeword. At 16 lanes the margins were 824 (D = 1) and 870
+       (D = 2).
+     - bench run budget, model test of the D = 2 margin
+   * - T1
+     - 20 codewords held from D = 1 blocks, then a D = 2 block. Its page
+       groups 0 to 3 take the two free pages and the six that the first
+       decode frees. Group 4 finds no page, and entry 0 is dropped.
+     - minor
+     - None. The budget of the new depth does not release codewords held
+       under the old one. The drop is counted (DROPPED = 1) and the pages
+       of entry 0 go to entry 1.
      - bench run budget
+   * - T2
+     - The first synthesis gave 61,385 logic cells at ``LANES`` = 16 and
+       56,492 at 8, against about 31,000 planned. At 8 lanes an iteration
+       takes 362 cycles (372 the last) and a five-iteration codeword about
+       1,900, or about 46 Mb/s.
+     - serious
+     - ``LANES`` = 8, the count nearest the planned size, as the plan's
+       rule for R4 requires. The throughput limits are written for 16
+       lanes and stay open until they are rewritten for 8.
+     - first synthesis (``runs/synth-first.rst``), bench run workload
+       (open)
+   * - T3
+     - The first placement timed the path from the raw ``hresetn`` pin
+       through logic to ``ahb_hreadyout`` at -4.04 ns. The pin is bounded
+       like every asynchronous input and the output budget takes 10 ns of
+       the 20 ns period, so no placement could meet it.
+     - serious
+     - ``ahb_hreadyout`` is a register. The AHB domain takes its first
+       transfer two ``hclk`` cycles after ``hresetn`` rises, and masters
+       must leave the bus idle until then.
+     - first placement (``runs/place-first.rst``), bench run reset_all
+       (read just after ``hresetn``)
 
 The review also recomputed the following and found them to close: the macro
 area and utilization, the height of the row stack, the pin count on each

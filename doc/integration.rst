@@ -2,12 +2,12 @@ Madura-LDEC integration notes
 =============================
 
 Madura-LDEC is a flat hard block for IHP SG13G2 with a core of about
-2,070 x 1,550 um. It takes soft samples from the optical front end on its
-west edge, sends decoded data and retransmission requests from its east
-edge, is controlled over AHB-Lite from the north, and carries the transmit
-path's 144-bit packet bus from its north edge to its south edge through two
-``hclk`` register stages. Clocks, resets and test pins enter on the south
-edge.
+2,325 x 1,746 um (sized from the first synthesis). It takes soft samples from
+the optical front end on its west edge, sends decoded data and retransmission
+requests from its east edge, is controlled over AHB-Lite from the north, and
+carries the transmit path's 144-bit packet bus from its north edge to its
+south edge through two ``hclk`` register stages. Clocks, resets and test pins
+enter on the south edge.
 
 The port functions, the register map and the resets are defined in the
 interface specification. The floorplan and the clock trees are derived in
@@ -46,6 +46,12 @@ Resets
 asserted asynchronously and are released through a synchronizer inside the
 block. Each may be asserted alone, and its minimum length and effect are
 given in the interface specification (Resets).
+
+The AHB slave takes its first transfer two ``hclk`` cycles after ``hresetn``
+rises, so masters must leave the bus idle for those two cycles. The capture
+and staging registers of the receive unit are reset from the ``rx_rst_n`` pin
+itself, so the sample at the first ``rx_clk`` edge after the pin rises is
+kept.
 
 In test mode the synchronizers pass their pins straight through, so a low
 reset pin clears its domain at once. All three resets must be held high in
@@ -95,8 +101,9 @@ other. A procedure may trigger its OCC more than once, and each trigger gives
 two pulses.
 
 The ``hclk`` test mux is a plain multiplexer. If ``test_mode`` changes while
-``hclk`` runs, a short pulse can reach the ``hclk`` registers, so either stop
-``hclk`` for the change or assert ``hresetn`` after leaving test mode.
+``hclk`` runs, a short pulse can reach the ``hclk`` registers, so
+``test_mode`` must change only while ``hclk`` is stopped or ``hresetn`` is
+asserted.
 
 Power
 -----
@@ -108,8 +115,8 @@ TopMetal2 is left free for the chip, whose straps should cross the stripes
 along their length. The SRAM array supply is joined to ``VDD`` inside the
 block.
 
-We estimate 80 mW at the typical corner with the decoder running without a
-break. The estimated static drop inside the block is about 5.5 mV per rail if
+We estimate 110 mW at the typical corner with the decoder running without a
+break. The estimated static drop inside the block is about 7 mV per rail if
 the stripes are fed only at their ends and about 1 mV if TopMetal2 straps
 cross them. The specification's limit is 3% per rail (36 mV) for the block
 and the chip together, since their drops add. The block aims to stay under
@@ -165,7 +172,7 @@ Pass-through bus
 ``pt_in[143:0]`` enters on the north edge into the first ``hclk`` stage,
 which sits under its pins. ``pt_out[143:0]`` leaves on the south edge from
 the second stage, which sits over its pins. The bus therefore has two
-``hclk`` cycles of latency through the block, and the 1.5 mm between the
+``hclk`` cycles of latency through the block, and the 1.7 mm between the
 stages take one whole cycle. The northern neighbour may use 11 ns of the
 20 ns period to deliver ``pt_in``, and the southern neighbour 11 ns to take
 ``pt_out``. ``hresetn`` clears both stages.
@@ -204,14 +211,24 @@ Known limits
 * At-speed capture covers each of ``dec_clk`` and ``rx_clk`` on its own.
   Paths between domains and every ``hclk`` path are captured at the
   ``scan_clk`` rate or not at all.
-* The throughput limits (capacity of at least 60 Mb/s, at most 280 cycles
-  an iteration) are written for 16 lanes. At 8 lanes only two iterations
-  keep up with the line.
+* The decoder is built with 8 lanes, the count whose first synthesis came
+  nearer the planned size. The throughput limits (capacity of at least
+  60 Mb/s, at most 280 cycles an iteration) are written for 16 lanes. At 8
+  lanes only two iterations keep up with the line.
+* At 8 lanes with five iterations the decoder frees soft-buffer pages more
+  slowly than a stream of D = 16 blocks at line rate takes them, and the
+  third such block in a row drops a codeword. After 20 codewords are held
+  at D = 1, a following D = 2 block also drops one. Every drop is counted in
+  DROPPED.
 * The kit's fast SRAM views are characterized at -55 C and the fast cell
   views at -40 C. The block's fast view combines the two as the kit ships
   them.
 * ``dec_rst_n`` alone discards the held codewords and any decode in
   progress. ``rx_rst_n`` alone abandons the block being received and keeps
   held codewords.
-* Power, drop and the ``dec_clk`` insertion delay (estimated at 2.47 ns of
+* After ``dec_rst_n`` alone the combiner starts again at RXBUF word 0 and
+  can find an old block among the words written before the reset. Resetting
+  the rx domain with the decoder domain avoids this, because the writer then
+  restarts at word 0 too.
+* Power, drop and the ``dec_clk`` insertion delay (estimated at 2.52 ns of
   the 2.7 ns allowed) are estimates until the layout runs measure them.

@@ -71,10 +71,14 @@ bits        status word field
 Data word ``n`` holds data bits ``32 n`` .. ``32 n + 31`` of the codeword,
 bit ``32 n`` in bit 0.
 
-Decoded records leave in decode order. Release records wait in a 16-entry
-FIFO; one is sent whenever no decoded record is in progress or pending, so a
-release record can pass decoded records that are still being decoded but never
-splits a record. A release that finds the FIFO full is counted and not sent.
+Decoded records leave in the order in which their decodes end. Release
+records wait in a FIFO of 16 entries behind the one on the port. One is sent
+whenever no decoded record is in progress or pending, so a release record can
+pass decoded records that are still being decoded but never splits a record.
+A release record may start in the cycle in which a decode ends, and the
+decoded record then follows it. Codewords that age out at one header are
+released in ascending descriptor order. A release that finds the FIFO full is
+counted and not sent, unless a record leaves the FIFO in the same cycle.
 
 Retransmission requests
 -----------------------
@@ -114,11 +118,13 @@ Registers
 ---------
 
 Every register is 32 bits wide at a word-aligned byte address. Only 32-bit
-transfers (``ahb_hsize = 2``) are accepted. A transfer to an address that is
-not listed, a write to a read-only register, or a transfer of another size
-gets the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout``
-low, then both high) and changes nothing. Otherwise every transfer completes
-with zero wait states.
+transfers (``ahb_hsize = 2``) are accepted. A transfer to an unaligned address
+or to one that is not listed, a write to a read-only register, or a transfer
+of another size gets the two-cycle ERROR response (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high) and changes nothing. IDLE and BUSY
+transfers complete with OKAY and have no effect. Whether a transfer is refused
+is decided in its data phase. Otherwise every transfer completes with zero
+wait states.
 
 =========  ===========  ====  =============================================
 address    name         type  content
@@ -126,16 +132,18 @@ address    name         type  content
 0x000      ID           RO    0x4C444543
 0x004      RX_CONFIG    RW    3:0 fade_min (2..15; 0 and 1 read back as 2), reset 6
 0x008      DEC_CONFIG   RW    3:0 max_iter (1..15; 0 reads back as 1), reset 5;
-                              4 et_enable, reset 1; 11:8 copy_limit (1..15), reset 4;
+                              4 et_enable, reset 1; 11:8 copy_limit (0 acts as 1),
+                              reset 4;
                               23:16 age_limit, reset 128
 0x00C      APPLY        RW    write 1 to bit 0: apply RX_CONFIG and DEC_CONFIG;
                               reads bit 0 = apply in progress
 0x010      SNAPSHOT     RW    write 1 to bit 0: copy the counters and histogram;
                               bit 1 with it: then clear the histogram and the
-                              performance registers; reads bit 0 = in progress
+                              performance registers; reads bit 0 = in progress,
+                              bit 1 = 0
 0x020      DECODED      RO    codewords decoded (snapshot)
-0x024      HELD         RO    failed decodes that were held and requested
-0x028      RELEASED     RO    release records made (all reasons)
+0x024      HELD         RO    failed decodes that were held
+0x028      RELEASED     RO    releases (all reasons), lost records included
 0x02C      DROPPED      RO    new codewords dropped (no descriptor or no page)
 0x030      CRC_ERRORS   RO    headers that failed their CRC
 0x034      REQ_DROPPED  RO    requests dropped from a full queue
@@ -151,9 +159,24 @@ address    name         type  content
 
 Counters are 16 bits wide (bits 31:16 read 0) and saturate. They are kept in
 the ``dec_clk`` domain, the histogram in the ``rx_clk`` domain; the values read
-over AHB are those of the last completed snapshot (0 after ``hresetn``).
-Configuration written over AHB takes effect in the other domains only through
-APPLY; until then both domains run with their reset values.
+over AHB are those of the last completed snapshot (0 after ``hresetn``). The
+same holds for ITER_CYCLES, LOAD_INTVL and STATE. Configuration written over
+AHB takes effect in the other domains only through APPLY; until then both
+domains run with their reset values.
+
+HELD counts a codeword when it is held, even if its request is later dropped
+from the queue. RELEASED counts every release, including those whose record
+was lost to a full release FIFO. The last iteration of a decode is always its
+longest (372 cycles at ``LANES = 8``), so ITER_CYCLES reads the length of a
+last iteration. The queued count in STATE leaves out the codeword being
+loaded or decoded, and the depth field reads 0 after ``dec_rst_n``.
+
+The refusal of an APPLY or SNAPSHOT write during its own operation does not
+depend on the data written. When no operation is in progress, writing 0 to
+APPLY, or SNAPSHOT with bit 1 alone, does nothing. A snapshot with clear
+keeps a new maximum that arrives in the cycle of the clear, and a
+load-interval measurement in progress runs on through the clear. A histogram
+clear in the cycle of an increment leaves that bin at 1.
 
 Resets
 ------
@@ -189,3 +212,14 @@ An apply or snapshot that one side's reset interrupts completes or is dropped
 cleanly: the handshakes are four-phase with level request and acknowledge,
 each side returning to idle from its own reset. A domain that leaves reset
 while the other's request is still raised answers it as a new request.
+
+An apply needs the acknowledge of both the ``dec_clk`` and the ``rx_clk``
+domain. While either domain is held in reset APPLY reads 1, and the apply
+completes after that domain leaves reset. A snapshot during which a domain is
+reset returns that domain's reset values (0), and within one synchronizer
+window of the reset edge some of them can still be old values.
+
+After ``dec_rst_n`` alone the combiner restarts at RXBUF word 0 and can find
+an old block among the words written before the reset. The blocks found
+before the reader reaches the write pointer, and ABANDONED for that stretch,
+are not specified.

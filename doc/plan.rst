@@ -29,21 +29,24 @@ CHK0/1     RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36    2    100,978
 total                                                          9    936,900
 =========  ================================  ================  ===  ==========
 
-We estimate the standard cells at 0.75 mm2 until the first synthesis gives a
-figure. The estimate includes the delay cells on the SRAM inputs (see
-Memories). At 52% starting utilization the core needs
-(0.750 + 0.937) / 0.52 = 3.24 mm2, which is 2,080 x 1,560 um at 4:3.
+The first synthesis at ``LANES`` = 8 gives about 61,500 logic cells and
+1.17 mm2 of standard cells with the scan flops swapped in. We had estimated
+0.75 mm2. At 52% starting utilization the core needs
+(1.17 + 0.937) / 0.52 = 4.05 mm2, which is 2,325 x 1,746 um at 4:3
+(aspect 1.33). The floorplan script sizes the core in this way from the
+netlist it is given, so the outline follows each synthesis. The hold delay
+cells on the SRAM inputs (see Memories) are added at placement and are not
+in the figure.
 
-We take a core of 2,070 x 1,550 um (3.21 mm2, aspect 1.34), which gives 52.6%
-with the estimate. The height is the macro stack below (1,489 um) plus 61 um
-of halos, and the width is the two soft-buffer banks with the channel between
-them (1,648 um) plus the east zone. Once synthesis reports the cell area the
-core is resized to 52% at the same aspect.
+Of the 1,746 um of height, the macro stack takes 749 um and the halos 60 um,
+which leaves 937 um for the three logic bands. The width is the two soft-buffer banks with
+the channel between them (1,649 um) and an east zone of 676 um. Every
+position below is from this first-synthesis outline.
 
 Macro rows and logic bands
 --------------------------
 
-Only two of the wide macros fit side by side in 2,070 um, so the nine macros
+Only two of the wide macros fit side by side in 2,325 um, so the nine macros
 stand in five rows with three logic bands between them. Each row faces its
 pins toward the band that uses it. The kit's SRAMs have all their signal pins
 on one long edge (the bottom edge in R0), so a row that faces north is placed
@@ -53,24 +56,24 @@ macro pins.
 ======  ============  ===================================================  ===========
 y (um)  row or band   content                                              orientation
 ======  ============  ===================================================  ===========
-0       row 5         RXBUF at x 60 to 745, on the south edge              MX, pins up
+0       row 5         RXBUF at x 49 to 735, on the south edge              MX, pins up
 230     band S        receive unit at the west end, combiner, arbiter,
                       bank mux, page and descriptor manager, OCCs by the
                       clock pins
-470     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,648         R0, pins down
-661     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
+531     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,649         R0, pins down
+722     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
                       row 4
-736     band C        check-message unit, decoder control and schedule,
+797     band C        check-message unit, decoder control and schedule,
                       load unit
-896     row 2         APP2 at x 81 to 784, APP3 at x 864 to 1,567          MX, pins up
-1,043   band D        shifters, 16 lanes, Q FIFO
-1,413   row 1         APP0 at x 0 to 703, APP1 beside it to about 1,416,   R0, pins down
-                      on the north edge
+997     row 2         APP2 at x 81 to 784, APP3 at x 864 to 1,567          MX, pins up
+1,144   band D        shifters, 8 lanes, Q FIFO
+1,609   row 1         APP0 at x 0 to 703, APP1 at x 864 to 1,567, on the   R0, pins down
+                      north edge
 ======  ============  ===================================================  ===========
 
-The stack is 749 um of macros and 740 um of bands (230, 150 and 360), 1,489 um
-in all. Band S also takes the strip of row 5 east of RXBUF, where the ``dec_clk``
-OCC sits by its pin.
+The stack is 749 um of macros, 937 um of bands (291, 190 and 456) and 60 um
+of halos, 1,746 um in all. Band S also takes the strip of row 5 east of
+RXBUF, where the ``dec_clk`` OCC sits by its pin.
 
 The reasons for this order are:
 
@@ -81,7 +84,7 @@ The reasons for this order are:
   because neither side of that joint has pins.
 * APP2 and APP3 face band D from below and APP0 and APP1 face it from above,
   so all four APP read ports are next to the shifters and lanes. Each APP
-  macro holds four of the 16 lanes.
+  macro holds four of the 16 lanes of a column.
 * The kit's macros block Metal1 to Metal4, and Metal2 and Metal4 are the
   vertical layers. A vertical wire can therefore only cross a row in a gap.
   Metal5 is horizontal and may cross the macros.
@@ -105,7 +108,7 @@ global route is read for overflow in these passages before anything else.
 East zone
 ---------
 
-The east zone runs the full height from x 1,650 to 2,070. It holds:
+The east zone runs the full height from x 1,649 to 2,325. It holds:
 
 * The pass-through bus on Metal2 and Metal4, with its first ``hclk`` stage
   under the ``pt_in`` pins on the north edge and its second over the
@@ -115,7 +118,7 @@ The east zone runs the full height from x 1,650 to 2,070. It holds:
 * The output unit on the east edge at the height of band D, between the APP
   read ports and the stream and request pins.
 
-The bus is 144 wires over 1,550 um, which is 72 tracks or about 35 um on each
+The bus is 144 wires over 1,746 um, which is 72 tracks or about 35 um on each
 of the two layers. Keeping it and its 288 flops in this zone keeps them out
 of band D and band S.
 
@@ -128,18 +131,18 @@ pitch 0.48 um), east and west pins on Metal3 (pitch 0.42 um).
 =====  ===============================================  ====  ===================  ==========
 edge   ports                                            pins  span (um)            pitch (um)
 =====  ===============================================  ====  ===================  ==========
-north  ``ahb_*``                                        86    x 1,420 to 1,650     2.7
-north  ``pt_in``                                        144   x 1,650 to 2,070     2.9
-south  ``pt_out``                                       144   x 1,650 to 2,070     2.9
-south  clocks, resets, ``test_mode``, ``scan_en``,      27    x 0 to 60 and        over 20
-       ``scan_in``, ``scan_out``, ``occ_trig_*``              745 to 1,650
-east   ``out_*``, ``req_*``                             45    band D, 360          8
+north  ``ahb_*``, ``pt_in``                             230   x 1,659 to 2,325     2.9
+south  ``pt_out``                                       144   x 1,649 to 2,325     4.7
+south  clocks, resets, ``test_mode``, ``scan_en``,      27    x 0 to 39 and        over 20
+       ``scan_in``, ``scan_out``, ``occ_trig_*``              745 to 1,649
+east   ``out_*``, ``req_*``                             45    band D, 456          10
 west   ``rx_sample``, ``rx_sof``                        4     band S               over 20
 =====  ===============================================  ====  ===================  ==========
 
 That is 230 pins north, 171 south, 45 east and 4 west. The tightest pitch,
-2.7 um on the north edge, is more than five Metal2 tracks. ``rx_clk`` enters
-at x 30, west of RXBUF, and runs up the 60 um gap beside it to band S.
+2.9 um on the north edge, is six Metal2 tracks. The AHB and pass-through pins
+share the north edge of the east zone, and the AHB slave sits under them.
+``rx_clk`` enters west of RXBUF and runs up the 49 um gap beside it to band S.
 ``dec_clk`` enters at the foot of the channel (x 824). ``hclk`` enters just
 west of the ``pt_out`` pins, and ``scan_clk``, the resets and the test pins
 sit between ``dec_clk`` and ``hclk``.
@@ -180,14 +183,15 @@ shift and capture cannot disturb the pulse count.
 
 ``hclk`` has no at-speed capture. Its root is a plain mux that selects
 ``scan_clk`` whenever ``test_mode`` is high, so the ``hclk`` registers shift
-and capture on ``scan_clk``.
+and capture on ``scan_clk``. The mux can cut a short pulse, so ``test_mode``
+may change only while ``hclk`` is stopped or ``hresetn`` is asserted.
 
 dec_clk insertion
 ~~~~~~~~~~~~~~~~~
 
 The ``dec_clk`` tree is the long one. From its pin at (824, 0) to the far
-corners of band D at (0, 1,403) and (1,650, 1,403) is about 2.23 mm
-Manhattan, and the APP0 and APP1 clock pins lie just above. We allow 2.4 mm
+corners of band D at (0, 1,599) and (1,649, 1,599) is about 2.42 mm
+Manhattan, and the APP0 and APP1 clock pins lie just above. We allow 2.6 mm
 for the trunk as it will route. The library's fanout limit of 8 also binds
 the tree, so 4,100 to 32,000 sinks need five levels below the trunk.
 
@@ -196,15 +200,15 @@ part (slow corner, estimate)                                       delay (ns)
 =================================================================  ==============
 pin to OCC                                                         0.05
 OCC clock gate and mux (sg13g2_lgcp_1, sg13g2_mux2_1), light load  0.53
-trunk, 2.4 mm on Metal4 and Metal5, a sg13g2_buf_16 every 600 um   0.77
+trunk, 2.6 mm on Metal4 and Metal5, a sg13g2_buf_16 every 600 um   0.82
 five levels at fanout 8, about 0.2 ns each                         1.00
-total                                                              2.35
-with the 5% late derate                                            2.47
+total                                                              2.40
+with the 5% late derate                                            2.52
 =================================================================  ==============
 
 The trunk figure uses about 0.63 ohm/um and 0.17 fF/um for the upper layers,
 which gives 380 ohm and 100 fF per 600 um segment and about 0.19 ns per
-segment with its buffer. The margin against 2.7 ns is about 0.23 ns. It is
+segment with its buffer. The margin against 2.7 ns is about 0.18 ns. It is
 tight, so the first clock tree run measures it before routing goes on. If it
 misses, the trunk moves to wider Metal5 and Metal4 wires first.
 
@@ -214,7 +218,10 @@ rx_clk and the sample capture
 The ``rx_clk`` domain stays in the west end of band S next to its pins. The
 four capture registers for ``rx_sample`` and ``rx_sof`` sit by the west
 pins, with a delay cell on each input, and their insertion delay is held to
-1.3 ns.
+1.3 ns. They and the staging registers behind them are reset from the
+``rx_rst_n`` pin, not through the synchronizer, so that the first sample
+after the reset is kept. Their reset is bounded from the pin like every
+asynchronous input.
 
 The reason is hold. The samples are held only 1 ns after ``rx_clk`` at the
 pin, and the input delay counts from the pin, so every picosecond of
@@ -241,11 +248,17 @@ domain then arrives about 0.4 ns later, inside the 0.6 ns skew limit.
 hclk
 ~~~~
 
-The ``hclk`` tree serves only the east zone. Its trunk runs 1,550 um up the
+The ``hclk`` tree serves only the east zone. Its trunk runs 1,746 um up the
 zone from the test mux at the south end. With the mux (about 0.27 ns), the
-trunk (about 0.5 ns) and three levels for some 600 registers, we estimate
-1.4 ns. The two pass-through stages are 1.5 mm apart, but they have a whole
+trunk (about 0.56 ns) and three levels for some 600 registers, we estimate
+1.4 ns. The two pass-through stages are 1.7 mm apart, but they have a whole
 20 ns period between them.
+
+``ahb_hreadyout`` comes straight from a register. A path from the
+``hresetn`` pin through logic to that output is bounded like every
+asynchronous input and cannot meet the 10 ns output budget. The slave takes
+its first transfer two ``hclk`` cycles after ``hresetn`` rises, when its
+reset synchronizer has released.
 
 Modes
 -----
@@ -353,24 +366,25 @@ The drop estimate starts from an estimate of the power.
 ================================  =============================================  ==========
 consumer                          basis (typical corner)                         mW
 ================================  =============================================  ==========
-APP0..3                           133 reads (26.0 pJ) and 133 writes (33.4 pJ)   15.9
-                                  per 229-cycle iteration, decoding nonstop
-CHK0/1                            192 accesses of about 50 pJ per iteration      4.8
+APP0..3                           266 reads (26.0 pJ) and 266 masked writes      20.0
+                                  (taken at 33.4 pJ) per 362-cycle iteration,
+                                  decoding nonstop
+CHK0/1                            192 accesses of about 50 pJ per iteration      3.0
 SOFT0/1, RXBUF                    one load and one combine per codeword,         1.2
                                   one RXBUF word per seven samples
-registers and clock tree          about 8,000 registers at 115 MHz, 0.045 pJ     41
-                                  per register and cycle
+registers and clock tree          about 13,600 registers (first synthesis)       70
+                                  at 115 MHz, 0.045 pJ per register and cycle
 other logic                       allowance                                      10
-total                                                                            73
+total                                                                            104
 ================================  =============================================  ==========
 
-We take 80 mW, which is 67 mA at 1.2 V. For the estimate the grid has one
-``VDD`` and one ``VSS`` TopMetal1 stripe every 75 um, 2.2 um wide, so 27 of
-each. A stripe is 0.021 x 1,550 / 2.2 = 14.8 ohm and carries 2.5 mA. If the
-chip feeds each stripe only at its two ends, the drop at mid-length is
-2.5 mA x 14.8 ohm / 8 = 4.6 mV. The via stacks and Metal1 rails add under
-1 mV, because each stack feeds only 75 um of rail. The total is about 5.5 mV,
-0.46% of 1.2 V, against the specification's limit of 3% per rail. If the
+We take 110 mW, which is 92 mA at 1.2 V. The grid has one ``VDD`` and one
+``VSS`` TopMetal1 stripe every 75.6 um, 2.2 um wide, so 31 of each. A stripe
+is 0.021 x 1,746 / 2.2 = 16.7 ohm and carries 3.0 mA. If the chip feeds each
+stripe only at its two ends, the drop at mid-length is
+3.0 mA x 16.7 ohm / 8 = 6.3 mV. The via stacks and Metal1 rails add under
+1 mV, because each stack feeds only 75 um of rail. The total is about 7 mV,
+0.6% of 1.2 V, against the specification's limit of 3% per rail. If the
 chip lands its TopMetal2 straps along the stripes, the drop falls to about
 1 mV.
 

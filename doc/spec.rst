@@ -5,7 +5,7 @@ Madura-LDEC is the receive decoder of a terrestrial free-space-optical modem.
 It takes one 3-bit soft sample per ``rx_clk`` cycle, marks fades as erasures,
 carries the samples into the ``dec_clk`` domain through a circular buffer,
 deinterleaves them, adds every copy of a codeword into 4-bit saturating LLRs,
-and decodes each codeword with a 16-lane layered offset min-sum decoder. A
+and decodes each codeword with an 8-lane layered offset min-sum decoder. A
 decoded codeword leaves as a status word and 576 data bits on a 32-bit stream.
 A codeword that fails raises an 8-bit retransmission request and stays in the
 soft buffer until its next copy arrives. Firmware controls the block over
@@ -73,7 +73,9 @@ A sample is *weak* when ``s`` is -1 or 0. A *fade* is a run of at least
 ``fade_min`` consecutive weak samples (configuration, 2..15, default 6). Every
 sample of a fade, including the first ``fade_min - 1``, is erased (LLR 0). The
 receive unit delays the stream by 16 samples to do this. ``rx_sof`` travels
-with its sample.
+with its sample. If ``fade_min`` changes during a run of weak samples, the run
+is judged by its length against the new value. The contents of the delay line
+after reset are never packed.
 
 The fade-length histogram has 16 saturating 16-bit bins. When a fade ends (a
 sample that is not weak follows it), bin ``min(floor(log2(length)), 15)`` is
@@ -83,7 +85,8 @@ that is still open when ``rx_rst_n`` is asserted is not counted.
 The stream is packed into 32-bit RXBUF words of seven samples. Sample ``j``
 (0 = oldest) of a word is in bits ``4j+3:4j`` as a 4-bit two's-complement LLR
 (0 for an erasure). Bit 31 is set when one of the seven samples carried
-``rx_sof``, and bits 30:28 give its index. Words are written at consecutive
+``rx_sof``, and bits 30:28 give its index (the later one if two samples of the
+word carried it). Words are written at consecutive
 addresses from 0 after reset, one every seven samples. The write pointer is a
 10-bit binary count (9 address bits and a wrap bit); its Gray code is held in a
 register in the rx domain and is the only signal that crosses to the reader.
@@ -94,18 +97,25 @@ RXBUF crossing
 The reader follows the circular-buffer scheme of the reference design report
 (Real-time High Dynamic Range Video Processing, section 4.5): the writer fills
 a dual-port memory and the reader, on its own clock, reads a fixed distance
-behind. The Gray pointer passes a two-flop synchronizer and two further
-``dec_clk`` registers. The reader reads word ``rd`` when the distance
-``(wr - rd) mod 1024`` is at least 3. When the distance exceeds 480 the reader
-has lost the writer: it abandons the block in progress (see below), counts an
-overrun, sets ``rd = wr - 2`` and hunts for the next ``rx_sof``.
+behind. The Gray pointer passes a two-flop synchronizer and one more
+``dec_clk`` register, and is converted to binary into a second register. The
+reader reads word ``rd`` when the distance ``(wr - rd) mod 1024`` is at least 3.
+When the distance exceeds 480 the reader has lost the writer. In the next
+cycle it sets ``rd = wr - 2`` and hunts for the next ``rx_sof``. If a block
+was in progress (header or body), it is abandoned and counted (see below).
+While the reader is hunting, an overrun only moves it.
 
 ``rx_rst_n`` sets a ``dec_clk`` flag asynchronously; the flag is released
 through a reset synchronizer (two flops) and then passes two more ``dec_clk``
-registers before any logic reads it. While the flag is set, the combiner
-ignores the write pointer, abandons the block in progress and hunts. When the
-flag clears, it sets ``rd`` to the current synchronized pointer and hunts for
-the next ``rx_sof``.
+registers before any logic reads it. While the flag is set, ``rd`` follows
+the synchronized pointer in every cycle, so no word is read, and a block in
+progress is abandoned and counted. When the flag clears, the combiner hunts
+for the next ``rx_sof`` from the pointer's position.
+
+After ``dec_rst_n``, ``rd`` is 0 and the combiner hunts. If the pointer is
+then more than 480 words ahead, the overrun rule moves the reader up to it.
+Otherwise the reader passes over the words written before the reset, and an
+``rx_sof`` among them starts a block from old samples.
 
 Block format
 ------------
@@ -119,16 +129,23 @@ each field most significant bit first:
 
 * depth minus one, 4 bits;
 * sixteen entries of 9 bits: the codeword tag (8 bits) and the first-copy bit.
-  Entries D..15 are transmitted as zeros;
+  Entries D..15 are transmitted as zeros and are covered by the CRC, but the
+  receiver does not check them;
 * CRC-8 of the 148 preceding bits, polynomial x^8 + x^2 + x + 1, initial
   value 0, no final inversion.
 
 Bit ``i`` of the header word is decided on the sum of the LLRs of its four
 copies (samples ``i``, ``156 + i``, ``312 + i`` and ``468 + i`` of the block):
-it is 1 when the sum is negative. The padding to the 16-codeword length puts
-the copies at fixed places, so the depth field is summed like every other
-bit. A header whose CRC fails drops the block: the body is not read, the
-error is counted and the combiner hunts for the next ``rx_sof``.
+it is 1 when the sum is negative. The partial sums are saturated to -16..15,
+which leaves every decision exact, because after a saturated partial sum the
+last copy (magnitude at most 7) cannot change the sign. The padding to the
+16-codeword length puts the copies at fixed places, so the depth field is
+summed like every other bit. A header whose CRC fails drops the block: the body is not
+read, the error is counted and the combiner hunts for the next ``rx_sof``.
+
+A block is complete with its last body sample. An ``rx_sof`` that comes
+before that, in the header or in the body, abandons the block, is counted as
+an abandoned block and starts a new one.
 
 Body sample ``k`` belongs to codeword ``k mod D`` and is its bit ``k div D``.
 Bit ``b`` of a codeword is in block column ``b div 16``, lane ``b mod 16``.
@@ -153,14 +170,20 @@ Pages and descriptors
 The soft buffer is managed in 128 pages. A page is eight block columns: four
 words in each bank, at bank addresses ``4p`` .. ``4p+3``. Block column ``c`` of
 a codeword whose page list is ``P[0..5]`` is at bank address
-``4 P[c div 8] + (c mod 8) div 2`` in bank ``c mod 2``. A page is allocated
-when the first write into it is due, at the end of window ``8g`` for page
-group ``g``; the lowest free page number is taken.
+``4 P[c div 8] + (c mod 8) div 2`` in bank ``c mod 2``. Pages of group ``g``
+are allocated in the flush of window ``8g``, entry by entry, each just before
+that entry's write, and the lowest free page number is taken. A codeword
+dropped there for lack of a page frees its descriptor at once, and its pages
+go to the later entries of the same flush, so one drop can spare the rest.
 
 The descriptor table has 34 entries. Each holds the tag, the state (free,
 filling, held, queued, decoding), the copy count (1..15), the age (0..255) and
 the page list. Every decision below is made in the order of the header's
 entries, entry 0 first.
+
+The manager handles a pending decoder result before a pending header. A
+result is taken between the codeword writes of a window flush, but the
+processing of a header is never interrupted.
 
 Codeword lifecycle
 ------------------
@@ -192,8 +215,8 @@ dropped is appended to the decode queue in entry order, and becomes queued.
 
 When the decoder reports the result of a codeword:
 
-* success: the status record and data are sent, then its pages and descriptor
-  are freed;
+* success: its pages and descriptor are freed at the result, and the status
+  record and data are sent from the APP slot;
 * failure: if its copy count is below ``copy_limit`` (configuration, default 4)
   and the number of held codewords is below the budget for the depth of the
   most recent good header, it becomes held with age 0 and a request for its
@@ -207,6 +230,9 @@ The held budget is ``B(D) = floor((128 - 7 D) / 6)``:
 20 19 17 16 15 14 13 12 10 9  8  7  6  5  3  2
 == == == == == == == == == == == == == == == ==
 
+Pinned held codewords count toward the budget. After ``dec_rst_n`` the depth
+of the last good header reads as D = 1 until a header passes.
+
 A release frees the pages and the descriptor at once and pushes a one-beat
 status record into the release FIFO. It never waits for the output or the
 decoder. Codewords that are pinned, queued or decoding are never released.
@@ -214,8 +240,8 @@ decoder. Codewords that are pinned, queued or decoding are never released.
 An abandoned block (CRC failures aside: an ``rx_sof`` inside a block, an
 overrun, or the rx reset flag) frees the pages and descriptors of its new
 codewords without any record, and counts one abandoned block. Held codewords
-that it matched stay held (their LLRs may hold part of the copy) and are
-unpinned.
+that it matched stay held (their LLRs may hold part of the copy) with their
+raised copy count and age 0, and are unpinned.
 
 Decoder
 -------
@@ -236,7 +262,7 @@ each edge ``k`` in position order, ``a_k = APP[c_k][(r + s_k) mod 16]`` and
 computes:
 
 * ``R_old_k`` from the record of layer ``L`` stored in the previous
-  iteration (0 in the first iteration);
+  iteration (0 in the first iteration, which reads no records);
 * ``Q_k = sat(a_k - R_old_k)``;
 * ``min1`` = least ``|Q_k|``, ``idx`` = the first position that has it, ``min2``
   = least ``|Q_k|`` over the other positions (127 if the layer had one edge),
@@ -250,7 +276,8 @@ record. The limit of 31 on a check message keeps the largest APP value
 APP clips, ``Q`` loses the channel value and decoding diverges from the third
 iteration. The record of a layer is 32 bits per lane: ``min1`` in bits 6:0,
 ``min2`` in 13:7, ``idx`` in 17:14, ``sign_k`` in bit ``18 + k``, bits 31:30
-zero. Lane ``r`` of layer ``L`` is in CHK``L mod 2`` at word
+and the sign bits of unused positions zero. A record is written in every
+iteration. Lane ``r`` of layer ``L`` is in CHK``L mod 2`` at word
 ``8 (L div 2) + r div 2``, bits ``32 (r mod 2) + 31 : 32 (r mod 2)``.
 
 Layers are processed in order 0..11 within an iteration. The hard decision of
@@ -268,6 +295,8 @@ default on), the decode ends with success after the first iteration that
 passes. Otherwise it runs ``max_iter`` iterations (configuration, 1..15,
 default 5) and succeeds when the last one passes. The zero rule makes a fully
 or largely erased codeword fail instead of passing as the all-zero word.
+Both settings are taken when the codeword's load starts, so an apply during a
+decode does not change it.
 
 Data bits are the hard decisions of columns 0..35: data bit ``16 c + j`` is
 the hard decision of ``APP[c][j]``.
@@ -296,18 +325,29 @@ cycles. The first read of the next layer is issued in the cycle after the
 write-back of the current layer's first column, so a layer takes ``d + 8``
 cycles and, at 16 lanes, an iteration 133 + 12 x 8 = 229 cycles when nothing stalls. A
 scoreboard holds a read while the column's write-back from the previous layer
-is still pending; the generator orders each layer's edges so that the column
+is still pending, and a write-back issued in the cycle of the read decision
+counts as done. The generator orders each layer's edges so that the column
 shared with the previous layer comes last and the one shared with the next
-comes first, so no stall occurs with the committed code. The longest iteration
-is limited to 280 cycles.
+comes first, so no stall occurs with the committed code. On the unit bench a
+reordered schedule ROM, which does stall, still gave exact results, with a
+longest iteration of 396 cycles at 8 lanes and 263 at 16. The longest
+iteration is limited to 280 cycles.
+
+With early termination on and fewer than ``max_iter`` iterations done, the
+reads of the next iteration start before the pass decision of the current
+one. The iteration figures above rely on this. If the iteration passes, these
+reads are discarded before any APP or check-message write and are not counted
+as an iteration.
 
 The check-message record of layer ``L + 1`` is prefetched from its CHK macro
 into a register during layer ``L``; the record of layer ``L`` is written back
 to its CHK macro after F. The two macros see each access pattern in separate
-cycles.
+cycles. One record register is enough only because the next layer's record
+arrives exactly between the last S stage of this layer and the first of the
+next. A shorter layer loop would need a second register.
 
-A codeword is loaded from the soft buffer into one of two APP slots (48
-addresses each) and decoded there. While a slot is decoded, the output unit may
+A codeword is loaded from the soft buffer into the lowest free of two APP
+slots (48 addresses each) and decoded there. While a slot is decoded, the output unit may
 read the other on any cycle in which the decoder does not use the read port. A
 load into a slot waits until the output unit has read it.
 
@@ -322,7 +362,11 @@ At ``LANES = 8`` each layer runs as two half-layers (lanes 0..7, then 8..15 of
 the shifted word); shifters stay 16 wide and the write-back uses the APP bit
 masks. The second half follows the first directly, so a layer takes
 ``2 d + 8`` cycles and an iteration 2 x 133 + 12 x 8 = 362 cycles (372 for
-the last, counted to the cycle after its last write-back).
+the last, counted to the cycle after its last write-back). The forward
+shifter turns the second half eight lanes further, so the eight lanes read
+the same shifter outputs in both halves. Only the first half checks the
+scoreboard. For the zero rule a column's flag is the OR over both halves'
+writes in its last layer.
 
 Lane count
 ----------

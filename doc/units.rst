@@ -34,8 +34,16 @@ scan_clk)``. Its control registers run on ``func_clk``, are reset from the raw
 reset pin and are not scanned: a two-flop synchronizer for the trigger and one
 for ``scan_en``, an edge detector, and a two-cycle pulse counter that raises
 ``pulse_enable`` for exactly two ``func_clk`` cycles after each rising edge of
-the synchronized trigger seen while the synchronized ``scan_en`` is low. The
-hclk test mux is ``mux(select = test_mode, hclk, scan_clk)``.
+the synchronized trigger seen while the synchronized ``scan_en`` is low. A
+trigger seen while the synchronized ``scan_en`` is high is ignored, and every
+new trigger gives a fresh pair of pulses. The pulse logic is not gated by
+``test_mode``.
+
+The hclk test mux is ``mux(select = test_mode, hclk, scan_clk)`` with no
+glitch protection (see the plan for when ``test_mode`` may change).
+
+The synchronizer flops that release ``rx_reset_flag_dec`` are reset by
+``rx_rst_n`` alone. A ``dec_rst_n`` during an rx reset leaves the flag set.
 
 madura_rx
 ---------
@@ -53,15 +61,48 @@ hist[255:0]           out  live histogram, bin n in bits 16n+15:16n
 hist_clear            in   pulse: clear all bins
 ====================  ===  ==================================================
 
+The capture registers at the pins and the staging registers behind them are
+reset by the ``rx_rst_n`` pin and not by ``rx_rst_n_sync``. They keep the sample of the first
+``rx_clk`` edge after the pin rises, at the cost of one more ``rx_clk`` cycle
+of latency. ``wr_ptr_gray`` moves one cycle after the RXBUF write of the word
+it counts.
+
 madura_comb and madura_sbuf
 ---------------------------
 
 ``madura_comb`` reads RXBUF port B (``rxbuf_rd_en``, ``rxbuf_rd_addr[8:0]``,
 ``rxbuf_rd_data[31:0]`` from the macro, registered inside comb), takes
 ``wr_ptr_gray[9:0]`` from rx (asynchronous, synchronized inside) and
-``rx_reset_flag_dec`` (two more flops inside). Its interface to
-``madura_sbuf`` is private to the two. It emits ``ev_crc_error`` and
-``ev_abandoned``.
+``rx_reset_flag_dec`` (two more flops inside). It emits ``ev_crc_error``
+and ``ev_abandoned``, and passes each good header and the staged windows to
+``madura_sbuf`` over the ports below (directions as seen from comb).
+
+======================  ===  ================================================
+header_valid            out  pulse: a header passed its CRC, the body follows
+header_depth[3:0]       out  D - 1, set with ``header_valid`` and held until
+                             the next good header
+header_tags[127:0]      out  tag of entry i in bits 8i+7:8i
+header_first[15:0]      out  first-copy bit of entry i in bit i
+block_abandon           out  pulse: a block with a good header ended before
+                             its last body sample
+stage_valid             out  a staged word is offered
+stage_data[63:0]        out  16 LLRs, lane j in bits 4j+3:4j
+stage_pop               in   sbuf takes the word (combinational, only while
+                             ``stage_valid`` is high)
+======================  ===  ================================================
+
+The staged words follow these rules:
+
+* Words come in entry order, D words a window, windows 0 to 47 in turn.
+  sbuf pops all D words of a window, those of dropped or discarded entries
+  included, and counts the windows itself.
+* ``header_tags`` and ``header_first`` stay unchanged until the last copy of
+  the next header is summed, which starts 468 samples after that block's
+  ``rx_sof``. sbuf may read them at any time during the block.
+* After ``block_abandon`` comb clears its staging and offers no more words of
+  that block.
+* comb holds its RXBUF reader only while both staging buffers are full. This
+  never happens at line rate.
 
 ``madura_sbuf`` holds both soft-buffer banks, the arbiter, the page and
 descriptor manager and the decode queue.
@@ -103,7 +144,14 @@ last_depth[3:0]         out  depth minus one of the last good header
 A load streams the 48 block columns in order 0..47, one word per cycle once it
 has begun; ``load_valid`` may have gaps. sbuf starts a load only while
 ``load_ready`` is high, and dec drops ``load_ready`` in the cycle after
-``load_first``.
+``load_first``. ``load_first`` comes 6 cycles after the codeword leaves the
+queue.
+
+``queue_count`` does not include the codeword being loaded or decoded, and
+``perf_load_queued`` is high when another codeword is still queued after the
+one that starts. ``last_depth`` resets to 0. ``rel_valid`` may be high in
+consecutive cycles, for instance when several codewords age out at one
+header, because the release FIFO takes one record a cycle.
 
 madura_dec
 ----------
@@ -132,9 +180,22 @@ perf_iter_valid         out  pulse at the end of each iteration
 perf_iter_cycles[15:0]  out  its length
 ======================  ===  ================================================
 
+A codeword is loaded into the lowest free APP slot, and the word of column
+47 ends the load. A load shares the APP write port with the decode and never
+overlaps one, so ``load_ready`` rises in the cycle after ``result_valid``.
+``cfg_max_iter`` and ``cfg_et_enable`` are sampled at ``load_first``, and a
+``cfg_max_iter`` of 0 acts as 1.
+
+``result_valid`` comes in the cycle after the last write-back of a decode.
+``perf_iter_valid`` follows the end of every iteration by one cycle, so for
+the last iteration it comes one cycle after ``result_valid``.
+
 A slot whose decode succeeded stays busy until ``slot_read_done``. A failed
 decode frees its slot at ``result_valid``. dec grants ``hd_req`` only in cycles
-in which its own APP read port is idle.
+in which its own APP read port is idle, and the speculative reads of the next
+iteration (see the specification, Decoder schedule) use the port as well.
+The read address is taken from ``hd_slot`` and ``hd_col`` in the grant cycle,
+so out must hold them with ``hd_req`` until the grant.
 
 madura_out
 ----------
@@ -143,8 +204,12 @@ Takes ``result_*`` from dec (only ``result_ok`` results make a decoded
 record), reads the slot through ``hd_*``, pulses ``slot_read_done``, takes
 ``rel_*`` and ``reqq_*`` from sbuf, drives the stream and request ports, and
 emits ``ev_req_dropped`` and ``ev_rel_dropped``. Its one-codeword buffer holds
-the status word and 18 data words; it starts reading a finished slot when the
+the status word and 18 data words. It starts reading a finished slot when the
 buffer is empty.
+
+Results wait in a queue of two entries, one for each APP slot, in the order
+they arrive. ``slot_read_done`` is pulsed after the last ``hd_valid`` of the
+slot. The release FIFO holds 16 records behind the one on the port.
 
 madura_stats and madura_regs
 ----------------------------
@@ -157,3 +222,11 @@ snapshot handshakes, and drives ``cfg_max_iter``, ``cfg_et_enable``,
 a small module on ``rx_clk`` that drives ``cfg_fade_min`` and ``hist_clear``.
 ``madura_regs`` (hclk) is the AHB-Lite slave with the hclk side of both
 handshakes.
+
+Every ``ev_*`` pulse is registered once before it is counted. The hclk side
+raises an apply request only when the dec and rx acknowledges are both low,
+and the apply completes when both have risen. A snapshot is copied on the
+hclk side once both acknowledges are high. ``ahb_hreadyout`` is a register.
+
+In the RTL ``scan_out`` is tied to 0. The chains are stitched in the layout
+flow.
