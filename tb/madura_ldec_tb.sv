@@ -490,19 +490,33 @@ module madura_ldec_tb;
         end
     endtask
 
-    task automatic all_reset(input int length_ns);
-        int dec_cycles;
-        int rx_cycles;
-        int h_cycles;
+    // A coverage build of Verilator loses the join of a fork that it splits
+    // across functions, so the three resets are started apart and counted back.
+    int resets_running = 0;
 
-        dec_cycles = int'($ceil(real'(length_ns) / dec_period));
-        rx_cycles = int'($ceil(real'(length_ns) / RX_PERIOD));
-        h_cycles = int'($ceil(real'(length_ns) / HCLK_PERIOD));
+    task automatic reset_domains(input int dec_cycles, input int rx_cycles, input int h_cycles, input bit rx_aligned);
+        resets_running += 3;
         fork
-            dec_reset(dec_cycles);
-            rx_reset_now(rx_cycles);
-            h_reset(h_cycles, 1'b1);
-        join
+            begin
+                dec_reset(dec_cycles);
+                resets_running--;
+            end
+            begin
+                if (rx_aligned) rx_reset_now(rx_cycles);
+                else rx_reset(rx_cycles);
+                resets_running--;
+            end
+            begin
+                h_reset(h_cycles, 1'b1);
+                resets_running--;
+            end
+        join_none
+        while (resets_running != 0) @(posedge hclk);
+    endtask
+
+    task automatic all_reset(input int length_ns);
+        reset_domains(int'($ceil(real'(length_ns) / dec_period)), int'($ceil(real'(length_ns) / RX_PERIOD)),
+                      int'($ceil(real'(length_ns) / HCLK_PERIOD)), 1'b1);
     endtask
 
     // AHB MASTER
@@ -1442,11 +1456,7 @@ module madura_ldec_tb;
         h_reset(RESET_MIN_CYCLES, 1'b1);
         measure_apply(apply_cycles);
         handshake_offsets(2, apply_cycles);
-        fork
-            dec_reset(RESET_MIN_CYCLES);
-            rx_reset(RESET_MIN_CYCLES);
-            h_reset(RESET_MIN_CYCLES, 1'b1);
-        join
+        reset_domains(RESET_MIN_CYCLES, RESET_MIN_CYCLES, RESET_MIN_CYCLES, 1'b0);
         check_reset_values();
     endtask
 
@@ -1503,37 +1513,17 @@ module madura_ldec_tb;
 
     // MAIN
     task automatic initial_reset();
-        #(2.0);
-        dec_rst_n = 1'b0;
-        rx_rst_n = 1'b0;
-        hresetn = 1'b0;
         fork
             begin
-                repeat (2) @(negedge dec_clk);
+                repeat (4) @(negedge dec_clk);
                 dec_checks = 1'b1;
             end
             begin
-                repeat (2) @(negedge hclk);
+                repeat (4) @(negedge hclk);
                 h_checks = 1'b1;
             end
         join_none
-        fork
-            begin
-                repeat (10) @(posedge dec_clk);
-                #(SKEW);
-                dec_rst_n = 1'b1;
-            end
-            begin
-                repeat (10) @(posedge rx_clk);
-                #(SKEW);
-                rx_rst_n = 1'b1;
-            end
-            begin
-                repeat (10) @(posedge hclk);
-                #(SKEW);
-                hresetn = 1'b1;
-            end
-        join
+        reset_domains(10, 10, 10, 1'b0);
         repeat (4) @(posedge hclk);
     endtask
 
