@@ -239,6 +239,7 @@ module madura_ldec (
         .header_depth     (header_depth),
         .header_tags      (header_tags),
         .header_first     (header_first),
+        .header_failed    (ev_crc_error),
         .block_abandon    (block_abandon),
         .stage_valid      (stage_valid),
         .stage_data       (stage_data),

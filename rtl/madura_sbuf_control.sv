@@ -8,6 +8,7 @@ module madura_sbuf_control (
     input  logic [3:0]            header_depth,
     input  logic [127:0]          header_tags,
     input  logic [15:0]           header_first,
+    input  logic                  header_failed,
     input  logic                  block_abandon,
     input  logic                  stage_valid,
     output logic                  stage_pop,
@@ -154,6 +155,7 @@ module madura_sbuf_control (
 
     // PENDING REQUESTS
     logic       header_pending;
+    logic       failed_pending;
     logic       abandon_pending;
     logic       result_pending;
     logic [5:0] result_index;
@@ -170,6 +172,7 @@ module madura_sbuf_control (
     logic [2:0]             current_pages;
     logic [DESCRIPTORS-1:0] match_held;
     logic [DESCRIPTORS-1:0] match_busy;
+    logic [DESCRIPTORS-1:0] match_claimed;   // new or pinned in this block
     logic [5:0]             age_index;
     logic                   age_valid;
     logic                   age_candidate;
@@ -274,6 +277,7 @@ module madura_sbuf_control (
             entry_desc             <= '0;
             entry_pages            <= '0;
             header_pending         <= 1'b0;
+            failed_pending         <= 1'b0;
             abandon_pending        <= 1'b0;
             result_pending         <= 1'b0;
             result_index           <= '0;
@@ -287,6 +291,7 @@ module madura_sbuf_control (
             current_pages          <= '0;
             match_held             <= '0;
             match_busy             <= '0;
+            match_claimed          <= '0;
             age_index              <= '0;
             age_valid              <= 1'b0;
             age_candidate          <= 1'b0;
@@ -337,6 +342,9 @@ module madura_sbuf_control (
             if (header_valid) begin
                 header_pending <= 1'b1;
             end
+            if (header_failed) begin
+                failed_pending <= 1'b1;
+            end
             if (block_abandon) begin
                 abandon_pending <= 1'b1;
             end
@@ -383,6 +391,13 @@ module madura_sbuf_control (
                         entry_pages    <= '0;
                         age_index      <= '0;
                         state          <= ENTRY_MATCH;
+                    end else if (failed_pending) begin
+                        // The lost header's depth is unknown, so every held
+                        // codeword ages by the largest depth.
+                        failed_pending <= 1'b0;
+                        depth_field    <= 4'd15;
+                        age_index      <= '0;
+                        state          <= AGE;
                     end else if (abandon_pending) begin
                         abandon_pending <= 1'b0;
                     end
@@ -395,12 +410,20 @@ module madura_sbuf_control (
                     for (int k = 0; k < DESCRIPTORS; k++) begin
                         match_held[k] <= held_unpinned[k] && (desc_tag[k] == header_tags[8*entry +: 8]);
                         match_busy[k] <= (desc_state[k] == BUSY) && (desc_tag[k] == header_tags[8*entry +: 8]);
+                        match_claimed[k] <= ((desc_state[k] == FILLING) || ((desc_state[k] == HELD) && desc_pinned[k]))
+                                         && (desc_tag[k] == header_tags[8*entry +: 8]);
                     end
                     state <= ENTRY_DECIDE;
                 end
 
                 ENTRY_DECIDE: begin
-                    if (current_first && (match_held != '0)) begin
+                    // A second entry of a tag that this header already holds
+                    // is a late copy, whatever its first-copy bit.
+                    if (match_claimed != '0) begin
+                        ev_late_copy <= 1'b1;
+                        entry        <= last_entry ? entry : entry + 4'd1;
+                        state        <= last_entry ? AGE : ENTRY_MATCH;
+                    end else if (current_first && (match_held != '0)) begin
                         lookup_desc <= held_choice;
                         state       <= REUSE_RELEASE;
                     end else if (!current_first && (match_held != '0)) begin
