@@ -147,10 +147,10 @@ module madura_ldec_tb;
                  $realtime, errors, matched_records[0], matched_records[1], skipped_records, matched_requests);
         if (errors == 0) begin
             $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL: %0d errors", errors);
+            $finish;
         end
-        $finish;
+        $display("BENCH FAIL: %0d errors", errors);
+        $fatal(1, "the run failed");
     endtask
 
     task automatic fail(input string message);
@@ -1512,7 +1512,13 @@ module madura_ldec_tb;
     endtask
 
     // MAIN
+    // The resets fall before the first clock edge, so that no register is
+    // clocked from an unknown state.
     task automatic initial_reset();
+        #(2.0);
+        dec_rst_n = 1'b0;
+        rx_rst_n = 1'b0;
+        hresetn = 1'b0;
         fork
             begin
                 repeat (4) @(negedge dec_clk);
