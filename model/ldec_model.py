@@ -797,10 +797,31 @@ class DecoderSide:
         self.release_fifo.append(record)
 
     # COMBINER EVENTS
+    def claimed(self, tag):
+        for codeword in self.descriptors:
+            if codeword and codeword.tag == tag and (codeword.state == FILLING
+                                                     or (codeword.state == HELD and codeword.pinned)):
+                return codeword
+        return None
+
+    def age_held(self, time, amount):
+        for codeword in list(self.descriptors):
+            if codeword and codeword.state == HELD and not codeword.pinned:
+                codeword.age = min(codeword.age + amount, MAX_AGE)
+                if codeword.age > self.config["age_limit"]:
+                    self.release(time, codeword, REASON_AGED)
+
     def on_header(self, time, block, depth, entries):
         self.last_depth = depth
         actions = []
         for index, (tag, first) in enumerate(entries):
+            # A tag that an earlier entry of this header holds is a late copy,
+            # whatever its first-copy bit.
+            if self.claimed(tag):
+                self.count("LATE_COPIES")
+                actions.append(["late", None])
+                self.log(time, f"block {block} entry {index} tag {tag} late copy in its own block")
+                continue
             held = None
             for codeword in self.descriptors:
                 if codeword and codeword.tag == tag and codeword.state == HELD and not codeword.pinned:
@@ -832,12 +853,14 @@ class DecoderSide:
             actions.append(["new", codeword])
             self.log(time, f"block {block} entry {index} tag {tag} new")
 
-        for codeword in list(self.descriptors):
-            if codeword and codeword.state == HELD and not codeword.pinned:
-                codeword.age = min(codeword.age + depth, MAX_AGE)
-                if codeword.age > self.config["age_limit"]:
-                    self.release(time, codeword, REASON_AGED)
+        self.age_held(time, depth)
         self.block = {"id": block, "actions": actions}
+
+    def on_crc_error(self, time, block):
+        # The lost header's depth is unknown, so held codewords age by the largest.
+        self.count("CRC_ERRORS")
+        self.log(time, f"block {block} header CRC error")
+        self.age_held(time, MAX_DEPTH)
 
     def on_window(self, time, block, window, staged):
         if not self.block or self.block["id"] != block:
@@ -1014,8 +1037,7 @@ class DecoderSide:
                 block, (depth, entries) = payload
                 self.on_header(time, block, depth, entries)
             elif kind == "crc_error":
-                self.count("CRC_ERRORS")
-                self.log(time, f"block {payload[0]} header CRC error")
+                self.on_crc_error(time, payload[0])
             elif kind == "window":
                 block, (window, staged) = payload
                 self.on_window(time, block, window, staged)

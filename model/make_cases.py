@@ -292,7 +292,7 @@ def depths():
 
 @run
 def crc():
-    case = Case("crc", 606)
+    case = Case("crc", 606, dec_config=dec_config(age_limit=47))
     case.block([(1, 1), (2, 1)], noise=1.0)
     case.block([(3, 1), (4, 1)], noise=1.0, flip_header_bit=40)
     case.idle(300)
@@ -303,6 +303,15 @@ def crc():
     case.garbage(1200, sof_at=200)
     case.idle(200)
     case.block([(9, 1)], noise=1.0)
+
+    # A held codeword ages by 16 at each failed header and leaves at the
+    # third, so the copy that follows is new.
+    case.block([(30, 1)], noise=HEAVY_NOISE)
+    case.idle(2500)
+    for tag in (31, 32, 33):
+        case.block([(tag, 1)], noise=1.0, flip_header_bit=40, truncate=model.HEADER_SAMPLES)
+        case.idle(100)
+    case.block([(30, 0)], noise=CLEAN_NOISE)
     case.finish()
     return case
 
@@ -340,6 +349,12 @@ def copies():
     case.idle(2000)
     case.block([(12, 1)], noise=CLEAN_NOISE)
     case.block([(20, 1), (21, 1), (22, 1), (23, 1)], noise=CLEAN_NOISE)
+
+    # Every second entry of a tag in one header is a late copy: after a
+    # pinned copy, after a new codeword, and with the first-copy bit set.
+    case.block([(26, 1)], noise=HEAVY_NOISE)
+    case.idle(2500)
+    case.block([(26, 0), (26, 1), (27, 1), (27, 0), (28, 1), (28, 1)], noise=CLEAN_NOISE)
     case.finish()
     return case
 

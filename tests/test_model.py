@@ -293,6 +293,81 @@ def test_held_budget_margin_at_depth_two():
     assert result.counters["DROPPED"] > 0
 
 
+# PROTOCOL COUNTEREXAMPLES
+def statuses(result):
+    return [(record.beats[0] & 0xFF, record.beats[0] >> 8 & 1, record.beats[0] >> 14 & 0xF,
+             record.beats[0] >> 18 & 3) for record in result.records]
+
+
+@pytest.mark.parametrize("firsts", ((0, 0), (1, 0), (1, 1)))
+def test_two_entries_of_one_tag_make_one_codeword(firsts):
+    case = make_cases.Case("unit", 31)
+    case.block([(0x21, firsts[0]), (0x21, firsts[1])], noise=make_cases.CLEAN_NOISE)
+    result = outcome(case)
+    assert statuses(result) == [(0x21, 1, 1, 0)]
+    assert result.counters["LATE_COPIES"] == 1
+    assert result.counters["DROPPED"] == 0
+
+
+@pytest.mark.parametrize("second_first", (0, 1))
+def test_entry_after_a_pinned_copy_is_late(second_first):
+    case = make_cases.Case("unit", 32)
+    case.block([(5, 1)], noise=make_cases.HEAVY_NOISE)
+    case.idle(1000)
+    case.block([(5, 0), (5, second_first)], noise=make_cases.CLEAN_NOISE)
+    result = outcome(case)
+    assert statuses(result) == [(5, 1, 2, 0)]
+    assert result.counters["LATE_COPIES"] == 1
+    assert result.counters["RELEASED"] == 0
+
+
+def test_request_outlives_its_codeword():
+    case = make_cases.Case("unit", 33)
+    start = case.block([(7, 1)], noise="garbage")
+    case.event(start, model.EVENT_REQ_READY, 12000)
+    case.idle(2000)
+    case.block([(7, 1)], noise=make_cases.CLEAN_NOISE)
+    case.idle(3000)
+    case.block([(7, 0)], noise=make_cases.CLEAN_NOISE)
+    result = outcome(case)
+    release = next(record for record in result.records if record.release)
+    assert [(tag, time > release.start) for _key, tag, time in result.requests] == [(7, True)]
+    assert statuses(result) == [(7, 0, 1, 3), (7, 1, 1, 0), (7, 1, 1, 0)]
+    assert result.counters["LATE_COPIES"] == 0
+
+
+def test_first_copy_during_decode_makes_a_second_codeword():
+    case = make_cases.Case("unit", 34)
+    case.block([(9, 1)], noise=make_cases.HEAVY_NOISE)
+    case.block([(9, 1)], noise="garbage")
+    case.idle(2000)
+    case.block([(9, 0)], noise=make_cases.CLEAN_NOISE)
+    result = outcome(case)
+
+    # The copy belongs to the second codeword but combines into the first,
+    # which has the lower descriptor, and both stay held.
+    assert [key for key, _tag, _time in result.requests] == [
+        ("request", (0, 0), 1), ("request", (1, 0), 1), ("request", (0, 0), 2)]
+    assert result.records == []
+    assert result.counters["STATE"] & 0xFF == 2
+
+
+@pytest.mark.parametrize("failed_headers, copies", ((8, 2), (9, 1)))
+def test_failed_headers_age_held_codewords(failed_headers, copies):
+    case = make_cases.Case("unit", 35)
+    case.block([(30, 1)], noise=make_cases.HEAVY_NOISE)
+    case.idle(2500)
+    for index in range(failed_headers):
+        case.block([(40 + index, 1)], noise=1.0, flip_header_bit=40, truncate=model.HEADER_SAMPLES)
+        case.idle(50)
+    case.block([(30, 0)], noise=make_cases.CLEAN_NOISE)
+    result = outcome(case)
+    assert result.counters["CRC_ERRORS"] == failed_headers
+    released = [status for status in statuses(result) if not status[1]]
+    assert released == ([] if copies == 2 else [(30, 0, 1, 2)])
+    assert statuses(result)[-1] == (30, 1, copies, 0)
+
+
 # GENERATED CASES
 def test_cases_are_up_to_date():
     result = run_script("model/make_cases.py", "--check")
@@ -311,7 +386,8 @@ def test_check_detects_a_stale_case(tmp_path):
 
 
 def test_case_files_follow_the_contract():
-    folders = sorted(path for path in (ROOT / "tests" / "cases").iterdir() if path.is_dir())
+    folders = sorted(path for path in (ROOT / "tests" / "cases").iterdir() if (path / "meta.hex").exists())
+    assert sorted(folder.name for folder in folders) == sorted(function.__name__ for function in make_cases.RUNS)
     assert len(folders) == 12
     total = 0
     for folder in folders:
