@@ -78,9 +78,10 @@ lassign [size_of $APP_MACRO] app_width app_height
 
 # The stack from the south edge: RXBUF, band S, SOFT with CHK on top of it,
 # band C, APP2/APP3, band D, APP0/APP1 on the north edge. Each band takes
-# its share of the height left by the macros and the six keep-outs.
+# its share of the height left by the macros, the six keep-outs and the
+# joint between SOFT and CHK.
 set halo $MACRO_PLACE_HALO
-set free_height [expr {$core_height - $rxbuf_height - $soft_height - $chk_height - 2 * $app_height - 6 * $halo}]
+set free_height [expr {$core_height - $rxbuf_height - $soft_height - $chk_height - 2 * $app_height - 6 * $halo - $MACRO_JOINT}]
 lassign $BAND_SHARES share_s share_c share_d
 set shares [expr {$share_s + $share_c + $share_d}]
 set band_s [expr {$free_height * $share_s / $shares}]
@@ -91,7 +92,7 @@ if {$band_s < 100 || $band_c < 100 || $band_d < 100} {
 }
 set y_rxbuf $y0
 set y_soft [expr {$y_rxbuf + $rxbuf_height + 2 * $halo + $band_s}]
-set y_chk [expr {$y_soft + $soft_height}]
+set y_chk [expr {$y_soft + $soft_height + $MACRO_JOINT}]
 set y_app_low [expr {$y_chk + $chk_height + 2 * $halo + $band_c}]
 set y_app_high [expr {$y0 + $core_height - $app_height}]
 

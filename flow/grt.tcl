@@ -13,8 +13,11 @@ dict for {layer share} $ROUTING_LAYER_ADJUSTMENTS {
 }
 global_route -congestion_report_file $flow_dir/reports/grt_congestion.rpt -verbose
 
-# TIMING REPAIR
+# REPAIR
+# Wires that the global routes lead round the macros are longer than
+# placement thought, scan wires between bands above all.
 estimate_parasitics -global_routing
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

@@ -15,7 +15,7 @@ stitch_scan_chains
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 
 # DETAILED PLACEMENT
 detailed_placement

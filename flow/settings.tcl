@@ -33,6 +33,12 @@ set CORE_MARGIN 7.56
 # keep-outs of the six macro edges that face a band, about 10 um each.
 set MACRO_PLACE_HALO 10.0
 
+# SOFT and CHK stand back to back, but the kit's layouts carry Metal2 and
+# n-well up to their edges, so abutted they break M2.b and NW.b1. The gap
+# covers the widest of those rules (1.8 um of p-well between n-wells) with
+# room for rounding to the placement grid.
+set MACRO_JOINT 2.0
+
 # Bands S, C and D share the height left by macros and keep-outs as 230,
 # 150 and 360 do in the plan.
 set BAND_SHARES {230 150 360}
@@ -108,16 +114,27 @@ set MAX_ROUTING_LAYER Metal5
 set PLACE_DENSITY 0.60
 
 # CLOCK TREES
-# Leaves take at most eight sinks, the library's fanout limit. The skew
-# bound is half the 0.6 ns allowed to each domain, the rest being left to
-# routing and extraction.
+# Leaves take at most eight sinks, the library's fanout limit. The routed
+# dec_clk tree showed 0.43 ns more skew than the builder's estimate, so
+# the bound is a quarter of the 0.6 ns allowed to each domain. A slew aim
+# of 0.15 ns gives the leaves drivers strong enough to keep the insertion
+# delay within 2.7 ns.
 set CTS_CLUSTER_SIZE 8
-set CTS_MAX_SKEW 0.3
-set CTS_MAX_SLEW 0.25
+set CTS_MAX_SKEW 0.15
+set CTS_MAX_SLEW 0.15
 
 # TIMING REPAIR
+# Repairs keep a tenth of each slew and load limit in hand for the
+# difference between estimated and extracted wires.
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.05
+
+# The SRAMs' hold times rise steeply with the clock slew at the macro, and
+# the first routed layout met them by 11 ps in capture at the fast corner.
+# Their clock pins take 0.1 ns more hold uncertainty than the SDC's 0.05.
+set SRAM_HOLD_UNCERTAINTY 0.15
+set SLEW_MARGIN 10
+set CAP_MARGIN 10
 
 # ROUTING
 # Share of each layer that global routing leaves to detailed routing. Most

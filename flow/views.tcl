@@ -32,11 +32,18 @@ proc read_views {} {
     }
 }
 
-# The main mode's constraints come from SDC in the environment.
+# The main mode's constraints come from SDC in the environment. The SRAM
+# clock pins take a larger hold uncertainty in the flow alone, so that
+# repair leaves their inputs a margin that sign-off does not ask for.
 proc read_constraints {} {
     foreach mode $::MODES {
         set file [expr {$mode eq [lindex $::MODES 0] ? $::env(SDC) : "constraints/$mode.sdc"}]
         read_sdc -mode $mode $file
+        set_mode $mode
+        set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+        if {[llength $sram_clocks]} {
+            set_clock_uncertainty -hold $::SRAM_HOLD_UNCERTAINTY $sram_clocks
+        }
     }
     set_mode [lindex $::MODES 0]
 }

@@ -216,9 +216,10 @@ def check_macros(layout, cells):
     for lower, upper in zip(order, order[1:]):
         if top[lower] > bottom[upper] + 0.01:
             yield f"{upper} does not stand above {lower}"
+    joint = float(settings().get("MACRO_JOINT", 0))
     for soft, chk in (("u_sbuf.u_soft0.u_mem", "u_dec.u_chk0.u_mem"), ("u_sbuf.u_soft1.u_mem", "u_dec.u_chk1.u_mem")):
-        if abs(top[soft] - bottom[chk]) > 0.01:
-            yield f"{chk} is not back to back with {soft}"
+        if abs(bottom[chk] - top[soft] - joint) > 0.01:
+            yield f"{chk} is not back to back with {soft}, {joint:g} um apart"
     channel = (max(boxes[name][2] for name in WEST_COLUMN), min(boxes[name][0] for name in EAST_COLUMN))
     if channel[1] - channel[0] < 1:
         yield "no central channel is left between the west and east macro columns"

@@ -32,8 +32,8 @@ def main():
     # SRAMs show as blocks and the standard cells as their outlines.
     view.min_hier_levels = 0
     view.max_hier_levels = 1
-    view.zoom_fit()
-    box = view.box()
+    box = view.active_cellview().cell.dbbox()
+    view.zoom_box(box.enlarged(box.width() / 100, box.width() / 100))
     height = round(arguments.width * box.height() / box.width())
     view.save_image(arguments.png_file, arguments.width, height)
 

@@ -72,6 +72,11 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join a chain's cells on two clock trees, open while the tree of the cell before them is low, so that the insertion difference of the trees cannot race a shifted bit"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
