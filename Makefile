@@ -158,10 +158,13 @@ model:
 # SIGN-OFF
 # A full run from a clean checkout takes the flow to GDS first. The own
 # checks hang on signoff too, so make -k signoff runs all of them.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-run
 
 signoff-run: final
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.log $(FLOW_DIR)/reports $(EQUIV_DIR) \
