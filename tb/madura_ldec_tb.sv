@@ -148,9 +148,10 @@ module madura_ldec_tb;
         if (errors == 0) begin
             $display("BENCH PASS");
             $finish;
+        end else begin
+            $display("BENCH FAIL: %0d errors", errors);
+            $fatal(1, "the run failed");
         end
-        $display("BENCH FAIL: %0d errors", errors);
-        $fatal(1, "the run failed");
     endtask
 
     task automatic fail(input string message);
