@@ -21,7 +21,7 @@ export NETLIST := $(NETLIST)
 export SDC := constraints/func.sdc
 export DESIGN
 
-.PHONY: all synth floorplan pdn place cts grt route final picture test ci early eqcheck model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture test ci early eqcheck model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -101,9 +101,24 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 
+# ECO
+# The last violations are repaired on the routed database, timed on its
+# extracted wires.
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/route.sha flow/extract.tcl flow/eco.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
+	EXTRACT_DB=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$(FLOW_DIR)/route.spef \
+		$(PNR_RUN) -log $(FLOW_DIR)/route_extract.log flow/extract.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/route_extract.log
+	$(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/eco.log
+
+eco: $(FLOW_DIR)/eco.odb
+
 # FINAL DATABASE, NETLIST AND GDS
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/route.sha flow/final.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/eco.sha flow/final.tcl $(FLOW_COMMON)
 
 # The scan definition for hand-off is written beside the final netlist.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
@@ -168,7 +183,7 @@ signoff-run: final
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.log $(FLOW_DIR)/reports $(EQUIV_DIR) \
-		$(FLOW_DIR)/*.v $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.guide $(FLOW_DIR)/scan_chains.*
+		$(FLOW_DIR)/*.v $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.guide $(FLOW_DIR)/*.spef $(FLOW_DIR)/scan_chains.*
 
 # OWN CHECKS
 include scripts/checks.mk

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] views.tcl]
 
 read_views
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 read_timing
 

@@ -142,6 +142,9 @@ set CAP_MARGIN 10
 # detailed router finds its way into the pins without long searches.
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Routed wires are extracted with the rules that sign-off uses.
+set EXTRACTION_RULES IHP_rcx_patterns.rules
+
 # Diodes go on every net that comes within 30% of an antenna limit.
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 30

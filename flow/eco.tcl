@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] views.tcl]
+
+read_views
+read_db $flow_dir/route.odb
+set ::clock_tree_built 1
+read_timing
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# PARASITICS
+# The routed wires were extracted with the kit's rules, as sign-off
+# extracts them, and every scene is timed on them.
+foreach mode $MODES {
+    foreach corner [dict keys $CORNERS] {
+        read_spef -corner ${mode}_$corner $flow_dir/route.spef
+    }
+}
+report_worst_slack -max > $flow_dir/reports/eco_timing.rpt
+report_worst_slack -min >> $flow_dir/reports/eco_timing.rpt
+report_tns >> $flow_dir/reports/eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/reports/eco_timing.rpt
+
+# REPAIRS
+# Only cells on failing ends change, and their nets alone are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN -few_cells
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
+
+# REPORTS
+report_design_area
+
+write_db $flow_dir/eco.odb
