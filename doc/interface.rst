@@ -83,10 +83,14 @@ counted and not sent, unless a record leaves the FIFO in the same cycle.
 Retransmission requests
 -----------------------
 
-A request carries the tag of a codeword that failed and is held. Requests wait
-in an 8-entry FIFO. When a request must be queued while the FIFO is full, the
-oldest entry that is not on the port is dropped and counted; the entry on the
-port is never dropped or changed. If ``req_ready`` accepts the entry on the
+A request carries the tag of a codeword that failed and was held when the
+request was queued. A queued request is not withdrawn when its codeword is
+released, so a copy sent in answer may arrive for a codeword that is no longer
+held. Such a copy is new, with copy count 1.
+
+Requests wait in an 8-entry FIFO. When a request must be queued while the FIFO
+is full, the oldest entry that is not on the port is dropped and counted; the
+entry on the port is never dropped or changed. If ``req_ready`` accepts the entry on the
 port in the same cycle, nothing is dropped.
 
 Where requests meet
@@ -108,8 +112,13 @@ first copy reusing the tag of a held      the held codeword is released (reason 
 codeword                                  new codeword takes a fresh descriptor
 release while the output is blocked       the release takes effect at once (pages freed);
                                           its record waits in the release FIFO
-two codewords with one tag in one header  each entry is judged in entry order against the
-                                          table as left by the entries before it
+two entries with one tag in one header    the first is judged by the usual rules, and every
+                                          later one is discarded and counted as a late
+                                          copy whatever its first-copy bit
+first copy for a tag whose codeword is    the entry is new and two codewords share the tag
+queued or in decode                       until one leaves. A later copy combines into the
+                                          held one with the lowest descriptor. The far end
+                                          must not reuse a tag this early
 request queue full, request accepted in   the accepted entry leaves, the new one is queued,
 the same cycle                            nothing is dropped
 ========================================  =================================================
@@ -148,7 +157,8 @@ address    name         type  content
 0x030      CRC_ERRORS   RO    headers that failed their CRC
 0x034      REQ_DROPPED  RO    requests dropped from a full queue
 0x038      ABANDONED    RO    blocks abandoned (overrun, rx reset, early rx_sof)
-0x03C      LATE_COPIES  RO    copies for codewords queued or in decode
+0x03C      LATE_COPIES  RO    copies for codewords queued or in decode, and
+                              later entries of a tag already in the header
 0x040      REL_DROPPED  RO    release records lost to a full release FIFO
 0x044      ITER_CYCLES  RO    longest iteration in dec_clk cycles
 0x048      LOAD_INTVL   RO    longest interval between load starts while queued

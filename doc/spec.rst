@@ -191,27 +191,47 @@ Codeword lifecycle
 When a header passes its CRC, for each entry ``i < D`` with tag ``t`` and
 first-copy bit ``f``:
 
-1. If ``f`` is 1 and a held codeword has tag ``t``, that codeword is released
+1. If an earlier entry of the same header has claimed tag ``t``, either as a
+   new codeword or as a copy that pinned a held one, the entry is a late copy
+   whatever ``f`` is. It is counted and its samples are discarded.
+2. If ``f`` is 1 and a held codeword has tag ``t``, that codeword is released
    with reason *tag reused* (the tag has wrapped). The entry is then new.
-2. If ``f`` is 0 and a held codeword has tag ``t``, the entry is a copy of it.
+3. If ``f`` is 0 and a held codeword has tag ``t``, the entry is a copy of it.
    Its copy count increases by one (saturating at 15), its age is set to 0,
-   and it is pinned until the block ends.
-3. If ``f`` is 0 and a queued or decoding codeword has tag ``t``, the entry is a
-   late copy: it is counted and its samples are discarded.
-4. Otherwise the entry is new. It takes the lowest free descriptor with copy
+   and it is pinned until the block ends. Where two held codewords have tag
+   ``t``, the one with the lowest descriptor is taken.
+4. If ``f`` is 0 and a queued or decoding codeword has tag ``t``, the entry is a
+   late copy. It is counted and its samples are discarded.
+5. Otherwise the entry is new. It takes the lowest free descriptor with copy
    count 1 and state filling. With no free descriptor it is dropped for the
    whole block and counted.
 
+Because of rule 1 a header never opens two codewords of one tag, and a
+codeword is matched by at most one entry, so it is queued once, at that
+entry's position. A copy whose codeword has already been released matches
+nothing and is new, with copy count 1.
+
 Then every held codeword that the header did not match ages by D (saturating
-at 255). A held codeword whose age now exceeds ``age_limit`` (configuration,
+at 255). A header that fails its CRC ages every held codeword by 16, the
+largest depth, because its own depth is unknown and ageing must go on through
+a fade. A held codeword whose age now exceeds ``age_limit`` (configuration,
 default 128) is released with reason *aged out*.
+
+The far end must reuse a tag only after its previous codeword has been
+decoded, released or answered. The tag period of 256 codewords against the
+age limit of 128 provides this in normal operation. If the far end reuses a
+tag while its codeword is queued or decoding, the first copy is new by rule 5
+and two live codewords share the tag until one of them leaves. A later copy
+of that tag then goes to the held one with the lowest descriptor.
 
 A new codeword that cannot get a page when its page group is due is dropped for
 the rest of the block, its pages are freed and it is counted. Nothing else
 is released to make room.
 
-When window 47 has been written, every codeword of the block that was not
-dropped is appended to the decode queue in entry order, and becomes queued.
+When window 47 has been written and the last of its writes has landed in the
+soft buffer, every codeword of the block that was not dropped is appended to
+the decode queue in entry order, and becomes queued. A load therefore never
+reads a column ahead of its pending write.
 
 When the decoder reports the result of a codeword:
 
@@ -221,6 +241,11 @@ When the decoder reports the result of a codeword:
   and the number of held codewords is below the budget for the depth of the
   most recent good header, it becomes held with age 0 and a request for its
   tag is queued; otherwise it is released with reason *failed*.
+
+A queued request is not withdrawn when its codeword is released (tag reused
+or aged out) before the request has left. The copy that the far end sends in
+answer then arrives for a codeword that is no longer held, and is new with
+copy count 1.
 
 The held budget is ``B(D) = floor((128 - 7 D) / 6)``:
 
@@ -239,9 +264,11 @@ decoder. Codewords that are pinned, queued or decoding are never released.
 
 An abandoned block (CRC failures aside: an ``rx_sof`` inside a block, an
 overrun, or the rx reset flag) frees the pages and descriptors of its new
-codewords without any record, and counts one abandoned block. Held codewords
-that it matched stay held (their LLRs may hold part of the copy) with their
-raised copy count and age 0, and are unpinned.
+codewords without any record, and counts one abandoned block. The pages are
+freed only after the block's pending writes have landed, so no write goes into
+a page that has been handed on. Held codewords that it matched stay held
+(their LLRs may hold part of the copy) with their raised copy count and age 0,
+and are unpinned. No new request is made for them.
 
 Decoder
 -------
@@ -392,8 +419,60 @@ Each codeword leaves as records on the decoded stream:
 * a released codeword: the status word alone.
 
 ``out_last`` is set on the last beat of a record. Decoded records leave in
-decode order. The order between a release record and other records is given in
-the interface specification.
+decode order. When both APP slots hold finished decodes while ``out_ready`` is
+low, the results wait in a two-entry queue in arrival order, so the older
+decode is read and sent first. The order between a release record and other
+records is given in the interface specification.
+
+Protocol checks
+---------------
+
+We check the retransmission protocol and the page pipeline of the soft buffer
+with two explicit-state models in ``protocol/`` (``make model``). Their sizes,
+state counts and deliberately broken variants are listed in
+``protocol/README.rst``.
+
+* The messages model follows headers, entries, decode outcomes, requests,
+  releases and records between the far end and the block. It has 2-bit tags,
+  3 descriptors, depths 1 and 2, a copy limit of 2, an age limit of 2, a
+  request queue of 2 and a release FIFO of 1. It leaves out the samples, the
+  pages and the timing of windows.
+* The pages model runs the page and descriptor pipeline cycle by cycle, with
+  7 pages, 4 descriptors and codewords of 4 block columns in 2 page groups. It
+  leaves out the tag logic, the samples and the output side.
+
+Both check ownership (one live codeword per tag, no page owned twice), data
+(a copy combines only into the codeword the far end meant), order and
+progress. The rules as first written failed them in the cases below, and each
+case is now closed by a rule of this document.
+
+===================================  ==========================  ==========================================
+case                                 closing rule                covered by
+===================================  ==========================  ==========================================
+two entries of one tag in a header   rule 1 of the lifecycle     messages model, model tests
+                                                                 ``test_two_entries_of_one_tag_*`` and
+                                                                 ``test_entry_after_a_pinned_copy_is_late``,
+                                                                 bench run ``copies``
+request outlives its codeword        the request stays queued    messages model, model test
+                                     and its answer is new       ``test_request_outlives_its_codeword``
+first copy meets a queued codeword   far-end assumption, second  messages model, model test
+                                     live codeword if broken     ``test_first_copy_during_decode_*``
+ageing stops during CRC failures     a failed header ages held   messages model, model test
+                                     codewords by 16             ``test_failed_headers_age_held_codewords``,
+                                                                 bench run ``crc``
+both slots finished, stream blocked  the older decode is sent    messages model, bench run ``backpressure``
+                                     first
+load races a pending write           queue after the last        pages model
+                                     writes land
+abandon with writes pending          free pages after the        pages model
+                                     pending writes land
+===================================  ==========================  ==========================================
+
+The models assume an honest far end, which reuses a tag neither inside one
+header nor while its codeword is queued or decoding, and sends a copy of a
+reused tag only once more codewords than the age limit have passed since the
+reuse. With the second assumption dropped, the messages model shows the two
+live codewords of one tag described above.
 
 Clocks, modes and resets
 ------------------------
