@@ -231,7 +231,7 @@ module madura_dec_check #(
     end
 
     // The schedule keeps the prefetch and the write-back on different macros.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(write_active && reading && (write_layer_held[0] == read_layer[0])));
         end

@@ -141,7 +141,7 @@ module madura_dec_control (
     assign result_slot = slot;
 
     // CHECKS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!load_first || (load_valid && !loading && !decoding && !(&slot_busy)));
             assert (!load_valid || load_first || loading);

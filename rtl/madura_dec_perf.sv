@@ -78,7 +78,7 @@ module madura_dec_perf (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(iteration_start && ended));
         end

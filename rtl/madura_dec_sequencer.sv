@@ -405,7 +405,7 @@ module madura_dec_sequencer #(
 
     // CHECKS
     // The idle reload of the lookahead registers relies on a start never meeting a decode in progress.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(start && active));
         end

@@ -207,7 +207,7 @@ module madura_dec_writeback #(
     end
 
     // CHECKS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!u_active || (position == u_position));
             assert (!(i_valid && load_valid));
