@@ -161,7 +161,13 @@ front-end:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # CI runs this with make -k, so that every part reports.
-test: design-check front-end place eqcheck early floorplan-check bad-inputs
+# REFERENCE MODEL, CODE AND CASES
+model-test:
+	python3 model/check_code.py
+	python3 model/make_cases.py --check
+	python3 -m pytest -q tests
+
+test: design-check model-test front-end place eqcheck early floorplan-check bad-inputs
 
 ci:
 	$(MAKE) -k test
