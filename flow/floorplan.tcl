@@ -135,14 +135,18 @@ foreach name [list $rxbuf $soft0 $soft1 $chk0 $chk1 $app0 $app1 $app2 $app3] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # ROUTING PASSAGES
-# Bands C and D talk through the three gaps in the APP2/APP3 row, which
-# only Metal2 and Metal4 cross. Global placement keeps its cells out of
-# them, so that their tracks stay free for the wires.
-set passage_low [expr {$y_app_low - $halo}]
-set passage_high [expr {$y_app_low + $app_height + $halo}]
-foreach {low high} [list $x0 $x_app2 [expr {$x0 + $soft_width}] $x_east [expr {$x_east + $app_width}] $east_zone] {
-    set blockage [odb::dbBlockage_create $block {*}[lmap value [list $low $passage_low $high $passage_high] { ord::microns_to_dbu $value }]]
-    $blockage setSoft
+# Bands C and D talk through the three gaps in the APP2/APP3 row, and
+# bands S and C through the channel beside SOFT and CHK. Only Metal2 and
+# Metal4 cross these rows, so global placement keeps its cells out of the
+# gaps and leaves their tracks to the wires.
+set passages [list \
+    $x0 $x_app2 $y_app_low [expr {$y_app_low + $app_height}] \
+    [expr {$x0 + $soft_width}] $x_east $y_app_low [expr {$y_app_low + $app_height}] \
+    [expr {$x_east + $app_width}] $east_zone $y_app_low [expr {$y_app_low + $app_height}] \
+    [expr {$x0 + $soft_width}] $x_east $y_soft [expr {$y_chk + $chk_height}]]
+foreach {low high bottom top} $passages {
+    set box [lmap value [list $low [expr {$bottom - $halo}] $high [expr {$top + $halo}]] { ord::microns_to_dbu $value }]
+    [odb::dbBlockage_create $block {*}$box] setSoft
 }
 
 # PINS

@@ -11,6 +11,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 dict for {layer share} $ROUTING_LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $share
 }
+file delete $flow_dir/reports/grt_congestion.rpt
 global_route -congestion_report_file $flow_dir/reports/grt_congestion.rpt -verbose
 
 # REPAIR

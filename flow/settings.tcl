@@ -138,9 +138,10 @@ set CAP_MARGIN 10
 
 # ROUTING
 # Share of each layer that global routing leaves to detailed routing. Most
-# is kept on Metal2 and Metal3, which carry the pin access, so that the
-# detailed router finds its way into the pins without long searches.
-set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# is kept on Metal2 and Metal3, which carry the pin access. Metal2 keeps no
+# more than half, because the passages through the macro rows, which have
+# no pins, cross them on Metal2 and Metal4 alone.
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Routed wires are extracted with the rules that sign-off uses.
 set EXTRACTION_RULES IHP_rcx_patterns.rules
