@@ -13,14 +13,15 @@ const
   REL_DEPTH: 1;
 
 -- FAR END
+  FAR_BLOCK_CLEAR: true; -- no first copy of a tag that an earlier entry of the header carries
   FAR_QUEUE_CLEAR: true; -- no tag reuse while a codeword of it is queued or in decode
   FAR_REQ_CLEAR: false;  -- no tag reuse while a request for it waits
-  FAR_STALE_AGED: true;  -- no copy of a reused tag while the old codeword is held
+  FAR_STALE_AGED: true;  -- a copy of a reused tag only once more than AGE_LIMIT codewords have passed
 
 -- RECEIVER RULES
-  LATE_IN_BLOCK: true;   -- a copy of a codeword new in this block is late
+  LATE_IN_BLOCK: true;   -- a tag that an earlier entry of the header holds is a late copy
+  FAILED_AGES: true;     -- a header that fails its CRC ages held codewords by DEPTH_MAX
   SUPERSEDE: false;      -- a first copy marks a queued codeword of its tag for release
-  REQ_CANCEL: true;      -- a codeword that leaves held withdraws its queued request
   OLDEST_FIRST: true;    -- the output reads the older finished slot first
   BREAK: 0;              -- deliberately broken rule, 0 for none
 
@@ -51,6 +52,7 @@ type
     pinned: boolean;     -- matched by the block in progress
     superseded: boolean; -- its tag was reused while it was queued or in decode
     current: boolean;    -- ghost: the far end has not reused its tag since
+    since_reuse: age_t;  -- ghost: codewords sent since it was first held with its tag reused
   end;
 
   entry_r: record
@@ -65,7 +67,7 @@ type
 
   req_r: record
     tag: tag_t;
-    stale: boolean;      -- ghost: its codeword left held while it was on the port
+    stale: boolean;      -- ghost: its codeword left held after it was queued
   end;
 
 var
@@ -115,8 +117,14 @@ end;
 function in_decode(t: tag_t): boolean;
 begin
   return exists d: desc_t do
-    (desc[d].state = QUEUED | desc[d].state = DECODING |
-     (LATE_IN_BLOCK & desc[d].state = FILLING)) & desc[d].tag = t
+    (desc[d].state = QUEUED | desc[d].state = DECODING) & desc[d].tag = t
+  end;
+end;
+
+function claimed(t: tag_t): boolean;
+begin
+  return exists d: desc_t do
+    (desc[d].state = FILLING | (desc[d].state = HELD & desc[d].pinned)) & desc[d].tag = t
   end;
 end;
 
@@ -142,28 +150,14 @@ begin
   endif;
 end;
 
-procedure withdraw_requests(t: tag_t);
-var n: reqn_t;
-begin
-  n := 0;
-  for i: reqi_t do
-    if i < reqq_len then
-      if i = 0 | reqq[i].tag != t then
-        reqq[n] := reqq[i];
-        if i = 0 & reqq[i].tag = t then reqq[n].stale := true; endif;
-        n := n + 1;
-      endif;
-    endif;
-  end;
-  for i: reqi_t do
-    if i >= n then undefine reqq[i]; endif;
-  end;
-  reqq_len := n;
-end;
-
+-- a queued request is not withdrawn when its codeword leaves held
 procedure leave_held(t: tag_t);
 begin
-  if REQ_CANCEL then withdraw_requests(t); endif;
+  for i: reqi_t do
+    if i < reqq_len then
+      if reqq[i].tag = t then reqq[i].stale := true; endif;
+    endif;
+  end;
 end;
 
 -- DESCRIPTORS
@@ -176,6 +170,7 @@ begin
   undefine desc[d].pinned;
   undefine desc[d].superseded;
   undefine desc[d].current;
+  undefine desc[d].since_reuse;
 end;
 
 procedure release(d: desc_t; reason: reason_t);
@@ -200,13 +195,18 @@ begin
   first := first_copy;
   done := false;
 
+  -- second entry of a tag in this header
+  if LATE_IN_BLOCK & claimed(t) then
+    block_entry[i].kind := E_LATE;
+    undefine block_entry[i].desc;
+    return;
+  endif;
+
   -- first copy on a held tag
   for h: desc_t do
-    if first & desc[h].state = HELD & desc[h].tag = t then
+    if first & desc[h].state = HELD & !desc[h].pinned & desc[h].tag = t then
       if BREAK = 2 then
         first := false;
-      elsif desc[h].pinned then
-        error "first copy for a pinned codeword";
       elsif BREAK != 1 then
         release(h, TAG_REUSED);
       endif;
@@ -219,7 +219,7 @@ begin
 
   -- copy of a held codeword
   for h: desc_t do
-    if !done & !first & desc[h].state = HELD & desc[h].tag = t then
+    if !done & !first & desc[h].state = HELD & !desc[h].pinned & desc[h].tag = t then
       assert desc[h].current "copy combined into another codeword";
       if desc[h].copies < COPY_MAX then desc[h].copies := desc[h].copies + 1; endif;
       desc[h].age := 0;
@@ -261,7 +261,6 @@ begin
   for d: desc_t do
     if live(d) then
       if desc[d].tag = t then
-        if desc[d].state = FILLING | (desc[d].state = HELD & desc[d].pinned) then return false; endif;
         if FAR_QUEUE_CLEAR & (desc[d].state = QUEUED | desc[d].state = DECODING) then return false; endif;
       endif;
     endif;
@@ -281,11 +280,17 @@ begin
   if FAR_STALE_AGED then
     for d: desc_t do
       if desc[d].state = HELD then
-        if desc[d].tag = t & !desc[d].current then return false; endif;
+        if desc[d].tag = t & !desc[d].current & desc[d].since_reuse <= AGE_LIMIT then return false; endif;
       endif;
     end;
   endif;
   return true;
+end;
+
+function saturated(a: age_t; n: depth_t): age_t;
+begin
+  if a + n > AGE_MAX then return AGE_MAX; endif;
+  return a + n;
 end;
 
 -- BLOCK HEADER
@@ -303,10 +308,14 @@ begin
       if i = 0 then t := t0; f := f0; else t := t1; f := f1; endif;
 
       if f then
+        if FAR_BLOCK_CLEAR & i = 1 & t1 = t0 then env_bad := true; return; endif;
         if !far_may_reuse(t) then env_bad := true; return; endif;
         for d: desc_t do
           if live(d) then
-            if desc[d].tag = t then desc[d].current := false; endif;
+            if desc[d].tag = t then
+              if desc[d].state = HELD & desc[d].current then desc[d].since_reuse := 0; endif;
+              desc[d].current := false;
+            endif;
           endif;
         end;
       else
@@ -319,17 +328,17 @@ begin
     endif;
   end;
 
-  if !good then return; endif;
-  block_active := true;
+  if good then block_active := true; endif;
 
-  -- ageing
+  -- ageing, by the largest depth for a header that fails its CRC
   for d: desc_t do
     if desc[d].state = HELD then
       if !desc[d].pinned then
-        if desc[d].age + depth > AGE_MAX then
-          desc[d].age := AGE_MAX;
-        else
-          desc[d].age := desc[d].age + depth;
+        if !desc[d].current then desc[d].since_reuse := saturated(desc[d].since_reuse, depth); endif;
+        if good then
+          desc[d].age := saturated(desc[d].age, depth);
+        elsif FAILED_AGES then
+          desc[d].age := saturated(desc[d].age, DEPTH_MAX);
         endif;
         if desc[d].age > AGE_LIMIT then release(d, AGED_OUT); endif;
       endif;
@@ -434,18 +443,16 @@ begin
         if block_entry[i].kind = E_NEW then
           assert desc[d].state = FILLING "block end for a codeword not filling";
         else
-          assert desc[d].state = HELD | desc[d].state = QUEUED "block end for a copy not held";
+          assert desc[d].state = HELD "block end for a copy not held";
+          leave_held(desc[d].tag);
         endif;
-        -- a codeword matched twice is queued once
-        if desc[d].state != QUEUED then
-          if desc[d].state = HELD then leave_held(desc[d].tag); endif;
-          desc[d].state := QUEUED;
-          desc[d].pinned := false;
-          desc[d].superseded := false;
-          undefine desc[d].age;
-          queue[queue_len] := d;
-          queue_len := queue_len + 1;
-        endif;
+        desc[d].state := QUEUED;
+        desc[d].pinned := false;
+        desc[d].superseded := false;
+        undefine desc[d].age;
+        undefine desc[d].since_reuse;
+        queue[queue_len] := d;
+        queue_len := queue_len + 1;
       endif;
     endif;
   end;
@@ -493,6 +500,7 @@ ruleset s: slot_t; ok: boolean do
       elsif desc[d].copies < COPY_LIMIT & held_count() < budget(last_depth) then
         desc[d].state := HELD;
         desc[d].age := 0;
+        if !desc[d].current then desc[d].since_reuse := 0; endif;
         desc[d].pinned := false;
         undefine desc[d].superseded;
         push_request(desc[d].tag);

@@ -16,6 +16,7 @@ const
   APPEND_AFTER_WRITES: true; -- a block is queued once its last window has landed
   ABANDON_FLUSH: true;       -- an abandoned block discards its pending writes
   ABANDONS: true;            -- blocks may be abandoned (early rx_sof, overrun, rx reset)
+  ONE_MATCH: true;           -- a held codeword is matched by at most one entry of a header
   BREAK: 0;                  -- deliberately broken rule, 0 for none
 
 type
@@ -210,6 +211,22 @@ begin
   endswitch;
 end;
 
+procedure age_held(n: depth_t);
+begin
+  for h: desc_t do
+    if desc[h].state = HELD then
+      if !desc[h].pinned then
+        if desc[h].age + n > AGE_MAX then
+          desc[h].age := AGE_MAX;
+        else
+          desc[h].age := desc[h].age + n;
+        endif;
+        if desc[h].age > AGE_LIMIT then release(h); endif;
+      endif;
+    endif;
+  end;
+end;
+
 procedure take_header(d: depth_t; c0: choice_t; h0: desc_t; c1: choice_t; h1: desc_t);
 begin
   last_depth := d;
@@ -223,20 +240,7 @@ begin
   else
     undefine entry[1];
   endif;
-
-  -- ageing
-  for h: desc_t do
-    if desc[h].state = HELD then
-      if !desc[h].pinned then
-        if desc[h].age + d > AGE_MAX then
-          desc[h].age := AGE_MAX;
-        else
-          desc[h].age := desc[h].age + d;
-        endif;
-        if desc[h].age > AGE_LIMIT then release(h); endif;
-      endif;
-    endif;
-  end;
+  age_held(d);
 end;
 
 -- WINDOW END
@@ -318,8 +322,8 @@ begin
     if i < depth then
       if entry[i].kind = E_NEW | entry[i].kind = E_COPY then
         d := entry[i].desc;
+        assert ONE_MATCH -> desc[d].state != QUEUED "queued twice";
         if desc[d].state != QUEUED then
-          assert desc[d].state = FILLING | desc[d].state = HELD "queued twice";
           desc[d].state := QUEUED;
           desc[d].pinned := false;
           undefine desc[d].age;
@@ -480,15 +484,24 @@ ruleset c0: choice_t; h0: desc_t do
   end;
 end;
 
+-- A second entry of a tag that the first holds is a late copy.
 ruleset c0: choice_t; h0: desc_t; c1: choice_t; h1: desc_t do
   rule "header of depth 2"
-    phase = IDLE & choice_ok(c0, h0) & choice_ok(c1, h1) &
+    phase = IDLE & choice_ok(c0, h0) & (choice_ok(c1, h1) | c1 = C_LATE) &
     !((c0 = C_REUSE | c0 = C_COPY) & (c1 = C_COPY | c1 = C_REUSE) & h0 = h1 &
-      (c0 = C_REUSE | c1 = C_REUSE))
+      (ONE_MATCH | c0 = C_REUSE | c1 = C_REUSE))
   ==>
   begin
     take_header(2, c0, h0, c1, h1);
   end;
+end;
+
+-- The lost header's depth is unknown, so held codewords age by the largest.
+rule "header fails its CRC"
+  phase = IDLE
+==>
+begin
+  age_held(DEPTH_MAX);
 end;
 
 rule "block abandoned"

@@ -103,14 +103,14 @@ m_read_tied_to_load|messages|4|everything drains|BREAK=4 AGE_LIMIT=1 AGE_MAX=2
 m_drop_entry_kept|messages|1|page drop of a codeword not filling|BREAK=5
 m_newest_slot_first|messages|1|decoded record out of decode order|OLDEST_FIRST=false
 m_spec_two_copies|messages|1|one live codeword per tag|LATE_IN_BLOCK=false
-m_spec_request_kept|messages|1|request names a held codeword|REQ_CANCEL=false
+m_spec_crc_no_ageing|messages|1|copy combined into another codeword|FAILED_AGES=false
 m_far_reuse_queued|messages|1|one live codeword per tag|FAR_QUEUE_CLEAR=false
 m_far_copy_stale|messages|1|copy combined into another codeword|FAR_STALE_AGED=false
 p_release_pinned|pages|1|combine for a codeword that left|BREAK=1
 p_drop_leaks|pages|1|free map matches the page lists|BREAK=2
 p_page_shared|pages|1|no page owned twice|BREAK=3
 p_combiner_waits|pages|4|every page comes back|BREAK=5 ABANDONS=false
-p_append_at_issue|pages|1|load ahead of a pending combine|APPEND_AFTER_WRITES=false
+p_append_at_issue|pages|1|load ahead of a pending combine|APPEND_AFTER_WRITES=false ONE_MATCH=false
 p_abandon_keeps_writes|pages|1|codeword freed with a combine pending|ABANDON_FLUSH=false
 p_short_window|pages|1|combiner writes of the previous window still pending|CYCLES_PER_CW=3
 EOF
