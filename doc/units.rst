@@ -85,6 +85,8 @@ header_tags[127:0]      out  tag of entry i in bits 8i+7:8i
 header_first[15:0]      out  first-copy bit of entry i in bit i
 block_abandon           out  pulse: a block with a good header ended before
                              its last body sample
+header_failed           out  pulse: a header failed its CRC (the combiner's
+                             ``ev_crc_error``, wired to sbuf at the top)
 stage_valid             out  a staged word is offered
 stage_data[63:0]        out  16 LLRs, lane j in bits 4j+3:4j
 stage_pop               in   sbuf takes the word (combinational, only while
