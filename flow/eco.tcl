@@ -23,6 +23,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_di
 # Only cells on failing ends change, and their nets alone are routed again.
 remove_fillers
 global_route -start_incremental
+
+# Timing repair can hang logic on an input's net beside its port buffer.
+# Each switching input gets a buffer of its own again.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || $name in $UNBUFFERED_PORTS} continue
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] == 0} continue
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [$first getName]]} continue
+    insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $PORT_BUFFER \
+        -buffer_name port_buffer -net_name port_net
+    puts "ECO buffered input $name"
+}
+
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN -few_cells
 repair_timing -hold -hold_margin $HOLD_MARGIN

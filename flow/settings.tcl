@@ -143,6 +143,12 @@ set CAP_MARGIN 10
 # no pins, cross them on Metal2 and Metal4 alone.
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Inputs that switch keep a buffer of their own at the port. Clocks start
+# their trees at the pin, and test_mode and scan_en are constant in every
+# mode.
+set PORT_BUFFER sg13g2_buf_2
+set UNBUFFERED_PORTS {dec_clk rx_clk hclk scan_clk test_mode scan_en}
+
 # Routed wires are extracted with the rules that sign-off uses.
 set EXTRACTION_RULES IHP_rcx_patterns.rules
 

@@ -77,6 +77,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join a chain's cells on two clock trees, open while the tree of the cell before them is low, so that the insertion difference of the trees cannot race a shifted bit"
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register of the map holds these bits: counters and histogram bins are 16 bits wide, DEC_CONFIG ends at bit 23 and STATE at bit 19, and ID 0x4C444543 has them at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave tells a transfer by htrans[1] alone (NONSEQ and SEQ), and the writable fields of the map are bits 4:0, 11:8 and 23:16, so writes ignore the other data bits"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
