@@ -1,0 +1,14 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2
+synth-first-16,877ee58,synthesis,-2.29,-4.35,,,,2109644
+synth-first-8,877ee58,synthesis,-2.29,-47.89,,,,2028577
+place-first,7eb88f1,placement,-4.04,-4.04,,,,2150635
+grt-passages,877ee58+969cee7,global route,-2.85,-2.85,0.05,54,,2366277
+shift-hold,877ee58+969cee7,global route,-2.88,-2.88,-0.24,3,,
+layout-1,877ee58+969cee7,sign-off,-2.77,-2.77,0.011,3,0,2324616
+layout-2,97301bb+969cee7,detailed route,1.18,0,0.05,5,0,2321731
+layout-3,97301bb+f0b311c,detailed route,1.09,0,0.06,9,0,2335169
+layout-4,97301bb+f0b311c,detailed route,1.09,0,0.06,5,0,2334387
+layout-5,97301bb+f0b311c,detailed route,1.05,0,0.06,42,0,2328632
+layout-6,e556d98,sign-off,1.12,0,0.064,8,0,2349993
+grt-channel,e556d98+bda0877,global route,1.06,0,0.05,0,,2341877
+layout-7,e556d98+bda0877,ECO,1.06,0,0.05,0,0,2343938
