@@ -2,16 +2,22 @@ source [file join [file dirname [info script]] .. flow views.tcl]
 
 set out $::env(RC_OUT)
 
-# The slow corner takes the kit's maximum RC, the fast corner its minimum.
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rules [dict create slow $rules_dir/ihp-sg13g2.max.magic.rules fast $rules_dir/ihp-sg13g2.min.magic.rules]
+# The same rules and via resistances as the sign-off extraction, on which
+# the sign-off timing of the clock trees rests. The kit's Magic rules for
+# the open RC extractor gave 2.8 times the wire capacitance of these and an
+# insertion delay that no other measure of the same layout shows.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cuts [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
 set corner $::env(RC_CORNER)
-if {![dict exists $rules $corner]} {
+if {$corner ni {slow fast}} {
     error "unknown corner $corner"
 }
 
 read_views
 read_db $::env(RC_DB)
+dict for {layer ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -25,7 +31,7 @@ foreach net [[ord::get_db_block] getNets] {
 # estimate from placement.
 if {$routed} {
     define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file [dict get $rules $corner]
+    extract_parasitics -ext_model_file $rules
     write_spef $out
 } else {
     close [open $out w]
