@@ -139,7 +139,15 @@ module madura_rx (
         end else begin
             ram_wr_en <= line_valid & (position == 3'd6);
             if (line_valid) begin
-                ram_wr_data[4*position +: 4] <= llr_out;
+                // Each nibble has a decoded write of its own, because a
+                // variable part-select on the left becomes a shift by a
+                // negative offset in the mutant netlist, which Verilator
+                // reads as zero.
+                for (int slot = 0; slot < 7; slot++) begin
+                    if (position == 3'(slot)) begin
+                        ram_wr_data[4*slot +: 4] <= llr_out;
+                    end
+                end
                 if (position == 3'd0) begin
                     ram_wr_data[31]    <= line_sof[DEPTH-1];
                     ram_wr_data[30:28] <= 3'd0;
