@@ -158,7 +158,7 @@ bad-inputs: $(NETLIST)
 	python3 scripts/scan_chains.py --expect-fail tests/cases/scan_chain_ends_on_first_stage.def
 
 front-end:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # CI runs this with make -k, so that every part reports.
 # REFERENCE MODEL, CODE AND CASES
