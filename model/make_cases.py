@@ -355,6 +355,13 @@ def copies():
     case.block([(26, 1)], noise=HEAVY_NOISE)
     case.idle(2500)
     case.block([(26, 0), (26, 1), (27, 1), (27, 0), (28, 1), (28, 1)], noise=CLEAN_NOISE)
+
+    # A noisy copy of a held codeword leaves the combined LLRs unsaturated,
+    # and this one fails in the last iteration, so a single wrong bit of the
+    # combine or of the stored word turns the release into a decode.
+    case.block([(30, 1)], noise=HEAVY_NOISE)
+    case.idle(2700)
+    case.block([(30, 0)], noise=1.9)
     case.finish()
     return case
 
