@@ -129,7 +129,10 @@ def definition_lengths(path):
     for entry in re.split(r"^\s*-\s+", section[1], flags=re.M)[1:]:
         name = entry.split()[0]
         parts = re.findall(r"\+\s+(?:ORDERED|FLOATING)(.*?)(?=\+\s+(?:START|STOP|ORDERED|FLOATING|PARTITION)|;|$)", entry, re.S)
-        lengths[name] = sum(len(re.findall(r"\(", part)) for part in parts)
+        # A cell carries its pin groups, "NAME ( IN SCD ) ( OUT Q )". Lockup
+        # latches enter at D and are counted apart from the scan cells.
+        cells = [cell for part in parts for cell in re.findall(r"(\S+)\s*\(\s*IN\s+(\S+)\s*\)", part)]
+        lengths[name] = sum(1 for _cell, pin in cells if pin != "D")
     return lengths
 
 
