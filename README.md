@@ -13,35 +13,42 @@ control, and two pass-through stages of the chip's 144-bit transmit bus.
 
 ![Routed block](doc/layout.png)
 
-**The block is not signed off.** The last full sign-off run ended in SIGNOFF
-FAIL; the items still open are listed in `signoff/pending` and below.
+**The block is not signed off.** The last full sign-off run (`runs/layout-8.rst`,
+clean export of commit 41a16ad) ended in SIGNOFF FAIL on `rtl` and `mutants`,
+both caused by one receive-unit line that Yosys read differently from the
+simulators; commit 4673f53 replaced it, and the RTL as Yosys reads it now
+passes the bench, but the full run has not been repeated on it. The items still
+open are listed in `signoff/pending` and below.
+
+The RTL is frozen at commit 4673f53 (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-Figures from the full sign-off run of `runs/layout-6.rst` (RTL and flow of
-commit e556d98) unless the row names another run. "Own" marks a project
-script; the others are checks of the sign-off command.
+Figures from the full sign-off run `layout-8` (commit 41a16ad) unless the row
+names another run. "Own" marks a project script; the others are checks of the
+sign-off command.
 
 | target | limit | result | from | status |
 |---|---|---|---|---|
-| setup, all modes, slow corner, 5% OCV | slack >= 0 | +1.121 ns worst (func/capture, slow) | layout-6 | met |
-| hold, all modes, slow and fast | slack >= 0 | +0.064 ns worst (fast) | layout-6 | met |
-| port budgets, uncertainties, derates | as specified | sdc 35 of 35, constrained 26 of 26 | layout-6 | met |
-| clock skew per domain (own) | 0.6 ns | 0.132 ns (dec_clk, func, slow) | layout-7, commit of this README's clock check | met |
-| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.164 ns worst (hclk in shift, slow); dec_clk 2.009 ns | layout-7 | met |
-| outline and starting utilization (own) | near 4:3, 52% | 1.33, 52% at the floorplan, 54.5% routed | layout-6 | met |
-| signal layers Metal1..Metal5, grid Metal5/TopMetal1 | TopMetal2 free | no wire above Metal5; routing check passed | layout-6 | met |
-| DRC and LVS (IHP decks, no waiver) | clean | 0 markers; LVS passed | layout-6 | met |
-| router violations, antennas | none | 0; antenna check passed | layout-6 | met |
-| eight scan chains balanced within 5% (own) | 5% | 1,697-1,698 cells a chain, shift simulation passed | layout-2 | met |
-| OCC: two pulses per trigger, full width, clean return to shift (own) | as specified | OCC testbench passed | make occ-sim | met |
-| no unknown control output after reset (own, four-state) | none | 1,669 checks passed on RTL, synthesized and placed netlists | make reset-x | met |
-| static IR drop per rail | 3% | not measured yet: power needs the workload run on the final netlist, which failed in layout-6 | layout-6 | open |
+| setup, all modes, slow corner, 5% OCV | slack >= 0 | +1.099 ns worst | layout-8 | met |
+| hold, all modes, slow and fast | slack >= 0 | +0.068 ns worst | layout-8 | met |
+| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings, clocks passed; port skew 0.181 ns | layout-8 | met |
+| clock skew per domain (own) | 0.6 ns | 0.132 ns worst (dec_clk, func, slow) | layout-7, check of commit 2810d42 | met |
+| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.164 ns worst (hclk in shift, slow); dec_clk 2.009 ns | layout-7, check of commit 2810d42 | met |
+| outline and starting utilization (own) | near 4:3, 52% | 1.33, 52% at the floorplan, 54.4% routed | layout-8 | met |
+| signal layers Metal1..Metal5, grid Metal5/TopMetal1 | TopMetal2 free | no signal wire above Metal5; routing passed | layout-8 | met |
+| static IR drop per rail | 3% | 0.24% at 86.7 mW (workload run) | layout-8 | met |
+| DRC and LVS (IHP decks, no waiver) | clean | 0 markers; LVS passed | layout-8 | met |
+| router violations, antennas, slew, load, fanout | none | 0; antenna and electrical passed | layout-8 | met |
+| eight scan chains balanced within 5% (own) | 5% | 1,717 cells on each chain, shift simulation passed, scan definition agrees | layout-7, check of the commit after 2810d42 | met |
+| OCC: two pulses per trigger, full width, clean return to shift (own) | as specified | OCC testbench passed | layout-8 own checks | met |
+| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists | layout-8 own checks | met |
+| testbench, netlist simulation, coverage | all runs, 90% lines and branches | 12 of 12 runs; gatesim passed; 98.8% lines, 96.0% branches | layout-8; coverage on commit d7d9c7e | met |
+| netlist against the RTL (`rtl`) | proved | failed on 64 receive-unit registers before 4673f53 | layout-8 | open, rerun due |
+| mutants | 26 of 30, 14 of 20 | 24 of 30 and 15 of 20 | `--only bench,mutants` on 4673f53 | open |
 | iteration cycles (bench figure) | 280 | 372 at 8 lanes (239 at 16) | bench, workload run | open |
 | decoder capacity (bench figure) | 60 Mb/s | 47.08 Mb/s at 8 lanes (72.93 at 16) | bench, workload run | open |
-| cells after synthesis | planned about 31,000 | 56,963 logic cells | layout-6 | see note |
-| testbench, coverage | all runs, 90% lines and branches | 12 of 12 runs, coverage passed | `--only bench,coverage` on commit d7d9c7e | met |
-| mutants | 26 of 30, 14 of 20 | not run: the RTL as the mutant tool reads it did not pass the bench | `--only mutants` on commit d7d9c7e | open |
+| cells after synthesis | planned about 31,000 | 56,963 logic cells | layout-8 | see notes |
 
 Notes:
 
@@ -51,6 +58,7 @@ Notes:
   lanes and stay open until they are rewritten for 8.
 * The locked limits give a planned size of 62,000 cells, twice the
   specification's figure; this is listed as open (`limits-cells`).
+* The picture is drawn from the GDS of layout-7.
 
 ## What is where
 
