@@ -28,3 +28,26 @@ copies, R2 backpressure, R3 copies, R4 the first synthesis
 (``synth-first.rst``), R5 workload, R6 copies, R7 reset_rx, R8 the scan
 shift simulation on the routed netlist (``layout-2.rst``). All pass except
 the two throughput goals of R5, which are open at 8 lanes.
+
+Mutants
+-------
+
+On the frozen RTL the mutant check caught 24 of 30 mutants over all modules
+(bar 26) and 15 of 20 in control logic (bar 14). Two survivors, a combined
+LLR bit stuck at 0 in the read-modify-write sum and bit 37 of the soft-buffer
+bank 1 data stuck at 1, were hidden because every copy in the bench was
+either saturated or clean. The copies run gained a codeword whose first copy
+fails and whose second, moderately noisy copy leaves unsaturated combined
+LLRs that decide the outcome (commit 299e3c2). The check then caught 26 of 30
+and 15 of 20. Survivors still without a test:
+
+* the early-termination check term of ``madura_dec_termination.sv``, which
+  the no-change and no-zero terms nearly always agree with;
+* the rx apply take held at 1, which only moves an apply a few cycles earlier;
+* the rx reset flag's first synchronizer stage stuck at 1, which releases the
+  flag one cycle early, inside the reader's own delay stages;
+* the rx OCC trigger synchronizer, reached only in capture mode, which the
+  OCC testbench covers but the top-level bench does not;
+* in control logic, five registers never reset or stuck (lane index valid,
+  captured valid, write-back edge, queue push, snapshot done), not yet
+  analysed.

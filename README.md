@@ -45,7 +45,7 @@ sign-off command.
 | no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists | layout-8 own checks | met |
 | testbench, netlist simulation, coverage | all runs, 90% lines and branches | 12 of 12 runs; gatesim passed; 98.8% lines, 96.0% branches | layout-8; coverage on commit d7d9c7e | met |
 | netlist against the RTL (`rtl`) | proved | failed on 64 receive-unit registers before 4673f53 | layout-8 | open, rerun due |
-| mutants | 26 of 30, 14 of 20 | 24 of 30 and 15 of 20 | `--only bench,mutants` on 4673f53 | open |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20; four and five survivors are listed in `runs/rtl-freeze.rst` | `--only mutants` on 299e3c2 | met |
 | iteration cycles (bench figure) | 280 | 372 at 8 lanes (239 at 16) | bench, workload run | open |
 | decoder capacity (bench figure) | 60 Mb/s | 47.08 Mb/s at 8 lanes (72.93 at 16) | bench, workload run | open |
 | cells after synthesis | planned about 31,000 | 56,963 logic cells | layout-8 | see notes |
