@@ -21,7 +21,7 @@ export NETLIST := $(NETLIST)
 export SDC := constraints/func.sdc
 export DESIGN
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture test ci early eqcheck model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -140,7 +140,7 @@ picture: $(FLOW_DIR)/final.gds
 early: $(FLOW_DIR)/place.odb
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
-eqcheck: $(FLOW_DIR)/place.odb
+equivalence: $(FLOW_DIR)/place.odb
 	bash tools/equivalence.sh $(SYNTH_DIR) $(FLOW_DIR)/place.v $(EQUIV_DIR)
 
 floorplan-check: $(FLOW_DIR)/place.odb
@@ -167,7 +167,7 @@ model-test:
 	python3 model/make_cases.py --check
 	python3 -m pytest -q tests
 
-test: design-check model-test front-end place eqcheck early floorplan-check bad-inputs
+test: design-check model-test front-end place equivalence early floorplan-check bad-inputs
 
 ci:
 	$(MAKE) -k test
