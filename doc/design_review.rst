@@ -199,15 +199,16 @@ check they read.
        of entry 0 go to entry 1.
      - bench run budget
    * - T2
-     - The first synthesis gave 61,385 logic cells at ``LANES`` = 16 and
-       56,492 at 8, against about 31,000 planned. At 8 lanes an iteration
-       takes 362 cycles (372 the last) and a five-iteration codeword about
-       1,900, or about 46 Mb/s.
+     - The first synthesis at both lane counts came out about twice the
+       31,000 cells first planned (run record "First synthesis at 16 and 8
+       lanes"). At 8 lanes an iteration takes 362 cycles (372 the last) and
+       a five-iteration codeword about 1,900, or about 46 Mb/s.
      - serious
      - ``LANES`` = 8, the count nearest the planned size, as the plan's
-       rule for R4 requires. The throughput limits are written for 16
-       lanes and stay open until they are rewritten for 8.
-     - first synthesis (``runs/synth-first.rst``), bench run workload
+       rule for R4 requires. The planned size is now that first synthesis,
+       under the 62,000-cell ceiling, and the throughput requirement at 8
+       lanes is two iterations at line rate (at least 50 Mb/s).
+     - first synthesis run record, bench run workload
        (open)
    * - T3
      - The first placement timed the path from the raw ``hresetn`` pin

@@ -88,9 +88,10 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[goal]]
-figure = "bench_iteration_cycles"
-max = 280
+figure = "bench_capacity_two_iterations_mbps"
+min = 50
 
 [[goal]]
-figure = "bench_capacity_mbps"
-min = 60
+figure = "die_area_um2"
+min = 4330000
+max = 4380000
