@@ -29,24 +29,28 @@ CHK0/1     RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36    2    100,978
 total                                                          9    936,900
 =========  ================================  ================  ===  ==========
 
-The first synthesis at ``LANES`` = 8 gives about 61,500 logic cells and
-1.17 mm2 of standard cells with the scan flops swapped in. We had estimated
-0.75 mm2. At 52% starting utilization the core needs
-(1.17 + 0.937) / 0.52 = 4.05 mm2, which is 2,325 x 1,746 um at 4:3
-(aspect 1.33). The floorplan script sizes the core in this way from the
-netlist it is given, so the outline follows each synthesis. The hold delay
-cells on the SRAM inputs (see Memories) are added at placement and are not
-in the figure.
+The outline is a property of the block and is written into the flow
+settings as numbers. It is sized from the frozen netlist (RTL of commit
+4673f53) with the scan flops swapped in, whose standard cells take
+1,300,477 um2, and the nine SRAMs with 936,900 um2. At 52% starting
+utilization the core needs 2,237,377 / 0.52 = 4,302,648 um2. At an aspect of
+4:3 that is 2,395.2 um wide (4,990 sites of 0.48 um) and, rounded up to
+whole rows of 3.78 um, 1,799.28 um high (476 rows). With two rows of margin
+on every side the die is 2,410.56 x 1,814.40 um, or 4,373,720 um2. The
+floorplan stops when a netlist fills this core to more than half a point
+away from 52%. The hold delay cells on the SRAM inputs (see Memories) are
+added at placement and are not in the figure.
 
-Of the 1,746 um of height, the macro stack takes 749 um and the halos 60 um,
-which leaves 937 um for the three logic bands. The width is the two soft-buffer banks with
-the channel between them (1,649 um) and an east zone of 676 um. Every
-position below is from this first-synthesis outline.
+Of the 1,799 um of height, the macro stack takes 749 um, the halos 60 um and
+the joint between SOFT and CHK 2 um, which leaves 988 um for the three logic
+bands. The width is the two soft-buffer banks with the channel between them
+(1,649 um) and an east zone of 746 um. Every position below is for this
+outline.
 
 Macro rows and logic bands
 --------------------------
 
-Only two of the wide macros fit side by side in 2,325 um, so the nine macros
+Only two of the wide macros fit side by side in 2,395 um, so the nine macros
 stand in five rows with three logic bands between them. Each row faces its
 pins toward the band that uses it. The kit's SRAMs have all their signal pins
 on one long edge (the bottom edge in R0), so a row that faces north is placed
@@ -60,19 +64,19 @@ y (um)  row or band   content                                              orien
 230     band S        receive unit at the west end, combiner, arbiter,
                       bank mux, page and descriptor manager, OCCs by the
                       clock pins
-531     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,649         R0, pins down
-722     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
+547     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,649         R0, pins down
+740     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
                       row 4
-797     band C        check-message unit, decoder control and schedule,
+815     band C        check-message unit, decoder control and schedule,
                       load unit
-997     row 2         APP2 at x 81 to 784, APP3 at x 864 to 1,567          MX, pins up
-1,144   band D        shifters, 8 lanes, Q FIFO
-1,609   row 1         APP0 at x 0 to 703, APP1 at x 864 to 1,567, on the   R0, pins down
+1,025   row 2         APP2 at x 81 to 784, APP3 at x 864 to 1,567          MX, pins up
+1,172   band D        shifters, 8 lanes, Q FIFO
+1,662   row 1         APP0 at x 0 to 703, APP1 at x 864 to 1,567, on the   R0, pins down
                       north edge
 ======  ============  ===================================================  ===========
 
-The stack is 749 um of macros, 937 um of bands (291, 190 and 456) and 60 um
-of halos, 1,746 um in all. Band S also takes the strip of row 5 east of
+The stack is 749 um of macros, 988 um of bands (307, 200 and 481), 60 um
+of halos and the 2 um joint, 1,799 um in all. Band S also takes the strip of row 5 east of
 RXBUF, where the ``dec_clk`` OCC sits by its pin.
 
 The reasons for this order are:
@@ -108,7 +112,7 @@ global route is read for overflow in these passages before anything else.
 East zone
 ---------
 
-The east zone runs the full height from x 1,649 to 2,325. It holds:
+The east zone runs the full height from x 1,649 to 2,395. It holds:
 
 * The pass-through bus on Metal2 and Metal4, with its first ``hclk`` stage
   under the ``pt_in`` pins on the north edge and its second over the
@@ -118,7 +122,7 @@ The east zone runs the full height from x 1,649 to 2,325. It holds:
 * The output unit on the east edge at the height of band D, between the APP
   read ports and the stream and request pins.
 
-The bus is 144 wires over 1,746 um, which is 72 tracks or about 35 um on each
+The bus is 144 wires over 1,799 um, which is 72 tracks or about 35 um on each
 of the two layers. Keeping it and its 288 flops in this zone keeps them out
 of band D and band S.
 
@@ -131,11 +135,11 @@ pitch 0.48 um), east and west pins on Metal3 (pitch 0.42 um).
 =====  ===============================================  ====  ===================  ==========
 edge   ports                                            pins  span (um)            pitch (um)
 =====  ===============================================  ====  ===================  ==========
-north  ``ahb_*``, ``pt_in``                             230   x 1,659 to 2,325     2.9
-south  ``pt_out``                                       144   x 1,649 to 2,325     4.7
+north  ``ahb_*``, ``pt_in``                             230   x 1,659 to 2,395     3.2
+south  ``pt_out``                                       144   x 1,649 to 2,395     5.2
 south  clocks, resets, ``test_mode``, ``scan_en``,      27    x 0 to 39 and        over 20
        ``scan_in``, ``scan_out``, ``occ_trig_*``              745 to 1,649
-east   ``out_*``, ``req_*``                             45    band D, 456          10
+east   ``out_*``, ``req_*``                             45    band D, 481          10
 west   ``rx_sample``, ``rx_sof``                        4     band S               over 20
 =====  ===============================================  ====  ===================  ==========
 
@@ -248,7 +252,7 @@ domain then arrives about 0.4 ns later, inside the 0.6 ns skew limit.
 hclk
 ~~~~
 
-The ``hclk`` tree serves only the east zone. Its trunk runs 1,746 um up the
+The ``hclk`` tree serves only the east zone. Its trunk runs 1,799 um up the
 zone from the test mux at the south end. With the mux (about 0.27 ns), the
 trunk (about 0.56 ns) and three levels for some 600 registers, we estimate
 1.4 ns. The two pass-through stages are 1.7 mm apart, but they have a whole
@@ -380,9 +384,9 @@ total                                                                           
 
 We take 110 mW, which is 92 mA at 1.2 V. The grid has one ``VDD`` and one
 ``VSS`` TopMetal1 stripe every 75.6 um, 2.2 um wide, so 31 of each. A stripe
-is 0.021 x 1,746 / 2.2 = 16.7 ohm and carries 3.0 mA. If the chip feeds each
+is 0.021 x 1,799 / 2.2 = 17.2 ohm and carries 3.0 mA. If the chip feeds each
 stripe only at its two ends, the drop at mid-length is
-3.0 mA x 16.7 ohm / 8 = 6.3 mV. The via stacks and Metal1 rails add under
+3.0 mA x 17.2 ohm / 8 = 6.4 mV. The via stacks and Metal1 rails add under
 1 mV, because each stack feeds only 75 um of rail. The total is about 7 mV,
 0.6% of 1.2 V, against the specification's limit of 3% per rail. If the
 chip lands its TopMetal2 straps along the stripes, the drop falls to about

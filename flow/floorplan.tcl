@@ -25,24 +25,25 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+
+lassign $CORE_AREA x0 y0 x1 y1
+set core_width [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $utilization]
+if {abs($utilization - $CORE_UTILIZATION) > $CORE_UTILIZATION_TOLERANCE} {
+    error [format "the netlist fills %.2f%% of the fixed core, more than %.1f points from the planned %g%%" \
+        $utilization $CORE_UTILIZATION_TOLERANCE $CORE_UTILIZATION]
+}
 
 foreach library [[ord::get_db] getLibs] {
     if {[set site [$library findSite $PLACE_SITE]] ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_width [expr {ceil(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
-
-set x0 [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
-set y0 [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $x0}]
-set die_height [expr {$core_height + 2 * $y0}]
-initialize_floorplan -site $PLACE_SITE \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $x0 $y0 [expr {$x0 + $core_width}] [expr {$y0 + $core_height}]]
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA -core_area $CORE_AREA
+lassign $DIE_AREA - - die_width
 
 # TRACKS
 # Signal tracks follow the cells' grid: one site across and a ninth of a

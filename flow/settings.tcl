@@ -22,12 +22,14 @@ set APP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 set CHK_MACRO RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # FLOORPLAN
-# Standard cells and macros over the core, and core height over width.
+# The outline belongs to the block, not to each synthesis: 4,990 sites by
+# 476 rows, sized in the plan for 52% of the frozen netlist, with two rows
+# of margin to the die for the pin wires to turn. A netlist that leaves 52%
+# by more than half a point stops the floorplan.
+set DIE_AREA {0 0 2410.56 1814.40}
+set CORE_AREA {7.68 7.56 2402.88 1806.84}
 set CORE_UTILIZATION 52
-set CORE_ASPECT_RATIO 0.75
-
-# Two rows of margin between core and die give the pin wires room to turn.
-set CORE_MARGIN 7.56
+set CORE_UTILIZATION_TOLERANCE 0.5
 
 # The plan's stack is 1,489 um of macros and bands with 61 um left for the
 # keep-outs of the six macro edges that face a band, about 10 um each.

@@ -145,8 +145,13 @@ class Report:
 def check_settings(values):
     if float(values.get("CORE_UTILIZATION", 0)) != UTILIZATION:
         yield f"CORE_UTILIZATION is {values.get('CORE_UTILIZATION')}, the plan starts at {UTILIZATION:g}%"
-    if not math.isclose(1 / float(values.get("CORE_ASPECT_RATIO", 1)), ASPECT, rel_tol=1e-3):
-        yield f"CORE_ASPECT_RATIO is {values.get('CORE_ASPECT_RATIO')}, the plan's core is 4:3 (0.75 high over wide)"
+    try:
+        x0, y0, x1, y1 = (float(word) for word in values.get("CORE_AREA", "").split())
+    except ValueError:
+        yield f"CORE_AREA is {values.get('CORE_AREA')!r}, not four numbers"
+    else:
+        if abs((x1 - x0) / (y1 - y0) - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+            yield f"CORE_AREA is {x1 - x0:g} x {y1 - y0:g} um, the plan's core is 4:3"
     if float(values.get("MACRO_PLACE_HALO", 0)) < 10.0:
         yield f"MACRO_PLACE_HALO is {values.get('MACRO_PLACE_HALO')}, under the plan's 10 um keep-out"
 
