@@ -86,7 +86,7 @@ def main():
         except (OSError, ValueError) as error:
             verdict.error(f"{mode}: {error}")
     if not verdict.errors and not any(limits.values()):
-        verdict.not_applicable("no clock-path transition limit in the SDC")
+        verdict.error("no clock-path transition limit in the SDC")
 
     keys = set()
     for mode in MODES:
