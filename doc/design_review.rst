@@ -219,7 +219,7 @@ check they read.
      - ``ahb_hreadyout`` is a register. The AHB domain takes its first
        transfer two ``hclk`` cycles after ``hresetn`` rises, and masters
        must leave the bus idle until then.
-     - first placement (``runs/place-first.rst``), bench run reset_all
+     - first placement run record, bench run reset_all
        (read just after ``hresetn``)
 
 The review also recomputed the following and found them to close: the macro

@@ -3,7 +3,7 @@ Madura-LDEC interface specification
 
 This document states what is seen at the ports and registers of
 ``madura_ldec``, fully enough to verify the block from outside. The
-algorithms behind it are in the specification (``doc/spec.rst``).
+algorithms behind it are in the specification.
 
 Ports
 -----

@@ -14,7 +14,7 @@ register stages.
 
 The block is one flat level, ``madura_ldec``, on IHP SG13G2 at 115 MHz. The
 port-level behaviour, the register map and every ordering rule are in the
-interface specification (``doc/interface.rst``). This document fixes the
+interface specification. This document fixes the
 algorithms bit-exactly, the units and their internal interfaces, and the
 floorplan and clocking. The reference model in ``model/`` follows it bit for
 bit.
@@ -431,8 +431,8 @@ Protocol checks
 
 We check the retransmission protocol and the page pipeline of the soft buffer
 with two explicit-state models in ``protocol/`` (``make model``). Their sizes,
-state counts and deliberately broken variants are listed in
-``protocol/README.rst``.
+state counts and deliberately broken variants are listed in the
+"Protocol models" notes beside them.
 
 * The messages model follows headers, entries, decode outcomes, requests,
   releases and records between the far end and the block. It has 2-bit tags,
@@ -479,6 +479,6 @@ live codewords of one tag described above.
 Clocks, modes and resets
 ------------------------
 
-See the clocking section of the plan (``doc/plan.rst``) for the OCCs, the test
+See the clocking section of the plan for the OCCs, the test
 clock mux and the mode table, and the interface specification for each
 reset's effect and minimum length.

@@ -3,7 +3,7 @@ Routing with the channel blocked and the ECO stage
 
 The seventh layout ran the RTL of commit e556d98 with the flow of commit
 bda0877: the channel beside SOFT and CHK kept free of cells, half of
-Metal2 held back in global routing (``grt-channel.rst``), and the new ECO
+Metal2 held back in global routing (run record grt-channel), and the new ECO
 stage on the routed database.
 
 =====================  ==========  ==========  ============  =====================

@@ -25,7 +25,7 @@ affected. With the change the RTL as Yosys reads it passes all twelve runs.
 
 The serious review findings R1 to R8 each have their run: R1 budget and
 copies, R2 backpressure, R3 copies, R4 the first synthesis
-(``synth-first.rst``), R5 workload, R6 copies, R7 reset_rx, R8 the scan
+(first synthesis record), R5 workload, R6 copies, R7 reset_rx, R8 the scan
 shift simulation on the routed netlist (``layout-2.rst``). All pass except
 the two throughput goals of R5, which are open at 8 lanes.
 
