@@ -21,7 +21,7 @@ export NETLIST := $(NETLIST)
 export SDC := constraints/func.sdc
 export DESIGN
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -135,6 +135,13 @@ final: $(FLOW_DIR)/final.gds
 # The picture in the documents is drawn from the routed GDS.
 picture: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/final.gds doc/layout.png
+
+# The unit picture reads the final layout as it stands and starts no build.
+UNIT_PICTURE_DEF ?= $(FLOW_DIR)/final.def
+
+unit-picture:
+	@test -f $(UNIT_PICTURE_DEF) || { echo "unit picture: $(UNIT_PICTURE_DEF) does not exist"; exit 1; }
+	$(PYTHON_EXE) scripts/unit_picture.py $(UNIT_PICTURE_DEF) doc/layout_units.png --macros $(MACROS)
 
 # CHECKS
 early: $(FLOW_DIR)/place.odb

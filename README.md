@@ -11,7 +11,7 @@ codeword leaves on a 32-bit stream; a failed one raises a retransmission
 request and waits in the soft buffer for its next copy. Nine SRAMs, AHB-Lite
 control, and two pass-through stages of the chip's 144-bit transmit bus.
 
-![Routed block](doc/layout.png)
+![Placed cells by unit](doc/layout_units.png)
 
 **The block is not signed off.** The last full sign-off run (`runs/layout-8.rst`,
 clean export of commit 41a16ad) ended in SIGNOFF FAIL on `rtl` and `mutants`,
@@ -58,7 +58,11 @@ Notes:
   lanes and stay open until they are rewritten for 8.
 * The locked limits give a planned size of 62,000 cells, twice the
   specification's figure; this is listed as open (`limits-cells`).
-* The picture is drawn from the GDS of layout-7.
+* The picture shows the placed cells of layout-8 coloured by unit, drawn by
+  `make unit-picture` from the final DEF. Cells without a unit in their
+  name (synthesized logic, buffers of the layout flow) take the unit of the
+  logic they drive, and clock-tree buffers count as clk. The event counters
+  and the receive side of the register handshakes are drawn with regs.
 
 ## What is where
 
