@@ -21,7 +21,7 @@ export NETLIST := $(NETLIST)
 export SDC := constraints/func.sdc
 export DESIGN
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -136,12 +136,35 @@ final: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/final.gds doc/layout.png
 
-# The unit picture reads the final layout as it stands and starts no build.
+# The unit picture and the worst paths read the final layout as it stands
+# and start no build.
 UNIT_PICTURE_DEF ?= $(FLOW_DIR)/final.def
 
 unit-picture:
 	@test -f $(UNIT_PICTURE_DEF) || { echo "unit picture: $(UNIT_PICTURE_DEF) does not exist"; exit 1; }
 	$(PYTHON_EXE) scripts/unit_picture.py $(UNIT_PICTURE_DEF) doc/layout_units.png --macros $(MACROS)
+
+# WORST PATHS
+# Timed on the sign-off's extracted parasitics, one mode and corner a
+# session, into an rst fragment for the run record.
+PATHS_DIR ?= build/paths
+PATHS_DB ?= $(FLOW_DIR)/final.odb
+PATHS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+
+paths:
+	@test -f $(PATHS_DB) || { echo "paths: $(PATHS_DB) does not exist"; exit 1; }
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	for corner in $(CHECK_CORNERS); do \
+		for mode in $(CHECK_MODES); do \
+			FLOW_DIR=$(PATHS_DIR) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(PATHS_DB) \
+				PATHS_SPEF_DIR=$(PATHS_SPEF_DIR) PATHS_OUT=$(PATHS_DIR)/$$corner \
+				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(PATHS_DIR)/$${mode}_$$corner.log scripts/worst_paths.tcl > /dev/null \
+				&& $(PNR_LOG_CHECK) $(PATHS_DIR)/$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+	python3 scripts/worst_paths.py $(PATHS_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
+		--out $(PATHS_DIR)/worst_paths.rst
 
 # CHECKS
 early: $(FLOW_DIR)/place.odb
