@@ -10,7 +10,8 @@ CLOCK_PREFIX := $(CHECK_DIR)/clocks/$(CHECK_STAGE)
 # A run that hangs fails like one that stops on an error.
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs
+.PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs \
+	occ-sim-three-pulses
 
 own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff
 signoff: own-checks
@@ -96,7 +97,16 @@ floorplan-signoff:
 # Each bad input must be refused.
 BAD_DIR := $(CHECK_DIR)/bad
 
-own-bad-inputs:
+# The OCC bench is told to expect three pulses a trigger, so it must fail
+# on the good RTL with the count of each trigger.
+occ-sim-three-pulses:
+	mkdir -p $(BAD_DIR)
+	python3 scripts/sim_files.py tb/occ_tb.sv --only $(OCC_RTL) > $(BAD_DIR)/occ_expect_three.f
+	$(SIMULATE) rtl occ_tb $(BAD_DIR)/occ_expect_three.f $(BAD_DIR)/occ_expect_three.log +occ_pulses=3; \
+		! python3 scripts/check_sim.py occ-sim $(BAD_DIR)/occ_expect_three.log $$? --pending /dev/null
+	grep -q 'per trigger: 2 rising edges, expected 3' $(BAD_DIR)/occ_expect_three.log
+
+own-bad-inputs: occ-sim-three-pulses
 	mkdir -p $(BAD_DIR)
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		FLOW_DIR=$(CHECK_DIR) CLOCK_NETLIST=tests/cases/clock_tree_late.v CLOCK_TOP=clock_tree_late \
