@@ -103,3 +103,7 @@ the floorplan and scan check, and each own check on its bad input.
 floorplan, scan, power grid, placement, clock trees, routing, ECO, fill,
 GDS merge) and runs the full sign-off and the own checks. It takes about
 an hour and a half on 8 threads. `make model` runs the protocol models.
+After a full run, `make unit-picture` draws the picture above from the
+final DEF, and `make paths` writes the worst setup and hold path of every
+clock, mode and corner of the final layout, timed on the sign-off's
+extracted parasitics, as rst tables in `build/paths/`.
