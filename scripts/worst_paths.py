@@ -15,6 +15,9 @@ SEGMENTS = {
 }
 
 
+# The capture constraints bound scan_en to every scan-enable pin.
+SCAN_ENABLE_BOUND = 8.0
+
 # The report gives arrivals at four digits, so steps are shown to 10 ps.
 SHOWN_STEP = 5e-12
 
@@ -126,7 +129,8 @@ def main():
         sys.exit(f"worst paths: cannot read a report or index entry: {error!r}")
 
     modes = arguments.modes
-    groups = list(dict.fromkeys((section, group) for section, group, *_ in found if section != "pass-through"))
+    groups = list(dict.fromkeys((section, group) for section, group, *_ in found
+                                if section not in ("pass-through", "scan-enable")))
     lines = []
     for side, check in SIDES.items():
         rows = []
@@ -162,6 +166,16 @@ def main():
             rows.append(cells)
     lines.append("The pass-through bus in func, against its 11 ns port budgets (slack in ns).\n")
     lines.append(table(("segment", "corner", "setup", "hold", "worst setup path"), rows))
+    lines.append("")
+    rows = []
+    for corner in arguments.corners:
+        entry = found.get(("scan-enable", "tree", "max", corner))
+        if entry is None or "slack" not in entry:
+            sys.exit(f"worst paths: no scan_en path in capture at {corner}")
+        rows.append((corner, f"{SCAN_ENABLE_BOUND - entry['slack']:.3f}", f"{entry['slack']:.3f}", short(entry["end"])))
+    lines.append(f"The scan_en tree in capture: latest arrival at a scan-enable pin and slack against "
+                 f"its {SCAN_ENABLE_BOUND:g} ns bound (ns).\n")
+    lines.append(table(("corner", "latest arrival", "slack", "pin"), rows))
     lines.append("")
     arguments.out.write_text("\n".join(lines))
     print(f"worst paths: {len(found)} reports at {', '.join(arguments.corners)} written to {arguments.out}")

@@ -81,6 +81,14 @@ if {$mode eq "func"} {
     }
 }
 
+# SCAN ENABLE
+# Capture bounds the path from scan_en to every scan-enable pin, so the
+# worst one gives the latest arrival of the tree.
+if {$mode eq "capture"} {
+    lappend reports [list scan-enable tree max \
+        {*}[worst_path $out/scan_en_max.json -scenes $scene -from [get_ports scan_en] -path_delay max]]
+}
+
 set index [open $out/$mode.tsv w]
 foreach report $reports {
     puts $index [join $report \t]
