@@ -193,3 +193,4 @@ clean:
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/views.mk

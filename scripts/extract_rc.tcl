@@ -9,7 +9,7 @@ set out $::env(RC_OUT)
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cuts [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
 set corner $::env(RC_CORNER)
-if {$corner ni {slow fast}} {
+if {$corner ni {slow fast typ}} {
     error "unknown corner $corner"
 }
 

@@ -20,6 +20,13 @@ HELD = {
 }
 OUTPUTS = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
+# The functional clock of each tree, by the cell at its root.
+TREE_CLOCKS = {
+    "u_clk.u_occ_rx.u_mux.u_cell": "rx_clk",
+    "u_clk.u_occ_dec.u_mux.u_cell": "dec_clk",
+    "u_clk.u_hclk_mux.u_cell": "hclk",
+}
+
 
 def plain(name):
     return name.replace("\\", "")
@@ -206,7 +213,28 @@ def write_summary(path, layout, chains, lengths):
             if pin == "D":
                 roots = [layout.clock_root(inst, "GATE_N")]
                 lines.append(f"lockup {inst} on chain {chain}: GATE_N on the tree of {roots[0]}")
+    lines += ["", "segments, counted from scan_in; every tree runs on scan_clk in shift",
+              "chain  cells        count  tree     root"]
+    for chain, elements in chains.items():
+        for first, last, root in segments(layout, elements):
+            lines.append(f"{chain:<6} {f'{first}-{last}':12} {last - first + 1:5}  {TREE_CLOCKS.get(root, '-'):8} {root}")
     Path(path).write_text("\n".join(lines) + "\n")
+
+
+def segments(layout, elements):
+    """Runs of scan cells on one clock tree, by position on the chain from 1."""
+    found = []
+    position = 0
+    for inst, pin in elements:
+        if pin != "SCD":
+            continue
+        position += 1
+        root = layout.clock_root(inst, "CLK")
+        if found and found[-1][2] == root:
+            found[-1][1] = position
+        else:
+            found.append([position, position, root])
+    return found
 
 
 def main():
