@@ -88,3 +88,32 @@ views-scan:
 	mkdir -p $(VIEWS_DIR)/scan
 	python3 scripts/scan_chains.py $(FLOW_DIR)/final.def \
 		--def-out $(VIEWS_DIR)/scan/$(TOP)_scan.def --summary $(VIEWS_DIR)/scan/$(TOP)_scan.txt
+
+# OWN CHECK OF THE VIEWS
+# The LEF and Liberty read back into the layout and timing tools, against
+# the layout and its flat timing, and each SDC read alone in the timer.
+TIMER_RUN ?= sta -no_init -no_splash -exit -threads $(THREADS)
+VIEWS_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEWS_CHECK_AFTER ?= views
+VIEWS_CHECK = python3 scripts/check_views.py --timer "$(TIMER_RUN)" --layout-tool "$(PNR_RUN)" --timeout $(CHECK_TIMEOUT)
+
+.PHONY: views-check views-bad-input
+signoff: views-check
+own-bad-inputs: views-bad-input
+
+views-check: $(VIEWS_CHECK_AFTER)
+	$(VIEWS_CHECK) $(VIEWS_DIR) --top $(TOP) --layout $(VIEW_DB) --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEW_MODES) \
+		--path pass-through 'u_pt.north_stage*' 'u_pt.pt_out*' --work $(CHECK_DIR)/views --figures $(CHECK_DIR)/views.txt
+
+# A miniature of the views with a wrong model, LEF and SDC must be refused.
+views-bad-input:
+	mkdir -p $(BAD_DIR)
+	! $(VIEWS_CHECK) tests/cases/views_bad --top views_bad --layout tests/cases/views_bad/layout.def \
+		--corners slow_1p08V_125C --modes func --no-parasitics --work $(BAD_DIR)/views --pending /dev/null \
+		> $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-lef-pins  4 signal pins, 2 faults: q on Metal2 north.*rst_n is missing' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-lef-supply .*VDD is on Metal5' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-lef-obstructions .*Metal4 is not closed.*1 shapes on TopMetal2' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-liberty-setup-slow_1p08V_125C  worst gap 1\.' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-liberty-hold-slow_1p08V_125C  worst gap inf' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-sdc-func .*not found' $(BAD_DIR)/views_bad.txt

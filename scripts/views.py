@@ -44,7 +44,8 @@ def commands(text):
 
 def handoff_sdc(arguments):
     # The writer's stamp and library list go, since they name the session.
-    body = [line for line in Path(arguments.raw).read_text().splitlines()
+    # A driving cell names no library, so that each corner's is found.
+    body = [re.sub(r"^(set_driving_cell) -library \S+", r"\1", line) for line in Path(arguments.raw).read_text().splitlines()
             if not line.startswith(("# generated-by", "# libraries:"))]
     if not any(line.startswith("current_design") for line in body):
         fail(f"{arguments.raw} names no design")
@@ -67,7 +68,7 @@ def model_sdc(arguments):
     kept = []
     for command in commands(Path(arguments.sdc).read_text()):
         name = command.split(maxsplit=1)[0] if command.strip() else ""
-        if name == "set_driving_cell" or (arguments.no_derate and name == "set_timing_derate"):
+        if name == "set_driving_cell":
             continue
         kept.append(re.sub(r"\s-reference_pin \[get_pins \{[^}]*\}\]", "", command))
     Path(arguments.out).write_text("\n".join(kept) + "\n")
@@ -110,7 +111,6 @@ def main():
     step = steps.add_parser("model-sdc", help="constraints for the timing model: no driving cells, clocks at the pins")
     step.add_argument("sdc")
     step.add_argument("out")
-    step.add_argument("--no-derate", action="store_true", help="leave out the derates too, for timing the model itself")
     step.set_defaults(run=model_sdc)
 
     step = steps.add_parser("manifest", help="build times, files and checksums")
