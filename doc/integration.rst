@@ -1,19 +1,19 @@
 Madura-LDEC integration notes
 =============================
 
-Madura-LDEC is a flat hard block for IHP SG13G2 with a core of about
-2,325 x 1,746 um (sized from the first synthesis). It takes soft samples from
-the optical front end on its west edge, sends decoded data and retransmission
-requests from its east edge, is controlled over AHB-Lite from the north, and
-carries the transmit path's 144-bit packet bus from its north edge to its
-south edge through two ``hclk`` register stages. Clocks, resets and test pins
-enter on the south edge.
+Madura-LDEC is a flat hard block for IHP SG13G2 with a die of
+2,410 x 1,814 um. It takes soft samples from the optical front end on its
+west edge, sends decoded data and retransmission requests from its east
+edge, is controlled over AHB-Lite from the north, and carries the transmit
+path's 144-bit packet bus from its north edge to its south edge through two
+``hclk`` register stages. Clocks, resets and test pins enter on the south
+edge.
 
 The port functions, the register map and the resets are defined in the
 interface specification. The floorplan and the clock trees are derived in
-the floorplan and clocking plan. Figures marked as estimates come from the
-calculations in that plan and are replaced by measured ones as the layout
-runs are made.
+the floorplan and clocking plan. The figure tables below are written from
+the build of a layout, which each table names, and are written again from
+the final layout before hand-off.
 
 Clocks
 ------
@@ -28,10 +28,33 @@ port          rate      source                              notes
 ``scan_clk``  25 MHz    test controller                     shift, and capture of ``hclk`` registers
 ============  ========  ==================================  ========================================
 
-The functional clocks are asynchronous to each other. Inside the block each
-has at most 2.7 ns of insertion delay from its pin and 0.6 ns of skew. The
-Liberty views give the latency of each clock port, and the chip balances its
-own launch and capture registers against it.
+The functional clocks are asynchronous to each other. The specification
+allows each tree 2.7 ns of insertion delay from its pin and 0.6 ns of skew.
+The table gives the insertion delay from the clock pin to the register and
+SRAM clock pins of each tree, the least as the earliest arrival and the
+most as the latest, both with the 5% derates, and the skew of the latest
+arrivals. The chip balances its own launch and capture registers against
+these, and the Liberty views carry the same latency at each clock port.
+
+.. generated figures: clocks
+
+Figures of layout-8 (commit 41a16ad).
+
+=======  =======  ========  ==========  =========  =========  ==========  =========  =========
+mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
+=======  =======  ========  ==========  =========  =========  ==========  =========  =========
+func     dec_clk  dec_clk   1.67        1.99       0.15       0.74        0.89       0.07
+func     hclk     hclk      1.14        1.30       0.04       0.49        0.56       0.02
+func     rx_clk   rx_clk    1.27        1.46       0.05       0.57        0.67       0.04
+shift    dec_clk  scan_clk  1.76        2.10       0.15       0.79        0.93       0.07
+shift    hclk     scan_clk  1.98        2.23       0.04       0.85        0.96       0.02
+shift    rx_clk   scan_clk  1.97        2.22       0.05       0.87        1.00       0.04
+capture  dec_clk  dec_clk   1.67        1.99       0.15       0.74        0.89       0.07
+capture  hclk     scan_clk  1.98        2.23       0.04       0.85        0.96       0.02
+capture  rx_clk   rx_clk    1.27        1.46       0.05       0.57        0.67       0.04
+=======  =======  ========  ==========  =========  =========  ==========  =========  =========
+
+.. end of generated figures
 
 ``dec_clk`` and ``rx_clk`` must keep running in shift and capture. The OCCs
 that sit at the roots of their trees run on them, and the capture pulses are
@@ -42,103 +65,45 @@ its own.
 Resets
 ------
 
-``dec_rst_n``, ``rx_rst_n`` and ``hresetn`` are active low. They may be
-asserted asynchronously and are released through a synchronizer inside the
-block. Each may be asserted alone, and its minimum length and effect are
-given in the interface specification (Resets).
+``dec_rst_n``, ``rx_rst_n`` and ``hresetn`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer of its own
+domain, so the domain's clock must run while the reset is low.
 
-The AHB slave takes its first transfer two ``hclk`` cycles after ``hresetn``
-rises, so masters must leave the bus idle for those two cycles. The capture
-and staging registers of the receive unit are reset from the ``rx_rst_n`` pin
-itself, so the sample at the first ``rx_clk`` edge after the pin rises is
-kept.
+==============  =================  ==============================================  =================================================
+reset           minimum length     alone, it                                       first legal access after release
+==============  =================  ==============================================  =================================================
+``hresetn``     4 ``hclk``         clears the AHB slave, the configuration         an AHB transfer from the third ``hclk`` edge; the
+                cycles             registers, the snapshot copies and both         bus stays idle for the first two
+                                   pass-through stages
+``rx_rst_n``    4 ``rx_clk``       abandons the block being received and counts    the sample of the first ``rx_clk`` edge after
+                cycles             it in ABANDONED, keeps the held codewords,      the pin rises is kept
+                                   and holds the ``dec_clk`` reader at the write
+                                   pointer until its flag clears
+``dec_rst_n``   4 ``dec_clk``      discards the held codewords and any decode in   a stream or request handshake from the third
+                cycles             progress, and restores the applied              ``dec_clk`` edge; ``out_valid`` and
+                                   configuration to its reset values until the     ``req_valid`` are low until then
+                                   next apply
+==============  =================  ==============================================  =================================================
 
-In test mode the synchronizers pass their pins straight through, so a low
-reset pin clears its domain at once. All three resets must be held high in
-shift and capture. ``dec_rst_n`` and ``rx_rst_n`` also reset their OCCs
-directly, and an OCC gives no capture pulses while its reset is low.
+At power-up the three resets are asserted together and may be released in
+any order. While a domain is in reset its ports accept nothing, and
+``ahb_hreadyout`` is 1 with ``ahb_hresp`` 0 during ``hresetn``. An apply or
+snapshot that a reset interrupts completes or is dropped cleanly, and an
+apply waits while the ``dec_clk`` or ``rx_clk`` domain is held in reset.
 
-Test and scan
--------------
+After ``dec_rst_n`` alone the combiner starts again at RXBUF word 0 and can
+take an old block from the words written before the reset. We therefore
+assert ``rx_rst_n`` with ``dec_rst_n``, which restarts the writer at word 0
+too. The capture and staging registers of the receive unit are reset from
+the ``rx_rst_n`` pin itself, and the OCC control registers from their reset
+pins, so an OCC gives no capture pulses while its reset is low.
 
-==================  =======  ========  ============================================
-port                func     shift     capture
-==================  =======  ========  ============================================
-``test_mode``       0        1         1
-``scan_en``         0        1         0
-``scan_in[7:0]``    any      data      any
-``scan_out[7:0]``   ignored  data      ignored
-``occ_trig_dec``    0        any       one rising edge per ``dec_clk`` capture
-``occ_trig_rx``     0        any       one rising edge per ``rx_clk`` capture
-``scan_clk``        any      25 MHz    pulses for the ``hclk`` registers only
-==================  =======  ========  ============================================
+In shift and capture the synchronizers pass their pins straight through, so
+a low reset pin clears its domain at once. All three resets must be held
+high in both test modes.
 
-There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced within
-5%. Their order and lengths are in the scan definition. The block expects
-the sequence below. The OCC testbench drives steps 1, 2, 3 and 5 with these
-times.
-
-1. Enter test mode with ``scan_en`` and ``scan_clk`` low. Raise
-   ``test_mode`` and wait 200 ns. Each OCC closes its clock gate before its
-   mux can switch.
-2. Shift. Raise ``scan_en`` with ``scan_clk`` low, wait 100 ns, and clock
-   ``scan_clk`` at up to 25 MHz. Every register in the block, the OCC
-   registers excepted, then runs on ``scan_clk``.
-3. Capture ``dec_clk`` or ``rx_clk`` registers. With ``scan_clk`` low, lower
-   ``scan_en`` and wait 200 ns, so that the OCCs have seen it. Raise one
-   trigger for 120 ns and lower it. The OCC gives two pulses of its own
-   functional clock within six cycles of that clock after the trigger rises,
-   and none narrower than half a period. Wait 400 ns after the trigger falls
-   before the next trigger or before raising ``scan_en``.
-4. Capture ``hclk`` registers. With ``scan_en`` low, pulse ``scan_clk``.
-5. Leave test mode with ``scan_en`` and ``scan_clk`` low. Wait 200 ns and
-   lower ``test_mode``.
-
-Each capture procedure triggers one OCC only, and the ``hclk`` registers are
-captured in procedures of their own. Paths between the domains are then
-never captured in one procedure, because they are not timed against each
-other. A procedure may trigger its OCC more than once, and each trigger gives
-two pulses.
-
-The ``hclk`` test mux is a plain multiplexer. If ``test_mode`` changes while
-``hclk`` runs, a short pulse can reach the ``hclk`` registers, so
-``test_mode`` must change only while ``hclk`` is stopped or ``hresetn`` is
-asserted.
-
-Power
------
-
-The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner
-and 1.32 V at the fast one), and ``VSS``. Its supply pins are the TopMetal1
-stripes that run north to south across the whole block, macros included.
-TopMetal2 is left free for the chip, whose straps should cross the stripes
-along their length. The SRAM array supply is joined to ``VDD`` inside the
-block.
-
-We estimate 110 mW at the typical corner with the decoder running without a
-break. The estimated static drop inside the block is about 7 mV per rail if
-the stripes are fed only at their ends and about 1 mV if TopMetal2 straps
-cross them. The specification's limit is 3% per rail (36 mV) for the block
-and the chip together, since their drops add. The block aims to stay under
-1%, which leaves 2% to the chip grid.
-
-Pins
-----
-
-=====  ======================================================  ====
-edge   ports                                                   pins
-=====  ======================================================  ====
-north  ``ahb_*`` (west part), ``pt_in`` (east part)            230
-south  ``pt_out`` (east part), clocks, resets, test and scan   171
-east   ``out_*``, ``req_*``                                    45
-west   ``rx_sample``, ``rx_sof``                               4
-=====  ======================================================  ====
-
-Exact pin positions are in the LEF view. The ``pt_in`` pins sit directly
-above the ``pt_out`` pins, in the east 420 um of the block.
-
-Port budgets
-------------
+Ports and budgets
+-----------------
 
 Budgets are the outside's share of the period. They count from the mean
 arrival of the block's clock at its port registers, except for the samples,
@@ -164,7 +129,46 @@ The decoded stream and request budgets state only an output delay, so we
 read 3.9 ns as the outside's share in both directions and give
 ``out_ready`` and ``req_ready`` 3.9 ns of input delay. The sample window must
 hold at the block's pins, so the chip routes ``rx_clk`` and the samples from
-the front end with matched delays.
+the front end with matched delays. The resets, the OCC triggers and, outside
+shift, the scan ports are asynchronous and are only bounded, by 8 ns from
+their pins.
+
+The next table gives the port timing in the functional mode at the pins,
+against the clock edge at the block's clock pin and without uncertainty.
+For inputs it is the setup and hold that the block needs (a negative hold
+needs none), for outputs the range of clock-to-output delay that it gives,
+each the worst over the interface's ports. The slack columns give the
+worst setup and hold slack against the budgets above. These are the figures
+that the Liberty views hold.
+
+.. generated figures: ports
+
+Figures of layout-8 (commit 41a16ad).
+
+================  =========  ==========  ================  ================  ===========  ============
+interface         direction  clock       at the pin, slow  at the pin, fast  slack, slow  slack, fast
+================  =========  ==========  ================  ================  ===========  ============
+samples           input      rx_clk      0.85 / -0.15      0.28 / -0.02      9.58 / 1.07  10.12 / 0.96
+decoded stream    output     dec_clk     2.25 to 2.81      0.98 to 1.20      3.55 / 0.51  4.14 / 0.17
+decoded stream    input      dec_clk     1.25 / 0.84       0.41 / 0.43       1.35 / 0.82  3.24 / 0.29
+requests          input      dec_clk     1.06 / 1.01       0.36 / 0.48       1.53 / 0.64  3.28 / 0.23
+requests          output     dec_clk     2.33 to 2.67      1.00 to 1.14      3.69 / 0.59  4.19 / 0.19
+AHB-Lite          input      hclk        3.88 / -1.69      1.50 / -0.66      4.23 / 2.80  7.34 / 1.11
+AHB-Lite          output     hclk        1.78 to 6.07      0.74 to 2.34      4.59 / 0.59  7.61 / 0.20
+pass-through      input      hclk        2.56 / -1.19      0.98 / -0.48      4.54 / 2.31  6.86 / 0.94
+pass-through      output     hclk        1.73 to 3.01      0.73 to 1.17      6.65 / 0.54  7.78 / 0.18
+scan              input      8 ns bound  -                 -                 6.03 / -     7.32 / -
+scan              output     8 ns bound  -                 -                 5.07 / -     7.00 / -
+resets, triggers  input      8 ns bound  -                 -                 7.09 / -     7.65 / -
+================  =========  ==========  ================  ================  ===========  ============
+
+.. end of generated figures
+
+In layout-8 ``out_ready`` and ``req_ready`` need up to 1 ns of hold at the
+pin at the slow corner, because the ``dec_clk`` tree delays their
+registers' clock by about 2 ns and the path from the pin is short. The
+budgets allow for this, since their minimum input delay counts from the
+mean arrival of about 1.8 ns.
 
 Pass-through bus
 ----------------
@@ -175,33 +179,226 @@ the second stage, which sits over its pins. The bus therefore has two
 ``hclk`` cycles of latency through the block, and the 1.7 mm between the
 stages take one whole cycle. The northern neighbour may use 11 ns of the
 20 ns period to deliver ``pt_in``, and the southern neighbour 11 ns to take
-``pt_out``. ``hresetn`` clears both stages.
+``pt_out``. ``hresetn`` clears both stages. The table gives the worst slack
+of each stage against those budgets.
+
+.. generated figures: pass-through
+
+Figures of layout-8 (commit 41a16ad).
+
+============================  ===========  ==========  ===========  ==========
+path                          setup, slow  hold, slow  setup, fast  hold, fast
+============================  ===========  ==========  ===========  ==========
+``pt_in`` to the first stage  4.54         2.31        6.86         0.94
+first stage to second         18.28        0.51        18.98        0.17
+second stage to ``pt_out``    6.65         0.54        7.78         0.18
+============================  ===========  ==========  ===========  ==========
+
+.. end of generated figures
 
 The stages are on the scan chains. In test mode they run on ``scan_clk`` and
 ``pt_out`` toggles during shift, so the southern neighbour must ignore it
 then.
 
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner
+and 1.32 V at the fast one), and ``VSS``. Its supply pins are the TopMetal1
+stripes that run north to south across the whole block, macros included,
+one pair every 75.6 um. TopMetal2 is left free for the chip, whose straps
+should cross the stripes along their length. The SRAM array supply is joined
+to ``VDD`` inside the block.
+
+.. generated figures: power
+
+Figures of layout-8 (commit 41a16ad).
+
+=======  =========  =======  ====================  ================
+pin      layer      stripes  average current (mA)  static drop (mV)
+=======  =========  =======  ====================  ================
+``VDD``  TopMetal1  32       72.2                  2.86
+``VSS``  TopMetal1  32       72.2                  2.16
+=======  =========  =======  ====================  ================
+
+The current is sign-off's average power of 86.7 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+
+.. end of generated figures
+
+The drop along the stripes comes on top and depends on how the chip feeds
+them. A stripe is about 17 ohm from end to end. At the current of layout-8
+(2.3 mA a stripe) one fed only at its two ends drops about 5 mV more at its
+middle, and about 1 mV if the chip's TopMetal2 straps land on it along its
+length. The specification's limit is 3% per rail (36 mV) for the block and
+the chip together.
+
+Pins
+----
+
+=====  ======================================================  ====
+edge   ports                                                   pins
+=====  ======================================================  ====
+north  ``ahb_*`` (west part), ``pt_in`` (east part)            230
+south  ``pt_out`` (east part), clocks, resets, test and scan   171
+east   ``out_*``, ``req_*``                                    45
+west   ``rx_sample``, ``rx_sof``                               4
+=====  ======================================================  ====
+
+Exact pin positions are in the LEF view. The ``pt_in`` pins sit directly
+above the ``pt_out`` pins, in the east 420 um of the block.
+
+Test and scan
+-------------
+
+==================  =======  ========  ============================================
+port                func     shift     capture
+==================  =======  ========  ============================================
+``test_mode``       0        1         1
+``scan_en``         0        1         0
+``scan_in[7:0]``    any      data      any
+``scan_out[7:0]``   ignored  data      ignored
+``occ_trig_dec``    0        any       one rising edge per ``dec_clk`` capture
+``occ_trig_rx``     0        any       one rising edge per ``rx_clk`` capture
+``scan_clk``        any      25 MHz    pulses for the ``hclk`` registers only
+==================  =======  ========  ============================================
+
+There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, each shifted on
+the rising edge of ``scan_clk``. Every register but those of the two OCCs is
+on a chain. Where a chain passes from one clock tree to another, a lockup
+latch open while the earlier tree's clock is low carries the bit over. The
+order of every chain is in the scan definition.
+
+.. generated figures: scan
+
+Figures of layout-8 (commit 41a16ad).
+
+=====  ==============  ===============  =====  ==============================  ===============
+chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
+=====  ==============  ===============  =====  ==============================  ===============
+0      ``scan_in[0]``  ``scan_out[0]``  1717   rx_clk 1-698, dec_clk 699-1717  scan_lockup_0_0
+1      ``scan_in[1]``  ``scan_out[1]``  1717   dec_clk 1-1717                  -
+2      ``scan_in[2]``  ``scan_out[2]``  1717   dec_clk 1-1717                  -
+3      ``scan_in[3]``  ``scan_out[3]``  1717   dec_clk 1-1717                  -
+4      ``scan_in[4]``  ``scan_out[4]``  1717   dec_clk 1-1717                  -
+5      ``scan_in[5]``  ``scan_out[5]``  1717   dec_clk 1-1717                  -
+6      ``scan_in[6]``  ``scan_out[6]``  1717   dec_clk 1-1717                  -
+7      ``scan_in[7]``  ``scan_out[7]``  1717   dec_clk 1-925, hclk 926-1717    scan_lockup_7_1
+=====  ==============  ===============  =====  ==============================  ===============
+
+.. end of generated figures
+
+``scan_en`` drives every scan cell through a buffer tree of its own.
+
+.. pending: scan_en tree delay and settle time
+
+The delay of the ``scan_en`` tree and the time it needs to settle before a
+capture pulse are given here once the constraints time ``scan_en`` in
+capture. Until then, the waits of the sequence below stand.
+
+The block expects the sequence below. The OCC testbench drives steps 1, 2,
+3 and 5 with these times.
+
+1. Enter test mode with ``scan_en`` and ``scan_clk`` low. Raise
+   ``test_mode`` and wait 200 ns. Each OCC closes its clock gate before its
+   mux can switch.
+2. Shift. Raise ``scan_en`` with ``scan_clk`` low, wait 100 ns, and clock
+   ``scan_clk`` at up to 25 MHz. Every register in the block, the OCC
+   registers excepted, then runs on ``scan_clk``.
+3. Capture ``dec_clk`` or ``rx_clk`` registers. With ``scan_clk`` low, lower
+   ``scan_en`` and wait 200 ns, so that the OCCs have seen it. Raise one
+   trigger for 120 ns and lower it. The OCC gives exactly two pulses of its
+   own functional clock within six cycles of that clock after the trigger
+   rises, and none narrower than half a period. Wait 400 ns after the
+   trigger falls before the next trigger or before raising ``scan_en``.
+4. Capture ``hclk`` registers. With ``scan_en`` low, pulse ``scan_clk``.
+5. Leave test mode with ``scan_en`` and ``scan_clk`` low. Wait 200 ns and
+   lower ``test_mode``.
+
+Each capture procedure triggers one OCC only, and the ``hclk`` registers are
+captured in procedures of their own. Paths between the domains are then
+never captured in one procedure, because they are not timed against each
+other. A procedure may trigger its OCC more than once, and each trigger gives
+two pulses, the launch and the capture. A test pattern must therefore expect
+the state after exactly two functional clock edges per trigger.
+
+The ``hclk`` test mux is a plain multiplexer. If ``test_mode`` changes while
+``hclk`` runs, a short pulse can reach the ``hclk`` registers, so
+``test_mode`` must change only while ``hclk`` is stopped or ``hresetn`` is
+asserted.
+
+The test modes are timed by the shift and capture constraints, in which the
+functional ports keep their functional budgets on the clock that runs their
+registers and the scan ports take 10 ns each way in shift. We give the
+test-mode port timing as the worst slack of each interface against those
+budgets (setup / hold) rather than as a Liberty view of its own.
+
+.. generated figures: test-ports
+
+Figures of layout-8 (commit 41a16ad).
+
+=======  ================  ============  ============
+mode     interface         slack, slow   slack, fast
+=======  ================  ============  ============
+shift    samples           28.23 / 1.15  29.51 / 0.45
+shift    decoded stream    32.32 / 0.49  34.23 / 0.16
+shift    requests          32.50 / 0.57  34.28 / 0.19
+shift    AHB-Lite          24.31 / 0.75  27.35 / 0.24
+shift    pass-through      24.62 / 0.70  26.86 / 0.22
+shift    scan              26.48 / 0.42  28.41 / 0.10
+shift    resets, triggers  3.25 / -      6.11 / -
+capture  samples           8.14 / 1.37   9.46 / 0.56
+capture  decoded stream    1.35 / 0.51   3.24 / 0.17
+capture  requests          1.53 / 0.59   3.28 / 0.19
+capture  AHB-Lite          24.15 / 0.59  27.31 / 0.20
+capture  pass-through      24.45 / 0.54  26.82 / 0.18
+capture  scan              5.07 / -      7.00 / -
+capture  resets, triggers  3.25 / -      6.11 / -
+=======  ================  ============  ============
+
+.. end of generated figures
+
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed block.
+``make views`` builds the views below from the final layout into
+``build/views``, with a list of files, sizes and checksums.
+``make views-check`` reads them back and compares them with the layout.
 
 =================  ==========================================================================
 view               content
 =================  ==========================================================================
-GDS                the block merged with the standard cells and the SRAMs
-LEF                outline, signal pins, ``VDD`` and ``VSS`` pins on TopMetal1, obstructions
-                   on Metal1 to Metal5 and on TopMetal1
-Liberty            one view for each corner (slow_1p08V_125C, typ_1p20V_25C,
-                   fast_1p32V_m40C), each written alone, with the clock latency at every
-                   clock port and the port timing of the routed block
-netlist            final Verilog netlist with scan chains, clock trees and hold buffers
-SPEF               one for each corner, maximum RC at slow, minimum RC at fast, nominal at
-                   typical
-SDC                one for each mode (func, shift, capture)
-scan definition    the eight chains with their order, lengths and lockup latches, and the
-                   pins held constant in shift and capture
+GDS                the block merged with the standard cells and the SRAMs, filled, as
+                   sign-off judged it
+LEF                outline, every signal pin on its layer and edge, ``VDD`` and ``VSS`` pins
+                   on TopMetal1, obstructions over the whole block on Metal1 to Metal5 and
+                   along the grid on TopMetal1, nothing on TopMetal2
+Liberty            the functional mode at slow_1p08V_125C, fast_1p32V_m40C and
+                   typ_1p20V_25C, each written alone from the extracted layout, with the
+                   clock latency at every clock port and the port timing above
+netlist            the final Verilog netlist with scan chains, clock trees and hold buffers,
+                   once without the fill cells and once with them
+SPEF               one for each corner, from one extraction with the kit's rules, scaled by
+                   its capacitance unit as sign-off scales it (1.12 pF at slow, 0.88 pF at
+                   fast, 1 pF at typical)
+SDC                one for each mode (func, shift, capture), needing no other file, whose
+                   budgets count from the named reference register of each clock
+scan definition    the eight chains in order with their lockup latches, as a DEF
+                   SCANCHAINS section, and a summary of lengths, clock trees and the pins
+                   held in shift and capture
 =================  ==========================================================================
+
+The Liberty views are written with the clocks at their ports, no driving
+cell and the budgets counted from the pins, because a driving cell on a
+clock port would be counted into every arc. The chip must time them with
+the same 5% derates as the block, since their output arcs carry none. The
+asynchronous inputs and the scan ports have ordinary arcs against their
+clocks in the Liberty views, which do not carry the 8 ns bounds, so the
+chip bounds these paths in its own constraints.
+
+The SDC of each mode states the budgets against one register of each
+clock, the one nearest to the clock's mean arrival at every corner, so
+they hold only with the netlist. With the Liberty views the chip uses the
+port timing above.
 
 Known limits
 ------------
@@ -215,6 +412,12 @@ Known limits
   nearer the planned size. The throughput limits (capacity of at least
   60 Mb/s, at most 280 cycles an iteration) are written for 16 lanes. At 8
   lanes only two iterations keep up with the line.
+
+  .. pending: max_iter at 8 lanes
+
+  The largest ``max_iter`` that sustains the line at 8 lanes is being
+  measured and will be given here. Software must set ``max_iter`` in
+  DEC_CONFIG to no more than that value.
 * At 8 lanes with five iterations the decoder frees soft-buffer pages more
   slowly than a stream of D = 16 blocks at line rate takes them, and the
   third such block in a row drops a codeword. After 20 codewords are held
@@ -223,12 +426,3 @@ Known limits
 * The kit's fast SRAM views are characterized at -55 C and the fast cell
   views at -40 C. The block's fast view combines the two as the kit ships
   them.
-* ``dec_rst_n`` alone discards the held codewords and any decode in
-  progress. ``rx_rst_n`` alone abandons the block being received and keeps
-  held codewords.
-* After ``dec_rst_n`` alone the combiner starts again at RXBUF word 0 and
-  can find an old block among the words written before the reset. Resetting
-  the rx domain with the decoder domain avoids this, because the writer then
-  restarts at word 0 too.
-* Power, drop and the ``dec_clk`` insertion delay (estimated at 2.52 ns of
-  the 2.7 ns allowed) are estimates until the layout runs measure them.

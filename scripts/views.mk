@@ -117,3 +117,24 @@ views-bad-input:
 	grep -q '^FAIL  views-liberty-setup-slow_1p08V_125C  worst gap 1\.' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-liberty-hold-slow_1p08V_125C  worst gap inf' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-sdc-func .*not found' $(BAD_DIR)/views_bad.txt
+
+# INTEGRATION FIGURES
+# The tables of the integration notes come from the views, their check and
+# sign-off's report of the same layout, and FIGURES_RUN names that layout.
+FIGURES_RUN ?=
+FIGURES_NOTES ?= doc/integration.rst
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+FIGURES_CLOCKS := $(CHECK_DIR)/views/clocks/final
+
+.PHONY: views-figures
+views-figures:
+	mkdir -p $(CHECK_DIR)/views/clocks
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do for mode in $(VIEW_MODES); do \
+		FLOW_DIR=$(CHECK_DIR)/views/clocks CLOCK_DB=$(VIEW_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$${corner%%:*} \
+			CLOCK_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc CLOCK_SPEF=$(subst %c,$${corner#*:},$(VIEW_SPEF)) \
+			CLOCK_OUT=$(FIGURES_CLOCKS)_$${mode}_$${corner%%:*} \
+			timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(FIGURES_CLOCKS)_$${mode}_$${corner%%:*}.log scripts/clock_arrivals.tcl > /dev/null \
+			&& $(PNR_LOG_CHECK) $(FIGURES_CLOCKS)_$${mode}_$${corner%%:*}.log || exit 1; \
+	done; done
+	python3 scripts/integration_figures.py $(FIGURES_NOTES) --run "$(FIGURES_RUN)" --clocks $(FIGURES_CLOCKS) \
+		--check $(CHECK_DIR)/views --views $(VIEWS_DIR) --top $(TOP) --signoff $(SIGNOFF_REPORT)

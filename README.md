@@ -99,3 +99,10 @@ the floorplan and scan check, and each own check on its bad input.
 floorplan, scan, power grid, placement, clock trees, routing, ECO, fill,
 GDS merge) and runs the full sign-off and the own checks. It takes about
 an hour and a half on 8 threads. `make model` runs the protocol models.
+
+`make views` writes the hand-off views of the final layout (GDS, LEF,
+Liberty, netlists, SPEF, SDC and the scan definition) into `build/views`
+in about a minute and a half, and `make views-check`, which `make signoff`
+runs too, reads them back against the layout. `make views-figures
+FIGURES_RUN=NAME` then writes the figure tables of the integration notes,
+naming the layout run they come from.
