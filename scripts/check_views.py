@@ -336,8 +336,8 @@ def main():
             step()
         except (OSError, ValueError, RuntimeError) as error:
             verdict.error(f"{name}: {error}")
-    verdict.note(f"port slacks of the netlist, on its SPEF where given, against the Liberty model, both with the clocks at the "
-                 f"ports, no driving cell and the budgets counted from the pins")
+    verdict.note("port slacks of the netlist, on its SPEF where given, against the Liberty model, both with the clocks at the "
+                 "ports, no driving cell and the budgets counted from the pins")
     verdict.finish([])
 
 

@@ -31,14 +31,17 @@ def interface_of(name):
     return next((label for label, pattern in INTERFACES if re.match(pattern, name)), None)
 
 
-def number(text):
+def value_of(text):
     return math.inf if text.upper() == "INF" or text == "inf" else math.nan if text == "-" else float(text)
 
 
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
-    line = lambda cells: "  ".join(f"{str(cell):{width}}" for cell, width in zip(cells, widths)).rstrip()
+
+    def line(cells):
+        return "  ".join(f"{str(cell):{width}}" for cell, width in zip(cells, widths)).rstrip()
+
     return [rule, line(header), rule, *map(line, rows), rule]
 
 
@@ -53,10 +56,10 @@ def read_arrivals(path, mode, corner):
     if not lines or not lines[0].startswith(f"# mode {mode} corner {corner} "):
         raise ValueError(f"{path} does not start with the header of {mode} at {corner}")
     groups = defaultdict(list)
-    for number_, line in enumerate(lines[1:], 2):
+    for line_number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != 7:
-            raise ValueError(f"{path}:{number_}: {len(fields)} fields, expected 7")
+            raise ValueError(f"{path}:{line_number}: {len(fields)} fields, expected 7")
         pin, master, clocks, root, late, early, slew = fields
         clocks = [clock for clock in clocks.split(",") if clock]
         if len(clocks) == 1 and root in ROOTS:
@@ -87,10 +90,10 @@ def clock_figures(prefix):
 # PORTS
 def read_table(path, columns):
     rows = []
-    for number_, line in enumerate(Path(path).read_text().splitlines(), 1):
+    for line_number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         if len(fields) != columns:
-            raise ValueError(f"{path}:{number_}: {len(fields)} fields, expected {columns}")
+            raise ValueError(f"{path}:{line_number}: {len(fields)} fields, expected {columns}")
         rows.append(fields)
     return rows
 
@@ -102,18 +105,21 @@ def port_figures(check):
     for short, corner in CORNERS.items():
         for name, direction, clock, _, _, late, early in read_table(Path(check) / f"ports_{corner}.txt", 7):
             if (label := interface_of(name)) and clock != "-":
-                groups[label, direction, clock][short, "pin"].append((number(late), number(early)))
+                groups[label, direction, clock][short, "pin"].append((value_of(late), value_of(early)))
         for name, direction, late, early, loads in read_table(Path(check) / f"func_{corner}.ports", 5):
             if (label := interface_of(name)) and int(loads):
                 clocks = {key[2] for key in groups if key[:2] == (label, direction)} or {"8 ns bound"}
                 for clock in clocks:
-                    groups[label, direction, clock][short, "slack"].append((number(late), number(early)))
+                    groups[label, direction, clock][short, "slack"].append((value_of(late), value_of(early)))
     rows = []
     for (label, direction, clock), values in sorted(groups.items(), key=lambda item: [row[0] for row in INTERFACES].index(item[0][0])):
         cells = [label, direction, clock]
         for short in CORNERS:
             pins = values.get((short, "pin"), [])
-            finite = lambda side: [pair[side] for pair in pins if math.isfinite(pair[side])]
+
+            def finite(side):
+                return [pair[side] for pair in pins if math.isfinite(pair[side])]
+
             if not pins:
                 cells.append("-")
             elif direction == "input":
@@ -138,10 +144,10 @@ def pass_through(check):
             if name.startswith(("pt_in[", "pt_out[")):
                 key = name.split("[")[0]
                 old = figures[key].get(short, (math.inf, math.inf))
-                figures[key][short] = (min(old[0], number(late)), min(old[1], number(early)))
+                figures[key][short] = (min(old[0], value_of(late)), min(old[1], value_of(early)))
         for name, late, early in read_table(Path(check) / f"func_{corner}.ports.paths", 3):
             if name == "pass-through":
-                figures["stages"][short] = (number(late), number(early))
+                figures["stages"][short] = (value_of(late), value_of(early))
     for label, key, _ in stages:
         cells = [label]
         for short in CORNERS:
@@ -160,7 +166,7 @@ def test_ports(check):
             for name, direction, late, early, loads in read_table(Path(check) / f"{mode}_{corner}.ports", 5):
                 if (label := interface_of(name)) and int(loads):
                     old = worst[label].get(short, (math.inf, math.inf))
-                    worst[label][short] = (min(old[0], number(late)), min(old[1], number(early)))
+                    worst[label][short] = (min(old[0], value_of(late)), min(old[1], value_of(early)))
         for label, _ in INTERFACES:
             if label in worst:
                 rows.append([mode, label] + [f"{ns(worst[label][short][0])} / {ns(worst[label][short][1])}"
