@@ -1,13 +1,13 @@
 Madura-LDEC integration notes
 =============================
 
-Madura-LDEC is a flat hard block for IHP SG13G2 with a die of
-2,410 x 1,814 um. It takes soft samples from the optical front end on its
-west edge, sends decoded data and retransmission requests from its east
-edge, is controlled over AHB-Lite from the north, and carries the transmit
-path's 144-bit packet bus from its north edge to its south edge through two
-``hclk`` register stages. Clocks, resets and test pins enter on the south
-edge.
+Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.4 x 1.8 mm
+(2,410 x 1,814 um in layout-8). It takes soft samples from the optical
+front end on its west edge, sends decoded data and retransmission requests
+from its east edge, is controlled over AHB-Lite from the north, and carries
+the transmit path's 144-bit packet bus from its north edge to its south
+edge through two ``hclk`` register stages. Clocks, resets and test pins
+enter on the south edge.
 
 The port functions, the register map and the resets are defined in the
 interface specification. The floorplan and the clock trees are derived in
