@@ -223,3 +223,4 @@ clean:
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/views.mk

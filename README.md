@@ -107,3 +107,10 @@ After a full run, `make unit-picture` draws the picture above from the
 final DEF, and `make paths` writes the worst setup and hold path of every
 clock, mode and corner of the final layout, timed on the sign-off's
 extracted parasitics, as rst tables in `build/paths/`.
+
+`make views` writes the hand-off views of the final layout (GDS, LEF,
+Liberty, netlists, SPEF, SDC and the scan definition) into `build/views`
+in about a minute and a half, and `make views-check`, which `make signoff`
+runs too, reads them back against the layout. `make views-figures
+FIGURES_RUN=NAME` then writes the figure tables of the integration notes,
+naming the layout run they come from.
