@@ -10,9 +10,11 @@ from pathlib import Path
 from verdict import PENDING, ROOT, Verdict
 
 # The model keeps each port's paths in tables over clock slew and load,
-# which put the ports of layout-8 within 11 ps of flat timing. 20 ps is
-# small against budgets of 3.9 ns and more.
+# which put the ports of layout-8 within 11 ps of flat timing. A model may
+# promise at most 20 ps more slack than the block has, and may hide at most
+# 60 ps of it, both small against budgets of 3.9 ns and more.
 TOLERANCE = 0.020
+PESSIMISM = 0.060
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYER = "TopMetal1"
@@ -135,16 +137,21 @@ def compare_timing(verdict, arguments, corner, work):
             where = f"{name} ({direction}): flat {here:.3f}, model {there:.3f} ns slack"
             if not clocked:
                 bounded = max(bounded, (gap, where))
-            elif gap > worst.get(side, (-1, ""))[0]:
-                worst[side] = (gap, where)
+                continue
+            kind = "optimism" if not math.isfinite(gap) or there > here else "pessimism"
+            if gap > worst.get((side, kind), (-1, ""))[0]:
+                worst[(side, kind)] = (gap, where)
         rows.append(port_figures(name, direction, flat[name], clocks, delays))
     for side in ("setup", "hold"):
-        if side not in worst:
+        if (side, "optimism") not in worst and (side, "pessimism") not in worst:
             verdict.error(f"no port is timed for {side} at {corner}")
             continue
-        gap, where = worst[side]
-        verdict.figure(f"views-liberty-{side}-{corner}", f"worst gap {gap:.3f} ns at {where}, against {TOLERANCE}",
-                       gap <= TOLERANCE)
+        optimism, optimistic_at = worst.get((side, "optimism"), (0.0, "no port"))
+        pessimism, pessimistic_at = worst.get((side, "pessimism"), (0.0, "no port"))
+        verdict.figure(f"views-liberty-{side}-{corner}",
+                       f"model optimistic by {optimism:.3f} ns at most ({optimistic_at}), against {TOLERANCE}; "
+                       f"pessimistic by {pessimism:.3f} ns at most ({pessimistic_at}), against {PESSIMISM}",
+                       optimism <= TOLERANCE and pessimism <= PESSIMISM)
     if bounded[1]:
         verdict.note(f"ports with a delay bound only, not judged at {corner}: worst gap {bounded[0]:.3f} ns at {bounded[1]}")
     (work / f"ports_{corner}.txt").write_text("\n".join("\t".join(row) for row in rows) + "\n")

@@ -114,8 +114,8 @@ views-bad-input:
 	grep -q '^FAIL  views-lef-pins  4 signal pins, 2 faults: q on Metal2 north.*rst_n is missing' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-lef-supply .*VDD is on Metal5' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-lef-obstructions .*Metal4 is not closed.*1 shapes on TopMetal2' $(BAD_DIR)/views_bad.txt
-	grep -q '^FAIL  views-liberty-setup-slow_1p08V_125C  worst gap 1\.' $(BAD_DIR)/views_bad.txt
-	grep -q '^FAIL  views-liberty-hold-slow_1p08V_125C  worst gap inf' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-liberty-setup-slow_1p08V_125C  .*pessimistic by 1\.725' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-liberty-hold-slow_1p08V_125C  model optimistic by inf' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-sdc-func .*not found' $(BAD_DIR)/views_bad.txt
 
 # INTEGRATION FIGURES
