@@ -21,7 +21,7 @@ esac
 
 # A run that hangs ends with status 124.
 threads=$(( ${THREADS:-4} < 4 ? ${THREADS:-4} : 4 ))
-timeout "${SIM_TIMEOUT:-1800}" poppy sim -f "$files" --top "$top" --seed 1 --timescale 1ns/1ps \
+timeout "${SIM_TIMEOUT:-1800}" ${SIM_RUN:-poppy sim} -f "$files" --top "$top" --seed 1 --timescale 1ns/1ps \
     --threads "$threads" --build-threads "$threads" "${words[@]}" "$@" > "$log" 2>&1
 status=$?
 tail -n 3 "$log"

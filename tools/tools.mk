@@ -10,6 +10,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
 
+# One RTL bench run: $(SIM_BENCH) TOP FILELIST LOG PLUSARG...
+SIM_BENCH = SIM_RUN="$(SIM_RUN)" bash tools/simulate.sh rtl
+
 # EQUIVALENCE
 EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
