@@ -95,9 +95,9 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=depths",
+      "+test=line_rate",
+      "+test=depths_fades",
       "+test=copies",
-      "+test=fades",
       "+test=backpressure",
       "+test=crc",
       "+test=reset_dec",

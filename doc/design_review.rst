@@ -110,7 +110,7 @@ check they read.
      - minor
      - The header is sent four times in a row and each bit is decided on
        the sum of its four copies.
-     - bench run fades
+     - bench run depths_fades
    * - M3
      - A load that meets a window burst at the arbiter costs up to 32
        cycles, and the drain of the last layer competes with the next load,
@@ -149,7 +149,7 @@ check they read.
      - serious
      - Success also needs no APP value at 0 in the final iteration
        (specification, Decoder).
-     - bench run fades
+     - bench run depths_fades
    * - S2
      - The rx reset flag changed asynchronously inside running ``dec_clk``
        logic.
@@ -165,7 +165,7 @@ check they read.
      - Every header copy is padded to the 16-codeword length (156 bits).
        The copies then sit at fixed places and the depth field is summed
        like any other bit.
-     - bench run fades, with a fade over part of the header
+     - bench run depths_fades, with a fade over part of the header
    * - S4
      - With the request queue full, a new request changed ``req_tag`` while
        ``req_valid`` was high and the entry waited on the port.

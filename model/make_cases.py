@@ -17,6 +17,8 @@ HEADER_NOISE = 1.0
 IDLE_LEVELS = (-4, -3, -2, 1, 2, 3)
 TAIL_SAMPLES = 100
 WORKLOAD_NOISE = 1.8
+LINE_RATE_NOISE = 1.0
+LINE_RATE_BLOCKS = 3
 CLEAN_NOISE = 0.5
 HEAVY_NOISE = 2.8
 MIXED_SAMPLES = 26000
@@ -27,6 +29,7 @@ DRAIN_MARGIN = 3000
 FLAG_FIGURES = 1
 FLAG_COUNTERS = 2
 FLAG_EVENTS = 4
+FLAG_LINE_RATE = 8
 
 
 def dec_config(max_iter=5, et=1, copy_limit=4, age_limit=128):
@@ -40,13 +43,14 @@ class CaseError(Exception):
 # STIMULUS BUILDER
 class Case:
     def __init__(self, name, seed, rx_config=model.DEFAULT_RX_CONFIG, dec_config=model.DEFAULT_DEC_CONFIG,
-                 figures=False, both_arithmetics=True):
+                 figures=False, line_rate=False, both_arithmetics=True):
         self.name = name
         self.channel = model.Channel(seed)
         self.code = model.default_code()
         self.rx_config = rx_config
         self.dec_config = dec_config
         self.figures = figures
+        self.line_rate = line_rate
         self.both_arithmetics = both_arithmetics
         self.lines = []
         self.events = []
@@ -249,6 +253,7 @@ def case_files(case):
         check_dec_resets(case)
     result = expected(case, resets)
     flags = FLAG_COUNTERS | (FLAG_FIGURES if case.figures else 0) | (FLAG_EVENTS if case.events else 0)
+    flags |= FLAG_LINE_RATE if case.line_rate else 0
     meta = [len(case.lines), len(result["records"]), len(result["requests"]), case.rx_config,
             case.dec_config, flags, 3 * len(case.events), result["drain"]]
     counter_lines = []
@@ -279,13 +284,24 @@ def run(function):
 
 
 @run
-def depths():
-    case = Case("depths", 202)
+def depths_fades():
+    case = Case("depths_fades", 202)
     tag = 0
     for depth in (1, 1, 2, 5, 16, 1):
         entries = [((tag + index) % 256, 1) for index in range(depth)]
         tag += depth
         case.block(entries, noise=1.4)
+
+    # The fades part keeps its own seed, so its samples are those it had as
+    # a run of its own. Its tags start at 40, clear of the depths part.
+    case.channel = model.Channel(404)
+    body = model.HEADER_SAMPLES
+    case.block([(41, 1), (42, 1), (43, 1), (44, 1)], noise=1.2,
+               fades=[(200, 156), (body + 100, 12), (body + 900, 40), (body + 2000, 8)])
+    case.block([(45, 1), (46, 1), (47, 1), (48, 1)], noise=1.0, fades=[(body, 4 * model.CODE_BITS)])
+    case.block([(49, 1), (50, 1), (51, 1), (52, 1)], noise=1.0, fades=[(body + 1000, 120)])
+    case.idle(1000)
+    case.block([(45, 0), (46, 0), (47, 0), (48, 0)], noise=1.0)
     case.finish()
     return case
 
@@ -336,6 +352,15 @@ def workload():
 
 
 @run
+def line_rate(blocks=LINE_RATE_BLOCKS):
+    case = Case("line_rate", 1313, dec_config=dec_config(max_iter=2, et=0), line_rate=True)
+    for block in range(blocks):
+        case.block([((16 * block + index) % 256, 1) for index in range(16)], noise=LINE_RATE_NOISE)
+    case.finish()
+    return case
+
+
+@run
 def copies():
     case = Case("copies", 303, dec_config=dec_config(copy_limit=2, age_limit=6))
     case.block([(1, 1)], noise=HEAVY_NOISE)
@@ -362,20 +387,6 @@ def copies():
     case.block([(30, 1)], noise=HEAVY_NOISE)
     case.idle(2700)
     case.block([(30, 0)], noise=1.9)
-    case.finish()
-    return case
-
-
-@run
-def fades():
-    case = Case("fades", 404)
-    body = model.HEADER_SAMPLES
-    case.block([(1, 1), (2, 1), (3, 1), (4, 1)], noise=1.2,
-               fades=[(200, 156), (body + 100, 12), (body + 900, 40), (body + 2000, 8)])
-    case.block([(5, 1), (6, 1), (7, 1), (8, 1)], noise=1.0, fades=[(body, 4 * model.CODE_BITS)])
-    case.block([(9, 1), (10, 1), (11, 1), (12, 1)], noise=1.0, fades=[(body + 1000, 120)])
-    case.idle(1000)
-    case.block([(5, 0), (6, 0), (7, 0), (8, 0)], noise=1.0)
     case.finish()
     return case
 
@@ -556,7 +567,10 @@ def main():
     parser.add_argument("--cases", default=str(CASES))
     parser.add_argument("--only", action="append", help="run name (repeatable)")
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--blocks", type=int, help="D = 16 blocks of the line_rate run, written with --only line_rate")
     arguments = parser.parse_args()
+    if arguments.blocks and (arguments.check or arguments.only != ["line_rate"]):
+        parser.error("--blocks goes with --only line_rate and without --check")
 
     folder = Path(arguments.cases)
     stale = []
@@ -565,7 +579,7 @@ def main():
     for function in RUNS:
         if arguments.only and function.__name__ not in arguments.only:
             continue
-        case = function()
+        case = function(arguments.blocks) if arguments.blocks else function()
         try:
             files, result = case_files(case)
         except CaseError as error:

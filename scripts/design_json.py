@@ -22,7 +22,7 @@ def macros(files):
 
 
 # The twelve runs of the top-level testbench, one case folder each.
-BENCH_RUNS = ["workload", "depths", "copies", "fades", "backpressure", "crc", "reset_dec", "reset_rx",
+BENCH_RUNS = ["workload", "line_rate", "depths_fades", "copies", "backpressure", "crc", "reset_dec", "reset_rx",
               "reset_all", "ahb", "budget", "mixed_random"]
 
 

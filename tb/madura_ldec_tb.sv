@@ -9,6 +9,7 @@ module madura_ldec_tb;
     localparam logic [11:0] ADDR_APPLY       = 12'h00C;
     localparam logic [11:0] ADDR_SNAPSHOT    = 12'h010;
     localparam logic [11:0] ADDR_COUNTERS    = 12'h020;
+    localparam logic [11:0] ADDR_DROPPED     = 12'h02C;
     localparam logic [11:0] ADDR_ABANDONED   = 12'h038;
     localparam logic [11:0] ADDR_ITER_CYCLES = 12'h044;
     localparam logic [11:0] ADDR_LOAD_INTVL  = 12'h048;
@@ -49,8 +50,10 @@ module madura_ldec_tb;
     // cycles depending on how many of the decoder's 133 reads an iteration fall
     // into it, and by up to one record of 19 beats.
     localparam int FIGURE_TOLERANCE = 133 + DECODED_BEATS;
-    localparam int ITERATION_LIMIT  = 280;
-    localparam real CAPACITY_LIMIT  = 60.0;
+
+    // Each of two record starts can trail its load by that much, so only a
+    // longer gap shows an idle decoder.
+    localparam int IDLE_THRESHOLD = 2 * FIGURE_TOLERANCE;
 
     // CASE FILE LIMITS
     localparam int MAX_STIM     = 1 << 18;
@@ -808,6 +811,23 @@ module madura_ldec_tb;
             index++;
         end
 
+        // A match further on means that the records before it were lost.
+        // Each is reported once and the stream is followed from the match.
+        if (found < 0) begin
+            for (int later = index + 1; later < record_first.size(); later++) begin
+                if (record_release[later] == kind[0] && record_matches(later)) begin
+                    found = later;
+                    break;
+                end
+            end
+            for (int i = next_record[kind]; i < found; i++) begin
+                if (record_release[i] == kind[0] && !record_optional[i]) begin
+                    fail($sformatf("%s record lost: status %s (records.hex line %0d)", pick(kind != 0, "release", "decoded"),
+                                   status_text(beats[record_first[i]][31:0]), record_first[i] + 1));
+                end
+            end
+        end
+
         if (found < 0) begin
             fail($sformatf("%s record %0d does not match", pick(kind != 0, "release", "decoded"), matched_records[kind]));
             index = next_record[kind];
@@ -817,7 +837,7 @@ module madura_ldec_tb;
         end
 
         for (int i = next_record[kind]; i < found; i++) begin
-            if (record_release[i] == kind[0]) skipped_records++;
+            if (record_release[i] == kind[0] && record_optional[i]) skipped_records++;
         end
         next_record[kind] = found + 1;
         matched_records[kind]++;
@@ -1108,35 +1128,35 @@ module madura_ldec_tb;
         end
     endtask
 
-    task automatic check_figures();
+    function automatic longint shortest_record_interval();
+        longint shortest;
+        shortest = 0;
+        for (int i = 1; i < decoded_starts.size(); i++) begin
+            if (shortest == 0 || decoded_starts[i] - decoded_starts[i - 1] < shortest) begin
+                shortest = decoded_starts[i] - decoded_starts[i - 1];
+            end
+        end
+        return shortest;
+    endfunction
+
+    // Capacity from LOAD_INTVL, checked against the decoded record starts;
+    // 0 when LOAD_INTVL reads 0.
+    task automatic measure_capacity(output real capacity);
         int iteration_cycles;
         int load_interval;
-        real capacity;
         longint measured;
         int iterations;
 
+        capacity = 0.0;
         iteration_cycles = int'(snapshot_words[(ADDR_ITER_CYCLES - ADDR_COUNTERS) / 4]);
         load_interval = int'(snapshot_words[(ADDR_LOAD_INTVL - ADDR_COUNTERS) / 4]);
-        $display("FIGURE iteration_cycles %0d", iteration_cycles);
         if (load_interval == 0) begin
             fail("LOAD_INTVL reads 0");
             return;
         end
         capacity = 768.0 * 115.0 / real'(load_interval);
-        $display("FIGURE capacity_mbps %0.2f", capacity);
 
-        // The limits of 280 cycles and 60 Mb/s are sign-off goals on these two
-        // figures, judged there; a miss is only noted here, so that the
-        // workload still gives the activity for power and the coverage runs.
-        if (iteration_cycles > ITERATION_LIMIT) note($sformatf("iteration_cycles %0d exceeds the goal of %0d", iteration_cycles, ITERATION_LIMIT));
-        if (capacity < CAPACITY_LIMIT) note($sformatf("capacity_mbps %0.2f is below the goal of %0.2f", capacity, CAPACITY_LIMIT));
-
-        measured = 0;
-        for (int i = 1; i < decoded_starts.size(); i++) begin
-            if (measured == 0 || decoded_starts[i] - decoded_starts[i - 1] < measured) begin
-                measured = decoded_starts[i] - decoded_starts[i - 1];
-            end
-        end
+        measured = shortest_record_interval();
         if (measured == 0) begin
             fail("fewer than two decoded records, so the load interval cannot be cross-checked");
             return;
@@ -1151,6 +1171,61 @@ module madura_ldec_tb;
         if (longint'(iterations * iteration_cycles + 48) > measured + FIGURE_TOLERANCE) begin
             fail($sformatf("%0d iterations of %0d cycles and the load do not fit the measured interval %0d",
                            iterations, iteration_cycles, measured));
+        end
+    endtask
+
+    task automatic check_figures();
+        real capacity;
+        $display("FIGURE iteration_cycles %0d", snapshot_words[(ADDR_ITER_CYCLES - ADDR_COUNTERS) / 4]);
+        measure_capacity(capacity);
+        if (capacity > 0.0) $display("FIGURE capacity_mbps %0.2f", capacity);
+    endtask
+
+    // The decoder keeps up with the line when it idles between blocks, since
+    // every block then finds it as the first one did. Without that idle the
+    // queue grows at each block until the pages run out, which a short run
+    // need not reach.
+    task automatic check_line_rate();
+        real capacity;
+        int dropped;
+        int blocks;
+        int expected_decoded;
+        int idle_gaps;
+        longint shortest;
+        longint idle;
+        longint least_idle;
+
+        dropped = int'(snapshot_words[(ADDR_DROPPED - ADDR_COUNTERS) / 4]);
+        blocks = 0;
+        for (int line = 0; line < stim_lines; line++) begin
+            if (stim[line][3]) blocks++;
+        end
+        expected_decoded = 0;
+        foreach (record_first[i]) begin
+            if (!record_release[i] && !record_optional[i]) expected_decoded++;
+        end
+
+        shortest = shortest_record_interval();
+        idle_gaps = 0;
+        least_idle = 0;
+        for (int i = 1; i < decoded_starts.size(); i++) begin
+            idle = decoded_starts[i] - decoded_starts[i - 1] - shortest;
+            if (idle > IDLE_THRESHOLD) begin
+                if (idle_gaps == 0 || idle < least_idle) least_idle = idle;
+                idle_gaps++;
+            end
+        end
+
+        measure_capacity(capacity);
+        $display("line rate: max_iter %0d, %0d of %0d codewords decoded, %0d dropped, LOAD_INTVL %0d cycles, %0.2f Mb/s, decoder idle at %0d of %0d block boundaries, least idle %0d cycles",
+                 dec_config[3:0], matched_records[0], expected_decoded, dropped,
+                 snapshot_words[(ADDR_LOAD_INTVL - ADDR_COUNTERS) / 4], capacity, idle_gaps, blocks - 1, least_idle);
+        if (dec_config[3:0] == 4'd2 && capacity > 0.0) $display("FIGURE capacity_two_iterations_mbps %0.2f", capacity);
+
+        if (dropped != 0) fail($sformatf("%0d codewords dropped at line rate", dropped));
+        if (idle_gaps < blocks - 1) begin
+            fail($sformatf("the decoder was idle at only %0d of %0d block boundaries, so it falls behind the line",
+                           idle_gaps, blocks - 1));
         end
     endtask
 
@@ -1515,6 +1590,30 @@ module madura_ldec_tb;
         if (!started) apply_config(rx_config, dec_config, "configuration");
     endtask
 
+    // FORCED ITERATION COUNT
+    // With early termination off every decode runs max_iter iterations, so
+    // the model's records hold for another count once their iteration
+    // fields carry it. A codeword whose outcome depends on the count shows
+    // as a mismatch. The drain grows with the count.
+    task automatic force_iterations(input int iterations);
+        int planned;
+        if (iterations < 1 || iterations > 15) begin
+            fail($sformatf("+max_iter=%0d lies outside 1..15", iterations));
+            finish_run();
+        end
+        if (dec_config[4]) begin
+            fail("+max_iter needs a run with early termination off");
+            finish_run();
+        end
+        planned = dec_config[3:0] == 4'd0 ? 1 : int'(dec_config[3:0]);
+        if (iterations > planned) drain_cycles = (drain_cycles * iterations + planned - 1) / planned;
+        dec_config[3:0] = 4'(iterations);
+        foreach (record_first[i]) begin
+            if (beats[record_first[i]][13:10] != 4'd0) beats[record_first[i]][13:10] = 4'(iterations);
+        end
+        $display("max_iter forced to %0d, drain %0d", iterations, drain_cycles);
+    endtask
+
     // MAIN
     // The resets fall before the first clock edge, so that no register is
     // clocked from an unknown state.
@@ -1540,8 +1639,10 @@ module madura_ldec_tb;
     initial begin
         bit started;
         real budget_ns;
+        int iterations;
 
         load_case();
+        if ($value$plusargs("max_iter=%d", iterations)) force_iterations(iterations);
         budget_ns = 400000.0 + 2.0 * RX_PERIOD * real'(stim_lines) + 1.5 * dec_period * real'(drain_cycles);
         if (test_name == "reset_rx") budget_ns += 8.0 * RX_PERIOD * real'(stim_lines < 2000 ? stim_lines : 2000);
         fork
@@ -1586,11 +1687,12 @@ module madura_ldec_tb;
 
         run_stimulus(started);
 
-        if (run_flags[1:0] != 2'b00 || test_name == "ahb") begin
+        if (run_flags[1:0] != 2'b00 || run_flags[3] || test_name == "ahb") begin
             take_snapshot(1'b0, "final snapshot");
             read_snapshot_words(1'b0);
             if (run_flags[1]) check_counters();
             if (run_flags[0]) check_figures();
+            if (run_flags[3]) check_line_rate();
         end
         check_stream_complete();
         if (test_name == "ahb") check_snapshot_clear();
