@@ -796,6 +796,7 @@ module madura_ldec_tb;
         int kind;
         int index;
         int found;
+        int lost;
 
         kind = got[0][9] ? 0 : 1;
         index = next_record[kind];
@@ -812,7 +813,7 @@ module madura_ldec_tb;
         end
 
         // A match further on means that the records before it were lost.
-        // Each is reported once and the stream is followed from the match.
+        // They count as one error, and the stream is followed from the match.
         if (found < 0) begin
             for (int later = index + 1; later < record_first.size(); later++) begin
                 if (record_release[later] == kind[0] && record_matches(later)) begin
@@ -820,11 +821,14 @@ module madura_ldec_tb;
                     break;
                 end
             end
-            for (int i = next_record[kind]; i < found; i++) begin
-                if (record_release[i] == kind[0] && !record_optional[i]) begin
-                    fail($sformatf("%s record lost: status %s (records.hex line %0d)", pick(kind != 0, "release", "decoded"),
-                                   status_text(beats[record_first[i]][31:0]), record_first[i] + 1));
+            if (found >= 0) begin
+                lost = 0;
+                for (int i = next_record[kind]; i < found; i++) begin
+                    if (record_release[i] == kind[0] && !record_optional[i]) lost++;
                 end
+                fail($sformatf("%0d %s records lost, the first with status %s (records.hex line %0d)", lost,
+                               pick(kind != 0, "release", "decoded"), status_text(beats[record_first[index]][31:0]),
+                               record_first[index] + 1));
             end
         end
 
