@@ -409,3 +409,24 @@ def test_case_files_follow_the_contract():
         assert not any(line & 8 for line in stimulus[-make_cases.TAIL_SAMPLES:])
         assert meta[0] < 45000 and meta[7] > 0
     assert total < 2 * 1024 * 1024
+
+
+def test_line_rate_case_sends_three_blocks_back_to_back():
+    folder = ROOT / "tests" / "cases" / "line_rate"
+    meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
+    fields = model.dec_config_fields(meta[4])
+    assert (fields["max_iter"], fields["et"]) == (2, 0)
+    assert meta[5] & make_cases.FLAG_LINE_RATE
+    stimulus = [int(line, 16) for line in (folder / "stimulus.hex").read_text().split()]
+    starts = [index for index, line in enumerate(stimulus) if line & 8]
+    block = model.HEADER_SAMPLES + model.MAX_DEPTH * model.CODE_BITS
+    assert starts == [block * index for index in range(3)]
+    counters = [int(line, 16) for line in (folder / "counters.hex").read_text().split()]
+    dropped = model.COUNTER_NAMES.index("DROPPED")
+    assert counters[2 * dropped:2 * dropped + 2] == [0, 0xFFFFFFFF]
+
+
+def test_line_rate_blocks_only_for_a_written_line_rate_case():
+    result = run_script("model/make_cases.py", "--check", "--only", "line_rate", "--blocks", "20")
+    assert result.returncode == 2
+    assert "--blocks goes with --only line_rate" in result.stderr
