@@ -137,12 +137,15 @@ check they read.
      - Pages are freed six at a time, so at D = 16 the decoder frees 18
        pages in 8 windows against the 16 that the next block needs.
      - minor
-     - None. The margin of two pages was enough at 16 lanes. At 8 lanes
-       with five iterations the decoder frees about 14.9 pages in 8
-       windows against 16, so the third D = 16 block in a row at line rate
-       with five iterations forced drops a codeword. This stays an open
-       weakness.
-     - reference model at D = 16, open
+     - None in the design. The margin of two pages was enough at 16
+       lanes. At 8 lanes a five-iteration codeword takes 1,876 cycles, so
+       16 of them outlast a D = 16 block at line rate by about 315 cycles.
+       The queue grows at every block, and the first codeword is dropped
+       in the 18th block in a row, not the third as first estimated.
+       Firmware sets ``max_iter`` to 4 or less for line rate
+       (specification, Lane count).
+     - bench run line_rate with max_iter forced to 2 .. 6 on 3 and 20
+       blocks
    * - S1
      - A fully erased codeword passed as the all-zero word and was sent as
        576 zero bits, marked decoded.
