@@ -357,8 +357,8 @@ counts as done. The generator orders each layer's edges so that the column
 shared with the previous layer comes last and the one shared with the next
 comes first, so no stall occurs with the committed code. On the unit bench a
 reordered schedule ROM, which does stall, still gave exact results, with a
-longest iteration of 396 cycles at 8 lanes and 263 at 16. The longest
-iteration is limited to 280 cycles.
+longest iteration of 396 cycles at 8 lanes and 263 at 16. The iteration
+length of the built 8 lanes is given under Lane count.
 
 With early termination on and fewer than ``max_iter`` iterations done, the
 reads of the next iteration start before the pass decision of the current
@@ -405,11 +405,37 @@ lanes" gives the cell counts of both, and 8 lanes came nearer, so the top
 sets ``LANES = 8``. The planned size of the block is that first synthesis at
 8 lanes, and the size limit of 62,000 cells is a ceiling above it.
 
-At 8 lanes an iteration takes 362 cycles (372 the last), so two iterations
-keep up with the line. The capacity with two iterations forced and early
-termination off must be at least 50 Mb/s. The iteration length and the
-five-iteration capacity are still reported, with no limit, beside the
-figures of a 16-lane trial.
+At 8 lanes the customer requirement is that two iterations keep up with the
+line. Sign-off checks it as the capacity with two iterations forced and early
+termination off, 768 x 115 / ``load_interval`` in Mb/s, which must be at
+least 50 Mb/s. The bench run ``line_rate`` measures it on D = 16 blocks sent
+back to back at the line rate and gives 111.8 Mb/s. The limits written for
+16 lanes (iteration at most 280 cycles, capacity at least 60 Mb/s with five
+iterations) no longer apply. At 8 lanes an iteration takes 362 cycles (372 the last),
+and a five-iteration codeword 1,876. Both figures are still reported, with
+no limit, beside those of a 16-lane trial.
+
+A D = 16 block lasts 12,912 samples, or 29,701 ``dec_clk`` cycles, and the
+decoder keeps up only if it decodes the block's 16 codewords in that time.
+We forced each iteration count in the ``line_rate`` run, on its three blocks
+and on a stream of twenty (run record, Line rate at 8 lanes):
+
+========  ======================  ======  ====================================
+max_iter  load_interval (cycles)  Mb/s    at line rate
+========  ======================  ======  ====================================
+2         790                     111.8   decoder idle 17,051 cycles a block
+3         1,152                   76.7    decoder idle 11,259 cycles a block
+4         1,514                   58.3    decoder idle 5,467 cycles a block
+5         1,876                   47.1    never idle, first drop in block 18
+6         2,238                   39.5    three drops in the first 3 blocks
+========  ======================  ======  ====================================
+
+Firmware must therefore set ``max_iter`` to 4 or less when the far end can
+send D = 16 blocks back to back, with early termination on or off. The
+``workload`` run forces five iterations to give the power analysis its
+activity. Five iterations fall behind the line and drop codewords once the
+queue has used up the free pages (design review, M6), which the workload's
+two blocks do not reach.
 
 Output
 ------
