@@ -224,3 +224,4 @@ clean:
 # OWN CHECKS
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/line_rate.mk

@@ -289,11 +289,14 @@ chain  in              out              cells  trees (cells from ``scan_in``)  l
 
 ``scan_en`` drives every scan cell through a buffer tree of its own.
 
-.. pending: scan_en tree delay and settle time
-
-The delay of the ``scan_en`` tree and the time it needs to settle before a
-capture pulse are given here once the constraints time ``scan_en`` in
-capture. Until then, the waits of the sequence below stand.
+The capture constraints bound the path from the ``scan_en`` pin to every
+scan-enable pin to 8 ns, so that the fall of ``scan_en`` after the last
+shift is timed through the whole tree. The latest arrival is 4.99 ns at the
+slow corner and 2.04 ns at the fast corner (layout-9). An OCC starts its
+pulses only two cycles of its own clock after its synchronizer has seen
+``scan_en`` low, at least 17.4 ns, so every scan cell has left shift before
+the first capture pulse however soon the trigger follows. The 200 ns wait
+of step 3 below is for the OCCs' synchronizers and covers the tree too.
 
 The block expects the sequence below. The OCC testbench drives steps 1, 2,
 3 and 5 with these times.
@@ -409,20 +412,13 @@ Known limits
   Paths between domains and every ``hclk`` path are captured at the
   ``scan_clk`` rate or not at all.
 * The decoder is built with 8 lanes, the count whose first synthesis came
-  nearer the planned size. The throughput limits (capacity of at least
-  60 Mb/s, at most 280 cycles an iteration) are written for 16 lanes. At 8
-  lanes only two iterations keep up with the line.
-
-  .. pending: max_iter at 8 lanes
-
-  The largest ``max_iter`` that sustains the line at 8 lanes is being
-  measured and will be given here. Software must set ``max_iter`` in
-  DEC_CONFIG to no more than that value.
-* At 8 lanes with five iterations the decoder frees soft-buffer pages more
-  slowly than a stream of D = 16 blocks at line rate takes them, and the
-  third such block in a row drops a codeword. After 20 codewords are held
-  at D = 1, a following D = 2 block also drops one. Every drop is counted in
-  DROPPED.
+  nearer the planned size. With two iterations it decodes 111.8 Mb/s against
+  the goal of 50 Mb/s. Firmware must set ``max_iter`` in DEC_CONFIG to 4 or
+  less when the far end can send D = 16 blocks back to back at line rate.
+  Five iterations take 315 cycles longer per D = 16 block than the block
+  lasts at line rate, so the queue grows and the 18th such block in a row
+  drops a codeword, which is counted in DROPPED. After 20 codewords are held
+  at D = 1, a following D = 2 block also drops one.
 * The kit's fast SRAM views are characterized at -55 C and the fast cell
   views at -40 C. The block's fast view combines the two as the kit ships
   them.
