@@ -33,8 +33,8 @@ module madura_rx (
     logic        fade_end;
 
     logic [2:0]  line_sample [DEPTH];
-    logic        line_sof    [DEPTH];
-    logic        line_erase  [DEPTH];
+    logic [DEPTH-1:0] line_sof;
+    logic [DEPTH-1:0] line_erase;
     logic [4:0]  fill;
     logic        line_valid;
 
