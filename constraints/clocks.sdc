@@ -13,13 +13,11 @@ foreach clock $mode_clocks {
 
 # CLOCK-PATH TRANSITION
 # The trees are built for 0.15 ns at the builder's own estimate, which reads
-# about 0.26 ns at the slow corner. A limit of 0.30 ns keeps every clock
-# edge under 4% of the dec_clk period and inside the cells' characterized
-# input range, and leaves chip integration a bound for each tree.
-set clock_path_transition [dict create dec_clk 0.30 rx_clk 0.30 hclk 0.30 scan_clk 0.30]
-foreach clock $mode_clocks {
-    set_max_transition -clock_path [dict get $clock_path_transition $clock] [get_clocks $clock]
-}
+# about 0.23 ns at the slow corner. A limit of 0.30 ns on every clock keeps
+# each clock edge under 4% of the dec_clk period and inside the cells'
+# characterized input range, and leaves chip integration a bound for each
+# tree.
+set_max_transition -clock_path 0.30 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
