@@ -13,4 +13,4 @@ layout-6,e556d98,sign-off,1.12,0,0.064,8,0,2349993
 grt-channel,e556d98+bda0877,global route,1.06,0,0.05,0,,2341877
 layout-7,e556d98+bda0877,ECO,1.06,0,0.05,0,0,2343938
 layout-8,41a16ad,sign-off,1.10,0,0.068,0,0,2343947
-layout-9,0d1391c,sign-off,1.06,0,0.068,0,0,2237381
+layout-9,0d1391c,sign-off,1.06,0,0.068,0,0,2348700
