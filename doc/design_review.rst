@@ -21,7 +21,7 @@ check they read.
      - failing case
      - severity
      - fix, or reason for none
-     - covered by
+     - test or run
    * - R1
      - D = 16 and every codeword of block k fails and is held (96 pages).
        The next block's page groups released the oldest held codewords
