@@ -1509,10 +1509,24 @@ module madura_ldec_tb;
         rx_reset(RESET_MIN_CYCLES);
         measure_apply(apply_cycles);
         handshake_offsets(1, apply_cycles);
+        check_rx_fade_min_source();
         dec_reset(RESET_MIN_CYCLES);
         apply_config(rx_config, dec_config, "configuration");
         rx_word_offsets(started);
         if (!started) apply_config(rx_config, dec_config, "configuration");
+    endtask
+
+    // RECEIVE CONFIGURATION
+    // RX_CONFIG reaches the receive unit only through APPLY, and rx_rst_n
+    // takes the applied fade_min back to its reset value of 6.
+    task automatic check_rx_fade_min_source();
+        apply_config(RX_CONFIG_RESET, dec_config, "fade_min 6 applied");
+        expect_write(ADDR_RX_CONFIG, 32'h3, AHB_OKAY, "RX_CONFIG written without APPLY");
+        fade_probe(6, "RX_CONFIG 3 written but not applied");
+        apply_config(32'h3, dec_config, "fade_min 3 applied");
+        fade_probe(3, "fade_min 3 applied");
+        rx_reset(RESET_MIN_CYCLES);
+        fade_probe(6, "rx_rst_n after fade_min 3 was applied");
     endtask
 
     // MAIN
