@@ -1510,6 +1510,7 @@ module madura_ldec_tb;
         measure_apply(apply_cycles);
         handshake_offsets(1, apply_cycles);
         check_rx_fade_min_source();
+        capture_pulse_probe();
         dec_reset(RESET_MIN_CYCLES);
         apply_config(rx_config, dec_config, "configuration");
         rx_word_offsets(started);
@@ -1527,6 +1528,80 @@ module madura_ldec_tb;
         fade_probe(3, "fade_min 3 applied");
         rx_reset(RESET_MIN_CYCLES);
         fade_probe(6, "rx_rst_n after fade_min 3 was applied");
+    endtask
+
+    // CAPTURE PULSES
+    longint rx_cycle = 0;
+
+    always @(posedge rx_clk) rx_cycle <= rx_cycle + 1;
+
+    // The hclk root moves between hclk and scan_clk with test_mode, so the
+    // switch is made while both are low.
+    task automatic switch_test_mode(input logic value);
+        @(negedge scan_clk);
+        if (hclk) @(negedge hclk);
+        #(SKEW);
+        if (hclk !== 1'b0 || scan_clk !== 1'b0) fail("test_mode switched while hclk or scan_clk was high");
+        test_mode = value;
+    endtask
+
+    // Capture mode is entered one rx_clk edge after rx_rst_n rises. Test
+    // mode passes the pin straight past the reset synchronizer, so the first
+    // pulse already clocks the fade logic, which then reads a staging
+    // register that the reset must have left empty. The weak run is seven
+    // samples with the pulse pair, a fade in bin 2. It is five without the
+    // pulses (no fade), and eight if the capture register's valid bit
+    // survives the reset (bin 3).
+    task automatic capture_pulse_probe();
+        longint release_cycle;
+        int status;
+        logic [31:0] count;
+
+        // pt_out follows scan_clk in test mode
+        h_checks = 1'b0;
+        rx_sample = SAMPLE_STRONG;
+        rx_sof = 1'b0;
+
+        // release 15 ns after a scan_clk fall, so that the switch falls
+        // between the first and the second rx_clk edge after it
+        @(negedge scan_clk);
+        @(posedge rx_clk);
+        #(SKEW);
+        rx_reset_now(RESET_MIN_CYCLES);
+        rx_sample = SAMPLE_IDLE;
+        release_cycle = rx_cycle;
+        switch_test_mode(1'b1);
+        if (rx_cycle != release_cycle + 1) begin
+            fail($sformatf("capture mode entered %0d rx_clk edges after rx_rst_n, not 1", rx_cycle - release_cycle));
+        end
+
+        // pulse pair
+        @(posedge rx_clk);
+        #(SKEW);
+        occ_trig_rx = 1'b1;
+        repeat (8) @(posedge rx_clk);
+        #(SKEW);
+        occ_trig_rx = 1'b0;
+        repeat (4) @(posedge rx_clk);
+        switch_test_mode(1'b0);
+
+        repeat (4) @(posedge rx_clk);
+        #(SKEW);
+        rx_sample = SAMPLE_STRONG;
+        repeat (40) @(posedge rx_clk);
+        #(SKEW);
+        rx_sample = SAMPLE_IDLE;
+        repeat (3) @(posedge hclk);
+        h_checks = 1'b1;
+
+        take_snapshot(1'b0, "capture pulse pair");
+        for (int n = 0; n < HIST_BINS; n++) begin
+            ahb_read(ADDR_HIST + 12'(4 * n), count, status);
+            if (status != AHB_OKAY || count !== (n == 2 ? 32'h1 : 32'h0)) begin
+                fail($sformatf("after a capture pulse pair in a run of weak samples HIST[%0d] reads %08h (%s), expected %0d",
+                               n, count, status_name(status), n == 2 ? 1 : 0));
+            end
+        end
     endtask
 
     // MAIN
