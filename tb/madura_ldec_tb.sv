@@ -1604,6 +1604,26 @@ module madura_ldec_tb;
         end
     endtask
 
+    // STATE COPY ACROSS RESETS
+    // The STATE copy is kept in the hclk domain, so hresetn clears it and
+    // dec_rst_n leaves it alone.
+    task automatic check_state_copy_resets();
+        logic [31:0] state;
+        int status;
+
+        ahb_read(ADDR_STATE, state, status);
+        if (status != AHB_OKAY || state == 32'h0) begin
+            fail($sformatf("STATE reads %08h (%s) at the end of the run, so its resets cannot be seen", state, status_name(status)));
+            return;
+        end
+        h_reset(RESET_MIN_CYCLES, 1'b1);
+        expect_read(ADDR_STATE, 32'h0, 32'hFFFF_FFFF, "STATE after hresetn");
+        take_snapshot(1'b0, "snapshot after hresetn");
+        expect_read(ADDR_STATE, state, 32'hFFFF_FFFF, "STATE in a new snapshot");
+        dec_reset(RESET_MIN_CYCLES);
+        expect_read(ADDR_STATE, state, 32'hFFFF_FFFF, "STATE after dec_rst_n");
+    endtask
+
     // MAIN
     // The resets fall before the first clock edge, so that no register is
     // clocked from an unknown state.
@@ -1683,6 +1703,7 @@ module madura_ldec_tb;
         end
         check_stream_complete();
         if (test_name == "ahb") check_snapshot_clear();
+        if (test_name == "reset_dec") check_state_copy_resets();
         finish_run();
     end
 
