@@ -72,12 +72,13 @@ Survivors that change nothing visible
 **8, iteration_checks.** With the hold path inverted, ``iteration_checks``
 toggles in every cycle without ``q_valid`` between its write at the last
 layer's Q stage and the decision at ``iteration_end``. The decoder's timing
-does not depend on data: the schedule never stalls with the committed code
-and a load never meets a write-back. So the number of such cycles is fixed.
-It is 8 when reads of the next iteration follow (the layer loop) and 14
-after the last iteration. Both are even, so ``pass`` is unchanged whenever it
-is used. A debugging monitor on the RTL, not kept in the testbench, counted the gap at every ``iteration_end`` of
-all twelve runs (522 iterations) and found only these two values.
+does not depend on data, because the schedule never stalls with the
+committed code and a load never meets a write-back, so the number of such
+cycles is fixed. It is 8 when reads of the next iteration follow (the layer
+loop) and 14 after the last iteration. Both are even, so ``pass`` is
+unchanged whenever it is used. A debugging monitor on the RTL, not kept in
+the testbench, counted the gap at every ``iteration_end`` of all twelve runs
+(522 iterations) and found only these two values.
 
 **94, lane index.** The stuck valid lets lane 7's ``index`` load in cycles
 without ``m_valid``. ``index`` is read only by the F stage, one cycle after
