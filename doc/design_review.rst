@@ -6,8 +6,8 @@ through it and recomputing its budgets. Each finding below gives the case
 that failed, how serious it was, what changed and which test or run shows
 the case now passes. Rows R and M are from that review and rows S from a
 second round. Rows T are cases that the reference model, the first synthesis
-and the first placement found later, and M6 and S5 are restated for the
-8-lane decoder. The specification, the interface specification and the plan
+and the first placement found later, and rows F are cases that the first
+full sign-off runs found. M6 and S5 are restated for the 8-lane decoder. The specification, the interface specification and the plan
 carry the fixes.
 
 Bench runs are named as in the testbench. Sign-off runs are named by the
@@ -211,8 +211,7 @@ check they read.
        rule for R4 requires. The planned size is now that first synthesis,
        under the 62,000-cell ceiling, and the throughput requirement at 8
        lanes is two iterations at line rate (at least 50 Mb/s).
-     - first synthesis run record, bench run workload
-       (open)
+     - first synthesis run record, bench run line_rate
    * - T3
      - The first placement timed the path from the raw ``hresetn`` pin
        through logic to ``ahb_hreadyout`` at -4.04 ns. The pin is bounded
@@ -224,6 +223,49 @@ check they read.
        must leave the bus idle until then.
      - first placement run record, bench run reset_all
        (read just after ``hresetn``)
+   * - F1
+     - The sign-off comparison of the netlist with the RTL failed on 64
+       receive-unit registers in the first two full runs. Yosys reads a
+       one-bit unpacked array ``[0:15]`` with element 0 as bit 15, and
+       synthesis names element 0's register ``[0]``, so the delay-line
+       flags were paired wrongly.
+     - serious
+     - The two flags are packed vectors. No one-bit unpacked array is left
+       in the RTL.
+     - sign-off check rtl, run records layout-9 and release-1.0
+   * - F2
+     - Nine mutants survived the benches after the RTL freeze, among them
+       the rx apply take, the rx OCC trigger synchronizer and the STATE
+       copy.
+     - minor
+     - Four have checks in runs reset_rx and reset_dec. For the other five
+       the survivor record shows that no input allowed by the interface
+       specification makes them visible.
+     - sign-off check mutants, mutant survivor record
+   * - F3
+     - No clock-path transition limit was set, so chip integration had no
+       bound for the trees and the own slew check judged nothing.
+     - minor
+     - 0.30 ns on every clock in every mode, and the own check fails on a
+       tree pin over it or on a missing limit.
+     - own check clock-slew, run record release-1.0
+   * - F4
+     - ``scan_en`` was held by case analysis in all three modes, so its
+       tree was never timed and the settle time before capture was
+       unknown.
+     - minor
+     - Capture holds the OCC muxes at their select pins and bounds
+       ``scan_en`` to every scan-enable pin by 8 ns, below the two OCC
+       cycles that pass before the first capture pulse.
+     - sign-off checks constrained and slack, worst-path tables of the
+       release record
+   * - F5
+     - The run records gave no worst path after layout, and the
+       pass-through stages had no slack against the neighbours' budgets.
+     - minor
+     - ``make paths`` writes the worst setup and hold path of every clock,
+       mode and corner and the three pass-through segments.
+     - run record release-1.0
 
 The review also recomputed the following and found them to close: the macro
 area and utilization, the height of the row stack, the pin count on each
