@@ -2,7 +2,7 @@ Madura-LDEC integration notes
 =============================
 
 Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.4 x 1.8 mm
-(2,410 x 1,814 um in layout-8). It takes soft samples from the optical
+(2,410.56 x 1,814.40 um, an outline fixed for the block). It takes soft samples from the optical
 front end on its west edge, sends decoded data and retransmission requests
 from its east edge, is controlled over AHB-Lite from the north, and carries
 the transmit path's 144-bit packet bus from its north edge to its south
@@ -38,20 +38,20 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of layout-8 (commit 41a16ad).
+Figures of release-1.0.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
-func     dec_clk  dec_clk   1.67        1.99       0.15       0.74        0.89       0.07
-func     hclk     hclk      1.14        1.30       0.04       0.49        0.56       0.02
-func     rx_clk   rx_clk    1.27        1.46       0.05       0.57        0.67       0.04
-shift    dec_clk  scan_clk  1.76        2.10       0.15       0.79        0.93       0.07
-shift    hclk     scan_clk  1.98        2.23       0.04       0.85        0.96       0.02
-shift    rx_clk   scan_clk  1.97        2.22       0.05       0.87        1.00       0.04
-capture  dec_clk  dec_clk   1.67        1.99       0.15       0.74        0.89       0.07
-capture  hclk     scan_clk  1.98        2.23       0.04       0.85        0.96       0.02
-capture  rx_clk   rx_clk    1.27        1.46       0.05       0.57        0.67       0.04
+func     dec_clk  dec_clk   1.50        1.88       0.22       0.69        0.87       0.11
+func     hclk     hclk      0.99        1.13       0.03       0.45        0.52       0.02
+func     rx_clk   rx_clk    1.31        1.50       0.06       0.58        0.69       0.04
+shift    dec_clk  scan_clk  1.46        1.84       0.22       0.66        0.84       0.11
+shift    hclk     scan_clk  1.60        1.80       0.03       0.67        0.76       0.02
+shift    rx_clk   scan_clk  1.58        1.81       0.06       0.68        0.80       0.04
+capture  dec_clk  dec_clk   1.50        1.88       0.22       0.69        0.87       0.11
+capture  hclk     scan_clk  1.60        1.80       0.03       0.67        0.76       0.02
+capture  rx_clk   rx_clk    1.31        1.50       0.06       0.58        0.69       0.04
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 
 .. end of generated figures
@@ -143,32 +143,32 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of layout-8 (commit 41a16ad).
+Figures of release-1.0.
 
 ================  =========  ==========  ================  ================  ===========  ============
 interface         direction  clock       at the pin, slow  at the pin, fast  slack, slow  slack, fast
 ================  =========  ==========  ================  ================  ===========  ============
-samples           input      rx_clk      0.85 / -0.15      0.28 / -0.02      9.58 / 1.07  10.12 / 0.96
-decoded stream    output     dec_clk     2.25 to 2.81      0.98 to 1.20      3.55 / 0.51  4.14 / 0.17
-decoded stream    input      dec_clk     1.25 / 0.84       0.41 / 0.43       1.35 / 0.82  3.24 / 0.29
-requests          input      dec_clk     1.06 / 1.01       0.36 / 0.48       1.53 / 0.64  3.28 / 0.23
-requests          output     dec_clk     2.33 to 2.67      1.00 to 1.14      3.69 / 0.59  4.19 / 0.19
-AHB-Lite          input      hclk        3.88 / -1.69      1.50 / -0.66      4.23 / 2.80  7.34 / 1.11
-AHB-Lite          output     hclk        1.78 to 6.07      0.74 to 2.34      4.59 / 0.59  7.61 / 0.20
-pass-through      input      hclk        2.56 / -1.19      0.98 / -0.48      4.54 / 2.31  6.86 / 0.94
-pass-through      output     hclk        1.73 to 3.01      0.73 to 1.17      6.65 / 0.54  7.78 / 0.18
-scan              input      8 ns bound  -                 -                 6.03 / -     7.32 / -
-scan              output     8 ns bound  -                 -                 5.07 / -     7.00 / -
-resets, triggers  input      8 ns bound  -                 -                 7.09 / -     7.65 / -
+samples           input      rx_clk      0.50 / -0.07      0.14 / 0.02       9.93 / 0.98  10.27 / 0.92
+decoded stream    output     dec_clk     2.32 to 2.95      1.02 to 1.27      3.31 / 0.68  4.04 / 0.24
+decoded stream    input      dec_clk     0.46 / 0.79       0.08 / 0.42       2.21 / 0.79  3.58 / 0.28
+requests          input      dec_clk     0.91 / 1.03       0.23 / 0.52       1.80 / 0.53  3.44 / 0.16
+requests          output     dec_clk     2.18 to 2.52      0.98 to 1.11      3.73 / 0.55  4.19 / 0.20
+AHB-Lite          input      hclk        3.63 / -1.09      1.39 / -0.37      4.65 / 2.04  7.50 / 0.78
+AHB-Lite          output     hclk        1.91 to 5.61      0.81 to 2.16      4.88 / 0.88  7.74 / 0.30
+pass-through      input      hclk        1.78 / -0.76      0.63 / -0.27      5.50 / 1.72  7.26 / 0.68
+pass-through      output     hclk        1.89 to 2.52      0.81 to 1.07      6.97 / 0.86  7.83 / 0.30
+scan              input      8 ns bound  -                 -                 6.08 / -     7.34 / -
+scan              output     8 ns bound  -                 -                 5.07 / -     6.98 / -
+resets, triggers  input      8 ns bound  -                 -                 7.04 / -     7.61 / -
 ================  =========  ==========  ================  ================  ===========  ============
 
 .. end of generated figures
 
-In layout-8 ``out_ready`` and ``req_ready`` need up to 1 ns of hold at the
-pin at the slow corner, because the ``dec_clk`` tree delays their
-registers' clock by about 2 ns and the path from the pin is short. The
+In release-1.0 ``out_ready`` and ``req_ready`` need up to 1.03 ns of hold
+at the pin at the slow corner, because the ``dec_clk`` tree delays their
+registers' clock by up to 1.9 ns and the path from the pin is short. The
 budgets allow for this, since their minimum input delay counts from the
-mean arrival of about 1.8 ns.
+mean arrival of about 1.7 ns.
 
 Pass-through bus
 ----------------
@@ -184,14 +184,14 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of layout-8 (commit 41a16ad).
+Figures of release-1.0.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
 ============================  ===========  ==========  ===========  ==========
-``pt_in`` to the first stage  4.54         2.31        6.86         0.94
-first stage to second         18.28        0.51        18.98        0.17
-second stage to ``pt_out``    6.65         0.54        7.78         0.18
+``pt_in`` to the first stage  5.50         1.72        7.26         0.68
+first stage to second         18.20        0.52        18.96        0.18
+second stage to ``pt_out``    6.97         0.86        7.83         0.30
 ============================  ===========  ==========  ===========  ==========
 
 .. end of generated figures
@@ -212,22 +212,22 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of layout-8 (commit 41a16ad).
+Figures of release-1.0.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
 =======  =========  =======  ====================  ================
-``VDD``  TopMetal1  32       72.2                  2.86
-``VSS``  TopMetal1  32       72.2                  2.16
+``VDD``  TopMetal1  33       72.4                  2.23
+``VSS``  TopMetal1  32       72.4                  1.89
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 86.7 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 86.8 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
 The drop along the stripes comes on top and depends on how the chip feeds
-them. A stripe is about 17 ohm from end to end. At the current of layout-8
-(2.3 mA a stripe) one fed only at its two ends drops about 5 mV more at its
+them. A stripe is about 17 ohm from end to end. At the current of release-1.0
+(2.2 mA a stripe) one fed only at its two ends drops about 5 mV more at its
 middle, and about 1 mV if the chip's TopMetal2 straps land on it along its
 length. The specification's limit is 3% per rail (36 mV) for the block and
 the chip together.
@@ -270,7 +270,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of layout-8 (commit 41a16ad).
+Figures of release-1.0.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -291,8 +291,8 @@ chain  in              out              cells  trees (cells from ``scan_in``)  l
 
 The capture constraints bound the path from the ``scan_en`` pin to every
 scan-enable pin to 8 ns, so that the fall of ``scan_en`` after the last
-shift is timed through the whole tree. The latest arrival is 4.99 ns at the
-slow corner and 2.04 ns at the fast corner (layout-9). An OCC starts its
+shift is timed through the whole tree. The latest arrival is 4.52 ns at the
+slow corner and 1.89 ns at the fast corner (release-1.0). An OCC starts its
 pulses only two cycles of its own clock after its synchronizer has seen
 ``scan_en`` low, at least 17.4 ns, so every scan cell has left shift before
 the first capture pulse however soon the trigger follows. The 200 ns wait
@@ -337,25 +337,25 @@ budgets (setup / hold) rather than as a Liberty view of its own.
 
 .. generated figures: test-ports
 
-Figures of layout-8 (commit 41a16ad).
+Figures of release-1.0.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
 =======  ================  ============  ============
-shift    samples           28.23 / 1.15  29.51 / 0.45
-shift    decoded stream    32.32 / 0.49  34.23 / 0.16
-shift    requests          32.50 / 0.57  34.28 / 0.19
-shift    AHB-Lite          24.31 / 0.75  27.35 / 0.24
-shift    pass-through      24.62 / 0.70  26.86 / 0.22
-shift    scan              26.48 / 0.42  28.41 / 0.10
-shift    resets, triggers  3.25 / -      6.11 / -
-capture  samples           8.14 / 1.37   9.46 / 0.56
-capture  decoded stream    1.35 / 0.51   3.24 / 0.17
-capture  requests          1.53 / 0.59   3.28 / 0.19
-capture  AHB-Lite          24.15 / 0.59  27.31 / 0.20
-capture  pass-through      24.45 / 0.54  26.82 / 0.18
-capture  scan              5.07 / -      7.00 / -
-capture  resets, triggers  3.25 / -      6.11 / -
+shift    samples           28.45 / 1.27  29.58 / 0.52
+shift    decoded stream    33.22 / 0.68  34.60 / 0.24
+shift    requests          32.80 / 0.53  34.45 / 0.16
+shift    AHB-Lite          24.61 / 0.91  27.43 / 0.27
+shift    pass-through      25.46 / 0.89  27.20 / 0.27
+shift    scan              26.45 / 0.42  28.39 / 0.12
+shift    resets, triggers  3.57 / -      6.20 / -
+capture  samples           8.44 / 1.33   9.59 / 0.53
+capture  decoded stream    2.21 / 0.68   3.58 / 0.24
+capture  requests          1.80 / 0.53   3.44 / 0.16
+capture  AHB-Lite          24.58 / 0.88  27.48 / 0.30
+capture  pass-through      25.44 / 0.86  27.24 / 0.30
+capture  scan              5.07 / -      6.98 / -
+capture  resets, triggers  3.57 / -      6.20 / -
 =======  ================  ============  ============
 
 .. end of generated figures

@@ -15,3 +15,4 @@ layout-7,e556d98+bda0877,ECO,1.06,0,0.05,0,0,2343938
 layout-8,41a16ad,sign-off,1.10,0,0.068,0,0,2343947
 layout-9,0d1391c,sign-off,1.06,0,0.068,0,0,2348700
 layout-10,bed7e73,sign-off,1.09,0,0.066,0,0,2348950
+release-1.0,24981d0,sign-off,1.09,0,0.066,0,0,2348955

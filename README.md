@@ -13,56 +13,94 @@ control, and two pass-through stages of the chip's 144-bit transmit bus.
 
 ![Placed cells by unit](doc/layout_units.png)
 
-**The block is not signed off.** The last full sign-off run (`runs/layout-8.rst`,
-clean export of commit 41a16ad) ended in SIGNOFF FAIL on `rtl` and `mutants`,
-both caused by one receive-unit line that Yosys read differently from the
-simulators; commit 4673f53 replaced it, and the RTL as Yosys reads it now
-passes the bench, but the full run has not been repeated on it. The items still
-open are listed in `signoff/pending` and below.
+The placed cells of release 1.0 coloured by unit, with the nine SRAMs
+named by their role, drawn by `make unit-picture` from the final DEF.
+Synthesized logic and the layout tool's buffers take the unit of what they
+drive, and clock-tree buffers count as clk. `doc/layout.png` shows every
+layer of the routed GDS.
 
-The RTL is frozen at commit 4673f53 (`runs/rtl-freeze.rst`).
+**Signed off, release 1.0 (commit 24981d0).** A clean checkout of that
+commit gave SIGNOFF PASS from `make signoff` (30 checks passed, 4 not
+applicable: nothing frozen, no committed view, no hardened block, no
+planted fault) and from `signoff run --release`, and every own check and
+the check of the hand-off views passed. Later commits add only run records
+and documents. Nothing is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the full sign-off run `layout-8` (commit 41a16ad) unless the row
-names another run. "Own" marks a project script; the others are checks of the
-sign-off command.
+Every figure below comes from one run, `release-1.0`: a clean checkout of
+commit 24981d0, built and judged by `make signoff` and `make views`
+(record in `runs/`, run release-1.0). "Own" marks a project check; the
+others are checks of the sign-off command.
 
-| target | limit | result | from | status |
-|---|---|---|---|---|
-| setup, all modes, slow corner, 5% OCV | slack >= 0 | +1.099 ns worst | layout-8 | met |
-| hold, all modes, slow and fast | slack >= 0 | +0.068 ns worst | layout-8 | met |
-| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings, clocks passed; port skew 0.181 ns | layout-8 | met |
-| clock skew per domain (own) | 0.6 ns | 0.132 ns worst (dec_clk, func, slow) | layout-7, check of commit 2810d42 | met |
-| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.164 ns worst (hclk in shift, slow); dec_clk 2.009 ns | layout-7, check of commit 2810d42 | met |
-| outline and starting utilization (own) | near 4:3, 52% | 1.33, 52% at the floorplan, 54.4% routed | layout-8 | met |
-| signal layers Metal1..Metal5, grid Metal5/TopMetal1 | TopMetal2 free | no signal wire above Metal5; routing passed | layout-8 | met |
-| static IR drop per rail | 3% | 0.24% at 86.7 mW (workload run) | layout-8 | met |
-| DRC and LVS (IHP decks, no waiver) | clean | 0 markers; LVS passed | layout-8 | met |
-| router violations, antennas, slew, load, fanout | none | 0; antenna and electrical passed | layout-8 | met |
-| eight scan chains balanced within 5% (own) | 5% | 1,717 cells on each chain, shift simulation passed, scan definition agrees | layout-7, check of the commit after 2810d42 | met |
-| OCC: two pulses per trigger, full width, clean return to shift (own) | as specified | OCC testbench passed | layout-8 own checks | met |
-| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists | layout-8 own checks | met |
-| testbench, netlist simulation, coverage | all runs, 90% lines and branches | 12 of 12 runs; gatesim passed; 98.8% lines, 96.0% branches | layout-8; coverage on commit d7d9c7e | met |
-| netlist against the RTL (`rtl`) | proved | failed on 64 receive-unit registers before 4673f53 | layout-8 | open, rerun due |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20; four and five survivors are listed in `runs/rtl-freeze.rst` | `--only mutants` on 299e3c2 | met |
-| iteration cycles (bench figure) | 280 | 372 at 8 lanes (239 at 16) | bench, workload run | open |
-| decoder capacity (bench figure) | 60 Mb/s | 47.08 Mb/s at 8 lanes (72.93 at 16) | bench, workload run | open |
-| cells after synthesis | planned about 31,000 | 56,963 logic cells | layout-8 | see notes |
+| target | limit | result | status |
+|---|---|---|---|
+| setup, every mode, slow corner, 5% OCV | slack >= 0 | +1.087 ns (func and capture, `dec_clk`, RXBUF read to the combiner) | met |
+| hold, every mode, both corners | slack >= 0 | +0.066 ns (`rx_clk`, fast corner) | met |
+| pass-through stages, neighbours' 11 ns budgets | slack >= 0 | `pt_in` to first stage +5.441 / +1.725 ns, stage to stage +18.193 / +0.176 ns, second stage to `pt_out` +6.900 / +0.274 ns (setup at slow / worst hold) | met |
+| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings and clocks passed; port skew 0.089 ns | met |
+| clock skew per domain (own) | 0.6 ns | 0.201 ns worst (`dec_clk`, func, slow) | met |
+| clock insertion from the pin, OCC included (own) | 2.7 ns | 1.839 ns worst (`dec_clk` from the pin, func, slow) | met |
+| clock-path transition, every tree pin, both corners (own) | 0.30 ns | 0.264 ns worst (an `rx_clk` leaf, slow); no pin over | met |
+| `scan_en` to every scan-enable pin, capture | 8 ns | 4.518 ns latest arrival at slow, 1.888 ns at fast | met |
+| die area | 4,330,000 to 4,380,000 um2 | 4,373,720 um2 (2,410.56 x 1,814.40 um) | met |
+| starting utilization, aspect (own) | 52% +- 0.5, near 4:3 | 51.92% at the floorplan, 54.5% routed; 1.33 | met |
+| signal layers | Metal1 to Metal5, TopMetal2 free | no wire above Metal5; routing passed | met |
+| static IR drop per rail | 3% | 0.19% (2.2 mV) at 86.8 mW | met |
+| DRC and LVS, IHP decks | clean | 0 markers; LVS passed | met |
+| router, antennas, slew, load, fanout | none | 0 violations; antenna and electrical passed | met |
+| eight scan chains within 5% (own) | 5% | 1,717 cells on every chain; shift simulation passed | met |
+| OCC: two pulses a trigger, full width, return to shift (own) | as specified | 2 pulses on each of 5 triggers per OCC; OCC testbench passed | met |
+| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists | met |
+| testbench, netlist simulation | every run | 12 of 12 runs; gatesim passed | met |
+| coverage | 90% lines and branches | 98.8% lines, 96.3% branches | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20; the five survivors are answered in the mutant survivor record | met |
+| netlist against RTL and synthesis | proved | rtl and equiv passed | met |
+| decoder capacity, two iterations forced | at least 50 Mb/s | 111.8 Mb/s (bench run line_rate) | met |
+| cells after synthesis | at most 62,000 | 61,813 (56,914 logic cells) | met |
 
-Notes:
+The decoder is built with 8 lanes (see the first-synthesis record). Two
+figures written for 16 lanes are still printed, with no limit:
 
-* The lane count was set to 8 by the plan's rule (the first synthesis
-  nearest the planned 31,000 cells: 61,299 logic cells at 16 lanes, 55,973
-  at 8; `runs/synth-first.rst`). The two throughput limits are written for 16
-  lanes and stay open until they are rewritten for 8.
-* The locked limits give a planned size of 62,000 cells, twice the
-  specification's figure; this is listed as open (`limits-cells`).
-* The picture shows the placed cells of layout-8 coloured by unit, drawn by
-  `make unit-picture` from the final DEF. Cells without a unit in their
-  name (synthesized logic, buffers of the layout flow) take the unit of the
-  logic they drive, and clock-tree buffers count as clk. The event counters
-  and the receive side of the register handshakes are drawn with regs.
+| figure (bench run workload) | 8 lanes | 16-lane trial (run record lanes-16-trial) |
+|---|---|---|
+| longest iteration | 372 cycles | 239 cycles |
+| capacity with five iterations forced | 47.08 Mb/s | 72.93 Mb/s |
+
+Firmware sets `max_iter` to 4 or less for line rate. The line_rate run with
+each count forced shows four iterations keeping up with D = 16 blocks back
+to back at 50 Mb/s, while five fall behind by 315 cycles a block and drop a
+codeword in the 18th block (run record line-rate). The workload run forces
+five iterations for the power analysis and does not reach that block.
+
+## Open items
+
+The block is signed off with nothing pending. These weaknesses were found
+and stay as they are:
+
+* Three surviving mutants change nothing visible for any input (8, 94 and
+  97) and two only for inputs that the interface specification excludes
+  (31 and 100, a reset shorter than its minimum or toggled in test mode).
+  The arguments for 8 and 94 rely on the decoder's schedule never stalling,
+  which holds for the committed code only.
+* Five forced iterations fall behind D = 16 blocks sent back to back at
+  line rate (design review M6), so firmware must keep `max_iter` at 4 or
+  less for line rate. The held-codeword budget at D = 2 with five
+  iterations has only 64 cycles of margin.
+* The Liberty views carry no 8 ns bounds for the asynchronous and scan
+  ports and no derates, so the chip must bound those paths and apply the
+  same 5% derates itself (integration notes). The hand-off SPEF comes from
+  the layout tool's extraction with the kit's rules, not from sign-off's.
+* The flow times the three modes in one session. There the helper that
+  sets the port budgets picks the capture-mode `scan_clk` reference from a
+  register that `scan_clk` does not reach in capture, so the flow's view of
+  those budgets is pessimistic. Sign-off and the worst-path tables time
+  one mode a session and are not affected.
+* The SDC's note on the clock-path transition says the trees read about
+  0.23 ns at the slow corner, which layout-9 gave; release 1.0 reads
+  0.264 ns, still under the 0.30 ns limit.
+* The protocol models (`make model`) and the line-rate search (`make
+  line-rate`) are not part of CI or `make signoff`.
 
 ## What is where
 
@@ -101,16 +139,34 @@ the floorplan and scan check, and each own check on its bad input.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 floorplan, scan, power grid, placement, clock trees, routing, ECO, fill,
-GDS merge) and runs the full sign-off and the own checks. It takes about
-an hour and a half on 8 threads. `make model` runs the protocol models.
-After a full run, `make unit-picture` draws the picture above from the
-final DEF, and `make paths` writes the worst setup and hold path of every
-clock, mode and corner of the final layout, timed on the sign-off's
-extracted parasitics, as rst tables in `build/paths/`.
+GDS merge) and runs the full sign-off, the own checks and the check of the
+hand-off views. From a clean checkout it took 4 minutes to GDS and 65 minutes
+for the rest on 8 threads, with a release run beside it. `make model` runs the protocol models, and
+`make line-rate` runs the line_rate bench run with each iteration count
+forced (about 3 minutes). After a full run, `make unit-picture` draws the
+picture above from the final DEF, and `make paths` writes the worst setup
+and hold path of every clock, mode and corner and the pass-through and
+`scan_en` tables, timed on the sign-off's extracted parasitics, into
+`build/paths/`.
 
-`make views` writes the hand-off views of the final layout (GDS, LEF,
-Liberty, netlists, SPEF, SDC and the scan definition) into `build/views`
-in about a minute and a half, and `make views-check`, which `make signoff`
-runs too, reads them back against the layout. `make views-figures
-FIGURES_RUN=NAME` then writes the figure tables of the integration notes,
-naming the layout run they come from.
+## Hand-off views
+
+`make views` writes the views of the final layout into `build/views/`, each
+from committed files and the final database, in about two minutes:
+
+| view | file | source |
+|---|---|---|
+| GDS | `gds/madura_ldec.gds` | the merged, filled layout that sign-off judged |
+| LEF abstract | `lef/madura_ldec.lef` | outline, signal pins on their layer and edge, supply pins and obstructions on TopMetal1 over the grid, Metal1 to Metal5 closed, TopMetal2 free |
+| Liberty | `lib/madura_ldec_{slow,fast,typ}_*.lib` | functional mode at the slow, fast and typical corners, each from a session of its own on the extracted parasitics; test-mode port timing is given as figures in the integration notes |
+| netlist | `netlist/madura_ldec.v`, `netlist/madura_ldec_physical.v` | the final Verilog without and with the physical-only cells (fill) |
+| SPEF | `spef/madura_ldec_*.spef` | the final layout at each sign-off corner |
+| SDC | `sdc/madura_ldec_{func,shift,capture}.sdc` | one per mode, standing alone, with the reference registers of the port budgets written out |
+| scan | `scan/madura_ldec_scan.def`, `scan/madura_ldec_scan.txt` | the eight chains with ports, order, lengths, lockup latches, each segment's clock, and the test_mode and scan_en values |
+
+`make views-check` reads the LEF and Liberty back into the layout and
+timing tools, compares the Liberty's port timing with the block's flat
+timing at both corners, and reads each SDC alone. The integration notes
+(doc/) give everything else the chip needs, and their figure tables are
+written by `make views-figures FIGURES_RUN=NAME` from the same build.
+
