@@ -130,8 +130,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the code check, the case and model tests, `signoff run --only
-lock,design,bench`, synthesis and the flow through global placement
+It runs in about 20 minutes on 8 threads: the code check, the case and
+model tests, `signoff run --only lock,design,bench,coverage,mutants`,
+synthesis and the flow through global placement
 (failing on unconstrained endpoints, constraints that match nothing,
 illegal macros and unconnected supplies), the equivalence proof of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF,
