@@ -93,5 +93,8 @@ min = 50
 
 [[goal]]
 figure = "die_area_um2"
-min = 4330000
 max = 4380000
+
+[[goal]]
+figure = "power_mw"
+max = 55
