@@ -37,6 +37,7 @@
     "rtl/madura_sbuf_load.sv",
     "rtl/madura_sbuf_queue.sv",
     "rtl/madura_sbuf_rmw.sv",
+    "rtl/madura_scan_clock_gate.sv",
     "rtl/madura_sram_1p_512x64.sv",
     "rtl/madura_sram_1p_64x64.sv",
     "rtl/madura_sram_2p_256x32.sv",

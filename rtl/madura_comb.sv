@@ -2,6 +2,7 @@
 module madura_comb (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic [9:0]   wr_ptr_gray,
     input  logic         rx_reset_flag_dec,
     output logic         rxbuf_rd_en,

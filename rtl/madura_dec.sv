@@ -4,6 +4,7 @@ module madura_dec #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [3:0]  cfg_max_iter,
     input  logic        cfg_et_enable,

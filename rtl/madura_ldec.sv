@@ -171,6 +171,7 @@ module madura_ldec (
     madura_rx u_rx (
         .clk          (rx_clk_root),
         .rst_n        (rx_rst_n_sync),
+        .scan_en      (scan_en),
         .reset_pin    (rx_rst_n),
         .rx_sample    (rx_sample),
         .rx_sof       (rx_sof),
@@ -186,6 +187,7 @@ module madura_ldec (
     madura_rx_handshake u_rx_handshake (
         .clk            (rx_clk_root),
         .rst_n          (rx_rst_n_sync),
+        .scan_en        (scan_en),
         .apply_req      (apply_req),
         .apply_fade_min (apply_fade_min),
         .apply_ack      (apply_ack_rx),
@@ -213,6 +215,7 @@ module madura_ldec (
     madura_comb u_comb (
         .clk               (dec_clk_root),
         .rst_n             (dec_rst_n_sync),
+        .scan_en           (scan_en),
         .wr_ptr_gray       (wr_ptr_gray),
         .rx_reset_flag_dec (rx_reset_flag_dec),
         .rxbuf_rd_en       (rxbuf_rd_en),
@@ -233,6 +236,7 @@ module madura_ldec (
     madura_sbuf u_sbuf (
         .clk              (dec_clk_root),
         .rst_n            (dec_rst_n_sync),
+        .scan_en          (scan_en),
         .cfg_copy_limit   (cfg_copy_limit),
         .cfg_age_limit    (cfg_age_limit),
         .header_valid     (header_valid),
@@ -281,6 +285,7 @@ module madura_ldec (
     ) u_dec (
         .clk              (dec_clk_root),
         .rst_n            (dec_rst_n_sync),
+        .scan_en          (scan_en),
         .cfg_max_iter     (cfg_max_iter),
         .cfg_et_enable    (cfg_et_enable),
         .load_ready       (load_ready),
@@ -314,6 +319,7 @@ module madura_ldec (
     madura_out u_out (
         .clk            (dec_clk_root),
         .rst_n          (dec_rst_n_sync),
+        .scan_en        (scan_en),
         .result_valid   (result_valid),
         .result_ok      (result_ok),
         .result_iters   (result_iters),
@@ -350,6 +356,7 @@ module madura_ldec (
     madura_stats u_stats (
         .clk               (dec_clk_root),
         .rst_n             (dec_rst_n_sync),
+        .scan_en           (scan_en),
         .ev_decoded        (ev_decoded),
         .ev_held           (ev_held),
         .ev_released       (ev_released),
@@ -387,6 +394,7 @@ module madura_ldec (
     madura_regs u_regs (
         .clk               (hclk_root),
         .rst_n             (hresetn_sync),
+        .scan_en           (scan_en),
         .ahb_hsel          (ahb_hsel),
         .ahb_haddr         (ahb_haddr),
         .ahb_htrans        (ahb_htrans),

@@ -4,6 +4,7 @@ module madura_out (
     /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,            // also disables the assertion below
     /* verilator lint_on SYNCASYNCNET */
+    input  logic        scan_en,
 
     input  logic        result_valid,
     input  logic        result_ok,

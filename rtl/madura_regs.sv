@@ -2,6 +2,7 @@
 module madura_regs (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         ahb_hsel,
     input  logic [11:0]  ahb_haddr,

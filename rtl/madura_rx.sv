@@ -2,6 +2,7 @@
 module madura_rx (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         reset_pin,      // rx_rst_n before its synchronizer
     input  logic [2:0]   rx_sample,
     input  logic         rx_sof,

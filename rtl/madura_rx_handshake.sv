@@ -2,6 +2,7 @@
 module madura_rx_handshake (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         apply_req,
     input  logic [3:0]   apply_fade_min,   // held while apply_req is high
     output logic         apply_ack,

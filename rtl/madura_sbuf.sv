@@ -2,6 +2,7 @@
 module madura_sbuf (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic [3:0]   cfg_copy_limit,
     input  logic [7:0]   cfg_age_limit,
     input  logic         header_valid,

@@ -2,6 +2,7 @@
 module madura_stats (
     input  logic           clk,
     input  logic           rst_n,
+    input  logic           scan_en,
 
     input  logic           ev_decoded,
     input  logic           ev_held,
