@@ -53,7 +53,7 @@ read_rtl -top $top {*}[lmap assignment $parameters { list -parameter $assignment
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # The clock gates and clock muxes that the wrappers place stay as drawn.
-set placed_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_lgcp_* || ref_name =~ sg13g2_mux2_*"]
+set placed_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_lgcp_* || ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_mux2_*"]
 puts "keeping [llength $placed_cells] placed clock cells"
 set_dont_touch $placed_cells
 
