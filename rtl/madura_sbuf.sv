@@ -60,6 +60,7 @@ module madura_sbuf (
     madura_sbuf_control u_control (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .cfg_copy_limit  (cfg_copy_limit),
         .cfg_age_limit   (cfg_age_limit),
         .header_valid    (header_valid),
