@@ -109,6 +109,7 @@ module madura_sbuf (
     madura_sbuf_queue u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .push      (queue_push),
         .push_desc (queue_push_desc),
         .pop       (queue_pop),
@@ -130,6 +131,7 @@ module madura_sbuf (
     madura_sbuf_rmw u_rmw (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .request         (rmw_request),
         .request_bank    (rmw_request_bank),
         .request_addr    (rmw_request_addr),
@@ -153,6 +155,7 @@ module madura_sbuf (
     madura_sbuf_load u_load (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .load_ready       (load_ready),
         .queue_head       (queue_head),
         .queue_count      (queue_size),
@@ -185,6 +188,7 @@ module madura_sbuf (
     madura_sbuf_arbiter u_arbiter (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .load_req   (load_bank_req),
         .load_bank  (load_bank_sel),
         .load_addr  (load_bank_addr),

@@ -2,6 +2,7 @@
 module madura_sbuf_arbiter (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             load_req,
     input  logic             load_bank,
     input  logic [8:0]       load_addr,
@@ -37,18 +38,48 @@ module madura_sbuf_arbiter (
     // it through the cycle in which the macro takes the command.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_en   <= '0;
-            bank_we   <= '0;
-            bank_addr <= '0;
+            bank_en <= '0;
+            bank_we <= '0;
         end else begin
             for (int b = 0; b < 2; b++) begin
                 bank_en[b] <= load_hit[b] || rmw_hit[b];
                 bank_we[b] <= rmw_hit[b] && rmw_write;
-                if (load_hit[b]) begin
-                    bank_addr[b] <= load_addr;
-                end else if (rmw_hit[b]) begin
-                    bank_addr[b] <= rmw_addr;
-                end
+            end
+        end
+    end
+
+    // Bank addresses
+    logic [1:0]      bank_addr_load;
+    logic [1:0][8:0] bank_addr_next;
+    logic [1:0]      bank_addr_clk;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            bank_addr_load[b] = 1'b0;
+            bank_addr_next[b] = rmw_addr;
+            if (load_hit[b]) begin
+                bank_addr_load[b] = 1'b1;
+                bank_addr_next[b] = load_addr;
+            end else if (rmw_hit[b]) begin
+                bank_addr_load[b] = 1'b1;
+                bank_addr_next[b] = rmw_addr;
+            end
+        end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank_addr
+        madura_scan_clock_gate u_gate (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (bank_addr_load[b]),
+            .gclk    (bank_addr_clk[b])
+        );
+
+        always_ff @(posedge bank_addr_clk[b] or negedge rst_n) begin
+            if (!rst_n) begin
+                bank_addr[b] <= '0;
+            end else begin
+                bank_addr[b] <= bank_addr_next[b];
             end
         end
     end

@@ -2,6 +2,7 @@
 module madura_sbuf_load (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
     input  logic                  load_ready,
     input  logic [5:0]            queue_head,
     input  logic [5:0]            queue_count,
@@ -61,15 +62,10 @@ module madura_sbuf_load (
 
     assign queue_pop = (state == IDLE) && load_ready && (queue_count != 6'd0);
 
-    // DESCRIPTOR FETCH AND COLUMN COUNT
+    // SEQUENCE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state            <= IDLE;
-            column           <= '0;
-            pages            <= '0;
-            load_desc        <= '0;
-            load_tag         <= '0;
-            load_copies      <= '0;
             perf_load_start  <= 1'b0;
             perf_load_queued <= 1'b0;
         end else begin
@@ -78,19 +74,13 @@ module madura_sbuf_load (
             case (state)
                 IDLE: begin
                     if (queue_pop) begin
-                        load_desc <= queue_head;
-                        state     <= FETCH;
+                        state <= FETCH;
                     end
                 end
                 FETCH: begin
-                    load_tag    <= head_tag;
-                    load_copies <= head_copies;
-                    pages       <= head_pages;
-                    column      <= '0;
-                    state       <= STREAM;
+                    state <= STREAM;
                 end
                 STREAM: begin
-                    column <= column + 6'd1;
                     if (column == 6'd47) begin
                         state <= IDLE;
                     end
@@ -99,6 +89,86 @@ module madura_sbuf_load (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // QUEUE HEAD
+    logic load_desc_clk;
+
+    madura_scan_clock_gate u_gate_load_desc (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (queue_pop),
+        .gclk    (load_desc_clk)
+    );
+
+    always_ff @(posedge load_desc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_desc <= '0;
+        end else begin
+            load_desc <= queue_head;
+        end
+    end
+
+    // DESCRIPTOR FETCH
+    logic fetch_load;
+    logic fetch_clk;
+
+    assign fetch_load = (state == FETCH);
+
+    madura_scan_clock_gate u_gate_fetch (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (fetch_load),
+        .gclk    (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_tag    <= '0;
+            load_copies <= '0;
+            pages       <= '0;
+        end else begin
+            load_tag    <= head_tag;
+            load_copies <= head_copies;
+            pages       <= head_pages;
+        end
+    end
+
+    // COLUMN COUNT
+    logic       column_load;
+    logic [5:0] column_next;
+    logic       column_clk;
+
+    always_comb begin
+        column_load = 1'b0;
+        column_next = column + 6'd1;
+        case (state)
+            FETCH: begin
+                column_load = 1'b1;
+                column_next = '0;
+            end
+            STREAM: begin
+                column_load = 1'b1;
+                column_next = column + 6'd1;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    madura_scan_clock_gate u_gate_column (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (column_load),
+        .gclk    (column_clk)
+    );
+
+    always_ff @(posedge column_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column <= '0;
+        end else begin
+            column <= column_next;
         end
     end
 
@@ -119,17 +189,31 @@ module madura_sbuf_load (
             pending_column <= '0;
             load_valid     <= 1'b0;
             load_first     <= 1'b0;
-            load_col       <= '0;
-            load_data      <= '0;
         end else begin
             pending        <= {pending[1:0], bank_req};
             pending_column <= {pending_column[1:0], column};
             load_valid     <= pending[2];
             load_first     <= pending[2] && (pending_column[2] == 6'd0);
-            if (pending[2]) begin
-                load_col  <= pending_column[2];
-                load_data <= bank_rdata[pending_column[2][0]];
-            end
+        end
+    end
+
+    // Output word
+    logic output_clk;
+
+    madura_scan_clock_gate u_gate_output (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (pending[2]),
+        .gclk    (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_col  <= '0;
+            load_data <= '0;
+        end else begin
+            load_col  <= pending_column[2];
+            load_data <= bank_rdata[pending_column[2][0]];
         end
     end
 

@@ -2,6 +2,7 @@
 module madura_sbuf_rmw (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             request,
     input  logic             request_bank,
     input  logic [8:0]       request_addr,
@@ -50,18 +51,12 @@ module madura_sbuf_rmw (
     // SEQUENCE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state     <= IDLE;
-            bank_sel  <= 1'b0;
-            bank_addr <= '0;
-            data      <= '0;
+            state <= IDLE;
         end else begin
             case (state)
                 IDLE: begin
                     if (request) begin
-                        bank_sel  <= request_bank;
-                        bank_addr <= request_addr;
-                        data      <= stage_data;
-                        state     <= request_combine ? READ : WRITE;
+                        state <= request_combine ? READ : WRITE;
                     end
                 end
                 READ: begin
@@ -76,7 +71,6 @@ module madura_sbuf_rmw (
                     state <= COMBINE;
                 end
                 COMBINE: begin
-                    data  <= combined;
                     state <= WRITE;
                 end
                 WRITE: begin
@@ -88,6 +82,68 @@ module madura_sbuf_rmw (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // REQUEST ADDRESS
+    logic address_load;
+    logic address_clk;
+
+    assign address_load = (state == IDLE) && request;
+
+    madura_scan_clock_gate u_gate_address (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (address_load),
+        .gclk    (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_sel  <= 1'b0;
+            bank_addr <= '0;
+        end else begin
+            bank_sel  <= request_bank;
+            bank_addr <= request_addr;
+        end
+    end
+
+    // DATA
+    logic        data_load;
+    logic [63:0] data_next;
+    logic        data_clk;
+
+    always_comb begin
+        data_load = 1'b0;
+        data_next = stage_data;
+        case (state)
+            IDLE: begin
+                if (request) begin
+                    data_load = 1'b1;
+                    data_next = stage_data;
+                end
+            end
+            COMBINE: begin
+                data_load = 1'b1;
+                data_next = combined;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    madura_scan_clock_gate u_gate_data (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (data_load),
+        .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data <= '0;
+        end else begin
+            data <= data_next;
         end
     end
 
