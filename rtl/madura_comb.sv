@@ -30,6 +30,7 @@ module madura_comb (
     madura_comb_reader u_reader (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .wr_ptr_gray       (wr_ptr_gray),
         .rx_reset_flag_dec (rx_reset_flag_dec),
         .rxbuf_rd_en       (rxbuf_rd_en),
@@ -76,34 +77,102 @@ module madura_comb (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state    <= HUNT;
-            codeword <= '0;
-            lane     <= '0;
-            window   <= '0;
+            state <= HUNT;
         end else if (lost) begin
             state <= HUNT;
         end else if (take) begin
             if (sample_sof) begin
                 state <= HEADER;
             end else if (header_end) begin
-                state    <= header_crc_ok ? BODY : HUNT;
-                codeword <= '0;
-                lane     <= '0;
-                window   <= '0;
+                state <= header_crc_ok ? BODY : HUNT;
+            end else if (fill_take && window_end && (window == 6'd47)) begin
+                state <= HUNT;
+            end
+        end
+    end
+
+    // POSITION IN THE BLOCK
+    logic       codeword_load;
+    logic [3:0] codeword_next;
+    logic       codeword_clk;
+    logic       lane_load;
+    logic [3:0] lane_next;
+    logic       lane_clk;
+    logic       window_load;
+    logic [5:0] window_next;
+    logic       window_clk;
+
+    // header_end and fill_take already imply take without rx_sof.
+    always_comb begin
+        codeword_load = 1'b0;
+        codeword_next = '0;
+        lane_load     = 1'b0;
+        lane_next     = '0;
+        window_load   = 1'b0;
+        window_next   = '0;
+        if (!lost) begin
+            if (header_end) begin
+                codeword_load = 1'b1;
+                lane_load     = 1'b1;
+                window_load   = 1'b1;
             end else if (fill_take) begin
+                codeword_load = 1'b1;
                 if (codeword != header_depth) begin
-                    codeword <= codeword + 4'd1;
+                    codeword_next = codeword + 4'd1;
                 end else begin
-                    codeword <= '0;
-                    lane     <= lane + 4'd1;
+                    lane_load = 1'b1;
+                    lane_next = lane + 4'd1;
                     if (lane == 4'd15) begin
-                        window <= window + 6'd1;
-                        if (window == 6'd47) begin
-                            state <= HUNT;
-                        end
+                        window_load = 1'b1;
+                        window_next = window + 6'd1;
                     end
                 end
             end
+        end
+    end
+
+    madura_scan_clock_gate u_gate_codeword (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (codeword_load),
+        .gclk    (codeword_clk)
+    );
+
+    madura_scan_clock_gate u_gate_lane (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (lane_load),
+        .gclk    (lane_clk)
+    );
+
+    madura_scan_clock_gate u_gate_window (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (window_load),
+        .gclk    (window_clk)
+    );
+
+    always_ff @(posedge codeword_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            codeword <= '0;
+        end else begin
+            codeword <= codeword_next;
+        end
+    end
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane <= '0;
+        end else begin
+            lane <= lane_next;
+        end
+    end
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window <= '0;
+        end else begin
+            window <= window_next;
         end
     end
 
@@ -111,7 +180,6 @@ module madura_comb (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             header_valid  <= 1'b0;
-            header_depth  <= '0;
             block_abandon <= 1'b0;
             ev_crc_error  <= 1'b0;
             ev_abandoned  <= 1'b0;
@@ -120,9 +188,29 @@ module madura_comb (
             block_abandon <= abandon_body;
             ev_crc_error  <= header_end && !header_crc_ok;
             ev_abandoned  <= abandon;
-            if (header_end && header_crc_ok) begin
-                header_depth <= parsed_depth;
-            end
+        end
+    end
+
+    // HEADER DEPTH
+    logic       header_depth_load;
+    logic [3:0] header_depth_next;
+    logic       header_depth_clk;
+
+    assign header_depth_load = header_end && header_crc_ok;
+    assign header_depth_next = parsed_depth;
+
+    madura_scan_clock_gate u_gate_header_depth (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (header_depth_load),
+        .gclk    (header_depth_clk)
+    );
+
+    always_ff @(posedge header_depth_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_depth <= '0;
+        end else begin
+            header_depth <= header_depth_next;
         end
     end
 
@@ -130,6 +218,7 @@ module madura_comb (
     madura_comb_header u_header (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .take        (header_take),
         .start       (sample_sof),
         .llr         (sample_llr),
@@ -144,6 +233,7 @@ module madura_comb (
     madura_comb_stage u_stage (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .depth_field     (header_depth),
         .clear           (abandon_body),
         .fill_take       (fill_take),

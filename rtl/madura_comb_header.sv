@@ -2,6 +2,7 @@
 module madura_comb_header (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         take,          // header sample accepted
     input  logic         start,         // with take: the sample carries rx_sof
     input  logic [3:0]   llr,
@@ -16,28 +17,49 @@ module madura_comb_header (
     localparam int FIELD_BITS  = 144;
     localparam logic [7:0] POLYNOMIAL = 8'h07;
 
+    // SAMPLE CLOCK
+    // Shared by the position and the partial sums.
+    logic sample_load;
+    logic sample_clk;
+
+    assign sample_load = take;
+
+    madura_scan_clock_gate u_gate_sample (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (sample_load),
+        .gclk    (sample_clk)
+    );
+
     // POSITION
     logic [7:0] bit_count;
     logic [1:0] copy;
     logic [7:0] bit_now;
     logic [1:0] copy_now;
+    logic [7:0] bit_count_next;
+    logic [1:0] copy_next;
 
     assign bit_now  = start ? 8'd0 : bit_count;
     assign copy_now = start ? 2'd0 : copy;
     assign last     = (copy == 2'd3) && (bit_count == 8'(HEADER_BITS - 1));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        if (bit_now == 8'(HEADER_BITS - 1)) begin
+            bit_count_next = '0;
+            copy_next      = copy_now + 2'd1;
+        end else begin
+            bit_count_next = bit_now + 8'd1;
+            copy_next      = copy_now;
+        end
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             bit_count <= '0;
             copy      <= '0;
-        end else if (take) begin
-            if (bit_now == 8'(HEADER_BITS - 1)) begin
-                bit_count <= '0;
-                copy      <= copy_now + 2'd1;
-            end else begin
-                bit_count <= bit_now + 8'd1;
-                copy      <= copy_now;
-            end
+        end else begin
+            bit_count <= bit_count_next;
+            copy      <= copy_next;
         end
     end
 
@@ -47,6 +69,7 @@ module madura_comb_header (
     // sum whatever the fourth copy adds, so every header bit is decided
     // exactly.
     logic [HEADER_BITS-1:0][4:0] partial;
+    logic [HEADER_BITS-1:0][4:0] partial_next;
     logic [5:0]                  sum;
     logic [4:0]                  saturated;
     logic                        header_bit;
@@ -64,11 +87,13 @@ module madura_comb_header (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign partial_next = {partial[HEADER_BITS-2:0], saturated};
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial <= '0;
-        end else if (take) begin
-            partial <= {partial[HEADER_BITS-2:0], saturated};
+        end else begin
+            partial <= partial_next;
         end
     end
 
@@ -88,18 +113,74 @@ module madura_comb_header (
     assign crc_next   = {crc_base[6:0], 1'b0} ^ (feedback ? POLYNOMIAL : 8'd0);
     assign crc_ok     = (crc_next == 8'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            crc         <= '0;
-            depth_field <= '0;
-            fields      <= '0;
-        end else if (final_copy) begin
-            crc <= crc_next;
+    // FIELD CLOCKS
+    logic                  crc_load;
+    logic                  crc_clk;
+    logic                  depth_field_load;
+    logic [3:0]            depth_field_next;
+    logic                  depth_field_clk;
+    logic                  fields_load;
+    logic [FIELD_BITS-1:0] fields_next;
+    logic                  fields_clk;
+
+    always_comb begin
+        crc_load         = final_copy;
+        depth_field_load = 1'b0;
+        fields_load      = 1'b0;
+        if (final_copy) begin
             if (bit_now < 8'd4) begin
-                depth_field <= {depth_field[2:0], header_bit};
+                depth_field_load = 1'b1;
             end else if (bit_now < 8'(4 + FIELD_BITS)) begin
-                fields <= {fields[FIELD_BITS-2:0], header_bit};
+                fields_load = 1'b1;
             end
+        end
+    end
+
+    assign depth_field_next = {depth_field[2:0], header_bit};
+    assign fields_next      = {fields[FIELD_BITS-2:0], header_bit};
+
+    madura_scan_clock_gate u_gate_crc (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (crc_load),
+        .gclk    (crc_clk)
+    );
+
+    madura_scan_clock_gate u_gate_depth_field (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (depth_field_load),
+        .gclk    (depth_field_clk)
+    );
+
+    madura_scan_clock_gate u_gate_fields (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (fields_load),
+        .gclk    (fields_clk)
+    );
+
+    always_ff @(posedge crc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            crc <= '0;
+        end else begin
+            crc <= crc_next;
+        end
+    end
+
+    always_ff @(posedge depth_field_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            depth_field <= '0;
+        end else begin
+            depth_field <= depth_field_next;
+        end
+    end
+
+    always_ff @(posedge fields_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fields <= '0;
+        end else begin
+            fields <= fields_next;
         end
     end
 

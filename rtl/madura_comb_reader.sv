@@ -2,6 +2,7 @@
 module madura_comb_reader (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [9:0]  wr_ptr_gray,
     input  logic        rx_reset_flag_dec,
     output logic        rxbuf_rd_en,
@@ -86,23 +87,66 @@ module madura_comb_reader (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_ptr        <= '0;
-            rxbuf_rd_en   <= 1'b0;
-            rxbuf_rd_addr <= '0;
-            read_return   <= 1'b0;
+            rxbuf_rd_en <= 1'b0;
+            read_return <= 1'b0;
         end else begin
             rxbuf_rd_en <= issue;
             read_return <= rxbuf_rd_en && !lost;
-            if (issue) begin
-                rxbuf_rd_addr <= rd_ptr[8:0];
-            end
-            if (reset_flag) begin
-                rd_ptr <= wr_binary;
-            end else if (overrun) begin
-                rd_ptr <= wr_binary - RESTART_GAP;
-            end else if (issue) begin
-                rd_ptr <= rd_ptr + 10'd1;
-            end
+        end
+    end
+
+    // READ ADDRESS AND POINTER
+    logic       rxbuf_rd_addr_load;
+    logic [8:0] rxbuf_rd_addr_next;
+    logic       rxbuf_rd_addr_clk;
+    logic       rd_ptr_load;
+    logic [9:0] rd_ptr_next;
+    logic       rd_ptr_clk;
+
+    assign rxbuf_rd_addr_load = issue;
+    assign rxbuf_rd_addr_next = rd_ptr[8:0];
+
+    always_comb begin
+        rd_ptr_load = 1'b0;
+        rd_ptr_next = rd_ptr + 10'd1;
+        if (reset_flag) begin
+            rd_ptr_load = 1'b1;
+            rd_ptr_next = wr_binary;
+        end else if (overrun) begin
+            rd_ptr_load = 1'b1;
+            rd_ptr_next = wr_binary - RESTART_GAP;
+        end else if (issue) begin
+            rd_ptr_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_rxbuf_rd_addr (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (rxbuf_rd_addr_load),
+        .gclk    (rxbuf_rd_addr_clk)
+    );
+
+    madura_scan_clock_gate u_gate_rd_ptr (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (rd_ptr_load),
+        .gclk    (rd_ptr_clk)
+    );
+
+    always_ff @(posedge rxbuf_rd_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rxbuf_rd_addr <= '0;
+        end else begin
+            rxbuf_rd_addr <= rxbuf_rd_addr_next;
+        end
+    end
+
+    always_ff @(posedge rd_ptr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_ptr <= '0;
+        end else begin
+            rd_ptr <= rd_ptr_next;
         end
     end
 
@@ -134,7 +178,6 @@ module madura_comb_reader (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pin_valid  <= 1'b0;
-            word       <= '0;
             word_valid <= 1'b0;
             index      <= '0;
         end else if (lost) begin
@@ -148,7 +191,6 @@ module madura_comb_reader (
                 pin_valid <= 1'b0;
             end
             if (load_word) begin
-                word       <= pin_word;
                 word_valid <= 1'b1;
                 index      <= '0;
             end else if (word_done) begin
@@ -160,20 +202,65 @@ module madura_comb_reader (
         end
     end
 
+    // WORD REGISTER
+    logic        word_load;
+    logic [31:0] word_next;
+    logic        word_clk;
+
+    assign word_load = !lost && load_word;
+    assign word_next = pin_word;
+
+    madura_scan_clock_gate u_gate_word (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (word_load),
+        .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word <= '0;
+        end else begin
+            word <= word_next;
+        end
+    end
+
     // SAMPLE REGISTER
+    logic       sample_load;
+    logic [3:0] sample_llr_next;
+    logic       sample_sof_next;
+    logic       sample_clk;
+
+    assign sample_load     = !lost && advance;
+    assign sample_llr_next = word[{index, 2'b00} +: 4];
+    assign sample_sof_next = word[31] && (word[30:28] == index);
+
+    madura_scan_clock_gate u_gate_sample (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (sample_load),
+        .gclk    (sample_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 1'b0;
-            sample_llr <= '0;
-            sample_sof <= 1'b0;
         end else if (lost) begin
             held_valid <= 1'b0;
         end else if (advance) begin
             held_valid <= 1'b1;
-            sample_llr <= word[{index, 2'b00} +: 4];
-            sample_sof <= word[31] && (word[30:28] == index);
         end else if (sample_take) begin
             held_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_llr <= '0;
+            sample_sof <= 1'b0;
+        end else begin
+            sample_llr <= sample_llr_next;
+            sample_sof <= sample_sof_next;
         end
     end
 

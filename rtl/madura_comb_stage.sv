@@ -2,6 +2,7 @@
 module madura_comb_stage (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [3:0]  depth_field,
     input  logic        clear,
     input  logic        fill_take,
@@ -40,36 +41,93 @@ module madura_comb_stage (
             full         <= '0;
             fill_buffer  <= 1'b0;
             flush_buffer <= 1'b0;
-            shift_count  <= '0;
-            pop_count    <= '0;
         end else if (clear) begin
             full         <= '0;
             fill_buffer  <= 1'b0;
             flush_buffer <= 1'b0;
-            shift_count  <= '0;
-            pop_count    <= '0;
         end else begin
             if (fill_take && fill_window_end) begin
                 full[fill_buffer] <= 1'b1;
                 fill_buffer       <= !fill_buffer;
             end
-            if (aligning) begin
-                shift_count <= shift_count + 4'd1;
-            end
             if (flush_done) begin
                 full[flush_buffer] <= 1'b0;
                 flush_buffer       <= !flush_buffer;
-                shift_count        <= '0;
-                pop_count          <= '0;
-            end else if (popping) begin
-                pop_count <= pop_count + 4'd1;
             end
         end
     end
 
+    // SHIFT AND POP COUNTERS
+    logic       shift_count_load;
+    logic [3:0] shift_count_next;
+    logic       shift_count_clk;
+    logic       pop_count_load;
+    logic [3:0] pop_count_next;
+    logic       pop_count_clk;
+
+    always_comb begin
+        shift_count_load = 1'b0;
+        shift_count_next = '0;
+        if (clear) begin
+            shift_count_load = 1'b1;
+        end else begin
+            if (aligning) begin
+                shift_count_load = 1'b1;
+                shift_count_next = shift_count + 4'd1;
+            end
+            if (flush_done) begin
+                shift_count_load = 1'b1;
+                shift_count_next = '0;
+            end
+        end
+    end
+
+    always_comb begin
+        pop_count_load = 1'b0;
+        pop_count_next = '0;
+        if (clear) begin
+            pop_count_load = 1'b1;
+        end else if (flush_done) begin
+            pop_count_load = 1'b1;
+        end else if (popping) begin
+            pop_count_load = 1'b1;
+            pop_count_next = pop_count + 4'd1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_shift_count (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (shift_count_load),
+        .gclk    (shift_count_clk)
+    );
+
+    madura_scan_clock_gate u_gate_pop_count (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (pop_count_load),
+        .gclk    (pop_count_clk)
+    );
+
+    always_ff @(posedge shift_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_count <= '0;
+        end else begin
+            shift_count <= shift_count_next;
+        end
+    end
+
+    always_ff @(posedge pop_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_count <= '0;
+        end else begin
+            pop_count <= pop_count_next;
+        end
+    end
+
     // LANE CHAINS
-    logic [1:0][15:0][15:0][3:0] chain;
-    logic [1:0]                  flush_shift;
+    logic [15:0][3:0] chain [2][16];
+    logic [1:0]       flush_shift;
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
@@ -77,16 +135,32 @@ module madura_comb_stage (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            chain <= '0;
-        end else begin
-            for (int b = 0; b < 2; b++) begin
-                for (int lane = 0; lane < 16; lane++) begin
-                    if (flush_shift[b] || (fill_take && (fill_buffer == b[0]) && (fill_lane == lane[3:0]))) begin
-                        chain[b][lane] <= {chain[b][lane][14:0], fill_llr};
-                    end
-                end
+    // Chain k holds lane k % 16 of buffer k / 16.
+    for (genvar k = 0; k < 32; k++) begin : g_chain
+        localparam int BUFFER = k / 16;
+        localparam int LANE   = k % 16;
+
+        logic             chain_load;
+        logic [15:0][3:0] chain_next;
+        logic             chain_clk;
+
+        always_comb begin
+            chain_load = flush_shift[BUFFER] || (fill_take && (fill_buffer == 1'(BUFFER)) && (fill_lane == 4'(LANE)));
+            chain_next = {chain[BUFFER][LANE][14:0], fill_llr};
+        end
+
+        madura_scan_clock_gate u_gate (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (chain_load),
+            .gclk    (chain_clk)
+        );
+
+        always_ff @(posedge chain_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                chain[BUFFER][LANE] <= '0;
+            end else begin
+                chain[BUFFER][LANE] <= chain_next;
             end
         end
     end
