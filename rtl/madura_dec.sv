@@ -342,6 +342,7 @@ module madura_dec #(
     ) u_qfifo (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .write_enable   (q_valid),
         .write_half     (q_half),
         .write_position (q_position),
@@ -358,6 +359,7 @@ module madura_dec #(
     ) u_check (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .start          (start),
         .finish         (finish),
         .prefetch       (r_prefetch),

@@ -5,6 +5,7 @@ module madura_dec_check #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
 
     input  logic                start,
     input  logic                finish,
@@ -35,10 +36,14 @@ module madura_dec_check #(
     localparam int WORDS = LANES / 2;   // record words of one half-layer
 
     logic [3:0]  write_layer;
+    logic        write_layer_load;
+    logic [3:0]  write_layer_next;
+    logic        write_layer_clk;
     logic        f_final_half;
     logic        write_active;
     logic [2:0]  write_word;
     logic [3:0]  write_layer_held;
+    logic        write_layer_held_clk;
     logic [2:0]  write_word_in_layer;
     logic [5:0]  write_address;
     logic [63:0] write_word_data;
@@ -48,6 +53,8 @@ module madura_dec_check #(
     logic        fetch_active;
     logic [2:0]  fetch_word;
     logic [3:0]  fetch_layer;
+    logic        fetch_layer_load;
+    logic        fetch_layer_clk;
     logic        reading;
     logic [3:0]  read_layer;
     logic [2:0]  read_word;
@@ -66,7 +73,6 @@ module madura_dec_check #(
     logic        data_macro;
     logic [59:0] chk0_data;             // both lanes of a word without their zero bits
     logic [59:0] chk1_data;
-    logic [29:0] record_lanes [16];
 
     function automatic logic [6:0] minimum_of(input logic [6:0] offset, input logic [1:0] low);
         return (offset == 7'd0) ? {5'd0, low} : offset + 7'd2;
@@ -81,25 +87,55 @@ module madura_dec_check #(
     // WRITE-BACK AFTER F
     assign f_final_half = (32'(f_half) == HALVES - 1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        write_layer_load = 1'b0;
+        write_layer_next = (write_layer == 4'd11) ? 4'd0 : write_layer + 4'd1;
+        if (start) begin
+            write_layer_load = 1'b1;
+            write_layer_next = 4'd0;
+        end else if (f_valid && f_final_half) begin
+            write_layer_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_write_layer (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (write_layer_load),
+        .gclk    (write_layer_clk)
+    );
+
+    always_ff @(posedge write_layer_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_layer <= 4'd0;
-        end else if (start) begin
-            write_layer <= 4'd0;
-        end else if (f_valid && f_final_half) begin
-            write_layer <= (write_layer == 4'd11) ? 4'd0 : write_layer + 4'd1;
+        end else begin
+            write_layer <= write_layer_next;
+        end
+    end
+
+    // The half tag shares this gate.
+    madura_scan_clock_gate u_gate_write_layer_held (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (f_valid),
+        .gclk    (write_layer_held_clk)
+    );
+
+    always_ff @(posedge write_layer_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_layer_held <= 4'd0;
+        end else begin
+            write_layer_held <= write_layer;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_active     <= 1'b0;
-            write_word       <= 3'd0;
-            write_layer_held <= 4'd0;
+            write_active <= 1'b0;
+            write_word   <= 3'd0;
         end else if (f_valid) begin
-            write_active     <= 1'b1;
-            write_word       <= 3'd0;
-            write_layer_held <= write_layer;
+            write_active <= 1'b1;
+            write_word   <= 3'd0;
         end else if (write_active) begin
             write_word <= write_word + 3'd1;
             if (32'(write_word) == WORDS - 1) begin
@@ -111,10 +147,10 @@ module madura_dec_check #(
     if (HALVES == 2) begin : g_half_words
         logic write_half;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge write_layer_held_clk or negedge rst_n) begin
             if (!rst_n) begin
                 write_half <= 1'b0;
-            end else if (f_valid) begin
+            end else begin
                 write_half <= f_half;
             end
         end
@@ -140,17 +176,32 @@ module madura_dec_check #(
     // There is one record register. The next layer's first word lands one cycle after the last S
     // stage of the current layer and its last word one cycle before the next layer's first S stage,
     // so a shorter layer loop needs a second register.
+    assign fetch_layer_load = prefetch & ~finish;
+
+    madura_scan_clock_gate u_gate_fetch_layer (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (fetch_layer_load),
+        .gclk    (fetch_layer_clk)
+    );
+
+    always_ff @(posedge fetch_layer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_layer <= 4'd0;
+        end else begin
+            fetch_layer <= prefetch_layer;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_active <= 1'b0;
             fetch_word   <= 3'd0;
-            fetch_layer  <= 4'd0;
         end else if (finish) begin
             fetch_active <= 1'b0;
         end else if (prefetch) begin
             fetch_active <= 1'b1;
             fetch_word   <= 3'd1;
-            fetch_layer  <= prefetch_layer;
         end else if (fetch_active) begin
             fetch_word <= fetch_word + 3'd1;
             if (fetch_word == 3'd7) begin
@@ -218,16 +269,30 @@ module madura_dec_check #(
         end
     end
 
-    for (genvar lane = 0; lane < 16; lane++) begin : g_record
-        always_ff @(posedge clk or negedge rst_n) begin
+    // Each word holds the records of two lanes.
+    for (genvar word = 0; word < 8; word++) begin : g_record
+        logic        record_load;
+        logic        record_clk;
+        logic [59:0] record_word;
+
+        assign record_load = data_valid && (32'(data_word) == word);
+
+        madura_scan_clock_gate u_gate (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (record_load),
+            .gclk    (record_clk)
+        );
+
+        always_ff @(posedge record_clk or negedge rst_n) begin
             if (!rst_n) begin
-                record_lanes[lane] <= 30'd0;
-            end else if (data_valid && (32'(data_word) == lane / 2)) begin
-                record_lanes[lane] <= data_macro ? chk1_data[30*(lane%2) +: 30] : chk0_data[30*(lane%2) +: 30];
+                record_word <= 60'd0;
+            end else begin
+                record_word <= data_macro ? chk1_data : chk0_data;
             end
         end
 
-        assign records[30*lane +: 30] = record_lanes[lane];
+        assign records[60*word +: 60] = record_word;
     end
 
     // The schedule keeps the prefetch and the write-back on different macros.

@@ -5,6 +5,7 @@ module madura_dec_qfifo #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             write_enable,
     input  logic             write_half,
@@ -26,13 +27,28 @@ module madura_dec_qfifo #(
 
     for (genvar half = 0; half < HALVES; half++) begin : g_half
         for (genvar position = 0; position < POSITIONS; position++) begin : g_entry
-            always_ff @(posedge clk or negedge rst_n) begin
+            logic             entry_load;
+            logic             entry_clk;
+            logic [WIDTH-1:0] entry;
+
+            assign entry_load = write_enable && (32'(write_half) == half) && (32'(write_position) == position);
+
+            madura_scan_clock_gate u_gate (
+                .clk     (clk),
+                .scan_en (scan_en),
+                .enable  (entry_load),
+                .gclk    (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    entries[half][position] <= '0;
-                end else if (write_enable && (32'(write_half) == half) && (32'(write_position) == position)) begin
-                    entries[half][position] <= write_data;
+                    entry <= '0;
+                end else begin
+                    entry <= write_data;
                 end
             end
+
+            assign entries[half][position] = entry;
         end
 
         always_comb begin
