@@ -131,6 +131,7 @@ module madura_dec #(
     madura_dec_control u_control (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .cfg_max_iter   (cfg_max_iter),
         .cfg_et_enable  (cfg_et_enable),
         .load_valid     (load_valid),
@@ -165,6 +166,7 @@ module madura_dec #(
     madura_dec_perf u_perf (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .busy             (busy),
         .start            (start),
         .iteration_start  (r_iteration_start),
@@ -180,6 +182,7 @@ module madura_dec #(
     ) u_sequencer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .start             (start),
         .finish            (finish),
         .max_iteration     (max_iteration),
@@ -315,6 +318,7 @@ module madura_dec #(
         madura_dec_lane u_lane (
             .clk             (clk),
             .rst_n           (rst_n),
+            .scan_en         (scan_en),
             .s_value         (lane_values[8*lane +: 8]),
             .s_record        (lane_records[30*lane +: 30]),
             .s_position      (s_position),
@@ -404,6 +408,7 @@ module madura_dec #(
     ) u_writeback (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .start             (start),
         .slot              (slot),
         .f_valid           (f_valid),
@@ -435,6 +440,7 @@ module madura_dec #(
     ) u_termination (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .q_valid           (q_valid),
         .q_first           (q_first),
         .q_last            (q_last),

@@ -2,6 +2,7 @@
 module madura_dec_control (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
 
     input  logic [3:0] cfg_max_iter,
     input  logic       cfg_et_enable,
@@ -50,6 +51,11 @@ module madura_dec_control (
     logic       decoding_next;
     logic [3:0] iterations_done;
     logic [3:0] iteration_current;
+    logic       iterations_done_load;
+    logic [3:0] iterations_done_next;
+    logic       descriptor_clk;
+    logic       iterations_done_clk;
+    logic       result_clk;
 
     // LOAD
     // A load takes the lowest free slot. Its first word is written with that choice.
@@ -71,7 +77,14 @@ module madura_dec_control (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    madura_scan_clock_gate u_gate_descriptor (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (load_first),
+        .gclk    (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot          <= 1'b0;
             result_desc   <= 6'd0;
@@ -79,7 +92,7 @@ module madura_dec_control (
             result_copies <= 4'd0;
             max_iteration <= 4'd1;
             et_enable     <= 1'b0;
-        end else if (load_first) begin
+        end else begin
             slot          <= free_slot;
             result_desc   <= load_desc;
             result_tag    <= load_tag;
@@ -112,13 +125,29 @@ module madura_dec_control (
     assign iteration_current = iterations_done + 4'd1;
     assign stop              = iteration_end & ((iteration_current == max_iteration) | (et_enable & pass));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        iterations_done_load = 1'b0;
+        iterations_done_next = iteration_current;
+        if (start) begin
+            iterations_done_load = 1'b1;
+            iterations_done_next = 4'd0;
+        end else if (iteration_end) begin
+            iterations_done_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_iterations_done (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (iterations_done_load),
+        .gclk    (iterations_done_clk)
+    );
+
+    always_ff @(posedge iterations_done_clk or negedge rst_n) begin
         if (!rst_n) begin
             iterations_done <= 4'd0;
-        end else if (start) begin
-            iterations_done <= 4'd0;
-        end else if (iteration_end) begin
-            iterations_done <= iteration_current;
+        end else begin
+            iterations_done <= iterations_done_next;
         end
     end
 
@@ -126,14 +155,25 @@ module madura_dec_control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+        end else begin
+            result_valid <= stop;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_result (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stop),
+        .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             result_ok    <= 1'b0;
             result_iters <= 4'd0;
         end else begin
-            result_valid <= stop;
-            if (stop) begin
-                result_ok    <= pass;
-                result_iters <= iteration_current;
-            end
+            result_ok    <= pass;
+            result_iters <= iteration_current;
         end
     end
 

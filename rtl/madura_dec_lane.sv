@@ -2,6 +2,7 @@
 module madura_dec_lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [7:0]  s_value,        // shifted APP value a
     input  logic [29:0] s_record,       // record of the layer from the last iteration
@@ -52,6 +53,11 @@ module madura_dec_lane (
     logic [6:0]  min2;
     logic [3:0]  index;
     logic [11:0] signs;
+    logic [6:0]  min1_next;
+    logic [6:0]  min2_next;
+    logic [3:0]  index_next;
+    logic [11:0] signs_next;
+    logic        minimum_clk;
 
     logic [6:0]  offset1;
     logic [6:0]  offset2;
@@ -61,6 +67,7 @@ module madura_dec_lane (
     logic [11:0] final_signs;
     logic [15:0] final_signs_wide;
     logic        sign_product;
+    logic        record_clk;
 
     logic [3:0]  update_position;
     logic [6:0]  rnew_magnitude;
@@ -139,35 +146,53 @@ module madura_dec_lane (
     assign below_min1 = magnitude < min1;
     assign below_min2 = magnitude < min2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate opens on every valid column. The compares stay in the data path, where they form
+    // the minimum, so that the enable comes straight from a flop.
+    always_comb begin
+        min1_next  = magnitude;
+        min2_next  = MAGNITUDE_MAX;
+        index_next = m_position;
+        signs_next = {11'd0, sign};
+        if (!m_first) begin
+            min1_next  = below_min1 ? magnitude : min1;
+            min2_next  = below_min1 ? min1 : (below_min2 ? magnitude : min2);
+            index_next = below_min1 ? m_position : index;
+            signs_next = signs | (12'(sign) << m_position);
+        end
+    end
+
+    madura_scan_clock_gate u_gate_minimum (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (m_valid),
+        .gclk    (minimum_clk)
+    );
+
+    always_ff @(posedge minimum_clk or negedge rst_n) begin
         if (!rst_n) begin
             min1  <= 7'd0;
             min2  <= 7'd0;
             index <= 4'd0;
             signs <= 12'd0;
-        end else if (m_valid) begin
-            if (m_first) begin
-                min1  <= magnitude;
-                min2  <= MAGNITUDE_MAX;
-                index <= m_position;
-                signs <= {11'd0, sign};
-            end else begin
-                if (below_min1) begin
-                    min1  <= magnitude;
-                    min2  <= min1;
-                    index <= m_position;
-                end else if (below_min2) begin
-                    min2  <= magnitude;
-                end
-                signs <= signs | (12'(sign) << m_position);
-            end
+        end else begin
+            min1  <= min1_next;
+            min2  <= min2_next;
+            index <= index_next;
+            signs <= signs_next;
         end
     end
 
     // F: LAYER RECORD
     // The offsets are kept instead of min1 and min2 to shorten U. A minimum of 0 to 2 has offset 0,
     // so its two low bits are kept as well to rebuild the stored record.
-    always_ff @(posedge clk or negedge rst_n) begin
+    madura_scan_clock_gate u_gate_record (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (f_valid),
+        .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             offset1      <= 7'd0;
             offset2      <= 7'd0;
@@ -176,7 +201,7 @@ module madura_dec_lane (
             final_index  <= 4'd0;
             final_signs  <= 12'd0;
             sign_product <= 1'b0;
-        end else if (f_valid) begin
+        end else begin
             offset1      <= offset_of(min1);
             offset2      <= offset_of(min2);
             low1         <= min1[1:0];

@@ -2,6 +2,7 @@
 module madura_dec_perf (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        busy,
     input  logic        start,
@@ -20,10 +21,25 @@ module madura_dec_perf (
     logic        ended;
     logic        ended_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        cycle_count_clk;
+    logic        start_current_load;
+    logic [15:0] start_current_next;
+    logic        start_current_clk;
+    logic        start_next_load;
+    logic        start_next_clk;
+    logic        length_clk;
+
+    madura_scan_clock_gate u_gate_cycle_count (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (busy),
+        .gclk    (cycle_count_clk)
+    );
+
+    always_ff @(posedge cycle_count_clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count <= 16'd0;
-        end else if (busy) begin
+        end else begin
             cycle_count <= cycle_count + 16'd1;
         end
     end
@@ -34,22 +50,59 @@ module madura_dec_perf (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_pending <= 1'b0;
-            start_current <= 16'd0;
-            start_next    <= 16'd0;
         end else if (start) begin
             first_pending <= 1'b1;
-        end else begin
+        end else if (iteration_start) begin
+            first_pending <= 1'b0;
+        end
+    end
+
+    always_comb begin
+        start_current_load = 1'b0;
+        start_current_next = cycle_count;
+        start_next_load    = 1'b0;
+        if (!start) begin
             if (iteration_start) begin
-                first_pending <= 1'b0;
                 if (first_pending) begin
-                    start_current <= cycle_count;
+                    start_current_load = 1'b1;
                 end else begin
-                    start_next <= cycle_count;
+                    start_next_load = 1'b1;
                 end
             end
             if (ended) begin
-                start_current <= start_next;
+                start_current_load = 1'b1;
+                start_current_next = start_next;
             end
+        end
+    end
+
+    madura_scan_clock_gate u_gate_start_current (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (start_current_load),
+        .gclk    (start_current_clk)
+    );
+
+    madura_scan_clock_gate u_gate_start_next (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (start_next_load),
+        .gclk    (start_next_clk)
+    );
+
+    always_ff @(posedge start_current_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_current <= 16'd0;
+        end else begin
+            start_current <= start_current_next;
+        end
+    end
+
+    always_ff @(posedge start_next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_next <= 16'd0;
+        end else begin
+            start_next <= cycle_count;
         end
     end
 
@@ -68,13 +121,24 @@ module madura_dec_perf (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            perf_iter_valid  <= 1'b0;
-            perf_iter_cycles <= 16'd0;
+            perf_iter_valid <= 1'b0;
         end else begin
             perf_iter_valid <= ended;
-            if (ended) begin
-                perf_iter_cycles <= (ended_last ? cycle_count : start_next) - start_current;
-            end
+        end
+    end
+
+    madura_scan_clock_gate u_gate_length (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (ended),
+        .gclk    (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            perf_iter_cycles <= 16'd0;
+        end else begin
+            perf_iter_cycles <= (ended_last ? cycle_count : start_next) - start_current;
         end
     end
 

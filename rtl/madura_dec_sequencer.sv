@@ -4,6 +4,7 @@ module madura_dec_sequencer #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
 
     input  logic       start,
     input  logic       finish,
@@ -59,6 +60,11 @@ module madura_dec_sequencer #(
     logic [ENTRY-1:0] base_current;       // first edge of the layer and the two after it
     logic [ENTRY-1:0] base_following;
     logic [7:0]       base_ahead_index;
+    logic             lookahead_load;
+    logic [ENTRY-1:0] current_next;
+    logic [ENTRY-1:0] following_next;
+    logic [7:0]       ahead_index_next;
+    logic             lookahead_clk;
 
     logic [5:0]  column;
     logic [3:0]  shift;
@@ -84,6 +90,9 @@ module madura_dec_sequencer #(
     logic        issue;
     logic        layer_done;
     logic        iteration_done;
+    logic        iteration_load;
+    logic [3:0]  iteration_next;
+    logic        iteration_clk;
     logic        last_iteration;
     logic [3:0]  next_layer;
     logic        next_needs_record;
@@ -155,25 +164,43 @@ module madura_dec_sequencer #(
 
     assign ahead_next = (ahead_index == LAST_EDGE) ? 8'd0 : ahead_index + 8'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The enable is the issue decision itself, so it adds no level to the old select.
+    always_comb begin
+        lookahead_load   = 1'b0;
+        current_next     = following;
+        following_next   = entry_ahead;
+        ahead_index_next = ahead_next;
+        if (!active) begin
+            lookahead_load   = 1'b1;
+            current_next     = entry_first;
+            following_next   = entry_second;
+            ahead_index_next = 8'd2;
+        end else if (issue) begin
+            lookahead_load = 1'b1;
+            if (rewind) begin
+                current_next     = base_current;
+                following_next   = base_following;
+                ahead_index_next = base_ahead_index;
+            end
+        end
+    end
+
+    madura_scan_clock_gate u_gate_lookahead (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (lookahead_load),
+        .gclk    (lookahead_clk)
+    );
+
+    always_ff @(posedge lookahead_clk or negedge rst_n) begin
         if (!rst_n) begin
             current     <= '0;
             following   <= '0;
             ahead_index <= 8'd0;
-        end else if (!active) begin
-            current     <= entry_first;
-            following   <= entry_second;
-            ahead_index <= 8'd2;
-        end else if (issue) begin
-            if (rewind) begin
-                current     <= base_current;
-                following   <= base_following;
-                ahead_index <= base_ahead_index;
-            end else begin
-                current     <= following;
-                following   <= entry_ahead;
-                ahead_index <= ahead_next;
-            end
+        end else begin
+            current     <= current_next;
+            following   <= following_next;
+            ahead_index <= ahead_index_next;
         end
     end
 
@@ -203,13 +230,29 @@ module madura_dec_sequencer #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        iteration_load = 1'b0;
+        iteration_next = iteration + 4'd1;
+        if (start) begin
+            iteration_load = 1'b1;
+            iteration_next = 4'd1;
+        end else if (iteration_done && !last_iteration) begin
+            iteration_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_iteration (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (iteration_load),
+        .gclk    (iteration_clk)
+    );
+
+    always_ff @(posedge iteration_clk or negedge rst_n) begin
         if (!rst_n) begin
             iteration <= 4'd1;
-        end else if (start) begin
-            iteration <= 4'd1;
-        end else if (iteration_done && !last_iteration) begin
-            iteration <= iteration + 4'd1;
+        end else begin
+            iteration <= iteration_next;
         end
     end
 
@@ -239,12 +282,24 @@ module madura_dec_sequencer #(
 
         // The base is copied while a first half waits on its first edge, so the copy does not wait
         // for the issue decision.
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic base_load;
+        logic base_clk;
+
+        assign base_load = first_in_layer & ~half;
+
+        madura_scan_clock_gate u_gate_base (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (base_load),
+            .gclk    (base_clk)
+        );
+
+        always_ff @(posedge base_clk or negedge rst_n) begin
             if (!rst_n) begin
                 base_current     <= '0;
                 base_following   <= '0;
                 base_ahead_index <= 8'd0;
-            end else if (first_in_layer && !half) begin
+            end else begin
                 base_current     <= current;
                 base_following   <= following;
                 base_ahead_index <= ahead_index;

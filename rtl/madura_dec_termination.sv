@@ -4,6 +4,7 @@ module madura_dec_termination #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic               q_valid,
     input  logic               q_first,
@@ -24,6 +25,7 @@ module madura_dec_termination #(
 
     logic [LANES-1:0] parity;
     logic [LANES-1:0] parity_next;
+    logic             parity_clk;
     logic             checks_next;
     logic             checks;             // layers of this iteration so far
     logic             iteration_checks;   // all layers of the last full iteration
@@ -38,13 +40,26 @@ module madura_dec_termination #(
     assign parity_next = q_first ? q_hards : parity ^ q_hards;
     assign checks_next = (q_layer_zero | checks) & ~|parity_next;
 
+    madura_scan_clock_gate u_gate_parity (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (q_valid),
+        .gclk    (parity_clk)
+    );
+
+    always_ff @(posedge parity_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity <= '0;
+        end else begin
+            parity <= parity_next;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            parity           <= '0;
             checks           <= 1'b0;
             iteration_checks <= 1'b0;
         end else if (q_valid) begin
-            parity <= parity_next;
             if (q_last) begin
                 checks <= checks_next;
                 if (q_layer_last) begin

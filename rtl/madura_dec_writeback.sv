@@ -5,6 +5,7 @@ module madura_dec_writeback #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic               start,
     input  logic               slot,
@@ -55,6 +56,9 @@ module madura_dec_writeback #(
     logic [7:0]   u_base;              // first edge of the layer being updated
     logic         u_half;
     logic         u_final_half;
+    logic         u_base_load;
+    logic [7:0]   u_base_next;
+    logic         u_base_clk;
 
     logic [3:0]   i_shift;
     logic         i_first;
@@ -103,13 +107,29 @@ module madura_dec_writeback #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        u_base_load = 1'b0;
+        u_base_next = (u_edge == LAST_EDGE) ? 8'd0 : u_edge + 8'd1;
+        if (start) begin
+            u_base_load = 1'b1;
+            u_base_next = 8'd0;
+        end else if (u_active && last_in_layer && u_final_half) begin
+            u_base_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_u_base (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (u_base_load),
+        .gclk    (u_base_clk)
+    );
+
+    always_ff @(posedge u_base_clk or negedge rst_n) begin
         if (!rst_n) begin
             u_base <= 8'd0;
-        end else if (start) begin
-            u_base <= 8'd0;
-        end else if (u_active && last_in_layer && u_final_half) begin
-            u_base <= (u_edge == LAST_EDGE) ? 8'd0 : u_edge + 8'd1;
+        end else begin
+            u_base <= u_base_next;
         end
     end
 
