@@ -74,6 +74,15 @@ module madura_regs (
     logic [3:0]   written_fade_min;
     logic [3:0]   written_max_iter;
 
+    logic         data_phase_load;
+    logic         data_phase_clk;
+    logic         rx_config_load;
+    logic         rx_config_clk;
+    logic         dec_config_load;
+    logic         dec_config_clk;
+    logic         snapshot_copy_load;
+    logic         snapshot_copy_clk;
+
     // ADDRESS PHASE
     assign word_address = ahb_haddr[11:2];
     assign transfer     = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -90,17 +99,32 @@ module madura_regs (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            data_valid         <= 1'b0;
+            data_valid <= 1'b0;
+        end else if (ahb_hready) begin
+            data_valid <= transfer;
+        end else if (error_first) begin
+            data_valid <= 1'b0;
+        end
+    end
+
+    assign data_phase_load = ahb_hready;
+
+    madura_scan_clock_gate u_gate_data_phase (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (data_phase_load),
+        .gclk    (data_phase_clk)
+    );
+
+    always_ff @(posedge data_phase_clk or negedge rst_n) begin
+        if (!rst_n) begin
             data_write         <= 1'b0;
             data_address       <= 10'd0;
             data_address_error <= 1'b0;
-        end else if (ahb_hready) begin
-            data_valid         <= transfer;
+        end else begin
             data_write         <= ahb_hwrite;
             data_address       <= word_address;
             data_address_error <= address_error;
-        end else if (error_first) begin
-            data_valid <= 1'b0;
         end
     end
 
@@ -130,27 +154,53 @@ module madura_regs (
     assign written_fade_min = (ahb_hwdata[3:1] == 3'd0) ? 4'd2 : ahb_hwdata[3:0];
     assign written_max_iter = (ahb_hwdata[3:0] == 4'd0) ? 4'd1 : ahb_hwdata[3:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Both gates also open during reset, so that the non-zero reset values
+    // load at a clock edge too. A two-state simulator starts the reset
+    // synchronizer at zero, and rst_n then never falls at start-up.
+    assign rx_config_load  = (commit & (data_address == RX_CONFIG)) | ~rst_n;
+    assign dec_config_load = (commit & (data_address == DEC_CONFIG)) | ~rst_n;
+
+    madura_scan_clock_gate u_gate_rx_config (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (rx_config_load),
+        .gclk    (rx_config_clk)
+    );
+
+    always_ff @(posedge rx_config_clk or negedge rst_n) begin
         if (!rst_n) begin
-            apply_fade_min   <= 4'd6;
+            apply_fade_min <= 4'd6;
+        end else begin
+            apply_fade_min <= written_fade_min;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_dec_config (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (dec_config_load),
+        .gclk    (dec_config_clk)
+    );
+
+    always_ff @(posedge dec_config_clk or negedge rst_n) begin
+        if (!rst_n) begin
             apply_max_iter   <= 4'd5;
             apply_et_enable  <= 1'b1;
             apply_copy_limit <= 4'd4;
             apply_age_limit  <= 8'd128;
-            snapshot_clear   <= 1'b0;
-        end else if (commit) begin
-            if (data_address == RX_CONFIG) begin
-                apply_fade_min <= written_fade_min;
-            end
-            if (data_address == DEC_CONFIG) begin
-                apply_max_iter   <= written_max_iter;
-                apply_et_enable  <= ahb_hwdata[4];
-                apply_copy_limit <= ahb_hwdata[11:8];
-                apply_age_limit  <= ahb_hwdata[23:16];
-            end
-            if (snapshot_start) begin
-                snapshot_clear <= ahb_hwdata[1];
-            end
+        end else begin
+            apply_max_iter   <= written_max_iter;
+            apply_et_enable  <= ahb_hwdata[4];
+            apply_copy_limit <= ahb_hwdata[11:8];
+            apply_age_limit  <= ahb_hwdata[23:16];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snapshot_clear <= 1'b0;
+        end else if (commit && snapshot_start) begin
+            snapshot_clear <= ahb_hwdata[1];
         end
     end
 
@@ -182,7 +232,16 @@ module madura_regs (
     );
 
     // SNAPSHOT COPIES
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign snapshot_copy_load = snapshot_done;
+
+    madura_scan_clock_gate u_gate_snapshot_copy (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (snapshot_copy_load),
+        .gclk    (snapshot_copy_clk)
+    );
+
+    always_ff @(posedge snapshot_copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < COUNTERS; index++) begin
                 counters[index] <= 16'd0;
@@ -191,7 +250,7 @@ module madura_regs (
             for (int bin = 0; bin < 16; bin++) begin
                 hist_copy[bin] <= 16'd0;
             end
-        end else if (snapshot_done) begin
+        end else begin
             for (int index = 0; index < COUNTERS; index++) begin
                 counters[index] <= snapshot_counters[16*index +: 16];
             end
