@@ -64,6 +64,21 @@ module madura_stats (
     logic              clear_held;
     logic              perf_clear;
 
+    logic [EVENTS-1:0] counter_load;
+    logic              iter_max_load;
+    logic [15:0]       iter_max_next;
+    logic              iter_max_clk;
+    logic              load_elapsed_load;
+    logic [15:0]       load_elapsed_next;
+    logic              load_elapsed_clk;
+    logic              load_max_load;
+    logic [15:0]       load_max_next;
+    logic              load_max_clk;
+    logic              config_load;
+    logic              config_clk;
+    logic              snapshot_copy_load;
+    logic              snapshot_copy_clk;
+
     // EVENT COUNTERS
     // Order follows the register map from DECODED to REL_DROPPED.
     assign events = {ev_rel_dropped, ev_late_copy, ev_abandoned, ev_req_dropped,
@@ -77,16 +92,23 @@ module madura_stats (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int event_index = 0; event_index < EVENTS; event_index++) begin
+    for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_counter
+        logic counter_clk;
+
+        assign counter_load[event_index] = events_registered[event_index] & ~(&counters[event_index]);
+
+        madura_scan_clock_gate u_gate (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (counter_load[event_index]),
+            .gclk    (counter_clk)
+        );
+
+        always_ff @(posedge counter_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 counters[event_index] <= 16'd0;
-            end
-        end else begin
-            for (int event_index = 0; event_index < EVENTS; event_index++) begin
-                if (events_registered[event_index] && !(&counters[event_index])) begin
-                    counters[event_index] <= counters[event_index] + 16'd1;
-                end
+            end else begin
+                counters[event_index] <= counters[event_index] + 16'd1;
             end
         end
     end
@@ -110,35 +132,89 @@ module madura_stats (
     assign load_update = load_start & load_armed & (load_elapsed > load_max);
 
     // A clear keeps a new maximum of the same cycle.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        iter_max_load = 1'b0;
+        iter_max_next = iter_cycles;
+        if (perf_clear) begin
+            iter_max_load = 1'b1;
+            iter_max_next = iter_valid ? iter_cycles : 16'd0;
+        end else if (iter_update) begin
+            iter_max_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_iter_max (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (iter_max_load),
+        .gclk    (iter_max_clk)
+    );
+
+    always_ff @(posedge iter_max_clk or negedge rst_n) begin
         if (!rst_n) begin
             iter_max <= 16'd0;
-        end else if (perf_clear) begin
-            iter_max <= iter_valid ? iter_cycles : 16'd0;
-        end else if (iter_update) begin
-            iter_max <= iter_cycles;
+        end else begin
+            iter_max <= iter_max_next;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            load_armed   <= 1'b0;
-            load_elapsed <= 16'd0;
+            load_armed <= 1'b0;
         end else if (load_start) begin
-            load_armed   <= load_queued;
-            load_elapsed <= 16'd1;
-        end else if (!(&load_elapsed)) begin
-            load_elapsed <= load_elapsed + 16'd1;
+            load_armed <= load_queued;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        load_elapsed_load = 1'b0;
+        load_elapsed_next = load_elapsed + 16'd1;
+        if (load_start) begin
+            load_elapsed_load = 1'b1;
+            load_elapsed_next = 16'd1;
+        end else if (!(&load_elapsed)) begin
+            load_elapsed_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_load_elapsed (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (load_elapsed_load),
+        .gclk    (load_elapsed_clk)
+    );
+
+    always_ff @(posedge load_elapsed_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_elapsed <= 16'd0;
+        end else begin
+            load_elapsed <= load_elapsed_next;
+        end
+    end
+
+    always_comb begin
+        load_max_load = 1'b0;
+        load_max_next = load_elapsed;
+        if (perf_clear) begin
+            load_max_load = 1'b1;
+            load_max_next = (load_start && load_armed) ? load_elapsed : 16'd0;
+        end else if (load_update) begin
+            load_max_load = 1'b1;
+        end
+    end
+
+    madura_scan_clock_gate u_gate_load_max (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (load_max_load),
+        .gclk    (load_max_clk)
+    );
+
+    always_ff @(posedge load_max_clk or negedge rst_n) begin
         if (!rst_n) begin
             load_max <= 16'd0;
-        end else if (perf_clear) begin
-            load_max <= (load_start && load_armed) ? load_elapsed : 16'd0;
-        end else if (load_update) begin
-            load_max <= load_elapsed;
+        end else begin
+            load_max <= load_max_next;
         end
     end
 
@@ -151,13 +227,23 @@ module madura_stats (
         .take  (apply_take)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Open during reset as well, for the non-zero reset values.
+    assign config_load = apply_take | ~rst_n;
+
+    madura_scan_clock_gate u_gate_config (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (config_load),
+        .gclk    (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_max_iter   <= 4'd5;
             cfg_et_enable  <= 1'b1;
             cfg_copy_limit <= 4'd4;
             cfg_age_limit  <= 8'd128;
-        end else if (apply_take) begin
+        end else begin
             cfg_max_iter   <= apply_max_iter;
             cfg_et_enable  <= apply_et_enable;
             cfg_copy_limit <= apply_copy_limit;
@@ -185,11 +271,20 @@ module madura_stats (
 
     assign perf_clear = snapshot_take & clear_held;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign snapshot_copy_load = snapshot_take;
+
+    madura_scan_clock_gate u_gate_snapshot_copy (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (snapshot_copy_load),
+        .gclk    (snapshot_copy_clk)
+    );
+
+    always_ff @(posedge snapshot_copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             snapshot_counters <= '0;
             snapshot_state    <= 20'd0;
-        end else if (snapshot_take) begin
+        end else begin
             for (int event_index = 0; event_index < EVENTS; event_index++) begin
                 snapshot_counters[16*event_index +: 16] <= counters[event_index];
             end
