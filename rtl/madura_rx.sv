@@ -50,6 +50,20 @@ module madura_rx (
     logic [15:0] bin_selected;
     logic [15:0] bin_incremented;
 
+    logic        run_length_load;
+    logic [15:0] run_length_next;
+    logic        run_length_clk;
+    logic        fill_load;
+    logic        fill_clk;
+    logic [6:0]  nibble_load;
+    logic        sof_load;
+    logic [3:0]  sof_next;
+    logic        sof_clk;
+    logic        wr_ptr_load;
+    logic        wr_ptr_clk;
+    logic [15:0] bin_load;
+    logic [15:0] bin_next [16];
+
     // CAPTURE
     // The capture and staging registers are reset by the pin itself, so that
     // the sample of the first cycle after rx_rst_n is kept while the
@@ -81,16 +95,38 @@ module madura_rx (
     assign erase_new    = sample_weak & (in_fade | fade_reached);
     assign fade_end     = staged_valid & ~sample_weak & in_fade;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        run_length_load = 1'b0;
+        run_length_next = run_length + 16'd1;
+        if (staged_valid) begin
+            if (!sample_weak) begin
+                run_length_load = 1'b1;
+                run_length_next = 16'd0;
+            end else if (!run_full) begin
+                run_length_load = 1'b1;
+            end
+        end
+    end
+
+    madura_scan_clock_gate u_gate_run_length (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (run_length_load),
+        .gclk    (run_length_clk)
+    );
+
+    always_ff @(posedge run_length_clk or negedge rst_n) begin
         if (!rst_n) begin
             run_length <= 16'd0;
-            in_fade    <= 1'b0;
+        end else begin
+            run_length <= run_length_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_fade <= 1'b0;
         end else if (staged_valid) begin
-            if (!sample_weak) begin
-                run_length <= 16'd0;
-            end else if (!run_full) begin
-                run_length <= run_length + 16'd1;
-            end
             in_fade <= erase_new;
         end
     end
@@ -119,10 +155,19 @@ module madura_rx (
     end
 
     // The line is valid once the first captured sample reaches its end.
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign fill_load = staged_valid & ~line_valid;
+
+    madura_scan_clock_gate u_gate_fill (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (fill_load),
+        .gclk    (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
         if (!rst_n) begin
             fill <= 5'd0;
-        end else if (staged_valid && !line_valid) begin
+        end else begin
             fill <= fill + 5'd1;
         end
     end
@@ -134,30 +179,66 @@ module madura_rx (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position    <= 3'd0;
-            ram_wr_data <= 32'd0;
-            ram_wr_en   <= 1'b0;
+            position  <= 3'd0;
+            ram_wr_en <= 1'b0;
         end else begin
             ram_wr_en <= line_valid & (position == 3'd6);
             if (line_valid) begin
-                // Each nibble has a decoded write of its own, because a
-                // variable part-select on the left becomes a shift by a
-                // negative offset in the mutant netlist, which Verilator
-                // reads as zero.
-                for (int slot = 0; slot < 7; slot++) begin
-                    if (position == 3'(slot)) begin
-                        ram_wr_data[4*slot +: 4] <= llr_out;
-                    end
-                end
-                if (position == 3'd0) begin
-                    ram_wr_data[31]    <= line_sof[DEPTH-1];
-                    ram_wr_data[30:28] <= 3'd0;
-                end else if (line_sof[DEPTH-1]) begin
-                    ram_wr_data[31]    <= 1'b1;
-                    ram_wr_data[30:28] <= position;
-                end
                 position <= (position == 3'd6) ? 3'd0 : position + 3'd1;
             end
+        end
+    end
+
+    // Each nibble has a decoded write of its own, because a variable
+    // part-select on the left becomes a shift by a negative offset in the
+    // mutant netlist, which Verilator reads as zero.
+    for (genvar slot = 0; slot < 7; slot++) begin : g_nibble
+        logic nibble_clk;
+
+        assign nibble_load[slot] = line_valid & (position == 3'(slot));
+
+        madura_scan_clock_gate u_gate (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (nibble_load[slot]),
+            .gclk    (nibble_clk)
+        );
+
+        always_ff @(posedge nibble_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ram_wr_data[4*slot +: 4] <= 4'd0;
+            end else begin
+                ram_wr_data[4*slot +: 4] <= llr_out;
+            end
+        end
+    end
+
+    // Frame start marker
+    always_comb begin
+        sof_load = 1'b0;
+        sof_next = {1'b1, position};
+        if (line_valid) begin
+            if (position == 3'd0) begin
+                sof_load = 1'b1;
+                sof_next = {line_sof[DEPTH-1], 3'd0};
+            end else if (line_sof[DEPTH-1]) begin
+                sof_load = 1'b1;
+            end
+        end
+    end
+
+    madura_scan_clock_gate u_gate_sof (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (sof_load),
+        .gclk    (sof_clk)
+    );
+
+    always_ff @(posedge sof_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_wr_data[31:28] <= 4'd0;
+        end else begin
+            ram_wr_data[31:28] <= sof_next;
         end
     end
 
@@ -165,14 +246,27 @@ module madura_rx (
     // The pointer advances at the clock edge that writes the word, and its
     // Gray code follows one cycle later, so the reader never sees a word
     // before the macro holds it.
+    assign wr_ptr_load = ram_wr_en;
+
+    madura_scan_clock_gate u_gate_wr_ptr (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (wr_ptr_load),
+        .gclk    (wr_ptr_clk)
+    );
+
+    always_ff @(posedge wr_ptr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_ptr <= 10'd0;
+        end else begin
+            wr_ptr <= wr_ptr + 10'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_ptr      <= 10'd0;
             wr_ptr_gray <= 10'd0;
         end else begin
-            if (ram_wr_en) begin
-                wr_ptr <= wr_ptr + 10'd1;
-            end
             wr_ptr_gray <= wr_ptr ^ (wr_ptr >> 1);
         end
     end
@@ -204,18 +298,34 @@ module madura_rx (
 
     // A clear keeps an event of the same cycle, so that a snapshot with
     // clear loses no fade.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int bin = 0; bin < 16; bin++) begin
-                bin_counts[bin] <= 16'd0;
+    always_comb begin
+        for (int bin = 0; bin < 16; bin++) begin
+            bin_load[bin] = 1'b0;
+            bin_next[bin] = bin_incremented;
+            if (hist_clear) begin
+                bin_load[bin] = 1'b1;
+                bin_next[bin] = (hist_bump && hist_bin == 4'(bin)) ? 16'd1 : 16'd0;
+            end else if (hist_bump && hist_bin == 4'(bin)) begin
+                bin_load[bin] = 1'b1;
             end
-        end else begin
-            for (int bin = 0; bin < 16; bin++) begin
-                if (hist_clear) begin
-                    bin_counts[bin] <= (hist_bump && hist_bin == 4'(bin)) ? 16'd1 : 16'd0;
-                end else if (hist_bump && hist_bin == 4'(bin)) begin
-                    bin_counts[bin] <= bin_incremented;
-                end
+        end
+    end
+
+    for (genvar bin = 0; bin < 16; bin++) begin : g_bin
+        logic bin_clk;
+
+        madura_scan_clock_gate u_gate (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .enable  (bin_load[bin]),
+            .gclk    (bin_clk)
+        );
+
+        always_ff @(posedge bin_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bin_counts[bin] <= 16'd0;
+            end else begin
+                bin_counts[bin] <= bin_next[bin];
             end
         end
     end

@@ -19,6 +19,11 @@ module madura_rx_handshake (
     logic snapshot_take;
     logic clear_held;
 
+    logic config_load;
+    logic config_clk;
+    logic hist_held_load;
+    logic hist_held_clk;
+
     // APPLY
     madura_handshake_target u_apply (
         .clk   (clk),
@@ -28,10 +33,20 @@ module madura_rx_handshake (
         .take  (apply_take)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Open during reset as well, for the non-zero reset value.
+    assign config_load = apply_take | ~rst_n;
+
+    madura_scan_clock_gate u_gate_config (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (config_load),
+        .gclk    (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_fade_min <= 4'd6;
-        end else if (apply_take) begin
+        end else begin
             cfg_fade_min <= apply_fade_min;
         end
     end
@@ -57,10 +72,19 @@ module madura_rx_handshake (
 
     assign hist_clear = snapshot_take & clear_held;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign hist_held_load = snapshot_take;
+
+    madura_scan_clock_gate u_gate_hist_held (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (hist_held_load),
+        .gclk    (hist_held_clk)
+    );
+
+    always_ff @(posedge hist_held_clk or negedge rst_n) begin
         if (!rst_n) begin
             hist_held <= 256'd0;
-        end else if (snapshot_take) begin
+        end else begin
             hist_held <= hist;
         end
     end
