@@ -114,13 +114,16 @@ module madura_out (
         end
     end
 
+    // Every gate here also opens during reset. A two-state simulator
+    // or a random start can hold rst_n low from time zero, so that it never
+    // falls and the registers take their reset values only at a clock edge.
     for (genvar index = 0; index < 2; index++) begin : g_pending
         logic pending_clk;
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
             .scan_en (scan_en),
-            .enable  (pending_load[index]),
+            .enable  (pending_load[index] | ~rst_n),
             .gclk    (pending_clk)
         );
 
@@ -266,7 +269,7 @@ module madura_out (
     madura_scan_clock_gate u_gate_hd_col (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (hd_col_load),
+        .enable  (hd_col_load | ~rst_n),
         .gclk    (hd_col_clk)
     );
 
@@ -281,7 +284,7 @@ module madura_out (
     madura_scan_clock_gate u_gate_returned (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (returned_load),
+        .enable  (returned_load | ~rst_n),
         .gclk    (returned_clk)
     );
 
@@ -296,7 +299,7 @@ module madura_out (
     madura_scan_clock_gate u_gate_beat (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (beat_load),
+        .enable  (beat_load | ~rst_n),
         .gclk    (beat_clk)
     );
 
@@ -328,7 +331,7 @@ module madura_out (
     madura_scan_clock_gate u_gate_out_data (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (out_data_load),
+        .enable  (out_data_load | ~rst_n),
         .gclk    (out_data_clk)
     );
 
@@ -354,7 +357,7 @@ module madura_out (
     madura_scan_clock_gate u_gate_data (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (data_load),
+        .enable  (data_load | ~rst_n),
         .gclk    (data_clk)
     );
 

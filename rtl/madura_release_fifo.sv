@@ -31,6 +31,9 @@ module madura_release_fifo (
     assign head      = entries[read_pointer];
 
     // ENTRIES
+    // Every gate here also opens during reset. A two-state simulator
+    // or a random start can hold rst_n low from time zero, so that it never
+    // falls and the registers take their reset values only at a clock edge.
     for (genvar entry = 0; entry < 16; entry++) begin : g_entry
         logic entry_clk;
 
@@ -39,7 +42,7 @@ module madura_release_fifo (
         madura_scan_clock_gate u_gate (
             .clk     (clk),
             .scan_en (scan_en),
-            .enable  (entry_load[entry]),
+            .enable  (entry_load[entry] | ~rst_n),
             .gclk    (entry_clk)
         );
 
@@ -59,7 +62,7 @@ module madura_release_fifo (
     madura_scan_clock_gate u_gate_write_pointer (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (write_pointer_load),
+        .enable  (write_pointer_load | ~rst_n),
         .gclk    (write_pointer_clk)
     );
 
@@ -74,7 +77,7 @@ module madura_release_fifo (
     madura_scan_clock_gate u_gate_read_pointer (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (read_pointer_load),
+        .enable  (read_pointer_load | ~rst_n),
         .gclk    (read_pointer_clk)
     );
 

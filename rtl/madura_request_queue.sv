@@ -55,13 +55,16 @@ module madura_request_queue (
     end
 
     // ENTRIES
+    // Every gate here also opens during reset. A two-state simulator
+    // or a random start can hold rst_n low from time zero, so that it never
+    // falls and the registers take their reset values only at a clock edge.
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
         logic entry_clk;
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
             .scan_en (scan_en),
-            .enable  (entry_load[entry]),
+            .enable  (entry_load[entry] | ~rst_n),
             .gclk    (entry_clk)
         );
 

@@ -108,10 +108,13 @@ module madura_rx (
         end
     end
 
+    // Every gate here also opens during reset. A two-state simulator
+    // or a random start can hold rst_n low from time zero, so that it never
+    // falls and the registers take their reset values only at a clock edge.
     madura_scan_clock_gate u_gate_run_length (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (run_length_load),
+        .enable  (run_length_load | ~rst_n),
         .gclk    (run_length_clk)
     );
 
@@ -160,7 +163,7 @@ module madura_rx (
     madura_scan_clock_gate u_gate_fill (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (fill_load),
+        .enable  (fill_load | ~rst_n),
         .gclk    (fill_clk)
     );
 
@@ -200,7 +203,7 @@ module madura_rx (
         madura_scan_clock_gate u_gate (
             .clk     (clk),
             .scan_en (scan_en),
-            .enable  (nibble_load[slot]),
+            .enable  (nibble_load[slot] | ~rst_n),
             .gclk    (nibble_clk)
         );
 
@@ -230,7 +233,7 @@ module madura_rx (
     madura_scan_clock_gate u_gate_sof (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (sof_load),
+        .enable  (sof_load | ~rst_n),
         .gclk    (sof_clk)
     );
 
@@ -251,7 +254,7 @@ module madura_rx (
     madura_scan_clock_gate u_gate_wr_ptr (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (wr_ptr_load),
+        .enable  (wr_ptr_load | ~rst_n),
         .gclk    (wr_ptr_clk)
     );
 
@@ -317,7 +320,7 @@ module madura_rx (
         madura_scan_clock_gate u_gate (
             .clk     (clk),
             .scan_en (scan_en),
-            .enable  (bin_load[bin]),
+            .enable  (bin_load[bin] | ~rst_n),
             .gclk    (bin_clk)
         );
 

@@ -92,6 +92,9 @@ module madura_stats (
         end
     end
 
+    // Every gate here also opens during reset. A two-state simulator
+    // or a random start can hold rst_n low from time zero, so that it never
+    // falls and the registers take their reset values only at a clock edge.
     for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_counter
         logic counter_clk;
 
@@ -100,7 +103,7 @@ module madura_stats (
         madura_scan_clock_gate u_gate (
             .clk     (clk),
             .scan_en (scan_en),
-            .enable  (counter_load[event_index]),
+            .enable  (counter_load[event_index] | ~rst_n),
             .gclk    (counter_clk)
         );
 
@@ -146,7 +149,7 @@ module madura_stats (
     madura_scan_clock_gate u_gate_iter_max (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (iter_max_load),
+        .enable  (iter_max_load | ~rst_n),
         .gclk    (iter_max_clk)
     );
 
@@ -180,7 +183,7 @@ module madura_stats (
     madura_scan_clock_gate u_gate_load_elapsed (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (load_elapsed_load),
+        .enable  (load_elapsed_load | ~rst_n),
         .gclk    (load_elapsed_clk)
     );
 
@@ -206,7 +209,7 @@ module madura_stats (
     madura_scan_clock_gate u_gate_load_max (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (load_max_load),
+        .enable  (load_max_load | ~rst_n),
         .gclk    (load_max_clk)
     );
 
@@ -227,13 +230,12 @@ module madura_stats (
         .take  (apply_take)
     );
 
-    // Open during reset as well, for the non-zero reset values.
-    assign config_load = apply_take | ~rst_n;
+    assign config_load = apply_take;
 
     madura_scan_clock_gate u_gate_config (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (config_load),
+        .enable  (config_load | ~rst_n),
         .gclk    (config_clk)
     );
 
@@ -276,7 +278,7 @@ module madura_stats (
     madura_scan_clock_gate u_gate_snapshot_copy (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (snapshot_copy_load),
+        .enable  (snapshot_copy_load | ~rst_n),
         .gclk    (snapshot_copy_clk)
     );
 
