@@ -133,6 +133,7 @@ module madura_comb (
 
     madura_scan_clock_gate u_gate_codeword (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (codeword_load),
         .gclk    (codeword_clk)
@@ -140,6 +141,7 @@ module madura_comb (
 
     madura_scan_clock_gate u_gate_lane (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (lane_load),
         .gclk    (lane_clk)
@@ -147,6 +149,7 @@ module madura_comb (
 
     madura_scan_clock_gate u_gate_window (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (window_load),
         .gclk    (window_clk)
@@ -201,6 +204,7 @@ module madura_comb (
 
     madura_scan_clock_gate u_gate_header_depth (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (header_depth_load),
         .gclk    (header_depth_clk)

@@ -26,6 +26,7 @@ module madura_comb_header (
 
     madura_scan_clock_gate u_gate_sample (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (sample_load),
         .gclk    (sample_clk)
@@ -141,6 +142,7 @@ module madura_comb_header (
 
     madura_scan_clock_gate u_gate_crc (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (crc_load),
         .gclk    (crc_clk)
@@ -148,6 +150,7 @@ module madura_comb_header (
 
     madura_scan_clock_gate u_gate_depth_field (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (depth_field_load),
         .gclk    (depth_field_clk)
@@ -155,6 +158,7 @@ module madura_comb_header (
 
     madura_scan_clock_gate u_gate_fields (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (fields_load),
         .gclk    (fields_clk)

@@ -122,6 +122,7 @@ module madura_comb_reader (
 
     madura_scan_clock_gate u_gate_rxbuf_rd_addr (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (rxbuf_rd_addr_load),
         .gclk    (rxbuf_rd_addr_clk)
@@ -129,6 +130,7 @@ module madura_comb_reader (
 
     madura_scan_clock_gate u_gate_rd_ptr (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (rd_ptr_load),
         .gclk    (rd_ptr_clk)
@@ -212,6 +214,7 @@ module madura_comb_reader (
 
     madura_scan_clock_gate u_gate_word (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (word_load),
         .gclk    (word_clk)
@@ -237,6 +240,7 @@ module madura_comb_reader (
 
     madura_scan_clock_gate u_gate_sample (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (sample_load),
         .gclk    (sample_clk)

@@ -97,6 +97,7 @@ module madura_comb_stage (
 
     madura_scan_clock_gate u_gate_shift_count (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (shift_count_load),
         .gclk    (shift_count_clk)
@@ -104,6 +105,7 @@ module madura_comb_stage (
 
     madura_scan_clock_gate u_gate_pop_count (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (pop_count_load),
         .gclk    (pop_count_clk)
@@ -151,6 +153,7 @@ module madura_comb_stage (
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (chain_load),
             .gclk    (chain_clk)

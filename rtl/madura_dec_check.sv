@@ -100,6 +100,7 @@ module madura_dec_check #(
 
     madura_scan_clock_gate u_gate_write_layer (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (write_layer_load),
         .gclk    (write_layer_clk)
@@ -116,6 +117,7 @@ module madura_dec_check #(
     // The half tag shares this gate.
     madura_scan_clock_gate u_gate_write_layer_held (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (f_valid),
         .gclk    (write_layer_held_clk)
@@ -180,6 +182,7 @@ module madura_dec_check #(
 
     madura_scan_clock_gate u_gate_fetch_layer (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (fetch_layer_load),
         .gclk    (fetch_layer_clk)
@@ -279,6 +282,7 @@ module madura_dec_check #(
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (record_load),
             .gclk    (record_clk)

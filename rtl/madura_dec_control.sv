@@ -79,6 +79,7 @@ module madura_dec_control (
 
     madura_scan_clock_gate u_gate_descriptor (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (load_first),
         .gclk    (descriptor_clk)
@@ -138,6 +139,7 @@ module madura_dec_control (
 
     madura_scan_clock_gate u_gate_iterations_done (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (iterations_done_load),
         .gclk    (iterations_done_clk)
@@ -162,6 +164,7 @@ module madura_dec_control (
 
     madura_scan_clock_gate u_gate_result (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (stop),
         .gclk    (result_clk)

@@ -163,6 +163,7 @@ module madura_dec_lane (
 
     madura_scan_clock_gate u_gate_minimum (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (m_valid),
         .gclk    (minimum_clk)
@@ -187,6 +188,7 @@ module madura_dec_lane (
     // so its two low bits are kept as well to rebuild the stored record.
     madura_scan_clock_gate u_gate_record (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (f_valid),
         .gclk    (record_clk)

@@ -31,6 +31,7 @@ module madura_dec_perf (
 
     madura_scan_clock_gate u_gate_cycle_count (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (busy),
         .gclk    (cycle_count_clk)
@@ -78,6 +79,7 @@ module madura_dec_perf (
 
     madura_scan_clock_gate u_gate_start_current (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (start_current_load),
         .gclk    (start_current_clk)
@@ -85,6 +87,7 @@ module madura_dec_perf (
 
     madura_scan_clock_gate u_gate_start_next (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (start_next_load),
         .gclk    (start_next_clk)
@@ -129,6 +132,7 @@ module madura_dec_perf (
 
     madura_scan_clock_gate u_gate_length (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (ended),
         .gclk    (length_clk)

@@ -35,6 +35,7 @@ module madura_dec_qfifo #(
 
             madura_scan_clock_gate u_gate (
                 .clk     (clk),
+                .rst_n   (rst_n),
                 .scan_en (scan_en),
                 .enable  (entry_load),
                 .gclk    (entry_clk)

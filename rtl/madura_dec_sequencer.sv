@@ -187,6 +187,7 @@ module madura_dec_sequencer #(
 
     madura_scan_clock_gate u_gate_lookahead (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (lookahead_load),
         .gclk    (lookahead_clk)
@@ -243,6 +244,7 @@ module madura_dec_sequencer #(
 
     madura_scan_clock_gate u_gate_iteration (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (iteration_load),
         .gclk    (iteration_clk)
@@ -289,6 +291,7 @@ module madura_dec_sequencer #(
 
         madura_scan_clock_gate u_gate_base (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (base_load),
             .gclk    (base_clk)

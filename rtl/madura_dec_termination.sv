@@ -42,6 +42,7 @@ module madura_dec_termination #(
 
     madura_scan_clock_gate u_gate_parity (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (q_valid),
         .gclk    (parity_clk)

@@ -120,6 +120,7 @@ module madura_dec_writeback #(
 
     madura_scan_clock_gate u_gate_u_base (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (u_base_load),
         .gclk    (u_base_clk)

@@ -114,16 +114,14 @@ module madura_out (
         end
     end
 
-    // Every gate here also opens during reset. A two-state simulator
-    // or a random start can hold rst_n low from time zero, so that it never
-    // falls and the registers take their reset values only at a clock edge.
     for (genvar index = 0; index < 2; index++) begin : g_pending
         logic pending_clk;
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
-            .enable  (pending_load[index] | ~rst_n),
+            .enable  (pending_load[index]),
             .gclk    (pending_clk)
         );
 
@@ -268,8 +266,9 @@ module madura_out (
 
     madura_scan_clock_gate u_gate_hd_col (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (hd_col_load | ~rst_n),
+        .enable  (hd_col_load),
         .gclk    (hd_col_clk)
     );
 
@@ -283,8 +282,9 @@ module madura_out (
 
     madura_scan_clock_gate u_gate_returned (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (returned_load | ~rst_n),
+        .enable  (returned_load),
         .gclk    (returned_clk)
     );
 
@@ -298,8 +298,9 @@ module madura_out (
 
     madura_scan_clock_gate u_gate_beat (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (beat_load | ~rst_n),
+        .enable  (beat_load),
         .gclk    (beat_clk)
     );
 
@@ -330,8 +331,9 @@ module madura_out (
 
     madura_scan_clock_gate u_gate_out_data (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (out_data_load | ~rst_n),
+        .enable  (out_data_load),
         .gclk    (out_data_clk)
     );
 
@@ -356,8 +358,9 @@ module madura_out (
 
     madura_scan_clock_gate u_gate_data (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (data_load | ~rst_n),
+        .enable  (data_load),
         .gclk    (data_clk)
     );
 

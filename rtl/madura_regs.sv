@@ -109,13 +109,11 @@ module madura_regs (
 
     assign data_phase_load = ahb_hready;
 
-    // Every gate here also opens during reset. A two-state simulator
-    // or a random start can hold rst_n low from time zero, so that it never
-    // falls and the registers take their reset values only at a clock edge.
     madura_scan_clock_gate u_gate_data_phase (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (data_phase_load | ~rst_n),
+        .enable  (data_phase_load),
         .gclk    (data_phase_clk)
     );
 
@@ -157,13 +155,17 @@ module madura_regs (
     assign written_fade_min = (ahb_hwdata[3:1] == 3'd0) ? 4'd2 : ahb_hwdata[3:0];
     assign written_max_iter = (ahb_hwdata[3:0] == 4'd0) ? 4'd1 : ahb_hwdata[3:0];
 
-    assign rx_config_load  = commit & (data_address == RX_CONFIG);
-    assign dec_config_load = commit & (data_address == DEC_CONFIG);
+    // Both gates also open during reset, so that the non-zero reset values
+    // load at a clock edge too. A two-state simulator starts the reset
+    // synchronizer at zero, and rst_n then never falls at start-up.
+    assign rx_config_load  = (commit & (data_address == RX_CONFIG));
+    assign dec_config_load = (commit & (data_address == DEC_CONFIG));
 
     madura_scan_clock_gate u_gate_rx_config (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (rx_config_load | ~rst_n),
+        .enable  (rx_config_load),
         .gclk    (rx_config_clk)
     );
 
@@ -177,8 +179,9 @@ module madura_regs (
 
     madura_scan_clock_gate u_gate_dec_config (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (dec_config_load | ~rst_n),
+        .enable  (dec_config_load),
         .gclk    (dec_config_clk)
     );
 
@@ -236,8 +239,9 @@ module madura_regs (
 
     madura_scan_clock_gate u_gate_snapshot_copy (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (snapshot_copy_load | ~rst_n),
+        .enable  (snapshot_copy_load),
         .gclk    (snapshot_copy_clk)
     );
 

@@ -31,9 +31,6 @@ module madura_release_fifo (
     assign head      = entries[read_pointer];
 
     // ENTRIES
-    // Every gate here also opens during reset. A two-state simulator
-    // or a random start can hold rst_n low from time zero, so that it never
-    // falls and the registers take their reset values only at a clock edge.
     for (genvar entry = 0; entry < 16; entry++) begin : g_entry
         logic entry_clk;
 
@@ -41,8 +38,9 @@ module madura_release_fifo (
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
-            .enable  (entry_load[entry] | ~rst_n),
+            .enable  (entry_load[entry]),
             .gclk    (entry_clk)
         );
 
@@ -61,8 +59,9 @@ module madura_release_fifo (
 
     madura_scan_clock_gate u_gate_write_pointer (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (write_pointer_load | ~rst_n),
+        .enable  (write_pointer_load),
         .gclk    (write_pointer_clk)
     );
 
@@ -76,8 +75,9 @@ module madura_release_fifo (
 
     madura_scan_clock_gate u_gate_read_pointer (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (read_pointer_load | ~rst_n),
+        .enable  (read_pointer_load),
         .gclk    (read_pointer_clk)
     );
 

@@ -55,16 +55,14 @@ module madura_request_queue (
     end
 
     // ENTRIES
-    // Every gate here also opens during reset. A two-state simulator
-    // or a random start can hold rst_n low from time zero, so that it never
-    // falls and the registers take their reset values only at a clock edge.
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
         logic entry_clk;
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
-            .enable  (entry_load[entry] | ~rst_n),
+            .enable  (entry_load[entry]),
             .gclk    (entry_clk)
         );
 

@@ -108,13 +108,11 @@ module madura_rx (
         end
     end
 
-    // Every gate here also opens during reset. A two-state simulator
-    // or a random start can hold rst_n low from time zero, so that it never
-    // falls and the registers take their reset values only at a clock edge.
     madura_scan_clock_gate u_gate_run_length (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (run_length_load | ~rst_n),
+        .enable  (run_length_load),
         .gclk    (run_length_clk)
     );
 
@@ -162,8 +160,9 @@ module madura_rx (
 
     madura_scan_clock_gate u_gate_fill (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (fill_load | ~rst_n),
+        .enable  (fill_load),
         .gclk    (fill_clk)
     );
 
@@ -202,8 +201,9 @@ module madura_rx (
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
-            .enable  (nibble_load[slot] | ~rst_n),
+            .enable  (nibble_load[slot]),
             .gclk    (nibble_clk)
         );
 
@@ -232,8 +232,9 @@ module madura_rx (
 
     madura_scan_clock_gate u_gate_sof (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (sof_load | ~rst_n),
+        .enable  (sof_load),
         .gclk    (sof_clk)
     );
 
@@ -253,8 +254,9 @@ module madura_rx (
 
     madura_scan_clock_gate u_gate_wr_ptr (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (wr_ptr_load | ~rst_n),
+        .enable  (wr_ptr_load),
         .gclk    (wr_ptr_clk)
     );
 
@@ -319,8 +321,9 @@ module madura_rx (
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
-            .enable  (bin_load[bin] | ~rst_n),
+            .enable  (bin_load[bin]),
             .gclk    (bin_clk)
         );
 

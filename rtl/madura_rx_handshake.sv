@@ -33,15 +33,14 @@ module madura_rx_handshake (
         .take  (apply_take)
     );
 
+    // Open during reset as well, for the non-zero reset value.
     assign config_load = apply_take;
 
-    // Every gate here also opens during reset. A two-state simulator
-    // or a random start can hold rst_n low from time zero, so that it never
-    // falls and the registers take their reset values only at a clock edge.
     madura_scan_clock_gate u_gate_config (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (config_load | ~rst_n),
+        .enable  (config_load),
         .gclk    (config_clk)
     );
 
@@ -78,8 +77,9 @@ module madura_rx_handshake (
 
     madura_scan_clock_gate u_gate_hist_held (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (hist_held_load | ~rst_n),
+        .enable  (hist_held_load),
         .gclk    (hist_held_clk)
     );
 

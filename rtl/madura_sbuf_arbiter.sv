@@ -70,6 +70,7 @@ module madura_sbuf_arbiter (
     for (genvar b = 0; b < 2; b++) begin : g_bank_addr
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (bank_addr_load[b]),
             .gclk    (bank_addr_clk[b])

@@ -810,6 +810,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_state (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (state_load),
         .gclk    (state_clk)
@@ -825,6 +826,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_depth_field (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (depth_field_load),
         .gclk    (depth_field_clk)
@@ -840,6 +842,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_last_depth (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (last_depth_load),
         .gclk    (last_depth_clk)
@@ -855,6 +858,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_window (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (window_load),
         .gclk    (window_clk)
@@ -870,6 +874,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_entry (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (entry_load),
         .gclk    (entry_clk)
@@ -889,6 +894,7 @@ module madura_sbuf_control (
     for (genvar e = 0; e < 16; e++) begin : g_entry_desc
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (entry_desc_load[e]),
             .gclk    (entry_desc_clk[e])
@@ -908,6 +914,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_result (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (result_valid),
         .gclk    (result_clk)
@@ -935,6 +942,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_match (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (match_load),
         .gclk    (match_clk)
@@ -961,6 +969,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_lookup_desc (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (lookup_desc_load),
         .gclk    (lookup_desc_clk)
@@ -976,6 +985,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_entry_read (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (entry_read_load),
         .gclk    (entry_read_clk)
@@ -995,6 +1005,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_age_index (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (age_index_load),
         .gclk    (age_index_clk)
@@ -1010,6 +1021,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_age_read (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (age_read_load),
         .gclk    (age_read_clk)
@@ -1027,6 +1039,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_found_page (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (found_page_load),
         .gclk    (found_page_clk)
@@ -1047,6 +1060,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_free_pages (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (free_pages_load),
         .gclk    (free_pages_clk)
@@ -1071,6 +1085,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_flush_address (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (flush_address_load),
         .gclk    (flush_address_clk)
@@ -1090,6 +1105,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_queue_push_desc (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (queue_push_desc_load),
         .gclk    (queue_push_desc_clk)
@@ -1105,6 +1121,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_release (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (release_load),
         .gclk    (release_clk)
@@ -1126,6 +1143,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_reqq_tag (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (reqq_tag_load),
         .gclk    (reqq_tag_clk)
@@ -1141,6 +1159,7 @@ module madura_sbuf_control (
 
     madura_scan_clock_gate u_gate_held_count (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (held_count_load),
         .gclk    (held_count_clk)
@@ -1163,6 +1182,7 @@ module madura_sbuf_control (
     for (genvar k = 0; k < DESCRIPTORS; k++) begin : g_desc_tag
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (desc_tag_load[k]),
             .gclk    (desc_tag_clk[k])
@@ -1180,6 +1200,7 @@ module madura_sbuf_control (
     for (genvar k = 0; k < DESCRIPTORS; k++) begin : g_desc_copies
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (desc_copies_load[k]),
             .gclk    (desc_copies_clk[k])
@@ -1197,6 +1218,7 @@ module madura_sbuf_control (
     for (genvar k = 0; k < DESCRIPTORS; k++) begin : g_desc_age
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (desc_age_load[k]),
             .gclk    (desc_age_clk[k])
@@ -1215,6 +1237,7 @@ module madura_sbuf_control (
         for (genvar g = 0; g < 6; g++) begin : g_group
             madura_scan_clock_gate u_gate (
                 .clk     (clk),
+                .rst_n   (rst_n),
                 .scan_en (scan_en),
                 .enable  (desc_pages_load[k][g]),
                 .gclk    (desc_pages_clk[k][g])

@@ -97,6 +97,7 @@ module madura_sbuf_load (
 
     madura_scan_clock_gate u_gate_load_desc (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (queue_pop),
         .gclk    (load_desc_clk)
@@ -118,6 +119,7 @@ module madura_sbuf_load (
 
     madura_scan_clock_gate u_gate_fetch (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (fetch_load),
         .gclk    (fetch_clk)
@@ -159,6 +161,7 @@ module madura_sbuf_load (
 
     madura_scan_clock_gate u_gate_column (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (column_load),
         .gclk    (column_clk)
@@ -202,6 +205,7 @@ module madura_sbuf_load (
 
     madura_scan_clock_gate u_gate_output (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (pending[2]),
         .gclk    (output_clk)

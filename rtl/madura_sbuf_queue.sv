@@ -37,6 +37,7 @@ module madura_sbuf_queue (
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (entries_load[k]),
             .gclk    (entries_clk[k])
@@ -57,6 +58,7 @@ module madura_sbuf_queue (
 
     madura_scan_clock_gate u_gate_write_index (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (push),
         .gclk    (write_index_clk)
@@ -72,6 +74,7 @@ module madura_sbuf_queue (
 
     madura_scan_clock_gate u_gate_read_index (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (pop),
         .gclk    (read_index_clk)
@@ -104,6 +107,7 @@ module madura_sbuf_queue (
 
     madura_scan_clock_gate u_gate_count (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (count_load),
         .gclk    (count_clk)

@@ -93,6 +93,7 @@ module madura_sbuf_rmw (
 
     madura_scan_clock_gate u_gate_address (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (address_load),
         .gclk    (address_clk)
@@ -134,6 +135,7 @@ module madura_sbuf_rmw (
 
     madura_scan_clock_gate u_gate_data (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (data_load),
         .gclk    (data_clk)

@@ -92,9 +92,6 @@ module madura_stats (
         end
     end
 
-    // Every gate here also opens during reset. A two-state simulator
-    // or a random start can hold rst_n low from time zero, so that it never
-    // falls and the registers take their reset values only at a clock edge.
     for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_counter
         logic counter_clk;
 
@@ -102,8 +99,9 @@ module madura_stats (
 
         madura_scan_clock_gate u_gate (
             .clk     (clk),
+            .rst_n   (rst_n),
             .scan_en (scan_en),
-            .enable  (counter_load[event_index] | ~rst_n),
+            .enable  (counter_load[event_index]),
             .gclk    (counter_clk)
         );
 
@@ -148,8 +146,9 @@ module madura_stats (
 
     madura_scan_clock_gate u_gate_iter_max (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (iter_max_load | ~rst_n),
+        .enable  (iter_max_load),
         .gclk    (iter_max_clk)
     );
 
@@ -182,8 +181,9 @@ module madura_stats (
 
     madura_scan_clock_gate u_gate_load_elapsed (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (load_elapsed_load | ~rst_n),
+        .enable  (load_elapsed_load),
         .gclk    (load_elapsed_clk)
     );
 
@@ -208,8 +208,9 @@ module madura_stats (
 
     madura_scan_clock_gate u_gate_load_max (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (load_max_load | ~rst_n),
+        .enable  (load_max_load),
         .gclk    (load_max_clk)
     );
 
@@ -230,12 +231,14 @@ module madura_stats (
         .take  (apply_take)
     );
 
+    // Open during reset as well, for the non-zero reset values.
     assign config_load = apply_take;
 
     madura_scan_clock_gate u_gate_config (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (config_load | ~rst_n),
+        .enable  (config_load),
         .gclk    (config_clk)
     );
 
@@ -277,8 +280,9 @@ module madura_stats (
 
     madura_scan_clock_gate u_gate_snapshot_copy (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (snapshot_copy_load | ~rst_n),
+        .enable  (snapshot_copy_load),
         .gclk    (snapshot_copy_clk)
     );
 
