@@ -21,7 +21,7 @@ export NETLIST := $(NETLIST)
 export SDC := constraints/func.sdc
 export DESIGN
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths power-units test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -81,10 +81,16 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
 	$(PNR_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/cts.log
 
-cts: $(FLOW_DIR)/cts.odb
+# Skew and insertion over every sink of a domain, gated and free-running
+# together, are checked on the placed tree before any routing starts.
+$(FLOW_DIR)/cts.checked: $(FLOW_DIR)/cts.odb
+	$(MAKE) --no-print-directory clock-tree CHECK_STAGE=cts CHECK_DIR=$(FLOW_DIR)/cts_checks
+	touch $@
+
+cts: $(FLOW_DIR)/cts.checked
 
 # GLOBAL ROUTE, DETAILED ROUTE
-$(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.checked FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/cts.sha flow/grt.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sha
@@ -165,6 +171,14 @@ paths:
 	done
 	python3 scripts/worst_paths.py $(PATHS_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
 		--out $(PATHS_DIR)/worst_paths.rst
+
+# POWER BY UNIT
+# Grouped from the power step of the last sign-off run.
+POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
+power-units:
+	@test -f $(POWER_TABLE) || { echo "power units: $(POWER_TABLE) does not exist"; exit 1; }
+	python3 scripts/power_units.py $(POWER_TABLE) --out build/power_units.rst
+	cat build/power_units.rst
 
 # CHECKS
 early: $(FLOW_DIR)/place.odb

@@ -170,8 +170,13 @@ set_io_pin_constraint -region bottom:[format %.2f-%.2f $x0 [expr {$x_rxbuf - $ha
     -pin_names {rx_clk rx_rst_n occ_trig_rx}
 set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$east_zone - 4 * $halo}] $east_zone] \
     -pin_names {hclk}
+
+# In shift every tree counts its insertion from scan_clk, and the dec_clk
+# tree is the deepest, so scan_clk stands just west of dec_clk.
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$x_rxbuf + $rxbuf_width + $halo}] $channel_low] \
+    -pin_names {scan_clk}
 set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$x_rxbuf + $rxbuf_width + $halo}] [expr {$east_zone - 4 * $halo}]] \
-    -pin_names {scan_clk dec_rst_n hresetn test_mode scan_en scan_in[*] scan_out[*] occ_trig_dec}
+    -pin_names {dec_rst_n hresetn test_mode scan_en scan_in[*] scan_out[*] occ_trig_dec}
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
 
 # CLOCK ROOTS

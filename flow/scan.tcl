@@ -97,6 +97,19 @@ proc net_of {term name} {
     return $net
 }
 
+# CLOCK DOMAIN OF A NET
+# A gated clock net is climbed through its gates to the net that the
+# domain's root cell drives, so that gates never split a tree.
+proc domain_net {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set gate [$driver getInst]
+        if {[[$gate getMaster] getName] ne $::SCAN_GATE_CELL} break
+        set net [[$gate findITerm CLK] getNet]
+        if {$net eq "NULL"} { error "[$gate getName] has no clock" }
+    }
+    return $net
+}
+
 # SCAN CHAIN STITCHING
 # Cells are ordered by clock tree and along a Hilbert curve within each
 # tree. Cutting that order into equal pieces gives compact chains that
@@ -113,6 +126,7 @@ proc stitch_scan_chains {} {
         if {[[$inst getMaster] getName] ni $twins} continue
         set clock [[$inst findITerm CLK] getNet]
         if {$clock eq "NULL"} { error "[$inst getName] has no clock" }
+        set clock [domain_net $clock]
         if {![dict exists $roots [$clock getName]]} {
             set driver [$clock getFirstOutput]
             dict set roots [$clock getName] [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
@@ -212,8 +226,61 @@ proc stitch_scan_chains {} {
         set first [expr {$last + 1}]
     }
     puts "SCAN $chains chains of [join $lengths {, }] cells, $lockups lockup latches"
-    build_scan_enable_tree [lmap cell $ordered { [lindex $cell 0] findITerm SCE }]
+
+    # The clock gates' test enables join the tree after the chains, in
+    # the same curve order, in place of the buffers that timing-driven
+    # placement put on scan_en.
+    unbuffer_net $scan_enable
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::SCAN_GATE_CELL} continue
+        set net [[$inst findITerm SCE] getNet]
+        if {[$net getName] ne [$scan_enable getName]} {
+            set driver [$net getFirstOutput]
+            error "[$inst getName] takes its test enable from [$net getName], driven by [expr {$driver eq "NULL" ? "nothing" : [[$driver getInst] getName]}]"
+        }
+        lassign [$inst getLocation] x y
+        lappend gates [list [$inst findITerm SCE] [hilbert_index 12 [expr {$x * 4096 / $span}] [expr {$y * 4096 / $span}]]]
+    }
+    puts "SCAN [llength $gates] clock gates on the enable tree"
+    set enables [lmap cell $ordered { [lindex $cell 0] findITerm SCE }]
+    lappend enables {*}[lmap gate [lsort -integer -index 1 $gates] { lindex $gate 0 }]
+    build_scan_enable_tree $enables
     global_connect
+}
+
+# The buffers and inverter pairs below a net are taken out, and the pins
+# that they drove join the net again.
+proc unbuffer_net {net} {
+    set leaves {}
+    set cells {}
+    set nets {}
+    set stack [list [list $net 0]]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] current inverted
+        set stack [lrange $stack 0 end-1]
+        foreach term [$current getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set output [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+                lappend cells $inst
+                lappend nets $output
+                lappend stack [list $output [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+            } else {
+                if {$inverted} { error "[$inst getName]/[[$term getMTerm] getName] takes [$net getName] inverted" }
+                if {$current ne $net} { lappend leaves $term }
+            }
+        }
+    }
+    foreach term $leaves {
+        $term disconnect
+        $term connect $net
+    }
+    foreach inst $cells { odb::dbInst_destroy $inst }
+    foreach output $nets { odb::dbNet_destroy $output }
+    puts "SCAN removed [llength $cells] buffers and inverters from [$net getName]"
 }
 
 # SCAN ENABLE TREE

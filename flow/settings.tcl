@@ -22,12 +22,12 @@ set APP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 set CHK_MACRO RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # FLOORPLAN
-# The outline belongs to the block, not to each synthesis: 4,990 sites by
-# 476 rows, sized in the plan for 52% of the frozen netlist, with two rows
+# The outline belongs to the block, not to each synthesis: 4,774 sites by
+# 455 rows, sized in the plan for 52% of the gated netlist, with two rows
 # of margin to the die for the pin wires to turn. A netlist that leaves 52%
 # by more than half a point stops the floorplan.
-set DIE_AREA {0 0 2410.56 1814.40}
-set CORE_AREA {7.68 7.56 2402.88 1806.84}
+set DIE_AREA {0 0 2306.88 1735.02}
+set CORE_AREA {7.68 7.56 2299.20 1727.46}
 set CORE_UTILIZATION 52
 set CORE_UTILIZATION_TOLERANCE 0.5
 
@@ -91,10 +91,12 @@ set SCAN_EXCLUDE {u_clk.u_occ_*}
 set SCAN_CHAINS 8
 
 # Chains run through the receive tree first and the hclk tree last, each
-# tree named by the driver of its root. Every change of tree then goes in
+# tree named by the driver of its root. A register behind a clock gate
+# belongs to the tree that clocks the gate. Every change of tree then goes in
 # a direction that the crossing constraints already bound in func and
 # capture (rx_clk to dec_clk, dec_clk to hclk).
 set SCAN_TREE_ORDER {u_clk.u_occ_rx.* u_clk.u_occ_dec.* u_clk.u_hclk_mux.*}
+set SCAN_GATE_CELL sg13g2_slgcp_1
 
 # A lockup latch, open while the clock of the cell before it is low, joins
 # two clock trees in one chain. Its reset is tied off.

@@ -11,6 +11,7 @@ SCAN_CELL = re.compile(r"sg13g2_sdfrbp")
 LOCKUP_CELL = "sg13g2_dllrq_1"
 PASSING_CELL = re.compile(r"sg13g2_(buf|dlygate|inv)")
 TREE_CELL = re.compile(r"sg13g2_(buf|inv)")
+GATE_CELL = "sg13g2_slgcp_1"
 FIRST_STAGE = re.compile(r"sync\.stage1(\[\d+\])?\$")
 
 # Pins that the tester holds in each test mode, from the mode table.
@@ -93,12 +94,17 @@ class Layout:
         return found
 
     def clock_root(self, inst, pin):
+        """The first cell above a clock pin that is neither a buffer nor a register clock gate."""
         net = self.net_at.get((inst, pin))
         while net in self.driver:
             driver, _ = self.driver[net]
-            if not TREE_CELL.match(self.masters.get(driver, "")):
+            master = self.masters.get(driver, "")
+            if master == GATE_CELL:
+                net = self.net_at.get((driver, "CLK"))
+            elif TREE_CELL.match(master):
+                net = self.net_at.get((driver, "A"))
+            else:
                 return driver
-            net = self.net_at.get((driver, "A"))
         return net
 
 
