@@ -7,7 +7,8 @@ that failed, how serious it was, what changed and which test or run shows
 the case now passes. Rows R and M are from that review and rows S from a
 second round. Rows T are cases that the reference model, the first synthesis
 and the first placement found later, and rows F are cases that the first
-full sign-off runs found. M6 and S5 are restated for the 8-lane decoder. The specification, the interface specification and the plan
+full sign-off runs found. Rows C are from the review of the clock gating of
+release 1.1. M6 and S5 are restated for the 8-lane decoder. The specification, the interface specification and the plan
 carry the fixes.
 
 Bench runs are named as in the testbench. Sign-off runs are named by the
@@ -266,6 +267,44 @@ check they read.
      - ``make paths`` writes the worst setup and hold path of every clock,
        mode and corner and the three pass-through segments.
      - run record release-1.0
+   * - C1
+     - Gated registers push ``dec_clk`` skew past 0.6 ns. Release 1.0 has
+       arrivals from 1.66 to 1.88 ns at slow. A gate and its leaf buffer add
+       about 0.53 ns with derate, so gated registers arrive near 2.41 ns
+       while SRAM clock pins, every-cycle registers and synchronizers stay
+       at 1.66 ns, 0.75 ns of skew. At fast the 0.24 ns gap breaks hold on
+       free-running to gated paths.
+     - serious
+     - The tree builder balances across the gates: each gated subtree is
+       built first and its delay is given to the tree above as the latency
+       of the gate's clock pin. Skew and insertion over every sink of a
+       domain are checked at the clock-tree stage, and routing does not
+       start when that check fails.
+     - own checks clock-tree at the clock-tree stage and on the final
+       layout, sign-off check slack (hold at fast), run record layout-11
+   * - C2
+     - The stitcher named a cell's tree by the driver of its clock net,
+       which for a gated register is a gate inside a unit. Stitching then
+       stops, or makes 800 to 1,300 trees, as many lockup latches, and
+       chains that jump between groups across the die.
+     - serious
+     - A tree is a clock domain, traced back through gates and buffers to
+       the OCC or ``hclk`` mux, in the stitcher and in the chain tracer.
+       Chains are ordered by domain and location, with lockup latches only
+       between domains.
+     - own checks scan-shift (lockup count, balance within 5%, shift
+       simulation on the routed netlist), run record layout-11
+   * - C3
+     - The gated netlist takes about 1,127,000 um2 of cells at the
+       floorplan, a core of 3.97 mm2 at 52% and a die near 4.03 mm2, under
+       the old lower bound of 4,330,000 um2. The fixed die of release 1.0
+       would give 47.9% and stop the floorplan.
+     - minor
+     - The limits bound ``die_area_um2`` from above only (4,380,000 um2),
+       and the outline is derived again from the gated netlist (1,110,513
+       um2 of cells, die 4,002,483 um2 at 51.95%).
+     - floorplan utilization check, sign-off check goals, run record
+       rtl-freeze
 
 The review also recomputed the following and found them to close: the macro
 area and utilization, the height of the row stack, the pin count on each

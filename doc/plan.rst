@@ -30,27 +30,31 @@ total                                                          9    936,900
 =========  ================================  ================  ===  ==========
 
 The outline is a property of the block and is written into the flow
-settings as numbers. It is sized from the frozen netlist (RTL of commit
-4673f53) with the scan flops swapped in, whose standard cells take
-1,300,477 um2, and the nine SRAMs with 936,900 um2. At 52% starting
-utilization the core needs 2,237,377 / 0.52 = 4,302,648 um2. At an aspect of
-4:3 that is 2,395.2 um wide (4,990 sites of 0.48 um) and, rounded up to
-whole rows of 3.78 um, 1,799.28 um high (476 rows). With two rows of margin
-on every side the die is 2,410.56 x 1,814.40 um, or 4,373,720 um2. The
-floorplan stops when a netlist fills this core to more than half a point
-away from 52%. The hold delay cells on the SRAM inputs (see Memories) are
+settings as numbers. It is sized from the gated netlist of release 1.1 (RTL
+of commit 7e0ae73) with the scan flops swapped in, whose standard cells take
+1,110,513 um2, and the nine SRAMs with 936,900 um2. At 52% starting
+utilization the core needs 2,047,413 / 0.52 = 3,937,333 um2. At an aspect of
+4:3 that is 2,291.52 um wide (4,774 sites of 0.48 um) and, rounded up to
+whole rows of 3.78 um, 1,719.90 um high (455 rows), which the netlist fills
+to 51.95%. With two rows of margin on every side the die is 2,306.88 x
+1,735.02 um, or 4,002,483 um2. The floorplan stops when a netlist fills this
+core to more than half a point away from 52%.
+
+Release 1.0 had no clock gates. Its netlist took 1,300,477 um2 of standard
+cells, and its core of 2,395.20 x 1,799.28 um (die 4,373,720 um2) would hold
+the gated netlist at only 47.5%. The hold delay cells on the SRAM inputs (see Memories) are
 added at placement and are not in the figure.
 
-Of the 1,799 um of height, the macro stack takes 749 um, the halos 60 um and
-the joint between SOFT and CHK 2 um, which leaves 988 um for the three logic
+Of the 1,720 um of height, the macro stack takes 749 um, the halos 60 um and
+the joint between SOFT and CHK 2 um, which leaves 909 um for the three logic
 bands. The width is the two soft-buffer banks with the channel between them
-(1,649 um) and an east zone of 746 um. Every position below is for this
+(1,649 um) and an east zone of 643 um. Every position below is for this
 outline.
 
 Macro rows and logic bands
 --------------------------
 
-Only two of the wide macros fit side by side in 2,395 um, so the nine macros
+Only two of the wide macros fit side by side in 2,292 um, so the nine macros
 stand in five rows with three logic bands between them. Each row faces its
 pins toward the band that uses it. The kit's SRAMs have all their signal pins
 on one long edge (the bottom edge in R0), so a row that faces north is placed
@@ -64,19 +68,19 @@ y (um)  row or band   content                                              orien
 230     band S        receive unit at the west end, combiner, arbiter,
                       bank mux, page and descriptor manager, OCCs by the
                       clock pins
-547     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,649         R0, pins down
-740     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
+522     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,649         R0, pins down
+715     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
                       row 4
-815     band C        check-message unit, decoder control and schedule,
+790     band C        check-message unit, decoder control and schedule,
                       load unit
-1,025   row 2         APP2 at x 81 to 784, APP3 at x 864 to 1,567          MX, pins up
-1,172   band D        shifters, 8 lanes, Q FIFO
-1,662   row 1         APP0 at x 0 to 703, APP1 at x 864 to 1,567, on the   R0, pins down
+984     row 2         APP2 at x 82 to 784, APP3 at x 864 to 1,567          MX, pins up
+1,131   band D        shifters, 8 lanes, Q FIFO
+1,583   row 1         APP0 at x 0 to 703, APP1 at x 864 to 1,567, on the   R0, pins down
                       north edge
 ======  ============  ===================================================  ===========
 
-The stack is 749 um of macros, 988 um of bands (307, 200 and 481), 60 um
-of halos and the 2 um joint, 1,799 um in all. Band S also takes the strip of row 5 east of
+The stack is 749 um of macros, 909 um of bands (282, 184 and 442), 60 um
+of halos and the 2 um joint, 1,720 um in all. Band S also takes the strip of row 5 east of
 RXBUF, where the ``dec_clk`` OCC sits by its pin.
 
 The reasons for this order are:
@@ -112,7 +116,7 @@ global route is read for overflow in these passages before anything else.
 East zone
 ---------
 
-The east zone runs the full height from x 1,649 to 2,395. It holds:
+The east zone runs the full height from x 1,649 to 2,292. It holds:
 
 * The pass-through bus on Metal2 and Metal4, with its first ``hclk`` stage
   under the ``pt_in`` pins on the north edge and its second over the
@@ -122,7 +126,7 @@ The east zone runs the full height from x 1,649 to 2,395. It holds:
 * The output unit on the east edge at the height of band D, between the APP
   read ports and the stream and request pins.
 
-The bus is 144 wires over 1,799 um, which is 72 tracks or about 35 um on each
+The bus is 144 wires over 1,720 um, which is 72 tracks or about 35 um on each
 of the two layers. Keeping it and its 288 flops in this zone keeps them out
 of band D and band S.
 
@@ -135,8 +139,8 @@ pitch 0.48 um), east and west pins on Metal3 (pitch 0.42 um).
 =====  ===============================================  ====  ===================  ==========
 edge   ports                                            pins  span (um)            pitch (um)
 =====  ===============================================  ====  ===================  ==========
-north  ``ahb_*``, ``pt_in``                             230   x 1,659 to 2,395     3.2
-south  ``pt_out``                                       144   x 1,649 to 2,395     5.2
+north  ``ahb_*``, ``pt_in``                             230   x 1,659 to 2,292     2.7
+south  ``pt_out``                                       144   x 1,649 to 2,292     4.4
 south  clocks, resets, ``test_mode``, ``scan_en``,      27    x 0 to 39 and        over 20
        ``scan_in``, ``scan_out``, ``occ_trig_*``              745 to 1,649
 east   ``out_*``, ``req_*``                             45    band D, 481          10
@@ -144,12 +148,14 @@ west   ``rx_sample``, ``rx_sof``                        4     band S            
 =====  ===============================================  ====  ===================  ==========
 
 That is 230 pins north, 171 south, 45 east and 4 west. The tightest pitch,
-2.9 um on the north edge, is six Metal2 tracks. The AHB and pass-through pins
+2.7 um on the north edge, is five Metal2 tracks. The AHB and pass-through pins
 share the north edge of the east zone, and the AHB slave sits under them.
 ``rx_clk`` enters west of RXBUF and runs up the 49 um gap beside it to band S.
-``dec_clk`` enters at the foot of the channel (x 824). ``hclk`` enters just
-west of the ``pt_out`` pins, and ``scan_clk``, the resets and the test pins
-sit between ``dec_clk`` and ``hclk``.
+``dec_clk`` enters at the foot of the channel (x 864). ``scan_clk`` enters
+just west of it, because in shift every tree counts its insertion from
+``scan_clk`` and the ``dec_clk`` tree is the deepest. ``hclk`` enters just
+west of the ``pt_out`` pins, and the resets and the test pins sit between
+``dec_clk`` and ``hclk``.
 
 Clocks
 ------
@@ -193,8 +199,8 @@ may change only while ``hclk`` is stopped or ``hresetn`` is asserted.
 dec_clk insertion
 ~~~~~~~~~~~~~~~~~
 
-The ``dec_clk`` tree is the long one. From its pin at (824, 0) to the far
-corners of band D at (0, 1,599) and (1,649, 1,599) is about 2.42 mm
+The ``dec_clk`` tree is the long one. From its pin at (864, 0) to the far
+corners of band D at (0, 1,573) and (1,649, 1,573) is about 2.44 mm
 Manhattan, and the APP0 and APP1 clock pins lie just above. We allow 2.6 mm
 for the trunk as it will route. The library's fanout limit of 8 also binds
 the tree, so 4,100 to 32,000 sinks need five levels below the trunk.
@@ -216,13 +222,32 @@ segment with its buffer. The margin against 2.7 ns is about 0.18 ns. It is
 tight, so the first clock tree run measures it before routing goes on. If it
 misses, the trunk moves to wider Metal5 and Metal4 wires first.
 
+Release 1.0 measured 1.81 ns at the slow corner on the routed layout. The
+clock gates of release 1.1 add a gate and its leaf buffer to the gated
+branches, about 0.5 ns at slow, and the free-running branches are delayed to
+match them (see Clock gating). The placed tree of release 1.1 reads 2.44 ns
+in func and 2.54 ns in shift, where the insertion counts from ``scan_clk``,
+and the routed layout 2.46 ns in shift (run record layout-11).
+
 rx_clk and the sample capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``rx_clk`` domain stays in the west end of band S next to its pins. The
-four capture registers for ``rx_sample`` and ``rx_sof`` sit by the west
-pins, with a delay cell on each input, and their insertion delay is held to
-1.3 ns. They and the staging registers behind them are reset from the
+The ``rx_clk`` domain has two parts. The capture, staging and packing
+registers, the RXBUF write port and the write pointer sit in the west end of
+band S next to the pins. The fade histogram (16 bins of 16 bits, the
+run-length counter and the held copy, 560 registers in all) sits in the
+north-east of band D, beside the AHB slave. The AHB slave reads the held
+copy, 256 bits wide, through the snapshot handshake, and the histogram is
+fed by one erase flag a sample, so the placer keeps the wide bus short and
+lets the narrow one cross the die. The ``rx_clk`` tree therefore spans from
+x 130 to 1,830 and y 240 to 1,660, with a skew of 0.16 ns at the slow corner
+on the routed layout of release 1.1 (run record layout-11). Keeping the
+histogram west by a placement region would instead take 256 crossing wires
+through the passages of row 2 to the AHB slave.
+
+The four capture registers for ``rx_sample`` and ``rx_sof`` sit by the west
+pins, with a delay cell on each input. The plan below held their insertion
+delay to 1.3 ns. They and the staging registers behind them are reset from the
 ``rx_rst_n`` pin, not through the synchronizer, so that the first sample
 after the reset is kept. Their reset is bounded from the pin like every
 asynchronous input.
@@ -249,10 +274,16 @@ three levels (up to 512 sinks) with 0.3 mm of wire comes to about 1.28 ns,
 hang on the first branch of the tree, at about 0.9 ns. The rest of the
 domain then arrives about 0.4 ns later, inside the 0.6 ns skew limit.
 
+The tree builder balances the capture registers with the rest of the domain
+instead. They arrived at 1.41 ns in release 1.0 and at 2.14 ns in release
+1.1 (slow corner, routed), and hold repair lengthens the four input paths to
+match. Sign-off's hold check on ``rx_sample`` and ``rx_sof`` passes at both
+corners in both releases.
+
 hclk
 ~~~~
 
-The ``hclk`` tree serves only the east zone. Its trunk runs 1,799 um up the
+The ``hclk`` tree serves only the east zone. Its trunk runs 1,720 um up the
 zone from the test mux at the south end. With the mux (about 0.27 ns), the
 trunk (about 0.56 ns) and three levels for some 600 registers, we estimate
 1.4 ns. The two pass-through stages are 1.7 mm apart, but they have a whole
@@ -263,6 +294,660 @@ trunk (about 0.56 ns) and three levels for some 600 registers, we estimate
 asynchronous input and cannot meet the 10 ns output budget. The slave takes
 its first transfer two ``hclk`` cycles after ``hresetn`` rises, when its
 reset synchronizer has released.
+
+Clock gating
+------------
+
+Release 1.1 builds enabled registers on gated clocks. In release 1.0 nearly
+every register loaded through a feedback hold multiplexer on a free-running
+clock, so every clock pin toggled in every cycle (run record power-1.0).
+The function, the ports, the memories, the lane count and the modes are
+those of release 1.0, and every cycle of behaviour is unchanged.
+
+* A register group of at least four bits that loads under one enable takes
+  its clock from a clock gate and has no hold multiplexer. Registers with
+  the same enable share a gate. Smaller groups keep their multiplexer.
+* Not gated: synchronizers, reset synchronizers, OCC registers, lockup
+  latches, the sample capture and staging registers of ``rx_clk``, and
+  registers that load in every cycle.
+* A gate's enable is computed from registers of its own domain. A
+  synchronous clear or a load from a reset state is part of the enable.
+* Every gate is ``madura_scan_clock_gate``, the kit's latch-based gate with
+  a test enable (sg13g2_slgcp_1). Its ``SCE`` pin takes ``scan_en``, so every
+  gated register shifts in shift mode, and in capture ``scan_en`` is low and
+  the functional enables act at speed.
+* A gate is open while its domain is in reset. The registers behind it are
+  reset asynchronously as before; the open gate only gives simulators a
+  clock edge where the reset is low from time zero.
+
+There are 574 gates over 11,447 of the 13,750 registers: 541 on
+``dec_clk``, 29 on ``rx_clk`` and 4 on ``hclk``.
+
+======================  =====  ==========  =========
+unit                    gates  gated bits  registers
+======================  =====  ==========  =========
+``u_sbuf``              385    2,929       3,416
+``u_comb``              46     3,076       3,169
+``u_dec``               63     2,954       4,178
+``u_out``               33     1,019       1,038
+``u_regs``              4      485         502
+``u_stats``             14     405         441
+``u_rx``                27     319         429
+``u_rx_handshake``      2      260         267
+``u_pt`` and ``u_clk``  0      0           310
+total                   574    11,447      13,750
+======================  =====  ==========  =========
+
+Trees
+~~~~~
+
+Each domain's tree has the OCC (or the ``hclk`` test mux) at its root, then
+the gates, each placed near its registers, then the leaf buffers. A gate and
+its leaf buffer add about 0.5 ns at slow to a gated branch, more than the
+whole skew of release 1.0 (0.20 ns). The tree builder therefore builds the
+subtree behind each gate first and gives its delay to the tree above as the
+latency of the gate's clock pin, so that the free-running branches, the SRAM
+clock pins and the OCC registers are delayed to arrive with the gated ones.
+Its skew bound covers every sink of a domain. The flow checks skew and
+insertion over every sink of each domain, gated and free-running together
+and counted from the pin, at the clock-tree stage before routing, and
+routing does not start when that check fails. The specification's limits of
+0.6 ns skew and 2.7 ns insertion hold at both stages (run record layout-11),
+and the clock-path transition limit of 0.30 ns holds at every pin of the
+tree, gates included.
+
+The gate's own enable check (setup and hold at ``GATE`` against ``CLK``) is
+timed by sign-off in every mode at both corners. The clock reaches a gate
+about 0.5 ns before its registers, so the enable has a little less than a
+period. Paths from free-running into gated registers get their hold
+repaired like any other.
+
+Scan
+~~~~
+
+A scan cell's tree is its domain: the stitcher climbs from the cell's clock
+pin through the gates and tree buffers to the OCC mux or the ``hclk`` test
+mux, not to the driver of the net on its pin. Chains are ordered by domain
+and then by location, so the gates do not split a chain, and lockup latches
+stand only where a chain passes between domains. There are two, as in
+release 1.0. The gates' ``SCE`` pins join the scan enable tree after the
+scan cells.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+``k``, ``g``, ``e``, ``b`` and ``w`` index descriptors, page groups, header
+entries, buffers and words. Where a row stands for several groups, the bits
+are given per group times the number of groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 30 8 8 8
+
+   * - module
+     - registers
+     - enable
+     - bits
+     - domain
+     - gates
+   * - ``madura_sbuf_control``
+     - desc_tag[k]
+     - descriptor k taken as the lowest free one
+     - 8 x 34
+     - dec_clk
+     - 34
+   * - ``madura_sbuf_control``
+     - desc_copies[k]
+     - new descriptor k, or a copy added to held descriptor k
+     - 4 x 34
+     - dec_clk
+     - 34
+   * - ``madura_sbuf_control``
+     - desc_age[k]
+     - as desc_copies, the aging write-back of k, or a result held on k
+     - 8 x 34
+     - dec_clk
+     - 34
+   * - ``madura_sbuf_control``
+     - desc_pages[k][g]
+     - a page taken for descriptor k in window group g
+     - 7 x 204
+     - dec_clk
+     - 204
+   * - ``madura_sbuf_control``
+     - entry_desc[e]
+     - header entry e takes a held or a new descriptor
+     - 6 x 16
+     - dec_clk
+     - 16
+   * - ``madura_sbuf_control``
+     - state
+     - any transition
+     - 5
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - depth_field
+     - header start, or aging after a failed header
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - last_depth
+     - header start
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - window
+     - header start, or the last entry of a window popped
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - entry
+     - every entry step, block end or abandon start, end of aging
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - result_index, result_good, result_iteration_count
+     - result_valid
+     - 11
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - current_tag, current_first, match_held, match_busy, match_claimed
+     - state ENTRY_MATCH
+     - 111
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - lookup_desc
+     - result start, tag reuse, aging step, flush select, block end or abandon read
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - current_active, current_new, current_pages
+     - flush select, block end or abandon read
+     - 5
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - age_index
+     - header start, failed-header start, aging step
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - age_read, age_candidate
+     - aging step below descriptor 34
+     - 9
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - found_page, page_found
+     - state PAGE_FIND
+     - 8
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - free_pages, free_count
+     - a page list is released
+     - 45
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - rmw_bank, rmw_addr, rmw_combine
+     - state FLUSH_ADDRESS
+     - 11
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - queue_push_desc
+     - block end with an active entry
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - rel_tag, rel_reason, rel_copies, rel_iters
+     - a release record
+     - 18
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - reqq_tag
+     - a result held
+     - 8
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_control``
+     - held_count
+     - reuse, aged out, result held, held copy queued
+     - 8
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_queue``
+     - entries[k]
+     - push at write index k
+     - 6 x 34
+     - dec_clk
+     - 34
+   * - ``madura_sbuf_queue``
+     - write_index, read_index
+     - push, pop
+     - 6 + 6
+     - dec_clk
+     - 2
+   * - ``madura_sbuf_queue``
+     - count
+     - push or pop alone
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_load``
+     - load_desc
+     - queue pop
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_load``
+     - load_tag, load_copies, pages
+     - state FETCH
+     - 54
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_load``
+     - column
+     - state FETCH or STREAM
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_load``
+     - load_col, load_data
+     - a read word arrives
+     - 70
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_arbiter``
+     - bank_addr[b]
+     - bank b granted
+     - 9 x 2
+     - dec_clk
+     - 2
+   * - ``madura_sbuf_rmw``
+     - bank_sel, bank_addr
+     - request taken
+     - 10
+     - dec_clk
+     - 1
+   * - ``madura_sbuf_rmw``
+     - data
+     - request taken, or COMBINE
+     - 64
+     - dec_clk
+     - 1
+   * - ``madura_comb``
+     - codeword
+     - header end or a fill sample, without loss
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_comb``
+     - lane
+     - as codeword, at the last codeword
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_comb``
+     - window
+     - as lane, at lane 15
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_comb``
+     - header_depth
+     - header end with a good CRC
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_comb_header``
+     - bit_count, copy, partial
+     - header sample taken
+     - 790
+     - dec_clk
+     - 1
+   * - ``madura_comb_header``
+     - crc
+     - sample taken in the fourth copy
+     - 8
+     - dec_clk
+     - 1
+   * - ``madura_comb_header``
+     - depth_field
+     - fourth copy, bit position below 4
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_comb_header``
+     - fields
+     - fourth copy, bit position 4 to 147
+     - 144
+     - dec_clk
+     - 1
+   * - ``madura_comb_stage``
+     - chain[b][lane]
+     - flush shift of buffer b, or a fill sample for buffer b and that lane
+     - 64 x 32
+     - dec_clk
+     - 32
+   * - ``madura_comb_stage``
+     - shift_count
+     - clear, aligning or flush done
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_comb_stage``
+     - pop_count
+     - clear, flush done or pop
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_comb_reader``
+     - rxbuf_rd_addr
+     - read issued
+     - 9
+     - dec_clk
+     - 1
+   * - ``madura_comb_reader``
+     - rd_ptr
+     - reset flag, overrun or read issued
+     - 10
+     - dec_clk
+     - 1
+   * - ``madura_comb_reader``
+     - word
+     - word load without loss
+     - 32
+     - dec_clk
+     - 1
+   * - ``madura_comb_reader``
+     - sample_llr, sample_sof
+     - sample advance without loss
+     - 5
+     - dec_clk
+     - 1
+   * - ``madura_dec_qfifo``
+     - entry of half h, position p
+     - Q write at half h and position p
+     - 72 x 24
+     - dec_clk
+     - 24
+   * - ``madura_dec_check``
+     - record word w (lanes 2w and 2w+1)
+     - read data valid for word w
+     - 60 x 8
+     - dec_clk
+     - 8
+   * - ``madura_dec_check``
+     - write_layer
+     - start, or F valid of the final half
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_dec_check``
+     - write_layer_held, write_half
+     - F valid
+     - 5
+     - dec_clk
+     - 1
+   * - ``madura_dec_check``
+     - fetch_layer
+     - prefetch without finish
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_dec_lane`` (8 lanes)
+     - min1, min2, index, signs
+     - M stage valid
+     - 30 x 8
+     - dec_clk
+     - 8
+   * - ``madura_dec_lane`` (8 lanes)
+     - offset1, offset2, low1, low2, final_index, final_signs, sign_product
+     - F stage valid
+     - 35 x 8
+     - dec_clk
+     - 8
+   * - ``madura_dec_sequencer``
+     - current, following, ahead_index
+     - sequencer idle, or issue
+     - 48
+     - dec_clk
+     - 1
+   * - ``madura_dec_sequencer``
+     - iteration
+     - start, or last layer issued before the last iteration
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_dec_sequencer``
+     - base_current, base_following, base_ahead_index
+     - first edge of a layer in the first half
+     - 48
+     - dec_clk
+     - 1
+   * - ``madura_dec_writeback``
+     - u_base
+     - start, or last edge of the final half
+     - 8
+     - dec_clk
+     - 1
+   * - ``madura_dec_control``
+     - slot, result_desc, result_tag, result_copies, max_iteration, et_enable
+     - first load word
+     - 24
+     - dec_clk
+     - 1
+   * - ``madura_dec_control``
+     - iterations_done
+     - start, or iteration end
+     - 4
+     - dec_clk
+     - 1
+   * - ``madura_dec_control``
+     - result_ok, result_iters
+     - stop
+     - 5
+     - dec_clk
+     - 1
+   * - ``madura_dec_perf``
+     - cycle_count
+     - busy
+     - 16
+     - dec_clk
+     - 1
+   * - ``madura_dec_perf``
+     - start_current
+     - iteration start while the first is pending, or an end
+     - 16
+     - dec_clk
+     - 1
+   * - ``madura_dec_perf``
+     - start_next
+     - iteration start with the first not pending
+     - 16
+     - dec_clk
+     - 1
+   * - ``madura_dec_perf``
+     - perf_iter_cycles
+     - ended
+     - 16
+     - dec_clk
+     - 1
+   * - ``madura_dec_termination``
+     - parity
+     - Q stage valid
+     - 8
+     - dec_clk
+     - 1
+   * - ``madura_release_fifo``
+     - entries[k]
+     - accept at write pointer k
+     - 18 x 16
+     - dec_clk
+     - 16
+   * - ``madura_release_fifo``
+     - write_pointer, read_pointer
+     - accept, pop
+     - 4 + 4
+     - dec_clk
+     - 2
+   * - ``madura_request_queue``
+     - entries[k]
+     - pop, drop, or push at write index k
+     - 8 x 8
+     - dec_clk
+     - 8
+   * - ``madura_out``
+     - pending[0], pending[1]
+     - result pushed or popped
+     - 17 x 2
+     - dec_clk
+     - 2
+   * - ``madura_out``
+     - hd_col
+     - slot read start, or a column request granted
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_out``
+     - returned
+     - slot read start, or a column returned
+     - 6
+     - dec_clk
+     - 1
+   * - ``madura_out``
+     - beat
+     - last column returned, or a beat taken before the last
+     - 5
+     - dec_clk
+     - 1
+   * - ``madura_out``
+     - out_data
+     - result pop, release pop, or a beat taken
+     - 32
+     - dec_clk
+     - 1
+   * - ``madura_out``
+     - data
+     - a column returned, or a beat taken
+     - 576
+     - dec_clk
+     - 1
+   * - ``madura_regs``
+     - data_write, data_address, data_address_error
+     - ahb_hready
+     - 12
+     - hclk
+     - 1
+   * - ``madura_regs``
+     - apply_fade_min
+     - write to RX_CONFIG
+     - 4
+     - hclk
+     - 1
+   * - ``madura_regs``
+     - apply_max_iter, apply_et_enable, apply_copy_limit, apply_age_limit
+     - write to DEC_CONFIG
+     - 17
+     - hclk
+     - 1
+   * - ``madura_regs``
+     - counters, state_copy, hist_copy
+     - snapshot handshake done
+     - 452
+     - hclk
+     - 1
+   * - ``madura_stats``
+     - counters[k]
+     - event k, counter not saturated
+     - 16 x 9
+     - dec_clk
+     - 9
+   * - ``madura_stats``
+     - iter_max
+     - perf_clear, or a new iteration maximum
+     - 16
+     - dec_clk
+     - 1
+   * - ``madura_stats``
+     - load_elapsed
+     - load_start, or not saturated
+     - 16
+     - dec_clk
+     - 1
+   * - ``madura_stats``
+     - load_max
+     - perf_clear, or a new load maximum
+     - 16
+     - dec_clk
+     - 1
+   * - ``madura_stats``
+     - cfg_max_iter, cfg_et_enable, cfg_copy_limit, cfg_age_limit
+     - apply_take
+     - 17
+     - dec_clk
+     - 1
+   * - ``madura_stats``
+     - snapshot_counters, snapshot_state
+     - snapshot_take
+     - 196
+     - dec_clk
+     - 1
+   * - ``madura_rx``
+     - run_length
+     - staged sample, strong or run not full
+     - 16
+     - rx_clk
+     - 1
+   * - ``madura_rx``
+     - fill
+     - staged sample before the line is full
+     - 5
+     - rx_clk
+     - 1
+   * - ``madura_rx``
+     - ram_wr_data nibble k
+     - line valid at position k
+     - 4 x 8
+     - rx_clk
+     - 8
+   * - ``madura_rx``
+     - wr_ptr
+     - ram_wr_en
+     - 10
+     - rx_clk
+     - 1
+   * - ``madura_rx``
+     - bin_counts[b]
+     - hist_clear, or a bump of bin b
+     - 16 x 16
+     - rx_clk
+     - 16
+   * - ``madura_rx_handshake``
+     - cfg_fade_min
+     - apply_take
+     - 4
+     - rx_clk
+     - 1
+   * - ``madura_rx_handshake``
+     - hist_held
+     - snapshot_take
+     - 256
+     - rx_clk
+     - 1
 
 Modes
 -----
@@ -383,14 +1068,18 @@ total                                                                           
 ================================  =============================================  ==========
 
 We take 110 mW, which is 92 mA at 1.2 V. The grid has one ``VDD`` and one
-``VSS`` TopMetal1 stripe every 75.6 um, 2.2 um wide, so 31 of each. A stripe
-is 0.021 x 1,799 / 2.2 = 17.2 ohm and carries 3.0 mA. If the chip feeds each
-stripe only at its two ends, the drop at mid-length is
-3.0 mA x 17.2 ohm / 8 = 6.4 mV. The via stacks and Metal1 rails add under
+``VSS`` TopMetal1 stripe every 75.6 um, 2.2 um wide, so 30 of each on the
+core of release 1.1. A stripe is 0.021 x 1,720 / 2.2 = 16.4 ohm and carries
+3.1 mA. If the chip feeds each stripe only at its two ends, the drop at
+mid-length is 3.1 mA x 16.4 ohm / 8 = 6.4 mV. The via stacks and Metal1 rails add under
 1 mV, because each stack feeds only 75 um of rail. The total is about 7 mV,
 0.6% of 1.2 V, against the specification's limit of 3% per rail. If the
 chip lands its TopMetal2 straps along the stripes, the drop falls to about
 1 mV.
+
+Sign-off's power step, on the workload run at the typical corner, measured
+86.8 mW for release 1.0 and 34.5 mW for release 1.1, both under this
+estimate.
 
 In a hierarchy the drop limit is shared between the levels, since the block's
 drop adds to the chip grid's. Sign-off judges the block alone against 3%, so
