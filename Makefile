@@ -188,12 +188,14 @@ equivalence: $(FLOW_DIR)/place.odb
 	bash tools/equivalence.sh $(SYNTH_DIR) $(FLOW_DIR)/place.v $(EQUIV_DIR)
 
 floorplan-check: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --floorplan $(FLOW_DIR)/floorplan.def
 
 # CHECKS OF THE CHECKS
-# Each bad input in tests/cases must be refused.
-bad-inputs: $(NETLIST)
+# Each bad input in tests/cases must be refused. The placed DEF, read as
+# a floorplan, holds more cells than the starting utilization allows.
+bad-inputs: $(NETLIST) $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py --only pins --expect-fail tests/cases/pin_on_wrong_edge.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --floorplan $(FLOW_DIR)/place.def --only utilization --expect-fail
 	mkdir -p $(FLOW_DIR)/bad
 	-FLOW_DIR=$(FLOW_DIR)/bad SDC=tests/cases/unmatched_constraint.sdc \
 		$(PNR_RUN) -log $(FLOW_DIR)/bad/floorplan.log flow/floorplan.tcl > /dev/null 2>&1

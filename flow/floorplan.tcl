@@ -214,3 +214,4 @@ check_setup -verbose > $flow_dir/reports/floorplan_constraints.rpt
 report_design_area
 
 write_db $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

@@ -41,10 +41,10 @@ MACROS = {
 WEST_COLUMN = ["u_sbuf.u_soft0.u_mem", "u_dec.u_chk0.u_mem", "u_dec.u_app2.u_mem", "u_dec.u_app0.u_mem"]
 EAST_COLUMN = ["u_sbuf.u_soft1.u_mem", "u_dec.u_chk1.u_mem", "u_dec.u_app3.u_mem", "u_dec.u_app1.u_mem"]
 
-# The core is rounded up to whole sites and rows (at most 0.3 points below
-# the target), and port buffers and repair before detailed placement add
-# about one point, so the placed design may read from 51.5 to 54.0%.
-UTILIZATION_RANGE = (51.5, 54.0)
+# Starting utilization is read at the floorplan, from the synthesized cells
+# with the scan flops swapped in and the SRAMs. Port and repair buffers, the
+# scan enable tree and lockup latches come later, with placement.
+UTILIZATION_TOLERANCE = 0.5
 # Rounding to sites and rows moves the aspect by under 0.3%.
 ASPECT_TOLERANCE = 0.01
 # Abutting macros share an edge, which sums of microns miss by a rounding.
@@ -86,11 +86,14 @@ class Def:
         for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
             self.rows.append((int(x) / self.unit, int(y) / self.unit, int(count) * int(step) / self.unit))
         self.components = []
+        self.unplaced = []
         section = self.section(text, "COMPONENTS")
         for entry in section.split(";"):
             if match := re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry, re.S):
                 name, master, status, x, y, orient = match.groups()
                 self.components.append((name.replace("\\", ""), master, status, int(x) / self.unit, int(y) / self.unit, orient))
+            elif match := re.search(r"-\s+(\S+)\s+(\S+)", entry):
+                self.unplaced.append((match[1].replace("\\", ""), match[2]))
         self.pins = []
         for entry in self.section(text, "PINS").split(";"):
             if not (match := re.search(r"-\s+(\S+)\s+\+\s+NET", entry)):
@@ -156,23 +159,32 @@ def check_settings(values):
         yield f"MACRO_PLACE_HALO is {values.get('MACRO_PLACE_HALO')}, under the plan's 10 um keep-out"
 
 
-def check_utilization(layout, cells):
+def placed_area(layout, cells):
+    area = 0.0
+    for name, master, *_ in layout.components + layout.unplaced:
+        if master not in cells:
+            raise SystemExit(f"{name}: no LEF size for {master}")
+        if not re.match(r"sg13g2_(fill|decap)", master):
+            area += cells[master][0] * cells[master][1]
+    return area
+
+
+def check_utilization(layout, cells, floorplan):
+    if floorplan is None:
+        yield "no floorplan DEF was given, so the starting utilization cannot be counted"
+        return
+    start = Def(floorplan)
+    if start.core != layout.core:
+        yield f"{floorplan} has another core than the placed DEF"
+        return
     lx, ly, ux, uy = layout.core
     height = row_height(cells)
     core = (ux - lx) * (uy + height - ly)
-    area = 0.0
-    for name, master, *_ in layout.components:
-        if master not in cells:
-            yield f"{name}: no LEF size for {master}"
-            continue
-        if re.match(r"sg13g2_(fill|decap)", master):
-            continue
-        area += cells[master][0] * cells[master][1]
-    percent = 100 * area / core
-    low, high = UTILIZATION_RANGE
-    print(f"        utilization {percent:.2f}% of a {ux - lx:.1f} x {uy + height - ly:.1f} um core")
-    if not low <= percent <= high:
-        yield f"utilization is {percent:.2f}%, outside {low:g} to {high:g}% around the planned {UTILIZATION:g}%"
+    percent = 100 * placed_area(start, cells) / core
+    print(f"        starting utilization {percent:.2f}% of a {ux - lx:.1f} x {uy + height - ly:.1f} um core, "
+          f"{100 * placed_area(layout, cells) / core:.2f}% after placement")
+    if abs(percent - UTILIZATION) > UTILIZATION_TOLERANCE:
+        yield f"starting utilization is {percent:.2f}%, more than {UTILIZATION_TOLERANCE:g} points from the planned {UTILIZATION:g}%"
 
 
 def check_aspect(layout, cells):
@@ -315,6 +327,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--only", help="comma-separated checks: " + ", ".join(CHECKS))
     parser.add_argument("--before-scan", action="store_true", help="the chains are not stitched yet")
+    parser.add_argument("--floorplan", help="the floorplan's DEF, which gives the starting utilization")
     parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if some chosen check fails")
     arguments = parser.parse_args()
     chosen = arguments.only.split(",") if arguments.only else CHECKS
@@ -327,7 +340,7 @@ def main():
     report = Report()
     runs = {
         "settings": lambda: check_settings(values),
-        "utilization": lambda: check_utilization(layout, cells),
+        "utilization": lambda: check_utilization(layout, cells, arguments.floorplan),
         "aspect": lambda: check_aspect(layout, cells),
         "macros": lambda: check_macros(layout, cells),
         "keepouts": lambda: check_keepouts(layout, cells, float(values.get("MACRO_PLACE_HALO", 0))),

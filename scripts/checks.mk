@@ -86,11 +86,11 @@ scan-shift:
 		$(if $(SCAN_DEFINITION),--definition $(SCAN_DEFINITION)) --figures $(CHECK_DIR)/scan_shift.txt
 
 # FLOORPLAN
-# The utilization range of the floorplan check allows for the port buffers
-# and repairs of placement, so it reads the placed database.
+# The starting utilization is read from the floorplan's DEF, everything
+# else from the placed one.
 floorplan-signoff:
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def > $(CHECK_DIR)/floorplan.txt 2>&1; \
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --floorplan $(FLOW_DIR)/floorplan.def > $(CHECK_DIR)/floorplan.txt 2>&1; \
 		status=$$?; cat $(CHECK_DIR)/floorplan.txt; exit $$status
 
 # CHECKS OF THE OWN CHECKS

@@ -2,6 +2,7 @@
 module madura_request_queue (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       push,
     input  logic [7:0] push_tag,
     output logic       req_valid,
@@ -11,7 +12,8 @@ module madura_request_queue (
 );
 
     logic [7:0] entries [8];
-    logic [7:0] entries_next [8];
+    logic [7:0] entry_load;
+    logic [7:0] entry_next [8];
     logic [3:0] count;
     logic [3:0] count_next;
     logic       pop;
@@ -39,24 +41,45 @@ module madura_request_queue (
         count_next  = count + 4'(push) - 4'(pop) - 4'(dropped);
 
         for (int entry = 0; entry < 8; entry++) begin
-            entries_next[entry] = entries[entry];
+            entry_load[entry] = 1'b0;
+            entry_next[entry] = push_tag;
             if (4'(entry) >= shift_from && entry < 7) begin
-                entries_next[entry] = entries[entry+1];
+                entry_load[entry] = 1'b1;
+                entry_next[entry] = entries[entry+1];
             end
             if (push && write_index == 4'(entry)) begin
-                entries_next[entry] = push_tag;
+                entry_load[entry] = 1'b1;
+                entry_next[entry] = push_tag;
             end
         end
     end
 
+    // ENTRIES
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+        logic entry_clk;
+
+        madura_scan_clock_gate u_gate (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .enable  (entry_load[entry]),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entries[entry] <= 8'd0;
+            end else begin
+                entries[entry] <= entry_next[entry];
+            end
+        end
+    end
+
+    // COUNT AND VALID
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int entry = 0; entry < 8; entry++) begin
-                entries[entry] <= 8'd0;
-            end
             req_valid <= 1'b0;
         end else begin
-            entries   <= entries_next;
             count     <= count_next;
             req_valid <= count_next != 4'd0;
         end
