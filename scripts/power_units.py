@@ -85,7 +85,8 @@ def main():
             flops[unit][0] += 1
             flops[unit][1] += total
         if GATE.fullmatch(cell) and not name.startswith("u_clk."):
-            gates[unit_of(name, arguments.depth)] += 1
+            owner = re.sub(r"(\.g_\w+(\[\d+\])*)*\.u_gate\w*\.u_cell$", "", name)
+            gates[unit_of(owner, arguments.depth)] += 1
 
     total = sum(by_group.values())
     group_rows = [[group, f"{by_group[group] * 1e3:.1f}", f"{100 * by_group[group] / total:.0f}"] for group in GROUPS]
