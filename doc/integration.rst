@@ -1,8 +1,8 @@
 Madura-LDEC integration notes
 =============================
 
-Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.4 x 1.8 mm
-(2,410.56 x 1,814.40 um, an outline fixed for the block). It takes soft samples from the optical
+Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.3 x 1.7 mm
+(2,306.88 x 1,735.02 um in release 1.1, an outline fixed for the block). It takes soft samples from the optical
 front end on its west edge, sends decoded data and retransmission requests
 from its east edge, is controlled over AHB-Lite from the north, and carries
 the transmit path's 144-bit packet bus from its north edge to its south
@@ -38,20 +38,20 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of release-1.0.
+Figures of release-1.1.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
-func     dec_clk  dec_clk   1.50        1.88       0.22       0.69        0.87       0.11
-func     hclk     hclk      0.99        1.13       0.03       0.45        0.52       0.02
-func     rx_clk   rx_clk    1.31        1.50       0.06       0.58        0.69       0.04
-shift    dec_clk  scan_clk  1.46        1.84       0.22       0.66        0.84       0.11
-shift    hclk     scan_clk  1.60        1.80       0.03       0.67        0.76       0.02
-shift    rx_clk   scan_clk  1.58        1.81       0.06       0.68        0.80       0.04
-capture  dec_clk  dec_clk   1.50        1.88       0.22       0.69        0.87       0.11
-capture  hclk     scan_clk  1.60        1.80       0.03       0.67        0.76       0.02
-capture  rx_clk   rx_clk    1.31        1.50       0.06       0.58        0.69       0.04
+func     dec_clk  dec_clk   1.98        2.47       0.28       0.86        1.04       0.09
+func     hclk     hclk      1.33        1.56       0.09       0.59        0.71       0.06
+func     rx_clk   rx_clk    1.86        2.22       0.17       0.82        0.98       0.07
+shift    dec_clk  scan_clk  2.08        2.58       0.28       0.89        1.08       0.09
+shift    hclk     scan_clk  2.04        2.35       0.09       0.88        1.03       0.06
+shift    rx_clk   scan_clk  1.98        2.36       0.17       0.87        1.03       0.07
+capture  dec_clk  dec_clk   1.98        2.47       0.28       0.86        1.04       0.09
+capture  hclk     scan_clk  2.04        2.35       0.09       0.88        1.03       0.06
+capture  rx_clk   rx_clk    1.86        2.22       0.17       0.82        0.98       0.07
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 
 .. end of generated figures
@@ -143,32 +143,32 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of release-1.0.
+Figures of release-1.1.
 
 ================  =========  ==========  ================  ================  ===========  ============
 interface         direction  clock       at the pin, slow  at the pin, fast  slack, slow  slack, fast
 ================  =========  ==========  ================  ================  ===========  ============
-samples           input      rx_clk      0.50 / -0.07      0.14 / 0.02       9.93 / 0.98  10.27 / 0.92
-decoded stream    output     dec_clk     2.32 to 2.95      1.02 to 1.27      3.31 / 0.68  4.04 / 0.24
-decoded stream    input      dec_clk     0.46 / 0.79       0.08 / 0.42       2.21 / 0.79  3.58 / 0.28
-requests          input      dec_clk     0.91 / 1.03       0.23 / 0.52       1.80 / 0.53  3.44 / 0.16
-requests          output     dec_clk     2.18 to 2.52      0.98 to 1.11      3.73 / 0.55  4.19 / 0.20
-AHB-Lite          input      hclk        3.63 / -1.09      1.39 / -0.37      4.65 / 2.04  7.50 / 0.78
-AHB-Lite          output     hclk        1.91 to 5.61      0.81 to 2.16      4.88 / 0.88  7.74 / 0.30
-pass-through      input      hclk        1.78 / -0.76      0.63 / -0.27      5.50 / 1.72  7.26 / 0.68
-pass-through      output     hclk        1.89 to 2.52      0.81 to 1.07      6.97 / 0.86  7.83 / 0.30
-scan              input      8 ns bound  -                 -                 6.08 / -     7.34 / -
-scan              output     8 ns bound  -                 -                 5.07 / -     6.98 / -
-resets, triggers  input      8 ns bound  -                 -                 7.04 / -     7.61 / -
+samples           input      rx_clk      0.85 / -0.17      0.30 / -0.04      9.62 / 1.05  10.13 / 0.95
+decoded stream    output     dec_clk     2.68 to 3.33      1.13 to 1.41      3.37 / 0.64  4.05 / 0.22
+decoded stream    input      dec_clk     -0.05 / 1.32      -0.10 / 0.62      2.30 / 0.64  3.62 / 0.19
+requests          input      dec_clk     0.33 / 1.48       0.07 / 0.66       1.89 / 0.51  3.44 / 0.17
+requests          output     dec_clk     2.69 to 3.11      1.15 to 1.32      3.59 / 0.65  4.13 / 0.23
+AHB-Lite          input      hclk        5.74 / 0.23       2.33 / 0.16       2.12 / 1.11  6.36 / 0.42
+AHB-Lite          output     hclk        2.30 to 5.99      0.96 to 2.31      4.92 / 0.88  7.79 / 0.29
+pass-through      input      hclk        2.73 / -0.91      1.00 / -0.33      4.13 / 2.26  6.69 / 0.91
+pass-through      output     hclk        2.14 to 3.88      0.90 to 1.48      6.03 / 0.72  7.61 / 0.23
+scan              input      8 ns bound  -                 -                 6.08 / -     7.33 / -
+scan              output     8 ns bound  -                 -                 4.99 / -     6.97 / -
+resets, triggers  input      8 ns bound  -                 -                 6.75 / -     7.51 / -
 ================  =========  ==========  ================  ================  ===========  ============
 
 .. end of generated figures
 
-In release-1.0 ``out_ready`` and ``req_ready`` need up to 1.03 ns of hold
+In release-1.1 ``out_ready`` and ``req_ready`` need up to 1.48 ns of hold
 at the pin at the slow corner, because the ``dec_clk`` tree delays their
-registers' clock by up to 1.9 ns and the path from the pin is short. The
+registers' clock by up to 2.5 ns and the path from the pin is short. The
 budgets allow for this, since their minimum input delay counts from the
-mean arrival of about 1.7 ns.
+mean arrival of about 2.2 ns.
 
 Pass-through bus
 ----------------
@@ -184,14 +184,14 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of release-1.0.
+Figures of release-1.1.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
 ============================  ===========  ==========  ===========  ==========
-``pt_in`` to the first stage  5.50         1.72        7.26         0.68
-first stage to second         18.20        0.52        18.96        0.18
-second stage to ``pt_out``    6.97         0.86        7.83         0.30
+``pt_in`` to the first stage  4.13         2.26        6.69         0.91
+first stage to second         17.73        0.44        18.81        0.13
+second stage to ``pt_out``    6.03         0.72        7.61         0.23
 ============================  ===========  ==========  ===========  ==========
 
 .. end of generated figures
@@ -212,16 +212,16 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of release-1.0.
+Figures of release-1.1.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
 =======  =========  =======  ====================  ================
-``VDD``  TopMetal1  33       72.4                  2.23
-``VSS``  TopMetal1  32       72.4                  1.89
+``VDD``  TopMetal1  31       28.7                  2.41
+``VSS``  TopMetal1  31       28.7                  2.47
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 86.8 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 34.5 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
@@ -245,7 +245,7 @@ west   ``rx_sample``, ``rx_sof``                               4
 =====  ======================================================  ====
 
 Exact pin positions are in the LEF view. The ``pt_in`` pins sit directly
-above the ``pt_out`` pins, in the east 420 um of the block.
+above the ``pt_out`` pins, in the east 200 um of the block.
 
 Test and scan
 -------------
@@ -270,7 +270,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of release-1.0.
+Figures of release-1.1.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -337,25 +337,25 @@ budgets (setup / hold) rather than as a Liberty view of its own.
 
 .. generated figures: test-ports
 
-Figures of release-1.0.
+Figures of release-1.1.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
 =======  ================  ============  ============
-shift    samples           28.45 / 1.27  29.58 / 0.52
-shift    decoded stream    33.22 / 0.68  34.60 / 0.24
-shift    requests          32.80 / 0.53  34.45 / 0.16
-shift    AHB-Lite          24.61 / 0.91  27.43 / 0.27
-shift    pass-through      25.46 / 0.89  27.20 / 0.27
-shift    scan              26.45 / 0.42  28.39 / 0.12
-shift    resets, triggers  3.57 / -      6.20 / -
-capture  samples           8.44 / 1.33   9.59 / 0.53
-capture  decoded stream    2.21 / 0.68   3.58 / 0.24
-capture  requests          1.80 / 0.53   3.44 / 0.16
-capture  AHB-Lite          24.58 / 0.88  27.48 / 0.30
-capture  pass-through      25.44 / 0.86  27.24 / 0.30
-capture  scan              5.07 / -      6.98 / -
-capture  resets, triggers  3.57 / -      6.20 / -
+shift    samples           27.32 / 2.09  29.14 / 0.84
+shift    decoded stream    33.30 / 0.62  34.62 / 0.19
+shift    requests          32.90 / 0.49  34.45 / 0.17
+shift    AHB-Lite          21.95 / 0.80  26.32 / 0.28
+shift    pass-through      23.96 / 0.64  26.65 / 0.22
+shift    scan              26.38 / 0.46  28.41 / 0.12
+shift    resets, triggers  3.35 / -      6.21 / -
+capture  samples           7.45 / 2.01   9.18 / 0.82
+capture  decoded stream    2.30 / 0.64   3.62 / 0.19
+capture  requests          1.89 / 0.51   3.44 / 0.17
+capture  AHB-Lite          22.04 / 0.88  26.33 / 0.29
+capture  pass-through      24.05 / 0.72  26.66 / 0.23
+capture  scan              4.99 / -      6.97 / -
+capture  resets, triggers  3.35 / -      6.21 / -
 =======  ================  ============  ============
 
 .. end of generated figures

@@ -130,6 +130,14 @@ The bus is 144 wires over 1,720 um, which is 72 tracks or about 35 um on each
 of the two layers. Keeping it and its 288 flops in this zone keeps them out
 of band D and band S.
 
+The placer does not keep to the zones exactly. In the layouts of both
+releases it puts the soft-buffer control, whose descriptor tables are the
+largest register group of the block, in the east zone between band S and
+band D, where the combiner, the load unit and the result path all reach it,
+and the ``rx_clk`` fade histogram beside the AHB slave (see rx_clk and the
+sample capture). The unit picture of the README shows the placement of
+release 1.1.
+
 Pins
 ----
 
