@@ -151,3 +151,150 @@ from three random starts. They were not run on the final netlist, and no full
 gate-level run was made. The arguments for 8 and 94 rest on the decoder's
 fixed schedule. A schedule ROM that stalls would make both visible and would
 need a test of its own.
+
+Release 1.1
+-----------
+
+The mutant check of the clean-checkout sign-off run of release 1.1 (commit
+490ab53, the parent of 389588e, whose RTL is that of 7e0ae73) passed with
+27 of 30 mutants caught over all modules and 16 of 20 in control logic,
+against bars of 85 % and 70 %. Two mutants over all modules and one in
+control logic were proved equivalent and are not counted. The draw moved,
+because clock gating changed the RTL it is drawn from, so the numbers below
+are new. Survivors 30, 95 and 97 are the release 1.0 survivors 31, 97 and
+100 at their new lines.
+
+=====  =========================================  ===============================================  ===========================================
+no.    place                                      change                                           answer
+=====  =========================================  ===============================================  ===========================================
+4      ``madura_dec_control.sv:88``               ``et_enable`` never reset                        no visible change, see below
+12     ``madura_dec_lane.sv:197``                 lane 4 ``low2[1]`` stuck at 0                    no visible change, see below
+30     ``madura_reset_sync.sv:12``                ``u_rx_flag_sync.stage1`` stuck at 1             no visible change within the reset rules
+90     ``madura_sbuf_control.sv:1209``            ``desc_copies`` never reset                      no visible change, see below
+95     ``madura_dec_writeback.sv:100``            ``u_edge`` never reset                           no visible change, see below
+97     ``madura_sbuf_control.sv:264``             ``queue_push`` never reset                       no visible change within the reset rules
+110    ``madura_dec_termination.sv:97``           ``zero_columns[21]`` loaded in every cycle       miss, zero-column block below
+=====  =========================================  ===============================================  ===========================================
+
+Mutants 4, 12 and 30 are in the draw over all modules, the others in
+control logic. Note that a never-reset register behind a clock gate now
+also loads its D input during reset, because the gate wrapper holds every
+gate open while its domain is in reset. The change of mutant 110 names no
+column, but the mutated netlist applies it to column 21 only (its compare of
+``i_column`` with 21).
+
+Survivors with no visible change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**4, early-termination enable.** ``et_enable`` is in the descriptor group
+behind ``u_gate_descriptor``, which opens on ``load_first``. Without its
+clear it takes ``cfg_et_enable`` at every edge during reset, which holds its
+own reset value 1 there, where the RTL gives 0. It is read only in ``stop``,
+together with ``iteration_end``. That needs ``w_valid``, which comes from the
+sequencer, and the sequencer starts only on ``start``. A start needs
+``load_first`` in the same cycle or ``loading``, which only ``load_first``
+sets, and every ``load_first`` loads ``et_enable``. The value left by a reset
+is therefore never read. This holds for any reset timing.
+
+**12, lane 4 low2.** ``low2`` keeps the two low bits of ``min2`` for the
+record written to CHK. The record is rebuilt as ``min2 = low2`` when
+``offset2`` is 0 and as ``offset2 + 2`` otherwise, so the stuck bit changes
+the stored record only when ``min2`` is exactly 2, which is then stored as 0.
+The record is read only by the lane's S stage, which uses ``min2`` only
+through ``offset_of``, and that gives 0 for both values. The CHK macros have
+their BIST inputs tied to 0, so the change stays in the memory contents. There
+it departs from the record format of the specification (Decoder), but
+nothing at a port or an AHB register changes.
+
+**30, rx reset flag.** The release 1.0 argument for 31 still holds. The
+reader's ``rd_ptr`` is now behind a gate whose enable includes
+``reset_flag``, so it still loads the synchronized write pointer in every
+flag cycle. The mutant drops the last flag cycle. In that cycle the reader
+is empty and ``rd_ptr`` equals the write pointer, so no read, overrun or
+sample can start, the block logic is already in HUNT, and the reader leaves
+the cycle in the same state either way. This needs the write pointer to have
+settled, which a receive reset of at least four ``rx_clk`` cycles gives
+(interface specification, Resets). A shorter pulse, or a receive reset
+toggled in test mode, can still show the mutant. Both are outside the reset
+rules, which the check's proof does not know.
+
+**90, copy counts.** Each descriptor's copy count has its own gate. Without
+the clear it takes its saturating increment at every edge during reset and
+leaves reset with any value. The reset sets every descriptor FREE. A count
+is read for a result (RESULT), a release (REUSE_RELEASE, AGE) and by the load
+streamer for the queue head, and each of these needs the descriptor HELD or
+BUSY. A descriptor leaves FREE only in ENTRY_NEW, which loads its count with
+1. This holds for any reset timing.
+
+**95, write-back edge.** The release 1.0 argument for 97 still holds.
+``u_edge`` stays on the free-running clock. ``u_base`` moved behind a gate
+whose enable is the old load condition, so it takes the same values, and
+every ``f_valid`` still loads ``u_edge`` from it before ``u_active`` rises.
+Every use of the schedule entry outside the write address, mask and data is
+qualified by ``i_valid`` or ``w_valid``, and the macro ignores those three
+while its write enable is low.
+
+**97, queue push.** The release 1.0 argument for 100 still holds.
+``queue_push`` stays on the free-running clock, and its set condition needs
+END_QUEUE, while the state register behind its gate is cleared to IDLE. In
+functional mode the synchronized reset always contains the edge at which it
+releases, and that edge clears the push. Only in test mode can a reset pass
+with no edge, and all three resets must be held high in both test modes
+(integration notes, Resets).
+
+Miss
+~~~~
+
+**110, zero column 21.** With the load forced, ``zero_columns[21]`` is
+rewritten in every cycle, so at ``iteration_end`` it holds the zeros written
+since the last first-half cycle of layer 11, not those of column 21's own
+last write in layer 10. Every column written in those cycles keeps its own
+flag, so the mutant can only pass an iteration in which column 21 is the
+one column left with a zero. No bench run makes that case. A block of depth
+1 with all-zero data and fades over columns 21, 39, 43 and 47 (16 samples
+each) shows it:
+
+* Column 21 shares layer 2 with 39, layer 6 with 43 and layer 10 with 47.
+  Every check of these layers sees two zero values and sends 0 messages.
+* Columns 39, 43 and 47 get messages of 26 in layers 3, 7 and 11, their last
+  layers, while column 21 ends iteration 1 at 0.
+* The RTL flags column 21 and passes in iteration 2. The mutant passes in
+  iteration 1, so the status word gives 1 iteration in place of 2.
+
+The testbench on this case, with expected files from the model::
+
+    ERROR: decoded record 0 does not match
+        got      status 00004720 (tag 32, decoded, data 1, iterations 1, copies 1, reason 0), 19 beats
+        expected status 00004b20 (tag 32, decoded, data 1, iterations 2, copies 1, reason 0), 19 beats (records.hex line 1)
+
+The case is not in the committed set, so 110 will survive the next check
+until a bench run with such a block is added.
+
+Simulations
+~~~~~~~~~~~
+
+We ran the committed testbench in the simulator, four-state from an
+unknown start, on scratch copies of the RTL with each mutant written in by
+hand. Each mutant had the twelve bench runs and the zero-column case, which
+a scratch script built with the case generator of the model.
+
+===========  =================  ==================  ==================================================
+mutant       twelve bench runs  zero-column case    note
+===========  =================  ==================  ==================================================
+none         12 passed          passed
+4            12 passed          passed
+12           12 passed          passed              378 of 14,904 lane 4 records stored 0 for 2
+30           12 passed          passed              44 flag ends, each with the reader empty at 0
+90           12 passed          passed
+95           12 bench passes    bench pass          RTL assertion at ``madura_dec_writeback.sv:236``
+97           12 passed          passed
+110          12 passed          failed              status word above
+===========  =================  ==================  ==================================================
+
+The flag ends were counted by a monitor in ``reset_rx`` and ``reset_all`` on
+the unmutated RTL. With 95 the bench itself passes, but the RTL's own
+assertion on ``u_edge`` fails while ``u_edge`` is unknown, from reset until
+the first F stage loads it, so the simulator ends with an error. The mutant
+build of the sign-off run, with 110 selected, fails the zero-column case in
+the same way and passes it with no mutant. Test mode and the resets outside
+the interface specification that can show 30 and 97 were not simulated.
