@@ -64,3 +64,45 @@ and 15 of 20. Survivors still without a test:
 * in control logic, five registers never reset or stuck (lane index valid,
   captured valid, write-back edge, queue push, snapshot done), not yet
   analysed.
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 builds its enabled register groups on 574 clock
+gates (plan, section "Clock gating"). We declare it frozen at commit 7e0ae73.
+The twelve runs of the locked testbench gave logs identical to those of
+release 1.0 in the simulator, cycle for cycle, including
+``iteration_cycles`` 372, ``capacity_mbps`` 47.08 and
+``capacity_two_iterations_mbps`` 111.80. The four-state reset bench passed
+on the RTL. Sign-off's bench, equivalence and rtl checks passed in the
+clean-checkout run of release 1.1 (run record release-1.1).
+
+The first synthesis of the gated RTL against that of release 1.0 (commit
+24981d0), both from the synthesis log, and the cells at the floorplan with
+the scan flops swapped in:
+
+=================================  ===========  ===========
+figure                             release 1.0  release 1.1
+=================================  ===========  ===========
+cells                              61,822       37,467
+logic cells                        56,914       35,518
+buffers                            4,897        1,938
+registers                          13,750       13,750
+clock gates (sg13g2_slgcp_1)       0            574
+sg13g2_a22oi_1                     15,323       6,097
+sg13g2_inv_1                       12,846       2,754
+area with the SRAMs (um2)          2,037,719    1,847,801
+standard cells at floorplan (um2)  1,300,780    1,110,513
+synthesis estimate of dec_clk      +0.33 ns     +0.01 ns
+=================================  ===========  ===========
+
+The logic cells fell by 38% and the cell area at the floorplan by 15%. The
+synthesis estimate of the ``dec_clk`` margin fell, since the estimate adds a
+clock tree behind each gate. The placed and routed layout met setup by
+1.12 ns (layout-11).
+
+The gates open while their domain is in reset. Without that, a gated
+register whose reset is low from time zero never sees a reset edge in a
+two-state simulator, and the first sign-off bench of the output and
+register units read configuration registers at 0 instead of their reset
+values. The term sits in the gate wrapper, so that every gate has it.

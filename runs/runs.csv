@@ -17,3 +17,4 @@ layout-9,0d1391c,sign-off,1.06,0,0.068,0,0,2348700
 layout-10,bed7e73,sign-off,1.09,0,0.066,0,0,2348950
 release-1.0,24981d0,sign-off,1.09,0,0.066,0,0,2348955
 layout-11,490ab53,final,1.12,0,0.063,6,0,2202364
+release-1.1,6b724e3,sign-off,1.12,0,0.063,6,0,2202364

@@ -13,51 +13,69 @@ control, and two pass-through stages of the chip's 144-bit transmit bus.
 
 ![Placed cells by unit](doc/layout_units.png)
 
-The placed cells of release 1.0 coloured by unit, with the nine SRAMs
+The placed cells of release 1.1 coloured by unit, with the nine SRAMs
 named by their role, drawn by `make unit-picture` from the final DEF.
 Synthesized logic and the layout tool's buffers take the unit of what they
-drive, and clock-tree buffers count as clk. `doc/layout.png` shows every
-layer of the routed GDS.
+drive, and clock-tree buffers and clock gates count as clk.
+`doc/layout.png` shows every layer of the routed GDS.
 
-**Signed off, release 1.0 (commit 24981d0).** A clean checkout of that
-commit gave SIGNOFF PASS from `make signoff` (30 checks passed, 4 not
+**Signed off, release 1.1 (commit 6b724e3).** Release 1.1 builds every
+enabled register group of four bits or more on one of 574 clock gates, with
+the function, ports, memories, lane count and modes of release 1.0 unchanged
+cycle for cycle (plan, section "Clock gating"). A clean checkout of commit
+6b724e3 gave SIGNOFF PASS from `make signoff` (30 checks passed, 4 not
 applicable: nothing frozen, no committed view, no hardened block, no
 planted fault) and from `signoff run --release`, and every own check and
-the check of the hand-off views passed. Later commits add only run records
-and documents. Nothing is listed in `signoff/pending`.
+the check of the hand-off views passed (run record release-1.1). Later commits add only run
+records and documents. Nothing is listed in `signoff/pending`. Release 1.0
+(commit 24981d0) is signed off as recorded in run record release-1.0.
 
 ## Targets and results
 
-Every figure below comes from one run, `release-1.0`: a clean checkout of
-commit 24981d0, built and judged by `make signoff` and `make views`
-(record in `runs/`, run release-1.0). "Own" marks a project check; the
-others are checks of the sign-off command.
+Every figure of release 1.1 comes from the clean-checkout sign-off of the
+gated design (run release-1.1, `make signoff` and `make views`); the
+release 1.0 column comes from run release-1.0 of commit 24981d0. "Own"
+marks a project check; the others are checks of the sign-off command.
 
-| target | limit | result | status |
-|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV | slack >= 0 | +1.087 ns (func and capture, `dec_clk`, RXBUF read to the combiner) | met |
-| hold, every mode, both corners | slack >= 0 | +0.066 ns (`rx_clk`, fast corner) | met |
-| pass-through stages, neighbours' 11 ns budgets | slack >= 0 | `pt_in` to first stage +5.441 / +1.725 ns, stage to stage +18.193 / +0.176 ns, second stage to `pt_out` +6.900 / +0.274 ns (setup at slow / worst hold) | met |
-| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings and clocks passed; port skew 0.089 ns | met |
-| clock skew per domain (own) | 0.6 ns | 0.201 ns worst (`dec_clk`, func, slow) | met |
-| clock insertion from the pin, OCC included (own) | 2.7 ns | 1.839 ns worst (`dec_clk` from the pin, func, slow) | met |
-| clock-path transition, every tree pin, both corners (own) | 0.30 ns | 0.264 ns worst (an `rx_clk` leaf, slow); no pin over | met |
-| `scan_en` to every scan-enable pin, capture | 8 ns | 4.518 ns latest arrival at slow, 1.888 ns at fast | met |
-| die area | 4,330,000 to 4,380,000 um2 | 4,373,720 um2 (2,410.56 x 1,814.40 um) | met |
-| starting utilization, aspect (own) | 52% +- 0.5, near 4:3 | 51.92% at the floorplan, 54.5% routed; 1.33 | met |
-| signal layers | Metal1 to Metal5, TopMetal2 free | no wire above Metal5; routing passed | met |
-| static IR drop per rail | 3% | 0.19% (2.2 mV) at 86.8 mW | met |
-| DRC and LVS, IHP decks | clean | 0 markers; LVS passed | met |
-| router, antennas, slew, load, fanout | none | 0 violations; antenna and electrical passed | met |
-| eight scan chains within 5% (own) | 5% | 1,717 cells on every chain; shift simulation passed | met |
-| OCC: two pulses a trigger, full width, return to shift (own) | as specified | 2 pulses on each of 5 triggers per OCC; OCC testbench passed | met |
-| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists | met |
-| testbench, netlist simulation | every run | 12 of 12 runs; gatesim passed | met |
-| coverage | 90% lines and branches | 98.8% lines, 96.3% branches | met |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20; the five survivors are answered in the mutant survivor record | met |
-| netlist against RTL and synthesis | proved | rtl and equiv passed | met |
-| decoder capacity, two iterations forced | at least 50 Mb/s | 111.8 Mb/s (bench run line_rate) | met |
-| cells after synthesis | at most 62,000 | 61,813 (56,914 logic cells) | met |
+| target | limit | release 1.1 | release 1.0 | status |
+|---|---|---|---|---|
+| power, workload run, typical corner | at most 55 mW | 34.5 mW | 86.8 mW | met |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 | +1.120 ns (func and capture, `dec_clk`, SOFT0 read to the bank mux) | +1.087 ns | met |
+| hold, every mode, both corners | slack >= 0 | +0.063 ns (`dec_clk`, fast corner) | +0.066 ns | met |
+| pass-through stages, neighbours' 11 ns budgets | slack >= 0 | `pt_in` to first stage +4.064 / +0.922 ns, stage to stage +17.678 / +0.130 ns, second stage to `pt_out` +5.885 / +0.188 ns (setup at slow / worst hold) | +5.441 / +1.725, +18.193 / +0.176, +6.900 / +0.274 ns | met |
+| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings and clocks passed; port skew 0.148 ns | passed; 0.089 ns | met |
+| clock skew per domain, gated and free-running sinks together (own) | 0.6 ns | 0.241 ns worst (`dec_clk`, func, slow) | 0.201 ns | met |
+| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.462 ns worst (`dec_clk` from `scan_clk`, shift, slow) | 1.839 ns | met |
+| clock-path transition, every tree pin, gates included, both corners (own) | 0.30 ns | 0.235 ns worst (an `rx_clk` leaf, slow); no pin over | 0.264 ns | met |
+| `scan_en` to every scan-enable pin, capture | 8 ns | 4.326 ns latest arrival at slow, 1.751 ns at fast | 4.518 ns | met |
+| die area | at most 4,380,000 um2 | 4,002,483 um2 (2,306.88 x 1,735.02 um) | 4,373,720 um2 | met |
+| starting utilization, aspect (own) | 52% +- 0.5, near 4:3 | 51.95% at the floorplan, 55.9% routed; 1.33 | 51.92%, 54.5% | met |
+| signal layers | Metal1 to Metal5, TopMetal2 free | no wire above Metal5; routing passed | same | met |
+| static IR drop per rail | 3% | 0.21% (2.5 mV) | 0.19% (2.2 mV) | met |
+| DRC and LVS, IHP decks | clean | 0 markers; LVS passed | same | met |
+| router, antennas, slew, load, fanout | none | 0 violations; antenna and electrical passed | same | met |
+| eight scan chains within 5% (own) | 5% | 1,717 cells on every chain, 2 lockup latches; shift simulation on the routed netlist passed | same | met |
+| OCC: two pulses a trigger, full width, return to shift (own) | as specified | 2 pulses on each of 5 triggers per OCC; OCC testbench passed | same | met |
+| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists | same | met |
+| testbench, netlist simulation | every run | 12 of 12 runs; gatesim passed | same | met |
+| coverage | 90% lines and branches | 99.0% lines, 96.8% branches | 98.8%, 96.3% | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 16 of 20; six survivors argued invisible, one listed as a miss (below) | 28 of 30, 17 of 20 | met |
+| netlist against RTL and synthesis | proved | rtl and equiv passed | same | met |
+| decoder capacity, two iterations forced | at least 50 Mb/s | 111.8 Mb/s (bench run line_rate) | 111.8 Mb/s | met |
+| iteration cycles and capacity equal to release 1.0 | equal | 372 cycles, 47.08 Mb/s | 372, 47.08 | met |
+| cells after synthesis | at most 62,000 | 37,458 (35,518 logic cells, 574 clock gates) | 61,813 (56,914) | met |
+
+Power by group of cells, from sign-off's power step (runs power-1.0 and
+release-1.1):
+
+| group | release 1.1 | release 1.0 |
+|---|---|---|
+| flip-flops | 15.0 mW | 59.2 mW |
+| clock tree and clock gates | 8.6 mW | 16.6 mW |
+| SRAMs | 6.6 mW | 6.6 mW |
+| logic | 3.2 mW | 3.7 mW |
+| hold delay cells | 1.0 mW | 0.8 mW |
+| total | 34.5 mW | 86.8 mW |
 
 The decoder is built with 8 lanes (see the first-synthesis record). Two
 figures written for 16 lanes are still printed, with no limit:
@@ -78,11 +96,22 @@ five iterations for the power analysis and does not reach that block.
 The block is signed off with nothing pending. These weaknesses were found
 and stay as they are:
 
-* Three surviving mutants change nothing visible for any input (8, 94 and
-  97) and two only for inputs that the interface specification excludes
-  (31 and 100, a reset shorter than its minimum or toggled in test mode).
-  The arguments for 8 and 94 rely on the decoder's schedule never stalling,
-  which holds for the committed code only.
+* The limits bound `die_area_um2` from above only. The plan derives the
+  gated outline (4,002,483 um2), but the locked limits have no lower bound
+  for it yet.
+* Mutant 110 of release 1.1, which updates the early-termination flag of
+  check-node column 21 in every cycle, is a miss: the locked testbench does
+  not detect it. A block of all-zero data with fades erasing columns 21,
+  39, 43 and 47 shows it (one iteration reported instead of two), but no
+  bench run has such a block. The other six survivors change nothing
+  visible, four for any input and two within the reset rules (mutant
+  survivor record).
+* The clock gates cost insertion delay: `dec_clk` reaches its latest
+  register 2.462 ns after `scan_clk` at the slow corner, 0.24 ns inside the
+  2.7 ns limit, against 1.839 ns in release 1.0.
+* The sign-off simulator takes six times longer for the bench than in
+  release 1.0 (34 s against 6 s of simulation), from the events of the
+  gated clocks.
 * Five forced iterations fall behind D = 16 blocks sent back to back at
   line rate (design review M6), so firmware must keep `max_iter` at 4 or
   less for line rate. The held-codeword budget at D = 2 with five
@@ -91,14 +120,11 @@ and stay as they are:
   ports and no derates, so the chip must bound those paths and apply the
   same 5% derates itself (integration notes). The hand-off SPEF comes from
   the layout tool's extraction with the kit's rules, not from sign-off's.
-* The flow times the three modes in one session. There the helper that
+* The flow times the three modes in one session. There the procedure that
   sets the port budgets picks the capture-mode `scan_clk` reference from a
   register that `scan_clk` does not reach in capture, so the flow's view of
   those budgets is pessimistic. Sign-off and the worst-path tables time
   one mode a session and are not affected.
-* The SDC's note on the clock-path transition says the trees read about
-  0.23 ns at the slow corner, which layout-9 gave; release 1.0 reads
-  0.264 ns, still under the 0.30 ns limit.
 * The protocol models (`make model`) and the line-rate search (`make
   line-rate`) are not part of CI or `make signoff`.
 
@@ -141,8 +167,9 @@ the floorplan and scan check, and each own check on its bad input.
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 floorplan, scan, power grid, placement, clock trees, routing, ECO, fill,
 GDS merge) and runs the full sign-off, the own checks and the check of the
-hand-off views. From a clean checkout it took 4 minutes to GDS and 65 minutes
-for the rest on 8 threads, with a release run beside it. `make model` runs the protocol models, and
+hand-off views. For release 1.1, from a clean checkout, it took 3 minutes to
+GDS and 48 minutes for the rest on 8 threads, with a release run beside it
+(run record release-1.1). `make model` runs the protocol models, and
 `make line-rate` runs the line_rate bench run with each iteration count
 forced (about 3 minutes). After a full run, `make unit-picture` draws the
 picture above from the final DEF, and `make paths` writes the worst setup
