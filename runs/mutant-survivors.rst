@@ -155,8 +155,8 @@ need a test of its own.
 Release 1.1
 -----------
 
-The mutant check of the clean-checkout sign-off run of release 1.1 (commit
-490ab53, the parent of 389588e, whose RTL is that of 7e0ae73) passed with
+The mutant check of both clean-checkout sign-off runs of release 1.1
+(commits 389588e and 6b724e3, whose RTL is that of 7e0ae73) passed with
 27 of 30 mutants caught over all modules and 16 of 20 in control logic,
 against bars of 85 % and 70 %. Two mutants over all modules and one in
 control logic were proved equivalent and are not counted. The draw moved,
