@@ -156,13 +156,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs in about 20 minutes on 8 threads: the code check, the case and
-model tests, `signoff run --only lock,design,bench,coverage,mutants`,
+It runs the code check, the case and model tests, `signoff run --only lock,design,bench,coverage,mutants`,
 synthesis and the flow through global placement
 (failing on unconstrained endpoints, constraints that match nothing,
 illegal macros and unconnected supplies), the equivalence proof of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF,
-the floorplan and scan check, and each own check on its bad input.
+the floorplan and scan check, and each own check on its bad input. On a
+clean checkout of commit 0072b79 it took 26 minutes on 8 threads, most of
+it in the bench and mutant runs, which the gated clocks slow down in the
+sign-off simulator.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 floorplan, scan, power grid, placement, clock trees, routing, ECO, fill,
