@@ -93,6 +93,7 @@ min = 50
 
 [[goal]]
 figure = "die_area_um2"
+min = 3980000
 max = 4380000
 
 [[goal]]
