@@ -46,7 +46,7 @@ synth: $(NETLIST)
 
 # FLOORPLAN, POWER GRID, PLACEMENT
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_DIR)/inputs.sha flow/floorplan.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(SYNTH_DIR)/inputs.sha flow/floorplan.tcl flow/spares.tcl scripts/spare_cover.py $(FLOW_COMMON)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(PNR_RUN) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -60,7 +60,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/pdn.log
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/pdn.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/pdn.sha flow/place.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(FLOW_DIR)/pdn.sha flow/place.tcl flow/setup_faults.tcl $(FLOW_COMMON)
 
 # The layout tool writes no scan chains into a DEF, so the chains traced
 # in its netlist are added.
@@ -202,6 +202,12 @@ bad-inputs: $(NETLIST) $(FLOW_DIR)/place.odb
 	! $(PNR_LOG_CHECK) $(FLOW_DIR)/bad/floorplan.log > $(FLOW_DIR)/bad/check.txt 2>&1
 	grep no_such_port $(FLOW_DIR)/bad/check.txt
 	python3 scripts/scan_chains.py --expect-fail tests/cases/scan_chain_ends_on_first_stage.def
+	echo 'source flow/settings.tcl; source flow/scan.tcl; source flow/setup_faults.tcl; puts [join [setup_faults tests/cases/place_unclocked.rpt] \n]' \
+		| tclsh > $(FLOW_DIR)/bad/place_unclocked.txt
+	grep -q '^u_dec.lost.*has no clock' $(FLOW_DIR)/bad/place_unclocked.txt
+	! grep -q spare $(FLOW_DIR)/bad/place_unclocked.txt
+	python3 scripts/scan_chains.py --expect-fail tests/cases/scan_chain_spare_flop.def \
+		| awk '/spare_/ { spare = 1 } /^  u_regs\.stray_reg is on no chain$$/ { found = 1 } END { exit spare || !found }'
 
 front-end:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants

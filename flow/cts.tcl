@@ -9,7 +9,10 @@ estimate_parasitics -placement
 # CLOCK TREES
 # Every mode's clocks are built at once, so scan_clk gets its own wires
 # from the pin to the three roots, timed into the trees below them. The
-# skew bound keeps the builder from trading skew for setup slack.
+# skew bound keeps the builder from trading skew for setup slack. Without
+# -no_insertion_delay the builder takes the delay of each clock gate and
+# the subtree behind it as the latency of the gate's clock pin, so the
+# free-running registers and SRAM clock pins are delayed to match.
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
 
 # TIMING REPAIR

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_views
 read_verilog $::env(NETLIST)
@@ -12,10 +13,20 @@ read_timing
 # swap fail.
 swap_scan_flops
 
+# SPARE CELLS
+# The clusters exist before the outline is sized, so that the starting
+# utilization counts them.
+foreach library [[ord::get_db] getLibs] {
+    if {[set site [$library findSite $PLACE_SITE]] ne "NULL"} break
+}
+set spare_site $site
+create_spare_clusters
+
 # OUTLINE
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -24,22 +35,22 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
+    if {[is_spare [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 
 lassign $CORE_AREA x0 y0 x1 y1
 set core_width [expr {$x1 - $x0}]
 set core_height [expr {$y1 - $y0}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
-    $cell_area $macro_area $core_width $core_height $utilization]
+puts [format "OUTLINE cells %.0f um2 (spares %.0f um2), macros %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+    $cell_area $spare_area $macro_area $core_width $core_height $utilization]
 if {abs($utilization - $CORE_UTILIZATION) > $CORE_UTILIZATION_TOLERANCE} {
     error [format "the netlist fills %.2f%% of the fixed core, more than %.1f points from the planned %g%%" \
         $utilization $CORE_UTILIZATION_TOLERANCE $CORE_UTILIZATION]
 }
 
-foreach library [[ord::get_db] getLibs] {
-    if {[set site [$library findSite $PLACE_SITE]] ne "NULL"} break
-}
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA -core_area $CORE_AREA
@@ -145,9 +156,11 @@ set passages [list \
     [expr {$x0 + $soft_width}] $x_east $y_app_low [expr {$y_app_low + $app_height}] \
     [expr {$x_east + $app_width}] $east_zone $y_app_low [expr {$y_app_low + $app_height}] \
     [expr {$x0 + $soft_width}] $x_east $y_soft [expr {$y_chk + $chk_height}]]
+set keepouts {}
 foreach {low high bottom top} $passages {
-    set box [lmap value [list $low [expr {$bottom - $halo}] $high [expr {$top + $halo}]] { ord::microns_to_dbu $value }]
-    [odb::dbBlockage_create $block {*}$box] setSoft
+    set box [list $low [expr {$bottom - $halo}] $high [expr {$top + $halo}]]
+    [odb::dbBlockage_create $block {*}[lmap value $box { ord::microns_to_dbu $value }]] setSoft
+    lappend keepouts $box
 }
 
 # PINS
@@ -178,6 +191,23 @@ set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$x_rxbuf + $rxbuf_
 set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$x_rxbuf + $rxbuf_width + $halo}] [expr {$east_zone - 4 * $halo}]] \
     -pin_names {dec_rst_n hresetn test_mode scan_en scan_in[*] scan_out[*] occ_trig_dec}
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+
+# SPARE PLACES
+# Clusters stay off the passages, the central channel from the SOFT row
+# to the top of the APP2/APP3 row, and the core within 20 um of each pin,
+# where the pin wires turn and the clock roots stand. The channel's mouth
+# in band S takes the clusters that reach its middle.
+lappend keepouts [list [expr {$x0 + $soft_width}] [expr {$y_soft - $halo}] $x_east [expr {$y_app_low + $app_height + $halo}]]
+set edge $SPARE_EDGE_CLEARANCE
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        set box [$pin getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend keepouts [list [expr {$x - $x0 - $edge}] [expr {$y - $y0 - $edge}] [expr {$x + $x0 + $edge}] [expr {$y + $y0 + $edge}]]
+    }
+}
+place_spare_clusters $keepouts
 
 # CLOCK ROOTS
 # The cells at the root of each tree stand side by side in the first row

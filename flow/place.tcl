@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] setup_faults.tcl]
 
 read_views
 read_db $flow_dir/pdn.odb
@@ -63,24 +64,7 @@ foreach net {VDD VSS} {
 # An endpoint that the constraint check lists is a fault unless a path
 # delay times it, as for the synchronizers behind asynchronous inputs.
 check_setup -verbose > $flow_dir/reports/place_constraints.rpt
-set channel [open $flow_dir/reports/place_constraints.rpt]
-set listing ""
-foreach line [split [read $channel] \n] {
-    if {[regexp {^Warning: There are \d+ (.*)\.$} $line -> listing]} continue
-    set name [string trim $line]
-    if {$name eq ""} continue
-    if {[string match "unconstrained endpoints" $listing]} {
-        set endpoint [get_pins -quiet $name]
-        if {![llength $endpoint]} { set endpoint [get_ports -quiet $name] }
-        set slack [expr {[llength $endpoint] ? [get_property $endpoint slack_max] : "none"}]
-        if {![string is double -strict $slack] || abs($slack) > 1e20} {
-            lappend faults "$name is an unconstrained endpoint"
-        }
-    } elseif {[string match "*no clock*" $listing] || [string match "*unclocked*" $listing]} {
-        lappend faults "$name has no clock"
-    }
-}
-close $channel
+lappend faults {*}[setup_faults $flow_dir/reports/place_constraints.rpt]
 if {[llength $faults]} {
     error "placement faults:\n[join $faults \n]"
 }

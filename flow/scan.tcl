@@ -1,3 +1,7 @@
+proc is_spare {name} {
+    regexp $::SPARE_PATTERN $name
+}
+
 proc excluded_from_scan {name} {
     foreach pattern $::SCAN_EXCLUDE {
         if {[string match $pattern $name]} { return 1 }
@@ -124,6 +128,10 @@ proc stitch_scan_chains {} {
     set roots [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $twins} continue
+
+        # Spare flops are tied off for a later metal-only fix, on no tree
+        # and no chain.
+        if {[is_spare [$inst getName]]} continue
         set clock [[$inst findITerm CLK] getNet]
         if {$clock eq "NULL"} { error "[$inst getName] has no clock" }
         set clock [domain_net $clock]

@@ -26,10 +26,37 @@ set CHK_MACRO RM_IHPSG13_1P_64x64_c2_bm_bist
 # 455 rows, sized in the plan for 52% of the gated netlist, with two rows
 # of margin to the die for the pin wires to turn. A netlist that leaves 52%
 # by more than half a point stops the floorplan.
-set DIE_AREA {0 0 2306.88 1735.02}
-set CORE_AREA {7.68 7.56 2299.20 1727.46}
+set DIE_AREA {0 0 2326.56 1750.14}
+set CORE_AREA {7.68 7.56 2318.88 1742.58}
 set CORE_UTILIZATION 52
 set CORE_UTILIZATION_TOLERANCE 0.5
+
+# SPARE CELLS
+# Each cluster holds the plan's mix for a metal-only fix. Its 42 inputs
+# take six tie-low cells, because the library allows eight loads a pin.
+set SPARE_CELLS {
+    flop  sg13g2_sdfrbpq_1 2
+    inv   sg13g2_inv_2     4
+    buf   sg13g2_buf_2     2
+    nand2 sg13g2_nand2_1   3
+    nor2  sg13g2_nor2_1    3
+    a21oi sg13g2_a21oi_1   1
+    o21ai sg13g2_o21ai_1   1
+    mux2  sg13g2_mux2_1    2
+    xor2  sg13g2_xor2_1    1
+    tiehi sg13g2_tiehi     1
+    tielo sg13g2_tielo     6
+}
+set SPARE_PATTERN {^spare_c[0-9]+_}
+set SPARE_TIE_FANOUT 8
+set SPARE_ROWS 4
+
+# Every placed cell has a whole cluster within 200 um, Manhattan. The
+# cover of the free rows needs the count below on this outline. Clusters
+# keep 20 um into the core from every pin, clear of the clock roots.
+set SPARE_DISTANCE 200
+set SPARE_CLUSTERS 113
+set SPARE_EDGE_CLEARANCE 20.0
 
 # The plan's stack is 1,489 um of macros and bands with 61 um left for the
 # keep-outs of the six macro edges that face a band, about 10 um each.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import re
 from collections import defaultdict
 from pathlib import Path
 
@@ -9,6 +10,9 @@ from verdict import PENDING, Verdict
 SKEW_LIMIT = 0.6
 INSERTION_LIMIT = 2.7
 MODES = ["func", "shift", "capture"]
+
+# Spare flops hold their clock pins low until a metal-only fix uses them.
+SPARE = re.compile(r"spare_c\d+_")
 CORNERS = ["slow", "fast"]
 
 # Tree roots of the clocking unit, named by the domain they serve.
@@ -61,6 +65,7 @@ def main():
     # worst[(figure, domain)] = (value, where)
     worst = {}
     keys = set()
+    spares = set()
     print(f"{'mode':8} {'corner':6} {'domain':14} {'clock':9} {'sinks':>6} {'insertion':>9} {'skew':>6}  earliest / latest sink")
     for mode in MODES:
         for corner in CORNERS:
@@ -72,7 +77,9 @@ def main():
                 continue
             groups = defaultdict(list)
             for pin, master, clocks, root, late in sinks:
-                if not clocks:
+                if not clocks and SPARE.match(pin):
+                    spares.add(pin)
+                elif not clocks:
                     verdict.error(f"{mode} at {corner}: no clock reaches {pin} ({master})")
                 elif len(clocks) > 1:
                     verdict.error(f"{mode} at {corner}: {', '.join(clocks)} all reach {pin}")
@@ -98,6 +105,8 @@ def main():
         verdict.figure(key, f"{value:.3f} ns {where} against {limit}", value <= limit)
     if not worst:
         verdict.error("no clock domain was measured")
+    if spares:
+        verdict.note(f"{len(spares)} spare flop clock pins are tied low and left out")
     verdict.note("arrivals are the late rising edges at each register and SRAM clock pin, from the clock pin, OCC and derate included")
     verdict.finish(keys)
 

@@ -42,13 +42,16 @@ WEST_COLUMN = ["u_sbuf.u_soft0.u_mem", "u_dec.u_chk0.u_mem", "u_dec.u_app2.u_mem
 EAST_COLUMN = ["u_sbuf.u_soft1.u_mem", "u_dec.u_chk1.u_mem", "u_dec.u_app3.u_mem", "u_dec.u_app1.u_mem"]
 
 # Starting utilization is read at the floorplan, from the synthesized cells
-# with the scan flops swapped in and the SRAMs. Port and repair buffers, the
-# scan enable tree and lockup latches come later, with placement.
+# with the scan flops swapped in, the spare cells and the SRAMs. Port and
+# repair buffers, the scan enable tree and lockup latches come later, with
+# placement.
 UTILIZATION_TOLERANCE = 0.5
 # Rounding to sites and rows moves the aspect by under 0.3%.
 ASPECT_TOLERANCE = 0.01
 # Abutting macros share an edge, which sums of microns miss by a rounding.
 ABUTTING = 0.001
+
+SPARE = re.compile(r"spare_c\d+_")
 
 CHECKS = ["settings", "utilization", "aspect", "macros", "keepouts", "pins", "layers", "scan"]
 
@@ -183,6 +186,9 @@ def check_utilization(layout, cells, floorplan):
     percent = 100 * placed_area(start, cells) / core
     print(f"        starting utilization {percent:.2f}% of a {ux - lx:.1f} x {uy + height - ly:.1f} um core, "
           f"{100 * placed_area(layout, cells) / core:.2f}% after placement")
+    spares = [master for name, master, *_ in start.components + start.unplaced if SPARE.match(name)]
+    spare_area = sum(cells[master][0] * cells[master][1] for master in spares)
+    print(f"        of which {len(spares)} spare cells, {spare_area:,.0f} um2 or {100 * spare_area / core:.2f}% of the core")
     if abs(percent - UTILIZATION) > UTILIZATION_TOLERANCE:
         yield f"starting utilization is {percent:.2f}%, more than {UTILIZATION_TOLERANCE:g} points from the planned {UTILIZATION:g}%"
 

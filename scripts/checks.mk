@@ -11,11 +11,11 @@ CLOCK_PREFIX := $(CHECK_DIR)/clocks/$(CHECK_STAGE)
 CHECK_TIMEOUT ?= 1800
 
 .PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs \
-	occ-sim-three-pulses
+	occ-sim-three-pulses spare-cells spare-cells-placed
 
-own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff
+own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells
 signoff: own-checks
-test: own-bad-inputs
+test: own-bad-inputs spare-cells-placed
 
 # CLOCK TREE
 # The tables are made again on every call, so that no check here starts a
@@ -93,6 +93,15 @@ floorplan-signoff:
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --floorplan $(FLOW_DIR)/floorplan.def > $(CHECK_DIR)/floorplan.txt 2>&1; \
 		status=$$?; cat $(CHECK_DIR)/floorplan.txt; exit $$status
 
+# SPARE CELLS
+# CI holds the placed layout to the rules that sign-off applies to the
+# final one.
+spare-cells:
+	python3 scripts/check_spares.py $(FLOW_DIR)/final.def --figures $(CHECK_DIR)/spare_cells.txt
+
+spare-cells-placed:
+	python3 scripts/check_spares.py $(FLOW_DIR)/place.def --figures $(CHECK_DIR)/spare_cells_placed.txt
+
 # CHECKS OF THE OWN CHECKS
 # Each bad input must be refused.
 BAD_DIR := $(CHECK_DIR)/bad
@@ -117,6 +126,9 @@ own-bad-inputs: occ-sim-three-pulses
 	! python3 scripts/check_clocks.py $(BAD_DIR)/clock_tree_late --pending /dev/null > $(BAD_DIR)/clock_tree_late.txt
 	grep -q '^FAIL  clock-skew-dec_clk-pin  2\.9' $(BAD_DIR)/clock_tree_late.txt
 	grep -q '^FAIL  clock-insertion-dec_clk-pin  2\.9' $(BAD_DIR)/clock_tree_late.txt
+	! python3 scripts/check_clocks.py tests/cases/clock_unclocked --pending /dev/null > $(BAD_DIR)/clock_unclocked.txt
+	grep -q 'no clock reaches u_dec.lost' $(BAD_DIR)/clock_unclocked.txt
+	! grep -q 'no clock reaches spare' $(BAD_DIR)/clock_unclocked.txt
 	! python3 scripts/check_clock_slew.py $(BAD_DIR)/clock_tree_late --constraints tests/cases/clock_slew_tight \
 		--pending /dev/null > $(BAD_DIR)/clock_slew_tight.txt
 	grep -q '^FAIL  clock-slew-dec_clk  0\.05.*, slow in func' $(BAD_DIR)/clock_slew_tight.txt
@@ -142,3 +154,19 @@ own-bad-inputs: occ-sim-three-pulses
 	! python3 scripts/scan_shift.py judge $(BAD_DIR)/unstitched $(BAD_DIR)/unstitched/sim.log none --pending /dev/null \
 		> $(BAD_DIR)/unstitched.txt
 	grep -q '^FAIL  scan-shift  scan_in\[0\] drives nothing' $(BAD_DIR)/unstitched.txt
+	python3 scripts/scan_shift.py prepare tests/cases/scan_chain_spare_flop.v $(BAD_DIR)/scan_spare
+	python3 scripts/sim_files.py $(BAD_DIR)/scan_spare/scan_shift_tb.sv --netlist tests/cases/scan_chain_spare_flop.v \
+		--cells $(BAD_DIR)/scan_spare/cells.v > $(BAD_DIR)/scan_spare/files.f
+	$(SIMULATE) gates scan_shift_tb $(BAD_DIR)/scan_spare/files.f $(BAD_DIR)/scan_spare/sim.log; \
+		! python3 scripts/scan_shift.py judge $(BAD_DIR)/scan_spare $(BAD_DIR)/scan_spare/sim.log $$? --pending /dev/null \
+		> $(BAD_DIR)/scan_chain_spare_flop.txt
+	grep -q '^PASS  scan-shift  8 chains shift' $(BAD_DIR)/scan_chain_spare_flop.txt
+	grep -q '^FAIL  scan-cells  1 of 17 registers .*(u_regs\.stray_reg), with 1 spare flop left out' $(BAD_DIR)/scan_chain_spare_flop.txt
+	! python3 scripts/check_spares.py tests/cases/spare_cells_bad.def --settings tests/cases/spare_cells_bad.tcl \
+		--pending /dev/null > $(BAD_DIR)/spare_cells_bad.txt
+	grep -q '^FAIL  spare-placement  .*spare_c002_nand2_0 is PLACED' $(BAD_DIR)/spare_cells_bad.txt
+	grep -q '^FAIL  spare-clusters  .*c001 has 0 nand2 of 1' $(BAD_DIR)/spare_cells_bad.txt
+	grep -q '^FAIL  spare-inputs  .*spare_c000_low_0 has 9 loads.*spare_c001_flop_0 D is on spare_c000_low_0, driven by spare_c000_tielo_0 of another cluster' \
+		$(BAD_DIR)/spare_cells_bad.txt
+	grep -q '^FAIL  spare-outputs  .*spare_c002_nand2_0 Y reaches u_far A' $(BAD_DIR)/spare_cells_bad.txt
+	grep -q '^FAIL  spare-distance  554\.9 um from u_far .* whole cluster c002' $(BAD_DIR)/spare_cells_bad.txt

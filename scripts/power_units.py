@@ -9,7 +9,8 @@ FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d")
 GATE = re.compile(r"sg13g2_s?lgcp_\d")
 SRAM = re.compile(r"RM_IHPSG13_")
 NO_POWER = re.compile(r"sg13g2_(fill|decap|antenna)")
-GROUPS = ["flip-flops", "clock tree", "SRAMs", "logic", "hold delay cells"]
+SPARE = re.compile(r"spare_c\d+_")
+GROUPS = ["flip-flops", "clock tree", "SRAMs", "logic", "hold delay cells", "spare cells"]
 
 
 def unit_of(name, depth):
@@ -25,6 +26,8 @@ def unit_of(name, depth):
 
 
 def group_of(name, cell):
+    if SPARE.match(name):
+        return "spare cells"
     if SRAM.match(cell):
         return "SRAMs"
     if FLOP.fullmatch(cell):

@@ -13,6 +13,8 @@ PASSING_CELL = re.compile(r"sg13g2_(buf|dlygate|inv)")
 TREE_CELL = re.compile(r"sg13g2_(buf|inv)")
 GATE_CELL = "sg13g2_slgcp_1"
 FIRST_STAGE = re.compile(r"sync\.stage1(\[\d+\])?\$")
+# Spare flops are tied off and on no clock tree, kept off the chains for a later metal-only fix.
+SPARE = re.compile(r"spare_c\d+_")
 
 # Pins that the tester holds in each test mode, from the mode table.
 HELD = {
@@ -161,9 +163,11 @@ def judge(layout, chains):
             if previous and previous[1] != root and elements[index - 1][1] != "D":
                 faults.append(f"chain {chain} passes from the tree of {previous[1]} to that of {root} at {inst} without a lockup latch")
             previous = (inst, root)
-    scan_cells = {inst for inst, master in layout.masters.items() if SCAN_CELL.match(master)}
+    scan_cells = {inst for inst, master in layout.masters.items() if SCAN_CELL.match(master) and not SPARE.match(inst)}
     for inst in sorted(scan_cells - on_chain)[:10]:
         faults.append(f"{inst} is on no chain")
+    for inst in sorted(inst for inst in on_chain if SPARE.match(inst))[:10]:
+        faults.append(f"the spare {inst} is on a chain")
     if counts := [count for count in lengths.values() if count]:
         if max(counts) > min(counts) * (1 + BALANCE):
             faults.append(f"chains hold {min(counts)} to {max(counts)} cells, more than {BALANCE:.0%} apart")

@@ -16,6 +16,8 @@ LOCKUP_CELL = re.compile(r"sg13g2_dllrq_\d+")
 REGISTER_CELL = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w+)")
 PASSING_CELL = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+")
 EXCLUDED = re.compile(r"u_clk\.u_occ_(dec|rx)\.")
+# Spare flops are tied off and on no clock tree, kept off the chains for a later metal-only fix.
+SPARE = re.compile(r"spare_c\d+_")
 EXTRA_CYCLES = 128
 PERIOD_NS = 40
 Q_DELAY_NS = 0.1
@@ -206,6 +208,8 @@ def prepare(arguments):
     chained = {cell for chain in chains for cell in chain["members"]}
     registers = [name for name, master in netlist.cells.items() if REGISTER_CELL.fullmatch(master)
                  and not LOCKUP_CELL.fullmatch(master) and not EXCLUDED.match(name)]
+    spares = [name for name in registers if SPARE.match(name)]
+    registers = [name for name in registers if not SPARE.match(name)]
     unchained = sorted(name for name in registers if name not in chained)
     cycles = max(chain["cells"] for chain in chains) + EXTRA_CYCLES
     generator = random.Random(arguments.seed)
@@ -214,7 +218,7 @@ def prepare(arguments):
     for chain in chains:
         del chain["members"]
     summary = {"netlist": str(arguments.netlist), "chains": chains, "unchained": unchained, "registers": len(registers),
-               "cycles": cycles, "pattern": pattern}
+               "spares": len(spares), "spares_chained": sorted(set(spares) & chained), "cycles": cycles, "pattern": pattern}
     (directory / "chains.json").write_text(json.dumps(summary, indent=1) + "\n")
     write_bench(netlist, directory, cycles)
 
@@ -279,8 +283,12 @@ def judge(arguments):
                    f"{100 * BALANCE:g}%", spread <= BALANCE)
 
     unchained = summary["unchained"]
+    chained_spares = summary["spares_chained"]
+    spares = f"{summary['spares']} spare flop" + ("" if summary["spares"] == 1 else "s")
     verdict.figure("scan-cells", f"{len(unchained)} of {summary['registers']} registers outside the OCCs are on no chain"
-                   + (f" ({', '.join(unchained[:3])})" if unchained else ""), not unchained)
+                   + (f" ({', '.join(unchained[:3])})" if unchained else "") + f", with {spares} left out of the count"
+                   + (f", but {', '.join(chained_spares[:3])} stand on a chain" if chained_spares else ""),
+                   not unchained and not chained_spares)
 
     if arguments.definition:
         try:

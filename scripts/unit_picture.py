@@ -28,6 +28,9 @@ UNITS = {
 }
 OTHER = "other"
 OTHER_COLOUR = 0xa0a0a0
+SPARE = "spare cells"
+SPARE_COLOUR = 0x8c564b
+SPARE_NAME = re.compile(r"spare_c\d+_")
 
 # The event counters and the receive side of the apply and snapshot
 # handshakes are drawn with the register interface. The RXBUF wrapper holds
@@ -133,6 +136,8 @@ def read_def(path):
 
 # CELLS BY UNIT
 def unit_of_name(name):
+    if SPARE_NAME.match(name):
+        return SPARE
     prefix = name.split(".", 1)[0]
     if "." in name and prefix in PREFIXES:
         return PREFIXES[prefix]
@@ -175,7 +180,7 @@ def assign_units(design, outputs):
 
     def vote(name, neighbours):
         votes = Counter(port_votes[name])
-        votes.update(unit[other] for other in neighbours if unit[other])
+        votes.update(unit[other] for other in neighbours if unit[other] and unit[other] != SPARE)
         return votes.most_common(1)[0][0] if votes else None
 
     # Back from the named registers and macros, in reverse order of the logic.
@@ -247,7 +252,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / design["dbu"]
     top = layout.create_cell(design.get("name", "top"))
-    names = list(UNITS) + [OTHER, "macro", "die", "core", "label"]
+    names = list(UNITS) + [OTHER, SPARE, "macro", "die", "core", "label"]
     numbers = {name: index + 1 for index, name in enumerate(names)}
     layers = {name: layout.layer(number, 0) for name, number in numbers.items()}
 
@@ -290,7 +295,7 @@ def main():
     # LEGEND
     # The legend stands right of the die, and the picture is scaled so that
     # the die and the legend fill the width.
-    legend_pixels = 150
+    legend_pixels = 190
     margin_pixels = 10
     die_width = die_right - die_left
     die_height = die_top - die_bottom
@@ -299,7 +304,7 @@ def main():
     legend_left = die_right + 20 * per_pixel
     row = 22 * per_pixel
     y = die_top - row / 2
-    for name in list(UNITS) + ([OTHER] if counts[OTHER] else []):
+    for name in list(UNITS) + [name for name in (OTHER, SPARE) if counts[name]]:
         box(name, legend_left, y - 6 * per_pixel, 12 * per_pixel, 12 * per_pixel)
         label(f"{name} ({counts[name]:,})", legend_left + 20 * per_pixel, y, db.HAlign.HAlignLeft)
         y -= row
@@ -319,6 +324,7 @@ def main():
     picture.clear_layers()
     for name in list(UNITS) + [OTHER]:
         style(picture, numbers[name], UNITS.get(name, OTHER_COLOUR), True, 0)
+    style(picture, numbers[SPARE], SPARE_COLOUR, True, 0)
     style(picture, numbers["macro"], 0x000000, False, 2)
     style(picture, numbers["die"], 0x000000, False, 1)
     style(picture, numbers["core"], 0x808080, False, 1, 2)

@@ -5,7 +5,7 @@
 VIEWS_DIR ?= build/views
 VIEWS_AFTER ?= final
 VIEW_DB = $(FLOW_DIR)/final.odb
-VIEW_STEPS := gds netlist spef sdc lib lef scan
+VIEW_STEPS := gds netlist spef sdc lib lef scan spares
 VIEW_MODES := func shift capture
 VIEW_TIMES := $(VIEWS_DIR)/times.txt
 
@@ -88,6 +88,13 @@ views-scan:
 	mkdir -p $(VIEWS_DIR)/scan
 	python3 scripts/scan_chains.py $(FLOW_DIR)/final.def \
 		--def-out $(VIEWS_DIR)/scan/$(TOP)_scan.def --summary $(VIEWS_DIR)/scan/$(TOP)_scan.txt
+
+# SPARE CELLS
+# Each spare's lower-left corner and cluster, for a later metal-only fix.
+views-spares:
+	mkdir -p $(VIEWS_DIR)/spares
+	python3 scripts/views.py spares $(FLOW_DIR)/final.def $(VIEWS_DIR)/spares/$(TOP)_spares.csv \
+		--summary $(VIEWS_DIR)/spares/$(TOP)_spares.txt
 
 # OWN CHECK OF THE VIEWS
 # The LEF and Liberty read back into the layout and timing tools, against

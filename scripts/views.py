@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import re
 import sys
+from collections import Counter
 from pathlib import Path
+
+from check_spares import ROOT, Layout, Spares, cluster_contents, default_lefs, read_lefs
 
 
 def fail(text):
@@ -74,6 +78,47 @@ def model_sdc(arguments):
     Path(arguments.out).write_text("\n".join(kept) + "\n")
 
 
+# SPARE CELLS
+def spare_map(arguments):
+    try:
+        masters = read_lefs(default_lefs())
+        contents = cluster_contents(arguments.settings)
+        spares = Spares(Layout(arguments.def_file), masters, contents)
+    except (OSError, ValueError) as error:
+        fail(f"{arguments.def_file}: {error}")
+    if not spares.cells:
+        fail(f"{arguments.def_file} holds no spare cells")
+    if spares.misnamed:
+        fail(f"{', '.join(spares.misnamed[:3])} name no cluster and type of the cluster content")
+    components = spares.layout.components
+    if unplaced := [name for name in spares.cells if components[name][1] == "UNPLACED"]:
+        fail(f"{', '.join(unplaced[:3])} are not placed")
+
+    with open(arguments.map, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["instance", "master", "x_um", "y_um", "orientation", "cluster"])
+        for name in sorted(spares.cells, key=lambda name: (spares.cluster_of[name], name)):
+            master, _, x, y, orient = components[name]
+            writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", orient, spares.cluster_of[name]])
+
+    broken = spares.cluster_faults()
+    whole = sorted(set(spares.clusters) - set(broken))
+    counts = Counter(spares.type_of.values())
+    lines = [f"Spare cells of {Path(arguments.def_file).name}", "",
+             f"clusters      {len(spares.clusters)}, {len(whole)} of them whole",
+             f"cells         {len(spares.cells):,}",
+             f"area          {spares.area:,.1f} um2"]
+    if whole:
+        _, farthest = spares.farthest(whole)
+        if farthest:
+            distance, name, x, y, cluster = farthest
+            lines.append(f"farthest      {distance:.1f} um from {name}, centred at ({x:.1f}, {y:.1f}), to the whole cluster {cluster}")
+    lines += ["", "type    master              per cluster   cells"]
+    lines += [f"{kind:7} {master:19} {count:11}   {counts[kind]:5}" for kind, (master, count) in contents.items()]
+    Path(arguments.summary).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[2:5]))
+
+
 # MANIFEST
 def manifest(arguments):
     folder = Path(arguments.folder)
@@ -112,6 +157,13 @@ def main():
     step.add_argument("sdc")
     step.add_argument("out")
     step.set_defaults(run=model_sdc)
+
+    step = steps.add_parser("spares", help="map of the spare cells with a summary")
+    step.add_argument("def_file")
+    step.add_argument("map", help="CSV of instance, master, lower-left corner in um, orientation and cluster")
+    step.add_argument("--summary", required=True)
+    step.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl", help="holds the SPARE_CELLS block")
+    step.set_defaults(run=spare_map)
 
     step = steps.add_parser("manifest", help="build times, files and checksums")
     step.add_argument("folder")
