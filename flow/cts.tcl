@@ -13,7 +13,8 @@ estimate_parasitics -placement
 # -no_insertion_delay the builder takes the delay of each clock gate and
 # the subtree behind it as the latency of the gate's clock pin, so the
 # free-running registers and SRAM clock pins are delayed to match.
-clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
+clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW \
+    -buf_list $CTS_CELLS
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival at the tree's registers, so the

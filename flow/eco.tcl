@@ -45,12 +45,14 @@ repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
 
 # FILL
-filler_placement $FILL_CELLS
+filler_placement [concat $DECAP_CELLS $FILL_CELLS]
 global_connect
 check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
 
 # REPORTS

@@ -15,7 +15,7 @@ foreach net {VDD VSS} {
 report_design_area
 
 # OUTPUTS
-# Fill cells have no pins, so the netlist leaves them out.
+# Fill and decap cells have no signal pins, so the netlist leaves them out.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
-write_verilog -remove_cells [get_lib_cells $FILL_CELLS] $flow_dir/final.v
+write_verilog -remove_cells [get_lib_cells [concat $DECAP_CELLS $FILL_CELLS]] $flow_dir/final.v

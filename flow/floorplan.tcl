@@ -194,17 +194,37 @@ place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
 
 # SPARE PLACES
 # Clusters stay off the passages, the central channel from the SOFT row
-# to the top of the APP2/APP3 row, and the core within 20 um of each pin,
-# where the pin wires turn and the clock roots stand. The channel's mouth
-# in band S takes the clusters that reach its middle.
+# to the top of the APP2/APP3 row, and the pin bands: 20 um of core along
+# each edge over the span of its pins, where the pin wires turn and the
+# clock roots stand. The channel's mouth in band S takes the clusters that
+# reach its middle.
 lappend keepouts [list [expr {$x0 + $soft_width}] [expr {$y_soft - $halo}] $x_east [expr {$y_app_low + $app_height + $halo}]]
 set edge $SPARE_EDGE_CLEARANCE
+set spans [dict create]
 foreach port [$block getBTerms] {
     foreach pin [$port getBPins] {
         set box [$pin getBBox]
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        lappend keepouts [list [expr {$x - $x0 - $edge}] [expr {$y - $y0 - $edge}] [expr {$x + $x0 + $edge}] [expr {$y + $y0 + $edge}]]
+        if {$y < $y0} {
+            dict lappend spans south $x
+        } elseif {$y > $y1} {
+            dict lappend spans north $x
+        } elseif {$x < $x0} {
+            dict lappend spans west $y
+        } else {
+            dict lappend spans east $y
+        }
+    }
+}
+dict for {side positions} $spans {
+    set low [expr {[tcl::mathfunc::min {*}$positions] - $edge}]
+    set high [expr {[tcl::mathfunc::max {*}$positions] + $edge}]
+    switch $side {
+        south { lappend keepouts [list $low $y0 $high [expr {$y0 + $edge}]] }
+        north { lappend keepouts [list $low [expr {$y1 - $edge}] $high $y1] }
+        west { lappend keepouts [list $x0 $low [expr {$x0 + $edge}] $high] }
+        east { lappend keepouts [list [expr {$x1 - $edge}] $low $x1 $high] }
     }
 }
 place_spare_clusters $keepouts

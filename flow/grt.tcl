@@ -33,8 +33,7 @@ check_placement -verbose
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 
 # FILL
-# Plain fill only: the decap cells break Metal1 spacing (M1.b).
-filler_placement $FILL_CELLS
+filler_placement [concat $DECAP_CELLS $FILL_CELLS]
 global_connect
 check_placement -verbose
 

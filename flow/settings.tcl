@@ -53,9 +53,9 @@ set SPARE_ROWS 4
 
 # Every placed cell has a whole cluster within 200 um, Manhattan. The
 # cover of the free rows needs the count below on this outline. Clusters
-# keep 20 um into the core from every pin, clear of the clock roots.
+# keep out of the 20 um pin band along each edge.
 set SPARE_DISTANCE 200
-set SPARE_CLUSTERS 113
+set SPARE_CLUSTERS 114
 set SPARE_EDGE_CLEARANCE 20.0
 
 # The plan's stack is 1,489 um of macros and bands with 61 um left for the
@@ -154,6 +154,16 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.15
 set CTS_MAX_SLEW 0.15
 
+# The tree takes every buffer and inverter but sg13g2_inv_1. Behind a clock
+# gate the builder began subtrees with it at 0.17 ns slew, and these set
+# the latest dec_clk registers, 2.74 ns from scan_clk at placement. With
+# the _1 buffer left out as well, the hclk trunk was built of weak
+# inverter stages and its scan_clk branch came 0.3 ns later.
+set CTS_CELLS {
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+}
+
 # TIMING REPAIR
 # Repairs keep a tenth of each slew and load limit in hand for the
 # difference between estimated and extracted wires.
@@ -187,4 +197,10 @@ set EXTRACTION_RULES IHP_rcx_patterns.rules
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 30
 
-set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# FILL
+# Decap cells fill every gap of four sites or more and plain fill the rest.
+# The filler placement takes the widest cell first, so no plain fill is
+# wider than the narrowest decap. Fill goes in before each detailed route,
+# which then sees the decaps' Metal1.
+set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
+set FILL_CELLS {sg13g2_fill_2 sg13g2_fill_1}
