@@ -312,3 +312,72 @@ edge, the SRAM read slack, the stream, AHB and pass-through budgets, the
 crossing paths against their 8 ns bound, the check-message port use (16
 accesses per layer on each single-port macro), and the ``dec_clk`` tree
 estimate, which is tight and is measured at the first clock tree run.
+
+Spare cells of release 1.2
+--------------------------
+
+The plan's spare-cell section was reviewed against the released flow and
+checks before the layout changed. Its rows are numbered S1 to S5 like the
+second round above, and are cited as spare-cell rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - The stitcher takes every scan flip-flop master, so about 150 spare
+       flip-flops would be stitched, and their clock trace ends at a tie net
+       that matches no domain. Left out there, they still fail the chain
+       check, the shift check's count of registers off the chains and the
+       placement stage's unclocked-register check.
+     - serious
+     - Spares are named ``spare_cNNN_<type>_<index>``. The stitcher, the
+       chain tracer, the shift check, the unclocked-register check and the
+       clock tree check leave that pattern out with a written reason, and
+       fail on a functional register with no chain or no clock.
+       ``RESET_B`` is tied low, so a spare's output is defined.
+     - bad inputs scan_chain_spare_flop (DEF and netlist), place_unclocked,
+       clock_unclocked; own check scan-shift on the routed netlist, run
+       record release-1.2
+   * - S2
+     - Spares added after the floorplan are not in the outline's sum. The
+       re-derived core holds the netlist at 51.33% and stops the floorplan,
+       and on the release 1.1 core the spares give 52.52%.
+     - serious
+     - The clusters are created in the floorplan stage before the sum,
+       placed and fixed once the rows exist, written into the floorplan's
+       DEF and joined to the supplies ahead of the power grid. The outline
+       is 4,815 sites by 459 rows at 52.02%.
+     - floorplan stage, own floorplan check, run record release-1.2
+   * - S3
+     - A regular grid of about 75 clusters leaves cells up to 243 um from
+       the nearest cluster beside the macro rows.
+     - serious
+     - Clusters are placed by a cover of the real rows, the strip west of
+       RXBUF, the gaps beside APP0 and APP1 and the east zone included.
+       The cover needs 113 clusters on the new outline, and 114 are
+       placed. The review's figure was about 107.
+     - own check spare-cells on the placed DEF (CI) and the final DEF
+       (sign-off), bad input spare_cells_bad
+   * - S4
+     - The cluster was given as 20 cells and 300 um2. The review's mix is 21
+       cells and 301 um2.
+     - minor
+     - The plan gives 26 cells and 337.5 um2, because 42 tied inputs take
+       six tie-low cells at the library's fanout limit of 8.
+     - own check spare-cells (tie nets of at most eight loads), sign-off
+       check electrical
+   * - S5
+     - Spare cells drive nothing, and the requirements ask that every cell
+       serve the function.
+     - minor
+     - The plan and the specification state that spares are the block's
+       repair path after tape-out. They are layout cells, so the RTL is
+       unchanged.
+     - sign-off checks rtl and equiv with the spares present, run record
+       release-1.2

@@ -32,29 +32,35 @@ total                                                          9    936,900
 The outline is a property of the block and is written into the flow
 settings as numbers. It is sized from the gated netlist of release 1.1 (RTL
 of commit 7e0ae73) with the scan flops swapped in, whose standard cells take
-1,110,513 um2, and the nine SRAMs with 936,900 um2. At 52% starting
-utilization the core needs 2,047,413 / 0.52 = 3,937,333 um2. At an aspect of
-4:3 that is 2,291.52 um wide (4,774 sites of 0.48 um) and, rounded up to
-whole rows of 3.78 um, 1,719.90 um high (455 rows), which the netlist fills
-to 51.95%. With two rows of margin on every side the die is 2,306.88 x
-1,735.02 um, or 4,002,483 um2. The floorplan stops when a netlist fills this
-core to more than half a point away from 52%.
+1,110,513 um2, the 114 spare-cell clusters of release 1.2 with 38,473 um2
+(see Spare cells), and the nine SRAMs with 936,900 um2. At 52% starting
+utilization the core needs 2,085,886 / 0.52 = 4,011,319 um2. At an aspect
+near 4:3 the height rounds up to whole rows of 3.78 um, 1,735.02 um (459
+rows), and the width to whole sites of 0.48 um, 2,311.20 um (4,815 sites),
+which the netlist and the spares fill to 52.02% (aspect 1.33). With two
+rows of margin on every side the die is 2,326.56 x 1,750.14 um, or
+4,071,805 um2, inside the specification's 3,980,000 to 4,380,000 um2. The
+floorplan stops when a netlist fills this core to more than half a point
+away from 52%.
+
+Release 1.1 had no spare cells. Its core of 2,291.52 x 1,719.90 um (die
+4,002,483 um2) was sized the same way for the netlist alone at 51.95%.
 
 Release 1.0 had no clock gates. Its netlist took 1,300,477 um2 of standard
 cells, and its core of 2,395.20 x 1,799.28 um (die 4,373,720 um2) would hold
 the gated netlist at only 47.5%. The hold delay cells on the SRAM inputs (see Memories) are
 added at placement and are not in the figure.
 
-Of the 1,720 um of height, the macro stack takes 749 um, the halos 60 um and
-the joint between SOFT and CHK 2 um, which leaves 909 um for the three logic
+Of the 1,735 um of height, the macro stack takes 749 um, the halos 60 um and
+the joint between SOFT and CHK 2 um, which leaves 924 um for the three logic
 bands. The width is the two soft-buffer banks with the channel between them
-(1,649 um) and an east zone of 643 um. Every position below is for this
+(1,649 um) and an east zone of 662 um. Every position below is for this
 outline.
 
 Macro rows and logic bands
 --------------------------
 
-Only two of the wide macros fit side by side in 2,292 um, so the nine macros
+Only two of the wide macros fit side by side in 2,311 um, so the nine macros
 stand in five rows with three logic bands between them. Each row faces its
 pins toward the band that uses it. The kit's SRAMs have all their signal pins
 on one long edge (the bottom edge in R0), so a row that faces north is placed
@@ -68,19 +74,19 @@ y (um)  row or band   content                                              orien
 230     band S        receive unit at the west end, combiner, arbiter,
                       bank mux, page and descriptor manager, OCCs by the
                       clock pins
-522     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,649         R0, pins down
-715     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
+527     row 4         SOFT0 at x 0 to 784, SOFT1 at x 864 to 1,649         R0, pins down
+720     row 3         CHK0 and CHK1 at the same x, back to back with       MX, pins up
                       row 4
-790     band C        check-message unit, decoder control and schedule,
+795     band C        check-message unit, decoder control and schedule,
                       load unit
-984     row 2         APP2 at x 82 to 784, APP3 at x 864 to 1,567          MX, pins up
-1,131   band D        shifters, 8 lanes, Q FIFO
-1,583   row 1         APP0 at x 0 to 703, APP1 at x 864 to 1,567, on the   R0, pins down
+992     row 2         APP2 at x 82 to 784, APP3 at x 864 to 1,567          MX, pins up
+1,139   band D        shifters, 8 lanes, Q FIFO
+1,598   row 1         APP0 at x 0 to 703, APP1 at x 864 to 1,567, on the   R0, pins down
                       north edge
 ======  ============  ===================================================  ===========
 
-The stack is 749 um of macros, 909 um of bands (282, 184 and 442), 60 um
-of halos and the 2 um joint, 1,720 um in all. Band S also takes the strip of row 5 east of
+The stack is 749 um of macros, 924 um of bands (287, 187 and 449), 60 um
+of halos and the 2 um joint, 1,735 um in all. Band S also takes the strip of row 5 east of
 RXBUF, where the ``dec_clk`` OCC sits by its pin.
 
 The reasons for this order are:
@@ -116,7 +122,7 @@ global route is read for overflow in these passages before anything else.
 East zone
 ---------
 
-The east zone runs the full height from x 1,649 to 2,292. It holds:
+The east zone runs the full height from x 1,649 to 2,311. It holds:
 
 * The pass-through bus on Metal2 and Metal4, with its first ``hclk`` stage
   under the ``pt_in`` pins on the north edge and its second over the
@@ -126,7 +132,7 @@ The east zone runs the full height from x 1,649 to 2,292. It holds:
 * The output unit on the east edge at the height of band D, between the APP
   read ports and the stream and request pins.
 
-The bus is 144 wires over 1,720 um, which is 72 tracks or about 35 um on each
+The bus is 144 wires over 1,735 um, which is 72 tracks or about 35 um on each
 of the two layers. Keeping it and its 288 flops in this zone keeps them out
 of band D and band S.
 
@@ -147,16 +153,16 @@ pitch 0.48 um), east and west pins on Metal3 (pitch 0.42 um).
 =====  ===============================================  ====  ===================  ==========
 edge   ports                                            pins  span (um)            pitch (um)
 =====  ===============================================  ====  ===================  ==========
-north  ``ahb_*``, ``pt_in``                             230   x 1,659 to 2,292     2.7
-south  ``pt_out``                                       144   x 1,649 to 2,292     4.4
+north  ``ahb_*``, ``pt_in``                             230   x 1,659 to 2,311     2.8
+south  ``pt_out``                                       144   x 1,649 to 2,311     4.6
 south  clocks, resets, ``test_mode``, ``scan_en``,      27    x 0 to 39 and        over 20
        ``scan_in``, ``scan_out``, ``occ_trig_*``              745 to 1,649
-east   ``out_*``, ``req_*``                             45    band D, 481          10
+east   ``out_*``, ``req_*``                             45    band D, 449          10
 west   ``rx_sample``, ``rx_sof``                        4     band S               over 20
 =====  ===============================================  ====  ===================  ==========
 
 That is 230 pins north, 171 south, 45 east and 4 west. The tightest pitch,
-2.7 um on the north edge, is five Metal2 tracks. The AHB and pass-through pins
+2.8 um on the north edge, is five Metal2 tracks. The AHB and pass-through pins
 share the north edge of the east zone, and the AHB slave sits under them.
 ``rx_clk`` enters west of RXBUF and runs up the 49 um gap beside it to band S.
 ``dec_clk`` enters at the foot of the channel (x 864). ``scan_clk`` enters
@@ -291,7 +297,7 @@ corners in both releases.
 hclk
 ~~~~
 
-The ``hclk`` tree serves only the east zone. Its trunk runs 1,720 um up the
+The ``hclk`` tree serves only the east zone. Its trunk runs 1,735 um up the
 zone from the test mux at the south end. With the mux (about 0.27 ns), the
 trunk (about 0.56 ns) and three levels for some 600 registers, we estimate
 1.4 ns. The two pass-through stages are 1.7 mm apart, but they have a whole
@@ -324,9 +330,10 @@ those of release 1.0, and every cycle of behaviour is unchanged.
   a test enable (sg13g2_slgcp_1). Its ``SCE`` pin takes ``scan_en``, so every
   gated register shifts in shift mode, and in capture ``scan_en`` is low and
   the functional enables act at speed.
-* A gate is open while its domain is in reset. The registers behind it are
-  reset asynchronously as before; the open gate only gives simulators a
-  clock edge where the reset is low from time zero.
+* A gate is open while its domain is in reset (``enable | !rst_n``). The
+  registers behind it are reset asynchronously as before. The open gate
+  gives simulators a clock edge where the reset is low from time zero, and
+  it is real logic, timed like the rest of the enable (see below).
 
 There are 574 gates over 11,447 of the 13,750 registers: 541 on
 ``dec_clk``, 29 on ``rx_clk`` and 4 on ``hclk``.
@@ -360,9 +367,29 @@ Its skew bound covers every sink of a domain. The flow checks skew and
 insertion over every sink of each domain, gated and free-running together
 and counted from the pin, at the clock-tree stage before routing, and
 routing does not start when that check fails. The specification's limits of
-0.6 ns skew and 2.7 ns insertion hold at both stages (run record layout-11),
-and the clock-path transition limit of 0.30 ns holds at every pin of the
-tree, gates included.
+0.6 ns skew and 2.7 ns insertion hold at both stages (run records layout-11
+and release-1.2), and the clock-path transition limit of 0.30 ns holds at
+every pin of the tree, gates included.
+
+Release 1.2 keeps sg13g2_inv_1 out of the tree's cells. On the release 1.2
+outline the builder began the subtrees behind some gates with it, at 0.17 ns
+slew, and those subtrees set the latest ``dec_clk`` registers at 2.74 ns
+from ``scan_clk`` at placement, over the limit. Without it the latest
+register of any domain is 2.54 ns at placement. Leaving sg13g2_buf_1 out
+as well made the ``hclk`` trunk of weak inverter stages and its ``scan_clk``
+branch 0.3 ns later, so that cell stays.
+
+The reset term costs little, because synthesis folds it into the enable
+cones. A synthesis of the same RTL with ``gate_open = enable`` gave 37,441
+cells and 1,846,911 um2 against 37,458 cells and 1,847,801 um2, so the
+term takes 17 cells and 890 um2 (that netlist was only counted, not laid
+out). In func the term comes from the domain's reset synchronizer, a
+register of the same clock, so it is an ordinary path into ``GATE``. In
+shift and capture the reset pins reach the registers and the gates
+directly, past the synchronizers, and the paths from ``dec_rst_n``,
+``rx_rst_n`` and ``hresetn`` to the 574 ``GATE`` pins fall under the 8 ns
+path delay that bounds every asynchronous input. They are the worst
+path-delay paths of both test modes (run record release-1.2).
 
 The gate's own enable check (setup and hold at ``GATE`` against ``CLK``) is
 timed by sign-off in every mode at both corners. The clock reaches a gate
@@ -1041,6 +1068,113 @@ the APP bit masks are used. Unused bit masks are tied high, ``B_DIN`` and
 ``B_WEN`` of the read ports are tied off, and the BIST pins are tied low, so
 none of these needs a delay cell. The area estimate counts about 700 delay
 cells.
+
+Spare cells
+-----------
+
+Release 1.1 has no spare cells, so a functional fix after tape-out would need
+a full mask set. The next change planned for the block is such a fix, the
+reset value of ``max_iter`` from 5 to 4 (run record line-rate), and it can
+be made in the metal and via layers alone only if spare cells are already
+in the base layers. Release 1.2 adds them. They are the block's repair path
+after tape-out and take no part in the function, so the RTL, the bench
+figures and the scan chains are those of release 1.1.
+
+A cluster holds the cells that a small ECO needs, the types the netlist
+uses most:
+
+================  =====  ==========
+cell              count  area (um2)
+================  =====  ==========
+sg13g2_sdfrbpq_1      2       127.0
+sg13g2_inv_2          4        29.0
+sg13g2_buf_2          2        18.1
+sg13g2_nand2_1        3        21.8
+sg13g2_nor2_1         3        21.8
+sg13g2_a21oi_1        1         9.1
+sg13g2_o21ai_1        1         9.1
+sg13g2_mux2_1         2        36.3
+sg13g2_xor2_1         1        14.5
+sg13g2_tiehi          1         7.3
+sg13g2_tielo          6        43.5
+total                26       337.5
+================  =====  ==========
+
+The 19 logic cells have 42 inputs, all tied low,
+and the library allows eight loads on an output, so a cluster has six
+tie-low cells instead of one. The tie-high cell stays open for the fix that
+needs a constant 1. The cells are packed widest first into four rows of 48
+sites, 23.04 x 15.12 um, and the cluster is fixed in place.
+
+* Flip-flop ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` and every gate
+  input go to a tie-low net of the cluster's own (``spare_cNNN_low_K``),
+  never to a rail. A spare flip-flop is held in reset, so its output is
+  defined in simulation and in silicon. Outputs stay open.
+* Names give cluster, type and index (``spare_c012_nand2_2``). The
+  stitcher, the chain tracer, the shift check's count of registers off the
+  chains, the placement stage's unclocked-register check and the clock tree
+  check leave that pattern out, and each still fails on a functional
+  register with no chain or no clock (tests/cases).
+* Spare flip-flops are on no chain and no clock tree, so the chains stay
+  8 x 1,717 and the spares take only leakage.
+* The cells and their tie nets are marked do-not-touch, so that placement
+  repair and timing repair leave them alone.
+
+Placement
+~~~~~~~~~
+
+Every placed cell must have a whole cluster within 200 um, Manhattan, so
+that an ECO wire stays short against the 8.7 ns period. The distance from a
+cell to a cluster is taken to the farthest cell of the cluster. A regular
+grid cannot do this beside the macro rows, so the floorplan stage places
+the clusters by a cover of the real rows:
+
+* Every row position is sampled every four sites. A cluster reaches a
+  position when the far corner of its outline is within 200 um, which
+  leaves 180 um between the position and the cluster's centre.
+* A cluster may stand only on whole rows, so never under a macro or in its
+  keep-out, and not in a routing passage, in the central channel between the
+  SOFT row and the top of the APP2/APP3 row, or in a pin band, the 20 um of
+  core along an edge over the span of its pins, where the pin wires turn and
+  the clock roots stand. The channel's mouth in band S
+  is allowed, because only a cluster there reaches the middle of the channel
+  beside SOFT and CHK.
+* The place that reaches most uncovered positions is taken, until every
+  position is reached, and then clusters that others cover are dropped.
+
+On this outline the cover needs 113 clusters. The flow's settings give 114,
+one more, so that a small shift of the pins does not stop the floorplan,
+and the spare one goes where most rows have a single cluster in reach. The
+114 clusters hold 2,964 cells and 38,473 um2, 0.96% of the core. They are
+created before the outline is sized, so the starting utilization counts
+them, and they are placed and fixed as soon as the rows exist, ahead of the
+power grid, the placer and the tree builder. The floorplan stops if the
+cover needs more clusters than the settings give. The largest distance from a placed cell of the final
+layout to a whole cluster is 194.7 um (own check spare-cells).
+
+Fill and decoupling
+-------------------
+
+Release 1.1 filled the free rows with plain filler cells, on the strength
+of a note that the kit's decap cells break Metal1 spacing (M1.b). No DRC
+marker had been recorded for it, and none could be made. The release 1.1
+layout refilled with decaps after its last detailed route, the way its ECO
+stage placed fill, gave no M1.b marker and no other Metal1 marker in the
+kit's deck. The router draws no Metal1 wires here, because signals start
+on Metal2, and all of its Metal1 (via landings and patches) lies inside
+cell and macro outlines. Apart from its rails, a decap's Metal1 starts
+0.13 um inside its outline. The closest decap Metal1 came to another
+shape was 0.180 um, a neighbour's own Metal1 to the shared rail, the same
+gap as beside plain fill. A Metal1 stub drawn 0.10 um from a decap finger
+did give two M1.b markers, so the deck finds the fault where it exists.
+
+Release 1.2 therefore fills every gap of four sites or more with
+sg13g2_decap_8 and sg13g2_decap_4, and the rest with sg13g2_fill_2 and
+sg13g2_fill_1. The filler placement takes the widest cell first, and
+sg13g2_fill_8 would leave the seven-site decap only the remainders, so no
+plain fill wider than two sites is used. Fill goes in before each detailed
+route, in the ECO stage too, so that nothing is placed beside a finished
+route. The decaps add leakage of about 0.1 mW at the typical corner.
 
 Power grid
 ----------

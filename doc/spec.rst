@@ -508,3 +508,14 @@ Clocks, modes and resets
 See the clocking section of the plan for the OCCs, the test
 clock mux and the mode table, and the interface specification for each
 reset's effect and minimum length.
+
+Spare cells
+-----------
+
+From release 1.2 the layout holds 114 clusters of spare cells, each with two
+scan flip-flops with reset, 17 gates and its own tie cells. They take no
+part in the function: every input is tied low, every output is open, and
+no spare is on a scan chain or a clock tree. They are the block's repair
+path after tape-out, so that a functional fix can be made in the metal and
+via layers alone. Their names begin with ``spare_c`` followed by the cluster
+number. The plan's section Spare cells gives the mix and the placement.
