@@ -1,8 +1,8 @@
 Madura-LDEC integration notes
 =============================
 
-Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.3 x 1.7 mm
-(2,306.88 x 1,735.02 um in release 1.1, an outline fixed for the block). It takes soft samples from the optical
+Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.3 x 1.75 mm
+(2,326.56 x 1,750.14 um from release 1.2, an outline fixed for the block). It takes soft samples from the optical
 front end on its west edge, sends decoded data and retransmission requests
 from its east edge, is controlled over AHB-Lite from the north, and carries
 the transmit path's 144-bit packet bus from its north edge to its south
@@ -379,7 +379,7 @@ Liberty            the functional mode at slow_1p08V_125C, fast_1p32V_m40C and
                    typ_1p20V_25C, each written alone from the extracted layout, with the
                    clock latency at every clock port and the port timing above
 netlist            the final Verilog netlist with scan chains, clock trees and hold buffers,
-                   once without the fill cells and once with them
+                   once without the fill and decap cells and once with them
 SPEF               one for each corner, from one extraction with the kit's rules, scaled by
                    its capacitance unit as sign-off scales it (1.12 pF at slow, 0.88 pF at
                    fast, 1 pF at typical)
@@ -388,6 +388,8 @@ SDC                one for each mode (func, shift, capture), needing no other fi
 scan definition    the eight chains in order with their lockup latches, as a DEF
                    SCANCHAINS section, and a summary of lengths, clock trees and the pins
                    held in shift and capture
+spare-cell map     every spare cell with its master, location, orientation and cluster,
+                   and a summary of the clusters
 =================  ==========================================================================
 
 The Liberty views are written with the clocks at their ports, no driving
@@ -402,6 +404,32 @@ The SDC of each mode states the budgets against one register of each
 clock, the one nearest to the clock's mean arrival at every corner, so
 they hold only with the netlist. With the Liberty views the chip uses the
 port timing above.
+
+Spare cells
+-----------
+
+The block holds spare cells for a fix in the metal and via layers alone.
+They drive nothing: every input is tied low through a tie cell of its own
+cluster, every output is open, and no spare is on a scan chain or a clock
+tree, so the chip sees them only as leakage. An ECO finds them by name,
+``spare_c<cluster>_<type>_<index>``, and the spare-cell map of the views
+lists them. The map of release 1.2 sums up as:
+
+==============================  ================================================
+clusters                        114, each of 26 cells in 23.04 x 15.12 um
+cells                           2,964 (228 sg13g2_sdfrbpq_1, 456 sg13g2_inv_2,
+                                228 sg13g2_buf_2, 342 sg13g2_nand2_1,
+                                342 sg13g2_nor2_1, 114 sg13g2_a21oi_1,
+                                114 sg13g2_o21ai_1, 228 sg13g2_mux2_1,
+                                114 sg13g2_xor2_1, 114 sg13g2_tiehi,
+                                684 sg13g2_tielo)
+area                            38,472.5 um2
+tie nets                        684, at most eight spare inputs each
+farthest cell from a cluster    194.7 um (Manhattan, to the cluster's far cell)
+==============================  ================================================
+
+A fix takes spares from the cluster nearest its logic, cuts their inputs
+from the tie net in metal and keeps the rest of the cluster tied.
 
 Known limits
 ------------

@@ -189,7 +189,7 @@ from committed files and the final database, in about two minutes:
 | GDS | `gds/madura_ldec.gds` | the merged, filled layout that sign-off judged |
 | LEF abstract | `lef/madura_ldec.lef` | outline, signal pins on their layer and edge, supply pins and obstructions on TopMetal1 over the grid, Metal1 to Metal5 closed, TopMetal2 free |
 | Liberty | `lib/madura_ldec_{slow,fast,typ}_*.lib` | functional mode at the slow, fast and typical corners, each from a session of its own on the extracted parasitics; test-mode port timing is given as figures in the integration notes |
-| netlist | `netlist/madura_ldec.v`, `netlist/madura_ldec_physical.v` | the final Verilog without and with the physical-only cells (fill) |
+| netlist | `netlist/madura_ldec.v`, `netlist/madura_ldec_physical.v` | the final Verilog without and with the physical-only cells (fill and decap) |
 | SPEF | `spef/madura_ldec_*.spef` | the final layout at each sign-off corner |
 | SDC | `sdc/madura_ldec_{func,shift,capture}.sdc` | one per mode, standing alone, with the reference registers of the port budgets written out |
 | scan | `scan/madura_ldec_scan.def`, `scan/madura_ldec_scan.txt` | the eight chains with ports, order, lengths, lockup latches, each segment's clock, and the test_mode and scan_en values |
