@@ -38,20 +38,20 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of release-1.1.
+Figures of release-1.2.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
-func     dec_clk  dec_clk   1.98        2.47       0.28       0.86        1.04       0.09
-func     hclk     hclk      1.33        1.56       0.09       0.59        0.71       0.06
-func     rx_clk   rx_clk    1.86        2.22       0.17       0.82        0.98       0.07
-shift    dec_clk  scan_clk  2.08        2.58       0.28       0.89        1.08       0.09
-shift    hclk     scan_clk  2.04        2.35       0.09       0.88        1.03       0.06
-shift    rx_clk   scan_clk  1.98        2.36       0.17       0.87        1.03       0.07
-capture  dec_clk  dec_clk   1.98        2.47       0.28       0.86        1.04       0.09
-capture  hclk     scan_clk  2.04        2.35       0.09       0.88        1.03       0.06
-capture  rx_clk   rx_clk    1.86        2.22       0.17       0.82        0.98       0.07
+func     dec_clk  dec_clk   2.00        2.52       0.31       0.85        1.05       0.11
+func     hclk     hclk      1.18        1.44       0.14       0.53        0.64       0.06
+func     rx_clk   rx_clk    1.83        2.10       0.07       0.83        0.95       0.03
+shift    dec_clk  scan_clk  2.04        2.57       0.31       0.87        1.07       0.11
+shift    hclk     scan_clk  1.86        2.19       0.14       0.82        0.96       0.06
+shift    rx_clk   scan_clk  2.02        2.31       0.07       0.92        1.05       0.03
+capture  dec_clk  dec_clk   2.00        2.52       0.31       0.85        1.05       0.11
+capture  hclk     scan_clk  1.86        2.19       0.14       0.82        0.96       0.06
+capture  rx_clk   rx_clk    1.83        2.10       0.07       0.83        0.95       0.03
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 
 .. end of generated figures
@@ -143,28 +143,28 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of release-1.1.
+Figures of release-1.2.
 
-================  =========  ==========  ================  ================  ===========  ============
+================  =========  ==========  ================  ================  ===========  ===========
 interface         direction  clock       at the pin, slow  at the pin, fast  slack, slow  slack, fast
-================  =========  ==========  ================  ================  ===========  ============
-samples           input      rx_clk      0.85 / -0.17      0.30 / -0.04      9.62 / 1.05  10.13 / 0.95
-decoded stream    output     dec_clk     2.68 to 3.33      1.13 to 1.41      3.37 / 0.64  4.05 / 0.22
-decoded stream    input      dec_clk     -0.05 / 1.32      -0.10 / 0.62      2.30 / 0.64  3.62 / 0.19
-requests          input      dec_clk     0.33 / 1.48       0.07 / 0.66       1.89 / 0.51  3.44 / 0.17
-requests          output     dec_clk     2.69 to 3.11      1.15 to 1.32      3.59 / 0.65  4.13 / 0.23
-AHB-Lite          input      hclk        5.74 / 0.23       2.33 / 0.16       2.12 / 1.11  6.36 / 0.42
-AHB-Lite          output     hclk        2.30 to 5.99      0.96 to 2.31      4.92 / 0.88  7.79 / 0.29
-pass-through      input      hclk        2.73 / -0.91      1.00 / -0.33      4.13 / 2.26  6.69 / 0.91
-pass-through      output     hclk        2.14 to 3.88      0.90 to 1.48      6.03 / 0.72  7.61 / 0.23
-scan              input      8 ns bound  -                 -                 6.08 / -     7.33 / -
-scan              output     8 ns bound  -                 -                 4.99 / -     6.97 / -
-resets, triggers  input      8 ns bound  -                 -                 6.75 / -     7.51 / -
-================  =========  ==========  ================  ================  ===========  ============
+================  =========  ==========  ================  ================  ===========  ===========
+samples           input      rx_clk      1.31 / -0.61      0.45 / -0.18      9.16 / 1.48  9.98 / 1.10
+decoded stream    output     dec_clk     2.61 to 3.20      1.09 to 1.32      3.58 / 0.49  4.15 / 0.16
+decoded stream    input      dec_clk     -0.22 / 1.46      -0.14 / 0.64      2.39 / 0.58  3.65 / 0.20
+requests          input      dec_clk     0.42 / 1.51       0.14 / 0.66       1.72 / 0.55  3.36 / 0.19
+requests          output     dec_clk     2.62 to 3.00      1.09 to 1.25      3.78 / 0.50  4.21 / 0.17
+AHB-Lite          input      hclk        5.61 / 0.13       2.27 / 0.11       2.42 / 1.06  6.50 / 0.40
+AHB-Lite          output     hclk        2.21 to 6.10      0.92 to 2.31      4.64 / 0.95  7.70 / 0.32
+pass-through      input      hclk        2.61 / -1.36      0.96 / -0.47      4.42 / 2.55  6.82 / 0.98
+pass-through      output     hclk        2.04 to 2.90      0.87 to 1.16      6.83 / 0.78  7.86 / 0.26
+scan              input      8 ns bound  -                 -                 6.09 / -     7.34 / -
+scan              output     8 ns bound  -                 -                 5.13 / -     7.02 / -
+resets, triggers  input      8 ns bound  -                 -                 6.79 / -     7.52 / -
+================  =========  ==========  ================  ================  ===========  ===========
 
 .. end of generated figures
 
-In release-1.1 ``out_ready`` and ``req_ready`` need up to 1.48 ns of hold
+In release-1.2 ``out_ready`` and ``req_ready`` need up to 1.51 ns of hold
 at the pin at the slow corner, because the ``dec_clk`` tree delays their
 registers' clock by up to 2.5 ns and the path from the pin is short. The
 budgets allow for this, since their minimum input delay counts from the
@@ -184,14 +184,14 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of release-1.1.
+Figures of release-1.2.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
 ============================  ===========  ==========  ===========  ==========
-``pt_in`` to the first stage  4.13         2.26        6.69         0.91
-first stage to second         17.73        0.44        18.81        0.13
-second stage to ``pt_out``    6.03         0.72        7.61         0.23
+``pt_in`` to the first stage  4.42         2.55        6.82         0.98
+first stage to second         18.14        0.47        18.95        0.16
+second stage to ``pt_out``    6.83         0.78        7.86         0.26
 ============================  ===========  ==========  ===========  ==========
 
 .. end of generated figures
@@ -212,16 +212,16 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of release-1.1.
+Figures of release-1.2.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
 =======  =========  =======  ====================  ================
-``VDD``  TopMetal1  31       28.7                  2.41
-``VSS``  TopMetal1  31       28.7                  2.47
+``VDD``  TopMetal1  31       28.3                  3.19
+``VSS``  TopMetal1  31       28.3                  1.52
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 34.5 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 34.0 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
@@ -270,7 +270,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of release-1.1.
+Figures of release-1.2.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -337,25 +337,25 @@ budgets (setup / hold) rather than as a Liberty view of its own.
 
 .. generated figures: test-ports
 
-Figures of release-1.1.
+Figures of release-1.2.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
 =======  ================  ============  ============
-shift    samples           27.32 / 2.09  29.14 / 0.84
-shift    decoded stream    33.30 / 0.62  34.62 / 0.19
-shift    requests          32.90 / 0.49  34.45 / 0.17
-shift    AHB-Lite          21.95 / 0.80  26.32 / 0.28
-shift    pass-through      23.96 / 0.64  26.65 / 0.22
-shift    scan              26.38 / 0.46  28.41 / 0.12
-shift    resets, triggers  3.35 / -      6.21 / -
-capture  samples           7.45 / 2.01   9.18 / 0.82
-capture  decoded stream    2.30 / 0.64   3.62 / 0.19
-capture  requests          1.89 / 0.51   3.44 / 0.17
-capture  AHB-Lite          22.04 / 0.88  26.33 / 0.29
-capture  pass-through      24.05 / 0.72  26.66 / 0.23
-capture  scan              4.99 / -      6.97 / -
-capture  resets, triggers  3.35 / -      6.21 / -
+shift    samples           26.95 / 2.44  29.04 / 0.93
+shift    decoded stream    33.41 / 0.52  34.66 / 0.16
+shift    requests          32.75 / 0.52  34.37 / 0.17
+shift    AHB-Lite          22.07 / 0.69  26.39 / 0.24
+shift    pass-through      24.07 / 0.53  26.70 / 0.19
+shift    scan              26.52 / 0.37  28.40 / 0.09
+shift    resets, triggers  2.91 / -      5.97 / -
+capture  samples           7.09 / 2.35   9.04 / 0.95
+capture  decoded stream    2.39 / 0.49   3.65 / 0.16
+capture  requests          1.72 / 0.50   3.36 / 0.17
+capture  AHB-Lite          22.35 / 0.95  26.47 / 0.32
+capture  pass-through      24.35 / 0.78  26.79 / 0.26
+capture  scan              5.13 / -      7.02 / -
+capture  resets, triggers  2.91 / -      5.97 / -
 =======  ================  ============  ============
 
 .. end of generated figures

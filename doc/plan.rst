@@ -389,7 +389,8 @@ shift and capture the reset pins reach the registers and the gates
 directly, past the synchronizers, and the paths from ``dec_rst_n``,
 ``rx_rst_n`` and ``hresetn`` to the 574 ``GATE`` pins fall under the 8 ns
 path delay that bounds every asynchronous input. They are the worst
-path-delay paths of both test modes (run record release-1.2).
+path-delay paths of both test modes, +2.948 ns at slow in release 1.2
+(``dec_rst_n`` to the gate of a Q FIFO entry, run record release-1.2).
 
 The gate's own enable check (setup and hold at ``GATE`` against ``CLK``) is
 timed by sign-off in every mode at both corners. The clock reaches a gate
@@ -1174,7 +1175,10 @@ sg13g2_fill_1. The filler placement takes the widest cell first, and
 sg13g2_fill_8 would leave the seven-site decap only the remainders, so no
 plain fill wider than two sites is used. Fill goes in before each detailed
 route, in the ECO stage too, so that nothing is placed beside a finished
-route. The decaps add leakage of about 0.1 mW at the typical corner.
+route. Release 1.2 has 129,597 decaps (118,889 sg13g2_decap_8 and 10,708
+sg13g2_decap_4), about 1.59 mm2, and sign-off's DRC and LVS passed with
+them (run record release-1.2). They add leakage of about 0.1 mW at the
+typical corner.
 
 Power grid
 ----------

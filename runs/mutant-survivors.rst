@@ -298,3 +298,11 @@ the first F stage loads it, so the simulator ends with an error. The mutant
 build of the sign-off run, with 110 selected, fails the zero-column case in
 the same way and passes it with no mutant. Test mode and the resets outside
 the interface specification that can show 30 and 97 were not simulated.
+
+Release 1.2
+-----------
+
+The sign-off run of release 1.2 (commit cf5a4ef, run record release-1.2)
+drew the same seven survivors, 4, 12, 30, 90, 95, 97 and 110, with 27 of
+30 and 16 of 20 caught. The RTL and the testbench are those of release
+1.1, so the arguments above stand, and 110 stays a miss.

@@ -18,3 +18,4 @@ layout-10,bed7e73,sign-off,1.09,0,0.066,0,0,2348950
 release-1.0,24981d0,sign-off,1.09,0,0.066,0,0,2348955
 layout-11,490ab53,final,1.12,0,0.063,6,0,2202364
 release-1.1,6b724e3,sign-off,1.12,0,0.063,6,0,2202364
+release-1.2,cf5a4ef,sign-off,1.05,0,0.064,2,0,2229703

@@ -13,69 +13,81 @@ control, and two pass-through stages of the chip's 144-bit transmit bus.
 
 ![Placed cells by unit](doc/layout_units.png)
 
-The placed cells of release 1.1 coloured by unit, with the nine SRAMs
-named by their role, drawn by `make unit-picture` from the final DEF.
-Synthesized logic and the layout tool's buffers take the unit of what they
-drive, and clock-tree buffers and clock gates count as clk.
-`doc/layout.png` shows every layer of the routed GDS.
+The placed cells of release 1.2 coloured by unit, with the nine SRAMs
+named by their role and the 114 spare-cell clusters in brown, drawn by
+`make unit-picture` from the final DEF. Synthesized logic and the layout
+tool's buffers take the unit of what they drive, and clock-tree buffers and
+clock gates count as clk. `doc/layout.png` shows every layer of the routed
+GDS.
 
-**Signed off, release 1.1 (commit 6b724e3).** Release 1.1 builds every
-enabled register group of four bits or more on one of 574 clock gates, with
-the function, ports, memories, lane count and modes of release 1.0 unchanged
-cycle for cycle (plan, section "Clock gating"). A clean checkout of commit
-6b724e3 gave SIGNOFF PASS from `make signoff` (30 checks passed, 4 not
-applicable: nothing frozen, no committed view, no hardened block, no
-planted fault) and from `signoff run --release`, and every own check and
-the check of the hand-off views passed (run record release-1.1). Later commits add only run
-records and documents. Nothing is listed in `signoff/pending`. Release 1.0
-(commit 24981d0) is signed off as recorded in run record release-1.0.
+**Release 1.2 (commit bf12976): spare cells.** Release 1.2 adds 114
+clusters of spare cells (2,964 cells, 38,473 um2) for a functional fix in
+the metal and via layers alone, places them by a cover of the free rows so
+that every placed cell has a whole cluster within 200 um, and derives the
+outline again with them at 52.02% (plan, section "Spare cells"). The free
+rows are filled with decap cells, and the clock tree leaves out
+sg13g2_inv_1. The RTL, function, ports, memories, lane count and modes are
+those of release 1.1, and the twelve bench logs are unchanged. A clean
+checkout of commit cf5a4ef gave SIGNOFF PASS from `make signoff` with
+`SIGNOFF_FLAGS=--record` (29 checks passed, 5 not applicable: nothing
+frozen, no committed view, no hardened block, no planted fault, and no
+record to compare in the run that writes it), and every own check, the
+spare-cell check and the check of the hand-off views passed (run record
+release-1.2). Commit bf12976 adds its figures to `runs/signoff.csv`, and the
+clean-checkout run of that commit is given in the run record. Nothing is
+listed in `signoff/pending`. Releases 1.1 (commit 6b724e3) and 1.0 (commit
+24981d0) are signed off as recorded in run records release-1.1 and
+release-1.0.
 
 ## Targets and results
 
-Every figure of release 1.1 comes from the clean-checkout sign-off of the
-gated design (run release-1.1, `make signoff` and `make views`); the
-release 1.0 column comes from run release-1.0 of commit 24981d0. "Own"
+Every figure of release 1.2 comes from the clean-checkout sign-off of commit
+cf5a4ef (run release-1.2, `make signoff`, `make paths` and `make views`);
+the release 1.1 column comes from run release-1.1 of commit 6b724e3. "Own"
 marks a project check; the others are checks of the sign-off command.
 
-| target | limit | release 1.1 | release 1.0 | status |
+| target | limit | release 1.2 | release 1.1 | status |
 |---|---|---|---|---|
-| power, workload run, typical corner | at most 55 mW | 34.5 mW | 86.8 mW | met |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 | +1.120 ns (func and capture, `dec_clk`, SOFT0 read to the bank mux) | +1.087 ns | met |
-| hold, every mode, both corners | slack >= 0 | +0.063 ns (`dec_clk`, fast corner) | +0.066 ns | met |
-| pass-through stages, neighbours' 11 ns budgets | slack >= 0 | `pt_in` to first stage +4.064 / +0.922 ns, stage to stage +17.678 / +0.130 ns, second stage to `pt_out` +5.885 / +0.188 ns (setup at slow / worst hold) | +5.441 / +1.725, +18.193 / +0.176, +6.900 / +0.274 ns | met |
-| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings and clocks passed; port skew 0.148 ns | passed; 0.089 ns | met |
-| clock skew per domain, gated and free-running sinks together (own) | 0.6 ns | 0.241 ns worst (`dec_clk`, func, slow) | 0.201 ns | met |
-| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.462 ns worst (`dec_clk` from `scan_clk`, shift, slow) | 1.839 ns | met |
-| clock-path transition, every tree pin, gates included, both corners (own) | 0.30 ns | 0.235 ns worst (an `rx_clk` leaf, slow); no pin over | 0.264 ns | met |
-| `scan_en` to every scan-enable pin, capture | 8 ns | 4.326 ns latest arrival at slow, 1.751 ns at fast | 4.518 ns | met |
-| die area | at most 4,380,000 um2 | 4,002,483 um2 (2,306.88 x 1,735.02 um) | 4,373,720 um2 | met |
-| starting utilization, aspect (own) | 52% +- 0.5, near 4:3 | 51.95% at the floorplan, 55.9% routed; 1.33 | 51.92%, 54.5% | met |
+| power, workload run, typical corner | at most 55 mW | 33.95 mW | 34.5 mW | met |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 | +1.054 ns (func and capture, `dec_clk`, SOFT1 read to the bank mux) | +1.120 ns | met |
+| hold, every mode, both corners | slack >= 0 | +0.064 ns (`rx_clk`, fast corner) | +0.063 ns | met |
+| pass-through stages, neighbours' 11 ns budgets | slack >= 0 | `pt_in` to first stage +4.427 / +0.971 ns, stage to stage +18.147 / +0.158 ns, second stage to `pt_out` +6.756 / +0.212 ns (setup at slow / worst hold) | +4.064 / +0.922, +17.678 / +0.130, +5.885 / +0.188 ns | met |
+| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings and clocks passed; port skew 0.071 ns in func and capture, 0.323 ns of 1.2 in shift | passed; 0.148 ns | met |
+| clock skew per domain, gated and free-running sinks together (own) | 0.6 ns | 0.299 ns worst (`dec_clk`, func, slow) | 0.241 ns | met |
+| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.477 ns worst (`dec_clk` from `scan_clk`, shift, slow) | 2.462 ns | met |
+| clock-path transition, every tree pin, gates included, both corners (own) | 0.30 ns | 0.276 ns worst (a `dec_clk` trunk buffer, slow); no pin over | 0.235 ns | met |
+| `scan_en` to every scan-enable pin, capture | 8 ns | 4.392 ns latest arrival at slow, 1.745 ns at fast | 4.326 ns | met |
+| die area | 3,980,000 to 4,380,000 um2 | 4,071,805 um2 (2,326.56 x 1,750.14 um) | 4,002,483 um2 | met |
+| starting utilization, aspect (own) | 52% +- 0.5, near 4:3 | 52.02% at the floorplan (spares 0.96%), 55.6% routed; 1.33 | 51.95%, 55.9% | met |
+| spare cells: a whole cluster within 200 um of every placed cell, inputs tied in the cluster, outputs open (own) | 200 um | 114 clusters, 2,964 cells, 38,473 um2, all fixed; 194.7 um largest distance; 684 tie nets of at most 8 loads | none | met |
 | signal layers | Metal1 to Metal5, TopMetal2 free | no wire above Metal5; routing passed | same | met |
-| static IR drop per rail | 3% | 0.21% (2.5 mV) | 0.19% (2.2 mV) | met |
-| DRC and LVS, IHP decks | clean | 0 markers; LVS passed | same | met |
+| static IR drop per rail | 3% | 0.27% (3.2 mV) | 0.21% (2.5 mV) | met |
+| DRC and LVS, IHP decks | clean | 0 markers, 129,597 decap cells included; LVS passed | 0 markers; LVS passed | met |
 | router, antennas, slew, load, fanout | none | 0 violations; antenna and electrical passed | same | met |
-| eight scan chains within 5% (own) | 5% | 1,717 cells on every chain, 2 lockup latches; shift simulation on the routed netlist passed | same | met |
+| eight scan chains within 5% (own) | 5% | 1,717 cells on every chain, 2 lockup latches, 228 spare flops on none; shift simulation on the routed netlist passed | same, no spares | met |
 | OCC: two pulses a trigger, full width, return to shift (own) | as specified | 2 pulses on each of 5 triggers per OCC; OCC testbench passed | same | met |
-| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists | same | met |
-| testbench, netlist simulation | every run | 12 of 12 runs; gatesim passed | same | met |
-| coverage | 90% lines and branches | 99.0% lines, 96.8% branches | 98.8%, 96.3% | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 16 of 20; six survivors argued invisible, one listed as a miss (below) | 28 of 30, 17 of 20 | met |
-| netlist against RTL and synthesis | proved | rtl and equiv passed | same | met |
+| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists, spares included | same | met |
+| testbench, netlist simulation | every run | 12 of 12 runs, logs equal to release 1.1 but for run times; gatesim passed | 12 of 12 | met |
+| coverage | 90% lines and branches | 99.0% lines, 96.8% branches | same | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 16 of 20, the survivors of release 1.1; six argued invisible, one listed as a miss (below) | same | met |
+| netlist against RTL and synthesis | proved | rtl and equiv passed with the spares present | rtl and equiv passed | met |
 | decoder capacity, two iterations forced | at least 50 Mb/s | 111.8 Mb/s (bench run line_rate) | 111.8 Mb/s | met |
-| iteration cycles and capacity equal to release 1.0 | equal | 372 cycles, 47.08 Mb/s | 372, 47.08 | met |
-| cells after synthesis | at most 62,000 | 37,458 (35,518 logic cells, 574 clock gates) | 61,813 (56,914) | met |
+| iteration cycles and capacity equal to release 1.1 | equal | 372 cycles, 47.08 Mb/s | 372, 47.08 | met |
+| cells after synthesis | at most 62,000 | 37,458 (35,518 logic cells, 574 clock gates) | same | met |
 
-Power by group of cells, from sign-off's power step (runs power-1.0 and
-release-1.1):
+Power by group of cells, from sign-off's power step (runs release-1.2 and
+release-1.1). The decaps are left out of the groups and are in the total of
+the sign-off command.
 
-| group | release 1.1 | release 1.0 |
+| group | release 1.2 | release 1.1 |
 |---|---|---|
-| flip-flops | 15.0 mW | 59.2 mW |
-| clock tree and clock gates | 8.6 mW | 16.6 mW |
+| flip-flops | 15.0 mW | 15.0 mW |
+| clock tree and clock gates | 8.2 mW | 8.6 mW |
 | SRAMs | 6.6 mW | 6.6 mW |
-| logic | 3.2 mW | 3.7 mW |
-| hold delay cells | 1.0 mW | 0.8 mW |
-| total | 34.5 mW | 86.8 mW |
+| logic | 3.1 mW | 3.2 mW |
+| hold delay cells | 1.0 mW | 1.0 mW |
+| spare cells | 0.0 mW | none |
+| total | 33.9 mW | 34.5 mW |
 
 The decoder is built with 8 lanes (see the first-synthesis record). Two
 figures written for 16 lanes are still printed, with no limit:
@@ -96,10 +108,19 @@ five iterations for the power analysis and does not reach that block.
 The block is signed off with nothing pending. These weaknesses were found
 and stay as they are:
 
-* The limits bound `die_area_um2` from above only. The plan derives the
-  gated outline (4,002,483 um2), but the locked limits have no lower bound
-  for it yet.
-* Mutant 110 of release 1.1, which updates the early-termination flag of
+* The spare-cell cover leaves 5.3 um of the 200 um rule at its worst cell
+  (194.7 um), and it is a greedy cover: 113 clusters reach every row, and
+  the settings place 114 so that a small shift of the pins does not stop
+  the floorplan. No cover with fewer clusters was searched for.
+* The spare flip-flops and gates are not exercised by any test. They are
+  held in reset with every input tied, and their use is left to the fix
+  that needs them.
+* The decap cells cover about 1.59 mm2. The note in the earlier flow that
+  they break Metal1 spacing was never backed by a marker and could not be
+  reproduced. Sign-off's DRC passed with them, but it leaves the density
+  rules out (its note: density was not checked), so their effect on
+  density is not checked.
+* Mutant 110, which updates the early-termination flag of
   check-node column 21 in every cycle, is a miss: the locked testbench does
   not detect it. A block of all-zero data with fades erasing columns 21,
   39, 43 and 47 shows it (one iteration reported instead of two), but no
@@ -107,8 +128,12 @@ and stay as they are:
   visible, four for any input and two within the reset rules (mutant
   survivor record).
 * The clock gates cost insertion delay: `dec_clk` reaches its latest
-  register 2.462 ns after `scan_clk` at the slow corner, 0.24 ns inside the
-  2.7 ns limit, against 1.839 ns in release 1.0.
+  register 2.477 ns after `scan_clk` at the slow corner, 0.22 ns inside the
+  2.7 ns limit, against 1.839 ns in release 1.0. At placement the tree
+  builder's result moved by 0.2 ns between layouts that differed only in
+  where the spares stood, and one such layout measured 2.737 ns before the
+  cell list of the tree was changed (run record release-1.2). The worst
+  clock-path transition is 0.276 ns against 0.30 ns.
 * The sign-off simulator takes six times longer for the bench than in
   release 1.0 (34 s against 6 s of simulation), from the events of the
   gated clocks.
@@ -161,17 +186,19 @@ synthesis and the flow through global placement
 (failing on unconstrained endpoints, constraints that match nothing,
 illegal macros and unconnected supplies), the equivalence proof of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF,
-the floorplan and scan check, and each own check on its bad input. On a
-clean checkout of commit 0072b79 it took 26 minutes on 8 threads, most of
-it in the bench and mutant runs, which the gated clocks slow down in the
-sign-off simulator.
+the floorplan and scan check, the spare-cell check on the placed DEF, and
+each own check on its bad input. On a clean checkout of commit cf5a4ef it
+took 47 minutes on 4 threads beside a full sign-off run (26 minutes on 8
+threads alone for release 1.1), most of it in the bench and mutant runs,
+which the gated clocks slow down in the sign-off simulator.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 floorplan, scan, power grid, placement, clock trees, routing, ECO, fill,
 GDS merge) and runs the full sign-off, the own checks and the check of the
-hand-off views. For release 1.1, from a clean checkout, it took 3 minutes to
-GDS and 48 minutes for the rest on 8 threads, with a release run beside it
-(run record release-1.1). `make model` runs the protocol models, and
+hand-off views. For release 1.2, from a clean checkout, it took 5 minutes to
+GDS and 75 minutes for the rest on 8 threads with CI beside it (48 minutes
+for release 1.1 with a release run beside it; run records release-1.2 and
+release-1.1). `make model` runs the protocol models, and
 `make line-rate` runs the line_rate bench run with each iteration count
 forced (about 3 minutes). After a full run, `make unit-picture` draws the
 picture above from the final DEF, and `make paths` writes the worst setup
@@ -193,6 +220,7 @@ from committed files and the final database, in about two minutes:
 | SPEF | `spef/madura_ldec_*.spef` | the final layout at each sign-off corner |
 | SDC | `sdc/madura_ldec_{func,shift,capture}.sdc` | one per mode, standing alone, with the reference registers of the port budgets written out |
 | scan | `scan/madura_ldec_scan.def`, `scan/madura_ldec_scan.txt` | the eight chains with ports, order, lengths, lockup latches, each segment's clock, and the test_mode and scan_en values |
+| spare-cell map | `spares/madura_ldec_spares.csv`, `spares/madura_ldec_spares.txt` | every spare cell with master, location, orientation and cluster, and a summary of clusters, cells, area, types and the largest distance to a cluster |
 
 `make views-check` reads the LEF and Liberty back into the layout and
 timing tools, compares the Liberty's port timing with the block's flat
