@@ -65,8 +65,24 @@ The own checks of ``make signoff``::
     PASS  spare-outputs  every spare output open
     PASS  spare-distance  194.7 um from rebuffer4367 (sg13g2_buf_1 centred at 1955.5, 1124.6 um) to its nearest whole cluster c067, the farthest of 53,510 placed cells, against 200
 
-The clean-checkout run of the release commit, with ``signoff run
---release`` beside it, is recorded at the end.
+The release commit is bf12976, which adds these figures to
+``runs/signoff.csv``. Its clean-checkout run is in the next section.
+
+Release run
+-----------
+
+We cloned commit bf12976 the same way and ran ``make final`` (6 minutes 13
+seconds, the final DEF byte-identical to that of the first run), then
+``signoff run --release --out build/signoff-release -j 6`` and ``make -k
+signoff`` side by side on 8 threads. The release run ended after 73
+minutes in::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS madura_ldec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make -k signoff`` beside it ended after 88 minutes with the same verdict
+(record 18 of 18), and every own check, the spare-cell check and the check
+of the hand-off views passed again. Nothing is open.
 
 Before and after
 ----------------
@@ -231,4 +247,7 @@ step                                                    time
 ``make -k signoff``, sign-off, own checks and views     75 min, beside CI
 ``make views``, within ``make -k signoff``              80 s
 ``make ci``, clean checkout, 4 threads, beside it       47 min
+``make final`` of commit bf12976                        6 min 13 s
+``signoff run --release`` of commit bf12976, beside     73 min
+``make -k signoff`` of commit bf12976                   88 min
 ======================================================  ===========

@@ -28,13 +28,15 @@ outline again with them at 52.02% (plan, section "Spare cells"). The free
 rows are filled with decap cells, and the clock tree leaves out
 sg13g2_inv_1. The RTL, function, ports, memories, lane count and modes are
 those of release 1.1, and the twelve bench logs are unchanged. A clean
-checkout of commit cf5a4ef gave SIGNOFF PASS from `make signoff` with
-`SIGNOFF_FLAGS=--record` (29 checks passed, 5 not applicable: nothing
-frozen, no committed view, no hardened block, no planted fault, and no
-record to compare in the run that writes it), and every own check, the
-spare-cell check and the check of the hand-off views passed (run record
-release-1.2). Commit bf12976 adds its figures to `runs/signoff.csv`, and the
-clean-checkout run of that commit is given in the run record. Nothing is
+checkout of commit bf12976 gave SIGNOFF PASS from `make signoff` and from
+`signoff run --release` beside it (30 checks passed, the record among
+them, and 4 not applicable: nothing
+frozen, no committed view, no hardened block, no planted fault). The first
+clean-checkout run, of commit cf5a4ef with `make signoff
+SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS, and every own check, the
+spare-cell check and the check of the hand-off views passed; commit bf12976
+adds its figures to `runs/signoff.csv`, and its own run passed every own
+check again (run record release-1.2). Later commits add only documents. Nothing is
 listed in `signoff/pending`. Releases 1.1 (commit 6b724e3) and 1.0 (commit
 24981d0) are signed off as recorded in run records release-1.1 and
 release-1.0.
