@@ -93,8 +93,8 @@ min = 50
 
 [[goal]]
 figure = "die_area_um2"
-min = 3980000
-max = 4380000
+min = 4034000
+max = 4113000
 
 [[goal]]
 figure = "power_mw"
