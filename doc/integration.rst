@@ -389,7 +389,8 @@ scan definition    the eight chains in order with their lockup latches, as a DEF
                    SCANCHAINS section, and a summary of lengths, clock trees and the pins
                    held in shift and capture
 spare-cell map     every spare cell with its master, location, orientation and cluster,
-                   and a summary of the clusters
+                   the function of each spare that a metal-only fix has wired, and a
+                   summary of the clusters
 =================  ==========================================================================
 
 The Liberty views are written with the clocks at their ports, no driving
@@ -429,7 +430,10 @@ farthest cell from a cluster    194.7 um (Manhattan, to the cluster's far cell)
 ==============================  ================================================
 
 A fix takes spares from the cluster nearest its logic, cuts their inputs
-from the tie net in metal and keeps the rest of the cluster tied.
+from the tie net in metal and keeps the rest of the cluster tied. The map of
+a fixed layout gives the function of every spare in use in its last column,
+``use``, which is empty for a free spare, and a cluster with a spare in use
+no longer counts as whole.
 
 Known limits
 ------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 from collections import Counter, defaultdict
@@ -10,11 +11,13 @@ from verdict import PENDING, ROOT, Verdict
 SPARE = re.compile(r"spare_c\d+_")
 SPARE_NAME = re.compile(r"spare_(c\d+)_(\w+)_(\d+)")
 TIE_LOW = "sg13g2_tielo"
+TIES = {TIE_LOW, "sg13g2_tiehi"}
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap)_")
 REACH = 200.0
 TIE_LOADS = 8
 SHOWN = 4
-KEYS = ["spare-count", "spare-placement", "spare-clusters", "spare-inputs", "spare-outputs", "spare-distance"]
+KEYS = ["spare-count", "spare-placement", "spare-clusters", "spare-inputs", "spare-outputs", "spare-distance", "spare-used"]
+USED_COLUMNS = ["instance", "cell", "function", "input_pin", "input_net", "output_pin", "output_net", "loads"]
 
 
 def default_lefs():
@@ -156,15 +159,52 @@ def listed(faults, shown=SHOWN):
     return text + (f"; and {len(faults) - shown} more" if len(faults) > shown else "")
 
 
+# SPARES IN USE
+class Use:
+    def __init__(self, row):
+        self.cell = row["cell"]
+        self.function = row["function"]
+        self.input = (row["input_pin"], row["input_net"])
+        self.output = (row["output_pin"], row["output_net"])
+        self.loads = set(row["loads"].split())
+
+
+def read_used(path):
+    """The spares that a metal-only fix has wired, by instance, as the fix stage lists them."""
+    used = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != USED_COLUMNS:
+            raise ValueError(f"{path}: the header is {','.join(reader.fieldnames or [])}, not {','.join(USED_COLUMNS)}")
+        for row in reader:
+            where = f"{path}:{reader.line_num}"
+            if None in row or None in row.values():
+                raise ValueError(f"{where}: not {len(USED_COLUMNS)} fields")
+            if empty := [column for column in USED_COLUMNS if column != "function" and not row[column].strip()]:
+                raise ValueError(f"{where}: {', '.join(empty)} empty")
+            name = row["instance"]
+            if name in used:
+                raise ValueError(f"{where}: {name} is listed twice")
+            if bad := [load for load in row["loads"].split() if "/" not in load.strip("/")]:
+                raise ValueError(f"{where}: the load {bad[0]} is not INSTANCE/PIN")
+            used[name] = Use(row)
+    if not used:
+        raise ValueError(f"{path} lists no spare in use")
+    return used
+
+
 # SPARES
 class Spares:
-    def __init__(self, layout, masters, contents):
+    def __init__(self, layout, masters, contents, used=None):
         self.layout = layout
         self.masters = masters
         self.contents = contents
+        self.used = used or {}
+        self.wired = {(name, use.input[0]) for name, use in self.used.items()}
+        self.wired |= {(name, use.output[0]) for name, use in self.used.items()}
         self.cells = sorted(name for name in layout.components if SPARE.match(name))
-        used = {master for master, *_ in layout.components.values()}
-        if missing := sorted(master for master in used if master not in masters or masters[master].size is None):
+        present = {master for master, *_ in layout.components.values()}
+        if missing := sorted(master for master in present if master not in masters or masters[master].size is None):
             raise ValueError(f"no LEF size for {', '.join(missing[:5])}")
         if strays := sorted({inst for pins in layout.nets.values() for inst, _ in pins} - set(layout.components) - {"PIN"}):
             raise ValueError(f"nets name the instances {', '.join(strays[:5])}, which are not components")
@@ -180,6 +220,10 @@ class Spares:
         self.clusters = defaultdict(list)
         for name, cluster in self.cluster_of.items():
             self.clusters[cluster].append(name)
+        self.taken = defaultdict(list)
+        for name in sorted(self.used):
+            if name in self.cluster_of:
+                self.taken[self.cluster_of[name]].append(name)
 
     def size(self, name):
         return self.masters[self.layout.components[name][0]].size
@@ -217,6 +261,8 @@ class Spares:
         for name in self.cells:
             master = self.masters[self.layout.components[name][0]]
             for pin in sorted(master.inputs):
+                if (name, pin) in self.wired:
+                    continue
                 net = self.layout.net_at.get((name, pin))
                 if net is None:
                     faults.append(f"{name} {pin} is open")
@@ -255,10 +301,52 @@ class Spares:
             if master == TIE_LOW:
                 continue
             for pin in sorted(self.masters[master].outputs):
+                if (name, pin) in self.wired:
+                    continue
                 net = self.layout.net_at.get((name, pin))
                 others = [" ".join(item) for item in self.layout.nets.get(net, []) if item != (name, pin)]
                 if others:
                     faults.append(f"{name} {pin} reaches {', '.join(others[:3])} on {net}")
+        return faults
+
+    def used_faults(self):
+        """Each spare in use against its line of the list: the cell, its input off the ties and its output
+        driving exactly the listed loads."""
+        faults = []
+        for name, use in sorted(self.used.items()):
+            if name not in self.cluster_of:
+                faults.append(f"{name} is not a spare of the layout")
+                continue
+            master = self.layout.components[name][0]
+            if master != use.cell:
+                faults.append(f"{name} is a {master}, listed as a {use.cell}")
+                continue
+            pin, net = use.input
+            found = self.layout.net_at.get((name, pin))
+            if pin not in self.masters[master].inputs:
+                faults.append(f"{name} has no input {pin}")
+            elif found != net:
+                faults.append(f"{name} {pin} is on {found or 'no net'}, listed on {net}")
+            elif len(drivers := self.drivers(net)) != 1:
+                faults.append(f"{name} {pin} is on {net}, which has {len(drivers)} drivers")
+            elif drivers[0][0] != "PIN" and self.layout.components[drivers[0][0]][0] in TIES:
+                faults.append(f"{name} {pin} is still tied, on {net} of {drivers[0][0]}")
+            pin, net = use.output
+            found = self.layout.net_at.get((name, pin))
+            if pin not in self.masters[master].outputs:
+                faults.append(f"{name} has no output {pin}")
+                continue
+            if found != net:
+                faults.append(f"{name} {pin} drives {found or 'no net'}, listed {net}")
+                continue
+            drivers = self.drivers(net)
+            if drivers != [(name, pin)]:
+                faults.append(f"{net} has the drivers {', '.join(' '.join(item) for item in drivers)}")
+            loads = {f"{inst}/{load}" for inst, load in self.layout.nets[net] if (inst, load) not in drivers}
+            if missing := sorted(use.loads - loads):
+                faults.append(f"{net} of {name} does not reach the listed {', '.join(missing[:3])}")
+            if extra := sorted(loads - use.loads):
+                faults.append(f"{net} of {name} also reaches {', '.join(extra[:3])}, not listed")
         return faults
 
     def drivers(self, net):
@@ -296,6 +384,13 @@ class Spares:
         return counted, (worst, name, x, y, nearest)
 
 
+def taken_text(taken):
+    cells = sum(len(names) for names in taken.values())
+    return (f"{len(taken)} {'cluster' if len(taken) == 1 else 'clusters'} no longer whole with {cells} "
+            f"{'cell' if cells == 1 else 'cells'} in use: "
+            + "; ".join(f"{cluster} ({', '.join(names)})" for cluster, names in sorted(taken.items())))
+
+
 def judge(verdict, spares):
     layout = spares.layout
     if not spares.cells:
@@ -306,7 +401,8 @@ def judge(verdict, spares):
 
     types = Counter(spares.type_of.values())
     verdict.figure("spare-count", f"{len(spares.clusters)} clusters, {len(spares.cells)} spare cells, {spares.area:,.1f} um2 ("
-                   + ", ".join(f"{types[kind]} {kind}" for kind in spares.contents) + ")", bool(spares.clusters))
+                   + ", ".join(f"{types[kind]} {kind}" for kind in spares.contents) + ")"
+                   + (f", {len(spares.used)} in use" if spares.used else ""), bool(spares.clusters))
 
     faults = spares.placement_faults()
     verdict.figure("spare-placement", f"{len(spares.cells) - len(faults)} of {len(spares.cells)} spare cells fixed"
@@ -315,7 +411,7 @@ def judge(verdict, spares):
     broken = spares.cluster_faults()
     faults = [fault for found in broken.values() for fault in found]
     faults += [f"{name} names no cluster and type of the cluster content" for name in spares.misnamed]
-    whole = sorted(set(spares.clusters) - set(broken))
+    whole = sorted(set(spares.clusters) - set(broken) - set(spares.taken))
     spans = []
     for cluster in whole:
         boxes = []
@@ -329,16 +425,30 @@ def judge(verdict, spares):
     verdict.figure("spare-clusters", f"{len(whole)} of {len(spares.clusters)} clusters whole, each "
                    f"{sum(count for _, count in spares.contents.values())} cells"
                    + (f", widest {widest[0]:.1f} x {widest[1]:.1f} um ({widest[2]})" if widest else "")
+                   + (f", {taken_text(spares.taken)}" if spares.taken else "")
                    + (f", {listed(faults)}" if faults else ""), not faults)
 
     faults, nets, most = spares.input_faults()
     inputs = sum(len(spares.masters[layout.components[name][0]].inputs) for name in spares.cells)
+    inputs -= sum((name, pin) in spares.wired for name in spares.cells for pin in spares.masters[layout.components[name][0]].inputs)
+    besides = f", besides the {len(spares.used)} of the spares in use" if spares.used else ""
     verdict.figure("spare-inputs", f"{inputs} spare inputs on {nets} tie nets with up to {most} loads against {TIE_LOADS}"
-                   + (f", {listed(faults)}" if faults else f", each driven by a {TIE_LOW} of its own cluster"),
+                   + (f", {listed(faults)}" if faults else f", each driven by a {TIE_LOW} of its own cluster{besides}"),
                    not faults)
 
     faults = spares.output_faults()
-    verdict.figure("spare-outputs", "every spare output open" if not faults else listed(faults), not faults)
+    verdict.figure("spare-outputs", f"every spare output open{besides}" if not faults else listed(faults), not faults)
+
+    if spares.used:
+        faults = spares.used_faults()
+        names = sorted(spares.used)
+        verdict.figure("spare-used", f"{len(names)} spares in use ({', '.join(names[:SHOWN])}"
+                       + (f" and {len(names) - SHOWN} more)" if len(names) > SHOWN else ")")
+                       + (f", {listed(faults)}" if faults else ", each with its input off the ties and its output on "
+                          "exactly the listed loads"), not faults)
+        for name, use in sorted(spares.used.items()):
+            verdict.note(f"{name} {use.function or '(no function given)'}: {use.input[0]} on {use.input[1]}, "
+                         f"{use.output[0]} on {use.output[1]} to {len(use.loads)} {'load' if len(use.loads) == 1 else 'loads'}")
 
     if not whole:
         verdict.figure("spare-distance", "no cluster is whole, so no cell has one within reach", False)
@@ -349,8 +459,20 @@ def judge(verdict, spares):
         return
     distance, name, x, y, cluster = farthest
     master = layout.components[name][0]
-    verdict.figure("spare-distance", f"{distance:.1f} um from {name} ({master} centred at {x:.1f}, {y:.1f} um) to its nearest "
-                   f"whole cluster {cluster}, the farthest of {counted:,} placed cells, against {REACH:g}", distance <= REACH)
+    text = (f"{distance:.1f} um from {name} ({master} centred at {x:.1f}, {y:.1f} um) to its nearest "
+            f"whole cluster {cluster}, the farthest of {counted:,} placed cells, against {REACH:g}")
+    if not spares.used:
+        verdict.figure("spare-distance", text, distance <= REACH)
+        return
+
+    # Every spare taken by a fix shrinks the cover, so the rule that built
+    # the clusters is reported here and not enforced.
+    state = "within" if distance <= REACH else "over"
+    left = f"{len(spares.taken)} {'cluster' if len(spares.taken) == 1 else 'clusters'}"
+    verdict.figure("spare-distance", f"{text}, {state} it with the {left} in use left out; reported and not judged, "
+                   "since a fix uses spares up", True)
+    verdict.note(f"cover after the fix: {distance:.1f} um against the {REACH:g} um rule, {state} it, "
+                 f"from {len(whole)} whole {'cluster' if len(whole) == 1 else 'clusters'}")
 
 
 def main():
@@ -358,6 +480,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", type=Path, help="cell LEFs; the kit's standard cells and SRAMs if not given")
     parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl", help="holds the SPARE_CELLS block")
+    parser.add_argument("--used", type=Path, help="CSV of the spares that a metal-only fix has wired")
     parser.add_argument("--pending", default=PENDING)
     parser.add_argument("--figures")
     arguments = parser.parse_args()
@@ -368,7 +491,8 @@ def main():
         for kind, (master, _) in contents.items():
             if master not in masters:
                 raise ValueError(f"no LEF for the {kind} master {master}")
-        spares = Spares(Layout(arguments.def_file), masters, contents)
+        used = read_used(arguments.used) if arguments.used else None
+        spares = Spares(Layout(arguments.def_file), masters, contents, used)
     except (OSError, ValueError) as error:
         verdict.error(f"{arguments.def_file}: {error}")
         verdict.finish()

@@ -10,8 +10,14 @@ CLOCK_PREFIX := $(CHECK_DIR)/clocks/$(CHECK_STAGE)
 # A run that hangs fails like one that stops on an error.
 CHECK_TIMEOUT ?= 1800
 
+# Sources of the simulations, and the list of spares that a metal-only
+# fix has wired
+CHECK_DESIGN ?= $(DESIGN)
+CHECK_BENCH_DIR ?= tb
+SPARES_USED ?=
+
 .PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs \
-	occ-sim-three-pulses spare-cells spare-cells-placed
+	occ-sim-three-pulses spare-cells spare-cells-placed eco-checks
 
 own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells
 signoff: own-checks
@@ -43,11 +49,11 @@ clock-slew: clock-tables
 
 # SIMULATIONS
 SIMULATE = SIM_TIMEOUT=$(CHECK_TIMEOUT) bash tools/simulate.sh
-OCC_RTL := rtl/madura_sync.sv rtl/madura_reset_sync.sv rtl/madura_clock_gate.sv rtl/madura_clock_mux.sv rtl/madura_occ.sv rtl/madura_clk.sv
+OCC_RTL := madura_sync.sv madura_reset_sync.sv madura_clock_gate.sv madura_clock_mux.sv madura_occ.sv madura_clk.sv
 
 occ-sim:
 	mkdir -p $(CHECK_DIR)/occ
-	python3 scripts/sim_files.py tb/occ_tb.sv --only $(OCC_RTL) > $(CHECK_DIR)/occ/files.f
+	python3 scripts/sim_files.py $(CHECK_BENCH_DIR)/occ_tb.sv --design $(CHECK_DESIGN) --only $(OCC_RTL) > $(CHECK_DIR)/occ/files.f
 	$(SIMULATE) rtl occ_tb $(CHECK_DIR)/occ/files.f $(CHECK_DIR)/occ/sim.log; \
 		python3 scripts/check_sim.py occ-sim $(CHECK_DIR)/occ/sim.log $$? --figures $(CHECK_DIR)/occ_sim.txt
 
@@ -55,13 +61,14 @@ RESET_X_NETLISTS ?= synth:$(SYNTH_DIR)/$(TOP).v $(CHECK_STAGE):$(FLOW_DIR)/$(CHE
 
 reset-x:
 	mkdir -p $(CHECK_DIR)/reset_x
-	python3 scripts/sim_files.py tb/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	python3 scripts/sim_files.py $(CHECK_BENCH_DIR)/reset_x_tb.sv --design $(CHECK_DESIGN) > $(CHECK_DIR)/reset_x/rtl.f
 	$(SIMULATE) rtl reset_x_tb $(CHECK_DIR)/reset_x/rtl.f $(CHECK_DIR)/reset_x/rtl.log; \
 		python3 scripts/check_sim.py reset-x $(CHECK_DIR)/reset_x/rtl.log $$? --figures $(CHECK_DIR)/reset_x.txt
 	for entry in $(RESET_X_NETLISTS); do \
 		name=$${entry%%:*}; \
 		netlist=$${entry#*:}; \
-		python3 scripts/sim_files.py tb/reset_x_tb.sv --netlist $$netlist > $(CHECK_DIR)/reset_x/$$name.f || exit 1; \
+		python3 scripts/sim_files.py $(CHECK_BENCH_DIR)/reset_x_tb.sv --design $(CHECK_DESIGN) --netlist $$netlist \
+			> $(CHECK_DIR)/reset_x/$$name.f || exit 1; \
 		$(SIMULATE) gates reset_x_tb $(CHECK_DIR)/reset_x/$$name.f $(CHECK_DIR)/reset_x/$$name.log; \
 		python3 scripts/check_sim.py reset-x-$$name $(CHECK_DIR)/reset_x/$$name.log $$? \
 			--figures $(CHECK_DIR)/reset_x_$$name.txt || exit 1; \
@@ -78,8 +85,8 @@ scan-shift:
 	python3 scripts/scan_shift.py prepare $(SCAN_NETLIST) $(SCAN_DIR)
 	status=none; \
 	if [ -f $(SCAN_DIR)/scan_shift_tb.sv ]; then \
-		python3 scripts/sim_files.py $(SCAN_DIR)/scan_shift_tb.sv --netlist $(SCAN_NETLIST) --cells $(SCAN_DIR)/cells.v \
-			> $(SCAN_DIR)/files.f || exit 1; \
+		python3 scripts/sim_files.py $(SCAN_DIR)/scan_shift_tb.sv --design $(CHECK_DESIGN) --netlist $(SCAN_NETLIST) \
+			--cells $(SCAN_DIR)/cells.v > $(SCAN_DIR)/files.f || exit 1; \
 		$(SIMULATE) gates scan_shift_tb $(SCAN_DIR)/files.f $(SCAN_DIR)/sim.log; status=$$?; \
 	fi; \
 	python3 scripts/scan_shift.py judge $(SCAN_DIR) $(SCAN_DIR)/sim.log $$status \
@@ -95,12 +102,27 @@ floorplan-signoff:
 
 # SPARE CELLS
 # CI holds the placed layout to the rules that sign-off applies to the
-# final one.
+# final one. After a metal-only fix, SPARES_USED names the spares it wired.
 spare-cells:
-	python3 scripts/check_spares.py $(FLOW_DIR)/final.def --figures $(CHECK_DIR)/spare_cells.txt
+	python3 scripts/check_spares.py $(FLOW_DIR)/final.def $(if $(SPARES_USED),--used $(SPARES_USED)) \
+		--figures $(CHECK_DIR)/spare_cells.txt
 
 spare-cells-placed:
 	python3 scripts/check_spares.py $(FLOW_DIR)/place.def --figures $(CHECK_DIR)/spare_cells_placed.txt
+
+# METAL-ONLY FIX
+# The fix's layout is checked by the targets above, pointed at its folder,
+# its netlist synthesized from the patched RTL and its copy of the
+# sources. Its placement is the base's, so the floorplan check reads the
+# base's DEFs copied beside it.
+ECO_DIR ?= build/eco
+ECO_DESIGN ?= eco/design.json
+ECO_CHECKS := clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells
+ECO_SETTINGS = FLOW_DIR=$(ECO_DIR)/flow CHECK_DIR=$(ECO_DIR)/checks SYNTH_DIR=$(ECO_DIR)/synth CHECK_STAGE=final \
+	CHECK_DESIGN=$(ECO_DESIGN) CHECK_BENCH_DIR=$(ECO_DIR)/src/tb SPARES_USED=$(ECO_DIR)/flow/spares_used.csv
+
+eco-checks:
+	$(MAKE) --no-print-directory $(ECO_CHECKS) $(ECO_SETTINGS)
 
 # CHECKS OF THE OWN CHECKS
 # Each bad input must be refused.
@@ -170,3 +192,10 @@ own-bad-inputs: occ-sim-three-pulses
 		$(BAD_DIR)/spare_cells_bad.txt
 	grep -q '^FAIL  spare-outputs  .*spare_c002_nand2_0 Y reaches u_far A' $(BAD_DIR)/spare_cells_bad.txt
 	grep -q '^FAIL  spare-distance  554\.9 um from u_far .* whole cluster c002' $(BAD_DIR)/spare_cells_bad.txt
+	! python3 scripts/check_spares.py tests/cases/spare_cells_used_bad.def --settings tests/cases/spare_cells_used_bad.tcl \
+		--used tests/cases/spare_cells_used_bad.csv --pending /dev/null > $(BAD_DIR)/spare_cells_used_bad.txt
+	grep -q '^FAIL  spare-used  .*n_eco1 of spare_c001_inv_0 also reaches u_load2/A, not listed' $(BAD_DIR)/spare_cells_used_bad.txt
+	grep -q '^FAIL  spare-inputs  .*spare_c002_inv_1 A is on n_a, driven by u_src Y' $(BAD_DIR)/spare_cells_used_bad.txt
+	grep -q '^PASS  spare-clusters  1 of 3 clusters whole.* c000 (spare_c000_inv_0); c001 (spare_c001_inv_0)' \
+		$(BAD_DIR)/spare_cells_used_bad.txt
+	grep -q '^PASS  spare-distance  558\.7 um from u_far .*, over it .*not judged' $(BAD_DIR)/spare_cells_used_bad.txt

@@ -16,16 +16,24 @@ def main():
     parser.add_argument("bench", nargs="+", help="bench files, top last")
     parser.add_argument("--design", default=ROOT / "design.json")
     parser.add_argument("--netlist", help="a netlist in place of the RTL")
-    parser.add_argument("--only", nargs="*", help="these RTL files alone, in place of the design list")
+    parser.add_argument("--only", nargs="*", help="these files of the design list alone, by file name")
     parser.add_argument("--replace", action="append", default=[], metavar="OLD=NEW", help="swap one RTL file for another")
     parser.add_argument("--cells", default=CELLS / "sg13g2_stdcell.v", help="cell models")
     arguments = parser.parse_args()
 
-    design = json.loads(Path(arguments.design).read_text())
+    try:
+        design = json.loads(Path(arguments.design).read_text())
+    except (OSError, ValueError) as error:
+        raise SystemExit(f"{arguments.design}: {error}")
     if arguments.netlist:
         files = [arguments.netlist]
     elif arguments.only is not None:
-        files = arguments.only
+        # Named by file alone, so that a patched copy of the RTL is taken
+        # whole from its own design list.
+        by_name = {Path(name).name: name for name in design["files"]}
+        if missing := [name for name in arguments.only if name not in by_name]:
+            raise SystemExit(f"{arguments.design} lists no {', '.join(missing)}")
+        files = [by_name[name] for name in arguments.only]
     else:
         files = list(design["files"])
     for swap in arguments.replace:

@@ -90,11 +90,12 @@ views-scan:
 		--def-out $(VIEWS_DIR)/scan/$(TOP)_scan.def --summary $(VIEWS_DIR)/scan/$(TOP)_scan.txt
 
 # SPARE CELLS
-# Each spare's lower-left corner and cluster, for a later metal-only fix.
+# Each spare's lower-left corner and cluster, for a later metal-only fix,
+# and the function of those that a fix has wired.
 views-spares:
 	mkdir -p $(VIEWS_DIR)/spares
 	python3 scripts/views.py spares $(FLOW_DIR)/final.def $(VIEWS_DIR)/spares/$(TOP)_spares.csv \
-		--summary $(VIEWS_DIR)/spares/$(TOP)_spares.txt
+		--summary $(VIEWS_DIR)/spares/$(TOP)_spares.txt $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # OWN CHECK OF THE VIEWS
 # The LEF and Liberty read back into the layout and timing tools, against
@@ -124,6 +125,18 @@ views-bad-input:
 	grep -q '^FAIL  views-liberty-setup-slow_1p08V_125C  .*pessimistic by 1\.725' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-liberty-hold-slow_1p08V_125C  model optimistic by inf' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-sdc-func .*not found' $(BAD_DIR)/views_bad.txt
+
+# VIEWS OF THE METAL-ONLY FIX
+# Written from the fix's layout as it stands, with its own check.
+ECO_VIEWS = FLOW_DIR=$(ECO_DIR)/flow VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR)/checks \
+	SPARES_USED=$(ECO_DIR)/flow/spares_used.csv
+
+.PHONY: eco-views eco-views-check
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS) VIEWS_AFTER=
+
+eco-views-check: eco-views
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS) VIEWS_CHECK_AFTER=
 
 # INTEGRATION FIGURES
 # The tables of the integration notes come from the views, their check and

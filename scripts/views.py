@@ -7,7 +7,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from check_spares import ROOT, Layout, Spares, cluster_contents, default_lefs, read_lefs
+from check_spares import ROOT, Layout, Spares, cluster_contents, default_lefs, read_lefs, read_used
 
 
 def fail(text):
@@ -83,7 +83,8 @@ def spare_map(arguments):
     try:
         masters = read_lefs(default_lefs())
         contents = cluster_contents(arguments.settings)
-        spares = Spares(Layout(arguments.def_file), masters, contents)
+        used = read_used(arguments.used) if arguments.used else {}
+        spares = Spares(Layout(arguments.def_file), masters, contents, used)
     except (OSError, ValueError) as error:
         fail(f"{arguments.def_file}: {error}")
     if not spares.cells:
@@ -93,21 +94,27 @@ def spare_map(arguments):
     components = spares.layout.components
     if unplaced := [name for name in spares.cells if components[name][1] == "UNPLACED"]:
         fail(f"{', '.join(unplaced[:3])} are not placed")
+    if strangers := sorted(set(used) - set(spares.cells)):
+        fail(f"{arguments.used} lists {', '.join(strangers[:3])}, which are not spares of {arguments.def_file}")
 
     with open(arguments.map, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "master", "x_um", "y_um", "orientation", "cluster"])
+        writer.writerow(["instance", "master", "x_um", "y_um", "orientation", "cluster", "use"])
         for name in sorted(spares.cells, key=lambda name: (spares.cluster_of[name], name)):
             master, _, x, y, orient = components[name]
-            writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", orient, spares.cluster_of[name]])
+            use = (used[name].function or "in use") if name in used else ""
+            writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", orient, spares.cluster_of[name], use])
 
     broken = spares.cluster_faults()
-    whole = sorted(set(spares.clusters) - set(broken))
+    whole = sorted(set(spares.clusters) - set(broken) - set(spares.taken))
     counts = Counter(spares.type_of.values())
     lines = [f"Spare cells of {Path(arguments.def_file).name}", "",
              f"clusters      {len(spares.clusters)}, {len(whole)} of them whole",
              f"cells         {len(spares.cells):,}",
              f"area          {spares.area:,.1f} um2"]
+    if used:
+        lines.append(f"in use        {len(used)} cells in {', '.join(sorted(spares.taken))}")
+    shown = lines[2:]
     if whole:
         _, farthest = spares.farthest(whole)
         if farthest:
@@ -116,7 +123,7 @@ def spare_map(arguments):
     lines += ["", "type    master              per cluster   cells"]
     lines += [f"{kind:7} {master:19} {count:11}   {counts[kind]:5}" for kind, (master, count) in contents.items()]
     Path(arguments.summary).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[2:5]))
+    print("\n".join(shown))
 
 
 # MANIFEST
@@ -160,8 +167,9 @@ def main():
 
     step = steps.add_parser("spares", help="map of the spare cells with a summary")
     step.add_argument("def_file")
-    step.add_argument("map", help="CSV of instance, master, lower-left corner in um, orientation and cluster")
+    step.add_argument("map", help="CSV of instance, master, lower-left corner in um, orientation, cluster and use")
     step.add_argument("--summary", required=True)
+    step.add_argument("--used", help="CSV of the spares that a metal-only fix has wired")
     step.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl", help="holds the SPARE_CELLS block")
     step.set_defaults(run=spare_map)
 

@@ -222,7 +222,7 @@ from committed files and the final database, in about two minutes:
 | SPEF | `spef/madura_ldec_*.spef` | the final layout at each sign-off corner |
 | SDC | `sdc/madura_ldec_{func,shift,capture}.sdc` | one per mode, standing alone, with the reference registers of the port budgets written out |
 | scan | `scan/madura_ldec_scan.def`, `scan/madura_ldec_scan.txt` | the eight chains with ports, order, lengths, lockup latches, each segment's clock, and the test_mode and scan_en values |
-| spare-cell map | `spares/madura_ldec_spares.csv`, `spares/madura_ldec_spares.txt` | every spare cell with master, location, orientation and cluster, and a summary of clusters, cells, area, types and the largest distance to a cluster |
+| spare-cell map | `spares/madura_ldec_spares.csv`, `spares/madura_ldec_spares.txt` | every spare cell with master, location, orientation, cluster and the function of a spare that a metal-only fix has wired, and a summary of clusters, cells in use, area, types and the largest distance to a whole cluster |
 
 `make views-check` reads the LEF and Liberty back into the layout and
 timing tools, compares the Liberty's port timing with the block's flat
@@ -230,3 +230,53 @@ timing at both corners, and reads each SDC alone. The integration notes
 (doc/) give everything else the chip needs, and their figure tables are
 written by `make views-figures FIGURES_RUN=NAME` from the same build.
 
+## Checks of a metal-only fix
+
+A metal-only fix is made by a script on the final database of its base
+release. Its layout is written to `build/eco/flow/` under the base flow's
+file names (`final.odb`, `final.def`, `final.v`, `final.gds`, the scan
+definition, and the base's `place.def` and `floorplan.def`, since no cell
+moves), together with `spares_used.csv`, the list of the spares it wired.
+Its copy of the sources with the RTL patch of `eco/` applied is in
+`build/eco/src/`, its netlist synthesized from that RTL in `build/eco/synth/`,
+and its design list is `eco/design.json`.
+
+`make eco-checks` runs the own checks on the fix into `build/eco/checks/`
+with the same targets as for the base: the clock tree and clock slew on its
+final database, the OCC and four-state reset benches on the patched sources,
+the reset bench on its synthesized and final netlists, the scan shift on its
+final netlist against its scan definition, the floorplan check, and the
+spare-cell check with its list. `make eco-views` writes its hand-off views
+into `build/eco/views/` from the layout as it stands, and `make
+eco-views-check` builds and checks them. Neither target builds the layout.
+The targets take these variables:
+
+| variable | default | use |
+|---|---|---|
+| `ECO_DIR` | `build/eco` | folder of the fix, with `flow/`, `synth/`, `src/`, `checks/` and `views/` |
+| `ECO_DESIGN` | `eco/design.json` | design list of the patched sources |
+| `CHECK_DESIGN` | `design.json` | design list that the simulations of the own checks read |
+| `CHECK_BENCH_DIR` | `tb` | folder of the OCC and reset benches |
+| `SPARES_USED` | empty | list of the spares in use, for `spare-cells` and `views-spares` |
+
+The list has a header line and one line for each spare in use:
+
+| column | content |
+|---|---|
+| `instance` | the spare's instance name, `spare_c<cluster>_<type>_<index>` |
+| `cell` | its master |
+| `function` | what it does in the fix, as free text |
+| `input_pin`, `input_net` | the input that was taken off its tie net and the net it is on now |
+| `output_pin`, `output_net` | the output and the net it drives |
+| `loads` | every load on that net as `INSTANCE/PIN`, separated by spaces, with instance names as in the DEF without escapes |
+
+With a list, the spare-cell check holds each listed spare to its line:
+its input is on the listed net, which no tie cell drives, and its output
+drives the listed net alone, whose loads are exactly the listed ones. Every
+other spare input must still be on a tie net of its own cluster, and every
+other output open. A cluster with a cell in use is no longer counted whole
+and is named in the cluster line without failing it. The largest distance
+from a placed cell to a whole cluster is then reported and noted against
+the 200 um rule, but not judged, because every fix uses spares up. The bad
+input `spare_cells_used_bad` (tests/cases/) lists one spare that drives a
+load it does not list, and leaves out one that has left its tie.
