@@ -20,3 +20,6 @@ EQUIV_RUN = $(EQUIV) --config
 # LOG CHECKS
 SYNTH_LOG_CHECK = python3 tools/check_log.py synthesis
 PNR_LOG_CHECK = python3 tools/check_log.py layout
+
+# The proof names the first output that differs: $(call EQUIV_DIFFERS_AT,PORT,LOG)
+EQUIV_DIFFERS_AT = grep -q 'Found difference for PO: $(1)' $(2)
