@@ -26,11 +26,26 @@ BENCH_RUNS = ["workload", "line_rate", "depths_fades", "copies", "backpressure",
               "reset_all", "ahb", "budget", "mixed_random"]
 
 
-def design(folder):
-    files = sources(folder)
+def design(folder, copy=None):
+    files = [str(path.relative_to(ROOT)) for path in sources(folder)]
+    found = macros(sources(folder))
+    plusargs = ["+test=" + name for name in BENCH_RUNS]
+    bench = "tb/madura_ldec_tb.sv"
+    cases = "tests/cases"
+    model = "model/ldec_model.py"
+
+    # The patched copy of the ECO lies under the build folder, where make
+    # applies the patches, and its bench reads the cases made there.
+    if copy:
+        files = [f"{copy}/{name}" for name in files]
+        bench = f"{copy}/{bench}"
+        cases = f"{copy}/{cases}"
+        model = f"{copy}/{model}"
+        plusargs = [f"{entry} +cases={cases}" for entry in plusargs]
+
     return {
         "top": "madura_ldec",
-        "files": [str(path.relative_to(ROOT)) for path in files],
+        "files": files,
         "inc": [],
         "clocks": [
             {"port": "dec_clk", "period_ns": 8.695, "target_ns": 8.695},
@@ -43,11 +58,10 @@ def design(folder):
             {"port": "rx_rst_n", "active": "low", "sync": False},
             {"port": "hresetn", "active": "low", "sync": False},
         ],
-        "bench": {"top": "madura_ldec_tb", "files": ["tb/madura_ldec_tb.sv"], "inc": [], "data": ["tests/cases"],
-                  "plusargs": ["+test=" + name for name in BENCH_RUNS]},
+        "bench": {"top": "madura_ldec_tb", "files": [bench], "inc": [], "data": [cases], "plusargs": plusargs},
         "spec": "doc/spec.rst",
-        "model": "model/ldec_model.py",
-        "macros": macros(files),
+        "model": model,
+        "macros": found,
         "platform": "ihp-sg13g2",
         "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
         "goal": {"figure": "bench_capacity_mbps", "claimed": None},
@@ -60,9 +74,10 @@ def main():
     parser = argparse.ArgumentParser(description="Writes design.json from the RTL folder.")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"))
     parser.add_argument("--output", default=str(ROOT / "design.json"))
+    parser.add_argument("--copy", help="folder of a patched copy of the tree, for the ECO's design list")
     parser.add_argument("--check", action="store_true")
     arguments = parser.parse_args()
-    text = json.dumps(design(Path(arguments.rtl).resolve()), indent=2) + "\n"
+    text = json.dumps(design(Path(arguments.rtl).resolve(), arguments.copy), indent=2) + "\n"
     output = Path(arguments.output)
     if arguments.check:
         if not output.exists() or output.read_text() != text:
