@@ -147,6 +147,20 @@ foreach line [split $ranking \n] {
     }
 }
 
+# Routed lengths before the change, for the record
+proc routed_length {net} {
+    set wire [$net getWire]
+    expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$::block getDbUnitsPerMicron])}
+}
+
+set before [dict create]
+foreach {name source loads function} $fixes {
+    dict set before $source [routed_length [$block findNet $source]]
+    set spare [$block findInst [dict get $chosen $name]]
+    set tie [[$spare findITerm A] getNet]
+    dict set before [$tie getName] [routed_length $tie]
+}
+
 # REWIRING
 # Only connections change. The tie net that each spare leaves and every
 # net that gains or loses a pin is routed again.
@@ -217,10 +231,11 @@ close $channel
 
 # ROUTED LENGTHS
 set channel [open $flow_dir/eco_nets.txt w]
+puts $channel "net before_um after_um pins"
 foreach net $touched {
-    set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($scale)}]
-    puts $channel [format "%s %.1f %d" [$net getName] $length [llength [$net getITerms]]]
+    set name [$net getName]
+    set old [expr {[dict exists $before $name] ? [format %.1f [dict get $before $name]] : "new"}]
+    puts $channel [format "%s %s %.1f %d" $name $old [routed_length $net] [llength [$net getITerms]]]
 }
 close $channel
 
