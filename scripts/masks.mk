@@ -1,0 +1,69 @@
+# MASKS OF THE METAL-ONLY FIX
+# Release 1.3 may change Metal1 to Metal5 and Via1 to Via4 only. Every other
+# layer is held to the digests recorded from the release 1.2 GDS and XORed
+# against the base GDS, which is the release 1.2 layout rebuilt.
+MASK_DIR ?= build/masks
+MASK_GDS ?= build/eco/flow/final.gds
+MASK_BASE_GDS ?= build/flow/final.gds
+MASK_RECORD := eco/masks-release-1.2.txt
+MASK_FREE := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py
+
+.PHONY: mask-compare mask-record mask-bad-inputs mask-bad-inputs-small
+test: mask-bad-inputs-small
+
+mask-compare:
+	@test -f $(MASK_GDS) || { echo "mask compare: $(MASK_GDS) does not exist"; exit 1; }
+	@test -f $(MASK_BASE_GDS) || { echo "mask compare: $(MASK_BASE_GDS) does not exist"; exit 1; }
+	$(MASK_LAYERS) compare $(MASK_GDS) --digests $(MASK_RECORD) --base $(MASK_BASE_GDS) --free $(MASK_FREE) \
+		--figures $(MASK_DIR)/compare.txt
+
+# The record is written again only from the release 1.2 layout.
+mask-record:
+	@test -f $(MASK_BASE_GDS) || { echo "mask record: $(MASK_BASE_GDS) does not exist"; exit 1; }
+	$(MASK_LAYERS) digest $(MASK_BASE_GDS) --source "release 1.2 GDS (commit bf12976)" --out $(MASK_RECORD)
+
+# CHECKS OF THE MASK COMPARE
+# A contact or an active shape moved by one grid step must fail and name its
+# layer, and an extra Metal2 wire must pass and show in the XOR.
+MASK_BAD_DIR := $(MASK_DIR)/bad
+MASK_SMALL_DIR := $(MASK_DIR)/small
+MASK_SMALL_RECORD := tests/cases/mask_sample_digests.txt
+
+define mask_refused
+	! $(MASK_LAYERS) compare $(1) --digests $(2) --base $(3) --free $(MASK_FREE) --pending /dev/null > $(1:.gds=.txt)
+	grep -q '^FAIL  mask-$(4)\.drawing  .* differs from the record' $(1:.gds=.txt)
+	grep -q '^FAIL  mask-xor  1 fixed layers differ from .*: $(4)\.drawing (' $(1:.gds=.txt)
+	test "$$(grep -c '^FAIL' $(1:.gds=.txt))" = 2
+endef
+
+define mask_accepted
+	$(MASK_LAYERS) compare $(1) --digests $(2) --base $(3) --free $(MASK_FREE) --pending /dev/null > $(1:.gds=.txt)
+	grep -q '^note: free layer numbers .*, 1 free layers differ from the record: Metal2\.drawing$$' $(1:.gds=.txt)
+	grep -q '^note:   10/0 *Metal2\.drawing *free  XOR' $(1:.gds=.txt)
+endef
+
+mask-bad-inputs:
+	@test -f $(MASK_BASE_GDS) || { echo "mask bad inputs: $(MASK_BASE_GDS) does not exist"; exit 1; }
+	mkdir -p $(MASK_BAD_DIR)
+	$(MASK_LAYERS) mutate $(MASK_BASE_GDS) $(MASK_BAD_DIR)/cont_moved.gds --move Cont
+	$(call mask_refused,$(MASK_BAD_DIR)/cont_moved.gds,$(MASK_RECORD),$(MASK_BASE_GDS),Cont)
+	$(MASK_LAYERS) mutate $(MASK_BASE_GDS) $(MASK_BAD_DIR)/activ_moved.gds --move Activ
+	$(call mask_refused,$(MASK_BAD_DIR)/activ_moved.gds,$(MASK_RECORD),$(MASK_BASE_GDS),Activ)
+	$(MASK_LAYERS) mutate $(MASK_BASE_GDS) $(MASK_BAD_DIR)/metal2_wire.gds --add-wire Metal2
+	$(call mask_accepted,$(MASK_BAD_DIR)/metal2_wire.gds,$(MASK_RECORD),$(MASK_BASE_GDS))
+
+# The small layout is drawn by the script itself, so CI runs these without a
+# layout build. Its digests are committed, which also holds the digest to
+# the same result on every machine.
+mask-bad-inputs-small:
+	mkdir -p $(MASK_SMALL_DIR)
+	$(MASK_LAYERS) sample $(MASK_SMALL_DIR)/sample.gds
+	$(MASK_LAYERS) compare $(MASK_SMALL_DIR)/sample.gds --digests $(MASK_SMALL_RECORD) --base $(MASK_SMALL_DIR)/sample.gds \
+		--free $(MASK_FREE) --pending /dev/null > $(MASK_SMALL_DIR)/sample.txt
+	$(MASK_LAYERS) mutate $(MASK_SMALL_DIR)/sample.gds $(MASK_SMALL_DIR)/cont_moved.gds --move Cont
+	$(call mask_refused,$(MASK_SMALL_DIR)/cont_moved.gds,$(MASK_SMALL_RECORD),$(MASK_SMALL_DIR)/sample.gds,Cont)
+	$(MASK_LAYERS) mutate $(MASK_SMALL_DIR)/sample.gds $(MASK_SMALL_DIR)/activ_moved.gds --move Activ
+	$(call mask_refused,$(MASK_SMALL_DIR)/activ_moved.gds,$(MASK_SMALL_RECORD),$(MASK_SMALL_DIR)/sample.gds,Activ)
+	$(MASK_LAYERS) mutate $(MASK_SMALL_DIR)/sample.gds $(MASK_SMALL_DIR)/metal2_wire.gds --add-wire Metal2
+	$(call mask_accepted,$(MASK_SMALL_DIR)/metal2_wire.gds,$(MASK_SMALL_RECORD),$(MASK_SMALL_DIR)/sample.gds)
