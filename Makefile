@@ -237,7 +237,8 @@ model:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-run signoff-eco eco-bench eco-bench-gates eco-equivalence eco-equivalence-base eco-checks eco-views-check
+signoff: signoff-run signoff-eco eco-bench eco-bench-gates eco-equivalence eco-equivalence-base eco-checks eco-views-check \
+	mask-compare mask-bad-inputs
 
 signoff-run: final
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
@@ -340,6 +341,7 @@ eco-front-end: $(ECO_DIR)/source.done
 	signoff run -j $(THREADS) $(ECO_CONFIG) --only lock,design --out build/signoff-front/madura_ldec-eco
 
 eco-checks eco-views: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
+mask-compare mask-bad-inputs: $(ECO_FLOW)/final.gds
 
 signoff-eco: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(ECO_CONFIG)
@@ -352,6 +354,7 @@ clean:
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/line_rate.mk
+include scripts/masks.mk
 
 # PATHS THROUGH THE FIXED PINS
 # The pins that the release 1.3 fix feeds exist in both layouts, so the
