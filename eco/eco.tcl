@@ -8,11 +8,16 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 # REGISTERS
 # Synthesis keeps a register that resets to 1 as a reset-to-0 flop holding
 # the inverted bit, named $_DFF_PP1_. Both bit-0 flops must be such flops.
-# Instance names keep the DEF's escapes, which the patterns leave out.
+# Instance names keep the DEF's escapes, which the patterns, the list and
+# the log leave out.
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
 proc register {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        if {[string match $pattern [plain [$inst getName]]]} {
             lappend found $inst
         }
     }
@@ -40,7 +45,7 @@ proc driver {net} {
 }
 
 proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
 # The register's Q reaches the copy's D through the hold buffers alone, so
@@ -83,9 +88,9 @@ set copy_loads [functional_loads $copy_q ""]
 # FIXES
 # Each fix is an inverter from a source net to the pins it takes over.
 set fixes [list \
-    register_d    [[$register_d getNet] getName] [list $register_d]  "inverts the next value into [$register getName]" \
-    register_read [$register_q getName]          $register_loads     "inverts [$register getName] for its other loads" \
-    copy_read     [$copy_q getName]              $copy_loads         "inverts [$copy getName] for its loads"]
+    register_d    [[$register_d getNet] getName] [list $register_d]  "inverts the next value into [plain [$register getName]]" \
+    register_read [$register_q getName]          $register_loads     "inverts [plain [$register getName]] for its other loads" \
+    copy_read     [$copy_q getName]              $copy_loads         "inverts [plain [$copy getName]] for its loads"]
 
 # SPARES
 # Free inverters are those still on their cluster's tie-low net.
