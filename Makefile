@@ -261,14 +261,17 @@ ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 
 # PATCHED COPY
 $(ECO_DIR)/source.sha: FORCE
-	@$(STAMP) $@ $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES)
+	@$(STAMP) $@ $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) tests/test_model.py tests/cases/code_four_cycle.json \
+		$(ECO_PATCHES)
 
 $(ECO_DIR)/source.done: $(ECO_DIR)/source.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
+	cp tests/test_model.py $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 $(ECO_SRC)/model/make_cases.py --cases $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log
+	cp tests/cases/code_four_cycle.json $(ECO_SRC)/tests/cases/
 	touch $@
 
 eco-source: $(ECO_DIR)/source.done
@@ -336,9 +339,11 @@ eco-bench-gates: $(ECO_DIR)/source.done $(ECO_FLOW)/final.odb
 eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW)/final.odb
 	DESIGN=$(ECO_DESIGN) bash tools/equivalence.sh $(ECO_SYNTH) $(ECO_FLOW)/final.v $(ECO_DIR)/equivalence
 
-# CI reads the ECO's configuration and design list on the patched copy.
+# CI reads the ECO's configuration and design list, and tests the patched
+# model, on the patched copy.
 eco-front-end: $(ECO_DIR)/source.done
-	signoff run -j $(THREADS) $(ECO_CONFIG) --only lock,design --out build/signoff-front/madura_ldec-eco
+	python3 -m pytest -q $(ECO_SRC)/tests
+	signoff run -j $(THREADS) $(ECO_CONFIG) --only lock,design,bench --out build/signoff-front/madura_ldec-eco
 
 eco-checks eco-views: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 mask-compare mask-bad-inputs: $(ECO_FLOW)/final.gds
