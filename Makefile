@@ -237,7 +237,7 @@ model:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-run signoff-eco eco-bench eco-bench-gates eco-equivalence eco-equivalence-base eco-checks eco-views-check \
+signoff: signoff-run signoff-eco eco-bench eco-bench-gates eco-bench-gates-base eco-equivalence eco-equivalence-base eco-checks eco-views-check \
 	mask-compare mask-bad-inputs
 
 signoff-run: final
@@ -313,7 +313,7 @@ eco-layout: $(ECO_FLOW)/final.gds
 # The patched bench runs on the copy's RTL, and its reset runs on the
 # rewired netlist.
 ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_GATE_RUNS ?= reset_dec reset_all
+ECO_GATE_RUNS ?= $(BENCH_RUNS)
 
 eco-bench: $(ECO_DIR)/source.done
 	mkdir -p $(ECO_BENCH_DIR)
@@ -335,6 +335,16 @@ eco-bench-gates: $(ECO_DIR)/source.done $(ECO_FLOW)/final.odb
 			+test=$$run +cases=$(ECO_SRC)/tests/cases || status=1; \
 		tail -n 1 $(ECO_BENCH_DIR)/gates_$$run.log | grep -q '^BENCH PASS' || status=1; \
 	done; exit $$status
+
+# The reset runs must fail on the unfixed layout, whose DEC_CONFIG reads
+# 0x0080_0415 after hresetn.
+eco-bench-gates-base: $(ECO_DIR)/source.done $(FLOW_DIR)/final.odb
+	mkdir -p $(ECO_BENCH_DIR)
+	python3 scripts/sim_files.py $(ECO_SRC)/tb/madura_ldec_tb.sv --design $(ECO_DESIGN) --netlist $(FLOW_DIR)/final.v \
+		> $(ECO_BENCH_DIR)/gates_base.f
+	! $(SIMULATE) gates madura_ldec_tb $(ECO_BENCH_DIR)/gates_base.f $(ECO_BENCH_DIR)/gates_base_reset_all.log \
+		+test=reset_all +cases=$(ECO_SRC)/tests/cases
+	grep -q 'DEC_CONFIG.*00800415, expected 00800414' $(ECO_BENCH_DIR)/gates_base_reset_all.log
 
 eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW)/final.odb
 	DESIGN=$(ECO_DESIGN) bash tools/equivalence.sh $(ECO_SYNTH) $(ECO_FLOW)/final.v $(ECO_DIR)/equivalence
