@@ -381,3 +381,94 @@ second round above, and are cited as spare-cell rows.
        unchanged.
      - sign-off checks rtl and equiv with the spares present, run record
        release-1.2
+
+Metal-only fix of release 1.3
+-----------------------------
+
+The plan's section on the release 1.3 fix was reviewed before the fix was
+built, against the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - The 1.3 GDS was compared only with a base GDS rebuilt from the same
+       tree. The stream-out takes the kit's cell and SRAM layouts, so a
+       changed view in the installed kit changes Activ, GatPoly or Cont in
+       base and fix alike, the comparison passes, and the new metal masks
+       no longer fit the release 1.2 base layers.
+     - serious
+     - Per-layer geometry digests of the release 1.2 GDS (shapes flattened,
+       normalized and sorted, one digest a layer) are committed with their
+       generator, and every layer of the 1.3 GDS outside Metal1 to Metal5
+       and Via1 to Via4 must give them. The XOR against the rebuilt base
+       stays, to list the masks that changed.
+     - own check mask-compare in ``make signoff``, run record release-1.3
+   * - E2
+     - The plan changed the RTL, bench and model in the tree and took the
+       base from the release commit in history. The requirements keep the
+       frozen design's sources as they are, and a shallow clone or an
+       exported tree has no history to build the base from.
+     - serious
+     - The tree keeps the release 1.2 RTL, testbench and scripts. eco/
+       holds the RTL patch, the test patch and the stage script, make
+       applies the patches to a copy under build/eco, and the fix has its
+       own sign-off configuration (madura_ldec-eco) with the same limits, a
+       frozen table and its own goals.
+     - lock check on both configurations (CI), clean-checkout ``make
+       signoff`` of both, run record release-1.3
+   * - E3
+     - The planned bad input for the mask comparison, the release 1.1 GDS,
+       differs from 1.2 on every layer, so a comparison of bounding boxes
+       or shape counts also refuses it, yet passes a GDS with one Cont shape
+       moved by one grid step.
+     - minor
+     - The failing input is the 1.2 GDS with one Cont shape (and one Activ
+       shape) moved one grid step, and the passing input is the 1.2 GDS with
+       one extra Metal2 wire.
+     - own target mask-bad-inputs on the rebuilt GDS in ``make signoff``,
+       and on a small generated GDS in CI
+   * - E4
+     - With DEC_CONFIG never written both flops hold 4 after the fix, so a
+       flop whose reset was not fixed still passes a test that only reads
+       4 and decodes 4. After a reset of one domain alone only that
+       domain's register takes its reset value, so a test that expects 4
+       and 4 after either reset alone fails on correct hardware.
+     - minor
+     - The patched bench writes and applies max_iter 5 first. After
+       ``hresetn`` alone DEC_CONFIG reads 0x0080_0414 and the decoder still
+       runs up to five iterations, after ``dec_rst_n`` alone DEC_CONFIG
+       reads 5 and the next codeword runs up to four, and after both, four
+       and four, as the integration notes' reset table gives them.
+     - patched bench runs on the RTL copy (``make eco-bench``), the rewired
+       netlist (``make eco-bench-gates``) and sign-off's gate-level runs
+   * - E5
+     - A cell in the band under APP0 and APP1 can have a whole cluster
+       within 200 um on the far side of APP2, but Metal1 to Metal4 are
+       blocked over the macro and the wire runs round it, about 900 um.
+     - minor
+     - Spares are taken from the same side of every macro row as the pins
+       they serve and ranked by wire length round the macros, not by
+       straight distance. The run record gives each rewired net's routed
+       length.
+     - stage log and run record release-1.3, sign-off slack on the paths
+       through the rewired pins
+
+The review checked these and found them to close: 5 to 4 changes bit 0
+alone (0x415 to 0x414) and leaves the decoder's per-codeword copy
+``max_iteration``, which resets to 1, as it is. The rewiring gives the true
+bit in both flops with the same polarity at every load, and three
+inverters is the least, because the copy's D is the register's Q. Scan
+order, chain lengths and lockup latches do not change, and neither do the
+clock gates and their enables. Only the used inverters leave their tie
+nets. The proof against the resynthesized 1.3 netlist pairs true-bit
+flops. The frozen table keeps no logic, so single inverters do not trip
+it. The ``hclk`` path into the register keeps about 2 ns of setup slack,
+hold only gains data delay, and four iterations take about 1,504 cycles a
+codeword against a line time of 1,766 (about 58.7 Mb/s).

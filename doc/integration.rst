@@ -2,7 +2,8 @@ Madura-LDEC integration notes
 =============================
 
 Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.3 x 1.75 mm
-(2,326.56 x 1,750.14 um from release 1.2, an outline fixed for the block). It takes soft samples from the optical
+(2,326.56 x 1,750.14 um from release 1.2, an outline fixed for the block,
+which release 1.3 keeps). It takes soft samples from the optical
 front end on its west edge, sends decoded data and retransmission requests
 from its east edge, is controlled over AHB-Lite from the north, and carries
 the transmit path's 144-bit packet bus from its north edge to its south
@@ -14,6 +15,37 @@ interface specification. The floorplan and the clock trees are derived in
 the floorplan and clocking plan. The figure tables below are written from
 the build of a layout, which each table names, and are written again from
 the final layout before hand-off.
+
+Release 1.3
+-----------
+
+Release 1.3 resets ``max_iter`` in DEC_CONFIG to 4 in place of 5, so that a
+decoder whose configuration is never written keeps up with D = 16 blocks at
+line rate. DEC_CONFIG resets to 0x0080_0414 (release 1.2: 0x0080_0415).
+Nothing else at the ports or in the register map changes. The timing of
+the ports changes only on the paths through the rewired pins, by at most
+0.25 ns (``ahb_hwdata`` to bit 0 of DEC_CONFIG at the slow corner), and the figure tables below are written from the release 1.3
+layout.
+
+The fix is made in the metal and via layers alone. Only the masks of
+Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4 change, and every
+other mask, Metal1 included, is that of release 1.2. The die, the pins,
+the cells and their places, the fill and the power grid are unchanged.
+Three spare inverters of cluster 85 are used:
+
+================  ==================  ==============================================
+spare             location (um)       function in release 1.3
+================  ==================  ==============================================
+spare_c085_inv_3  1,608.96 1,311.66   inverts the next value into bit 0 of the AHB
+                                      register ``u_regs.apply_max_iter``
+spare_c085_inv_2  1,607.04 1,311.66   inverts that register's bit 0 for the AHB
+                                      read multiplexer
+spare_c085_inv_0  1,603.20 1,311.66   inverts bit 0 of the applied copy
+                                      ``u_stats.cfg_max_iter`` for the decoder
+================  ==================  ==============================================
+
+The spare-cell map of the hand-off views gives the function of each spare
+in use. The other 2,961 spares keep their ties and open outputs.
 
 Clocks
 ------
@@ -445,8 +477,9 @@ Known limits
   ``scan_clk`` rate or not at all.
 * The decoder is built with 8 lanes, the count whose first synthesis came
   nearer the planned size. With two iterations it decodes 111.8 Mb/s against
-  the goal of 50 Mb/s. Firmware must set ``max_iter`` in DEC_CONFIG to 4 or
-  less when the far end can send D = 16 blocks back to back at line rate.
+  the goal of 50 Mb/s. ``max_iter`` in DEC_CONFIG must stay at 4 or less
+  when the far end can send D = 16 blocks back to back at line rate. Release
+  1.3 resets it to 4, and on release 1.2 (reset 5) firmware must write it.
   Five iterations take 315 cycles longer per D = 16 block than the block
   lasts at line rate, so the queue grows and the 18th such block in a row
   drops a codeword, which is counted in DROPPED. After 20 codewords are held

@@ -140,7 +140,8 @@ address    name         type  content
 =========  ===========  ====  =============================================
 0x000      ID           RO    0x4C444543
 0x004      RX_CONFIG    RW    3:0 fade_min (2..15; 0 and 1 read back as 2), reset 6
-0x008      DEC_CONFIG   RW    3:0 max_iter (1..15; 0 reads back as 1), reset 5;
+0x008      DEC_CONFIG   RW    3:0 max_iter (1..15; 0 reads back as 1), reset 4
+                              (release 1.3) or 5 (release 1.2);
                               4 et_enable, reset 1; 11:8 copy_limit (0 acts as 1),
                               reset 4;
                               23:16 age_limit, reset 128
@@ -205,7 +206,15 @@ hresetn     4 hclk cycles       AHB slave, configuration registers, snapshot
                                 copies, pass-through stages
 ==========  ==================  ===============================================
 
-A reset of one domain clears that domain only. While a domain is in reset its
+A reset of one domain clears that domain only, so the written and the
+applied configuration can differ after it. With ``max_iter`` 5 written and
+applied in release 1.3, ``hresetn`` alone makes DEC_CONFIG read 0x0080_0414
+while the decoder still runs up to five iterations until the next apply.
+``dec_rst_n`` alone leaves DEC_CONFIG at 5, and the next codeword runs up
+to four iterations. Both resets give four and four. In release 1.2 the
+reset value is 5 on both sides, so DEC_CONFIG reads 0x0080_0415.
+
+While a domain is in reset its
 ports accept nothing: ``out_valid`` and ``req_valid`` are 0 during
 ``dec_rst_n``, samples are ignored during ``rx_rst_n``, and
 ``ahb_hreadyout`` is 1 with ``ahb_hresp`` 0 during ``hresetn``. A domain leaves

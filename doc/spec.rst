@@ -320,7 +320,7 @@ An iteration *passes* when all 12 layers were satisfied, no hard decision
 changed and no column holds a zero. With early termination on (configuration,
 default on), the decode ends with success after the first iteration that
 passes. Otherwise it runs ``max_iter`` iterations (configuration, 1..15,
-default 5) and succeeds when the last one passes. The zero rule makes a fully
+default 4 from release 1.3, 5 before) and succeeds when the last one passes. The zero rule makes a fully
 or largely erased codeword fail instead of passing as the all-zero word.
 Both settings are taken when the codeword's load starts, so an apply during a
 decode does not change it.
@@ -430,8 +430,12 @@ max_iter  load_interval (cycles)  Mb/s    at line rate
 6         2,238                   39.5    three drops in the first 3 blocks
 ========  ======================  ======  ====================================
 
-Firmware must therefore set ``max_iter`` to 4 or less when the far end can
-send D = 16 blocks back to back, with early termination on or off. The
+In release 1.2, whose ``max_iter`` resets to 5, firmware must therefore set
+it to 4 or less when the far end can send D = 16 blocks back to back, with
+early termination on or off. Release 1.3 resets ``max_iter`` to 4
+(DEC_CONFIG 0x0080_0414 in place of 0x0080_0415), so a decoder whose
+configuration is never written keeps up with the line. The fix is made in
+the metal and via layers alone, with spare cells of release 1.2. The
 ``workload`` run forces five iterations to give the power analysis its
 activity. Five iterations fall behind the line and drop codewords once the
 queue has used up the free pages (design review, M6), which the workload's
@@ -519,3 +523,7 @@ no spare is on a scan chain or a clock tree. They are the block's repair
 path after tape-out, so that a functional fix can be made in the metal and
 via layers alone. Their names begin with ``spare_c`` followed by the cluster
 number. The plan's section Spare cells gives the mix and the placement.
+
+Release 1.3 uses three spare inverters of cluster 85 for the new reset
+value of ``max_iter``. They leave their tie and become part of the function.
+The other spares keep their ties.
