@@ -257,7 +257,8 @@ ECO_CONFIG := signoff/madura_ldec-eco.toml
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 
-.PHONY: eco-source eco-synth eco-layout eco-bench eco-equivalence eco-front-end signoff-eco
+.PHONY: eco-source eco-synth eco-layout eco-bench eco-bench-gates eco-bench-gates-base eco-equivalence eco-equivalence-base \
+	eco-front-end eco-picture eco-unit-picture signoff-eco touched-paths
 
 # PATCHED COPY
 $(ECO_DIR)/source.sha: FORCE
@@ -357,6 +358,14 @@ eco-front-end: $(ECO_DIR)/source.done
 
 eco-checks eco-views: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 mask-compare mask-bad-inputs: $(ECO_FLOW)/final.gds
+
+# The pictures in the documents show the layout of the fix.
+eco-picture: $(ECO_FLOW)/final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO_FLOW)/final.gds doc/layout.png
+
+eco-unit-picture:
+	@test -f $(ECO_FLOW)/final.def || { echo "unit picture: $(ECO_FLOW)/final.def does not exist"; exit 1; }
+	$(PYTHON_EXE) scripts/unit_picture.py $(ECO_FLOW)/final.def doc/layout_units.png --macros $(MACROS)
 
 signoff-eco: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(ECO_CONFIG)
