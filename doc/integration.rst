@@ -70,7 +70,7 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of release-1.2.
+Figures of release-1.3.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
@@ -175,7 +175,7 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of release-1.2.
+Figures of release-1.3.
 
 ================  =========  ==========  ================  ================  ===========  ===========
 interface         direction  clock       at the pin, slow  at the pin, fast  slack, slow  slack, fast
@@ -185,7 +185,7 @@ decoded stream    output     dec_clk     2.61 to 3.20      1.09 to 1.32      3.5
 decoded stream    input      dec_clk     -0.22 / 1.46      -0.14 / 0.64      2.39 / 0.58  3.65 / 0.20
 requests          input      dec_clk     0.42 / 1.51       0.14 / 0.66       1.72 / 0.55  3.36 / 0.19
 requests          output     dec_clk     2.62 to 3.00      1.09 to 1.25      3.78 / 0.50  4.21 / 0.17
-AHB-Lite          input      hclk        5.61 / 0.13       2.27 / 0.11       2.42 / 1.06  6.50 / 0.40
+AHB-Lite          input      hclk        5.85 / 0.13       2.34 / 0.11       2.18 / 1.06  6.43 / 0.40
 AHB-Lite          output     hclk        2.21 to 6.10      0.92 to 2.31      4.64 / 0.95  7.70 / 0.32
 pass-through      input      hclk        2.61 / -1.36      0.96 / -0.47      4.42 / 2.55  6.82 / 0.98
 pass-through      output     hclk        2.04 to 2.90      0.87 to 1.16      6.83 / 0.78  7.86 / 0.26
@@ -216,7 +216,7 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of release-1.2.
+Figures of release-1.3.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
@@ -244,7 +244,7 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of release-1.2.
+Figures of release-1.3.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
@@ -253,7 +253,7 @@ pin      layer      stripes  average current (mA)  static drop (mV)
 ``VSS``  TopMetal1  31       28.3                  1.52
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 34.0 mW at 1.2 V, on its run test=workload in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 34.0 mW at 1.2 V, on its run test=workload,cases=cases in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
@@ -302,7 +302,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of release-1.2.
+Figures of release-1.3.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -369,7 +369,7 @@ budgets (setup / hold) rather than as a Liberty view of its own.
 
 .. generated figures: test-ports
 
-Figures of release-1.2.
+Figures of release-1.3.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
@@ -377,14 +377,14 @@ mode     interface         slack, slow   slack, fast
 shift    samples           26.95 / 2.44  29.04 / 0.93
 shift    decoded stream    33.41 / 0.52  34.66 / 0.16
 shift    requests          32.75 / 0.52  34.37 / 0.17
-shift    AHB-Lite          22.07 / 0.69  26.39 / 0.24
+shift    AHB-Lite          21.83 / 0.69  26.32 / 0.24
 shift    pass-through      24.07 / 0.53  26.70 / 0.19
 shift    scan              26.52 / 0.37  28.40 / 0.09
 shift    resets, triggers  2.91 / -      5.97 / -
 capture  samples           7.09 / 2.35   9.04 / 0.95
 capture  decoded stream    2.39 / 0.49   3.65 / 0.16
 capture  requests          1.72 / 0.50   3.36 / 0.17
-capture  AHB-Lite          22.35 / 0.95  26.47 / 0.32
+capture  AHB-Lite          22.11 / 0.95  26.40 / 0.32
 capture  pass-through      24.35 / 0.78  26.79 / 0.26
 capture  scan              5.13 / -      7.02 / -
 capture  resets, triggers  2.91 / -      5.97 / -
