@@ -306,3 +306,18 @@ The sign-off run of release 1.2 (commit cf5a4ef, run record release-1.2)
 drew the same seven survivors, 4, 12, 30, 90, 95, 97 and 110, with 27 of
 30 and 16 of 20 caught. The RTL and the testbench are those of release
 1.1, so the arguments above stand, and 110 stays a miss.
+
+Release 1.3
+-----------
+
+The fix's sign-off run (configuration madura_ldec-eco, commit b307cc6, run
+record release-1.3) drew its mutants from the patched copy and caught 27 of
+30 and 17 of 20. Mutant 110 is caught by the patched bench, whose
+``depths_fades`` run now ends with the zero-column block above::
+
+    110,control,caught,"test=depths_fades,cases=cases",".../madura_dec_termination.sv:97: 'i_valid && (32'(i_column) == column)' stuck at 1 ..."
+
+The other six survivors, 4, 12, 30, 90, 95 and 97, are those argued
+above, and their arguments stand, because the patches change no line that
+they touch. The base configuration signs off the release 1.2 sources with
+the locked bench, in which 110 stays a miss.

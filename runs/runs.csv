@@ -19,3 +19,4 @@ release-1.0,24981d0,sign-off,1.09,0,0.066,0,0,2348955
 layout-11,490ab53,final,1.12,0,0.063,6,0,2202364
 release-1.1,6b724e3,sign-off,1.12,0,0.063,6,0,2202364
 release-1.2,cf5a4ef,sign-off,1.05,0,0.064,2,0,2229703
+release-1.3,b307cc6,sign-off,1.05,0,0.064,,0,2229703
