@@ -13,83 +13,103 @@ control, and two pass-through stages of the chip's 144-bit transmit bus.
 
 ![Placed cells by unit](doc/layout_units.png)
 
-The placed cells of release 1.2 coloured by unit, with the nine SRAMs
+The placed cells of release 1.3 coloured by unit, with the nine SRAMs
 named by their role and the 114 spare-cell clusters in brown, drawn by
-`make unit-picture` from the final DEF. Synthesized logic and the layout
-tool's buffers take the unit of what they drive, and clock-tree buffers and
-clock gates count as clk. `doc/layout.png` shows every layer of the routed
-GDS.
+`make eco-unit-picture` from the fix's final DEF. No cell moved from
+release 1.2, so the picture is that of release 1.2. Synthesized logic and
+the layout tool's buffers take the unit of what they drive, and clock-tree
+buffers and clock gates count as clk. `doc/layout.png` shows every layer of
+the routed release 1.3 GDS (`make eco-picture`).
 
-**Release 1.2 (commit bf12976): spare cells.** Release 1.2 adds 114
-clusters of spare cells (2,964 cells, 38,473 um2) for a functional fix in
-the metal and via layers alone, places them by a cover of the free rows so
-that every placed cell has a whole cluster within 200 um, and derives the
-outline again with them at 52.02% (plan, section "Spare cells"). The free
-rows are filled with decap cells, and the clock tree leaves out
-sg13g2_inv_1. The RTL, function, ports, memories, lane count and modes are
-those of release 1.1, and the twelve bench logs are unchanged. A clean
-checkout of commit bf12976 gave SIGNOFF PASS from `make signoff` and from
-`signoff run --release` beside it (30 checks passed, the record among
-them, and 4 not applicable: nothing
-frozen, no committed view, no hardened block, no planted fault). The first
-clean-checkout run, of commit cf5a4ef with `make signoff
-SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS, and every own check, the
-spare-cell check and the check of the hand-off views passed; commit bf12976
-adds its figures to `runs/signoff.csv`, and its own run passed every own
-check again (run record release-1.2). Later commits add only documents. Nothing is
-listed in `signoff/pending`. Releases 1.1 (commit 6b724e3) and 1.0 (commit
-24981d0) are signed off as recorded in run records release-1.1 and
-release-1.0.
+**Release 1.3: metal-only fix of the `max_iter` reset value.** Release 1.3
+resets `max_iter` to 4 in place of 5 (DEC_CONFIG 0x0080_0414 in place of
+0x0080_0415), so that a decoder whose configuration is never written keeps
+up with D = 16 blocks at line rate. The change is made in the metal and
+via layers of release 1.2 alone, with three spare inverters of cluster 85,
+and every mask below Metal1 and above Metal5 is that of release 1.2 (plan,
+section "Release 1.3: metal-only fix of the max_iter reset value").
+
+The tree holds the release 1.2 sources: the RTL and the testbench are
+locked at their release 1.2 content, and `make final` still builds release
+1.2, which the configuration `signoff/madura_ldec.toml` signs off.
+Release 1.3 is built from it by make:
+
+* `make eco-source` copies the RTL, the testbench and the model to
+  `build/eco/src` and applies `eco/rtl.patch` (the two reset values) and
+  `eco/tb.patch` (the bench, the reference model and the case generator);
+* `make eco-synth` synthesizes the patched copy, the reference of the
+  equivalence proof;
+* `make eco-layout` checks the release 1.2 final DEF against its recorded
+  digest and runs `eco/eco.tcl` on the routed release 1.2 database, which
+  rewires the spares and routes the touched nets again, into
+  `build/eco/flow`;
+* `signoff/madura_ldec-eco.toml` signs off the fix with the same limits, a
+  frozen table and its own goals.
+
+A clean checkout of commit b307cc6 gave SIGNOFF PASS on both
+configurations from `make signoff SIGNOFF_FLAGS=--record`, and every own
+check passed: both layouts' checks, the mask comparison against the
+recorded release 1.2 masks and its bad inputs, the patched bench on the
+copy and on the rewired netlist, and both proofs (run record release-1.3).
+Commit d7d4f9c adds the fix's figures to `runs/signoff.csv`. The run of a
+clean checkout of the release commit is given below. Nothing is listed in
+`signoff/pending`. Releases 1.2 (commit bf12976), 1.1 (6b724e3) and 1.0
+(24981d0) are signed off as recorded in their run records.
 
 ## Targets and results
 
-Every figure of release 1.2 comes from the clean-checkout sign-off of commit
-cf5a4ef (run release-1.2, `make signoff`, `make paths` and `make views`);
-the release 1.1 column comes from run release-1.1 of commit 6b724e3. "Own"
-marks a project check; the others are checks of the sign-off command.
+Every figure of release 1.3 comes from the fix's sign-off (configuration
+`madura_ldec-eco`) and own checks in the clean-checkout run of commit
+b307cc6 (run release-1.3, with `make paths` and `make views` of that
+build); the release 1.2 column comes from run release-1.2 of commit
+cf5a4ef, on which release 1.2 (commit bf12976) rests. "Own" marks a
+project check; the others are checks of the sign-off command.
 
-| target | limit | release 1.2 | release 1.1 | status |
+| target | limit | release 1.3 | release 1.2 | status |
 |---|---|---|---|---|
-| power, workload run, typical corner | at most 55 mW | 33.95 mW | 34.5 mW | met |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 | +1.054 ns (func and capture, `dec_clk`, SOFT1 read to the bank mux) | +1.120 ns | met |
-| hold, every mode, both corners | slack >= 0 | +0.064 ns (`rx_clk`, fast corner) | +0.063 ns | met |
-| pass-through stages, neighbours' 11 ns budgets | slack >= 0 | `pt_in` to first stage +4.427 / +0.971 ns, stage to stage +18.147 / +0.158 ns, second stage to `pt_out` +6.756 / +0.212 ns (setup at slow / worst hold) | +4.064 / +0.922, +17.678 / +0.130, +5.885 / +0.188 ns | met |
-| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings and clocks passed; port skew 0.071 ns in func and capture, 0.323 ns of 1.2 in shift | passed; 0.148 ns | met |
-| clock skew per domain, gated and free-running sinks together (own) | 0.6 ns | 0.299 ns worst (`dec_clk`, func, slow) | 0.241 ns | met |
-| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.477 ns worst (`dec_clk` from `scan_clk`, shift, slow) | 2.462 ns | met |
-| clock-path transition, every tree pin, gates included, both corners (own) | 0.30 ns | 0.276 ns worst (a `dec_clk` trunk buffer, slow); no pin over | 0.235 ns | met |
-| `scan_en` to every scan-enable pin, capture | 8 ns | 4.392 ns latest arrival at slow, 1.745 ns at fast | 4.326 ns | met |
-| die area | 3,980,000 to 4,380,000 um2 | 4,071,805 um2 (2,326.56 x 1,750.14 um) | 4,002,483 um2 | met |
-| starting utilization, aspect (own) | 52% +- 0.5, near 4:3 | 52.02% at the floorplan (spares 0.96%), 55.6% routed; 1.33 | 51.95%, 55.9% | met |
-| spare cells: a whole cluster within 200 um of every placed cell, inputs tied in the cluster, outputs open (own) | 200 um | 114 clusters, 2,964 cells, 38,473 um2, all fixed; 194.7 um largest distance; 684 tie nets of at most 8 loads | none | met |
+| metal-only change: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0; 7 nets rerouted; frozen passed (base layers, pins and order, outline, ports, clock tree, layers above Metal5) | (base) | met |
+| masks below Metal1 and above Metal5 against the recorded release 1.2 digests (own) | unchanged | 13 layers as recorded; XOR against the rebuilt base: only Metal2 to Metal5 and Via1 to Via4 changed | (record) | met |
+| DEC_CONFIG after reset, and one domain reset alone (own bench, E4) | as specified | 0x0080_0414; after `dec_rst_n` alone it reads 5 and the decoder runs up to 4, after `hresetn` alone it reads 4 and the decoder runs up to 5; on the RTL copy, the rewired netlist and in sign-off's gate runs | 0x0080_0415 | met |
+| codewords dropped at line rate with DEC_CONFIG never written | 0 | 0 (one D = 16 block at line rate) | not measured | met |
+| power, workload run, typical corner | at most 55 mW | 33.95 mW | 33.95 mW | met |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 | +1.055 ns (func and capture, `dec_clk`, SOFT1 read to the bank mux); `hclk` +2.195 ns into the rewired bit | +1.055 ns; `hclk` +2.443 ns | met |
+| hold, every mode, both corners | slack >= 0 | +0.064 ns (`rx_clk`, fast corner) | +0.064 ns | met |
+| pass-through stages, neighbours' 11 ns budgets | slack >= 0 | `pt_in` to first stage +4.427 / +0.971 ns, stage to stage +18.147 / +0.158 ns, second stage to `pt_out` +6.756 / +0.212 ns (setup at slow / worst hold) | same | met |
+| port budgets, uncertainties, derates, crossings | as specified | sdc, constrained, exceptions, crossings and clocks passed; port skew 0.323 ns of 1.2 in shift | same | met |
+| clock skew per domain, gated and free-running sinks together (own) | 0.6 ns | 0.299 ns worst (`dec_clk`, func, slow) | 0.299 ns | met |
+| clock insertion from the pin, OCC included (own) | 2.7 ns | 2.477 ns worst (`dec_clk` from `scan_clk`, shift, slow) | 2.477 ns | met |
+| clock-path transition, every tree pin, gates included, both corners (own) | 0.30 ns | 0.276 ns worst; no pin over | 0.276 ns | met |
+| `scan_en` to every scan-enable pin, capture | 8 ns | 4.392 ns latest arrival at slow, 1.745 ns at fast | same | met |
+| die area | 4,034,000 to 4,113,000 um2 | 4,071,805 um2 (2,326.56 x 1,750.14 um) | same | met |
+| starting utilization, aspect (own) | 52% +- 0.5, near 4:3 | 52.02% at the floorplan, 55.6% routed; 1.33 | same | met |
+| spare cells: ties and open outputs, used spares as listed (own) | as listed | 3 in use as listed; the other 2,961 tied and open; 113 whole clusters, 225.7 um largest distance to one (reported, not judged) | 114 whole, 194.7 um | met |
 | signal layers | Metal1 to Metal5, TopMetal2 free | no wire above Metal5; routing passed | same | met |
-| static IR drop per rail | 3% | 0.27% (3.2 mV) | 0.21% (2.5 mV) | met |
-| DRC and LVS, IHP decks | clean | 0 markers, 129,597 decap cells included; LVS passed | 0 markers; LVS passed | met |
+| static IR drop per rail | 3% | 0.27% (3.2 mV) | same | met |
+| DRC and LVS, IHP decks | clean | 0 markers; LVS passed | same | met |
 | router, antennas, slew, load, fanout | none | 0 violations; antenna and electrical passed | same | met |
-| eight scan chains within 5% (own) | 5% | 1,717 cells on every chain, 2 lockup latches, 228 spare flops on none; shift simulation on the routed netlist passed | same, no spares | met |
-| OCC: two pulses a trigger, full width, return to shift (own) | as specified | 2 pulses on each of 5 triggers per OCC; OCC testbench passed | same | met |
-| no unknown control output after reset (own, four-state) | none | passed on RTL, synthesized and routed netlists, spares included | same | met |
-| testbench, netlist simulation | every run | 12 of 12 runs, logs equal to release 1.1 but for run times; gatesim passed | 12 of 12 | met |
-| coverage | 90% lines and branches | 99.0% lines, 96.8% branches | same | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 16 of 20, the survivors of release 1.1; six argued invisible, one listed as a miss (below) | same | met |
-| netlist against RTL and synthesis | proved | rtl and equiv passed with the spares present | rtl and equiv passed | met |
+| eight scan chains within 5% (own) | 5% | 1,717 cells on every chain, 2 lockup latches; shift simulation on the rewired netlist passed | same | met |
+| OCC: two pulses a trigger, full width, return to shift (own) | as specified | OCC testbench passed | same | met |
+| no unknown control output after reset (own, four-state) | none | passed on the patched RTL, its synthesized netlist and the rewired netlist | same on release 1.2 | met |
+| testbench, netlist simulation | every run | 12 of 12 runs with the patched bench; gatesim passed | 12 of 12 | met |
+| coverage | 90% lines and branches | 99.1% lines, 97.0% branches | 99.0%, 96.8% | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20; mutant 110 caught; six survivors argued invisible | 27 of 30, 16 of 20 | met |
+| netlist against RTL and synthesis | proved | rtl and equiv passed against the patched RTL and its synthesis; the own proof also fails on the release 1.2 netlist, as it must | rtl and equiv passed | met |
 | decoder capacity, two iterations forced | at least 50 Mb/s | 111.8 Mb/s (bench run line_rate) | 111.8 Mb/s | met |
-| iteration cycles and capacity equal to release 1.1 | equal | 372 cycles, 47.08 Mb/s | 372, 47.08 | met |
-| cells after synthesis | at most 62,000 | 37,458 (35,518 logic cells, 574 clock gates) | same | met |
+| cells after synthesis | at most 62,000 | 37,450 (patched copy) | 37,458 | met |
 
-Power by group of cells, from sign-off's power step (runs release-1.2 and
-release-1.1). The decaps are left out of the groups and are in the total of
+Power by group of cells, from sign-off's power step (runs release-1.3 and
+release-1.2). The decaps are left out of the groups and are in the total of
 the sign-off command.
 
-| group | release 1.2 | release 1.1 |
+| group | release 1.3 | release 1.2 |
 |---|---|---|
 | flip-flops | 15.0 mW | 15.0 mW |
-| clock tree and clock gates | 8.2 mW | 8.6 mW |
+| clock tree and clock gates | 8.2 mW | 8.2 mW |
 | SRAMs | 6.6 mW | 6.6 mW |
-| logic | 3.1 mW | 3.2 mW |
+| logic | 3.1 mW | 3.1 mW |
 | hold delay cells | 1.0 mW | 1.0 mW |
-| spare cells | 0.0 mW | none |
-| total | 33.9 mW | 34.5 mW |
+| spare cells | 0.0 mW | 0.0 mW |
+| total | 33.9 mW | 33.9 mW |
 
 The decoder is built with 8 lanes (see the first-synthesis record). Two
 figures written for 16 lanes are still printed, with no limit:
@@ -99,50 +119,50 @@ figures written for 16 lanes are still printed, with no limit:
 | longest iteration | 372 cycles | 239 cycles |
 | capacity with five iterations forced | 47.08 Mb/s | 72.93 Mb/s |
 
-Firmware sets `max_iter` to 4 or less for line rate. The line_rate run with
-each count forced shows four iterations keeping up with D = 16 blocks back
-to back at 50 Mb/s, while five fall behind by 315 cycles a block and drop a
-codeword in the 18th block (run record line-rate). The workload run forces
-five iterations for the power analysis and does not reach that block.
+Four iterations keep up with D = 16 blocks back to back at 50 Mb/s, while
+five fall behind by 315 cycles a block and drop a codeword in the 18th
+block (run record line-rate). Release 1.3 resets `max_iter` to 4; on
+release 1.2 firmware must write it. The workload run forces five
+iterations for the power analysis and does not reach that block.
 
 ## Open items
 
 The block is signed off with nothing pending. These weaknesses were found
 and stay as they are:
 
-* The spare-cell cover leaves 5.3 um of the 200 um rule at its worst cell
-  (194.7 um), and it is a greedy cover: 113 clusters reach every row, and
-  the settings place 114 so that a small shift of the pins does not stop
-  the floorplan. No cover with fewer clusters was searched for.
-* The spare flip-flops and gates are not exercised by any test. They are
-  held in reset with every input tied, and their use is left to the fix
-  that needs them.
-* The decap cells cover about 1.59 mm2. The note in the earlier flow that
-  they break Metal1 spacing was never backed by a marker and could not be
-  reproduced. Sign-off's DRC passed with them, but it leaves the density
-  rules out (its note: density was not checked), so their effect on
-  density is not checked.
-* Mutant 110, which updates the early-termination flag of
-  check-node column 21 in every cycle, is a miss: the locked testbench does
-  not detect it. A block of all-zero data with fades erasing columns 21,
-  39, 43 and 47 shows it (one iteration reported instead of two), but no
-  bench run has such a block. The other six survivors change nothing
-  visible, four for any input and two within the reset rules (mutant
-  survivor record).
+* The fix uses three inverters of cluster 85, which is then no longer
+  whole. The largest distance from a placed cell to a whole cluster grows
+  from 194.7 to 225.7 um, over the 200 um rule of release 1.2, so a later
+  fix near that cluster must take its remaining cells or go further. The
+  spare-cell check reports the cover and does not judge it.
+* The line-rate run on the reset configuration is one D = 16 block long.
+  On the release 1.2 RTL it drops nothing (the first drop comes in the
+  sixth such block) and fails on its load-interval check instead, so the
+  goal `bench_reset_value_line_rate_dropped` alone would not refuse
+  release 1.2.
+* The locked bench reads ID "in the first cycle after `hresetn`" while the
+  slave is still in reset, and passes only because the slave's reset read
+  data is the ID. The patched bench checks DEC_CONFIG in the first transfer
+  that the slave takes. The locked bench keeps mutant 110 as a listed miss;
+  the patched bench catches it.
+* The mask digests depend on how the installed KLayout writes polygons. A
+  new version could make every layer differ (never pass falsely), and the
+  record would then have to be written again from the release 1.2 GDS.
+* The spare flip-flops and gates other than the three inverters are not
+  exercised by any test.
+* The decap cells cover about 1.59 mm2. Sign-off's DRC passed with them,
+  but it leaves the density rules out (its note: density was not checked),
+  so their effect on density is not checked.
 * The clock gates cost insertion delay: `dec_clk` reaches its latest
   register 2.477 ns after `scan_clk` at the slow corner, 0.22 ns inside the
-  2.7 ns limit, against 1.839 ns in release 1.0. At placement the tree
-  builder's result moved by 0.2 ns between layouts that differed only in
-  where the spares stood, and one such layout measured 2.737 ns before the
-  cell list of the tree was changed (run record release-1.2). The worst
-  clock-path transition is 0.276 ns against 0.30 ns.
-* The sign-off simulator takes six times longer for the bench than in
-  release 1.0 (34 s against 6 s of simulation), from the events of the
-  gated clocks.
-* Five forced iterations fall behind D = 16 blocks sent back to back at
-  line rate (design review M6), so firmware must keep `max_iter` at 4 or
-  less for line rate. The held-codeword budget at D = 2 with five
-  iterations has only 64 cycles of margin.
+  2.7 ns limit, and the tree builder's result moved by 0.2 ns between
+  placements of release 1.2. The worst clock-path transition is 0.276 ns
+  against 0.30 ns.
+* The sign-off simulator takes 41 s for the patched bench (34 s for the
+  release 1.2 bench, 6 s in release 1.0), over its 40 s guide, from the
+  events of the gated clocks.
+* The held-codeword budget at D = 2 with five iterations has only 64
+  cycles of margin (design review M6).
 * The Liberty views carry no 8 ns bounds for the asynchronous and scan
   ports and no derates, so the chip must bound those paths and apply the
   same 5% derates itself (integration notes). The hand-off SPEF comes from
@@ -153,7 +173,8 @@ and stay as they are:
   those budgets is pessimistic. Sign-off and the worst-path tables time
   one mode a session and are not affected.
 * The protocol models (`make model`) and the line-rate search (`make
-  line-rate`) are not part of CI or `make signoff`.
+  line-rate`) are not part of CI or `make signoff`, and the search was not
+  run on the patched bench.
 
 ## What is where
 
@@ -168,7 +189,8 @@ and stay as they are:
 | `constraints/` | SDC by mode (func, shift, capture), by clock and interface |
 | `flow/` | one Tcl script per layout stage, settings by stage |
 | `scripts/` | own checks and small generators |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations (release 1.2 base and release 1.3 fix, with their shared part), locked limits, open items |
+| `eco/` | release 1.3: RTL patch, test patch, the fix's stage script, its design list (generated by `scripts/design_json.py`), the digest of the release 1.2 final DEF and the per-layer mask digests of the release 1.2 GDS (generated by `scripts/mask_layers.py`) |
 | `runs/` | run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | everything that names the installed synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -183,35 +205,47 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the code check, the case and model tests, `signoff run --only lock,design,bench,coverage,mutants`,
-synthesis and the flow through global placement
-(failing on unconstrained endpoints, constraints that match nothing,
-illegal macros and unconnected supplies), the equivalence proof of the
-placed netlist against the RTL, `signoff run --early` on the placed DEF,
-the floorplan and scan check, the spare-cell check on the placed DEF, and
-each own check on its bad input. On a clean checkout of commit cf5a4ef it
-took 47 minutes on 4 threads beside a full sign-off run (26 minutes on 8
-threads alone for release 1.1), most of it in the bench and mutant runs,
-which the gated clocks slow down in the sign-off simulator.
+It runs the code check, the case and model tests, `signoff run --only lock,design,bench,coverage,mutants`
+on release 1.2, the patched copy's model tests and `signoff run --only
+lock,design,bench` on the fix's configuration, synthesis and the flow
+through global placement (failing on unconstrained endpoints, constraints
+that match nothing, illegal macros and unconnected supplies), the
+equivalence proof of the placed netlist against the RTL, `signoff run
+--early` on the placed DEF, the floorplan and scan check, the spare-cell
+check on the placed DEF, the mask comparison on a small layout that its
+script draws, and each own check on its bad input. On a clean checkout of
+commit b307cc6 it took 47 minutes on 4 threads beside a full sign-off run,
+most of it in the bench and mutant runs, which the gated clocks slow down
+in the sign-off simulator.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
-floorplan, scan, power grid, placement, clock trees, routing, ECO, fill,
-GDS merge) and runs the full sign-off, the own checks and the check of the
-hand-off views. For release 1.2, from a clean checkout, it took 5 minutes to
-GDS and 75 minutes for the rest on 8 threads with CI beside it (48 minutes
-for release 1.1 with a release run beside it; run records release-1.2 and
-release-1.1). `make model` runs the protocol models, and
-`make line-rate` runs the line_rate bench run with each iteration count
-forced (about 3 minutes). After a full run, `make unit-picture` draws the
-picture above from the final DEF, and `make paths` writes the worst setup
-and hold path of every clock, mode and corner and the pass-through and
-`scan_en` tables, timed on the sign-off's extracted parasitics, into
-`build/paths/`.
+`make signoff` rebuilds everything from a clean checkout: release 1.2 to
+GDS (synthesis, floorplan, scan, power grid, placement, clock trees,
+routing, ECO, fill, GDS merge), the patched copy and its synthesis, and the
+release 1.3 fix on the routed release 1.2 database. It then runs both
+sign-off configurations, the own checks and the views check of both
+layouts, the mask comparison and its bad inputs, the patched bench in the
+simulator on the copy and on the rewired netlist (and its reset run on the
+release 1.2 netlist, which must fail), and the proof of the rewired netlist
+(which must fail on the release 1.2 netlist). From a clean checkout of
+commit b307cc6 it took 4 minutes to GDS and 86 minutes for the rest with
+`make -k -j4 signoff THREADS=5` (run record release-1.3). `make model` runs
+the protocol models, and `make line-rate` runs the line_rate bench run with
+each iteration count forced (about 3 minutes). After a full run, `make
+eco-unit-picture` and `make eco-picture` draw the pictures above, `make
+paths` writes the worst setup and hold path of every clock, mode and corner
+and the pass-through and `scan_en` tables on the sign-off's extracted
+parasitics (`PATHS_DB`, `PATHS_SPEF_DIR` and `PATHS_DIR` select the fix's
+layout), and `make touched-paths` times every path through the rewired
+pins, on either layout.
 
 ## Hand-off views
 
-`make views` writes the views of the final layout into `build/views/`, each
-from committed files and the final database, in about two minutes:
+The views of release 1.3 are those of the fix's layout: `make eco-views`
+writes them into `build/eco/views/` from the layout in `build/eco/flow`,
+and `make eco-views-check` checks them (both passed in run release-1.3, in
+about three minutes). `make views` writes the same set for the release 1.2
+layout into `build/views/`. Each view comes from committed files and the
+final database:
 
 | view | file | source |
 |---|---|---|
@@ -237,7 +271,7 @@ release. Its layout is written to `build/eco/flow/` under the base flow's
 file names (`final.odb`, `final.def`, `final.v`, `final.gds`, the scan
 definition, and the base's `place.def` and `floorplan.def`, since no cell
 moves), together with `spares_used.csv`, the list of the spares it wired.
-Its copy of the sources with the RTL patch of `eco/` applied is in
+Its copy of the sources with both patches of `eco/` applied is in
 `build/eco/src/`, its netlist synthesized from that RTL in `build/eco/synth/`,
 and its design list is `eco/design.json`.
 
@@ -248,8 +282,8 @@ the reset bench on its synthesized and final netlists, the scan shift on its
 final netlist against its scan definition, the floorplan check, and the
 spare-cell check with its list. `make eco-views` writes its hand-off views
 into `build/eco/views/` from the layout as it stands, and `make
-eco-views-check` builds and checks them. Neither target builds the layout.
-The targets take these variables:
+eco-views-check` builds and checks them. Both build the fix's layout
+first when it is out of date. The targets take these variables:
 
 | variable | default | use |
 |---|---|---|
@@ -280,3 +314,12 @@ from a placed cell to a whole cluster is then reported and noted against
 the 200 um rule, but not judged, because every fix uses spares up. The bad
 input `spare_cells_used_bad` (tests/cases/) lists one spare that drives a
 load it does not list, and leaves out one that has left its tie.
+
+`make mask-compare` holds every layer of the fix's GDS outside Metal1 to
+Metal5 and Via1 to Via4 to the digests recorded from the release 1.2 GDS
+(`eco/masks-release-1.2.txt`) and lists, by an XOR of each layer against
+the rebuilt base GDS, which masks changed. `make mask-bad-inputs` moves one
+Cont and one Activ shape of the rebuilt base by one grid step, which must
+fail and name the layer, and adds one Metal2 wire, which must pass. `make
+mask-bad-inputs-small` does the same on a small layout that the script
+draws, in CI.
