@@ -8,8 +8,10 @@ the case now passes. Rows R and M are from that review and rows S from a
 second round. Rows T are cases that the reference model, the first synthesis
 and the first placement found later, and rows F are cases that the first
 full sign-off runs found. Rows C are from the review of the clock gating of
-release 1.1. M6 and S5 are restated for the 8-lane decoder. The specification, the interface specification and the plan
-carry the fixes.
+release 1.1, rows S1 to S5 of their own section from the review of the
+spare cells of release 1.2, and rows E from the review of the metal-only
+fix of release 1.3. M6 and S5 are restated for the 8-lane decoder. The
+specification, the interface specification and the plan carry the fixes.
 
 Bench runs are named as in the testbench. Sign-off runs are named by the
 check they read.
@@ -410,6 +412,8 @@ built, against the requirements and the plan alone.
        and Via1 to Via4 must give them. The XOR against the rebuilt base
        stays, to list the masks that changed.
      - own check mask-compare in ``make signoff``, run record release-1.3
+       (13 layers as recorded, only Metal2 to Metal5 and Via1 to Via4
+       changed)
    * - E2
      - The plan changed the RTL, bench and model in the tree and took the
        base from the release commit in history. The requirements keep the
