@@ -101,6 +101,37 @@ hresetn, DEC_CONFIG: status 0, data 00800415, expected 00800414``), the
 proof of the rewired netlist against the resynthesized copy passed, and the
 same proof on the release 1.2 netlist found ``ahb_hrdata[0]`` different.
 
+Clean checkout of the release commit
+------------------------------------
+
+We then cloned commit d7d4f9c, which adds the fix's record rows, the same
+way and ran ``make final eco-layout eco-synth THREADS=8`` (5 minutes 4
+seconds), then ``make -k -j4 signoff THREADS=5`` with ``signoff run
+--release`` on the fix's configuration beside it (4 threads). Its final
+DEFs were byte-identical to those of b307cc6. The results::
+
+    SIGNOFF PASS madura_ldec-eco: 31 passed; not applicable: rebuilt, levels, faults      (signoff run --release)
+    SIGNOFF PASS madura_ldec: 30 passed; not applicable: frozen, rebuilt, levels, faults   (make signoff)
+    PASS  record       19 of 19 items passed, 0 s                                          (fix, release run)
+    PASS  record       18 of 18 items passed, 0 s                                          (base)
+
+With the release run beside it, the machine's 47 GB ran out, and the
+kernel killed the fix's sign-off process inside ``make signoff`` 42 minutes
+in (``make: *** [Makefile:371: signoff-eco] Killed``, after frozen, equiv
+and slack had passed), so that ``make -k signoff`` ended with status 2.
+Every other target passed: the base's sign-off, the own checks and views
+checks of both layouts, the mask comparison and its bad inputs, the
+patched bench and its failing run on the 1.2 netlist, and both proofs.
+The release run, which applies the release bars to the same configuration
+on the same build, passed. We then ran ``make signoff-eco THREADS=4`` on
+that build again, with nothing else running (114 minutes on 4 threads)::
+
+    PASS  frozen       10 of 10 items passed, 1086 s
+    PASS  mutants      2 of 2 items passed, 6817 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS madura_ldec-eco: 31 passed; not applicable: rebuilt, levels, faults
+
 The fix
 -------
 
@@ -308,7 +339,9 @@ step                                                   wall time
 =====================================================  ==================
 base to GDS, fix, synthesis of the copy (8 threads)    4 min 8 s
 the fix's stage alone                                  about 30 s
-both sign-off runs and every own check (-j4, 5 each)   86 min
+both sign-off runs and every own check (-j4, 5 each)   86 min (b307cc6)
+the same with a release run beside it                  91 min (d7d4f9c)
+the fix's sign-off alone again (4 threads)             114 min (d7d4f9c)
 mask comparison with XOR                               about 3 to 4 min
 mask bad inputs                                        about 10 min
 patched bench in the simulator, RTL (12 runs)          76 s

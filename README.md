@@ -51,8 +51,15 @@ configurations from `make signoff SIGNOFF_FLAGS=--record`, and every own
 check passed: both layouts' checks, the mask comparison against the
 recorded release 1.2 masks and its bad inputs, the patched bench on the
 copy and on the rewired netlist, and both proofs (run record release-1.3).
-Commit d7d4f9c adds the fix's figures to `runs/signoff.csv`. The run of a
-clean checkout of the release commit is given below. Nothing is listed in
+Commit d7d4f9c adds the fix's figures to `runs/signoff.csv` and is the
+release commit. A clean checkout of it gave SIGNOFF PASS on the base from
+`make signoff` (record 18 of 18) and on the fix from `signoff run
+--release` beside it (31 passed, record 19 of 19), and every own check
+passed again. In that run the machine ran out of memory with three sign-off
+runs at once, and the kernel killed the fix's run inside `make signoff`;
+run alone again on the same build (`make signoff-eco`), it gave SIGNOFF
+PASS with 31 checks passed and the record 19 of 19 (run record
+release-1.3). Later commits add only documents. Nothing is listed in
 `signoff/pending`. Releases 1.2 (commit bf12976), 1.1 (6b724e3) and 1.0
 (24981d0) are signed off as recorded in their run records.
 
@@ -228,7 +235,9 @@ simulator on the copy and on the rewired netlist (and its reset run on the
 release 1.2 netlist, which must fail), and the proof of the rewired netlist
 (which must fail on the release 1.2 netlist). From a clean checkout of
 commit b307cc6 it took 4 minutes to GDS and 86 minutes for the rest with
-`make -k -j4 signoff THREADS=5` (run record release-1.3). `make model` runs
+`make -k -j4 signoff THREADS=5` (run record release-1.3). Each sign-off
+run holds up to about 7 GB besides its DRC jobs, so two side by side fit
+in 47 GB and three (with a release run) did not. `make model` runs
 the protocol models, and `make line-rate` runs the line_rate bench run with
 each iteration count forced (about 3 minutes). After a full run, `make
 eco-unit-picture` and `make eco-picture` draw the pictures above, `make
