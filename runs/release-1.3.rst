@@ -201,22 +201,22 @@ D net cost it 0.248 ns.
 Every path through the rewired pins, slack in ns at slow and fast, release
 1.2 then release 1.3:
 
-===========================================  =====  ================  ================  ================  ================
-path through                                 mode   setup, slow       setup, fast       hold, slow        hold, fast
-===========================================  =====  ================  ================  ================  ================
-register D (from ``ahb_hwdata``)             func   +2.443 / +2.195   +6.510 / +6.436   +2.983 / +3.234   +1.240 / +1.321
-copy D (register Q, 8 ns bound)              func   +6.699 / +6.677   +7.481 / +7.472   none              none
-``_24490_`` A1 (read to ``ahb_hrdata[0]``)   func   +7.256 / +7.120   +8.660 / +8.613   +1.160 / +1.310   +0.374 / +0.426
-``_44585_`` B_N (copy to ``max_iteration``)  func   +7.182 / +7.104   +7.901 / +7.872   +0.704 / +0.788   +0.266 / +0.297
-register D                                   shift  +22.096 / +21.848 +26.398 / +26.324 +3.161 / +3.412   +1.283 / +1.363
-copy D                                       shift  +38.194 / +38.172 +38.908 / +38.899 +0.517 / +0.538   +0.179 / +0.188
-``_24490_`` A1                               shift  +27.376 / +27.240 +28.676 / +28.630 +0.755 / +0.905   +0.236 / +0.288
-``_44585_`` B_N                              shift  +38.187 / +38.109 +38.906 / +38.877 +0.704 / +0.788   +0.266 / +0.297
-register D                                   capt.  +22.371 / +22.124 +26.479 / +26.405 +2.912 / +3.163   +1.209 / +1.290
-copy D                                       capt.  +6.699 / +6.677   +7.481 / +7.472   none              none
-``_24490_`` A1                               capt.  +27.256 / +27.120 +28.660 / +28.613 +1.160 / +1.309   +0.374 / +0.426
-``_44585_`` B_N                              capt.  +7.182 / +7.104   +7.901 / +7.872   +0.704 / +0.788   +0.266 / +0.297
-===========================================  =====  ================  ================  ================  ================
+===========================================  =====  =================  =================  ===============  ===============
+path through                                 mode   setup, slow        setup, fast        hold, slow       hold, fast
+===========================================  =====  =================  =================  ===============  ===============
+register D (from ``ahb_hwdata``)             func   +2.443 / +2.195    +6.510 / +6.436    +2.983 / +3.234  +1.240 / +1.321
+copy D (register Q, 8 ns bound)              func   +6.699 / +6.677    +7.481 / +7.472    none             none
+``_24490_`` A1 (read to ``ahb_hrdata[0]``)   func   +7.256 / +7.120    +8.660 / +8.613    +1.160 / +1.310  +0.374 / +0.426
+``_44585_`` B_N (copy to ``max_iteration``)  func   +7.182 / +7.104    +7.901 / +7.872    +0.704 / +0.788  +0.266 / +0.297
+register D                                   shift  +22.096 / +21.848  +26.398 / +26.324  +3.161 / +3.412  +1.283 / +1.363
+copy D                                       shift  +38.194 / +38.172  +38.908 / +38.899  +0.517 / +0.538  +0.179 / +0.188
+``_24490_`` A1                               shift  +27.376 / +27.240  +28.676 / +28.630  +0.755 / +0.905  +0.236 / +0.288
+``_44585_`` B_N                              shift  +38.187 / +38.109  +38.906 / +38.877  +0.704 / +0.788  +0.266 / +0.297
+register D                                   capt.  +22.371 / +22.124  +26.479 / +26.405  +2.912 / +3.163  +1.209 / +1.290
+copy D                                       capt.  +6.699 / +6.677    +7.481 / +7.472    none             none
+``_24490_`` A1                               capt.  +27.256 / +27.120  +28.660 / +28.613  +1.160 / +1.309  +0.374 / +0.426
+``_44585_`` B_N                              capt.  +7.182 / +7.104    +7.901 / +7.872    +0.704 / +0.788  +0.266 / +0.297
+===========================================  =====  =================  =================  ===============  ===============
 
 The copy's D has no hold check in func and capture, where the crossing is
 bounded by ``set_max_delay`` alone. Every hold slack grew.
