@@ -32,7 +32,6 @@ design.json: scripts/design_json.py $(RTL)
 
 design-check:
 	python3 scripts/design_json.py --check
-	python3 scripts/design_json.py --copy $(ECO_SRC) --output $(ECO_DESIGN) --check
 
 # SYNTHESIS
 # Each step runs again only when the content of its inputs changes.
@@ -222,7 +221,7 @@ model-test:
 	python3 model/make_cases.py --check
 	python3 -m pytest -q tests
 
-test: design-check model-test front-end eco-front-end place equivalence early floorplan-check bad-inputs
+test: design-check model-test front-end place equivalence early floorplan-check bad-inputs
 
 ci:
 	$(MAKE) -k test
@@ -233,142 +232,15 @@ model:
 
 # SIGN-OFF
 # A full run from a clean checkout takes the flow to GDS first. The own
-# checks hang on signoff too, so make -k signoff runs all of them.
+# checks hang on signoff too, so make -k signoff runs all of them, each
+# after the layout that it reads.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-run signoff-eco eco-bench eco-bench-gates eco-bench-gates-base eco-equivalence eco-equivalence-base eco-checks eco-views-check \
-	mask-compare mask-bad-inputs
+signoff: signoff-run mask-record-check mask-bad-inputs
 
 signoff-run: final
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
-
-# RELEASE 1.3: METAL-ONLY FIX
-# The tree keeps the release 1.2 sources, so that make rebuilds its
-# database. The fix is carried by patches, which are applied to a copy
-# under the build folder, and by a stage on the routed release 1.2 database
-# that changes connections alone.
-ECO_DIR ?= build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH := $(ECO_DIR)/synth
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_DESIGN := eco/design.json
-ECO_CONFIG := signoff/madura_ldec-eco.toml
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
-
-.PHONY: eco-source eco-synth eco-layout eco-bench eco-bench-gates eco-bench-gates-base eco-equivalence eco-equivalence-base \
-	eco-front-end eco-picture eco-unit-picture signoff-eco touched-paths
-
-# PATCHED COPY
-$(ECO_DIR)/source.sha: FORCE
-	@$(STAMP) $@ $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) tests/test_model.py tests/cases/code_four_cycle.json \
-		$(ECO_PATCHES)
-
-$(ECO_DIR)/source.done: $(ECO_DIR)/source.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp tests/test_model.py $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 $(ECO_SRC)/model/make_cases.py --cases $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log
-	cp tests/cases/code_four_cycle.json $(ECO_SRC)/tests/cases/
-	touch $@
-
-eco-source: $(ECO_DIR)/source.done
-
-# The patched copy, synthesized alone, is the reference of the proof that
-# the rewired netlist holds the new reset value.
-$(ECO_SYNTH)/inputs.sha: $(ECO_DIR)/source.done FORCE
-	@$(STAMP) $@ $(ECO_DESIGN) $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))") \
-		tools/synth.tcl $(CONSTRAINTS)
-
-$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha
-	$(SYNTH_RUN) $(ECO_DESIGN) $(ECO_SYNTH) $(SYNTH_PARAMETERS) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
-	$(SYNTH_LOG_CHECK) $(ECO_SYNTH)/synth.log
-	@grep '^CELLS' $(ECO_SYNTH)/synth.log
-
-eco-synth: $(ECO_NETLIST)
-
-# REWIRING
-# The stage starts only from the release 1.2 database, known by the digest
-# of its final DEF. Placement and chains are those of the base.
-$(ECO_FLOW)/inputs.sha: $(FLOW_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/final.sha eco/eco.tcl eco/release-1.2-def.sha256 scripts/eco_spares.py \
-		flow/settings.tcl flow/views.tcl
-
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/inputs.sha
-	sha256sum --check --quiet eco/release-1.2-def.sha256 || { echo "ECO: $(FLOW_DIR)/final.def is not the release 1.2 layout"; exit 1; }
-	FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(FLOW_DIR)/final.odb $(PNR_RUN) -log $(ECO_FLOW)/eco.log eco/eco.tcl > /dev/null
-	$(PNR_LOG_CHECK) $(ECO_FLOW)/eco.log
-	python3 scripts/scan_chains.py $(ECO_FLOW)/final.def --insert \
-		--def-out $(ECO_FLOW)/scan_chains.def --summary $(ECO_FLOW)/scan_chains.txt
-	cp $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def $(ECO_FLOW)/
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py $(ECO_FLOW)/final.def $@ --macros $(MACROS)
-
-eco-layout: $(ECO_FLOW)/final.gds
-
-# BENCH AND PROOF
-# The patched bench runs on the copy's RTL, and its reset runs on the
-# rewired netlist.
-ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_GATE_RUNS ?= $(BENCH_RUNS)
-
-eco-bench: $(ECO_DIR)/source.done
-	mkdir -p $(ECO_BENCH_DIR)
-	python3 scripts/sim_files.py $(ECO_SRC)/tb/madura_ldec_tb.sv --design $(ECO_DESIGN) > $(ECO_BENCH_DIR)/rtl.f
-	status=0; \
-	for run in $(BENCH_RUNS); do \
-		$(SIM_BENCH) madura_ldec_tb $(ECO_BENCH_DIR)/rtl.f $(ECO_BENCH_DIR)/rtl_$$run.log \
-			+test=$$run +cases=$(ECO_SRC)/tests/cases || status=1; \
-		tail -n 1 $(ECO_BENCH_DIR)/rtl_$$run.log | grep -q '^BENCH PASS' || status=1; \
-	done; exit $$status
-
-eco-bench-gates: $(ECO_DIR)/source.done $(ECO_FLOW)/final.odb
-	mkdir -p $(ECO_BENCH_DIR)
-	python3 scripts/sim_files.py $(ECO_SRC)/tb/madura_ldec_tb.sv --design $(ECO_DESIGN) --netlist $(ECO_FLOW)/final.v \
-		> $(ECO_BENCH_DIR)/gates.f
-	status=0; \
-	for run in $(ECO_GATE_RUNS); do \
-		$(SIMULATE) gates madura_ldec_tb $(ECO_BENCH_DIR)/gates.f $(ECO_BENCH_DIR)/gates_$$run.log \
-			+test=$$run +cases=$(ECO_SRC)/tests/cases || status=1; \
-		tail -n 1 $(ECO_BENCH_DIR)/gates_$$run.log | grep -q '^BENCH PASS' || status=1; \
-	done; exit $$status
-
-# The reset runs must fail on the unfixed layout, whose DEC_CONFIG reads
-# 0x0080_0415 after hresetn.
-eco-bench-gates-base: $(ECO_DIR)/source.done $(FLOW_DIR)/final.odb
-	mkdir -p $(ECO_BENCH_DIR)
-	python3 scripts/sim_files.py $(ECO_SRC)/tb/madura_ldec_tb.sv --design $(ECO_DESIGN) --netlist $(FLOW_DIR)/final.v \
-		> $(ECO_BENCH_DIR)/gates_base.f
-	! $(SIMULATE) gates madura_ldec_tb $(ECO_BENCH_DIR)/gates_base.f $(ECO_BENCH_DIR)/gates_base_reset_all.log \
-		+test=reset_all +cases=$(ECO_SRC)/tests/cases
-	grep -q 'DEC_CONFIG.*00800415, expected 00800414' $(ECO_BENCH_DIR)/gates_base_reset_all.log
-
-eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW)/final.odb
-	DESIGN=$(ECO_DESIGN) bash tools/equivalence.sh $(ECO_SYNTH) $(ECO_FLOW)/final.v $(ECO_DIR)/equivalence
-
-# CI reads the ECO's configuration and design list, and tests the patched
-# model, on the patched copy.
-eco-front-end: $(ECO_DIR)/source.done
-	python3 -m pytest -q $(ECO_SRC)/tests
-	signoff run -j $(THREADS) $(ECO_CONFIG) --only lock,design,bench --out build/signoff-front/madura_ldec-eco
-
-eco-checks eco-views: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
-mask-compare mask-bad-inputs: $(ECO_FLOW)/final.gds
-
-# The pictures in the documents show the layout of the fix.
-eco-picture: $(ECO_FLOW)/final.gds
-	$(PYTHON_EXE) scripts/layout_image.py $(ECO_FLOW)/final.gds doc/layout.png
-
-eco-unit-picture:
-	@test -f $(ECO_FLOW)/final.def || { echo "unit picture: $(ECO_FLOW)/final.def does not exist"; exit 1; }
-	$(PYTHON_EXE) scripts/unit_picture.py $(ECO_FLOW)/final.def doc/layout_units.png --macros $(MACROS)
-
-signoff-eco: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(ECO_CONFIG)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.log $(FLOW_DIR)/reports $(EQUIV_DIR) \
@@ -379,32 +251,3 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/line_rate.mk
 include scripts/masks.mk
-
-# PATHS THROUGH THE FIXED PINS
-# The pins that the release 1.3 fix feeds exist in both layouts, so the
-# same report times the base and the ECO on their sign-off parasitics.
-TOUCHED_DB ?= $(ECO_FLOW)/final.odb
-TOUCHED_SPEF_DIR ?= build/signoff/madura_ldec-eco/parasitics
-TOUCHED_DIR ?= $(ECO_DIR)/touched
-TOUCHED_PINS := u_regs.apply_max_iter\[0\]$$_DFF_PP1_/D u_stats.cfg_max_iter\[0\]$$_DFF_PP1_/D _24490_/A1 _44585_/B_N
-
-touched-paths:
-	@test -f $(TOUCHED_DB) || { echo "touched paths: $(TOUCHED_DB) does not exist"; exit 1; }
-	rm -rf $(TOUCHED_DIR)
-	mkdir -p $(TOUCHED_DIR)
-	for corner in $(CHECK_CORNERS); do \
-		for mode in $(CHECK_MODES); do \
-			FLOW_DIR=$(TOUCHED_DIR) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(TOUCHED_DB) \
-				PATHS_SPEF_DIR=$(TOUCHED_SPEF_DIR) PATHS_OUT=$(TOUCHED_DIR) TOUCHED_PINS='$(TOUCHED_PINS)' \
-				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(TOUCHED_DIR)/$${mode}_$$corner.log scripts/touched_paths.tcl > /dev/null \
-				&& $(PNR_LOG_CHECK) $(TOUCHED_DIR)/$${mode}_$$corner.log || exit 1; \
-		done; \
-	done
-	cat $(TOUCHED_DIR)/touched_*.tsv
-
-# The proof must fail on the unfixed layout, whose register reads 5 after
-# reset where the patched RTL reads 4.
-eco-equivalence-base: $(ECO_NETLIST) $(FLOW_DIR)/final.odb
-	! DESIGN=$(ECO_DESIGN) bash tools/equivalence.sh $(ECO_SYNTH) $(FLOW_DIR)/final.v $(ECO_DIR)/equivalence_base \
-		> $(ECO_DIR)/equivalence_base.log 2>&1
-	$(call EQUIV_DIFFERS_AT,ahb_hrdata\[0\],$(ECO_DIR)/equivalence_base.log)

@@ -19,6 +19,9 @@ TAIL_SAMPLES = 100
 WORKLOAD_NOISE = 1.8
 LINE_RATE_NOISE = 1.0
 LINE_RATE_BLOCKS = 3
+LINE_RATE_SETTLE_SAMPLES = 12100    # into the first line-rate block, past the last reset-configuration load
+PROBE_NOISE = 2.0
+PROBE_SEEDS = 2000
 CLEAN_NOISE = 0.5
 HEAVY_NOISE = 2.8
 MIXED_SAMPLES = 26000
@@ -30,9 +33,10 @@ FLAG_FIGURES = 1
 FLAG_COUNTERS = 2
 FLAG_EVENTS = 4
 FLAG_LINE_RATE = 8
+FLAG_RESET_CONFIG = 16
 
 
-def dec_config(max_iter=5, et=1, copy_limit=4, age_limit=128):
+def dec_config(max_iter=4, et=1, copy_limit=4, age_limit=128):
     return max_iter | et << 4 | copy_limit << 8 | age_limit << 16
 
 
@@ -43,7 +47,7 @@ class CaseError(Exception):
 # STIMULUS BUILDER
 class Case:
     def __init__(self, name, seed, rx_config=model.DEFAULT_RX_CONFIG, dec_config=model.DEFAULT_DEC_CONFIG,
-                 figures=False, line_rate=False, both_arithmetics=True):
+                 figures=False, line_rate=False, both_arithmetics=True, reset_config=False):
         self.name = name
         self.channel = model.Channel(seed)
         self.code = model.default_code()
@@ -51,6 +55,7 @@ class Case:
         self.dec_config = dec_config
         self.figures = figures
         self.line_rate = line_rate
+        self.reset_config = reset_config
         self.both_arithmetics = both_arithmetics
         self.lines = []
         self.events = []
@@ -65,12 +70,14 @@ class Case:
         for index, sample in enumerate(self.channel.garbage(count)):
             self.lines.append(model.stimulus_line(sample, index == sof_at))
 
-    def codeword(self, tag, first):
-        if first or tag not in self.data:
+    def codeword(self, tag, first, zero_data=False):
+        if zero_data:
+            self.data[tag] = [0] * model.DATA_BITS
+        elif first or tag not in self.data:
             self.data[tag] = self.channel.random_bits(model.DATA_BITS)
         return self.code.encode(self.data[tag])
 
-    def block(self, entries, noise=0.0, fades=(), flip_header_bit=None, truncate=None):
+    def block(self, entries, noise=0.0, fades=(), flip_header_bit=None, truncate=None, zero_data=False):
         """Append one block; noise is one value or one per entry ("garbage" for random samples)."""
         depth = len(entries)
         noises = noise if isinstance(noise, (list, tuple)) else [noise] * depth
@@ -81,7 +88,7 @@ class Case:
 
         streams = []
         for (tag, first), level in zip(entries, noises):
-            bits = self.codeword(tag, first)
+            bits = self.codeword(tag, first, zero_data)
             if level == "garbage":
                 streams.append(self.channel.garbage(model.CODE_BITS))
             else:
@@ -128,16 +135,18 @@ def merge_sequences(sequences, what):
 
 
 def expected(case, resets):
+    # A case that starts on the reset configuration gets its own by an apply event.
+    start_config = model.DEFAULT_DEC_CONFIG if case.reset_config else case.dec_config
     outcomes = []
     labels = []
     for timing in model.TIMING_VARIANTS:
-        outcomes.append(model.simulate(case.lines, case.events, case.rx_config, case.dec_config, timing))
+        outcomes.append(model.simulate(case.lines, case.events, case.rx_config, start_config, timing))
         labels.append(timing.name)
     nominal = outcomes[0]
 
     # Every decode must give the same record with the proposed message limit.
     if case.both_arithmetics:
-        bounded = model.simulate(case.lines, case.events, case.rx_config, case.dec_config,
+        bounded = model.simulate(case.lines, case.events, case.rx_config, start_config,
                                  model.TIMING_VARIANTS[0], message_limit=model.PROPOSED_MESSAGE_LIMIT)
         left = [(record.key, record.beats) for record in nominal.records]
         right = [(record.key, record.beats) for record in bounded.records]
@@ -254,6 +263,7 @@ def case_files(case):
     result = expected(case, resets)
     flags = FLAG_COUNTERS | (FLAG_FIGURES if case.figures else 0) | (FLAG_EVENTS if case.events else 0)
     flags |= FLAG_LINE_RATE if case.line_rate else 0
+    flags |= FLAG_RESET_CONFIG if case.reset_config else 0
     meta = [len(case.lines), len(result["records"]), len(result["requests"]), case.rx_config,
             case.dec_config, flags, 3 * len(case.events), result["drain"]]
     counter_lines = []
@@ -302,6 +312,14 @@ def depths_fades():
     case.block([(49, 1), (50, 1), (51, 1), (52, 1)], noise=1.0, fades=[(body + 1000, 120)])
     case.idle(1000)
     case.block([(45, 0), (46, 0), (47, 0), (48, 0)], noise=1.0)
+
+    # ZERO-COLUMN BLOCK
+    # Column 21 shares a layer with each of 39, 43 and 47, and those three get
+    # their last messages after column 21's last write. With all four erased,
+    # column 21 is the only one left at zero after iteration 1, so the decode
+    # needs exactly two iterations and a stale zero flag passes it in one.
+    columns = (21, 39, 43, 47)
+    case.block([(32, 1)], fades=[(body + model.Z * column, model.Z) for column in columns], zero_data=True)
     case.finish()
     return case
 
@@ -352,17 +370,35 @@ def workload():
 
 
 @run
-def line_rate(blocks=LINE_RATE_BLOCKS):
-    case = Case("line_rate", 1313, dec_config=dec_config(max_iter=2, et=0), line_rate=True)
-    for block in range(blocks):
+def line_rate(blocks=None):
+    # The committed case opens with a block of random samples on the reset
+    # configuration, so that every decode runs the reset max_iter while the
+    # next block comes in at the line rate. Its tags are those of the second
+    # line-rate block, whose header releases the two that are held. The
+    # written configuration is applied once the last of them has loaded.
+    reset_block = blocks is None
+    case = Case("line_rate", 1313, dec_config=dec_config(max_iter=2, et=0), line_rate=True,
+                reset_config=reset_block)
+    if reset_block:
+        channel = case.channel
+        case.channel = model.Channel(2626)
+        case.block([(16 + index, 1) for index in range(16)], noise="garbage")
+        case.channel = channel
+    first_block = len(case.lines)
+    for block in range(blocks or LINE_RATE_BLOCKS):
         case.block([((16 * block + index) % 256, 1) for index in range(16)], noise=LINE_RATE_NOISE)
+    if reset_block:
+        settled = first_block + LINE_RATE_SETTLE_SAMPLES
+        case.event(settled, model.EVENT_RESET_CONFIG_END, 0)
+        case.event(settled + 1, model.EVENT_APPLY, case.dec_config)
     case.finish()
     return case
 
 
 @run
 def copies():
-    case = Case("copies", 303, dec_config=dec_config(copy_limit=2, age_limit=6))
+    # The failing copies were chosen at five iterations.
+    case = Case("copies", 303, dec_config=dec_config(max_iter=5, copy_limit=2, age_limit=6))
     case.block([(1, 1)], noise=HEAVY_NOISE)
     case.block([(2, 1)], noise=CLEAN_NOISE)
     case.block([(3, 1)], noise=CLEAN_NOISE)
@@ -448,18 +484,58 @@ def reset_rx():
     return case
 
 
+def iteration_seed(tags, iterations, first_seed):
+    """Channel seed whose block of these new tags decodes entry i in exactly iterations[i]."""
+    fade_min = model.rx_config_fade_min(model.DEFAULT_RX_CONFIG)
+    for seed in range(first_seed, first_seed + PROBE_SEEDS):
+        probe = Case("probe", seed)
+        probe.block([(tag, 1) for tag in tags], noise=PROBE_NOISE)
+        llrs, _ended = model.mark_fades([model.sample_value(line) for line in probe.lines], fade_min)
+        body = llrs[model.HEADER_SAMPLES:]
+        found = []
+        for entry, tag in enumerate(tags):
+            ok, count, data_bits = model.decode_cached(body[entry::len(tags)], 15, 1)
+            found.append(ok and list(data_bits) == probe.data[tag] and count == iterations[entry])
+        if all(found):
+            return seed
+    raise CaseError(f"no seed from {first_seed} decodes tags {tags} in {iterations} iterations")
+
+
+def iteration_probe(case, tags, iterations, first_seed, idle):
+    """Append a block whose decodes show the max_iter in use, then idle on the same channel."""
+    channel = case.channel
+    case.channel = model.Channel(iteration_seed(tags, iterations, first_seed))
+    case.block([(tag, 1) for tag in tags], noise=PROBE_NOISE)
+    case.idle(idle)
+    case.channel = channel
+
+
 @run
 def reset_all():
-    case = Case("reset_all", 909)
+    case = Case("reset_all", 909, dec_config=dec_config(max_iter=5))
     case.masked.add("ABANDONED")
     case.block([(1, 1), (2, 1)], noise=CLEAN_NOISE)
     start = case.block([(3, 1), (4, 1)], noise=CLEAN_NOISE)
     shortest = max(4 * model.DEC_PERIOD_NS, 4 * model.RX_PERIOD_NS, 4 * model.HCLK_PERIOD_NS)
     case.event(case.body_line(start, 2, 0.8), model.EVENT_ALL_RESETS, math.ceil(shortest))
     case.idle(300)
+
+    # RESET VALUE OF MAX_ITER
+    # Each probe block holds a codeword that needs five iterations and, where
+    # the decoder runs four, one that needs exactly four. After both resets
+    # the first fails and is held. Five is applied again before hresetn
+    # alone, which leaves the decoder at five, and before dec_rst_n alone,
+    # which takes it back to four.
+    iteration_probe(case, (20, 21), (5, 4), 5000, 2000)
+    case.event(len(case.lines) - 200, model.EVENT_APPLY, case.dec_config)
     start = case.block([(5, 1), (6, 1)], noise=CLEAN_NOISE)
     case.event(case.body_line(start, 2, 0.5), model.EVENT_AHB_RESET, 4)
+    iteration_probe(case, (22,), (5,), 5000, 300)
     case.block([(7, 1)], noise=CLEAN_NOISE)
+    case.idle(1500)
+    case.event(len(case.lines) - 1000, model.EVENT_APPLY, case.dec_config)
+    case.event(len(case.lines) - 200, model.EVENT_DEC_RESET, 4)
+    iteration_probe(case, (24, 25), (5, 4), 5000, 0)
     case.finish()
     return case
 

@@ -187,7 +187,7 @@ module madura_regs (
 
     always_ff @(posedge dec_config_clk or negedge rst_n) begin
         if (!rst_n) begin
-            apply_max_iter   <= 4'd5;
+            apply_max_iter   <= 4'd4;
             apply_et_enable  <= 1'b1;
             apply_copy_limit <= 4'd4;
             apply_age_limit  <= 8'd128;

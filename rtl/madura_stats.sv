@@ -244,7 +244,7 @@ module madura_stats (
 
     always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_max_iter   <= 4'd5;
+            cfg_max_iter   <= 4'd4;
             cfg_et_enable  <= 1'b1;
             cfg_copy_limit <= 4'd4;
             cfg_age_limit  <= 8'd128;

@@ -17,10 +17,17 @@ CHECK_BENCH_DIR ?= tb
 SPARES_USED ?=
 
 .PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs \
-	occ-sim-three-pulses spare-cells spare-cells-placed eco-checks
+	occ-sim-three-pulses spare-cells spare-cells-placed
 
 own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells
 signoff: own-checks
+
+# Called from signoff, each check waits for the final layout, its netlist
+# and the synthesized netlist, so that make -j runs it after the layout.
+# Called alone, a check reads the stage that it is given as it stands.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+clock-tables occ-sim reset-x scan-shift floorplan-signoff spare-cells: | $(FLOW_DIR)/final.odb $(NETLIST)
+endif
 test: own-bad-inputs spare-cells-placed
 
 # CLOCK TREE
@@ -109,20 +116,6 @@ spare-cells:
 
 spare-cells-placed:
 	python3 scripts/check_spares.py $(FLOW_DIR)/place.def --figures $(CHECK_DIR)/spare_cells_placed.txt
-
-# METAL-ONLY FIX
-# The fix's layout is checked by the targets above, pointed at its folder,
-# its netlist synthesized from the patched RTL and its copy of the
-# sources. Its placement is the base's, so the floorplan check reads the
-# base's DEFs copied beside it.
-ECO_DIR ?= build/eco
-ECO_DESIGN ?= eco/design.json
-ECO_CHECKS := clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells
-ECO_SETTINGS = FLOW_DIR=$(ECO_DIR)/flow CHECK_DIR=$(ECO_DIR)/checks SYNTH_DIR=$(ECO_DIR)/synth CHECK_STAGE=final \
-	CHECK_DESIGN=$(ECO_DESIGN) CHECK_BENCH_DIR=$(ECO_DIR)/src/tb SPARES_USED=$(ECO_DIR)/flow/spares_used.csv
-
-eco-checks:
-	$(MAKE) --no-print-directory $(ECO_CHECKS) $(ECO_SETTINGS)
 
 # CHECKS OF THE OWN CHECKS
 # Each bad input must be refused.

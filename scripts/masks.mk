@@ -1,15 +1,17 @@
-# MASKS OF THE METAL-ONLY FIX
-# Release 1.3 may change Metal1 to Metal5 and Via1 to Via4 only. Every other
-# layer is held to the digests recorded from the release 1.2 GDS and XORed
-# against the base GDS, which is the release 1.2 layout rebuilt.
+# MASKS
+# The per-layer digests of the release 2.0 GDS are the record of its masks.
+# A metal-only fix on it may change Metal1 to Metal5 and Via1 to Via4 only:
+# mask-compare holds every other layer of the fix's GDS (MASK_GDS) to the
+# record and XORs it against the base GDS. In sign-off, mask-record-check
+# shows that the layout built from this checkout has the recorded masks.
 MASK_DIR ?= build/masks
-MASK_GDS ?= build/eco/flow/final.gds
+MASK_GDS ?= build/flow/final.gds
 MASK_BASE_GDS ?= build/flow/final.gds
-MASK_RECORD := eco/masks-release-1.2.txt
+MASK_RECORD := masks/release-2.0.txt
 MASK_FREE := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py
 
-.PHONY: mask-compare mask-record mask-bad-inputs mask-bad-inputs-small
+.PHONY: mask-compare mask-record mask-record-check mask-bad-inputs mask-bad-inputs-small
 test: mask-bad-inputs-small
 
 mask-compare:
@@ -18,10 +20,30 @@ mask-compare:
 	$(MASK_LAYERS) compare $(MASK_GDS) --digests $(MASK_RECORD) --base $(MASK_BASE_GDS) --free $(MASK_FREE) \
 		--figures $(MASK_DIR)/compare.txt
 
-# The record is written again only from the release 1.2 layout.
+# The record is written again only from the release 2.0 layout; MASK_SOURCE
+# names its commit in the header.
+MASK_SOURCE ?=
 mask-record:
 	@test -f $(MASK_BASE_GDS) || { echo "mask record: $(MASK_BASE_GDS) does not exist"; exit 1; }
-	$(MASK_LAYERS) digest $(MASK_BASE_GDS) --source "release 1.2 GDS (commit bf12976)" --out $(MASK_RECORD)
+	@test -n "$(MASK_SOURCE)" || { echo "mask record: MASK_SOURCE names no commit"; exit 1; }
+	$(MASK_LAYERS) digest $(MASK_BASE_GDS) --source "$(MASK_SOURCE)" --out $(MASK_RECORD)
+
+# Every layer's digest, shape count and area must equal the record's; the
+# header, which names the source, is left out of the comparison.
+mask-record-check:
+	@test -f $(MASK_BASE_GDS) || { echo "mask record check: $(MASK_BASE_GDS) does not exist"; exit 1; }
+	mkdir -p $(MASK_DIR)
+	$(MASK_LAYERS) digest $(MASK_BASE_GDS) --source "build of this checkout" --out $(MASK_DIR)/built.txt
+	grep -v '^#' $(MASK_RECORD) > $(MASK_DIR)/recorded_layers.txt
+	grep -v '^#' $(MASK_DIR)/built.txt > $(MASK_DIR)/built_layers.txt
+	diff $(MASK_DIR)/recorded_layers.txt $(MASK_DIR)/built_layers.txt > $(MASK_DIR)/record_check.txt \
+		|| { echo "mask record check: the built GDS differs from $(MASK_RECORD):"; head -20 $(MASK_DIR)/record_check.txt; exit 1; }
+	grep -vc '^#' $(MASK_RECORD) | xargs echo "mask record check: layers equal to the record:"
+
+# Called from signoff, the mask checks wait for the final GDS.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+mask-record-check mask-bad-inputs: | $(FLOW_DIR)/final.gds
+endif
 
 # CHECKS OF THE MASK COMPARE
 # A contact or an active shape moved by one grid step must fail and name its
@@ -52,6 +74,10 @@ mask-bad-inputs:
 	$(call mask_refused,$(MASK_BAD_DIR)/activ_moved.gds,$(MASK_RECORD),$(MASK_BASE_GDS),Activ)
 	$(MASK_LAYERS) mutate $(MASK_BASE_GDS) $(MASK_BAD_DIR)/metal2_wire.gds --add-wire Metal2
 	$(call mask_accepted,$(MASK_BAD_DIR)/metal2_wire.gds,$(MASK_RECORD),$(MASK_BASE_GDS))
+	! $(MAKE) --no-print-directory mask-record-check MASK_BASE_GDS=$(MASK_BAD_DIR)/cont_moved.gds MASK_DIR=$(MASK_BAD_DIR)/record \
+		> $(MASK_BAD_DIR)/record_check.txt 2>&1
+	grep -q '^mask record check: the built GDS differs' $(MASK_BAD_DIR)/record_check.txt
+	grep -q 'Cont.drawing' $(MASK_BAD_DIR)/record_check.txt
 
 # The small layout is drawn by the script itself, so CI runs these without a
 # layout build. Its digests are committed, which also holds the digest to

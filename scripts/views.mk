@@ -126,18 +126,6 @@ views-bad-input:
 	grep -q '^FAIL  views-liberty-hold-slow_1p08V_125C  model optimistic by inf' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-sdc-func .*not found' $(BAD_DIR)/views_bad.txt
 
-# VIEWS OF THE METAL-ONLY FIX
-# Written from the fix's layout as it stands, with its own check.
-ECO_VIEWS = FLOW_DIR=$(ECO_DIR)/flow VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR)/checks \
-	SPARES_USED=$(ECO_DIR)/flow/spares_used.csv
-
-.PHONY: eco-views eco-views-check
-eco-views:
-	$(MAKE) --no-print-directory views $(ECO_VIEWS) VIEWS_AFTER=
-
-eco-views-check: eco-views
-	$(MAKE) --no-print-directory views-check $(ECO_VIEWS) VIEWS_CHECK_AFTER=
-
 # INTEGRATION FIGURES
 # The tables of the integration notes come from the views, their check and
 # sign-off's report of the same layout, and FIGURES_RUN names that layout.

@@ -9,13 +9,14 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# Crossing bounds stay below the fastest period.
 [timing]
-max_delay_ns = 8.0
+max_delay_ns = 7.5
 
 [[timing.clock]]
 name = "dec_clk"
 modes = ["func", "shift", "capture"]
-period_ns = 8.695
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
@@ -87,14 +88,20 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# The bench states capacity at 115 MHz: 768 x 115 over LOAD_INTVL.
+[[goal]]
+figure = "capacity_five_iterations_130_mbps"
+value = "bench_capacity_mbps * 130.0 / 115.0"
+min = 50
+
 [[goal]]
 figure = "bench_capacity_two_iterations_mbps"
 min = 50
 
+# The area budget of the 130 MHz grade: the release 1.2 outline plus 5%.
 [[goal]]
 figure = "die_area_um2"
-min = 4034000
-max = 4113000
+max = 4275000
 
 [[goal]]
 figure = "power_mw"

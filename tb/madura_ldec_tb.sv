@@ -18,7 +18,7 @@ module madura_ldec_tb;
 
     localparam logic [31:0] ID_VALUE          = 32'h4C44_4543;
     localparam logic [31:0] RX_CONFIG_RESET   = 32'h0000_0006;
-    localparam logic [31:0] DEC_CONFIG_RESET  = 32'h0080_0415;
+    localparam logic [31:0] DEC_CONFIG_RESET  = 32'h0080_0414;
     localparam logic [31:0] RX_CONFIG_FIELDS  = 32'h0000_000F;
     localparam logic [31:0] DEC_CONFIG_FIELDS = 32'h00FF_0F1F;
 
@@ -45,6 +45,7 @@ module madura_ldec_tb;
 
     // STREAM
     localparam int DECODED_BEATS = 19;
+    localparam int DEEPEST_BLOCK_SAMPLES = 624 + 16 * 768;    // header and body at D = 16
 
     // Record starts trail load starts by a read of the finished slot, 48 to 181
     // cycles depending on how many of the decoder's 133 reads an iteration fall
@@ -464,12 +465,23 @@ module madura_ldec_tb;
         rx_reset_now(cycles);
     endtask
 
-    // The bus is reserved from assertion until the read that follows the
-    // release, which is issued in the first cycle after the reset ends.
-    task automatic h_reset(input int cycles, input bit read_after);
+    // Entered at a clock edge plus SKEW with the bus reserved.
+    task automatic reserved_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                 input string what);
         logic [31:0] data;
         int status;
+        ahb_address(1'b0, address, HSIZE_WORD);
+        ahb_complete(1'b0, 32'h0, data, status);
+        if (status != AHB_OKAY || ((data ^ expected) & mask) != 32'h0 || $isunknown(data & mask)) begin
+            fail($sformatf("%s: status %0d, data %08h, expected %08h (mask %08h)", what, status, data, expected, mask));
+        end
+    endtask
 
+    // The bus is reserved from assertion until the read that follows the
+    // release, which is issued in the first cycle after the reset ends. With
+    // read_config a read of DEC_CONFIG follows it, in the first cycle in
+    // which the slave takes a transfer (address phase at the third edge).
+    task automatic h_reset(input int cycles, input bit read_after, input bit read_config = 1'b0);
         @(posedge hclk);
         #(SKEW);
         h_reset_holds++;
@@ -483,12 +495,11 @@ module madura_ldec_tb;
         h_reset_holds--;
         if (h_reset_holds == 0) begin
             hresetn = 1'b1;
-            if (read_after) begin
-                ahb_address(1'b0, ADDR_ID, HSIZE_WORD);
-                ahb_complete(1'b0, 32'h0, data, status);
-                if (status != AHB_OKAY || data !== ID_VALUE) begin
-                    fail($sformatf("read of ID in the first cycle after hresetn: status %0d, data %08h", status, data));
-                end
+            if (read_after) reserved_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "read of ID in the first cycle after hresetn");
+            if (read_after && read_config) begin
+                @(posedge hclk);
+                #(SKEW);
+                reserved_read(ADDR_DEC_CONFIG, DEC_CONFIG_RESET, DEC_CONFIG_FIELDS, "first transfer after hresetn, DEC_CONFIG");
             end
             ahb_reserved = 1'b0;
         end
@@ -498,7 +509,8 @@ module madura_ldec_tb;
     // across functions, so the three resets are started apart and counted back.
     int resets_running = 0;
 
-    task automatic reset_domains(input int dec_cycles, input int rx_cycles, input int h_cycles, input bit rx_aligned);
+    task automatic reset_domains(input int dec_cycles, input int rx_cycles, input int h_cycles, input bit rx_aligned,
+                                 input bit read_config = 1'b0);
         resets_running += 3;
         fork
             begin
@@ -511,7 +523,7 @@ module madura_ldec_tb;
                 resets_running--;
             end
             begin
-                h_reset(h_cycles, 1'b1);
+                h_reset(h_cycles, 1'b1, read_config);
                 resets_running--;
             end
         join_none
@@ -520,7 +532,7 @@ module madura_ldec_tb;
 
     task automatic all_reset(input int length_ns);
         reset_domains(int'($ceil(real'(length_ns) / dec_period)), int'($ceil(real'(length_ns) / RX_PERIOD)),
-                      int'($ceil(real'(length_ns) / HCLK_PERIOD)), 1'b1);
+                      int'($ceil(real'(length_ns) / HCLK_PERIOD)), 1'b1, 1'b1);
     endtask
 
     // AHB MASTER
@@ -1004,9 +1016,12 @@ module madura_ldec_tb;
         case (code)
             1: hold_out_ready(int'(argument));
             2: hold_req_ready(int'(argument));
-            3: dec_reset(int'(argument));
+            3: begin
+                dec_reset(int'(argument));
+                expect_read(ADDR_DEC_CONFIG, dec_readback(shadow_dec_config), DEC_CONFIG_FIELDS, "DEC_CONFIG after dec_rst_n");
+            end
             4: rx_reset_now(int'(argument));
-            5: h_reset(int'(argument), 1'b1);
+            5: h_reset(int'(argument), 1'b1, 1'b1);
             6: all_reset(int'(argument));
             7: take_snapshot(1'b0, "snapshot event");
             8: begin
@@ -1018,6 +1033,7 @@ module madura_ldec_tb;
                     wait_idle(ADDR_APPLY, 4000, "apply event", cycles, done);
                 end
             end
+            9: check_reset_config_line_rate();
             default: fail($sformatf("unknown event code %0d", code));
         endcase
         actions_running--;
@@ -1046,7 +1062,7 @@ module madura_ldec_tb;
     end
 
     task automatic start_action(input int code, input logic [31:0] argument);
-        if (code == 7 || code == 8) begin
+        if (code >= 7) begin
             ahb_job_code.push_back(code);
             ahb_job_argument.push_back(argument);
         end else begin
@@ -1192,6 +1208,7 @@ module madura_ldec_tb;
     task automatic check_line_rate();
         real capacity;
         int dropped;
+        int first_line;
         int blocks;
         int expected_decoded;
         int idle_gaps;
@@ -1200,8 +1217,17 @@ module madura_ldec_tb;
         longint least_idle;
 
         dropped = int'(snapshot_words[(ADDR_DROPPED - ADDR_COUNTERS) / 4]);
+
+        // Blocks count from the one in which the reset configuration ends.
+        first_line = 0;
+        if (run_flags[4]) begin
+            for (int i = 0; i < event_count; i++) begin
+                if (event_code[i] == 9) first_line = event_line[i];
+            end
+            while (first_line > 0 && !stim[first_line][3]) first_line--;
+        end
         blocks = 0;
-        for (int line = 0; line < stim_lines; line++) begin
+        for (int line = first_line; line < stim_lines; line++) begin
             if (stim[line][3]) blocks++;
         end
         expected_decoded = 0;
@@ -1230,6 +1256,35 @@ module madura_ldec_tb;
         if (idle_gaps < blocks - 1) begin
             fail($sformatf("the decoder was idle at only %0d of %0d block boundaries, so it falls behind the line",
                            idle_gaps, blocks - 1));
+        end
+    endtask
+
+    // A run that starts on the reset configuration ends that stretch here, in
+    // a quiet spell after its last load. The snapshot clears LOAD_INTVL and
+    // ITER_CYCLES for the rest of the run. A D = 16 block keeps up only if
+    // its 16 decodes at the longest load interval fit in the block's time.
+    task automatic check_reset_config_line_rate();
+        logic [31:0] dropped;
+        logic [31:0] load_interval;
+        int status;
+        real block_cycles;
+
+        take_snapshot(1'b1, "snapshot at the end of the reset configuration");
+        ahb_read(ADDR_DROPPED, dropped, status);
+        if (status != AHB_OKAY) fail($sformatf("read of DROPPED got %s", status_name(status)));
+        ahb_read(ADDR_LOAD_INTVL, load_interval, status);
+        if (status != AHB_OKAY) fail($sformatf("read of LOAD_INTVL got %s", status_name(status)));
+
+        block_cycles = real'(DEEPEST_BLOCK_SAMPLES) * RX_PERIOD / dec_period;
+        $display("reset configuration at line rate: %0d dropped, LOAD_INTVL %0d cycles, 16 decodes take %0d of the %0.0f cycles of a D = 16 block",
+                 dropped, load_interval, 16 * load_interval, block_cycles);
+        $display("FIGURE reset_value_line_rate_dropped %0d", dropped);
+        if (dropped != 0) fail($sformatf("%0d codewords dropped at line rate on the reset configuration", dropped));
+        if (load_interval == 0) begin
+            fail("LOAD_INTVL reads 0 after the reset configuration, so its decode time cannot be seen");
+        end else if (16.0 * real'(load_interval) > block_cycles) begin
+            fail($sformatf("16 decodes of %0d cycles on the reset configuration exceed a D = 16 block of %0.0f cycles, so it falls behind the line",
+                           load_interval, block_cycles));
         end
     endtask
 
@@ -1613,9 +1668,15 @@ module madura_ldec_tb;
         end
         planned = dec_config[3:0] == 4'd0 ? 1 : int'(dec_config[3:0]);
         if (iterations > planned) drain_cycles = (drain_cycles * iterations + planned - 1) / planned;
+        for (int i = 0; i < event_count; i++) begin
+            if (event_code[i] == 8 && event_argument[i] == dec_config) event_argument[i][3:0] = 4'(iterations);
+        end
         dec_config[3:0] = 4'(iterations);
+
+        // Failed decodes come only from a stretch on the reset configuration,
+        // which keeps its own count.
         foreach (record_first[i]) begin
-            if (beats[record_first[i]][13:10] != 4'd0) beats[record_first[i]][13:10] = 4'(iterations);
+            if (!record_release[i] && beats[record_first[i]][13:10] != 4'd0) beats[record_first[i]][13:10] = 4'(iterations);
         end
         $display("max_iter forced to %0d, drain %0d", iterations, drain_cycles);
     endtask
@@ -1795,7 +1856,10 @@ module madura_ldec_tb;
                 reset_all_sequence();
                 apply_config(rx_config, dec_config, "configuration");
             end
-            default: apply_config(rx_config, dec_config, "configuration");
+            default: begin
+                if (!run_flags[4]) apply_config(rx_config, dec_config, "configuration");
+                else if (rx_readback(rx_config) != RX_CONFIG_RESET) fail("a run on the reset configuration needs RX_CONFIG at its reset value");
+            end
         endcase
 
         run_stimulus(started);

@@ -205,7 +205,7 @@ def test_fades_are_erased_and_counted():
 def test_config_fields():
     assert model.rx_config_fade_min(0) == 2
     fields = model.dec_config_fields(model.DEFAULT_DEC_CONFIG)
-    assert fields == {"max_iter": 5, "et": 1, "copy_limit": 4, "age_limit": 128}
+    assert fields == {"max_iter": 4, "et": 1, "copy_limit": 4, "age_limit": 128}
     assert model.dec_config_fields(0)["max_iter"] == 1
 
 
@@ -262,7 +262,7 @@ def test_request_queue_drops_oldest_not_on_port():
 
 
 def held_budget_at_line_rate(depth):
-    case = make_cases.Case("unit", 20 + depth, dec_config=make_cases.dec_config(age_limit=255))
+    case = make_cases.Case("unit", 20 + depth, dec_config=make_cases.dec_config(max_iter=5, age_limit=255))
     tag = 0
     while tag < model.held_budget(depth):
         case.block([(tag + index, 1) for index in range(depth)], noise="garbage")
@@ -407,20 +407,28 @@ def test_case_files_follow_the_contract():
         assert not records or records[-1] >> 32 & 1
         stimulus = [int(line, 16) for line in (folder / "stimulus.hex").read_text().split()]
         assert not any(line & 8 for line in stimulus[-make_cases.TAIL_SAMPLES:])
-        assert meta[0] < 45000 and meta[7] > 0
+        assert meta[0] < 55000 and meta[7] > 0
     assert total < 2 * 1024 * 1024
 
 
-def test_line_rate_case_sends_three_blocks_back_to_back():
+def test_line_rate_case_sends_four_blocks_back_to_back():
     folder = ROOT / "tests" / "cases" / "line_rate"
     meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
     fields = model.dec_config_fields(meta[4])
     assert (fields["max_iter"], fields["et"]) == (2, 0)
     assert meta[5] & make_cases.FLAG_LINE_RATE
+    assert meta[5] & make_cases.FLAG_RESET_CONFIG
     stimulus = [int(line, 16) for line in (folder / "stimulus.hex").read_text().split()]
     starts = [index for index, line in enumerate(stimulus) if line & 8]
     block = model.HEADER_SAMPLES + model.MAX_DEPTH * model.CODE_BITS
-    assert starts == [block * index for index in range(3)]
+    assert starts == [block * index for index in range(4)]
+
+    # The first block runs on the reset configuration, which ends inside the second.
+    words = [int(line, 16) for line in (folder / "events.hex").read_text().split()]
+    events = [tuple(words[index:index + 3]) for index in range(0, len(words), 3)]
+    assert [code for _line, code, _argument in events] == [model.EVENT_RESET_CONFIG_END, model.EVENT_APPLY]
+    assert block < events[0][0] < events[1][0] < 2 * block
+    assert events[1][2] == meta[4]
     counters = [int(line, 16) for line in (folder / "counters.hex").read_text().split()]
     dropped = model.COUNTER_NAMES.index("DROPPED")
     assert counters[2 * dropped:2 * dropped + 2] == [0, 0xFFFFFFFF]
