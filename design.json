@@ -49,8 +49,8 @@
   "clocks": [
     {
       "port": "dec_clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 7.692,
+      "target_ns": 7.692
     },
     {
       "port": "rx_clk",
@@ -95,18 +95,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=line_rate",
-      "+test=depths_fades",
-      "+test=copies",
-      "+test=backpressure",
-      "+test=crc",
-      "+test=reset_dec",
-      "+test=reset_rx",
-      "+test=reset_all",
-      "+test=ahb",
-      "+test=budget",
-      "+test=mixed_random"
+      "+test=workload +period_ns=7.692",
+      "+test=line_rate +period_ns=7.692",
+      "+test=depths_fades +period_ns=7.692",
+      "+test=copies +period_ns=7.692",
+      "+test=backpressure +period_ns=7.692",
+      "+test=crc +period_ns=7.692",
+      "+test=reset_dec +period_ns=7.692",
+      "+test=reset_rx +period_ns=7.692",
+      "+test=reset_all +period_ns=7.692",
+      "+test=ahb +period_ns=7.692",
+      "+test=budget +period_ns=7.692",
+      "+test=mixed_random +period_ns=7.692"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,5 +1,5 @@
 # CLOCKS
-set periods [dict create dec_clk 8.695 rx_clk 20.0 hclk 20.0 scan_clk 40.0]
+set periods [dict create dec_clk 7.692 rx_clk 20.0 hclk 20.0 scan_clk 40.0]
 set setup_uncertainty [dict create dec_clk 0.3 rx_clk 0.6 hclk 0.6 scan_clk 0.6]
 
 # dec_clk and rx_clk run in every mode, since their OCCs' own registers do.

@@ -26,29 +26,25 @@ BENCH_RUNS = ["workload", "line_rate", "depths_fades", "copies", "backpressure",
               "reset_all", "ahb", "budget", "mixed_random"]
 
 
-def design(folder, copy=None):
+# dec_clk of the 130 MHz grade. The bench counts dec_clk cycles and takes
+# its period as a plusarg, so every run sees the grade's clock ratio.
+DEC_PERIOD_NS = 7.692
+
+
+def design(folder):
     files = [str(path.relative_to(ROOT)) for path in sources(folder)]
     found = macros(sources(folder))
-    plusargs = ["+test=" + name for name in BENCH_RUNS]
+    plusargs = [f"+test={name} +period_ns={DEC_PERIOD_NS}" for name in BENCH_RUNS]
     bench = "tb/madura_ldec_tb.sv"
     cases = "tests/cases"
     model = "model/ldec_model.py"
-
-    # The patched copy of the ECO lies under the build folder, where make
-    # applies the patches, and its bench reads the cases made there.
-    if copy:
-        files = [f"{copy}/{name}" for name in files]
-        bench = f"{copy}/{bench}"
-        cases = f"{copy}/{cases}"
-        model = f"{copy}/{model}"
-        plusargs = [f"{entry} +cases={cases}" for entry in plusargs]
 
     return {
         "top": "madura_ldec",
         "files": files,
         "inc": [],
         "clocks": [
-            {"port": "dec_clk", "period_ns": 8.695, "target_ns": 8.695},
+            {"port": "dec_clk", "period_ns": DEC_PERIOD_NS, "target_ns": DEC_PERIOD_NS},
             {"port": "rx_clk", "period_ns": 20.0, "target_ns": 20.0},
             {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
             {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0},
@@ -74,10 +70,9 @@ def main():
     parser = argparse.ArgumentParser(description="Writes design.json from the RTL folder.")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"))
     parser.add_argument("--output", default=str(ROOT / "design.json"))
-    parser.add_argument("--copy", help="folder of a patched copy of the tree, for the ECO's design list")
     parser.add_argument("--check", action="store_true")
     arguments = parser.parse_args()
-    text = json.dumps(design(Path(arguments.rtl).resolve(), arguments.copy), indent=2) + "\n"
+    text = json.dumps(design(Path(arguments.rtl).resolve()), indent=2) + "\n"
     output = Path(arguments.output)
     if arguments.check:
         if not output.exists() or output.read_text() != text:
