@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/madura_ldec.toml
 
 RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/scan.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/scan.tcl flow/sram_reads.tcl $(CONSTRAINTS)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMP = python3 scripts/stamp.py
 MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['macros']))")

@@ -17,9 +17,9 @@ set_case_analysis 1 [get_ports test_mode]
 # free and each path through its buffer tree to a scan-enable pin is bounded
 # like an asynchronous input. The bound is safe because an OCC starts its
 # pulses only two of its own cycles after its synchronizer has seen scan_en
-# low, and the fastest clock's two cycles (17.4 ns) exceed the 8 ns bound.
+# low, and the fastest clock's two cycles (15.4 ns) exceed the 7.5 ns bound.
 set_case_analysis 0 [get_pins {u_clk.u_occ_dec.u_mux.u_cell/S u_clk.u_occ_rx.u_mux.u_cell/S}]
-set scan_enable_bound 8.0
+set scan_enable_bound 7.5
 set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 

@@ -1,5 +1,5 @@
 # CROSSINGS
-set crossing_bound 8.0
+set crossing_bound 7.5
 
 # The RXBUF Gray pointer is the only rx_clk signal that dec_clk registers
 # read. The clocks are asynchronous, and in capture the two OCCs fire in

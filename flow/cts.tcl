@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] sram_reads.tcl]
 
 read_views
 read_db $flow_dir/place.odb
@@ -24,6 +25,10 @@ read_constraints
 estimate_parasitics -placement
 report_clock_latency > $flow_dir/reports/cts_clocks.rpt
 report_clock_skew >> $flow_dir/reports/cts_clocks.rpt
+
+# USEFUL SKEW
+advance_read_clocks
+estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN

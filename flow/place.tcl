@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] setup_faults.tcl]
+source [file join [file dirname [info script]] sram_reads.tcl]
 
 read_views
 read_db $flow_dir/pdn.odb
@@ -8,7 +9,9 @@ read_timing
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # GLOBAL PLACEMENT
+keep_read_nets
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+place_read_registers
 
 # SCAN CHAIN STITCHING
 stitch_scan_chains

@@ -164,6 +164,11 @@ set CTS_CELLS {
     sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 }
 
+# The SOFT and RXBUF clock pins are taken from the tree about 0.25 ns ahead
+# of their read registers, which gives the reads that much of the period.
+set SRAM_READ_SKEW 0.25
+set SRAM_READ_WINDOW 0.08
+
 # TIMING REPAIR
 # Repairs keep a tenth of each slew and load limit in hand for the
 # difference between estimated and extracted wires.

@@ -108,7 +108,7 @@ def port_figures(check):
                 groups[label, direction, clock][short, "pin"].append((value_of(late), value_of(early)))
         for name, direction, late, early, loads in read_table(Path(check) / f"func_{corner}.ports", 5):
             if (label := interface_of(name)) and int(loads):
-                clocks = {key[2] for key in groups if key[:2] == (label, direction)} or {"8 ns bound"}
+                clocks = {key[2] for key in groups if key[:2] == (label, direction)} or {"7.5 ns bound"}
                 for clock in clocks:
                     groups[label, direction, clock][short, "slack"].append((value_of(late), value_of(early)))
     rows = []
