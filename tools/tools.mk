@@ -1,10 +1,10 @@
 # SYNTHESIS
 SYNTH ?= gatesyn
-SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_RUN = THREADS=$(LAYOUT_THREADS) $(SYNTH) tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR ?= laypnr
-PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_RUN = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # SIMULATION
 SIM ?= poppy
