@@ -2,6 +2,10 @@ include tools/tools.mk
 
 TOP := madura_ldec
 THREADS ?= 4
+
+# Synthesis and layout run on a fixed thread count, whatever THREADS gives
+# sign-off and the checks, so that a rebuild repeats the masks exactly.
+LAYOUT_THREADS := 8
 DESIGN ?= design.json
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
