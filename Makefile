@@ -27,7 +27,7 @@ export DESIGN
 
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(entry.split()[0].split('=')[1] for entry in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths power-units test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths power-units test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -177,6 +177,24 @@ paths:
 	done
 	python3 scripts/worst_paths.py $(PATHS_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
 		--out $(PATHS_DIR)/worst_paths.rst
+
+# SOFT AND RXBUF READ PATHS
+# Every read path at placement, after the tree and final, split into clock
+# latencies, macro, wire and setup, in func at the slow corner.
+READ_PATHS_DIR ?= build/read_paths
+READ_PATHS_SPEF ?= build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
+
+read-paths:
+	@for stage in place cts final; do test -f $(FLOW_DIR)/$$stage.odb || { echo "read paths: $(FLOW_DIR)/$$stage.odb does not exist"; exit 1; }; done
+	rm -rf $(READ_PATHS_DIR)
+	mkdir -p $(READ_PATHS_DIR)
+	for stage in place cts final; do \
+		FLOW_DIR=$(READ_PATHS_DIR) READ_STAGE=$$stage READ_DB=$(FLOW_DIR)/$$stage.odb READ_SPEF=$(READ_PATHS_SPEF) \
+			READ_OUT=$(READ_PATHS_DIR)/$$stage \
+			timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(READ_PATHS_DIR)/$$stage.log scripts/read_paths.tcl > /dev/null \
+			&& $(PNR_LOG_CHECK) $(READ_PATHS_DIR)/$$stage.log || exit 1; \
+	done
+	python3 scripts/read_paths.py $(READ_PATHS_DIR) --out $(READ_PATHS_DIR)/read_paths.rst
 
 # POWER BY UNIT
 # Grouped from the power step of the last sign-off run.
