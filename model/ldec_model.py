@@ -75,10 +75,13 @@ REASON_DECODED, REASON_FAILED, REASON_AGED, REASON_REUSED = 0, 1, 2, 3
 
 # CLOCKS
 RX_PERIOD_NS = 20.0
-DEC_PERIOD_NS = 8.695
+DEC_PERIOD_NS = 7.692
 HCLK_PERIOD_NS = 20.0
-RX_TO_DEC = RX_PERIOD_NS / DEC_PERIOD_NS
-DEC_CLOCK_MHZ = 115
+DEC_CLOCK_MHZ = 130
+
+# The bench states capacity as 768 x 115 / LOAD_INTVL, the figure of the
+# 115 MHz grade, and the model prints it the same way beside the 130 MHz one.
+BENCH_CAPACITY_MHZ = 115
 
 # REGISTERS
 DEFAULT_RX_CONFIG = 6
@@ -543,12 +546,12 @@ def timing_variants(lanes=None):
 TIMING_VARIANTS = timing_variants()
 
 
-def line_time(line):
-    return line * RX_TO_DEC
+def line_time(line, dec_period_ns=DEC_PERIOD_NS):
+    return line * RX_PERIOD_NS / dec_period_ns
 
 
 # RECEIVE PATH WITH RESETS
-def reset_windows(events):
+def reset_windows(events, dec_period_ns=DEC_PERIOD_NS):
     rx_resets = []
     dec_resets = []
     for line, code, argument in events:
@@ -558,11 +561,11 @@ def reset_windows(events):
             dec_resets.append((line, argument))
         elif code == EVENT_ALL_RESETS:
             rx_resets.append((line, math.ceil(argument / RX_PERIOD_NS)))
-            dec_resets.append((line, math.ceil(argument / DEC_PERIOD_NS)))
+            dec_resets.append((line, math.ceil(argument / dec_period_ns)))
     return sorted(rx_resets), sorted(dec_resets)
 
 
-def receive(stimulus, rx_config, rx_resets, timing):
+def receive(stimulus, rx_config, rx_resets, timing, dec_period_ns=DEC_PERIOD_NS):
     """Return the samples that reach the combiner, the histogram and the rx reset segments."""
     visible = []
     histogram = [0] * HISTOGRAM_BINS
@@ -593,7 +596,7 @@ def receive(stimulus, rx_config, rx_resets, timing):
                           + FADE_DELAY + CAPTURE_LINES)
             if ready_line >= end:
                 break
-            time = line_time(ready_line) + POINTER_SYNC_CYCLES + timing.sample_latency
+            time = line_time(ready_line, dec_period_ns) + POINTER_SYNC_CYCLES + timing.sample_latency
             visible.append((time, llrs[index], bool(line & 8), first + index))
         segments.append((first, end))
     return visible, histogram, segments
@@ -756,6 +759,7 @@ class DecoderSide:
         self.request_queue = []
         self.counters = {name: 0 for name in COUNTER_NAMES}
         self.load_starts = []
+        self.idle_loads = 0
         self.in_reset_until = -1.0
 
     def schedule(self, time, kind, payload=None, priority=5):
@@ -922,6 +926,7 @@ class DecoderSide:
         codeword.state = DECODING
         start = time + (self.timing.start_delay if after_idle else 0)
         self.load_starts.append((start, bool(self.queue)))
+        self.idle_loads += after_idle
         ok, iterations, data_bits = decode_cached(codeword.llrs, self.config["max_iter"], self.config["et"],
                                                 self.message_limit)
         self.decoding = codeword
@@ -1080,19 +1085,22 @@ class Outcome:
         self.counters = side.final_counters()
         self.histogram = histogram
         self.trace = side.trace
+        self.idle_loads = side.idle_loads
         self.last_activity = max([record.end for record in self.records if record.end is not None]
                                  + [time for _key, _tag, time in self.requests] + [0.0])
 
 
 def simulate(stimulus, events, rx_config=DEFAULT_RX_CONFIG, dec_config=DEFAULT_DEC_CONFIG,
-             timing=None, code=None, message_limit=MESSAGE_LIMIT, lanes=None):
+             timing=None, code=None, message_limit=MESSAGE_LIMIT, lanes=None, dec_period_ns=DEC_PERIOD_NS):
     timing = timing or timing_variants(lanes)[0]
     schedule = schedule_figures(code, lanes)
-    rx_resets, dec_resets = reset_windows(events)
-    visible, histogram, segments = receive(stimulus, rx_config, rx_resets, timing)
+    rx_resets, dec_resets = reset_windows(events, dec_period_ns)
+    visible, histogram, segments = receive(stimulus, rx_config, rx_resets, timing, dec_period_ns)
 
-    dec_spans = [(line_time(line), line_time(line) + cycles) for line, cycles in dec_resets]
-    rx_flags = [(line_time(line), line_time(line + cycles + RESET_RELEASE_LINES) + POINTER_SYNC_CYCLES)
+    dec_spans = [(line_time(line, dec_period_ns), line_time(line, dec_period_ns) + cycles)
+                 for line, cycles in dec_resets]
+    rx_flags = [(line_time(line, dec_period_ns),
+                 line_time(line + cycles + RESET_RELEASE_LINES, dec_period_ns) + POINTER_SYNC_CYCLES)
                 for line, cycles in rx_resets]
     combined = combiner_events(visible, dec_spans, rx_flags)
 
@@ -1100,7 +1108,7 @@ def simulate(stimulus, events, rx_config=DEFAULT_RX_CONFIG, dec_config=DEFAULT_D
     req_spans = []
     extra = []
     for line, code_number, argument in events:
-        start = line_time(line)
+        start = line_time(line, dec_period_ns)
         if code_number == EVENT_OUT_READY:
             out_spans.append((start, start + argument))
         elif code_number == EVENT_REQ_READY:
@@ -1158,7 +1166,10 @@ def main():
             print(f"  {name} {figures[name]}")
         codeword = timing_variants(lanes)[0].decode_cycles(WORKLOAD_ITERATIONS)
         print(f"  codeword_cycles {codeword} at {WORKLOAD_ITERATIONS} iterations, "
-              f"capacity_mbps {CODE_BITS * DEC_CLOCK_MHZ / codeword:.1f}")
+              f"capacity_mbps {CODE_BITS * BENCH_CAPACITY_MHZ / codeword:.1f} as the bench states it, "
+              f"{CODE_BITS * DEC_CLOCK_MHZ / codeword:.1f} at {DEC_CLOCK_MHZ} MHz")
+        block = line_time(HEADER_SAMPLES + MAX_DEPTH * CODE_BITS)
+        print(f"  deepest_block_cycles {block:.0f} at {DEC_PERIOD_NS} ns, {MAX_DEPTH} decodes {MAX_DEPTH * codeword}")
         longest = figures["longest_iteration_cycles"]
         if figures["layer_loop"] > LAYER_LOOP_LIMIT:
             print(f"FAIL layer loop of {figures['layer_loop']} cycles exceeds {LAYER_LOOP_LIMIT}")

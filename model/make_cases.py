@@ -17,6 +17,9 @@ HEADER_NOISE = 1.0
 IDLE_LEVELS = (-4, -3, -2, 1, 2, 3)
 TAIL_SAMPLES = 100
 WORKLOAD_NOISE = 1.8
+WORKLOAD_LINE_RATE_BLOCKS = 6      # D = 16 blocks back to back after the power window
+WORKLOAD_WINDOW_DRAIN = 41000      # drain of the two-block workload run of release 1.3, dec_clk cycles
+WORKLOAD_GAP_MARGIN = 1000         # quiet samples between the power window and the line-rate blocks
 LINE_RATE_NOISE = 1.0
 LINE_RATE_BLOCKS = 3
 LINE_RATE_SETTLE_SAMPLES = 12100    # into the first line-rate block, past the last reset-configuration load
@@ -361,10 +364,29 @@ def ahb():
 
 @run
 def workload():
-    case = Case("workload", 101, dec_config=dec_config(max_iter=5, et=0), figures=True,
+    case = Case("workload", 101, dec_config=dec_config(max_iter=5, et=0), figures=True, line_rate=True,
                 both_arithmetics=False)
     for first_tag in (0, 16):
         case.block([(first_tag + index, 1) for index in range(16)], noise=WORKLOAD_NOISE)
+
+    # POWER WINDOW
+    # The two blocks and their tail keep the samples of the release 1.3 run,
+    # and its drain becomes the bench's own drain value 0, so that a power
+    # window over them sees the same activity. The window ends
+    # WORKLOAD_WINDOW_DRAIN cycles after the tail, and the quiet samples run
+    # past it.
+    case.idle(TAIL_SAMPLES)
+    quiet = math.ceil(WORKLOAD_WINDOW_DRAIN * model.DEC_PERIOD_NS / model.RX_PERIOD_NS) + WORKLOAD_GAP_MARGIN
+    case.lines += [model.stimulus_line(0)] * quiet
+
+    # LINE-RATE BLOCKS
+    # Every codeword of these blocks decodes, because a failed decode leaves
+    # a gap between record starts that the bench would also count as an
+    # idle decoder.
+    case.channel = model.Channel(1301)
+    for block in range(WORKLOAD_LINE_RATE_BLOCKS):
+        first_tag = 32 + 16 * block
+        case.block([(first_tag + index, 1) for index in range(16)], noise=LINE_RATE_NOISE)
     case.finish()
     return case
 

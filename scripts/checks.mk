@@ -17,9 +17,9 @@ CHECK_BENCH_DIR ?= tb
 SPARES_USED ?=
 
 .PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs \
-	occ-sim-three-pulses spare-cells spare-cells-placed
+	occ-sim-three-pulses spare-cells spare-cells-placed workload-slow-grade
 
-own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells
+own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells workload-slow-grade
 signoff: own-checks
 
 # Called from signoff, each check waits for the final layout, its netlist
@@ -28,7 +28,7 @@ signoff: own-checks
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 clock-tables occ-sim reset-x scan-shift floorplan-signoff spare-cells: | $(FLOW_DIR)/final.odb $(NETLIST)
 endif
-test: own-bad-inputs spare-cells-placed
+test: own-bad-inputs spare-cells-placed workload-slow-grade
 
 # CLOCK TREE
 # The tables are made again on every call, so that no check here starts a
@@ -116,6 +116,21 @@ spare-cells:
 
 spare-cells-placed:
 	python3 scripts/check_spares.py $(FLOW_DIR)/place.def --figures $(CHECK_DIR)/spare_cells_placed.txt
+
+# LINE RATE AT THE SLOWER GRADE
+# The workload run's six back-to-back blocks at five iterations must fail
+# at 8.695 ns, where the decoder falls behind the line, so that its pass at
+# 7.692 ns tells the grades apart.
+SLOW_GRADE_DIR := $(CHECK_DIR)/slow_grade
+SLOW_GRADE_CASES ?= tests/cases
+
+workload-slow-grade:
+	mkdir -p $(SLOW_GRADE_DIR)
+	python3 scripts/sim_files.py tb/madura_ldec_tb.sv > $(SLOW_GRADE_DIR)/files.f
+	! $(SIM_BENCH) madura_ldec_tb $(SLOW_GRADE_DIR)/files.f $(SLOW_GRADE_DIR)/workload.log +test=workload +period_ns=8.695 \
+		+cases=$(SLOW_GRADE_CASES)
+	grep -q 'ERROR: the decoder was idle at only .* block boundaries, so it falls behind the line' $(SLOW_GRADE_DIR)/workload.log
+	grep 'line rate:' $(SLOW_GRADE_DIR)/workload.log
 
 # CHECKS OF THE OWN CHECKS
 # Each bad input must be refused.

@@ -7,6 +7,7 @@ LINE_RATE_DIR ?= build/line-rate
 LINE_RATE_COUNTS ?= 2 3 4 5 6
 LINE_RATE_BLOCKS ?= 20
 LINE_RATE_THREADS ?= 2
+LINE_RATE_PERIOD ?= $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
 
 .PHONY: line-rate
 
@@ -18,9 +19,9 @@ line-rate:
 	python3 model/make_cases.py --only line_rate --blocks $(LINE_RATE_BLOCKS) --cases $(LINE_RATE_DIR)/cases
 	for count in $(LINE_RATE_COUNTS); do \
 		THREADS=$(LINE_RATE_THREADS) $(SIM_BENCH) madura_ldec_tb $(LINE_RATE_DIR)/files.f \
-			$(LINE_RATE_DIR)/max_iter_$${count}_short.log +test=line_rate +max_iter=$$count || true; \
+			$(LINE_RATE_DIR)/max_iter_$${count}_short.log +test=line_rate +max_iter=$$count +period_ns=$(LINE_RATE_PERIOD) || true; \
 		THREADS=$(LINE_RATE_THREADS) $(SIM_BENCH) madura_ldec_tb $(LINE_RATE_DIR)/files.f \
 			$(LINE_RATE_DIR)/max_iter_$${count}_long.log +test=line_rate +max_iter=$$count \
-			+cases=$(LINE_RATE_DIR)/cases || true; \
+			+period_ns=$(LINE_RATE_PERIOD) +cases=$(LINE_RATE_DIR)/cases || true; \
 	done
 	python3 scripts/line_rate.py $(LINE_RATE_DIR) --counts $(LINE_RATE_COUNTS)

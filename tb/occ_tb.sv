@@ -4,7 +4,7 @@ module occ_tb;
     timeunit 100fs;
     timeprecision 100fs;
 
-    localparam longint DEC_HALF  = 43475;    // 8.695 ns period
+    localparam longint DEC_HALF  = 38460;    // 7.692 ns period
     localparam longint RX_HALF   = 100000;   // 20 ns period
     localparam longint H_HALF    = 100000;   // 20 ns period
     localparam longint SCAN_HALF = 200000;   // 40 ns period

@@ -4,7 +4,7 @@ module reset_x_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam real DEC_PERIOD  = 8.695;
+    localparam real DEC_PERIOD  = 7.692;
     localparam real RX_PERIOD   = 20.0;
     localparam real HCLK_PERIOD = 20.0;
     localparam int  RESET_CYCLES = 4;        // minimum reset length of every domain

@@ -1,3 +1,4 @@
+import functools
 import random
 import shutil
 import subprocess
@@ -283,14 +284,18 @@ def test_held_budget_holds_at_line_rate(depth):
     assert result.counters["DROPPED"] == 0
 
 
-def test_held_budget_margin_at_depth_two():
-    # At 8 lanes the second free of a D = 2 block comes 64 cycles before the
-    # next block's page group 4, so decodes 40 cycles longer drop a codeword.
+@pytest.mark.parametrize("period_ns, margin", ((7.692, 568), (8.695, 64)))
+def test_held_budget_margin_at_depth_two(period_ns, margin):
+    # At 8 lanes the second free of a D = 2 block comes this many cycles
+    # before the next block's page group 4, so two decodes that each take
+    # half of it and one cycle more drop a codeword.
     case = held_budget_at_line_rate(2)
     nominal = model.TIMING_VARIANTS[0]
-    slower = model.Timing(nominal.iteration, nominal.last_extra, drain=nominal.drain + 40)
-    result = model.simulate(case.lines, case.events, case.rx_config, case.dec_config, slower)
-    assert result.counters["DROPPED"] > 0
+    for extra, dropped in ((margin // 2, False), (margin // 2 + 1, True)):
+        slower = model.Timing(nominal.iteration, nominal.last_extra, drain=nominal.drain + extra)
+        result = model.simulate(case.lines, case.events, case.rx_config, case.dec_config, slower,
+                                dec_period_ns=period_ns)
+        assert (result.counters["DROPPED"] > 0) == dropped, extra
 
 
 # PROTOCOL COUNTEREXAMPLES
@@ -337,7 +342,9 @@ def test_request_outlives_its_codeword():
 
 
 def test_first_copy_during_decode_makes_a_second_codeword():
-    case = make_cases.Case("unit", 34)
+    # Five iterations keep the first decode running when the second header
+    # arrives, which four no longer do at 130 MHz.
+    case = make_cases.Case("unit", 34, dec_config=make_cases.dec_config(max_iter=5))
     case.block([(9, 1)], noise=make_cases.HEAVY_NOISE)
     case.block([(9, 1)], noise="garbage")
     case.idle(2000)
@@ -407,7 +414,7 @@ def test_case_files_follow_the_contract():
         assert not records or records[-1] >> 32 & 1
         stimulus = [int(line, 16) for line in (folder / "stimulus.hex").read_text().split()]
         assert not any(line & 8 for line in stimulus[-make_cases.TAIL_SAMPLES:])
-        assert meta[0] < 55000 and meta[7] > 0
+        assert meta[0] < 1 << 18 and meta[7] > 0
     assert total < 2 * 1024 * 1024
 
 
@@ -432,6 +439,59 @@ def test_line_rate_case_sends_four_blocks_back_to_back():
     counters = [int(line, 16) for line in (folder / "counters.hex").read_text().split()]
     dropped = model.COUNTER_NAMES.index("DROPPED")
     assert counters[2 * dropped:2 * dropped + 2] == [0, 0xFFFFFFFF]
+
+
+def test_workload_case_sends_six_blocks_back_to_back():
+    folder = ROOT / "tests" / "cases" / "workload"
+    meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
+    fields = model.dec_config_fields(meta[4])
+    assert (fields["max_iter"], fields["et"]) == (5, 0)
+    assert meta[5] & make_cases.FLAG_LINE_RATE and meta[5] & make_cases.FLAG_FIGURES
+    assert not meta[5] & make_cases.FLAG_RESET_CONFIG and meta[6] == 0
+    stimulus = [int(line, 16) for line in (folder / "stimulus.hex").read_text().split()]
+    starts = [index for index, line in enumerate(stimulus) if line & 8]
+    block = model.HEADER_SAMPLES + model.MAX_DEPTH * model.CODE_BITS
+    counters = [int(line, 16) for line in (folder / "counters.hex").read_text().split()]
+    dropped = model.COUNTER_NAMES.index("DROPPED")
+    assert counters[2 * dropped:2 * dropped + 2] == [0, 0xFFFFFFFF]
+
+    # The power window holds the two blocks and tail of the release 1.3
+    # run, then the bench's drain value for as long as that run drained.
+    window = 2 * block + make_cases.TAIL_SAMPLES
+    two_blocks = make_cases.Case("workload", 101)
+    for first_tag in (0, 16):
+        two_blocks.block([(first_tag + index, 1) for index in range(16)], noise=make_cases.WORKLOAD_NOISE)
+    two_blocks.idle(make_cases.TAIL_SAMPLES)
+    assert stimulus[:window] == two_blocks.lines
+    drain = make_cases.WORKLOAD_WINDOW_DRAIN * model.DEC_PERIOD_NS / model.RX_PERIOD_NS
+    first = starts[2]
+    assert first - window > drain + make_cases.WORKLOAD_GAP_MARGIN - 1
+    assert not any(stimulus[window:first])
+
+    # Six line-rate blocks follow back to back.
+    assert starts == [0, block] + [first + block * index for index in range(6)]
+
+
+@functools.lru_cache(maxsize=None)
+def back_to_back_blocks(count):
+    case = make_cases.Case("unit", 1301, dec_config=make_cases.dec_config(max_iter=5, et=0))
+    for block in range(count):
+        case.block([((16 * block + index) % 256, 1) for index in range(16)], noise=make_cases.LINE_RATE_NOISE)
+    case.finish()
+    return case
+
+
+# At 130 MHz a D = 16 block lasts 33,573 cycles, longer than 16 decodes at
+# five iterations, so every block finds the decoder idle. At 115 MHz it
+# lasts 29,700, the decoder is busy at every boundary after the first, and
+# the queue runs out of pages in the tenth block.
+@pytest.mark.parametrize("period_ns, idle_blocks, dropped", ((7.692, 10, False), (8.695, 1, True)))
+def test_five_iterations_at_line_rate(period_ns, idle_blocks, dropped):
+    case = back_to_back_blocks(10)
+    result = model.simulate(case.lines, case.events, case.rx_config, case.dec_config, dec_period_ns=period_ns)
+    assert result.counters["DECODED"] + result.counters["DROPPED"] == 160
+    assert result.idle_loads == idle_blocks
+    assert (result.counters["DROPPED"] > 0) == dropped
 
 
 def test_line_rate_blocks_only_for_a_written_line_rate_case():
