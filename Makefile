@@ -27,7 +27,7 @@ export DESIGN
 
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(entry.split()[0].split('=')[1] for entry in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths power-units test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells power-units test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -195,6 +195,15 @@ read-paths:
 			&& $(PNR_LOG_CHECK) $(READ_PATHS_DIR)/$$stage.log || exit 1; \
 	done
 	python3 scripts/read_paths.py $(READ_PATHS_DIR) --out $(READ_PATHS_DIR)/read_paths.rst
+
+# HOLD DELAY CELLS
+# Delay cells of the final layout, and those that drive the read macros'
+# inputs. HOLD_CELLS_BASE adds another layout's DEF for comparison.
+HOLD_CELLS_BASE ?=
+
+hold-cells:
+	@test -f $(FLOW_DIR)/final.def || { echo "hold cells: $(FLOW_DIR)/final.def does not exist"; exit 1; }
+	python3 scripts/hold_cells.py $(FLOW_DIR)/final.def $(HOLD_CELLS_BASE)
 
 # POWER BY UNIT
 # Grouped from the power step of the last sign-off run.
