@@ -27,7 +27,7 @@ export DESIGN
 
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(entry.split()[0].split('=')[1] for entry in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells power-units test ci early equivalence model signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -242,10 +242,16 @@ bad-inputs: $(NETLIST) $(FLOW_DIR)/place.odb
 	python3 scripts/scan_chains.py --expect-fail tests/cases/scan_chain_spare_flop.def \
 		| awk '/spare_/ { spare = 1 } /^  u_regs\.stray_reg is on no chain$$/ { found = 1 } END { exit spare || !found }'
 
+# The mutants take a quarter of an hour with the twelve runs of release
+# 2.0, so CI leaves them to sign-off and make mutants.
 front-end:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff-front/$(TOP)
 
-# CI runs this with make -k, so that every part reports.
+mutants:
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants/$(TOP)
+
+# CI runs this with make -k, so that every part reports, and three jobs at
+# once, so that the sign-off front end runs beside the layout.
 # REFERENCE MODEL, CODE AND CASES
 model-test:
 	python3 model/check_code.py
@@ -255,7 +261,7 @@ model-test:
 test: design-check model-test front-end place equivalence early floorplan-check bad-inputs
 
 ci:
-	$(MAKE) -k test
+	$(MAKE) -k -j3 test
 
 # PROTOCOL MODELS
 model:
