@@ -28,6 +28,12 @@ signoff: own-checks
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 clock-tables occ-sim reset-x scan-shift floorplan-signoff spare-cells: | $(FLOW_DIR)/final.odb $(NETLIST)
 endif
+
+# In CI, which runs several jobs at once, the check of the placed spares
+# waits for the placement in the same way.
+ifneq ($(filter test,$(MAKECMDGOALS)),)
+spare-cells-placed: | $(FLOW_DIR)/place.odb
+endif
 test: own-bad-inputs spare-cells-placed workload-slow-grade
 
 # CLOCK TREE
