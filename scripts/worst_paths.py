@@ -16,7 +16,15 @@ SEGMENTS = {
 
 
 # The capture constraints bound scan_en to every scan-enable pin.
-SCAN_ENABLE_BOUND = 8.0
+ROOT = Path(__file__).resolve().parent.parent
+CAPTURE_SDC = ROOT / "constraints" / "capture.sdc"
+
+
+def scan_enable_bound():
+    found = re.findall(r"^set scan_enable_bound ([\d.]+)", CAPTURE_SDC.read_text(), re.M)
+    if len(found) != 1:
+        raise Failure(f"{CAPTURE_SDC} sets scan_enable_bound {len(found)} times, expected once")
+    return float(found[0])
 
 # The report gives arrivals at four digits, so steps are shown to 10 ps.
 SHOWN_STEP = 5e-12
@@ -172,9 +180,9 @@ def main():
         entry = found.get(("scan-enable", "tree", "max", corner))
         if entry is None or "slack" not in entry:
             sys.exit(f"worst paths: no scan_en path in capture at {corner}")
-        rows.append((corner, f"{SCAN_ENABLE_BOUND - entry['slack']:.3f}", f"{entry['slack']:.3f}", short(entry["end"])))
+        rows.append((corner, f"{scan_enable_bound() - entry['slack']:.3f}", f"{entry['slack']:.3f}", short(entry["end"])))
     lines.append(f"The scan_en tree in capture: latest arrival at a scan-enable pin and slack against "
-                 f"its {SCAN_ENABLE_BOUND:g} ns bound (ns).\n")
+                 f"its {scan_enable_bound():g} ns bound (ns).\n")
     lines.append(table(("corner", "latest arrival", "slack", "pin"), rows))
     lines.append("")
     arguments.out.write_text("\n".join(lines))
