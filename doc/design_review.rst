@@ -9,8 +9,9 @@ second round. Rows T are cases that the reference model, the first synthesis
 and the first placement found later, and rows F are cases that the first
 full sign-off runs found. Rows C are from the review of the clock gating of
 release 1.1, rows S1 to S5 of their own section from the review of the
-spare cells of release 1.2, and rows E from the review of the metal-only
-fix of release 1.3. M6 and S5 are restated for the 8-lane decoder. The
+spare cells of release 1.2, rows E from the review of the metal-only fix
+of release 1.3, and rows V from the review of the 130 MHz speed grade of
+release 2.0. M6 and S5 are restated for the 8-lane decoder. The
 specification, the interface specification and the plan carry the fixes.
 
 Bench runs are named as in the testbench. Sign-off runs are named by the
@@ -476,3 +477,72 @@ flops. The frozen table keeps no logic, so single inverters do not trip
 it. The ``hclk`` path into the register keeps about 2 ns of setup slack,
 hold only gains data delay, and four iterations take about 1,504 cycles a
 codeword against a line time of 1,766 (about 58.7 Mb/s).
+
+130 MHz speed grade of release 2.0
+----------------------------------
+
+The plan's section on release 2.0 was reviewed against the locked testbench,
+the sign-off limits of the grade and the measured paths of earlier
+releases, before the new layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - V1
+     - The plan's fix for the worst path was already in the design. The
+       SOFT0 and SOFT1 reads go straight into
+       ``u_sbuf.u_arbiter.bank_rdata`` and the RXBUF read into the
+       combiner's ``pin_word``. Those paths needed 7.641 ns (SOFT1,
+       release 1.2) and 7.609 ns (RXBUF, release 1.0), so at 7.692 ns they
+       start at about +0.05 ns.
+     - serious
+     - Read registers at the macro's output pins with nothing else on their
+       nets, a tree in which the macro and its read registers share the
+       launch and capture path, and a stated useful skew of about 0.25 ns
+       on the SOFT and RXBUF clock pins. The macros' input paths are timed
+       with that skew.
+     - placed, clock-tree and routed timing of every SOFT and RXBUF read
+       path at slow (run record release-2.0), own skew and insertion
+       checks over register and macro clock pins
+   * - V2
+     - The fallback of one more stage in the layer loop fails the locked
+       testbench. ITER_CYCLES reads 372 with the 8-cycle loop and would read
+       384 with a 9-cycle one.
+     - serious
+     - Dropped. Nothing in the function changes.
+     - locked testbench at 7.692 ns
+   * - V3
+     - A run of its own for five iterations at line rate would be a
+       thirteenth testbench run, and sign-off takes at most twelve.
+     - serious
+     - At least six D = 16 blocks back to back at ``max_iter`` 5 with early
+       termination off go into the ``workload`` run. Its check requires
+       the decoder to be idle at every block boundary and no codeword to
+       be dropped at 7.692 ns, and at 8.695 ns the same run fails.
+     - bench run workload at 7.692 ns, and at 8.695 ns by ``make
+       workload-slow-grade`` (run record release-2.0)
+   * - V4
+     - The OCC testbench and the four-state reset testbench set the
+       ``dec_clk`` period as a constant, so they would go on testing
+       8.695 ns.
+     - serious
+     - Both leave the locked set, and only that constant changes: an OCC
+       half period of 38,460 steps of 100 fs and a reset testbench period
+       of 7.692 ns.
+     - OCC simulation at 7.692 ns (exactly two pulses a trigger, none
+       narrower than 3.846 ns), four-state run on the 2.0 netlist
+   * - V5
+     - The plan's cycle sum was wrong. 1,876 cycles are a 56-cycle load,
+       four iterations of 362 and the last of 372, not five iterations of
+       372 and a load.
+     - minor
+     - The sum is restated. The load runs in series with the decode inside
+       LOAD_INTVL, so a load stage would also cost a cycle a codeword.
+     - bench figures ``iteration_cycles`` and ``capacity_mbps`` at
+       7.692 ns

@@ -11,7 +11,7 @@ Ports
 ===================  ===  =====  =========  ==============================================
 port                 dir  width  clock      function
 ===================  ===  =====  =========  ==============================================
-dec_clk              in   1                 decoder clock, 115 MHz
+dec_clk              in   1                 decoder clock, 130 MHz
 rx_clk               in   1                 forwarded sample clock, 50 MHz
 hclk                 in   1                 AHB and pass-through clock, 50 MHz
 scan_clk             in   1                 scan shift clock, 25 MHz
@@ -49,6 +49,10 @@ occ_trig_rx          in   1      async      capture trigger of the rx_clk OCC
 
 Both valid/ready outputs follow the usual rule: once valid is high, valid and
 the payload hold until the cycle in which ready is high.
+
+Release 2.0 runs ``dec_clk`` at 130 MHz (7.692 ns). Up to release 1.3 it
+ran at 115 MHz (8.695 ns). Every cycle count in this document is the same
+at both.
 
 Decoded stream
 --------------
@@ -141,7 +145,7 @@ address    name         type  content
 0x000      ID           RO    0x4C444543
 0x004      RX_CONFIG    RW    3:0 fade_min (2..15; 0 and 1 read back as 2), reset 6
 0x008      DEC_CONFIG   RW    3:0 max_iter (1..15; 0 reads back as 1), reset 4
-                              (release 1.3) or 5 (release 1.2);
+                              (from release 1.3) or 5 (release 1.2);
                               4 et_enable, reset 1; 11:8 copy_limit (0 acts as 1),
                               reset 4;
                               23:16 age_limit, reset 128
@@ -208,7 +212,7 @@ hresetn     4 hclk cycles       AHB slave, configuration registers, snapshot
 
 A reset of one domain clears that domain only, so the written and the
 applied configuration can differ after it. With ``max_iter`` 5 written and
-applied in release 1.3, ``hresetn`` alone makes DEC_CONFIG read 0x0080_0414
+applied from release 1.3 on, ``hresetn`` alone makes DEC_CONFIG read 0x0080_0414
 while the decoder still runs up to five iterations until the next apply.
 ``dec_rst_n`` alone leaves DEC_CONFIG at 5, and the next codeword runs up
 to four iterations. Both resets give four and four. In release 1.2 the

@@ -12,8 +12,10 @@ soft buffer until its next copy arrives. Firmware controls the block over
 AHB-Lite. A 144-bit transmit-path bus crosses the block through two ``hclk``
 register stages.
 
-The block is one flat level, ``madura_ldec``, on IHP SG13G2 at 115 MHz. The
-port-level behaviour, the register map and every ordering rule are in the
+The block is one flat level, ``madura_ldec``, on IHP SG13G2. From release 2.0
+``dec_clk`` runs at 130 MHz (7.692 ns), and up to release 1.3 it ran at
+115 MHz (8.695 ns). Every cycle count of the function is the same at both.
+The port-level behaviour, the register map and every ordering rule are in the
 interface specification. This document fixes the
 algorithms bit-exactly, the units and their internal interfaces, and the
 floorplan and clocking. The reference model in ``model/`` follows it bit for
@@ -407,39 +409,58 @@ sets ``LANES = 8``. The planned size of the block is that first synthesis at
 
 At 8 lanes the customer requirement is that two iterations keep up with the
 line. Sign-off checks it as the capacity with two iterations forced and early
-termination off, 768 x 115 / ``load_interval`` in Mb/s, which must be at
-least 50 Mb/s. The bench run ``line_rate`` measures it on D = 16 blocks sent
-back to back at the line rate and gives 111.8 Mb/s. The limits written for
-16 lanes (iteration at most 280 cycles, capacity at least 60 Mb/s with five
-iterations) no longer apply. At 8 lanes an iteration takes 362 cycles (372 the last),
-and a five-iteration codeword 1,876. Both figures are still reported, with
-no limit, beside those of a 16-lane trial.
+termination off, which must be at least 50 Mb/s. The bench states capacity
+at 115 MHz, as 768 x 115 / ``load_interval`` in Mb/s, and the figure at
+130 MHz is 130 / 115 times that. The bench run ``line_rate`` measures it on
+D = 16 blocks sent back to back at the line rate and gives 111.8 Mb/s as the
+bench states it, or 126.4 Mb/s at 130 MHz. Release 2.0 adds a goal for five
+iterations, forced with early termination off in the bench run
+``workload``: their capacity at 130 MHz must be at least 50 Mb/s, so
+``load_interval`` may not exceed 1,996 cycles.
 
-A D = 16 block lasts 12,912 samples, or 29,701 ``dec_clk`` cycles, and the
-decoder keeps up only if it decodes the block's 16 codewords in that time.
-We forced each iteration count in the ``line_rate`` run, on its three blocks
-and on a stream of twenty (run record, Line rate at 8 lanes):
+The limits written for 16 lanes (iteration at most 280 cycles, capacity at
+least 60 Mb/s with five iterations) no longer apply. At 8 lanes an iteration
+takes 362 cycles (372 the last), and a five-iteration codeword 1,876 from
+load start to load start: a 56-cycle load, four iterations of 362 and the
+last of 372. That is 53.2 Mb/s at 130 MHz and 47.1 Mb/s at 115 MHz. Both
+figures are still reported beside those of a 16-lane trial, and from
+release 2.0 the second has a limit.
 
-========  ======================  ======  ====================================
-max_iter  load_interval (cycles)  Mb/s    at line rate
-========  ======================  ======  ====================================
-2         790                     111.8   decoder idle 17,051 cycles a block
-3         1,152                   76.7    decoder idle 11,259 cycles a block
-4         1,514                   58.3    decoder idle 5,467 cycles a block
-5         1,876                   47.1    never idle, first drop in block 18
-6         2,238                   39.5    three drops in the first 3 blocks
-========  ======================  ======  ====================================
+A D = 16 block lasts 12,912 samples, or 29,701 ``dec_clk`` cycles at
+115 MHz and 33,573 at 130 MHz, and the decoder keeps up only if it decodes
+the block's 16 codewords in that time. We forced each iteration count in the
+``line_rate`` run at 115 MHz, on its three blocks and on a stream of twenty
+(run record, Line rate at 8 lanes). The last column is that run's, and the
+130 MHz column follows from the same cycle counts:
 
-In release 1.2, whose ``max_iter`` resets to 5, firmware must therefore set
-it to 4 or less when the far end can send D = 16 blocks back to back, with
-early termination on or off. Release 1.3 resets ``max_iter`` to 4
+========  ======================  =======  =======  ====================================
+max_iter  load_interval (cycles)  115 MHz  130 MHz  at line rate, 115 MHz
+                                  (Mb/s)   (Mb/s)
+========  ======================  =======  =======  ====================================
+2         790                     111.8    126.4    decoder idle 17,051 cycles a block
+3         1,152                   76.7     86.7     decoder idle 11,259 cycles a block
+4         1,514                   58.3     65.9     decoder idle 5,467 cycles a block
+5         1,876                   47.1     53.2     never idle, first drop in block 18
+6         2,238                   39.5     44.6     three drops in the first 3 blocks
+========  ======================  =======  =======  ====================================
+
+At 115 MHz firmware must therefore keep ``max_iter`` at 4 or less when the
+far end can send D = 16 blocks back to back, with early termination on or
+off. Release 1.2 reset it to 5. Release 1.3 resets ``max_iter`` to 4
 (DEC_CONFIG 0x0080_0414 in place of 0x0080_0415), so a decoder whose
-configuration is never written keeps up with the line. The fix is made in
-the metal and via layers alone, with spare cells of release 1.2. The
-``workload`` run forces five iterations to give the power analysis its
-activity. Five iterations fall behind the line and drop codewords once the
-queue has used up the free pages (design review, M6), which the workload's
-two blocks do not reach.
+configuration is never written keeps up with the line. That fix was made in
+the metal and via layers of release 1.2 alone, with its spare cells. Five
+iterations fall behind the line at 115 MHz and drop codewords once the
+queue has used up the free pages (design review, M6).
+
+At 130 MHz the 16 decodes of a D = 16 block take 30,016 cycles at five
+iterations, about 3,560 fewer than the block lasts, so firmware may set
+``max_iter`` to 5. Six iterations take 35,808 and fall behind. The reset
+value stays 4, which keeps up at either clock. The ``workload`` run forces
+five iterations with early termination off, which gives the power analysis
+its activity on its first two blocks, and after a quiet stretch sends six
+D = 16 blocks back to back. Its check requires the decoder to be idle at every block boundary and
+no codeword to be dropped. At 8.695 ns the same run must fail.
 
 Output
 ------
@@ -524,6 +545,6 @@ path after tape-out, so that a functional fix can be made in the metal and
 via layers alone. Their names begin with ``spare_c`` followed by the cluster
 number. The plan's section Spare cells gives the mix and the placement.
 
-Release 1.3 uses three spare inverters of cluster 85 for the new reset
-value of ``max_iter``. They leave their tie and become part of the function.
-The other spares keep their ties.
+Release 1.3 used three spare inverters of cluster 85 for the new reset
+value of ``max_iter``. Release 2.0 has that value in its RTL and a layout
+built again from synthesis, so every spare keeps its ties.
