@@ -3,7 +3,7 @@ Madura-LDEC integration notes
 
 Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.3 x 1.75 mm
 (2,326.56 x 1,750.14 um from release 1.2, an outline fixed for the block,
-which release 1.3 keeps). It takes soft samples from the optical
+which releases 1.3 and 2.0 keep). It takes soft samples from the optical
 front end on its west edge, sends decoded data and retransmission requests
 from its east edge, is controlled over AHB-Lite from the north, and carries
 the transmit path's 144-bit packet bus from its north edge to its south
@@ -16,22 +16,38 @@ the floorplan and clocking plan. The figure tables below are written from
 the build of a layout, which each table names, and are written again from
 the final layout before hand-off.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 130 MHz speed grade of the block. ``dec_clk`` runs at
+130 MHz (7.692 ns) in place of 115 MHz (8.695 ns), and the function is that
+of release 1.3: ``max_iter`` resets to 4 and DEC_CONFIG to 0x0080_0414.
+Every port, register and cycle count is unchanged. At 130 MHz the decoder
+keeps up with D = 16 blocks at line rate with five iterations, so firmware
+may raise ``max_iter`` to 5 (see Known limits). The outside shares of the
+port budgets are unchanged, so the ``dec_clk`` ports keep less time inside
+the block, and the asynchronous inputs are bounded by 7.5 ns in place of
+8 ns (see Ports and budgets).
+
+The layout is built again from synthesis on the same outline, so every
+mask of release 2.0 is new. The per-layer digests of the 2.0 GDS are
+recorded in ``masks/release-2.0.txt``, written by ``scripts/mask_layers.py``
+through ``make mask-record``. They are the record against which the next
+metal-only fix is checked. ``make signoff`` runs ``make mask-record-check``,
+which digests the GDS built from the checkout and compares every layer
+with the record.
+
 Release 1.3
 -----------
 
-Release 1.3 resets ``max_iter`` in DEC_CONFIG to 4 in place of 5, so that a
+Release 1.3 reset ``max_iter`` in DEC_CONFIG to 4 in place of 5, so that a
 decoder whose configuration is never written keeps up with D = 16 blocks at
-line rate. DEC_CONFIG resets to 0x0080_0414 (release 1.2: 0x0080_0415).
-Nothing else at the ports or in the register map changes. The timing of
-the ports changes only on the paths through the rewired pins, by at most
-0.25 ns (``ahb_hwdata`` to bit 0 of DEC_CONFIG at the slow corner), and the figure tables below are written from the release 1.3
-layout.
-
-The fix is made in the metal and via layers alone. Only the masks of
-Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4 change, and every
-other mask, Metal1 included, is that of release 1.2. The die, the pins,
-the cells and their places, the fill and the power grid are unchanged.
-Three spare inverters of cluster 85 are used:
+line rate at 115 MHz. DEC_CONFIG reset to 0x0080_0414 (release 1.2:
+0x0080_0415). The fix was made in the metal and via layers of release 1.2
+alone. Only the masks of Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3
+and Via4 changed, and the port timing changed only on the paths through
+the rewired pins, by at most 0.25 ns (``ahb_hwdata`` to bit 0 of DEC_CONFIG
+at the slow corner). Three spare inverters of cluster 85 were used:
 
 ================  ==================  ==============================================
 spare             location (um)       function in release 1.3
@@ -44,16 +60,13 @@ spare_c085_inv_0  1,603.20 1,311.66   inverts bit 0 of the applied copy
                                       ``u_stats.cfg_max_iter`` for the decoder
 ================  ==================  ==============================================
 
-The spare-cell map of the hand-off views gives the function of each spare
-in use. The other 2,961 spares keep their ties and open outputs.
-
 Clocks
 ------
 
 ============  ========  ==================================  ========================================
 port          rate      source                              notes
 ============  ========  ==================================  ========================================
-``dec_clk``   115 MHz   SoC clock generator                 must run in every mode, test included
+``dec_clk``   130 MHz   SoC clock generator                 must run in every mode, test included
 ``rx_clk``    50 MHz    forwarded by the front end with     tracks the far transmitter, must run in
                         the samples                         every mode, test included
 ``hclk``      50 MHz    SoC fabric                          AHB-Lite and the pass-through stages
@@ -70,20 +83,20 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of release-1.3.
+Figures of release-2.0.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
-func     dec_clk  dec_clk   2.00        2.52       0.31       0.85        1.05       0.11
-func     hclk     hclk      1.18        1.44       0.14       0.53        0.64       0.06
-func     rx_clk   rx_clk    1.83        2.10       0.07       0.83        0.95       0.03
-shift    dec_clk  scan_clk  2.04        2.57       0.31       0.87        1.07       0.11
-shift    hclk     scan_clk  1.86        2.19       0.14       0.82        0.96       0.06
-shift    rx_clk   scan_clk  2.02        2.31       0.07       0.92        1.05       0.03
-capture  dec_clk  dec_clk   2.00        2.52       0.31       0.85        1.05       0.11
-capture  hclk     scan_clk  1.86        2.19       0.14       0.82        0.96       0.06
-capture  rx_clk   rx_clk    1.83        2.10       0.07       0.83        0.95       0.03
+func     dec_clk  dec_clk   1.78        2.35       0.38       0.78        1.01       0.14
+func     hclk     hclk      1.24        1.45       0.08       0.54        0.66       0.05
+func     rx_clk   rx_clk    1.74        2.03       0.10       0.79        0.91       0.04
+shift    dec_clk  scan_clk  1.77        2.34       0.38       0.78        1.00       0.14
+shift    hclk     scan_clk  1.74        2.00       0.08       0.75        0.89       0.05
+shift    rx_clk   scan_clk  1.90        2.19       0.10       0.85        0.98       0.04
+capture  dec_clk  dec_clk   1.78        2.35       0.38       0.78        1.01       0.14
+capture  hclk     scan_clk  1.74        2.00       0.08       0.75        0.89       0.05
+capture  rx_clk   rx_clk    1.74        2.03       0.10       0.79        0.91       0.04
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 
 .. end of generated figures
@@ -148,9 +161,9 @@ interface         ports                                   clock         outside 
 ================  ======================================  ============  ====================================  ===========
 samples           ``rx_sample``, ``rx_sof``               ``rx_clk``    valid 9 ns after the edge at the      10.4
                                                                         pin, held 1 ns
-decoded stream    ``out_data``, ``out_valid``,            ``dec_clk``   3.9 ns each way                       4.5
+decoded stream    ``out_data``, ``out_valid``,            ``dec_clk``   3.9 ns each way                       3.49
                   ``out_last``, ``out_ready``
-requests          ``req_tag``, ``req_valid``,             ``dec_clk``   3.9 ns each way                       4.5
+requests          ``req_tag``, ``req_valid``,             ``dec_clk``   3.9 ns each way                       3.49
                   ``req_ready``
 AHB-Lite          ``ahb_*``                               ``hclk``      10 ns each way                        9.4
 pass-through      ``pt_in``, ``pt_out``                   ``hclk``      11 ns in and out                      8.4
@@ -162,8 +175,8 @@ read 3.9 ns as the outside's share in both directions and give
 ``out_ready`` and ``req_ready`` 3.9 ns of input delay. The sample window must
 hold at the block's pins, so the chip routes ``rx_clk`` and the samples from
 the front end with matched delays. The resets, the OCC triggers and, outside
-shift, the scan ports are asynchronous and are only bounded, by 8 ns from
-their pins.
+shift, the scan ports are asynchronous and are only bounded, by 7.5 ns
+from their pins.
 
 The next table gives the port timing in the functional mode at the pins,
 against the clock edge at the block's clock pin and without uncertainty.
@@ -175,24 +188,24 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of release-1.3.
+Figures of release-2.0.
 
-================  =========  ==========  ================  ================  ===========  ===========
-interface         direction  clock       at the pin, slow  at the pin, fast  slack, slow  slack, fast
-================  =========  ==========  ================  ================  ===========  ===========
-samples           input      rx_clk      1.31 / -0.61      0.45 / -0.18      9.16 / 1.48  9.98 / 1.10
-decoded stream    output     dec_clk     2.61 to 3.20      1.09 to 1.32      3.58 / 0.49  4.15 / 0.16
-decoded stream    input      dec_clk     -0.22 / 1.46      -0.14 / 0.64      2.39 / 0.58  3.65 / 0.20
-requests          input      dec_clk     0.42 / 1.51       0.14 / 0.66       1.72 / 0.55  3.36 / 0.19
-requests          output     dec_clk     2.62 to 3.00      1.09 to 1.25      3.78 / 0.50  4.21 / 0.17
-AHB-Lite          input      hclk        5.85 / 0.13       2.34 / 0.11       2.18 / 1.06  6.43 / 0.40
-AHB-Lite          output     hclk        2.21 to 6.10      0.92 to 2.31      4.64 / 0.95  7.70 / 0.32
-pass-through      input      hclk        2.61 / -1.36      0.96 / -0.47      4.42 / 2.55  6.82 / 0.98
-pass-through      output     hclk        2.04 to 2.90      0.87 to 1.16      6.83 / 0.78  7.86 / 0.26
-scan              input      8 ns bound  -                 -                 6.09 / -     7.34 / -
-scan              output     8 ns bound  -                 -                 5.13 / -     7.02 / -
-resets, triggers  input      8 ns bound  -                 -                 6.79 / -     7.52 / -
-================  =========  ==========  ================  ================  ===========  ===========
+================  =========  ============  ================  ================  ===========  ============
+interface         direction  clock         at the pin, slow  at the pin, fast  slack, slow  slack, fast
+================  =========  ============  ================  ================  ===========  ============
+samples           input      rx_clk        1.09 / 0.40       0.36 / 0.24       9.37 / 0.47  10.06 / 0.68
+decoded stream    output     dec_clk       2.58 to 3.01      1.13 to 1.31      2.60 / 0.62  3.12 / 0.23
+decoded stream    input      dec_clk       -0.33 / 1.39      -0.23 / 0.66      1.65 / 0.50  2.76 / 0.15
+requests          input      dec_clk       0.55 / 1.38       0.15 / 0.65       0.75 / 0.54  2.38 / 0.16
+requests          output     dec_clk       2.61 to 2.96      1.14 to 1.29      2.65 / 0.65  3.14 / 0.24
+AHB-Lite          input      hclk          5.66 / -1.29      2.26 / -0.52      2.30 / 2.54  6.50 / 1.05
+AHB-Lite          output     hclk          2.45 to 5.97      1.04 to 2.29      4.84 / 1.13  7.74 / 0.41
+pass-through      input      hclk          2.65 / -1.04      0.98 / -0.38      4.31 / 2.29  6.77 / 0.91
+pass-through      output     hclk          2.25 to 3.54      0.94 to 1.37      6.27 / 0.92  7.67 / 0.31
+scan              input      7.5 ns bound  -                 -                 5.49 / -     6.82 / -
+scan              output     7.5 ns bound  -                 -                 4.88 / -     6.61 / -
+resets, triggers  input      7.5 ns bound  -                 -                 5.90 / -     6.88 / -
+================  =========  ============  ================  ================  ===========  ============
 
 .. end of generated figures
 
@@ -216,14 +229,14 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of release-1.3.
+Figures of release-2.0.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
 ============================  ===========  ==========  ===========  ==========
-``pt_in`` to the first stage  4.42         2.55        6.82         0.98
-first stage to second         18.14        0.47        18.95        0.16
-second stage to ``pt_out``    6.83         0.78        7.86         0.26
+``pt_in`` to the first stage  4.31         2.29        6.77         0.91
+first stage to second         17.78        0.48        18.82        0.15
+second stage to ``pt_out``    6.27         0.92        7.67         0.31
 ============================  ===========  ==========  ===========  ==========
 
 .. end of generated figures
@@ -244,16 +257,16 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of release-1.3.
+Figures of release-2.0.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
 =======  =========  =======  ====================  ================
-``VDD``  TopMetal1  31       28.3                  3.19
-``VSS``  TopMetal1  31       28.3                  1.52
+``VDD``  TopMetal1  31       34.7                  2.3
+``VSS``  TopMetal1  31       34.7                  2.27
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 34.0 mW at 1.2 V, on its run test=workload,cases=cases in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 41.6 mW at 1.2 V, on its run test=workload,period_ns=7.692 in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
@@ -302,7 +315,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of release-1.3.
+Figures of release-2.0.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -326,8 +339,8 @@ scan-enable pin to 8 ns, so that the fall of ``scan_en`` after the last
 shift is timed through the whole tree. The latest arrival is 4.52 ns at the
 slow corner and 1.89 ns at the fast corner (release-1.0). An OCC starts its
 pulses only two cycles of its own clock after its synchronizer has seen
-``scan_en`` low, at least 17.4 ns, so every scan cell has left shift before
-the first capture pulse however soon the trigger follows. The 200 ns wait
+``scan_en`` low, at least 15.4 ns at 130 MHz, so every scan cell has left
+shift before the first capture pulse however soon the trigger follows. The 200 ns wait
 of step 3 below is for the OCCs' synchronizers and covers the tree too.
 
 The block expects the sequence below. The OCC testbench drives steps 1, 2,
@@ -369,25 +382,25 @@ budgets (setup / hold) rather than as a Liberty view of its own.
 
 .. generated figures: test-ports
 
-Figures of release-1.3.
+Figures of release-2.0.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
 =======  ================  ============  ============
-shift    samples           26.95 / 2.44  29.04 / 0.93
-shift    decoded stream    33.41 / 0.52  34.66 / 0.16
-shift    requests          32.75 / 0.52  34.37 / 0.17
-shift    AHB-Lite          21.83 / 0.69  26.32 / 0.24
-shift    pass-through      24.07 / 0.53  26.70 / 0.19
-shift    scan              26.52 / 0.37  28.40 / 0.09
-shift    resets, triggers  2.91 / -      5.97 / -
-capture  samples           7.09 / 2.35   9.04 / 0.95
-capture  decoded stream    2.39 / 0.49   3.65 / 0.16
-capture  requests          1.72 / 0.50   3.36 / 0.17
-capture  AHB-Lite          22.11 / 0.95  26.40 / 0.32
-capture  pass-through      24.35 / 0.78  26.79 / 0.26
-capture  scan              5.13 / -      7.02 / -
-capture  resets, triggers  2.91 / -      5.97 / -
+shift    samples           27.33 / 1.29  29.17 / 0.48
+shift    decoded stream    33.68 / 0.49  34.78 / 0.15
+shift    requests          32.77 / 0.52  34.39 / 0.16
+shift    AHB-Lite          22.03 / 0.94  26.39 / 0.33
+shift    pass-through      24.05 / 0.73  26.66 / 0.24
+shift    scan              26.78 / 0.35  28.49 / 0.07
+shift    resets, triggers  1.69 / -      5.10 / -
+capture  samples           7.40 / 1.25   9.17 / 0.49
+capture  decoded stream    1.65 / 0.50   2.76 / 0.15
+capture  requests          0.75 / 0.54   2.38 / 0.16
+capture  AHB-Lite          22.25 / 1.13  26.47 / 0.41
+capture  pass-through      24.26 / 0.92  26.75 / 0.31
+capture  scan              4.88 / -      6.61 / -
+capture  resets, triggers  1.69 / -      5.10 / -
 =======  ================  ============  ============
 
 .. end of generated figures
@@ -408,8 +421,9 @@ LEF                outline, every signal pin on its layer and edge, ``VDD`` and 
                    on TopMetal1, obstructions over the whole block on Metal1 to Metal5 and
                    along the grid on TopMetal1, nothing on TopMetal2
 Liberty            the functional mode at slow_1p08V_125C, fast_1p32V_m40C and
-                   typ_1p20V_25C, each written alone from the extracted layout, with the
-                   clock latency at every clock port and the port timing above
+                   typ_1p20V_25C, each written alone from the extracted layout with
+                   ``dec_clk`` at 7.692 ns, with the clock latency at every clock port and
+                   the port timing above
 netlist            the final Verilog netlist with scan chains, clock trees and hold buffers,
                    once without the fill and decap cells and once with them
 SPEF               one for each corner, from one extraction with the kit's rules, scaled by
@@ -430,7 +444,7 @@ cell and the budgets counted from the pins, because a driving cell on a
 clock port would be counted into every arc. The chip must time them with
 the same 5% derates as the block, since their output arcs carry none. The
 asynchronous inputs and the scan ports have ordinary arcs against their
-clocks in the Liberty views, which do not carry the 8 ns bounds, so the
+clocks in the Liberty views, which do not carry the 7.5 ns bounds, so the
 chip bounds these paths in its own constraints.
 
 The SDC of each mode states the budgets against one register of each
@@ -446,7 +460,9 @@ They drive nothing: every input is tied low through a tie cell of its own
 cluster, every output is open, and no spare is on a scan chain or a clock
 tree, so the chip sees them only as leakage. An ECO finds them by name,
 ``spare_c<cluster>_<type>_<index>``, and the spare-cell map of the views
-lists them. The map of release 1.2 sums up as:
+lists them. Release 2.0 places the clusters by the same rule on the same
+outline and uses none of them. The map of release 2.0 (record run
+release-2.0) sums up as:
 
 ==============================  ================================================
 clusters                        114, each of 26 cells in 23.04 x 15.12 um
@@ -476,14 +492,18 @@ Known limits
   Paths between domains and every ``hclk`` path are captured at the
   ``scan_clk`` rate or not at all.
 * The decoder is built with 8 lanes, the count whose first synthesis came
-  nearer the planned size. With two iterations it decodes 111.8 Mb/s against
-  the goal of 50 Mb/s. ``max_iter`` in DEC_CONFIG must stay at 4 or less
-  when the far end can send D = 16 blocks back to back at line rate. Release
-  1.3 resets it to 4, and on release 1.2 (reset 5) firmware must write it.
-  Five iterations take 315 cycles longer per D = 16 block than the block
-  lasts at line rate, so the queue grows and the 18th such block in a row
-  drops a codeword, which is counted in DROPPED. After 20 codewords are held
-  at D = 1, a following D = 2 block also drops one.
+  nearer the planned size. With two iterations it decodes 111.8 Mb/s as the
+  bench states it at 115 MHz, 126.4 Mb/s at 130 MHz, against the goal of
+  50 Mb/s. A D = 16 block lasts 33,573 ``dec_clk`` cycles at 130 MHz, and
+  its 16 codewords take 30,016 cycles at five iterations and 35,808 at six,
+  so ``max_iter`` must stay at 5 or less when the far end can send D = 16
+  blocks back to back at line rate. At 115 MHz, the clock of releases 1.0
+  to 1.3, the bound is 4: five iterations take 315 cycles longer per
+  D = 16 block than the block lasts, so the queue grows and the 18th such
+  block in a row drops a codeword, which is counted in DROPPED. Releases
+  1.3 and 2.0 reset ``max_iter`` to 4, and on release 1.2 (reset 5)
+  firmware must write it. After 20 codewords are held at D = 1, a following
+  D = 2 block also drops one.
 * The kit's fast SRAM views are characterized at -55 C and the fast cell
   views at -40 C. The block's fast view combines the two as the kit ships
   them.
