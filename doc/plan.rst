@@ -177,7 +177,7 @@ Clocks
 ==========  ========  ====================  ===================================  ===============================
 clock       period    source                tree root and position               sinks
 ==========  ========  ====================  ===================================  ===============================
-dec_clk     8.695 ns  SoC clock generator   OCC at the foot of the channel       bands S, C and D, the output
+dec_clk     7.692 ns  SoC clock generator   OCC at the foot of the channel       bands S, C and D, the output
                                                                                  unit, SOFT, APP, CHK, RXBUF port B
 rx_clk      20 ns     forwarded with the    OCC at the south-west corner         receive unit, RXBUF port A
                       samples
@@ -186,7 +186,9 @@ scan_clk    40 ns     test controller       the shift input of both OCCs and    
                                             of the ``hclk`` mux
 ==========  ========  ====================  ===================================  ===============================
 
-The three functional clocks are asynchronous to each other. The
+``dec_clk`` runs at 7.692 ns (130 MHz) from release 2.0 and ran at
+8.695 ns (115 MHz) up to release 1.3 (see Release 2.0: 130 MHz speed
+grade). The three functional clocks are asynchronous to each other. The
 specification's limits for each domain are 0.6 ns of skew and 2.7 ns of
 insertion delay from the pin, OCC or test mux included. Skew and insertion
 are measured at every sink, SRAM clock pins too. The tree builder is given
@@ -387,10 +389,11 @@ out). In func the term comes from the domain's reset synchronizer, a
 register of the same clock, so it is an ordinary path into ``GATE``. In
 shift and capture the reset pins reach the registers and the gates
 directly, past the synchronizers, and the paths from ``dec_rst_n``,
-``rx_rst_n`` and ``hresetn`` to the 574 ``GATE`` pins fall under the 8 ns
-path delay that bounds every asynchronous input. They are the worst
-path-delay paths of both test modes, +2.948 ns at slow in release 1.2
-(``dec_rst_n`` to the gate of a Q FIFO entry, run record release-1.2).
+``rx_rst_n`` and ``hresetn`` to the 574 ``GATE`` pins fall under the path
+delay that bounds every asynchronous input (8 ns up to release 1.3, 7.5 ns
+from release 2.0). They are the worst path-delay paths of both test modes,
++2.948 ns at slow in release 1.2 (``dec_rst_n`` to the gate of a Q FIFO
+entry, run record release-1.2).
 
 The gate's own enable check (setup and hold at ``GATE`` against ``CLK``) is
 timed by sign-off in every mode at both corners. The clock reaches a gate
@@ -1050,7 +1053,10 @@ CHK      5.17                5.43                   2.77
 =======  ==================  =====================  =============
 
 Slack is 8.695 ns less 0.3 ns of uncertainty, the derated access time and
-0.2 ns for the register's setup and local skew. SOFT0 and SOFT1 have their
+0.2 ns for the register's setup and local skew. These are the figures of
+releases 1.0 to 1.3. Release 2.0 budgets the SOFT and RXBUF reads again at
+7.692 ns and clocks those macros ahead of their read registers (see
+Release 2.0, SRAM read paths). SOFT0 and SOFT1 have their
 pins about 860 um apart, so a bank mux with that wire in front of the
 register would take most of the 1.44 ns. Each bank is therefore registered at
 its own pins and the bank mux follows in the next stage.
@@ -1125,8 +1131,8 @@ Placement
 ~~~~~~~~~
 
 Every placed cell must have a whole cluster within 200 um, Manhattan, so
-that an ECO wire stays short against the 8.7 ns period. The distance from a
-cell to a cluster is taken to the farthest cell of the cluster. A regular
+that an ECO wire stays short against the ``dec_clk`` period. The distance
+from a cell to a cluster is taken to the farthest cell of the cluster. A regular
 grid cannot do this beside the macro rows, so the floorplan stage places
 the clusters by a cover of the real rows:
 
@@ -1239,7 +1245,10 @@ The line-rate record shows that five iterations, the reset value of
 50 Mb/s and drop a codeword in the 18th block, while four keep up. Firmware
 that never writes DEC_CONFIG therefore loses data at line rate. Release 1.3
 resets ``max_iter`` to 4, so DEC_CONFIG resets to 0x0080_0414 in place of
-0x0080_0415. Nothing else in the function changes.
+0x0080_0415. Nothing else in the function changes. Release 2.0 carries the
+new reset value in its RTL and is laid out again, and the tree no longer
+holds eco/ or its make targets. This section describes release 1.3 as it
+was built.
 
 The fix is made as after tape-out: every mask below Metal1 and above Metal5
 stays that of release 1.2, and the change uses the spare cells of release
@@ -1448,3 +1457,233 @@ Metal1 to Metal5 and Via1 to Via4 are left out of it. Its own goals are no
 cell added, removed, moved or resized, and no codeword dropped in the
 line-rate run with DEC_CONFIG never written (bench figure
 ``reset_value_line_rate_dropped``).
+
+Release 2.0: 130 MHz speed grade
+--------------------------------
+
+Release 2.0 signs the block off with ``dec_clk`` at 130 MHz (7.692 ns) in
+place of 115 MHz (8.695 ns). The function is that of release 1.3:
+``max_iter`` resets to 4 and DEC_CONFIG to 0x0080_0414.
+
+The reason is five iterations at line rate. At 8 lanes a codeword with five
+iterations takes 1,876 ``dec_clk`` cycles from one load start to the next
+(LOAD_INTVL of the ``workload`` run): a 56-cycle load, four iterations of
+362 cycles and the last of 372. The load runs in series with the decode
+inside that interval. At 115 MHz this gives 768 x 115 / 1,876 = 47.08 Mb/s,
+short of the 50 Mb/s line, which is why release 1.3 resets ``max_iter``
+to 4. The SoC clock generator also offers 130 MHz, where the same 1,876
+cycles give 53.2 Mb/s, so firmware can run five iterations at line rate.
+The reset value stays 4, and the block keeps up from reset at either clock.
+
+Nothing in the function changes, every cycle count included. The locked
+testbench expects ITER_CYCLES 372 and every other counter exactly, so no
+pipeline stage is added anywhere. One more stage in the layer loop would
+make the loop 9 cycles and the last iteration 384 (design review, V2), and a
+stage in the load would add a cycle to every codeword. The grade is won in
+the layout and inside the existing stages. The layout is built again from
+synthesis on the outline of release 1.2, so every mask of release 2.0 is
+new.
+
+Limits
+~~~~~~
+
+========================================  ============================  ============================
+limit                                     release 1.3                   release 2.0
+========================================  ============================  ============================
+``dec_clk`` period, func, shift, capture  8.695 ns                      7.692 ns
+``dec_clk`` uncertainty, setup / hold     0.3 / 0.05 ns                 0.3 / 0.05 ns
+max delay, crossings and async inputs     8.0 ns                        7.5 ns
+die area                                  4,034,000 to 4,113,000 um2    at most 4,275,000 um2
+power, ``workload`` run, typical corner   at most 55 mW                 at most 55 mW
+capacity, two iterations                  at least 50 Mb/s              at least 50 Mb/s
+capacity, five iterations, at 130 MHz     none                          at least 50 Mb/s
+stream and request ports                  3.9 ns outside, 4.5 inside    3.9 ns outside, 3.49 inside
+skew, insertion, clock-path transition    0.6, 2.7 and 0.30 ns          0.6, 2.7 and 0.30 ns
+========================================  ============================  ============================
+
+The die limit is the release 1.2 outline (4,071,805 um2) plus 5%, with no
+lower bound. The bench states capacity at 115 MHz, as 768 x 115 over
+LOAD_INTVL, so the five-iteration figure is the bench's times 130 / 115.
+It holds while LOAD_INTVL is at most 1,996 cycles.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The worst ``dec_clk`` paths are the SOFT and RXBUF reads. The SOFT1 read
+into ``u_sbuf.u_arbiter.bank_rdata`` needed 7.641 ns in release 1.2, and the
+RXBUF read into the combiner's ``pin_word`` 7.609 ns in release 1.0 (run
+records release-1.2 and release-1.0). At 7.692 ns they would start at about
++0.05 ns. Both already go straight into a register at the macro's pins (see
+Memories), so the margin has to come from elsewhere (design review, V1).
+
+The budget below comes from the kit's Liberty at slow_1p08V_125C, for
+RM_IHPSG13_1P_512x64_c2_bm_bist (SOFT) and RM_IHPSG13_2P_512x32_c2_bm_bist
+(RXBUF). Clock to output is read at the tree's slew aim of 0.15 ns on the
+clock pin and at 5.1 fF on the read pin, a point of the table that covers
+the register's D pin (2.6 fF) and a short wire. The rising output is the
+later edge, by 0.11 ns. The setup time comes from the standard-cell slow
+Liberty at the same clock slew.
+
+=============================================  ================  ================
+part, slow corner (ns)                         SOFT, A_DOUT      RXBUF, B_DOUT
+=============================================  ================  ================
+clock to output over the whole table           6.307 to 6.725    6.446 to 6.864
+clock to output, rise, 0.15 ns clock, 5.1 fF   6.475             6.614
+with the 5% late derate                        6.798             6.944
+setup uncertainty                              0.300             0.300
+sg13g2_sdfrbpq_1 setup, D rising in 0.07 ns    0.310             0.310
+slack at 7.692 ns before skew                  +0.284            +0.138
+=============================================  ================  ================
+
+What is left has to cover the wire from pin to register and the skew
+between the macro's clock pin and its register's. In the earlier layouts
+these took 0.23 ns on SOFT, a buffer included, and 0.06 ns on RXBUF: at
+8.695 ns the same budget gives +1.287 and +1.141 ns, where releases 1.2 and
+1.0 measured +1.054 and +1.086 ns.
+
+Two changes in the layout, both in ``flow/sram_reads.tcl``, win the margin
+back:
+
+* The read registers stand at the pins on nets of their own. Before global
+  placement every net from a SOFT or RXBUF output pin whose only load is a
+  register's D pin is marked do-not-touch. After global placement each of
+  those registers goes into the first free row beside its macro's pin edge
+  (below a macro in R0, above one in MX), centred on its pin, and detailed
+  placement legalizes them. The nets are kept from repair because the two
+  views of the SOFT macro disagree on the output capacitance limit. The
+  kit's SRAM view gives 0.064 in the library's unit of 1 pF, the 64 fF that
+  sign-off reads. The flow platform's view gives the string "6.4e-14",
+  which the layout tool also takes in pF, far below any real load. Repair
+  therefore put a sg13g2_buf_1 (0.11 to 0.12 ns) on every one of the 128
+  SOFT read pins in earlier releases (run record release-1.1). RXBUF has
+  only the kit's view, and its read nets had no buffer.
+* The SOFT and RXBUF read clocks take a useful skew of ``SRAM_READ_SKEW``,
+  0.25 ns (flow settings). After the tree is built, each read clock pin
+  (``A_CLK`` of SOFT0 and SOFT1, ``B_CLK`` of RXBUF) moves up its own
+  branch, past buffers or pairs of inverters so that its polarity is kept,
+  to the net whose arrival lies nearest 0.25 ns before the mean arrival of
+  its read registers. The leaf buffer that then drives nothing is removed,
+  and timing repair runs after the move. This lifts the budget above to
+  about +0.53 ns for SOFT and +0.39 ns for RXBUF before wire. The macros'
+  input paths (address, write data, enables and masks) lose the skew at
+  setup and gain it at hold, and are timed with it from the clock tree
+  stage on.
+
+The macro's clock pin and its read registers must share the tree down to
+its last stages, because the 5% derate is removed only on the common part
+of launch and capture. The table below therefore gives both clock
+latencies. The skew check over every sink of a domain still counts the
+SRAM clock pins, so the 0.25 ns has to fit inside the 0.6 ns limit.
+
+Measured figures, worst bit of each read at the slow corner in func, in ns,
+from ``make read-paths`` on the record build (run record release-2.0).
+Placement runs on ideal clocks and the clock-tree stage on the placement
+estimate; the final figures are timed on sign-off's extracted parasitics.
+Clock latencies carry their derate (late at launch, early at capture), and
+the CRPR column gives back the derate of the common path. SOFT0 and SOFT1
+end in ``u_sbuf.u_arbiter.bank_rdata`` (bits 63:0 and 127:64), RXBUF in
+``u_comb.u_reader.pin_word``.
+
+==========  ==========  ======  =======  ======  ======  ======  =======  ======
+read        stage       slack   launch   macro   wire    setup   capture  CRPR
+                                clock                            clock
+==========  ==========  ======  =======  ======  ======  ======  =======  ======
+SOFT0       placement   +0.294  0.000    6.763   0.000   0.335   0.000    0.000
+SOFT0       clock tree  +0.204  2.222    6.835   0.000   0.314   2.086    0.097
+SOFT0       final       +0.233  2.054    6.812   0.000   0.315   1.935    0.087
+SOFT1       placement   +0.294  0.000    6.763   0.000   0.335   0.000    0.000
+SOFT1       clock tree  +0.293  2.136    6.821   0.001   0.316   2.078    0.097
+SOFT1       final       +0.359  1.950    6.806   0.000   0.322   1.957    0.087
+RXBUF       placement   +0.157  0.000    6.901   0.000   0.334   0.000    0.000
+RXBUF       clock tree  +0.237  2.144    6.947   0.000   0.309   2.147    0.097
+RXBUF       final       +0.251  1.973    6.941   0.000   0.311   1.996    0.087
+==========  ==========  ======  =======  ======  ======  ======  =======  ======
+
+Classes fixed
+~~~~~~~~~~~~~
+
+The first placement at 7.692 ns, before either change, met every
+``dec_clk`` endpoint on ideal clocks but by margins of 0.09 ns (SOFT) and
+0.16 ns (RXBUF), and its worst SOFT path still carried the buffer and a
+pair of inverters that repair had put on the read net. The two changes
+above took the reads from there to the figures in the table. The worst
+read register of a macro is its earliest one: the useful skew is measured
+against the mean arrival of the macro's read registers, so the earliest
+keeps less of it (SOFT0: launch 2.054 ns late, capture 1.935 ns early).
+
+Every other class met at 7.692 ns without a change in the RTL or in the
+flow beyond the two above, and timing repair after the tree and at global
+route sufficed. The shifters, min-finders and saturating adders of the
+lanes (``u_dec.g_lane``), the bank select after the SOFT reads
+(``u_sbuf.u_control``), the clock-gate enables and the decoded stream and
+request ports all keep more than 0.75 ns. The final layout's worst
+``dec_clk`` slack by unit (func, slow, sign-off's parasitics, ``make
+read-paths``):
+
+=============================  =========  ================
+unit                           endpoints  worst slack (ns)
+=============================  =========  ================
+SOFT and RXBUF read registers  319        0.233
+input req_ready                62         0.778
+u_dec                          260        0.933
+clock-gate enables             541        1.080
+u_dec.u_check                  1428       1.080
+u_dec.u_qfifo                  3599       1.625
+u_sbuf.u_load                  326        1.703
+u_dec.g_lane                   1615       1.754
+u_sbuf.u_control               5606       1.816
+input out_ready                9          1.893
+scan_lockup_7_1                1          2.179
+u_dec.u_perf                   136        2.267
+u_dec.u_sequencer              459        2.279
+u_dec.u_writeback              623        2.310
+u_comb                         48         2.372
+u_sbuf.u_rmw                   154        2.501
+output out_last                1          2.503
+output out_data                32         2.525
+output req_tag                 8          2.564
+output out_valid               1          2.590
+=============================  =========  ================
+
+``u_dec`` holds the decoder's own registers, among them the APP read data
+(``app_read_data``), whose worst path of 0.933 ns is an APP read, the
+class the plan gave about 1.4 ns. The request input ``req_ready`` is the
+port class with the least margin, 0.778 ns of its 3.49 ns inside.
+
+Tests
+~~~~~
+
+The testbench is the locked one with its twelve runs, and every run takes
+its period from ``+period_ns=7.692``. Five iterations at line rate get no
+run of their own, which would be a thirteenth (design review, V3). The
+``workload`` run takes them on. It keeps ``max_iter`` 5 with early
+termination off. Its first stretch is the release 1.3 run: the same two
+blocks and tail, then the bench's drain value for the 41,000 cycles that
+run drained. The power window of sign-off ends there (834.5 us), so the
+power analysis sees the same activity as before. Six D = 16 blocks then
+follow back to back. The run's check requires the decoder to be idle at
+every block boundary and no codeword to be dropped. At 8.695 ns the same
+run must fail, since five iterations then fall behind, and ``make
+workload-slow-grade`` shows that it does. The bench counts any gap between
+decoded record starts as an idle decoder, a gap left by a failed decode
+too, so the six line-rate blocks carry only codewords that decode.
+
+The OCC testbench and the four-state reset testbench set the ``dec_clk``
+period as a constant, so they leave the locked set, and only that constant
+changes (design review, V4). The OCC testbench runs at a half period of
+38,460 steps of 100 fs and must see exactly two pulses a trigger, none
+narrower than 3.846 ns. The reset testbench runs at 7.692 ns on the 2.0
+netlist.
+
+Masks
+~~~~~
+
+Every mask of release 2.0 is new. The per-layer digests of its GDS are the
+record for the next metal-only fix, which may change only Metal1 to Metal5
+and Via1 to Via4. They are written into masks/release-2.0.txt by
+scripts/mask_layers.py through ``make mask-record``, which names the source
+commit. ``make signoff`` runs ``make mask-record-check``, which digests the
+GDS built from the checkout and requires every layer's digest, shape count
+and area to equal the record. It also runs ``make mask-bad-inputs``, which
+shows that the comparison refuses one Cont or one Activ shape moved by a
+grid step and accepts one extra Metal2 wire.
