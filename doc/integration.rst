@@ -262,11 +262,11 @@ Figures of release-2.0.
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
 =======  =========  =======  ====================  ================
-``VDD``  TopMetal1  31       34.7                  2.3
-``VSS``  TopMetal1  31       34.7                  2.27
+``VDD``  TopMetal1  31       30.8                  2.3
+``VSS``  TopMetal1  31       30.8                  2.27
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 41.6 mW at 1.2 V, on its run test=workload,period_ns=7.692 in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 36.9 mW at 1.2 V, on its run test=workload,period_ns=7.692 in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
