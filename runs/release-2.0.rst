@@ -351,7 +351,8 @@ What failed on the way
 * The first CI of 86cda66, with three jobs at once, ran the check of the
   placed spares before placement (``No such file or directory:
   'build/flow/place.def'``). The check now waits for placement when make
-  is called for ``test`` (fa145af), and CI passed in 447 s.
+  is called for ``test`` (fa145af), and CI passed in 447 s, and in 496 s
+  on the record commit e153753.
 * The first extension of ``workload`` added four blocks straight after the
   two old ones, so that the end of any power window over the old blocks
   would also see the reception of the third. The case was reworked so that

@@ -187,8 +187,8 @@ equivalence proof of the placed netlist against the RTL, `signoff run
 --early` on the placed DEF, the floorplan and scan check, the spare-cell
 check on the placed DEF, the mask comparison on a small layout that its
 script draws, the workload run at 8.695 ns (which must fail), and each own
-check on its bad input. On a clean checkout of commit fa145af it passed
-in 447 seconds beside a full sign-off run. The mutants are left to
+check on its bad input. On a clean checkout of commit e153753 it passed
+in 496 seconds, and in 447 seconds on fa145af beside a full sign-off run. The mutants are left to
 sign-off and `make mutants`.
 
 `make signoff` builds everything from a clean checkout (synthesis,
