@@ -8,6 +8,7 @@ import subprocess
 from pathlib import Path
 
 from verdict import PENDING, ROOT, Verdict
+from views import bound_ports
 
 # The model keeps each port's paths in tables over clock slew and load,
 # which put the ports of layout-8 within 11 ps of flat timing. A model may
@@ -96,65 +97,86 @@ def sdc_messages(log):
 
 
 # TIMING
-def compare_timing(verdict, arguments, corner, work):
-    sdc = arguments.views / "lib" / "func_model.sdc"
+def compare_timing(verdict, arguments, mode, corner, work):
+    sdc = arguments.views / "lib" / f"{mode}_model.sdc"
+    handoff = arguments.views / "sdc" / f"{arguments.top}_{mode}.sdc"
     netlist = arguments.views / "netlist" / f"{arguments.top}.v"
     spef = "" if arguments.no_parasitics else str(arguments.views / "spef" / f"{arguments.top}_{corner}.spef")
-    model = arguments.views / "lib" / f"{arguments.top}_{corner}.lib"
-    for path in [sdc, netlist, model] + ([Path(spef)] if spef else []):
+    model = arguments.views / "lib" / f"{arguments.top}_{mode}_{corner}.lib"
+    for path in [sdc, handoff, netlist, model] + ([Path(spef)] if spef else []):
         if not path.is_file():
             raise ValueError(f"{path} does not exist")
+    check_names(verdict, arguments.top, mode, corner, model)
     wrapper(netlist, arguments.top, work / f"{arguments.top}_model.v")
 
     script = ROOT / "scripts" / "check_views_timing.tcl"
     base = {"VIEW_CORNER": corner, "VIEW_TOP": arguments.top}
+    flat_out, model_out = work / f"flat_{mode}_{corner}.ports", work / f"model_{mode}_{corner}.ports"
     run(arguments.timer, script, base | {"VIEW_MODEL": "", "VIEW_NETLIST": str(netlist), "VIEW_SPEF": spef,
-        "VIEW_SDC": str(sdc), "VIEW_OUT": str(work / f"flat_{corner}.ports")}, work / f"flat_{corner}.log", arguments.timeout)
+        "VIEW_SDC": str(sdc), "VIEW_OUT": str(flat_out)}, work / f"flat_{mode}_{corner}.log", arguments.timeout)
     run(arguments.timer, script, base | {"VIEW_MODEL": str(model), "VIEW_NETLIST": str(work / f"{arguments.top}_model.v"),
-        "VIEW_SPEF": "", "VIEW_SDC": str(sdc), "VIEW_OUT": str(work / f"model_{corner}.ports")},
-        work / f"model_{corner}.log", arguments.timeout)
+        "VIEW_SPEF": "", "VIEW_SDC": str(sdc), "VIEW_OUT": str(model_out)}, work / f"model_{mode}_{corner}.log", arguments.timeout)
 
-    flat = read_ports(work / f"flat_{corner}.ports")
-    modelled = read_ports(work / f"model_{corner}.ports")
+    flat = read_ports(flat_out)
+    modelled = read_ports(model_out)
     clocks, clock_ports, held, delays = sdc_facts(sdc)
+
+    # Ports that the mode only bounds must have their delays in the model's
+    # constraints, or their arcs would go unjudged.
+    bound = bound_ports(handoff.read_text())
+    if undelayed := sorted(port for port in bound if (port, "max") not in delays):
+        raise ValueError(f"{sdc.name} gives the bound ports {', '.join(undelayed[:4])} no delay")
+
     missing = sorted(set(flat) ^ set(modelled))
     if missing:
-        verdict.figure(f"views-liberty-ports-{corner}", f"{len(missing)} ports in only one of netlist and model: {', '.join(missing[:5])}",
-                       False)
+        verdict.figure(f"views-liberty-ports-{mode}-{corner}",
+                       f"{len(missing)} ports in only one of netlist and model: {', '.join(missing[:5])}", False)
     rows = []
     worst = {}
-    bounded = (0.0, "")
     for name in sorted(set(flat) & set(modelled)):
         direction, loads = flat[name][0], flat[name][3]
         if name in clock_ports or name in held or name in SUPPLIES or not loads:
             continue
-        clocked = (name, "max") in delays or (name, "min") in delays
+        group = "bound" if name in bound else "clocked"
         for index, side in ((1, "setup"), (2, "hold")):
             here, there = flat[name][index], modelled[name][index]
             if math.isinf(here) and math.isinf(there):
                 continue
             gap = abs(here - there) if math.isfinite(here) and math.isfinite(there) else math.inf
             where = f"{name} ({direction}): flat {here:.3f}, model {there:.3f} ns slack"
-            if not clocked:
-                bounded = max(bounded, (gap, where))
-                continue
             kind = "optimism" if not math.isfinite(gap) or there > here else "pessimism"
-            if gap > worst.get((side, kind), (-1, ""))[0]:
-                worst[(side, kind)] = (gap, where)
-        rows.append(port_figures(name, direction, flat[name], clocks, delays))
-    for side in ("setup", "hold"):
-        if (side, "optimism") not in worst and (side, "pessimism") not in worst:
-            verdict.error(f"no port is timed for {side} at {corner}")
+            key = (group, side if group == "clocked" else "any", kind)
+            if gap > worst.get(key, (-1, ""))[0]:
+                worst[key] = (gap, where)
+        rows.append(port_figures(name, direction, flat[name], clocks, {} if name in bound else delays))
+    if untimed := sorted(port for port in bound if port in flat and math.isinf(flat[port][1])):
+        verdict.error(f"the bound ports {', '.join(untimed[:4])} have no setup slack in the flat netlist in {mode} at {corner}")
+
+    judged = [("setup", ("clocked", "setup")), ("hold", ("clocked", "hold"))]
+    if bound:
+        judged.append(("bound", ("bound", "any")))
+    for label, (group, side) in judged:
+        if (group, side, "optimism") not in worst and (group, side, "pessimism") not in worst:
+            verdict.error(f"no {'bound port' if group == 'bound' else 'port'} is timed for {side} in {mode} at {corner}")
             continue
-        optimism, optimistic_at = worst.get((side, "optimism"), (0.0, "no port"))
-        pessimism, pessimistic_at = worst.get((side, "pessimism"), (0.0, "no port"))
-        verdict.figure(f"views-liberty-{side}-{corner}",
-                       f"model optimistic by {optimism:.3f} ns at most ({optimistic_at}), against {TOLERANCE}; "
+        optimism, optimistic_at = worst.get((group, side, "optimism"), (0.0, "no port"))
+        pessimism, pessimistic_at = worst.get((group, side, "pessimism"), (0.0, "no port"))
+        counted = f"{len(bound)} bound ports, " if group == "bound" else ""
+        verdict.figure(f"views-liberty-{label}-{mode}-{corner}",
+                       f"{counted}model optimistic by {optimism:.3f} ns at most ({optimistic_at}), against {TOLERANCE}; "
                        f"pessimistic by {pessimism:.3f} ns at most ({pessimistic_at}), against {PESSIMISM}",
                        optimism <= TOLERANCE and pessimism <= PESSIMISM)
-    if bounded[1]:
-        verdict.note(f"ports with a delay bound only, not judged at {corner}: worst gap {bounded[0]:.3f} ns at {bounded[1]}")
-    (work / f"ports_{corner}.txt").write_text("\n".join("\t".join(row) for row in rows) + "\n")
+    (work / f"ports_{mode}_{corner}.txt").write_text("\n".join("\t".join(row) for row in rows) + "\n")
+
+
+def check_names(verdict, top, mode, corner, model):
+    """The library name and the header of the view must name the mode and corner of its file name."""
+    text = model.read_text(errors="replace")
+    library = re.search(r"^\s*library\s*\(\s*\"?([^\s\")]+)", text, re.M)
+    header = re.search(r"in (\w+) mode at (\w+)", text[: library.start()] if library else "")
+    said = (library[1] if library else "no library", f"{header[1]} at {header[2]}" if header else "no header")
+    verdict.figure(f"views-liberty-name-{mode}-{corner}", f"{model.name}: library {said[0]}, header {said[1]}",
+                   said == (f"{top}_{mode}_{corner}", f"{mode} at {corner}"))
 
 
 def port_figures(name, direction, timing, clocks, delays):
@@ -327,17 +349,23 @@ def main():
     parser.add_argument("--path", nargs=3, action="extend", default=[], metavar=("NAME", "FROM", "TO"),
                         help="register to register paths whose slack the hand-off constraints give, by cell patterns")
     parser.add_argument("--no-parasitics", action="store_true", help="time without SPEF, for a layout with no wires")
+    parser.add_argument("--only", nargs="+", choices=["lef", "liberty", "sdc"], default=["lef", "liberty", "sdc"])
     parser.add_argument("--pending", default=PENDING)
     parser.add_argument("--figures")
     arguments = parser.parse_args()
     arguments.work.mkdir(parents=True, exist_ok=True)
     verdict = Verdict("views", arguments.pending, arguments.figures)
 
-    steps = [("lef", lambda: check_lef(verdict, arguments, arguments.work))]
-    steps += [(f"liberty at {corner}", lambda corner=corner: compare_timing(verdict, arguments, corner, arguments.work))
-              for corner in arguments.corners]
-    steps += [(f"sdc of {mode}", lambda mode=mode: read_handoff(verdict, arguments, mode, arguments.corners, arguments.work))
-              for mode in arguments.modes]
+    steps = []
+    if "lef" in arguments.only:
+        steps.append(("lef", lambda: check_lef(verdict, arguments, arguments.work)))
+    if "liberty" in arguments.only:
+        steps += [(f"liberty of {mode} at {corner}",
+                   lambda mode=mode, corner=corner: compare_timing(verdict, arguments, mode, corner, arguments.work))
+                  for mode in arguments.modes for corner in arguments.corners]
+    if "sdc" in arguments.only:
+        steps += [(f"sdc of {mode}", lambda mode=mode: read_handoff(verdict, arguments, mode, arguments.corners, arguments.work))
+                  for mode in arguments.modes]
     for name, step in steps:
         try:
             step()

@@ -103,7 +103,7 @@ def port_figures(check):
     interface, and the worst slack of the hand-off budgets."""
     groups = defaultdict(lambda: defaultdict(list))
     for short, corner in CORNERS.items():
-        for name, direction, clock, _, _, late, early in read_table(Path(check) / f"ports_{corner}.txt", 7):
+        for name, direction, clock, _, _, late, early in read_table(Path(check) / f"ports_func_{corner}.txt", 7):
             if (label := interface_of(name)) and clock != "-":
                 groups[label, direction, clock][short, "pin"].append((value_of(late), value_of(early)))
         for name, direction, late, early, loads in read_table(Path(check) / f"func_{corner}.ports", 5):

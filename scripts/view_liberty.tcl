@@ -13,4 +13,4 @@ read_spef $::env(VIEW_SPEF)
 # The constraints name no driving cell, which the model would otherwise
 # count into every arc from a clock port.
 read_sdc $::env(VIEW_SDC)
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_OUT)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(TOP) $::env(VIEW_OUT)

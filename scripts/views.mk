@@ -64,16 +64,36 @@ views-sdc:
 	done
 
 # LIBERTY
-# The functional mode at each corner, each in a session of its own. Test
-# modes are given as figures in the integration notes.
+# Each mode at each corner, each in a session of its own, with the clocks
+# of the mode's SDC. The ports that a mode only bounds are first traced to
+# the clocks that take them, at the slow corner, so that the model times
+# them against those clocks and its header gives the block's share of each
+# bound.
+VIEW_BOUND_CORNER := slow_1p08V_125C
+
 views-lib:
+	rm -rf $(VIEWS_DIR)/lib
 	mkdir -p $(VIEWS_DIR)/lib
-	python3 scripts/views.py model-sdc $(VIEWS_DIR)/sdc/$(TOP)_func.sdc $(VIEWS_DIR)/lib/func_model.sdc
-	for corner in $(VIEW_CORNERS); do \
-		FLOW_DIR=$(VIEWS_DIR)/lib VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEWS_DIR)/lib/func_model.sdc \
-			VIEW_SPEF=$(subst %c,$$corner,$(VIEW_SPEF)) VIEW_OUT=$(VIEWS_DIR)/lib/$(TOP)_$$corner.lib \
-			$(PNR_RUN) -log $(VIEWS_DIR)/lib/$$corner.log scripts/view_liberty.tcl > /dev/null \
-			&& $(PNR_LOG_CHECK) $(VIEWS_DIR)/lib/$$corner.log || exit 1; \
+	for mode in $(VIEW_MODES); do \
+		python3 scripts/views.py bound-ports $(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc $(VIEWS_DIR)/lib/$${mode}_bound.tmp \
+		&& FLOW_DIR=$(VIEWS_DIR)/lib VIEW_CORNER=$(VIEW_BOUND_CORNER) VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc \
+			VIEW_SPEF=$(subst %c,$(VIEW_BOUND_CORNER),$(VIEW_SPEF)) VIEW_PORTS=$(VIEWS_DIR)/lib/$${mode}_bound.tmp \
+			VIEW_OUT=$(VIEWS_DIR)/lib/$${mode}_bounds.txt \
+			$(PNR_RUN) -log $(VIEWS_DIR)/lib/$${mode}_bounds.log scripts/view_bounds.tcl > /dev/null \
+		&& $(PNR_LOG_CHECK) $(VIEWS_DIR)/lib/$${mode}_bounds.log \
+		&& rm $(VIEWS_DIR)/lib/$${mode}_bound.tmp \
+		&& python3 scripts/views.py model-sdc $(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc $(VIEWS_DIR)/lib/$${mode}_model.sdc \
+			--bounds $(VIEWS_DIR)/lib/$${mode}_bounds.txt || exit 1; \
+		for corner in $(VIEW_CORNERS); do \
+			view=$(VIEWS_DIR)/lib/$(TOP)_$${mode}_$$corner.lib; \
+			FLOW_DIR=$(VIEWS_DIR)/lib VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEWS_DIR)/lib/$${mode}_model.sdc \
+				VIEW_SPEF=$(subst %c,$$corner,$(VIEW_SPEF)) VIEW_LIBRARY=$(TOP)_$${mode}_$$corner VIEW_OUT=$$view \
+				$(PNR_RUN) -log $(VIEWS_DIR)/lib/$${mode}_$$corner.log scripts/view_liberty.tcl > /dev/null \
+			&& $(PNR_LOG_CHECK) $(VIEWS_DIR)/lib/$${mode}_$$corner.log \
+			&& python3 scripts/view_liberty_header.py $$view --top $(TOP) --mode $$mode --corner $$corner \
+				--sdc $(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc --bounds $(VIEWS_DIR)/lib/$${mode}_bounds.txt \
+				--share-corner $(VIEW_BOUND_CORNER) || exit 1; \
+		done; \
 	done
 
 # LEF
@@ -122,8 +142,8 @@ views-bad-input:
 	grep -q '^FAIL  views-lef-pins  4 signal pins, 2 faults: q on Metal2 north.*rst_n is missing' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-lef-supply .*VDD is on Metal5' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-lef-obstructions .*Metal4 is not closed.*1 shapes on TopMetal2' $(BAD_DIR)/views_bad.txt
-	grep -q '^FAIL  views-liberty-setup-slow_1p08V_125C  .*pessimistic by 1\.725' $(BAD_DIR)/views_bad.txt
-	grep -q '^FAIL  views-liberty-hold-slow_1p08V_125C  model optimistic by inf' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-liberty-setup-func-slow_1p08V_125C  .*pessimistic by 1\.725' $(BAD_DIR)/views_bad.txt
+	grep -q '^FAIL  views-liberty-hold-func-slow_1p08V_125C  model optimistic by inf' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-sdc-func .*not found' $(BAD_DIR)/views_bad.txt
 
 # INTEGRATION FIGURES

@@ -68,13 +68,86 @@ def handoff_sdc(arguments):
     Path(arguments.out).write_text("\n".join(head + [""] + body) + "\n")
 
 
+def port_list(text):
+    """The ports of an object list, or None where it names anything else."""
+    items = re.findall(r"\[get_(\w+) \{([^}]+)\}\]", text)
+    if not items or any(kind != "ports" for kind, _ in items):
+        return None
+    return [name for _, name in items]
+
+
+def bound_ports(text):
+    """Ports that the constraints only bound: named alone in a set_max_delay, with no delay, clock or
+    case value of their own. Gives each port's direction and bound."""
+    bounded, others = {}, set()
+    for command in commands(text):
+        name = command.split(maxsplit=1)[0] if command.strip() else ""
+        if name == "set_max_delay":
+            value = float(command.split()[-1])
+            for option, direction in (("-from", "input"), ("-to", "output")):
+                if match := re.search(rf"{option} (\[list .*?\]\]|\[get_\w+ \{{[^}}]+\}}\])", command):
+                    for port in port_list(match[1]) or []:
+                        bounded[port] = (direction, value)
+        elif name in ("set_input_delay", "set_output_delay", "create_clock", "set_case_analysis"):
+            others.update(re.findall(r"\[get_ports \{([^}]+)\}\]", command))
+    return {port: facts for port, facts in bounded.items() if port not in others}
+
+
+def bound_list(arguments):
+    found = bound_ports(Path(arguments.sdc).read_text())
+    Path(arguments.out).write_text("".join(f"{port}\t{direction}\t{value:g}\n" for port, (direction, value) in found.items()))
+
+
+def read_bounds(path):
+    """Bound ports with direction, bound, the clocks that time them and the worst slack against the bound."""
+    found = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"{path}:{number}: {len(fields)} fields, expected 6")
+        port, direction, bound, clocks, slack, pin = fields
+        found[port] = {"direction": direction, "bound": float(bound), "clocks": clocks.split(",") if clocks else [],
+                       "slack": float(slack), "pin": pin}
+    return found
+
+
 def model_sdc(arguments):
+    # Ports that are only bounded lose their bounds and are timed against
+    # each clock that takes them, so that the model keeps their arcs. Paths
+    # that launch on one of those clocks and end on another would meet the
+    # crossing bounds, which ignore clock latency, and are left out.
+    text = Path(arguments.sdc).read_text()
+    bounds = read_bounds(arguments.bounds) if arguments.bounds else {}
+    if missing := sorted(set(bound_ports(text)) - set(bounds)):
+        fail(f"{arguments.bounds} gives no clocks for the bound ports {', '.join(missing[:4])}")
     kept = []
-    for command in commands(Path(arguments.sdc).read_text()):
+    for command in commands(text):
         name = command.split(maxsplit=1)[0] if command.strip() else ""
         if name == "set_driving_cell":
             continue
+        if name == "set_max_delay" and bounds:
+            match = re.search(r"-(?:from|to) (\[list .*?\]\]|\[get_\w+ \{[^}]+\}\])", command)
+            ports = port_list(match[1]) if match else None
+            if ports and set(ports) <= set(bounds):
+                continue
+            if ports and set(ports) & set(bounds):
+                fail(f"a set_max_delay bounds some of the bound ports with others: {command[:80]}")
         kept.append(re.sub(r"\s-reference_pin \[get_pins \{[^}]*\}\]", "", command))
+
+    if bounds:
+        kept.append("# Bound ports, timed against their clocks")
+    for port, facts in bounds.items():
+        if not facts["clocks"]:
+            fail(f"no clock takes the bound port {port}")
+        command = "set_input_delay" if facts["direction"] == "input" else "set_output_delay"
+        for clock in facts["clocks"]:
+            for side in ("max", "min"):
+                kept.append(f"{command} 0.000000 -clock [get_clocks {{{clock}}}] -{side} -add_delay [get_ports {{{port}}}]")
+        for launch in facts["clocks"]:
+            for capture in facts["clocks"]:
+                if launch != capture:
+                    kept.append(f"set_false_path -from [get_clocks {{{launch}}}] -through [get_ports {{{port}}}] "
+                                f"-to [get_clocks {{{capture}}}]")
     Path(arguments.out).write_text("\n".join(kept) + "\n")
 
 
@@ -160,9 +233,15 @@ def main():
     step.add_argument("--source", required=True)
     step.set_defaults(run=handoff_sdc)
 
+    step = steps.add_parser("bound-ports", help="ports that a mode's constraints only bound, with direction and bound")
+    step.add_argument("sdc")
+    step.add_argument("out")
+    step.set_defaults(run=bound_list)
+
     step = steps.add_parser("model-sdc", help="constraints for the timing model: no driving cells, clocks at the pins")
     step.add_argument("sdc")
     step.add_argument("out")
+    step.add_argument("--bounds", help="bound ports with the clocks that take them, from view_bounds.tcl")
     step.set_defaults(run=model_sdc)
 
     step = steps.add_parser("spares", help="map of the spare cells with a summary")

@@ -1,6 +1,7 @@
-/* The setup of d is 2 ns where the netlist needs about 0.2, the clock to
+/* views_bad in func mode at slow_1p08V_125C.
+   The setup of d is 2 ns where the netlist needs about 0.2, the clock to
    output of q 0.3 ns where it gives about 0.5, and d has no hold arc. */
-library (views_bad_slow_1p08V_125C) {
+library (views_bad_func_slow_1p08V_125C) {
   delay_model : table_lookup;
   time_unit : "1ns";
   voltage_unit : "1V";
