@@ -146,6 +146,26 @@ views-bad-input:
 	grep -q '^FAIL  views-liberty-hold-func-slow_1p08V_125C  model optimistic by inf' $(BAD_DIR)/views_bad.txt
 	grep -q '^FAIL  views-sdc-func .*not found' $(BAD_DIR)/views_bad.txt
 
+# Views of one mode or corner under the name of another, and a capture view
+# without its scan_en arcs, made from the views themselves, must be refused
+# by the comparison of their arcs. The true fast view of func must pass.
+VIEWS_SUBSTITUTES := tests/cases/views_bad_modes/substitutes.tsv
+
+.PHONY: views-bad-modes
+signoff: views-bad-modes
+
+views-bad-modes: $(VIEWS_CHECK_AFTER)
+	rm -rf $(BAD_DIR)/views_modes
+	python3 scripts/view_substitutes.py $(VIEWS_DIR) $(BAD_DIR)/views_modes $(VIEWS_SUBSTITUTES)
+	! $(VIEWS_CHECK) $(BAD_DIR)/views_modes --top $(TOP) --layout $(VIEW_DB) --corners $(VIEWS_CHECK_CORNERS) \
+		--modes func capture --only liberty --work $(BAD_DIR)/views_modes/work --pending /dev/null > $(BAD_DIR)/views_modes.txt
+	grep -q '^FAIL  views-liberty-setup-capture-slow_1p08V_125C  model optimistic by inf' $(BAD_DIR)/views_modes.txt
+	grep -q '^FAIL  views-liberty-name-capture-slow_1p08V_125C  .*library $(TOP)_func_slow_1p08V_125C' $(BAD_DIR)/views_modes.txt
+	grep -q '^FAIL  views-liberty-setup-func-slow_1p08V_125C  model optimistic by [1-9]' $(BAD_DIR)/views_modes.txt
+	grep -q '^FAIL  views-liberty-name-func-slow_1p08V_125C  .*library $(TOP)_func_fast_1p32V_m40C' $(BAD_DIR)/views_modes.txt
+	grep -q '^FAIL  views-liberty-bound-capture-fast_1p32V_m40C  .*model optimistic by inf ns at most (scan_en (input)' $(BAD_DIR)/views_modes.txt
+	grep -q '^PASS  views-liberty-setup-func-fast_1p32V_m40C ' $(BAD_DIR)/views_modes.txt
+
 # INTEGRATION FIGURES
 # The tables of the integration notes come from the views, their check and
 # sign-off's report of the same layout, and FIGURES_RUN names that layout.
