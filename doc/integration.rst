@@ -83,7 +83,7 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of release-2.0.
+Figures of the release-2.0 layout with the views of release 2.0.1.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
@@ -188,7 +188,7 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of release-2.0.
+Figures of the release-2.0 layout with the views of release 2.0.1.
 
 ================  =========  ============  ================  ================  ===========  ============
 interface         direction  clock         at the pin, slow  at the pin, fast  slack, slow  slack, fast
@@ -229,7 +229,7 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of release-2.0.
+Figures of the release-2.0 layout with the views of release 2.0.1.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
@@ -257,7 +257,7 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of release-2.0.
+Figures of the release-2.0 layout with the views of release 2.0.1.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
@@ -315,7 +315,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of release-2.0.
+Figures of the release-2.0 layout with the views of release 2.0.1.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -335,9 +335,9 @@ chain  in              out              cells  trees (cells from ``scan_in``)  l
 ``scan_en`` drives every scan cell through a buffer tree of its own.
 
 The capture constraints bound the path from the ``scan_en`` pin to every
-scan-enable pin to 8 ns, so that the fall of ``scan_en`` after the last
-shift is timed through the whole tree. The latest arrival is 4.52 ns at the
-slow corner and 1.89 ns at the fast corner (release-1.0). An OCC starts its
+scan-enable pin to 7.5 ns, so that the fall of ``scan_en`` after the last
+shift is timed through the whole tree. The block's share of the bound is
+given with the Liberty views under Hand-off views. An OCC starts its
 pulses only two cycles of its own clock after its synchronizer has seen
 ``scan_en`` low, at least 15.4 ns at 130 MHz, so every scan cell has left
 shift before the first capture pulse however soon the trigger follows. The 200 ns wait
@@ -376,13 +376,13 @@ asserted.
 
 The test modes are timed by the shift and capture constraints, in which the
 functional ports keep their functional budgets on the clock that runs their
-registers and the scan ports take 10 ns each way in shift. We give the
-test-mode port timing as the worst slack of each interface against those
-budgets (setup / hold) rather than as a Liberty view of its own.
+registers and the scan ports take 10 ns each way in shift. The table gives
+the worst slack of each interface against those budgets (setup / hold). The
+Liberty views of shift and capture hold the same timing as arcs.
 
 .. generated figures: test-ports
 
-Figures of release-2.0.
+Figures of the release-2.0 layout with the views of release 2.0.1.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
@@ -420,10 +420,10 @@ GDS                the block merged with the standard cells and the SRAMs, fille
 LEF                outline, every signal pin on its layer and edge, ``VDD`` and ``VSS`` pins
                    on TopMetal1, obstructions over the whole block on Metal1 to Metal5 and
                    along the grid on TopMetal1, nothing on TopMetal2
-Liberty            the functional mode at slow_1p08V_125C, fast_1p32V_m40C and
-                   typ_1p20V_25C, each written alone from the extracted layout with
-                   ``dec_clk`` at 7.692 ns, with the clock latency at every clock port and
-                   the port timing above
+Liberty            each mode (func, shift, capture) at slow_1p08V_125C, fast_1p32V_m40C
+                   and typ_1p20V_25C, nine views, each written alone from the extracted
+                   layout with the clocks of its mode's SDC, with the clock latency at
+                   every clock port and the port timing above
 netlist            the final Verilog netlist with scan chains, clock trees and hold buffers,
                    once without the fill and decap cells and once with them
 SPEF               one for each corner, from one extraction with the kit's rules, scaled by
@@ -439,13 +439,44 @@ spare-cell map     every spare cell with its master, location, orientation and c
                    summary of the clusters
 =================  ==========================================================================
 
-The Liberty views are written with the clocks at their ports, no driving
-cell and the budgets counted from the pins, because a driving cell on a
-clock port would be counted into every arc. The chip must time them with
-the same 5% derates as the block, since their output arcs carry none. The
-asynchronous inputs and the scan ports have ordinary arcs against their
-clocks in the Liberty views, which do not carry the 7.5 ns bounds, so the
-chip bounds these paths in its own constraints.
+The Liberty views are named ``madura_ldec_<mode>_<corner>.lib``, and the
+library inside each carries the same name. A view pairs with the SDC of its
+mode, ``madura_ldec_<mode>.sdc``, from which it was written, and its header
+comment gives that mode's clocks with their periods and source ports, its
+case values and its bounds. The chip times a mode with that mode's views and
+SDC only. The table gives the clocks of each mode, the ports that it only
+bounds, and the largest gap between the model and the flat timing of the
+block that the views check found over every port (optimistic / pessimistic,
+in ns, against 0.02 and 0.06 ns).
+
+.. generated figures: liberty
+
+Figures of the release-2.0 layout with the views of release 2.0.1.
+
+=======  ===========================  =====================================  =========================================  =============  =============
+mode     SDC                          clocks (ns)                            bound only                                 gap, slow      gap, fast
+=======  ===========================  =====================================  =========================================  =============  =============
+func     ``madura_ldec_func.sdc``     dec_clk 7.692, hclk 20, rx_clk 20      resets, triggers, scan ports               0.001 / 0.009  0.001 / 0.004
+shift    ``madura_ldec_shift.sdc``    dec_clk 7.692, rx_clk 20, scan_clk 40  resets, triggers                           0.002 / 0.008  0.001 / 0.004
+capture  ``madura_ldec_capture.sdc``  dec_clk 7.692, rx_clk 20, scan_clk 40  ``scan_en``, resets, triggers, scan ports  0.001 / 0.008  0.001 / 0.004
+=======  ===========================  =====================================  =========================================  =============  =============
+
+In capture, ``scan_en`` reaches its latest scan-enable pin (SCE of ``u_sbuf.u_load.load_data[14]$_DFF_PP0_``) 4.55 ns after its pin at the slow corner on the views' parasitics, setup included, which leaves the chip 2.95 ns of the 7.5 ns bound.
+
+.. end of generated figures
+
+The views are written with the clocks at their ports, no driving cell and
+the budgets counted from the pins, because a driving cell on a clock port
+would be counted into every arc. The chip must time them with the same 5%
+derates as the block, since their output arcs carry none.
+
+A port that a mode only bounds is written into that mode's views with
+ordinary arcs against each clock whose registers take it (or, for
+``scan_out``, launch it), with its bound taken out. The views therefore do
+not carry the 7.5 ns bounds, so the chip must meet each bound itself, with
+its own path to the block's pin no longer than the bound less the block's
+share. Each view's header lists the bound ports with their clocks and the
+block's share of each at the slow corner.
 
 The SDC of each mode states the budgets against one register of each
 clock, the one nearest to the clock's mean arrival at every corner, so

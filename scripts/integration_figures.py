@@ -174,6 +174,46 @@ def test_ports(check):
     return table(["mode", "interface", "slack, slow", "slack, fast"], rows)
 
 
+# LIBERTY
+def liberty(views, top, check):
+    """The nine Liberty views by mode with their SDC, clocks and bound ports, the model's worst gap to flat
+    timing from the views check, and the block's share of the scan_en bound."""
+    figures = {}
+    for line in (Path(check).parent / f"{Path(check).name}.txt").read_text().splitlines():
+        if match := re.match(r"(PASS|FAIL|OPEN)  views-liberty-(setup|hold|bound)-(\w+)-(\w+)  (?:\d+ bound ports, )?model optimistic by (\S+) ns .*"
+                             r"pessimistic by (\S+) ns", line):
+            state, side, mode, corner, optimism, pessimism = match.groups()
+            old = figures.get((mode, corner), (0.0, 0.0, "PASS"))
+            figures[mode, corner] = (max(old[0], float(optimism)), max(old[1], float(pessimism)),
+                                     state if state != "PASS" else old[2])
+    rows = []
+    scan_enable = None
+    for mode in MODES:
+        sdc = Path(views) / "sdc" / f"{top}_{mode}.sdc"
+        clocks = re.findall(r"^create_clock -name (\S+) -period (\S+)", sdc.read_text(), re.M)
+        bounds = [line.split("\t") for line in (Path(views) / "lib" / f"{mode}_bounds.txt").read_text().splitlines()]
+        for port, direction, bound, _, slack, pin in bounds:
+            if port == "scan_en":
+                scan_enable = (float(bound), float(bound) - float(slack), pin)
+        labels = {"scan_en": "``scan_en``", "resets, triggers": "resets, triggers", "scan": "scan ports"}
+        groups = [text for label, text in labels.items() if any((interface_of(port) or port) == label for port, *_ in bounds)]
+        cells = [mode, f"``{top}_{mode}.sdc``", ", ".join(f"{name} {float(period):g}" for name, period in clocks),
+                 ", ".join(groups)]
+        for short, corner in CORNERS.items():
+            if (mode, corner) not in figures:
+                raise ValueError(f"the views check gives no Liberty figures of {mode} at {corner}")
+            optimism, pessimism, state = figures[mode, corner]
+            cells.append(f"{optimism:.3f} / {pessimism:.3f}" + ("" if state == "PASS" else f" {state}"))
+        rows.append(cells)
+    if not scan_enable:
+        raise ValueError("no mode bounds scan_en")
+    lines = table(["mode", "SDC", "clocks (ns)", "bound only", "gap, slow", "gap, fast"], rows)
+    bound, share, pin = scan_enable
+    return lines + ["", f"In capture, ``scan_en`` reaches its latest scan-enable pin ({pin.split('/')[-1]} of "
+                    f"``{pin.split('/')[0]}``) {share:.2f} ns after its pin at the slow corner on the views' parasitics, "
+                    f"setup included, which leaves the chip {bound - share:.2f} ns of the {bound:g} ns bound."]
+
+
 # POWER
 def power(report, lef):
     checks = json.loads(Path(report).read_text())["checks"]
@@ -229,6 +269,7 @@ def main():
         "ports": lambda: port_figures(arguments.check),
         "pass-through": lambda: pass_through(arguments.check),
         "test-ports": lambda: test_ports(arguments.check),
+        "liberty": lambda: liberty(views, arguments.top, arguments.check),
         "power": lambda: power(arguments.signoff, views / "lef" / f"{arguments.top}.lef"),
         "scan": lambda: scan(views / "scan" / f"{arguments.top}_scan.txt"),
     }
