@@ -197,13 +197,44 @@ read-paths:
 	python3 scripts/read_paths.py $(READ_PATHS_DIR) --out $(READ_PATHS_DIR)/read_paths.rst
 
 # HOLD DELAY CELLS
-# Delay cells of the final layout, and those that drive the read macros'
-# inputs. HOLD_CELLS_BASE adds another layout's DEF for comparison.
-HOLD_CELLS_BASE ?=
+# Every delay cell of the final layout, classed by the endpoints of the
+# hold paths through it, and each class timed with and without its cells
+# on sign-off's parasitics, one mode and corner a session. The sessions
+# run one after another on THREADS threads.
+HOLD_CELLS_DIR ?= build/hold_cells
+HOLD_CELLS_DB ?= $(FLOW_DIR)/final.odb
+HOLD_CELLS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+HOLD_CELLS_TIMING ?= build/signoff/$(TOP)/timing
+HOLD_SPEF_slow := slow_1p08V_125C
+HOLD_SPEF_fast := fast_1p32V_m40C
+HOLD_CELLS_SESSION = FLOW_DIR=$(HOLD_CELLS_DIR) HOLD_DB=$(HOLD_CELLS_DB) HOLD_SPEF_DIR=$(HOLD_CELLS_SPEF_DIR) \
+	HOLD_OUT=$(HOLD_CELLS_DIR) HOLD_CLASSES=$(HOLD_CELLS_DIR)/classes.tsv HOLD_FRAGMENTS=$(HOLD_CELLS_DIR)/fragments
 
+hold-cells: LAYOUT_THREADS = $(THREADS)
 hold-cells:
-	@test -f $(FLOW_DIR)/final.def || { echo "hold cells: $(FLOW_DIR)/final.def does not exist"; exit 1; }
-	python3 scripts/hold_cells.py $(FLOW_DIR)/final.def $(HOLD_CELLS_BASE)
+	@for file in $(HOLD_CELLS_DB) $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.def $(FLOW_DIR)/scan_chains.txt $(HOLD_CELLS_TIMING); do \
+		test -e $$file || { echo "hold cells: FAIL $$file does not exist"; exit 1; }; done
+	rm -rf $(HOLD_CELLS_DIR)
+	mkdir -p $(HOLD_CELLS_DIR)
+	for corner in $(CHECK_CORNERS); do \
+		for mode in $(CHECK_MODES); do \
+			$(HOLD_CELLS_SESSION) HOLD_STEP=paths HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/paths_$${mode}_$$corner.log scripts/hold_cells.tcl > /dev/null \
+				&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/paths_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+	python3 scripts/hold_cells.py classify $(HOLD_CELLS_DIR)/paths_*.tsv --layout $(FLOW_DIR)/final.def \
+		--chains $(FLOW_DIR)/scan_chains.def --chain-summary $(FLOW_DIR)/scan_chains.txt \
+		$(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(HOLD_CELLS_SPEF_DIR)/$(HOLD_SPEF_$(corner)).spef) \
+		--out $(HOLD_CELLS_DIR)
+	for corner in $(CHECK_CORNERS); do \
+		for mode in $(CHECK_MODES); do \
+			$(HOLD_CELLS_SESSION) HOLD_STEP=remove HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/removal_$${mode}_$$corner.log scripts/hold_cells.tcl > /dev/null \
+				&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+	python3 scripts/hold_cells.py report $(HOLD_CELLS_DIR) --signoff-timing $(HOLD_CELLS_TIMING) --out $(HOLD_CELLS_DIR)/hold_cells.rst
 
 # POWER BY UNIT
 # Grouped from the power step of the last sign-off run.
