@@ -27,7 +27,7 @@ export DESIGN
 
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(entry.split()[0].split('=')[1] for entry in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells hold-cells-bad-input power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -235,6 +235,17 @@ hold-cells:
 		done; \
 	done
 	python3 scripts/hold_cells.py report $(HOLD_CELLS_DIR) --signoff-timing $(HOLD_CELLS_TIMING) --out $(HOLD_CELLS_DIR)/hold_cells.rst
+
+# The classes refuse a path table with a line cut short, and one that
+# leaves delay cells without a hold path (the capture table alone).
+hold-cells-bad-input:
+	mkdir -p build/hold_cells_bad
+	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_cut_line.tsv --out build/hold_cells_bad \
+		> build/hold_cells_bad/cut_line.txt
+	grep '^hold cells: FAIL tests/cases/hold_cells_cut_line.tsv:4: cannot read the line' build/hold_cells_bad/cut_line.txt
+	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_capture_only.tsv --out build/hold_cells_bad \
+		> build/hold_cells_bad/capture_only.txt
+	grep '^hold cells: FAIL 2 delay cells have no hold path' build/hold_cells_bad/capture_only.txt
 
 # POWER BY UNIT
 # Grouped from the power step of the last sign-off run.
