@@ -199,8 +199,9 @@ read-paths:
 # HOLD DELAY CELLS
 # Every delay cell of the final layout, classed by the endpoints of the
 # hold paths through it, and each class timed with and without its cells
-# on sign-off's parasitics, one mode and corner a session. The sessions
-# run one after another on THREADS threads.
+# on sign-off's parasitics, one mode and corner a session. A last session
+# times the classes as the flow's hold repair sees them. The sessions run
+# one after another on THREADS threads.
 HOLD_CELLS_DIR ?= build/hold_cells
 HOLD_CELLS_DB ?= $(FLOW_DIR)/final.odb
 HOLD_CELLS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
@@ -234,6 +235,9 @@ hold-cells:
 				&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_$${mode}_$$corner.log || exit 1; \
 		done; \
 	done
+	$(HOLD_CELLS_SESSION) HOLD_STEP=flow \
+		timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/removal_flow.log scripts/hold_cells.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_flow.log
 	python3 scripts/hold_cells.py report $(HOLD_CELLS_DIR) --signoff-timing $(HOLD_CELLS_TIMING) --out $(HOLD_CELLS_DIR)/hold_cells.rst
 
 # The classes refuse a path table with a line cut short, and one that

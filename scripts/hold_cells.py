@@ -509,28 +509,28 @@ def read_removals(folder, classes):
     figures = {}
     ends = defaultdict(dict)
     removed_ends = defaultdict(dict)
-    for mode in MODES:
-        for corner in CORNERS:
-            path = Path(folder) / f"removal_{mode}_{corner}.tsv"
-            if not path.exists():
-                fail(f"no removal table {path}")
-            for count, line in enumerate(path.read_text().splitlines(), 1):
-                fields = line.split("\t")
-                where = f"{path}:{count}"
-                if fields[0] == "class" and len(fields) == 8:
-                    _, identifier, cells, with_slack, with_at, without, without_at, again = fields
-                    figures[(identifier, mode, corner)] = (
-                        number(with_slack, where), with_at, number(without, where), without_at, number(again, where))
-                elif fields[0] in ("with", "without") and len(fields) == 4:
-                    target = ends if fields[0] == "with" else removed_ends
-                    target[(mode, corner)][(fields[1], fields[2])] = number(fields[3], where)
-                else:
-                    fail(f"{where}: cannot read the line '{line}'")
+    labels = [(mode, corner) for mode in MODES for corner in CORNERS] + [("flow", "all")]
+    for mode, corner in labels:
+        label = "flow" if mode == "flow" else f"{mode}_{corner}"
+        path = Path(folder) / f"removal_{label}.tsv"
+        if not path.exists():
+            fail(f"no removal table {path}")
+        for count, line in enumerate(path.read_text().splitlines(), 1):
+            fields = line.split("\t")
+            where = f"{path}:{count}"
+            if fields[0] == "class" and len(fields) == 8:
+                _, identifier, cells, with_slack, with_at, without, without_at, again = fields
+                figures[(identifier, mode, corner)] = (
+                    number(with_slack, where), with_at, number(without, where), without_at, number(again, where))
+            elif fields[0] in ("with", "without") and len(fields) == 4:
+                target = ends if fields[0] == "with" else removed_ends
+                target[(mode, corner)][(fields[1], fields[2])] = number(fields[3], where)
+            else:
+                fail(f"{where}: cannot read the line '{line}'")
     for entry in classes:
-        for mode in MODES:
-            for corner in CORNERS:
-                if (entry["id"], mode, corner) not in figures:
-                    fail(f"class {entry['id']} ({entry['name']}) was not timed in {mode} at {corner}")
+        for mode, corner in labels:
+            if (entry["id"], mode, corner) not in figures:
+                fail(f"class {entry['id']} ({entry['name']}) was not timed in {mode} at {corner}")
     return figures, ends, removed_ends
 
 
@@ -571,27 +571,28 @@ CAUSES = {
     "outputs": "output budget at the mean arrival",
     "samples": "sample window, planned",
     "shift": "shift across clock trees",
-    "scan": "margin at global route",
-    "registers": "register to register",
+    "estimate": "met on routed wires, estimate at repair",
 }
 
 
-def cause_of(members, modes):
+# The flow's own view without the cells tells the classes that repair
+# padded on estimated wires, which the routed layout meets anyway.
+def cause_of(members, modes, flow_without):
     kinds = {member[0] for member in members}
     if "sram" in kinds:
         return "sram"
+    ports = {member[1] for member in members if member[0] == "port"}
+    if kinds == {"port"} and ports <= HCLK_INPUTS:
+        return "hclk inputs"
+    if kinds == {"port"} and ports <= SAMPLE_INPUTS:
+        return "samples"
+    if flow_without is not None and flow_without >= HOLD_MARGIN:
+        return "estimate"
     if kinds == {"port"}:
-        ports = {member[1] for member in members}
-        if ports <= HCLK_INPUTS:
-            return "hclk inputs"
-        if ports <= SAMPLE_INPUTS:
-            return "samples"
         return "outputs"
-    if kinds == {"scan"}:
-        return "scan"
     if modes == {"shift"}:
         return "shift"
-    return "registers"
+    fail(f"no cause for the class of {sorted(members)}")
 
 
 # Whole sg13g2_dlygate4sd3_1 cells that one endpoint needs for a target
@@ -633,7 +634,8 @@ def command_report(arguments):
 
     rows = []
     for entry in classes:
-        row = {"entry": entry, "cause": cause_of([tuple(member) for member in entry["members"]], set(entry["modes"]))}
+        row = {"entry": entry, "flow": figures[(entry["id"], "flow", "all")][::2][:2]}
+        row["cause"] = cause_of([tuple(member) for member in entry["members"]], set(entry["modes"]), row["flow"][1])
         for corner in CORNERS:
             timed = [figures[(entry["id"], mode, corner)] for mode in MODES]
             row[corner] = (worst(item[0] for item in timed), worst(item[2] for item in timed))
@@ -651,11 +653,11 @@ def command_report(arguments):
         rows.append(row)
 
     # TABLE
-    header = ["class", "cells", "slow with", "slow without", "fast with", "fast without", "cause"]
+    header = ["class", "cells", "slow with", "slow without", "fast with", "fast without", "flow without", "cause"]
     body = [[row["entry"]["name"], str(row["entry"]["cells"]), show(row["slow"][0]), show(row["slow"][1]),
-             show(row["fast"][0]), show(row["fast"][1]), CAUSES[row["cause"]]] for row in rows]
+             show(row["fast"][0]), show(row["fast"][1]), show(row["flow"][1]), CAUSES[row["cause"]]] for row in rows]
     total = sum(row["entry"]["cells"] for row in rows)
-    body.append(["total", str(total), "", "", "", "", ""])
+    body.append(["total", str(total)] + [""] * 6)
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -711,16 +713,19 @@ def command_report(arguments):
         cells = sum(row["entry"]["cells"] for row in members)
         line = (f"  {CAUSES[cause]}: {cells} cells, expected {sum(row['needed'] for row in members)}, "
                 f"without them slow {show(worst(row['slow'][1] for row in members))}, "
-                f"fast {show(worst(row['fast'][1] for row in members))}")
+                f"fast {show(worst(row['fast'][1] for row in members))}, "
+                f"as the flow times them {show(worst(row['flow'][1] for row in members))}")
         if cause == "sram":
             line += f", expected with the flow's extra 0.1 ns {sum(row['needed now'] for row in members)}"
         text.append(line)
-    text.append("Classes (id, name, cells, endpoints, modes, slow with, without, mode, fast with, without, mode, expected):")
+    text.append("Classes (id, name, cells, endpoints, modes, slow with, without, mode, fast with, without, mode, "
+                "flow with, without, expected):")
     for row in rows:
         entry = row["entry"]
         text.append("  " + "\t".join([entry["id"], entry["name"], str(entry["cells"]), str(entry["ends"]),
                     ",".join(entry["modes"]), show(row["slow"][0]), show(row["slow"][1]), row["slow mode"],
-                    show(row["fast"][0]), show(row["fast"][1]), row["fast mode"], str(row["needed"])]))
+                    show(row["fast"][0]), show(row["fast"][1]), row["fast mode"], show(row["flow"][0]),
+                    show(row["flow"][1]), str(row["needed"])]))
     (folder / "summary.txt").write_text("\n".join(text) + "\n")
     print("\n".join(line for line in text if "\t" not in line))
     print(f"hold cells: table in {arguments.out}, classes in {folder / 'summary.txt'}")

@@ -1,31 +1,52 @@
 source [file join [file dirname [info script]] .. flow views.tcl]
 
-set mode $::env(HOLD_MODE)
-set corner $::env(HOLD_CORNER)
 set step $::env(HOLD_STEP)
 set out $::env(HOLD_OUT)
-if {$mode ni $MODES || ![dict exists $CORNERS $corner]} {
-    error "unknown mode $mode or corner $corner"
-}
 file mkdir $out
 
-set spef_name [string map {stdcell_ {}} [lindex [dict get $CORNERS $corner] 0]]
-set spef $::env(HOLD_SPEF_DIR)/$spef_name.spef
-if {![file exists $spef]} {
-    error "no parasitics $spef"
+proc spef_of {corner} {
+    set name [string map {stdcell_ {}} [lindex [dict get $::CORNERS $corner] 0]]
+    set spef $::env(HOLD_SPEF_DIR)/$name.spef
+    if {![file exists $spef]} {
+        error "no parasitics $spef"
+    }
+    return $spef
 }
 
 # LAYOUT AND CONSTRAINTS
-# One mode and one corner a session on sign-off's parasitics, without the
-# flow's extra hold uncertainty on the SRAM clocks, as sign-off times it.
 read_views
 read_db $::env(HOLD_DB)
-set ::clock_tree_built 1
-set scene ${mode}_$corner
-set_mode $mode
-define_scene $scene -mode $mode -liberty [dict get $::corner_libraries $corner]
-read_spef -corner $scene $spef
-read_sdc -mode $mode constraints/$mode.sdc
+if {$step eq "flow"} {
+    # As the tree stage reads them before its hold repair: every mode and
+    # corner at once, first on ideal clocks and again on the built trees,
+    # with the flow's extra hold uncertainty on the SRAM clocks.
+    set label flow
+    read_timing
+    set ::clock_tree_built 1
+    read_constraints
+    set scenes {}
+    foreach mode $MODES {
+        foreach corner [dict keys $CORNERS] {
+            lappend scenes [list ${mode}_$corner $corner]
+            read_spef -corner ${mode}_$corner [spef_of $corner]
+        }
+    }
+} else {
+    # One mode and one corner a session, as sign-off times them.
+    set mode $::env(HOLD_MODE)
+    set corner $::env(HOLD_CORNER)
+    if {$mode ni $MODES || ![dict exists $CORNERS $corner]} {
+        error "unknown mode $mode or corner $corner"
+    }
+    set label ${mode}_$corner
+    set scene ${mode}_$corner
+    set scenes [list [list $scene $corner]]
+    set ::clock_tree_built 1
+    set_mode $mode
+    define_scene $scene -mode $mode -liberty [dict get $::corner_libraries $corner]
+    read_spef -corner $scene [spef_of $corner]
+    read_sdc -mode $mode constraints/$mode.sdc
+}
 
 proc delay_cells {} {
     set found {}
@@ -94,7 +115,7 @@ if {$step eq "paths"} {
 # SPEF, which joins the extracted wires of both nets at the cell's place.
 # The class is then timed, put back with its own extracted nets and timed
 # again, which must give the first figure.
-if {$step ne "remove"} {
+if {$step ni {remove flow}} {
     error "unknown step $step"
 }
 
@@ -145,8 +166,14 @@ proc put_back {moved} {
     }
 }
 
-set results [open $out/removal_${mode}_$corner.tsv w]
-set fragments $::env(HOLD_FRAGMENTS)/$corner
+proc read_fragments {id kind} {
+    foreach scene $::scenes {
+        lassign $scene name corner
+        read_spef -corner $name $::env(HOLD_FRAGMENTS)/$corner/$id.$kind.spef
+    }
+}
+
+set results [open $out/removal_$label.tsv w]
 dict for {id entries} $classes {
     set cells {}
     set ends {}
@@ -159,15 +186,15 @@ dict for {id entries} $classes {
         puts $results [join [list with $id $pin $slack] \t]
     }
     set moved [take_out $cells]
-    read_spef -corner $scene $fragments/$id.merged.spef
+    read_fragments $id merged
     set after [slacks_of $ends]
     foreach {pin slack} $after {
         puts $results [join [list without $id $pin $slack] \t]
     }
     put_back $moved
-    read_spef -corner $scene $fragments/$id.original.spef
+    read_fragments $id original
     set again [worst_of [slacks_of $ends]]
     puts $results [join [list class $id [llength $cells] {*}[worst_of $before] {*}[worst_of $after] [lindex $again 0]] \t]
 }
 close $results
-puts "hold cells: [dict size $classes] classes removed and restored in $mode at $corner"
+puts "hold cells: [dict size $classes] classes removed and restored, $label"
