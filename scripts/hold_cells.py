@@ -649,7 +649,8 @@ def command_report(arguments):
                         previous = pins[pin].get(corner)
                         pins[pin][corner] = slack if previous is None else min(previous, slack)
         row["needed"] = min(entry["cells"], sum(needed(slacks, HOLD_MARGIN) for slacks in pins.values()))
-        row["needed now"] = sum(needed(slacks, HOLD_MARGIN + FLOW_SRAM_UNCERTAINTY) for slacks in pins.values())
+        row["needed at"] = {target: sum(needed(slacks, target) for slacks in pins.values())
+                            for target in (HOLD_MARGIN + FLOW_SRAM_UNCERTAINTY / 2, HOLD_MARGIN + FLOW_SRAM_UNCERTAINTY)}
         rows.append(row)
 
     # TABLE
@@ -705,7 +706,7 @@ def command_report(arguments):
                 line += f", {len(ports)} output ports {min(ports):+.3f} to {max(ports):+.3f} ns"
             text.append(line + f", sign-off worst hold {worst_signoff[(mode, corner)]:+.3f} ns")
     text.append(f"By cause (expected: whole sg13g2_dlygate4sd3_1 per endpoint for {HOLD_MARGIN} ns "
-                f"without the cells; SRAM at {HOLD_MARGIN + FLOW_SRAM_UNCERTAINTY:.2f} ns as a check of the estimate):")
+                f"without the cells; SRAM also for the flow's extra uncertainty, half and whole):")
     by_cause = defaultdict(list)
     for row in rows:
         by_cause[row["cause"]].append(row)
@@ -716,7 +717,8 @@ def command_report(arguments):
                 f"fast {show(worst(row['fast'][1] for row in members))}, "
                 f"as the flow times them {show(worst(row['flow'][1] for row in members))}")
         if cause == "sram":
-            line += f", expected with the flow's extra 0.1 ns {sum(row['needed now'] for row in members)}"
+            for target in members[0]["needed at"]:
+                line += f", at {target:.2f} ns {sum(row['needed at'][target] for row in members)}"
         text.append(line)
     text.append("Classes (id, name, cells, endpoints, modes, slow with, without, mode, fast with, without, mode, "
                 "flow with, without, expected):")
