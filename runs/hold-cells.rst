@@ -1,0 +1,176 @@
+Hold delay cells of release 2.0 by cause
+=======================================
+
+The release 2.0 layout holds 1,782 delay cells, about 2.5 times the 700
+that the plan counts for the SRAM inputs (plan, section "Memories"). We
+classed every one of them by the endpoints of its hold paths and timed
+each class with and without its cells on sign-off's parasitics. All
+figures here come from ``make hold-cells THREADS=4`` on a copy of the
+release 2.0 record build (commit 3584469, whose layout this commit
+rebuilds unchanged). It ran in 3 minutes 29 seconds and held up to 7 GB.
+
+Which cells
+-----------
+
+A delay cell is an instance of a ``sg13g2_dlygate4sd*`` master. There are
+1,782 (1,599 sd3, 153 sd2, 30 sd1), and all come from hold repair:
+
+* 1,697 were inserted by it, which names its cells ``hold<N>``. Listed
+  from the tree, global route and ECO databases of the same build, 1,666
+  of the 1,782 are delay cells after the tree stage, 114 more after global
+  route and the last 2 after the ECO stage.
+* 85 are buffers of other repairs that hold repair resized into delay
+  cells and that keep their names: 62 ``output<N>``, 21 ``rebuffer<N>``,
+  one ``input<N>`` and one ``load_slew<N>``.
+
+No spare cell is a delay cell. Hold repair also inserted 745 buffers as
+``hold<N>`` (734 sg13g2_buf_1, 7 buf_2, 4 buf_4). They are not counted
+here and stay in place when a class is removed.
+
+The 128 of the release 2.0 record were macro pins: 39, 53 and 36 pins of
+SOFT0, SOFT1 and RXBUF on nets that delay cells drive. Counted as cells,
+128 delay cells drive those pins, one pin each, and 274 delay cells have
+hold paths that end at SOFT or RXBUF inputs (RXBUF 103, SOFT0 68, SOFT1 85,
+and 18 on write data that reaches both banks).
+
+Method
+------
+
+* Paths. Each of the six sessions (func, shift, capture at slow and fast)
+  finds, for every delay cell, the worst hold path through its output to
+  each endpoint it reaches. False and unconstrained paths are not found.
+* Classes. A path ends at an SRAM input (by macro and pin group), else at
+  a scan input (by chain and clock tree segment), else it starts or ends at
+  a port, else it ends at a register of a unit. A cell whose paths fall in
+  several of these goes into a shared class, so the 62 classes (15 shared)
+  hold each cell once.
+* Removal. For each class the session takes the class's cells out of the
+  netlist in memory and moves their loads to the driving net. The merged
+  nets have no SPEF entry, and the layout tool would estimate them
+  anew. The classifier therefore writes a D_NET for each merged net that
+  joins the extracted wires of its nets at the cell's place, the cell's
+  input and output pins becoming one node, and the session reads it. The
+  class is then put back with its own extracted nets and timed again,
+  which must give the first figure exactly, or the report fails.
+* Flow's view. A last session times the classes the way the tree stage
+  reads the constraints before its hold repair: all six scenes at once,
+  first on ideal clocks and again on the built trees, with the flow's
+  0.15 ns hold uncertainty on the SRAM clocks.
+
+With every cell in place, the sessions agree with sign-off's slack at the
+913 to 937 register and SRAM endpoints of the classes within 0.026 ns at
+slow and 0.003 ns at fast. At the 81 output ports the layout tool reads
+the output budgets 0.031 to 0.078 ns (func, capture) and 0.19 ns (shift)
+lower than sign-off at slow, and 0.035 to 0.085 ns at fast, the reference
+pin difference that the tools notes describe. The worst slack of the
+classes' endpoints is +0.131 ns at fast (``u_stats``), so sign-off's
++0.069 ns lies elsewhere (``u_clk.u_occ_rx.u_trigger_sync.stage2``, which
+no delay cell drives).
+
+Two removals were checked by hand in capture at fast. On SOFT0
+``A_ADDR[6]`` the removed cell took 0.343 ns and the slack fell by
+0.233 ns, because the launching register then drives the 62 fF of the
+merged net. On APP3 ``A_BM[30]`` three sd3 cells took 0.711 ns and the
+slack fell by 0.692 ns. For the SOFT0 address class in func at fast, the
+layout tool's own estimate of the merged nets gave -0.173 ns where the
+merged SPEF gives +0.033 ns.
+
+Results by cause
+----------------
+
+Worst hold slack of the endpoints in ns, over the three modes, without the
+cells of the class. The full table of 62 classes is
+``build/hold_cells/hold_cells.rst``.
+
+==========================================  =====  ======  ======  ===========  ========
+cause                                       cells  slow    fast    flow's view  expected
+==========================================  =====  ======  ======  ===========  ========
+SRAM input hold, flow adds 0.1 ns           1,016  -0.799  -0.333  -0.899       520
+capture input budget, unreached reference   631    +0.198  +0.052  -1.575       0
+output budget at the mean arrival           74     +0.004  -0.056  -0.085       62
+met on routed wires, estimate at repair     34     +0.263  +0.056  +0.056       0
+shift across clock trees                    17     +0.193  +0.003  +0.003       17
+sample window, planned                      10     -0.679  -0.018  -0.679       7
+total                                       1,782                               606
+==========================================  =====  ======  ======  ===========  ========
+
+The expected count gives each endpoint as many whole sg13g2_dlygate4sd3_1
+cells (0.66 ns at slow, 0.29 ns at fast) as it needs for the 0.05 ns
+repair margin without its cells, at the corner that needs more. It is an
+estimate. For today's SRAM target of 0.15 ns it gives 889 against the
+1,016 placed, and for 0.10 ns it gives 774.
+
+Causes
+------
+
+* SRAM inputs (1,016 cells, 31 classes). The kit's hold times need them
+  at both corners: without them the worst input misses by 0.80 ns at slow
+  and 0.33 ns at fast. With them every input keeps +0.18 ns or more at
+  fast on sign-off's timing, because the flow adds 0.1 ns of hold
+  uncertainty on the SRAM clock pins (``SRAM_HOLD_UNCERTAINTY``, from the
+  11 ps of the first routed layout, run record layout-4). Write data takes
+  607 cells, write enable and mask 274, addresses 123 and the chip and
+  read enables with the mixed classes 12.
+* AHB and pass-through inputs (631 cells: ``pt_in`` 489, ``ahb_hwdata`` 84,
+  ``ahb_haddr`` 40 and 18 more). Sign-off does not need them: without
+  them the worst is +0.198 ns at slow and +0.052 ns at fast. In the flow's
+  view they miss by up to 1.575 ns. The tree stage reads the constraints
+  of all three modes in one session, first on ideal clocks. The capture
+  budgets then count from a ``scan_clk`` reference pin with no clock
+  latency. A session on the final database that reads the constraints
+  the same way shows it on ``ahb_hwdata[20]`` to
+  ``u_regs.apply_age_limit[4]`` in capture at slow: 0.000 ns of latency at
+  the reference against 1.925 ns at the register, where func counts from
+  1.284 ns. Hold repair therefore put about the insertion delay of the
+  ``hclk`` registers on every input. The same effect is noted in
+  ``scripts/worst_paths.tcl``.
+* Output ports (74 cells: ``pt_out`` 73, ``ahb_hresp`` 1). The outputs
+  have 0 ns of hold budget after the mean ``hclk`` arrival, and the
+  ``pt_out`` registers launch at about that arrival. Without the cells
+  ``pt_out`` keeps -0.056 ns at fast here, about -0.02 ns as sign-off
+  reads output budgets, so they are needed.
+* Met on routed wires (34 cells: scan inputs 18, ``ahb_hrdata``,
+  ``ahb_hreadyout``, ``scan_out`` 8, ``u_regs`` 4, ``u_comb`` 1 and a shared
+  ``u_rx_handshake``/``u_stats`` class of 3). Even the flow's view keeps
+  +0.056 ns or more without them. They were placed on the estimated wires
+  of the tree stage and of global route (the scan inputs all at global
+  route, against the 0.05 ns margin).
+* Shift across clock trees (17 cells, ``u_stats`` and ``u_rx_handshake``).
+  In shift the ``hclk`` to ``rx_clk`` and ``dec_clk`` crossings become
+  paths between trees on one clock (run record shift-hold). Without the
+  cells the worst keeps +0.003 ns at fast, under the repair margin.
+* Samples (10 cells on ``rx_sample`` and ``rx_sof``). The plan puts a delay
+  cell on each input (plan, section "rx_clk and the sample capture"), and
+  without them the inputs miss by 0.68 ns at slow.
+
+Next full-mask release
+----------------------
+
+* Read the constraints of one mode a session in the flow, or set the
+  reference pins of the capture budgets, so that the AHB and pass-through
+  inputs are repaired as sign-off times them. Expected: 0 of 631.
+* Take ``SRAM_HOLD_UNCERTAINTY`` back to the SDC's 0.05 ns. Expected about
+  520 of 1,016 by the estimate, about 590 scaled by its shortfall at
+  0.15 ns. The 11 ps of run record layout-4 would then be the only margin,
+  so a smaller step to 0.10 ns is the safer choice: 774 by the estimate,
+  about 880 scaled.
+* Repair hold on extracted wires only, at the ECO stage, or with a
+  smaller margin before routing. Expected: 0 of 34.
+* The output, sample and shift classes stay: about 62, 7 and 17 cells.
+  The shift class could go with a hold exception on the crossings in
+  shift, since the scan input is selected there, but sign-off then needs
+  the same exception.
+
+Together about 610 delay cells instead of 1,782.
+
+Not checked
+-----------
+
+* No new layout was built; the expected counts are estimates on this
+  layout, and a new placement will differ.
+* The output port figures are the layout tool's, which reads those
+  budgets below sign-off (see above).
+* A coupling capacitance between two nets that a removal merges counts at
+  both of its nodes, as the layout tool warns (STA-3493). Only the two
+  removals above were checked by hand.
+* The 745 hold buffers are not classed.

@@ -115,11 +115,12 @@ These weaknesses were found and stay as they are:
   than 0.75 ns. The useful skew is measured against the mean arrival of a
   macro's read registers, so the earliest register of each macro keeps
   less of it than the others.
-* Hold repair placed 128 delay cells in front of the SOFT and RXBUF
-  inputs, against 109 in release 1.3, although the read clocks now arrive
-  earlier: the registers that launch those inputs arrive about as early.
-  Their hold slack is 0.19 ns at fast and 0.45 ns at slow, less than one
-  delay cell; removing them one by one was not tried.
+* Hold repair placed 1,782 delay cells, 1,016 of them on SRAM inputs
+  (128 drive SOFT and RXBUF pins, and 274 have hold paths that end there).
+  631 sit on the AHB and pass-through inputs, which sign-off meets
+  without them (+0.05 ns at fast): the flow's tree stage times the
+  capture input budgets from a reference pin with no clock latency. The
+  next full-mask release can do with about 610 (`runs/hold-cells.rst`).
 * The locked bench counts every gap between decoded record starts as an
   idle decoder, a gap left by a failed decode too. The line-rate check of
   the `workload` run could therefore pass with enough failing codewords;
@@ -219,8 +220,10 @@ writes the worst setup and hold path of every clock, mode and corner and
 the pass-through and `scan_en` tables on the sign-off's extracted
 parasitics; `make read-paths` splits every SOFT and RXBUF read path at
 placement, after the tree and final into clock latencies, macro, wire and
-setup; `make hold-cells` counts the hold delay cells and those in front of
-the read macros.
+setup; `make hold-cells` classes every hold delay cell by the endpoints of
+its hold paths and times each class with and without its cells on the
+sign-off's parasitics, and `make hold-cells-bad-input` shows that it
+refuses a path table that it cannot read.
 
 Earlier releases are built from their own commits, each with the README
 and run record of its time: release 1.0 from 24981d0, 1.1 from 6b724e3 and
