@@ -171,6 +171,6 @@ Not checked
 * The output port figures are the layout tool's, which reads those
   budgets below sign-off (see above).
 * A coupling capacitance between two nets that a removal merges counts at
-  both of its nodes, as the layout tool warns (STA-3493). Only the two
+  both of its nodes, as the layout tool warns. Only the two
   removals above were checked by hand.
 * The 745 hold buffers are not classed.
