@@ -288,12 +288,24 @@ def merged_net(spef, root, members, removed):
     for net in members:
         own.update(re.findall(r"^\*[IP] (\*\d+)", spef.block(net)[1], re.M))
     renamed = {}
+
+    def rename(node):
+        owner = node.partition(":")[0]
+        if owner in pins:
+            name = ("cell", owner)
+        elif owner in keys:
+            name = ("node", node)
+        else:
+            return node
+        if name not in renamed:
+            renamed[name] = f"{root_key}:{900000 + len(renamed)}"
+        return renamed[name]
+
     total = 0.0
     connections, capacitors, resistors = [], [], []
     couplings = set()
-    next_node = 900000
     for net in members:
-        key, text = spef.block(net)
+        text = spef.block(net)[1]
         lines = text.splitlines()
         total += float(lines[0].split()[2])
         section = None
@@ -309,23 +321,6 @@ def merged_net(spef, root, members, removed):
                 if node not in pins:
                     connections.append(line)
                 continue
-
-            def rename(node):
-                nonlocal next_node
-                owner, _, _ = node.partition(":")
-                if owner in pins:
-                    owner_cell = spef.names[owner]
-                    node = f"{owner}:cell"
-                    key_name = ("cell", owner_cell)
-                elif owner in keys:
-                    key_name = ("node", node)
-                else:
-                    return node
-                if key_name not in renamed:
-                    renamed[key_name] = f"{root_key}:{next_node}"
-                    next_node += 1
-                return renamed[key_name]
-
             if section == "*CAP":
                 nodes = [rename(node) for node in fields[1:-1]]
                 # Both nets listed a coupling between them. Now that it lies
@@ -409,12 +404,12 @@ def counts(components, cells):
     }
 
 
-def read_macro_figures(table, cells, components_text):
+def read_macro_figures(table, cells, def_text):
     # The count of release 2.0: macro pins on nets that delay cells drive.
     pins = Counter()
     driving = set()
-    if components_text:
-        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", components_text, re.S | re.M)
+    if def_text:
+        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", def_text, re.S | re.M)
         for block in section.group(1).split(";"):
             found = [(bare(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)]
             drivers = [inst for inst, pin in found if inst in cells and pin == "X"]
