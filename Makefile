@@ -27,7 +27,7 @@ export DESIGN
 
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(entry.split()[0].split('=')[1] for entry in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells hold-cells-bad-input power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -197,13 +197,59 @@ read-paths:
 	python3 scripts/read_paths.py $(READ_PATHS_DIR) --out $(READ_PATHS_DIR)/read_paths.rst
 
 # HOLD DELAY CELLS
-# Delay cells of the final layout, and those that drive the read macros'
-# inputs. HOLD_CELLS_BASE adds another layout's DEF for comparison.
-HOLD_CELLS_BASE ?=
+# Every delay cell of the final layout, classed by the endpoints of the
+# hold paths through it, and each class timed with and without its cells
+# on sign-off's parasitics, one mode and corner a session. A last session
+# times the classes as the flow's hold repair sees them. The sessions run
+# one after another on THREADS threads.
+HOLD_CELLS_DIR ?= build/hold_cells
+HOLD_CELLS_DB ?= $(FLOW_DIR)/final.odb
+HOLD_CELLS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+HOLD_CELLS_TIMING ?= build/signoff/$(TOP)/timing
+HOLD_SPEF_slow := slow_1p08V_125C
+HOLD_SPEF_fast := fast_1p32V_m40C
+HOLD_CELLS_SESSION = FLOW_DIR=$(HOLD_CELLS_DIR) HOLD_DB=$(HOLD_CELLS_DB) HOLD_SPEF_DIR=$(HOLD_CELLS_SPEF_DIR) \
+	HOLD_OUT=$(HOLD_CELLS_DIR) HOLD_CLASSES=$(HOLD_CELLS_DIR)/classes.tsv HOLD_FRAGMENTS=$(HOLD_CELLS_DIR)/fragments
 
+hold-cells: LAYOUT_THREADS = $(THREADS)
 hold-cells:
-	@test -f $(FLOW_DIR)/final.def || { echo "hold cells: $(FLOW_DIR)/final.def does not exist"; exit 1; }
-	python3 scripts/hold_cells.py $(FLOW_DIR)/final.def $(HOLD_CELLS_BASE)
+	@for file in $(HOLD_CELLS_DB) $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.def $(FLOW_DIR)/scan_chains.txt $(HOLD_CELLS_TIMING); do \
+		test -e $$file || { echo "hold cells: FAIL $$file does not exist"; exit 1; }; done
+	rm -rf $(HOLD_CELLS_DIR)
+	mkdir -p $(HOLD_CELLS_DIR)
+	for corner in $(CHECK_CORNERS); do \
+		for mode in $(CHECK_MODES); do \
+			$(HOLD_CELLS_SESSION) HOLD_STEP=paths HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/paths_$${mode}_$$corner.log scripts/hold_cells.tcl > /dev/null \
+				&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/paths_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+	python3 scripts/hold_cells.py classify $(HOLD_CELLS_DIR)/paths_*.tsv --layout $(FLOW_DIR)/final.def \
+		--chains $(FLOW_DIR)/scan_chains.def --chain-summary $(FLOW_DIR)/scan_chains.txt \
+		$(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(HOLD_CELLS_SPEF_DIR)/$(HOLD_SPEF_$(corner)).spef) \
+		--out $(HOLD_CELLS_DIR)
+	for corner in $(CHECK_CORNERS); do \
+		for mode in $(CHECK_MODES); do \
+			$(HOLD_CELLS_SESSION) HOLD_STEP=remove HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/removal_$${mode}_$$corner.log scripts/hold_cells.tcl > /dev/null \
+				&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+	$(HOLD_CELLS_SESSION) HOLD_STEP=flow \
+		timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/removal_flow.log scripts/hold_cells.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_flow.log
+	python3 scripts/hold_cells.py report $(HOLD_CELLS_DIR) --signoff-timing $(HOLD_CELLS_TIMING) --out $(HOLD_CELLS_DIR)/hold_cells.rst
+
+# The classes refuse a path table with a line cut short, and one that
+# leaves delay cells without a hold path (the capture table alone).
+hold-cells-bad-input:
+	mkdir -p build/hold_cells_bad
+	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_cut_line.tsv --out build/hold_cells_bad \
+		> build/hold_cells_bad/cut_line.txt
+	grep '^hold cells: FAIL tests/cases/hold_cells_cut_line.tsv:4: cannot read the line' build/hold_cells_bad/cut_line.txt
+	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_capture_only.tsv --out build/hold_cells_bad \
+		> build/hold_cells_bad/capture_only.txt
+	grep '^hold cells: FAIL 2 delay cells have no hold path' build/hold_cells_bad/capture_only.txt
 
 # POWER BY UNIT
 # Grouped from the power step of the last sign-off run.
