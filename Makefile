@@ -240,6 +240,13 @@ hold-cells:
 	$(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_flow.log
 	python3 scripts/hold_cells.py report $(HOLD_CELLS_DIR) --signoff-timing $(HOLD_CELLS_TIMING) --out $(HOLD_CELLS_DIR)/hold_cells.rst
 
+# Inside make signoff the classes are made after the sign-off run, whose
+# parasitics and timing reports they read.
+signoff: hold-cells
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+hold-cells: | signoff-run
+endif
+
 # The classes refuse a path table with a line cut short, and one that
 # leaves delay cells without a hold path (the capture table alone).
 hold-cells-bad-input:
@@ -304,7 +311,7 @@ model-test:
 	python3 model/make_cases.py --check
 	python3 -m pytest -q tests
 
-test: design-check model-test front-end place equivalence early floorplan-check bad-inputs
+test: design-check model-test hold-cells-bad-input front-end place equivalence early floorplan-check bad-inputs
 
 ci:
 	$(MAKE) -k -j3 test
