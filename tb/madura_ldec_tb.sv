@@ -45,16 +45,24 @@ module madura_ldec_tb;
 
     // STREAM
     localparam int DECODED_BEATS = 19;
-    localparam int DEEPEST_BLOCK_SAMPLES = 624 + 16 * 768;    // header and body at D = 16
+    localparam int HEADER_BITS = 156;
+    localparam int HEADER_SAMPLES = 4 * HEADER_BITS;
+    localparam int CODEWORD_SAMPLES = 768;
+    localparam int DEEPEST_BLOCK_SAMPLES = HEADER_SAMPLES + 16 * CODEWORD_SAMPLES;
+    localparam logic [1:0] REASON_FAILED = 2'd1;
 
     // Record starts trail load starts by a read of the finished slot, 48 to 181
     // cycles depending on how many of the decoder's 133 reads an iteration fall
     // into it, and by up to one record of 19 beats.
     localparam int FIGURE_TOLERANCE = 133 + DECODED_BEATS;
 
-    // Each of two record starts can trail its load by that much, so only a
-    // longer gap shows an idle decoder.
-    localparam int IDLE_THRESHOLD = 2 * FIGURE_TOLERANCE;
+    // Earliest load of a block after its last sample is captured: the fade
+    // delay of 16 samples and two more RXBUF words of seven before the reader
+    // may read the last one, then the pointer's synchronizer and two
+    // registers. The window flush and the load itself are left out, so the
+    // bound is early.
+    localparam int LOAD_BOUND_SAMPLES = 16 + 2 * 7;
+    localparam int LOAD_BOUND_CYCLES = 4;
 
     // CASE FILE LIMITS
     localparam int MAX_STIM     = 1 << 18;
@@ -357,6 +365,7 @@ module madura_ldec_tb;
             sort_events();
         end
         if (event_count > 0 && !run_flags[2]) note("events.hex is given but flag bit 2 is clear; the events are applied");
+        if (run_flags[3]) find_blocks();
 
         $display("case %s: %0d samples, %0d beats in %0d records, %0d requests, %0d events, RX_CONFIG %08h, DEC_CONFIG %08h, flags %0h, drain %0d",
                  test_name, stim_lines, beat_lines, record_first.size(), request_lines, event_count,
@@ -425,6 +434,97 @@ module madura_ldec_tb;
             event_line[j + 1] = key_line;
             event_code[j + 1] = key_code;
             event_argument[j + 1] = key_argument;
+        end
+    endtask
+
+    // BLOCKS OF A LINE-RATE CASE
+    int block_first_line [$];
+    int block_last_line [$];
+    int block_first_entry [$];
+    real block_captured_ns [$];
+    int entry_tag [$];
+    bit entry_late [$];
+
+    function automatic bit weak_line(input int line);
+        return line >= stim_lines || stim[line][2:0] == 3'b111 || stim[line][2:0] == 3'b000;
+    endfunction
+
+    // A weak sample in a run of fade_min or more is erased. The bench drives
+    // weak samples after the stimulus, so a run at its end stays open.
+    function automatic int line_llr(input int line, input int fade_min);
+        int first;
+        int last;
+        if (!weak_line(line)) return 2 * int'($signed(stim[line][2:0])) + 1;
+        first = line;
+        while (first > 0 && weak_line(first - 1)) first--;
+        last = line;
+        while (last < stim_lines && weak_line(last + 1)) last++;
+        if (last >= stim_lines || last - first + 1 >= fade_min) return 0;
+        return 2 * int'($signed(stim[line][2:0])) + 1;
+    endfunction
+
+    // Headers are read from the stimulus as the combiner reads them, with
+    // rule 1 of the lifecycle marking a repeated tag as a late copy.
+    task automatic find_blocks();
+        int fade_min;
+        int total;
+        bit bits [0:HEADER_BITS-1];
+        logic [7:0] crc;
+        bit top;
+        int depth;
+        int tag;
+        int last;
+
+        fade_min = int'(rx_readback(rx_config));
+        for (int line = 0; line < stim_lines; line++) begin
+            if (!stim[line][3]) continue;
+            if (line + HEADER_SAMPLES > stim_lines) begin
+                fail($sformatf("line-rate check: the block at line %0d ends inside its header", line));
+                return;
+            end
+
+            crc = 8'h00;
+            for (int i = 0; i < HEADER_BITS; i++) begin
+                total = 0;
+                for (int copy = 0; copy < 4; copy++) total += line_llr(line + i + HEADER_BITS * copy, fade_min);
+                bits[i] = total < 0;
+                top = crc[7];
+                crc = {crc[6:0], 1'b0};
+                if (top ^ bits[i]) crc ^= 8'h07;
+            end
+            if (crc != 8'h00) begin
+                fail($sformatf("line-rate check: the header at line %0d fails its CRC, so its codewords cannot be followed", line));
+                return;
+            end
+
+            depth = 1;
+            for (int i = 0; i < 4; i++) depth += int'(bits[i]) << (3 - i);
+            last = line + HEADER_SAMPLES + CODEWORD_SAMPLES * depth - 1;
+            for (int later = line + 1; later <= last && later < stim_lines; later++) begin
+                if (stim[later][3]) begin
+                    fail($sformatf("line-rate check: the block at line %0d is cut by rx_sof at line %0d", line, later));
+                    return;
+                end
+            end
+            if (last >= stim_lines) begin
+                fail($sformatf("line-rate check: the block at line %0d runs past the stimulus", line));
+                return;
+            end
+
+            block_first_line.push_back(line);
+            block_last_line.push_back(last);
+            block_first_entry.push_back(entry_tag.size());
+            block_captured_ns.push_back(-1.0);
+            for (int entry = 0; entry < depth; entry++) begin
+                tag = 0;
+                for (int i = 0; i < 8; i++) tag += int'(bits[4 + 9 * entry + i]) << (7 - i);
+                entry_late.push_back(1'b0);
+                for (int earlier = block_first_entry[$]; earlier < entry_tag.size(); earlier++) begin
+                    if (entry_tag[earlier] == tag) entry_late[$] = 1'b1;
+                end
+                entry_tag.push_back(tag);
+            end
+            line = last;
         end
     endtask
 
@@ -765,6 +865,12 @@ module madura_ldec_tb;
     int next_record [0:1] = '{0, 0};
     int next_request = 0;
     longint decoded_starts [$];
+    real got_start_ns = 0.0;
+
+    // Decode outcomes that matched the expected stream: decoded records,
+    // releases of failed decodes and requests
+    int outcome_tag [$];
+    real outcome_ns [$];
 
     bit out_waiting = 1'b0;
     logic [32:0] out_held = '0;
@@ -857,6 +963,10 @@ module madura_ldec_tb;
         end
         next_record[kind] = found + 1;
         matched_records[kind]++;
+        if (kind == 0 || got[0][19:18] == REASON_FAILED) begin
+            outcome_tag.push_back(int'(got[0][7:0]));
+            outcome_ns.push_back(got_start_ns);
+        end
     endtask
 
     task automatic take_request(input logic [7:0] tag);
@@ -881,6 +991,8 @@ module madura_ldec_tb;
         end
         next_request = index + 1;
         matched_requests++;
+        outcome_tag.push_back(int'(tag));
+        outcome_ns.push_back($realtime);
     endtask
 
     // Outputs are sampled at the falling edge, where everything the bench
@@ -915,6 +1027,7 @@ module madura_ldec_tb;
                 if (out_valid === 1'b1 && out_ready === 1'b1) begin
                     if (got_count == 0) begin
                         got_length = out_data[9] ? DECODED_BEATS : 1;
+                        got_start_ns = $realtime;
                         if (out_data[9]) decoded_starts.push_back(dec_cycle);
                     end
                     got[got_count] = {out_last, out_data};
@@ -1085,9 +1198,11 @@ module madura_ldec_tb;
     // with the line of their index, and lines past the end are idle.
     task automatic run_stimulus(input bit start_now);
         longint drain_end;
+        int next_block;
 
         traffic = 1'b1;
         stream_line = 0;
+        next_block = 0;
         while (stream_line < stim_lines) begin
             if (!start_now || stream_line != 0) begin
                 @(posedge rx_clk);
@@ -1095,6 +1210,12 @@ module madura_ldec_tb;
             end
             drive_line(stream_line);
             dispatch_events(stream_line);
+
+            // captured at the coming rx_clk edge
+            if (next_block < block_last_line.size() && stream_line == block_last_line[next_block]) begin
+                block_captured_ns[next_block] = $realtime - SKEW + RX_PERIOD;
+                next_block++;
+            end
             stream_line++;
         end
         drain_end = dec_cycle + longint'(drain_cycles);
@@ -1205,16 +1326,31 @@ module madura_ldec_tb;
     // every block then finds it as the first one did. Without that idle the
     // queue grows at each block until the pages run out, which a short run
     // need not reach.
+    //
+    // A boundary is idle when every codeword of the block before it has left
+    // by the earliest load of the next block. Each header entry takes the
+    // earliest decode outcome of its tag that no earlier entry took. The
+    // release of an aged or reused tag is left out, because its codeword had
+    // already made its request, and a reused tag's release comes with a later
+    // header that can carry the same tag as a new codeword. An outcome at the
+    // ports trails its decode, so the check can miss an idle boundary but
+    // never counts a busy one.
     task automatic check_line_rate();
         real capacity;
         int dropped;
         int first_line;
-        int blocks;
+        int first_block;
+        int boundaries;
+        int idle_boundaries;
+        int entry_outcome [$];
+        bit taken [$];
+        int best;
+        real load_ns;
+        real last_ns;
+        bit unfollowed;
+        longint margin;
+        longint least_margin;
         int expected_decoded;
-        int idle_gaps;
-        longint shortest;
-        longint idle;
-        longint least_idle;
 
         dropped = int'(snapshot_words[(ADDR_DROPPED - ADDR_COUNTERS) / 4]);
 
@@ -1226,36 +1362,67 @@ module madura_ldec_tb;
             end
             while (first_line > 0 && !stim[first_line][3]) first_line--;
         end
-        blocks = 0;
-        for (int line = first_line; line < stim_lines; line++) begin
-            if (stim[line][3]) blocks++;
-        end
+        first_block = 0;
+        while (first_block < block_first_line.size() && block_first_line[first_block] < first_line) first_block++;
+        boundaries = block_first_line.size() - first_block - 1;
         expected_decoded = 0;
         foreach (record_first[i]) begin
             if (!record_release[i] && !record_optional[i]) expected_decoded++;
         end
 
-        shortest = shortest_record_interval();
-        idle_gaps = 0;
-        least_idle = 0;
-        for (int i = 1; i < decoded_starts.size(); i++) begin
-            idle = decoded_starts[i] - decoded_starts[i - 1] - shortest;
-            if (idle > IDLE_THRESHOLD) begin
-                if (idle_gaps == 0 || idle < least_idle) least_idle = idle;
-                idle_gaps++;
+        // Outcomes go to the entries of every block from the first, so that a
+        // codeword ahead of the checked blocks keeps its own.
+        foreach (outcome_tag[i]) taken.push_back(1'b0);
+        foreach (entry_tag[entry]) begin
+            best = -1;
+            if (!entry_late[entry]) begin
+                foreach (outcome_tag[i]) begin
+                    if (!taken[i] && outcome_tag[i] == entry_tag[entry] && (best < 0 || outcome_ns[i] < outcome_ns[best])) best = i;
+                end
+            end
+            if (best >= 0) taken[best] = 1'b1;
+            entry_outcome.push_back(best);
+        end
+
+        idle_boundaries = 0;
+        least_margin = 0;
+        for (int block = first_block; block < first_block + boundaries; block++) begin
+            if (block_captured_ns[block + 1] < 0.0) begin
+                fail($sformatf("line-rate check: the last sample of the block at line %0d was never driven", block_first_line[block + 1]));
+                continue;
+            end
+            load_ns = block_captured_ns[block + 1] + LOAD_BOUND_SAMPLES * RX_PERIOD + LOAD_BOUND_CYCLES * dec_period;
+            last_ns = 0.0;
+            unfollowed = 1'b0;
+            for (int entry = block_first_entry[block]; entry < block_first_entry[block + 1]; entry++) begin
+                if (entry_late[entry]) continue;
+                if (entry_outcome[entry] < 0) unfollowed = 1'b1;
+                else if (outcome_ns[entry_outcome[entry]] > last_ns) last_ns = outcome_ns[entry_outcome[entry]];
+            end
+            margin = longint'($floor((load_ns - last_ns) / dec_period));
+            if (unfollowed) begin
+                $display("block at line %0d: a codeword never left, so the decoder cannot be seen idle before the next block",
+                         block_first_line[block]);
+            end else if (margin < 0) begin
+                $display("block at line %0d: its last codeword left %0d cycles after the next block could load",
+                         block_first_line[block], -margin);
+            end else begin
+                if (idle_boundaries == 0 || margin < least_margin) least_margin = margin;
+                idle_boundaries++;
             end
         end
 
         measure_capacity(capacity);
         $display("line rate: max_iter %0d, %0d of %0d codewords decoded, %0d dropped, LOAD_INTVL %0d cycles, %0.2f Mb/s, decoder idle at %0d of %0d block boundaries, least idle %0d cycles",
                  dec_config[3:0], matched_records[0], expected_decoded, dropped,
-                 snapshot_words[(ADDR_LOAD_INTVL - ADDR_COUNTERS) / 4], capacity, idle_gaps, blocks - 1, least_idle);
+                 snapshot_words[(ADDR_LOAD_INTVL - ADDR_COUNTERS) / 4], capacity, idle_boundaries, boundaries, least_margin);
         if (dec_config[3:0] == 4'd2 && capacity > 0.0) $display("FIGURE capacity_two_iterations_mbps %0.2f", capacity);
 
         if (dropped != 0) fail($sformatf("%0d codewords dropped at line rate", dropped));
-        if (idle_gaps < blocks - 1) begin
+        if (boundaries < 1) fail("line-rate check: fewer than two blocks, so no boundary can be judged");
+        if (idle_boundaries < boundaries) begin
             fail($sformatf("the decoder was idle at only %0d of %0d block boundaries, so it falls behind the line",
-                           idle_gaps, blocks - 1));
+                           idle_boundaries, boundaries));
         end
     endtask
 
