@@ -380,13 +380,37 @@ def workload():
     case.lines += [model.stimulus_line(0)] * quiet
 
     # LINE-RATE BLOCKS
-    # Every codeword of these blocks decodes, because a failed decode leaves
-    # a gap between record starts that the bench would also count as an
-    # idle decoder.
     case.channel = model.Channel(1301)
     for block in range(WORKLOAD_LINE_RATE_BLOCKS):
         first_tag = 32 + 16 * block
         case.block([(first_tag + index, 1) for index in range(16)], noise=LINE_RATE_NOISE)
+    case.finish()
+    return case
+
+
+# FAILED DECODES AT LINE RATE
+# Two codewords of every block fail, so the decoded records leave gaps that
+# an idle decoder would also leave. The first two are held and requested,
+# the next two are released with the budget of 2 full. The third block
+# reuses tag 3 for a new codeword, so that header releases the held one and
+# the new one decodes later under the same tag. Its own failures are held
+# again in the room that the release makes.
+FAILURE_BLOCKS = (
+    (0, (3, 10), ()),
+    (16, (5, 12), ()),
+    (32, (7, 14), ((9, 3),)),
+)
+
+
+@run
+def workload_failures():
+    case = Case("workload_failures", 1414, dec_config=dec_config(max_iter=5, et=0), line_rate=True)
+    for first_tag, failing, reused in FAILURE_BLOCKS:
+        entries = [(first_tag + index, 1) for index in range(model.MAX_DEPTH)]
+        for entry, tag in reused:
+            entries[entry] = (tag, 1)
+        noise = ["garbage" if index in failing else LINE_RATE_NOISE for index in range(model.MAX_DEPTH)]
+        case.block(entries, noise=noise)
     case.finish()
     return case
 

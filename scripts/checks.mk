@@ -17,7 +17,7 @@ CHECK_BENCH_DIR ?= tb
 SPARES_USED ?=
 
 .PHONY: own-checks clock-tables clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff own-bad-inputs \
-	occ-sim-three-pulses spare-cells spare-cells-placed workload-slow-grade
+	occ-sim-three-pulses spare-cells spare-cells-placed workload-slow-grade workload-failures
 
 own-checks: clock-tree clock-slew occ-sim reset-x scan-shift floorplan-signoff spare-cells workload-slow-grade
 signoff: own-checks
@@ -34,7 +34,7 @@ endif
 ifneq ($(filter test,$(MAKECMDGOALS)),)
 spare-cells-placed: | $(FLOW_DIR)/place.odb
 endif
-test: own-bad-inputs spare-cells-placed workload-slow-grade
+test: own-bad-inputs spare-cells-placed workload-slow-grade workload-failures
 
 # CLOCK TREE
 # The tables are made again on every call, so that no check here starts a
@@ -137,6 +137,22 @@ workload-slow-grade:
 		+cases=$(SLOW_GRADE_CASES)
 	grep -q 'ERROR: the decoder was idle at only .* block boundaries, so it falls behind the line' $(SLOW_GRADE_DIR)/workload.log
 	grep 'line rate:' $(SLOW_GRADE_DIR)/workload.log
+
+# Three D = 16 blocks at five iterations, two codewords of each failing,
+# some requested and some released. Their gaps between decoded records
+# must not pass for an idle decoder, so the case passes at 7.692 ns and
+# fails at 8.695 ns.
+FAILURES_DIR := $(CHECK_DIR)/workload_failures
+
+workload-failures:
+	mkdir -p $(FAILURES_DIR)
+	python3 scripts/sim_files.py tb/madura_ldec_tb.sv > $(FAILURES_DIR)/files.f
+	$(SIM_BENCH) madura_ldec_tb $(FAILURES_DIR)/files.f $(FAILURES_DIR)/fast.log +test=workload_failures +period_ns=7.692
+	grep -q 'line rate: .* decoder idle at 2 of 2 block boundaries' $(FAILURES_DIR)/fast.log
+	grep -q '42 decoded and 4 release records matched, 0 optional records absent, 3 requests matched' $(FAILURES_DIR)/fast.log
+	! $(SIM_BENCH) madura_ldec_tb $(FAILURES_DIR)/files.f $(FAILURES_DIR)/slow.log +test=workload_failures +period_ns=8.695
+	grep -q 'ERROR: the decoder was idle at only 0 of 2 block boundaries, so it falls behind the line' $(FAILURES_DIR)/slow.log
+	grep 'line rate:' $(FAILURES_DIR)/fast.log $(FAILURES_DIR)/slow.log
 
 # CHECKS OF THE OWN CHECKS
 # Each bad input must be refused.
