@@ -1,4 +1,5 @@
 import functools
+import json
 import random
 import shutil
 import subprocess
@@ -395,7 +396,10 @@ def test_check_detects_a_stale_case(tmp_path):
 def test_case_files_follow_the_contract():
     folders = sorted(path for path in (ROOT / "tests" / "cases").iterdir() if (path / "meta.hex").exists())
     assert sorted(folder.name for folder in folders) == sorted(function.__name__ for function in make_cases.RUNS)
-    assert len(folders) == 12
+    design = json.loads((ROOT / "design.json").read_text())
+    bench_runs = [entry.split()[0].split("=")[1] for entry in design["bench"]["plusargs"]]
+    assert len(bench_runs) == 12
+    assert sorted(folder.name for folder in folders) == sorted(bench_runs + ["workload_failures"])
     total = 0
     for folder in folders:
         for name in CASE_FILES:
