@@ -1664,9 +1664,14 @@ power analysis sees the same activity as before. Six D = 16 blocks then
 follow back to back. The run's check requires the decoder to be idle at
 every block boundary and no codeword to be dropped. At 8.695 ns the same
 run must fail, since five iterations then fall behind, and ``make
-workload-slow-grade`` shows that it does. The bench counts any gap between
-decoded record starts as an idle decoder, a gap left by a failed decode
-too, so the six line-rate blocks carry only codewords that decode.
+workload-slow-grade`` shows that it does. The bench of release 2.0 counted
+any gap between decoded record starts as an idle decoder, a gap left by a
+failed decode too, so the six line-rate blocks carry only codewords that
+decode. From release 2.0.1 the bench follows every codeword of a block to
+its first exit and compares the last one with the earliest load of the next
+block (specification, Lane count), and the case ``workload_failures``
+(``make workload-failures``) shows failed decodes that the old count took
+for an idle decoder at 8.695 ns.
 
 The OCC testbench and the four-state reset testbench set the ``dec_clk``
 period as a constant, so they leave the locked set, and only that constant

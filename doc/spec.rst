@@ -462,6 +462,63 @@ its activity on its first two blocks, and after a quiet stretch sends six
 D = 16 blocks back to back. Its check requires the decoder to be idle at every block boundary and
 no codeword to be dropped. At 8.695 ns the same run must fail.
 
+The bench judges every boundary between consecutive blocks of a line-rate
+run, from the block in which the reset configuration ends where a run
+starts on it. A boundary is idle when every codeword of the block before it
+has left before the first codeword of the next block can be loaded. A
+codeword leaves at its first exit at the ports, which is its decoded record,
+the release record of its failed decode or its retransmission request. A
+held codeword has already left with its request, so its later release for
+age or a reused tag is not an exit. The bench reads the headers from the
+stimulus and gives each entry the earliest exit of its tag that no earlier
+entry has taken. A header that reuses the tag of a held codeword releases
+that codeword, and the release never stands in for the new codeword of the
+same tag. A late copy by rule 1 has no exit of its own.
+
+No codeword of a block is queued before its last sample has been captured,
+has passed the fade delay of 16 samples and has two more RXBUF words of
+seven samples written behind its own word, which the reader needs before it
+reads that word. The write pointer then passes the two synchronizer flops,
+the extra register and the binary register. The next block can therefore be
+loaded no earlier than 30 ``rx_clk`` cycles (600 ns) and 4 ``dec_clk``
+cycles after its last sample is captured, and the bench uses this bound.
+The flush of window 47 and the load come on top of it, and a record or
+request trails the end of its decode, so the check can miss an idle
+boundary but never counts a busy one. In the ``workload`` run at 7.692 ns
+the first load of each block came 93 to 103 cycles after the bound, seen
+once on the load-start strobe.
+
+The case ``workload_failures`` lies outside the twelve runs and is run by
+``make workload-failures``. It sends three D = 16 blocks back to back at
+five iterations with early termination off, and two codewords of each block
+fail. Tags 3, 10 and 21 are held and requested, and 28, 39 and 46 are
+released with the budget B(16) = 2 full. The third header reuses tag 3,
+which releases the held codeword, and the new one decodes. The case must
+pass at 7.692 ns and fail at 8.695 ns. The bench of release 2.0 counted
+every gap between decoded record starts that was longer than the shortest
+by more than 304 cycles, so each failed decode passed for an idle decoder,
+and it passed this case at both periods. Both benches gave:
+
+=====================  ======  ==========  ==========  ======  ===================
+run                    period  idle        least idle  result  bench of release
+                       (ns)    boundaries  (cycles)            2.0 (idle gaps)
+=====================  ======  ==========  ==========  ======  ===================
+``workload``           7.692   7 of 7      3,416       pass    pass (8 of 7)
+``workload``           8.695   1 of 7      38,024      fail    fail (2 of 7)
+``workload_failures``  7.692   2 of 2      3,416       pass    pass (8 of 2)
+``workload_failures``  8.695   0 of 2      0           fail    pass (6 of 2)
+=====================  ======  ==========  ==========  ======  ===================
+
+The rows come from the bench of commit 00b555c (sign-off's bench check for
+the first row, ``make workload-slow-grade`` and ``make workload-failures``
+for the others) and from the bench of release 2.0 on the same cases. At
+8.695 ns the last codeword of each late block of ``workload`` left 458,
+458, 777, 1,097, 1,416 and 1,736 cycles after the next block could load,
+and those of ``workload_failures`` 458 and 777 cycles after it, so the
+decoder falls about 320 cycles further behind at each block. The one idle
+boundary of ``workload`` at that period is the quiet stretch after the
+power window.
+
 Output
 ------
 
