@@ -546,3 +546,76 @@ releases, before the new layout was built.
        LOAD_INTVL, so a load stage would also cost a cycle a codeword.
      - bench figures ``iteration_cycles`` and ``capacity_mbps`` at
        7.692 ns
+
+Hand-off views of release 2.0.1
+-------------------------------
+
+The plan's section on release 2.0.1 was reviewed against the release 2.0
+bench, views scripts, constraints and records before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - H1
+     - The idle rule of the plan counted a codeword as gone at a decoded
+       record or a request. Once the held count reaches B(D) a failed
+       codeword leaves as a one-beat release record (B(16) = 2). The
+       workload case enters its line-rate blocks with one codeword held,
+       so a bad input with one failure in each of five blocks has four
+       releases that would never count as exits, and it would fail at
+       7.692 ns as well as at 8.695 ns, which proves nothing.
+     - medium
+     - A codeword leaves at its first exit of any kind (decoded record,
+       release record or request). Each header entry, read from the
+       stimulus in order, takes the earliest matched exit of its tag that
+       no earlier entry took, so a release of a held codeword by a later
+       header is not taken for the new codeword of that tag. The bad input
+       runs as a pair that must pass at 7.692 ns and fail at 8.695 ns.
+     - ``make workload-failures`` (both periods) and ``make
+       workload-slow-grade``, in CI; the bench run ``workload`` at
+       7.692 ns in sign-off (run record release-2.0.1)
+   * - H2
+     - In capture ``scan_en`` carries only the 7.5 ns bound and a hold
+       false path, and the views check judged only ports with an input or
+       output delay. A capture Liberty without ``scan_en`` arcs, or with
+       arcs timed against the full period, would pass.
+     - medium
+     - The flat and model sessions give every bound-only port an input
+       (or output) delay against each clock that takes it, so its arcs
+       are compared. A capture view without ``scan_en`` arcs, a view of
+       the wrong mode and one of the wrong corner are bad inputs. Each
+       view's header and the integration notes give the bound and the
+       block's share of it.
+     - ``make views-check`` and ``make views-bad-modes`` inside ``make
+       signoff`` (run record release-2.0.1)
+   * - H3
+     - The locked goal scales ``bench_capacity_mbps`` by 130/115, since
+       the bench states capacity at 115 MHz. An edit of the unlocked bench
+       that stated capacity at the run's period would give 53.22 Mb/s
+       against a goal of 60.16, and a record rewritten in the same run
+       would store it.
+     - medium
+     - Only the idle rule changes. FIGURE lines and the 115 MHz arithmetic
+       stay, and the 2.0.1 run is compared against the 2.0 record, which
+       is not written again.
+     - record check of the clean-checkout sign-off run (run record
+       release-2.0.1)
+   * - H4
+     - A delay cell can serve several classes. Capture does not case
+       ``scan_en``, so scan-in paths are timed in capture too, and the
+       SOFT write data is one net per bit to both banks. The 2.0 count of
+       128 delay cells in front of the read macros counted macro pins.
+     - low
+     - Classes by endpoint in a stated order (SRAM pin group, scan-in
+       segment, port, functional D pin by unit), a shared class for a cell
+       that serves several, every cell counted once, and each class timed
+       without its cells with every cell removed once.
+     - ``make hold-cells`` inside ``make signoff`` and ``make
+       hold-cells-bad-input`` in CI (run records hold-cells and
+       release-2.0.1)
