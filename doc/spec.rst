@@ -484,9 +484,7 @@ loaded no earlier than 30 ``rx_clk`` cycles (600 ns) and 4 ``dec_clk``
 cycles after its last sample is captured, and the bench uses this bound.
 The flush of window 47 and the load come on top of it, and a record or
 request trails the end of its decode, so the check can miss an idle
-boundary but never counts a busy one. In the ``workload`` run at 7.692 ns
-the first load of each block came 93 to 103 cycles after the bound, seen
-once on the load-start strobe.
+boundary but never counts a busy one.
 
 The case ``workload_failures`` lies outside the twelve runs and is run by
 ``make workload-failures``. It sends three D = 16 blocks back to back at
@@ -497,27 +495,7 @@ which releases the held codeword, and the new one decodes. The case must
 pass at 7.692 ns and fail at 8.695 ns. The bench of release 2.0 counted
 every gap between decoded record starts that was longer than the shortest
 by more than 304 cycles, so each failed decode passed for an idle decoder,
-and it passed this case at both periods. Both benches gave:
-
-=====================  ======  ==========  ==========  ======  ===================
-run                    period  idle        least idle  result  bench of release
-                       (ns)    boundaries  (cycles)            2.0 (idle gaps)
-=====================  ======  ==========  ==========  ======  ===================
-``workload``           7.692   7 of 7      3,416       pass    pass (8 of 7)
-``workload``           8.695   1 of 7      38,024      fail    fail (2 of 7)
-``workload_failures``  7.692   2 of 2      3,416       pass    pass (8 of 2)
-``workload_failures``  8.695   0 of 2      0           fail    pass (6 of 2)
-=====================  ======  ==========  ==========  ======  ===================
-
-The rows come from the bench of commit 00b555c (sign-off's bench check for
-the first row, ``make workload-slow-grade`` and ``make workload-failures``
-for the others) and from the bench of release 2.0 on the same cases. At
-8.695 ns the last codeword of each late block of ``workload`` left 458,
-458, 777, 1,097, 1,416 and 1,736 cycles after the next block could load,
-and those of ``workload_failures`` 458 and 777 cycles after it, so the
-decoder falls about 320 cycles further behind at each block. The one idle
-boundary of ``workload`` at that period is the quiet stretch after the
-power window.
+and it passed this case at both periods.
 
 Output
 ------
