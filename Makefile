@@ -201,7 +201,7 @@ read-paths:
 # hold paths through it, and each class timed with and without its cells
 # on sign-off's parasitics, one mode and corner a session. A last session
 # times the classes as the flow's hold repair sees them. The sessions run
-# one after another on THREADS threads.
+# one after another.
 HOLD_CELLS_DIR ?= build/hold_cells
 HOLD_CELLS_DB ?= $(FLOW_DIR)/final.odb
 HOLD_CELLS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
@@ -211,7 +211,6 @@ HOLD_SPEF_fast := fast_1p32V_m40C
 HOLD_CELLS_SESSION = FLOW_DIR=$(HOLD_CELLS_DIR) HOLD_DB=$(HOLD_CELLS_DB) HOLD_SPEF_DIR=$(HOLD_CELLS_SPEF_DIR) \
 	HOLD_OUT=$(HOLD_CELLS_DIR) HOLD_CLASSES=$(HOLD_CELLS_DIR)/classes.tsv HOLD_FRAGMENTS=$(HOLD_CELLS_DIR)/fragments
 
-hold-cells: LAYOUT_THREADS = $(THREADS)
 hold-cells:
 	@for file in $(HOLD_CELLS_DB) $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.def $(FLOW_DIR)/scan_chains.txt $(HOLD_CELLS_TIMING); do \
 		test -e $$file || { echo "hold cells: FAIL $$file does not exist"; exit 1; }; done
