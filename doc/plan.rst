@@ -412,6 +412,32 @@ stand only where a chain passes between domains. There are two, as in
 release 1.0. The gates' ``SCE`` pins join the scan enable tree after the
 scan cells.
 
+Hold delay cells by clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 holds 1,782 delay cells (run record hold-cells, on the 2.0
+layout). 1,016 serve SRAM inputs (see Memories), and most of the rest
+come from the clocks:
+
+* 631 sit on the AHB and pass-through inputs, which sign-off meets without
+  them (+0.052 ns at fast). The tree stage reads the constraints of all
+  three modes in one session, where the capture budgets count from a
+  ``scan_clk`` reference pin with no clock latency, so hold repair added
+  about the insertion delay of the ``hclk`` registers to every input.
+* 74 on ``pt_out`` and ``ahb_hresp`` are needed, because the outputs have
+  no hold budget after the mean ``hclk`` arrival and the ``pt_out``
+  registers launch at about that arrival.
+* 34 were placed on estimated wires before routing and are not needed on
+  the routed ones.
+* 17 serve shift paths between the ``hclk`` tree and the ``rx_clk`` and
+  ``dec_clk`` trees, which carry one clock in shift.
+* 10 are the planned delay on ``rx_sample`` and ``rx_sof``.
+
+The next full-mask release reads the constraints one mode a session in the
+flow, or sets the capture reference pins, and repairs hold on extracted
+wires only. That should remove the first class and the 34, each to about
+none. None is removed in release 2.0.1, which keeps the 2.0 masks.
+
 Gated register groups
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1000,8 +1026,9 @@ capture  1              0            two ``dec_clk`` pulses    two ``rx_clk`` pu
                                      per ``occ_trig_dec``      per ``occ_trig_rx``
 =======  =============  ===========  ========================  ========================  =================
 
-Each mode has its own constraints, which set ``test_mode`` and ``scan_en`` by
-case analysis. ``dec_clk`` and ``rx_clk`` are defined in all three, because
+Each mode has its own constraints, which set ``test_mode`` by case analysis,
+and ``scan_en`` too in func and shift. In capture ``scan_en`` is free and
+bounded by 7.5 ns to every scan-enable pin. ``dec_clk`` and ``rx_clk`` are defined in all three, because
 the OCC registers run on them in every mode. In shift and capture the reset
 synchronizers pass their pins straight through, so that a value shifted into
 a synchronizer cannot reset its domain.
@@ -1075,6 +1102,18 @@ the APP bit masks are used. Unused bit masks are tied high, ``B_DIN`` and
 ``B_WEN`` of the read ports are tied off, and the BIST pins are tied low, so
 none of these needs a delay cell. The area estimate counts about 700 delay
 cells.
+
+Release 2.0 places 1,016 delay cells on SRAM inputs in 31 classes by macro
+and pin group (run record hold-cells): write data 607, write enable and
+mask 274, address 123 and the enables 12. Without them the worst input
+misses by 0.80 ns at slow and 0.33 ns at fast, so the kit's hold times need
+them. They are more than the estimate because the flow gives the SRAM clock
+pins 0.15 ns of hold uncertainty, 0.1 ns over the constraints', after the
+first routed layout met an SRAM hold by 11 ps (run record layout-4). With
+the cells every SRAM input keeps +0.18 ns or more at fast. Taking the
+flow's figure to 0.10 ns in the next full-mask release would need about 880
+of them, and the constraints' 0.05 ns about 590, both estimated on the 2.0
+layout.
 
 Spare cells
 -----------
@@ -1692,3 +1731,45 @@ GDS built from the checkout and requires every layer's digest, shape count
 and area to equal the record. It also runs ``make mask-bad-inputs``, which
 shows that the comparison refuses one Cont or one Activ shape moved by a
 grid step and accepts one extra Metal2 wire.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 keeps every mask of release 2.0. It adds the hand-off views
+that the chip needs for its own test modes, corrects the bench's line-rate
+check, and classes the hold delay cells by cause. The RTL, the constraints,
+every file that a layout stage sources or stamps and the synthesis inputs
+are those of release 2.0, so a clean build gives the same netlist, final DEF
+and layer digests, and ``make signoff`` checks the layers against
+masks/release-2.0.txt.
+
+* Liberty views of capture and shift join those of func, at the slow, fast
+  and typical corners, each from a timing session of its own on the
+  extracted layout with its mode's constraints. A port that a mode only
+  bounds (``scan_en`` in capture, the resets, the triggers) gets an input
+  delay against each clock that takes it, in the view and in the check, so
+  that its arcs are written and compared (design review, H2).
+* The bench follows every codeword of a line-rate block to its first exit
+  (decoded record, release record or request) and calls a block boundary
+  idle only when the last of them has left before the next block can be
+  loaded (specification, Lane count; design review, H1). The twelve runs,
+  their cases and FIGURE lines are unchanged, so the release 2.0 record is
+  the one that the run is compared against (design review, H3).
+* ``make hold-cells`` classes each delay cell by the endpoints of its hold
+  paths and times each class with and without its cells (design review,
+  H4). The classes and causes are given under Clocks and Memories.
+
+Found on the way and left for the next full-mask release, since each would
+move shapes:
+
+* The flow times the three modes in one session. Its capture budgets then
+  count from a ``scan_clk`` reference pin without clock latency, which put
+  631 delay cells on the AHB and pass-through inputs. One mode a session
+  should remove them.
+* The flow's 0.15 ns of hold uncertainty on the SRAM clock pins costs about
+  130 to 430 delay cells over a smaller figure (see Memories).
+* 34 delay cells were placed on estimated wires and are not needed on the
+  routed ones. Hold repair on extracted wires alone should remove them.
+
+Together these should bring the 1,782 delay cells to about 610, an estimate
+on the 2.0 layout.
