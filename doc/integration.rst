@@ -514,6 +514,87 @@ a fixed layout gives the function of every spare in use in its last column,
 ``use``, which is empty for a free spare, and a cluster with a spare in use
 no longer counts as whole.
 
+Hold delay cells
+----------------
+
+The netlist holds 1,782 hold delay cells (``sg13g2_dlygate4sd*``). A
+metal-only fix that moves a path near one of them should know why it is
+there. ``make hold-cells`` classes each cell by the endpoints of its hold
+paths in every mode at both corners, in this order: SRAM input pin by macro
+and pin group, scan-in pin by chain segment, port, then functional D pin by
+unit. A cell whose paths fall in several classes goes into a shared class,
+so the classes sum to the total. Each class is then timed without its cells
+on the extracted parasitics. The table sums the classes by cause, with the
+worst hold slack of their endpoints with and without the cells.
+
+The figures come from ``make hold-cells`` on the release 2.0 layout (run
+record hold-cells), which release 2.0.1 rebuilds unchanged, in ns.
+
+==========================================  =====  =================  =================
+cause                                       cells  without, slow      without, fast
+==========================================  =====  =================  =================
+SRAM inputs                                 1,016  -0.799             -0.333
+AHB and pass-through inputs                 631    +0.198             +0.052
+``pt_out`` and ``ahb_hresp``                74     +0.004             -0.056
+met on routed wires                         34     +0.263             +0.056
+shift between clock trees                   17     +0.193             +0.003
+``rx_sample`` and ``rx_sof``                10     -0.679             -0.018
+==========================================  =====  =================  =================
+
+The SRAM, output and sample classes are needed. The AHB and pass-through
+inputs and the 34 cells on routed wires are not needed at sign-off; the
+floorplan and clocking plan gives their causes and what the next full-mask
+release will change. A fix may leave them in place.
+
+Checks for a metal-only fix
+---------------------------
+
+A metal-only fix of release 2.0 or 2.0.1 is checked against the recorded
+masks. ``make mask-compare MASK_GDS=<fix GDS>`` holds every layer outside
+Metal1 to Metal5 and Via1 to Via4 to the digests in
+``masks/release-2.0.txt`` and XORs each layer against the rebuilt base.
+``make mask-bad-inputs`` shows the comparison refusing one Cont or Activ
+shape moved by a grid step and accepting one extra Metal2 wire. ``make
+spare-cells SPARES_USED=<list>`` holds each spare in use to its listed
+connections and every other spare to its ties. The list has a header line,
+then one line for each spare with its instance, cell, function, input pin
+and net, output pin and net, and loads. ``scripts/eco_spares.py`` ranks
+the free spares for each change by wire length around the macros.
+
+The mask digests depend on how the installed KLayout writes polygons. A
+new version can make every layer differ, never pass falsely, and the record
+must then be written again from the release 2.0 GDS (``make mask-record``).
+
+Building the block
+------------------
+
+The block is built from its checkout with the installed sign-off command
+``signoff``, the four tools named in ``tools/README.rst``, the IHP SG13G2
+kit under ``$PDK_ROOT`` and the machine's open tools (Yosys, OpenROAD,
+KLayout, Verilator). ``build/`` should be a link to a folder with about
+20 GB free. Synthesis and layout always run on 8 threads
+(``LAYOUT_THREADS``), so that a rebuild repeats the layout and its masks,
+and ``THREADS`` sets the cores of sign-off and the checks. A sign-off run
+holds up to about 7 GB besides its DRC jobs.
+
+``make signoff`` takes a clean checkout through synthesis, floorplan, scan,
+power grid, placement, clock trees, routing, the ECO stage, fill and the GDS
+merge, runs the sign-off command, and runs every own check after the layout
+that it reads. ``make views`` writes the views above, and ``make
+views-figures FIGURES_RUN=<run>`` writes the figure tables of these notes
+from the same build. ``make paths``, ``make read-paths``, ``make
+power-units`` and ``make hold-cells`` write the worst paths, the SOFT and
+RXBUF read paths by stage, power by group and the hold delay cells by
+cause. ``make model`` runs the protocol models and ``make line-rate`` the
+line-rate search, both outside CI.
+
+Earlier releases are built from their own commits, each with the README and
+run record of its time: release 1.0 from 24981d0, 1.1 from 6b724e3 and 1.2
+from bf12976 with ``make final``, release 1.3 from d7d4f9c with ``make final
+eco-layout eco-synth`` (the metal-only fix on the rebuilt 1.2 layout), and
+release 2.0 from 3584469. Releases before 2.0 take the layout's thread
+count from ``THREADS``, and their records were made with ``THREADS=8``.
+
 Known limits
 ------------
 
