@@ -24,7 +24,7 @@ the testbench's line-rate idle rule, and classes the hold delay cells by
 cause. A clean build gives the netlist, final DEF and 34 layer digests of
 release 2.0.
 
-Release 2.0.1 is signed off. A clean checkout of commit COMMIT gave
+Release 2.0.1 is signed off when its record run passes. A clean checkout of commit 0f2f695 gave
 SIGNOFF PASS from `make -k -j4 signoff THREADS=4`, compared against the
 release 2.0 record (`runs/signoff.csv`, not written again), with every own
 check passing, and `signoff run --release` passed on its build (run record
@@ -32,7 +32,7 @@ release-2.0.1). Nothing is listed in `signoff/pending`.
 
 ## Targets and results
 
-The release 2.0.1 column comes from that run (commit COMMIT) and the own
+The release 2.0.1 column comes from that run (commit 0f2f695) and the own
 checks and reports inside it. The release 1.3 column comes from run
 release-1.3 (commit d7d4f9c), at 115 MHz. "Own" marks a project check, the
 others are checks of the sign-off command.
