@@ -62,7 +62,7 @@ With every cell in place, the sessions agree with sign-off's slack at the
 slow and 0.003 ns at fast. At the 81 output ports the layout tool reads
 the output budgets 0.031 to 0.078 ns (func, capture) and 0.19 ns (shift)
 lower than sign-off at slow, and 0.035 to 0.085 ns at fast, the reference
-pin difference that the tools notes describe. The worst slack of the
+pin difference described in tools/README.rst. The worst slack of the
 classes' endpoints is +0.131 ns at fast (``u_stats``), so sign-off's
 +0.069 ns lies elsewhere (``u_clk.u_occ_rx.u_trigger_sync.stage2``, which
 no delay cell drives).
