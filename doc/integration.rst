@@ -83,7 +83,7 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of the release-2.0 layout with the views of release 2.0.1.
+Figures of release-2.0.1.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
@@ -188,7 +188,7 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of the release-2.0 layout with the views of release 2.0.1.
+Figures of release-2.0.1.
 
 ================  =========  ============  ================  ================  ===========  ============
 interface         direction  clock         at the pin, slow  at the pin, fast  slack, slow  slack, fast
@@ -229,7 +229,7 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of the release-2.0 layout with the views of release 2.0.1.
+Figures of release-2.0.1.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
@@ -257,7 +257,7 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of the release-2.0 layout with the views of release 2.0.1.
+Figures of release-2.0.1.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
@@ -315,7 +315,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of the release-2.0 layout with the views of release 2.0.1.
+Figures of release-2.0.1.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -382,7 +382,7 @@ Liberty views of shift and capture hold the same timing as arcs.
 
 .. generated figures: test-ports
 
-Figures of the release-2.0 layout with the views of release 2.0.1.
+Figures of release-2.0.1.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
@@ -451,7 +451,7 @@ in ns, against 0.02 and 0.06 ns).
 
 .. generated figures: liberty
 
-Figures of the release-2.0 layout with the views of release 2.0.1.
+Figures of release-2.0.1.
 
 =======  ===========================  =====================================  =========================================  =============  =============
 mode     SDC                          clocks (ns)                            bound only                                 gap, slow      gap, fast
@@ -464,6 +464,10 @@ capture  ``madura_ldec_capture.sdc``  dec_clk 7.692, rx_clk 20, scan_clk 40  ``s
 In capture, ``scan_en`` reaches its latest scan-enable pin (SCE of ``u_sbuf.u_load.load_data[14]$_DFF_PP0_``) 4.55 ns after its pin at the slow corner on the views' parasitics, setup included, which leaves the chip 2.95 ns of the 7.5 ns bound.
 
 .. end of generated figures
+
+On sign-off's extraction of the same layout the latest arrival is 4.49 ns
+(``make paths``, run record release-2.0). The views give 4.55 ns, the
+figure that matches their own arcs.
 
 The views are written with the clocks at their ports, no driving cell and
 the budgets counted from the pins, because a driving cell on a clock port

@@ -22,3 +22,4 @@ release-1.2,cf5a4ef,sign-off,1.05,0,0.064,2,0,2229703
 release-1.3,b307cc6,sign-off,1.05,0,0.064,,0,2229703
 layout-2.0-first,0b72111,sign-off timing (--only),0.23,0,0.069,0,0,2232637
 release-2.0,3584469,sign-off,0.23,0,0.069,0,0,2232637
+release-2.0.1,0f2f695,sign-off,0.23,0,0.069,0,0,2232637
