@@ -25,7 +25,30 @@ folder ran::
 
     make -k -j4 signoff THREADS=4
 
-@@SIGNOFF@@
+It ended with make status 0 after 6,221 s on 4 threads (synthesis and
+layout on their fixed 8). The sign-off command gave::
+
+    PASS  bench        18 of 18 items passed, 3167 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        57 of 57 items passed, 3092 s
+    PASS  drc          3 of 3 items passed, 5032 s
+    PASS  mutants      2 of 2 items passed, 5820 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS madura_ldec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run was compared against the release 2.0 record (``runs/signoff.csv``),
+which was not written again, and its record check passed 20 of 20 items.
+Every figure of the record came out equal to its last digit: setup +0.233738 ns,
+hold +0.069306 ns, power 36.9273 mW, 53.2209 Mb/s at five iterations,
+111.8 Mb/s at two, 38,105 cells after synthesis, die 4,071,805 um2. Every
+own check passed with the figures of release 2.0: clock skew 0.362 ns,
+insertion 2.258 ns, clock-path transition 0.241 ns, OCC 2 pulses on each
+of 5 triggers with 3.846 ns high and low, 1,641 four-state checks, 8 chains
+of 1,717 cells, 114 whole spare clusters, the views check below and the
+workload run failing at 8.695 ns. ``signoff run --release`` on the same
+build gave ``SIGNOFF PASS madura_ldec: 30 passed``, with the record check
+20 of 20 and the same figures, in 2,212 s on 10 cores.
 
 The build is release 2.0 again. Synthesis wrote the same netlist
 (sha256 7d94a5b4...), the final DEF has the digest 094f1efcdf30a371...,
@@ -114,8 +137,8 @@ run                    period  idle        least idle  result  bench of release
 
 The first row is sign-off's bench run in the run above, the second ``make
 workload-slow-grade`` in the same run, and the last two ``make
-workload-failures`` in CI on commit ccb1af4, whose bench is the one of
-0f2f695. The release 2.0 column was run with the bench of commit 40d6d04
+workload-failures`` on the same checkout after it (31 s, and in CI on
+commit ccb1af4 with the same bench). The release 2.0 column was run with the bench of commit 40d6d04
 on the same cases. From the runs::
 
     line rate: max_iter 5, 127 of 127 codewords decoded, 0 dropped, LOAD_INTVL 1876 cycles, 47.08 Mb/s, decoder idle at 7 of 7 block boundaries, least idle 3416 cycles
@@ -141,7 +164,35 @@ release 2.0, with the same survivors, so no figure was renewed.
 Hold delay cells
 ----------------
 
-@@HOLD@@
+``make hold-cells`` ran inside the sign-off run after the sign-off
+command, on its parasitics, in the six sessions of each mode and corner and
+one more that times the classes as the flow's hold repair did. Its report
+equals, line for line, the one of run record hold-cells, which was made on
+the release 2.0 build, so the classes, causes and plan for the next
+full-mask release stand as written there. In short:
+
+==========================================  =====  ==============  ==============  ==============  ========
+cause                                       cells  without, slow   without, fast   flow's view     expected
+==========================================  =====  ==============  ==============  ==============  ========
+SRAM inputs, flow adds 0.1 ns               1,016  -0.799          -0.333          -0.899          520
+AHB and pass-through inputs                 631    +0.198          +0.052          -1.575          0
+``pt_out`` and ``ahb_hresp``                74     +0.004          -0.056          -0.085          62
+met on routed wires                         34     +0.263          +0.056          +0.056          0
+shift between clock trees                   17     +0.193          +0.003          +0.003          17
+``rx_sample`` and ``rx_sof``                10     -0.679          -0.018          -0.679          7
+==========================================  =====  ==============  ==============  ==============  ========
+
+The 128 of the release 2.0 record counted macro pins. 128 delay cells
+drive SOFT and RXBUF pins, one each, and 274 delay cells have hold paths
+that end at those macros. With every cell in place the classes' endpoints
+keep +0.427 ns at slow and +0.131 ns at fast, and the report's sessions
+agree with sign-off's slack at the 913 to 937 register and SRAM endpoints
+within 0.026 ns at slow and 0.003 ns at fast. ``make
+hold-cells-bad-input`` (CI) shows the report refusing a path table with a
+line cut short and one that leaves two delay cells without a hold path::
+
+    hold cells: FAIL tests/cases/hold_cells_cut_line.tsv:4: cannot read the line 'path	hold16752	...'
+    hold cells: FAIL 2 delay cells have no hold path in the tables read, first hold16752
 
 Line-rate search and protocol models
 ------------------------------------
@@ -192,4 +243,16 @@ Not run
 Times
 -----
 
-@@TIMES@@
+===============================================  ===========================
+step                                             wall time
+===============================================  ===========================
+``make -k -j4 signoff THREADS=4``, clean         6,221 s
+synthesis and layout to the merged GDS           about 3 minutes (file times)
+``make views`` inside it                         78 s (SDC 34 s, Liberty 33 s)
+``make views-bad-modes``                         42 s (run on the 2.0 build)
+``make hold-cells`` inside it                    about 3.5 minutes
+``signoff run -j 10 --release``                  2,212 s
+``make line-rate``                               357 s
+``make model``                                   322 s
+CI (``.ci/run``, clean checkout of ccb1af4)      410 s
+===============================================  ===========================

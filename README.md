@@ -24,16 +24,18 @@ the testbench's line-rate idle rule, and classes the hold delay cells by
 cause. A clean build gives the netlist, final DEF and 34 layer digests of
 release 2.0.
 
-Release 2.0.1 is signed off when its record run passes. A clean checkout of commit 0f2f695 gave
-SIGNOFF PASS from `make -k -j4 signoff THREADS=4`, compared against the
-release 2.0 record (`runs/signoff.csv`, not written again), with every own
-check passing, and `signoff run --release` passed on its build (run record
-release-2.0.1). Nothing is listed in `signoff/pending`.
+Release 2.0.1 is signed off. A clean checkout of commit 0f2f695 gave
+SIGNOFF PASS from `make -k -j4 signoff THREADS=4`, with every own check
+passing and every figure equal to the release 2.0 record
+(`runs/signoff.csv`, compared, not written again), and `signoff run
+--release` passed on its build (run record release-2.0.1). Later commits
+change documents only. Nothing is listed in `signoff/pending`.
 
 ## Targets and results
 
-The release 2.0.1 column comes from that run (commit 0f2f695) and the own
-checks and reports inside it. The release 1.3 column comes from run
+The release 2.0.1 column comes from that run (commit 0f2f695), the own
+checks and reports inside it, and `make workload-failures` on the same
+checkout. The release 1.3 column comes from run
 release-1.3 (commit d7d4f9c), at 115 MHz. "Own" marks a project check, the
 others are checks of the sign-off command.
 
@@ -75,7 +77,7 @@ others are checks of the sign-off command.
   the three modes in one session, and 34 placed on estimated wires. The
   next full-mask release should need about 610 in all (plan, Release
   2.0.1). None is removed here, since that would move shapes.
-* The twelve bench runs take 54 s in the sign-off simulator, over its
+* The twelve bench runs took 44 s in the sign-off simulator, over its
   40 s guide.
 * The spare cells are not exercised by any test, and the decap cells'
   effect on density is not checked.
