@@ -255,4 +255,5 @@ synthesis and layout to the merged GDS           about 3 minutes (file times)
 ``make line-rate``                               357 s
 ``make model``                                   322 s
 CI (``.ci/run``, clean checkout of ccb1af4)      410 s
+CI (``.ci/run``, clean checkout of e460239)      439 s
 ===============================================  ===========================
