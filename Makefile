@@ -14,7 +14,8 @@ SIGNOFF_CONFIG := signoff/madura_ldec.toml
 
 RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/scan.tcl flow/sram_reads.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/scan.tcl flow/sram_reads.tcl flow/hold_reading.tcl \
+	scripts/hold_reading.py $(CONSTRAINTS)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMP = python3 scripts/stamp.py
 MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['macros']))")
@@ -27,7 +28,7 @@ export DESIGN
 
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(entry.split()[0].split('=')[1] for entry in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells hold-cells-bad-input power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells hold-cells-bad-input hold-reading hold-reading-bad-input flow-reading power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -127,6 +128,65 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/eco.log
 
 eco: $(FLOW_DIR)/eco.odb
+
+# HOLD READING
+# Called by each stage just before its hold repair, on the database and
+# parasitics that the stage wrote: one session a mode and corner, then the
+# comparison with the stage's own reports.
+HOLD_READING_SCENES = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+
+hold-reading:
+	@test -d "$(HOLD_READING_DIR)/flow" -a -f "$(HOLD_READING_DB)" || \
+		{ echo "hold reading: FAIL no reports in $(HOLD_READING_DIR) or no database $(HOLD_READING_DB)"; exit 1; }
+	mkdir -p $(HOLD_READING_DIR)/single
+	printf '%s\n' $(HOLD_READING_SCENES) | xargs -P 6 -I {} sh -c \
+		'HOLD_READING_MODE=$$(echo {} | cut -d_ -f1) HOLD_READING_CORNER=$$(echo {} | cut -d_ -f2) \
+		HOLD_READING_DB=$(HOLD_READING_DB) HOLD_READING_SPEF=$(HOLD_READING_SPEF) HOLD_READING_DIR=$(HOLD_READING_DIR) \
+		timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_READING_DIR)/single_{}.log flow/hold_reading.tcl > /dev/null \
+		&& $(PNR_LOG_CHECK) $(HOLD_READING_DIR)/single_{}.log'
+	python3 scripts/hold_reading.py compare $(HOLD_READING_DIR)
+
+# The final layout as the ECO stage reads it, on sign-off's parasitics,
+# against sign-off's own hold slack at every endpoint.
+FLOW_READING_DIR ?= build/flow_reading
+
+flow-reading:
+	@for file in $(FLOW_DIR)/final.odb $(HOLD_CELLS_SPEF_DIR) $(HOLD_CELLS_TIMING); do \
+		test -e $$file || { echo "flow reading: FAIL $$file does not exist"; exit 1; }; done
+	rm -rf $(FLOW_READING_DIR)
+	mkdir -p $(FLOW_READING_DIR)
+	HOLD_READING_MODE=flow HOLD_READING_DB=$(FLOW_DIR)/final.odb HOLD_READING_SPEF=$(HOLD_CELLS_SPEF_DIR)/@LIBCORNER@.spef \
+		HOLD_READING_DIR=$(FLOW_READING_DIR) \
+		timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(FLOW_READING_DIR)/flow.log flow/hold_reading.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_READING_DIR)/flow.log
+	python3 scripts/hold_reading.py signoff $(FLOW_READING_DIR) --timing $(HOLD_CELLS_TIMING) \
+		--out $(FLOW_READING_DIR)/summary.txt
+
+signoff: flow-reading
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+flow-reading: | signoff-run
+endif
+
+# The 2.0 flow's reading at the tree stage is refused: its capture budgets
+# count from a register that scan_clk does not reach in capture, which
+# reads the pass-through and AHB inputs 0.9 to 1.9 ns pessimistic (reported)
+# and the pt_out outputs 1.0 to 2.0 ns optimistic. A reading made 11 ps
+# optimistic at one register is refused, and so is a report with a line
+# cut short.
+hold-reading-bad-input:
+	rm -rf build/hold_reading_bad
+	mkdir -p build/hold_reading_bad
+	! python3 scripts/hold_reading.py compare tests/cases/hold_reading_2.0 > build/hold_reading_bad/reading_2.0.txt
+	grep -E '^  u_pt +[0-9]+  worst -1\.90' build/hold_reading_bad/reading_2.0.txt
+	grep -E '^  u_regs +[0-9]+  worst -0\.93' build/hold_reading_bad/reading_2.0.txt
+	grep '^hold reading: FAIL capture_slow reads 8 endpoints optimistic, worst +1.9852 ns at pt_out' \
+		build/hold_reading_bad/reading_2.0.txt
+	! python3 scripts/hold_reading.py compare tests/cases/hold_reading_optimistic \
+		> build/hold_reading_bad/optimistic.txt
+	grep '^hold reading: FAIL capture_fast reads 1 endpoints optimistic, worst +0.0110 ns' build/hold_reading_bad/optimistic.txt
+	! python3 scripts/hold_reading.py compare tests/cases/hold_reading_cut_line \
+		> build/hold_reading_bad/cut_line.txt
+	grep '^hold reading: FAIL .*: cannot read the line' build/hold_reading_bad/cut_line.txt
 
 # FINAL DATABASE, NETLIST AND GDS
 $(FLOW_DIR)/final.sha: $(FLOW_DIR)/eco.odb FORCE
@@ -310,7 +370,7 @@ model-test:
 	python3 model/make_cases.py --check
 	python3 -m pytest -q tests
 
-test: design-check model-test hold-cells-bad-input front-end place equivalence early floorplan-check bad-inputs
+test: design-check model-test hold-cells-bad-input hold-reading-bad-input front-end place equivalence early floorplan-check bad-inputs
 
 ci:
 	$(MAKE) -k -j3 test

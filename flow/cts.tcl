@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] sram_reads.tcl]
 
 read_views
 read_db $flow_dir/place.odb
+set ::sram_hold_extra $SRAM_HOLD_EXTRA_PRE
 read_timing
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
@@ -20,9 +21,9 @@ clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_
 # TIMING REPAIR
 # Port budgets count from the mean arrival at the tree's registers, so the
 # constraints are read again now that the trees stand.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
 report_clock_latency > $flow_dir/reports/cts_clocks.rpt
 report_clock_skew >> $flow_dir/reports/cts_clocks.rpt
 
@@ -31,7 +32,12 @@ advance_read_clocks
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# HOLD REPAIR
+estimate_parasitics -placement -spef_file $flow_dir/cts_hold.spef
+write_db $flow_dir/cts_hold.odb
+check_hold_reading cts $flow_dir/cts_hold.odb $flow_dir/cts_hold_@SCENE@.spef
+repair_timing -hold -hold_margin $HOLD_MARGIN_PRE
 detailed_placement
 check_placement -verbose
 

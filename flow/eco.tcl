@@ -3,21 +3,31 @@ source [file join [file dirname [info script]] views.tcl]
 read_views
 read_db $flow_dir/route.odb
 set ::clock_tree_built 1
+set ::sram_hold_extra $SRAM_HOLD_EXTRA_ECO
 read_timing
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # PARASITICS
 # The routed wires were extracted with the kit's rules, as sign-off
-# extracts them, and every scene is timed on them.
+# extracts them, and each corner reads its own scaled copy.
 foreach mode $MODES {
     foreach corner [dict keys $CORNERS] {
-        read_spef -corner ${mode}_$corner $flow_dir/route.spef
+        read_spef -corner ${mode}_$corner $flow_dir/route_$corner.spef
     }
 }
+
+# The first reading picked the budgets' reference registers on no wires at
+# all, so the constraints are read again on the extracted ones.
+read_constraints
 report_worst_slack -max > $flow_dir/reports/eco_timing.rpt
 report_worst_slack -min >> $flow_dir/reports/eco_timing.rpt
 report_tns >> $flow_dir/reports/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/reports/eco_timing.rpt
+
+# The routed wires are compared as read, ahead of the few cells that the
+# repairs below add or resize, since the session cannot write their mix of
+# extracted and estimated wires.
+check_hold_reading eco $flow_dir/route.odb $flow_dir/route_@CORNER@.spef
 
 # REPAIRS
 # Only cells on failing ends change, and their nets alone are routed again.

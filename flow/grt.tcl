@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] views.tcl]
 read_views
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
+set ::sram_hold_extra $SRAM_HOLD_EXTRA_PRE
 read_timing
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
@@ -18,9 +19,17 @@ global_route -congestion_report_file $flow_dir/reports/grt_congestion.rpt -verbo
 # Wires that the global routes lead round the macros are longer than
 # placement thought, scan wires between bands above all.
 estimate_parasitics -global_routing
+
+# The budgets' reference registers are picked again on the routed estimate.
+read_constraints
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# HOLD REPAIR
+estimate_parasitics -global_routing -spef_file $flow_dir/grt_hold.spef
+write_db $flow_dir/grt_hold.odb
+check_hold_reading grt $flow_dir/grt_hold.odb $flow_dir/grt_hold_@SCENE@.spef
+repair_timing -hold -hold_margin $HOLD_MARGIN_PRE
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -175,10 +175,19 @@ set SRAM_READ_WINDOW 0.08
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.05
 
-# The SRAMs' hold times rise steeply with the clock slew at the macro, and
-# the first routed layout met them by 11 ps in capture at the fast corner.
-# Their clock pins take 0.1 ns more hold uncertainty than the SDC's 0.05.
-set SRAM_HOLD_UNCERTAINTY 0.15
+# Near the margin the estimated wires before routing read hold slightly
+# better than the routed ones, so the tree stage and global route repair
+# to a higher target and leave the ECO stage about one endpoint in twenty.
+set HOLD_MARGIN_PRE 0.078
+
+# Extra hold uncertainty on the SRAM clock pins, by corner, over the
+# constraints' own. Before routing it covers the estimate's loss at the
+# SRAM inputs beyond what the higher target gives. On extracted wires it
+# covers only the difference between our extraction and timing and
+# sign-off's at those inputs.
+set HOLD_UNCERTAINTY 0.05
+set SRAM_HOLD_EXTRA_PRE {slow 0.070 fast 0.053}
+set SRAM_HOLD_EXTRA_ECO {slow 0.025 fast 0.007}
 set SLEW_MARGIN 10
 set CAP_MARGIN 10
 
@@ -195,8 +204,13 @@ set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set PORT_BUFFER sg13g2_buf_2
 set UNBUFFERED_PORTS {dec_clk rx_clk hclk scan_clk test_mode scan_en}
 
-# Routed wires are extracted with the rules that sign-off uses.
+# Routed wires are extracted with the rules that sign-off uses. Sign-off
+# times the slow corner with 12% more capacitance than its extraction and
+# the fast corner with 12% less. On the release 2.0 layout our extraction
+# gave a net 7% more capacitance than sign-off's (median over 55,076 nets),
+# so the corners scale ours by 1.12 and 0.88 of 0.933.
 set EXTRACTION_RULES IHP_rcx_patterns.rules
+set EXTRACTION_CAP_SCALE {slow 1.045 fast 0.821}
 
 # Diodes go on every net that comes within 30% of an antenna limit.
 set ANTENNA_CELL sg13g2_antennanp

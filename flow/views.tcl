@@ -33,29 +33,93 @@ proc read_views {} {
 }
 
 # The main mode's constraints come from SDC in the environment. The SRAM
-# clock pins take a larger hold uncertainty in the flow alone, so that
-# repair leaves their inputs a margin that sign-off does not ask for.
+# clock pins take more hold uncertainty in the flow alone, the margin by
+# corner that the stage sets in sram_hold_extra.
+#
+# The port budgets count from the register nearest the mean clock arrival,
+# measured over every scene that the session lists. A mode with several
+# scenes picks a register between the corners' means, and a session with
+# several modes mixes them (in capture, scan_clk took a dec_clk register
+# that it reaches only in shift, at 0 ns of latency). Every mode and corner
+# is therefore a mode of its own, and while its SDC is read the session
+# lists its scene alone.
+proc mode_scenes {mode} {
+    lmap scene [::flow_every_scene] { expr {[sta::scene_mode_name $scene] eq $mode ? $scene : [continue]} }
+}
+
+proc read_mode_constraints {mode file} {
+    set_mode $mode
+    rename ::sta::scenes ::flow_every_scene
+    proc ::sta::scenes {} [list mode_scenes $mode]
+    set failed [catch {read_sdc -mode $mode $file} message options]
+    rename ::sta::scenes {}
+    rename ::flow_every_scene ::sta::scenes
+    if {$failed} {
+        return -options $options $message
+    }
+}
+
 proc read_constraints {} {
+    if {![info exists ::sram_hold_extra]} {
+        set ::sram_hold_extra $::SRAM_HOLD_EXTRA_PRE
+    }
+    set extra $::sram_hold_extra
     foreach mode $::MODES {
         set file [expr {$mode eq [lindex $::MODES 0] ? $::env(SDC) : "constraints/$mode.sdc"}]
-        read_sdc -mode $mode $file
-        set_mode $mode
-        set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
-        if {[llength $sram_clocks]} {
-            set_clock_uncertainty -hold $::SRAM_HOLD_UNCERTAINTY $sram_clocks
+        foreach corner [dict keys $::CORNERS] {
+            read_mode_constraints ${mode}_$corner $file
+            set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+            if {[llength $sram_clocks]} {
+                set_clock_uncertainty -hold [expr {$::HOLD_UNCERTAINTY + [dict get $extra $corner]}] $sram_clocks
+            }
         }
     }
-    set_mode [lindex $::MODES 0]
+    set_mode [lindex $::MODES 0]_[lindex [dict keys $::CORNERS] 0]
 }
 
 proc read_timing {} {
-    read_constraints
     foreach mode $::MODES {
         dict for {corner files} $::corner_libraries {
-            define_scene ${mode}_$corner -mode $mode -liberty $files
+            set_mode ${mode}_$corner
+            define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $files
         }
     }
-    set_mode [lindex $::MODES 0]
+    read_constraints
     source $::PLATFORM_DIR/setRC.tcl
     set_dont_use $::DONT_USE_CELLS
+}
+
+# HOLD READING
+# Hold slack of every endpoint, one report a scene.
+proc write_hold_reports {folder {scenes {}}} {
+    file mkdir $folder
+    if {![llength $scenes]} {
+        set scenes [lmap scene [sta::scenes] { $scene name }]
+    }
+    foreach scene $scenes {
+        report_checks -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+            -format end -digits 6 > $folder/$scene.rpt
+    }
+}
+
+# Before a hold repair the stage's own reading is compared, endpoint by
+# endpoint, with a session of one mode and corner on the same database and
+# wires. The stage stops where it reads a hold slack as better than that
+# session does.
+proc write_sram_margin {folder} {
+    file mkdir $folder
+    set channel [open $folder/sram_margin.txt w]
+    dict for {corner extra} $::sram_hold_extra {
+        puts $channel "$corner $extra"
+    }
+    close $channel
+}
+
+proc check_hold_reading {stage database spef} {
+    set folder $::flow_dir/hold_reading/$stage
+    file delete -force $folder
+    write_hold_reports $folder/flow
+    write_sram_margin $folder
+    exec env MAKEFLAGS= make --no-print-directory hold-reading LAYOUT_THREADS=2 HOLD_READING_DIR=$folder \
+        HOLD_READING_DB=$database HOLD_READING_SPEF=$spef >@ stdout 2>@ stderr
 }
