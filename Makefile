@@ -27,7 +27,7 @@ export DESIGN
 
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(entry.split()[0].split('=')[1] for entry in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells hold-cells-bad-input power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final picture unit-picture paths read-paths hold-cells hold-cells-bad-input hold-margins hold-margins-bad-input power-units test ci early equivalence model mutants signoff signoff-run design-check floorplan-check bad-inputs front-end clean FORCE
 all: place
 
 # DESIGN LIST
@@ -257,6 +257,54 @@ hold-cells-bad-input:
 		> build/hold_cells_bad/capture_only.txt
 	grep '^hold cells: FAIL 2 delay cells have no hold path' build/hold_cells_bad/capture_only.txt
 
+# HOLD MARGINS
+# The SRAM hold uncertainty and the hold target before routing, derived
+# from the kit's SRAM hold tables and from one build's stage databases:
+# clock slews at the SRAM clock pins after the tree, after global route and
+# final, and the hold slack of every endpoint of the final layout on
+# estimated, the flow's extracted and sign-off's wires. One mode and corner
+# a session, one after another. Nothing is built.
+HOLD_MARGINS_BUILD ?= build
+HOLD_MARGINS_DIR ?= build/hold_margins
+HOLD_MARGINS_FLOW = $(HOLD_MARGINS_BUILD)/flow
+HOLD_MARGINS_SPEF_DIR = $(HOLD_MARGINS_BUILD)/signoff/$(TOP)/parasitics
+HOLD_MARGINS_SESSIONS := cts:placement grt:global_routing final:placement final:global_routing final:signoff final:flow
+HOLD_MARGINS_PDK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+hold-margins:
+	@for file in $(HOLD_MARGINS_FLOW)/cts.odb $(HOLD_MARGINS_FLOW)/grt.odb $(HOLD_MARGINS_FLOW)/final.odb \
+		$(HOLD_MARGINS_SPEF_DIR)/$(HOLD_SPEF_slow).spef $(HOLD_MARGINS_SPEF_DIR)/$(HOLD_SPEF_fast).spef; do \
+		test -f $$file || { echo "hold margins: FAIL $$file does not exist"; exit 1; }; done
+	rm -rf $(HOLD_MARGINS_DIR)
+	mkdir -p $(HOLD_MARGINS_DIR)
+	FLOW_DIR=$(HOLD_MARGINS_DIR) EXTRACT_DB=$(HOLD_MARGINS_FLOW)/final.odb EXTRACT_SPEF=$(HOLD_MARGINS_DIR)/final_flow.spef \
+		timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_MARGINS_DIR)/extract.log flow/extract.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(HOLD_MARGINS_DIR)/extract.log
+	for corner in $(CHECK_CORNERS); do \
+		for mode in $(CHECK_MODES); do \
+			for session in $(HOLD_MARGINS_SESSIONS); do \
+				stage=$${session%%:*}; wires=$${session##*:}; spef=; \
+				test $$wires = signoff && spef=$(HOLD_MARGINS_SPEF_DIR)/$$(test $$corner = slow && echo $(HOLD_SPEF_slow) || echo $(HOLD_SPEF_fast)).spef; \
+				test $$wires = flow && spef=$(HOLD_MARGINS_DIR)/final_flow.spef; \
+				name=$${stage}_$${wires}_$${mode}_$$corner; \
+				FLOW_DIR=$(HOLD_MARGINS_DIR) MARGIN_STAGE=$$stage MARGIN_WIRES=$$wires MARGIN_MODE=$$mode MARGIN_CORNER=$$corner \
+					MARGIN_DB=$(HOLD_MARGINS_FLOW)/$$stage.odb MARGIN_SPEF=$$spef MARGIN_OUT=$(HOLD_MARGINS_DIR)/$$name.tsv \
+					timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_MARGINS_DIR)/$$name.log scripts/hold_margins.tcl > /dev/null \
+					&& $(PNR_LOG_CHECK) $(HOLD_MARGINS_DIR)/$$name.log || exit 1; \
+			done; \
+		done; \
+	done
+	python3 scripts/hold_margins.py $(HOLD_MARGINS_DIR)/*.tsv --liberty $(HOLD_MARGINS_PDK_SRAM) \
+		--build $(HOLD_MARGINS_BUILD) --out $(HOLD_MARGINS_DIR)/hold_margins.rst
+	rm -f $(HOLD_MARGINS_DIR)/final_flow.spef
+
+# A session table cut short must be refused.
+hold-margins-bad-input:
+	mkdir -p build/hold_margins_bad
+	! python3 scripts/hold_margins.py tests/cases/hold_margins_cut.tsv --liberty $(HOLD_MARGINS_PDK_SRAM) \
+		--out build/hold_margins_bad/hold_margins.rst > build/hold_margins_bad/cut.txt
+	grep '^hold margins: FAIL tests/cases/hold_margins_cut.tsv: ends before its done line' build/hold_margins_bad/cut.txt
+
 # POWER BY UNIT
 # Grouped from the power step of the last sign-off run.
 POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
@@ -310,7 +358,7 @@ model-test:
 	python3 model/make_cases.py --check
 	python3 -m pytest -q tests
 
-test: design-check model-test hold-cells-bad-input front-end place equivalence early floorplan-check bad-inputs
+test: design-check model-test hold-cells-bad-input hold-margins-bad-input front-end place equivalence early floorplan-check bad-inputs
 
 ci:
 	$(MAKE) -k -j3 test
