@@ -6,6 +6,9 @@ SYNTH_RUN = THREADS=$(LAYOUT_THREADS) $(SYNTH) tools/synth.tcl
 PNR ?= laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
+# Layout steps whose options are the layout tool's own
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # SIMULATION
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
