@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/madura_ldec.toml
 
 RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/scan.tcl flow/sram_reads.tcl flow/hold_reading.tcl \
+FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/scan.tcl flow/sram_reads.tcl flow/hold_reading.tcl $(LAYOUT_HOOKS) \
 	scripts/hold_reading.py $(CONSTRAINTS)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMP = python3 scripts/stamp.py
@@ -81,11 +81,15 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 
 # CLOCK TREES
+# The trees are built in a session of their own, which reads the modes as
+# the placement does, and repaired in the next.
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.sha flow/cts.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(FLOW_DIR)/place.sha flow/cts.tcl flow/cts_repair.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
-	$(PNR_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	$(PNR_RUN) -log $(FLOW_DIR)/cts_tree.log flow/cts.tcl > /dev/null
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/cts_tree.log
+	$(PNR_RUN) -log $(FLOW_DIR)/cts.log flow/cts_repair.tcl > /dev/null
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/cts.log
 
 # Skew and insertion over every sink of a domain, gated and free-running

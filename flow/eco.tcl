@@ -4,21 +4,18 @@ read_views
 read_db $flow_dir/route.odb
 set ::clock_tree_built 1
 set ::sram_hold_extra $SRAM_HOLD_EXTRA_ECO
-read_timing
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # PARASITICS
 # The routed wires were extracted with the kit's rules, as sign-off
 # extracts them, and each corner reads its own scaled copy.
-foreach mode $MODES {
-    foreach corner [dict keys $CORNERS] {
-        read_spef -corner ${mode}_$corner $flow_dir/route_$corner.spef
+read_timing {
+    foreach mode $MODES {
+        foreach corner [dict keys $CORNERS] {
+            read_spef -corner ${mode}_$corner $flow_dir/route_$corner.spef
+        }
     }
 }
-
-# The first reading picked the budgets' reference registers on no wires at
-# all, so the constraints are read again on the extracted ones.
-read_constraints
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 report_worst_slack -max > $flow_dir/reports/eco_timing.rpt
 report_worst_slack -min >> $flow_dir/reports/eco_timing.rpt
 report_tns >> $flow_dir/reports/eco_timing.rpt
@@ -51,7 +48,8 @@ foreach port [$block getBTerms] {
 
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN -few_cells
-repair_timing -hold -hold_margin $HOLD_MARGIN
+read_constraints
+repair_hold $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

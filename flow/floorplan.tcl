@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] spares.tcl]
 read_views
 read_verilog $::env(NETLIST)
 link_design $top
-read_timing
+read_timing_ideal
 
 # SCAN FLOP SWAP
 # Scan flops replace the plain ones before the outline is sized, so that

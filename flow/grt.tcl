@@ -29,7 +29,7 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 estimate_parasitics -global_routing -spef_file $flow_dir/grt_hold.spef
 write_db $flow_dir/grt_hold.odb
 check_hold_reading grt $flow_dir/grt_hold.odb $flow_dir/grt_hold_@SCENE@.spef
-repair_timing -hold -hold_margin $HOLD_MARGIN_PRE
+repair_hold $HOLD_MARGIN_PRE
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

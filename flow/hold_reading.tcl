@@ -10,11 +10,12 @@ set ::clock_tree_built 1
 # Every mode and corner at once, as the ECO stage reads them.
 if {$mode eq "flow"} {
     set ::sram_hold_extra $SRAM_HOLD_EXTRA_ECO
-    read_timing
-    foreach scene [lmap scene [sta::scenes] { $scene name }] {
-        set corner [lindex [split $scene _] end]
-        set name [string map {stdcell_ {}} [lindex [dict get $CORNERS $corner] 0]]
-        read_spef -corner $scene [string map [list @SCENE@ $scene @CORNER@ $corner @LIBCORNER@ $name] $spef]
+    read_timing {
+        foreach scene [lmap scene [sta::scenes] { $scene name }] {
+            set corner [lindex [split $scene _] end]
+            set name [string map {stdcell_ {}} [lindex [dict get $CORNERS $corner] 0]]
+            read_spef -corner $scene [string map [list @SCENE@ $scene @CORNER@ $corner @LIBCORNER@ $name] $spef]
+        }
     }
     write_hold_reports $::env(HOLD_READING_DIR)/flow
     write_sram_margin $::env(HOLD_READING_DIR)

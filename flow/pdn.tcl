@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] views.tcl]
 
 read_views
 read_db $flow_dir/floorplan.odb
-read_timing
+read_timing_ideal
 
 # SUPPLY NETS
 # The SRAMs' array supply joins the core supply.

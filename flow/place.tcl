@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] sram_reads.tcl]
 
 read_views
 read_db $flow_dir/pdn.odb
-read_timing
+read_timing_ideal
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # GLOBAL PLACEMENT

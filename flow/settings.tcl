@@ -186,7 +186,7 @@ set HOLD_MARGIN_PRE 0.078
 # covers only the difference between our extraction and timing and
 # sign-off's at those inputs.
 set HOLD_UNCERTAINTY 0.05
-set SRAM_HOLD_EXTRA_PRE {slow 0.070 fast 0.053}
+set SRAM_HOLD_EXTRA_PRE {slow 0.002 fast 0.000}
 set SRAM_HOLD_EXTRA_ECO {slow 0.025 fast 0.007}
 set SLEW_MARGIN 10
 set CAP_MARGIN 10

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 
 set flow_dir $::env(FLOW_DIR)
 set top $::env(TOP)
@@ -77,16 +78,38 @@ proc read_constraints {} {
     set_mode [lindex $::MODES 0]_[lindex [dict keys $::CORNERS] 0]
 }
 
-proc read_timing {} {
+# Before the tree every clock is ideal and no budget has a reference
+# register, so the placement stages and the tree builder read each mode
+# once with both corners as its scenes. This keeps the release 2.0
+# placement and trees.
+proc read_timing_ideal {} {
+    foreach mode $::MODES {
+        set file [expr {$mode eq [lindex $::MODES 0] ? $::env(SDC) : "constraints/$mode.sdc"}]
+        read_sdc -mode $mode $file
+    }
+    foreach mode $::MODES {
+        dict for {corner files} $::corner_libraries {
+            define_scene ${mode}_$corner -mode $mode -liberty $files
+        }
+    }
+    set_mode [lindex $::MODES 0]
+    source $::PLATFORM_DIR/setRC.tcl
+    set_dont_use $::DONT_USE_CELLS
+}
+
+# The wires, when the stage has them, go in before the constraints, which
+# pick their reference registers on them.
+proc read_timing {{wires {}}} {
     foreach mode $::MODES {
         dict for {corner files} $::corner_libraries {
             set_mode ${mode}_$corner
             define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $files
         }
     }
-    read_constraints
     source $::PLATFORM_DIR/setRC.tcl
     set_dont_use $::DONT_USE_CELLS
+    uplevel #0 $wires
+    read_constraints
 }
 
 # HOLD READING
@@ -102,10 +125,6 @@ proc write_hold_reports {folder {scenes {}}} {
     }
 }
 
-# Before a hold repair the stage's own reading is compared, endpoint by
-# endpoint, with a session of one mode and corner on the same database and
-# wires. The stage stops where it reads a hold slack as better than that
-# session does.
 proc write_sram_margin {folder} {
     file mkdir $folder
     set channel [open $folder/sram_margin.txt w]
@@ -115,7 +134,13 @@ proc write_sram_margin {folder} {
     close $channel
 }
 
+# Before a hold repair the stage's own reading is compared, endpoint by
+# endpoint, with a session of one mode and corner on the same database and
+# wires. The stage stops where it reads a hold slack as better than that
+# session does. The budgets' reference registers are picked again first,
+# since every edit of the stage changes the loads of the tree.
 proc check_hold_reading {stage database spef} {
+    read_constraints
     set folder $::flow_dir/hold_reading/$stage
     file delete -force $folder
     write_hold_reports $folder/flow
