@@ -175,19 +175,22 @@ set SRAM_READ_WINDOW 0.08
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.05
 
-# Near the margin the estimated wires before routing read hold slightly
-# better than the routed ones, so the tree stage and global route repair
-# to a higher target and leave the ECO stage about one endpoint in twenty.
-set HOLD_MARGIN_PRE 0.078
+# Repair before routing places cells only where the estimated wires miss
+# this target, and the ECO stage finishes hold on extracted wires. Cells
+# land past their target by part of a delay cell, so at the final margin
+# the ECO stage still adds under one cell in twenty.
+set HOLD_MARGIN_PRE 0.05
 
 # Extra hold uncertainty on the SRAM clock pins, by corner, over the
-# constraints' own. Before routing it covers the estimate's loss at the
-# SRAM inputs beyond what the higher target gives. On extracted wires it
-# covers only the difference between our extraction and timing and
+# constraints' own. Before routing it covers the rise of the kit's SRAM
+# hold time with the clock slew between the tree and the final layout,
+# which falls at every macro but APP3 and RXBUF at slow. On extracted wires
+# it covers the difference between our extraction and timing and
 # sign-off's at those inputs.
 set HOLD_UNCERTAINTY 0.05
 set SRAM_HOLD_EXTRA_PRE {slow 0.002 fast 0.000}
 set SRAM_HOLD_EXTRA_ECO {slow 0.025 fast 0.007}
+
 set SLEW_MARGIN 10
 set CAP_MARGIN 10
 
