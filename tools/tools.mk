@@ -6,6 +6,9 @@ SYNTH_RUN = THREADS=$(LAYOUT_THREADS) $(SYNTH) tools/synth.tcl
 PNR ?= laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
+# A timing session that runs beside others keeps to one thread.
+PNR_SESSION_RUN = $(PNR) -exit -no_splash -threads 1
+
 # SIMULATION
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
