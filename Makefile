@@ -196,47 +196,42 @@ read-paths:
 	done
 	python3 scripts/read_paths.py $(READ_PATHS_DIR) --out $(READ_PATHS_DIR)/read_paths.rst
 
-# HOLD DELAY CELLS
-# Every delay cell of the final layout, classed by the endpoints of the
-# hold paths through it, and each class timed with and without its cells
-# on sign-off's parasitics, one mode and corner a session. A last session
-# times the classes as the flow's hold repair sees them. The sessions run
-# one after another.
+# HOLD CELLS
+# Every delay cell and hold buffer of the final layout, classed by the
+# endpoints of the hold paths through it. Each class is timed without its
+# cells on sign-off's parasitics, with the other hold cells in place and
+# again with every hold buffer out, and each cell is timed alone, one mode
+# and corner a session. A last session times the classes as the flow's
+# hold repair sees them. The sessions run THREADS at a time, one thread
+# each.
 HOLD_CELLS_DIR ?= build/hold_cells
 HOLD_CELLS_DB ?= $(FLOW_DIR)/final.odb
 HOLD_CELLS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 HOLD_CELLS_TIMING ?= build/signoff/$(TOP)/timing
 HOLD_SPEF_slow := slow_1p08V_125C
 HOLD_SPEF_fast := fast_1p32V_m40C
+HOLD_SESSIONS = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(mode)_$(corner)))
 HOLD_CELLS_SESSION = FLOW_DIR=$(HOLD_CELLS_DIR) HOLD_DB=$(HOLD_CELLS_DB) HOLD_SPEF_DIR=$(HOLD_CELLS_SPEF_DIR) \
 	HOLD_OUT=$(HOLD_CELLS_DIR) HOLD_CLASSES=$(HOLD_CELLS_DIR)/classes.tsv HOLD_FRAGMENTS=$(HOLD_CELLS_DIR)/fragments
+
+# $(call HOLD_CELLS_RUN,STEP,SESSIONS) runs one session for each name given,
+# and fails when any of them fails or its log holds an error.
+HOLD_CELLS_RUN = printf '%s\n' $(2) | xargs -P $(THREADS) -I @ sh -c '$(HOLD_CELLS_SESSION) HOLD_STEP=$(1) HOLD_SESSION=@ \
+	timeout $(CHECK_TIMEOUT) $(PNR_SESSION_RUN) -log $(HOLD_CELLS_DIR)/$(1)_@.log scripts/hold_cells.tcl > /dev/null \
+	&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/$(1)_@.log'
 
 hold-cells:
 	@for file in $(HOLD_CELLS_DB) $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.def $(FLOW_DIR)/scan_chains.txt $(HOLD_CELLS_TIMING); do \
 		test -e $$file || { echo "hold cells: FAIL $$file does not exist"; exit 1; }; done
 	rm -rf $(HOLD_CELLS_DIR)
 	mkdir -p $(HOLD_CELLS_DIR)
-	for corner in $(CHECK_CORNERS); do \
-		for mode in $(CHECK_MODES); do \
-			$(HOLD_CELLS_SESSION) HOLD_STEP=paths HOLD_MODE=$$mode HOLD_CORNER=$$corner \
-				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/paths_$${mode}_$$corner.log scripts/hold_cells.tcl > /dev/null \
-				&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/paths_$${mode}_$$corner.log || exit 1; \
-		done; \
-	done
-	python3 scripts/hold_cells.py classify $(HOLD_CELLS_DIR)/paths_*.tsv --layout $(FLOW_DIR)/final.def \
+	$(call HOLD_CELLS_RUN,paths,$(HOLD_SESSIONS))
+	python3 scripts/hold_cells.py classify $(foreach session,$(HOLD_SESSIONS),$(HOLD_CELLS_DIR)/paths_$(session).tsv) \
+		--layout $(FLOW_DIR)/final.def \
 		--chains $(FLOW_DIR)/scan_chains.def --chain-summary $(FLOW_DIR)/scan_chains.txt \
 		$(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(HOLD_CELLS_SPEF_DIR)/$(HOLD_SPEF_$(corner)).spef) \
 		--out $(HOLD_CELLS_DIR)
-	for corner in $(CHECK_CORNERS); do \
-		for mode in $(CHECK_MODES); do \
-			$(HOLD_CELLS_SESSION) HOLD_STEP=remove HOLD_MODE=$$mode HOLD_CORNER=$$corner \
-				timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/removal_$${mode}_$$corner.log scripts/hold_cells.tcl > /dev/null \
-				&& $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_$${mode}_$$corner.log || exit 1; \
-		done; \
-	done
-	$(HOLD_CELLS_SESSION) HOLD_STEP=flow \
-		timeout $(CHECK_TIMEOUT) $(PNR_RUN) -log $(HOLD_CELLS_DIR)/removal_flow.log scripts/hold_cells.tcl > /dev/null
-	$(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/removal_flow.log
+	$(call HOLD_CELLS_RUN,remove,flow $(HOLD_SESSIONS))
 	python3 scripts/hold_cells.py report $(HOLD_CELLS_DIR) --signoff-timing $(HOLD_CELLS_TIMING) --out $(HOLD_CELLS_DIR)/hold_cells.rst
 
 # Inside make signoff the classes are made after the sign-off run, whose
@@ -246,16 +241,43 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 hold-cells: | signoff-run
 endif
 
-# The classes refuse a path table with a line cut short, and one that
-# leaves delay cells without a hold path (the capture table alone).
+# The classes refuse a path table with a line cut short, one that leaves
+# hold cells without a hold path (the capture table alone) and one with a
+# buffer that hold repair did not insert. The removal tables of two
+# classes in tests/cases/hold_cells_removals are read as they stand, and
+# refused with a line cut short, with an endpoint that times otherwise
+# once every removal is put back, and with a cell that times otherwise
+# alone than in its batch.
+HOLD_BAD_DIR := build/hold_cells_bad
+HOLD_REMOVALS := tests/cases/hold_cells_removals
+
 hold-cells-bad-input:
-	mkdir -p build/hold_cells_bad
-	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_cut_line.tsv --out build/hold_cells_bad \
-		> build/hold_cells_bad/cut_line.txt
-	grep '^hold cells: FAIL tests/cases/hold_cells_cut_line.tsv:4: cannot read the line' build/hold_cells_bad/cut_line.txt
-	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_capture_only.tsv --out build/hold_cells_bad \
-		> build/hold_cells_bad/capture_only.txt
-	grep '^hold cells: FAIL 2 delay cells have no hold path' build/hold_cells_bad/capture_only.txt
+	rm -rf $(HOLD_BAD_DIR)
+	mkdir -p $(HOLD_BAD_DIR)
+	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_cut_line.tsv --out $(HOLD_BAD_DIR) \
+		> $(HOLD_BAD_DIR)/cut_line.txt
+	grep '^hold cells: FAIL tests/cases/hold_cells_cut_line.tsv:4: cannot read the line' $(HOLD_BAD_DIR)/cut_line.txt
+	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_capture_only.tsv --out $(HOLD_BAD_DIR) \
+		> $(HOLD_BAD_DIR)/capture_only.txt
+	grep '^hold cells: FAIL 2 hold cells (2 delay cells, 0 hold buffers) have no hold path' $(HOLD_BAD_DIR)/capture_only.txt
+	! python3 scripts/hold_cells.py classify tests/cases/hold_cells_other_buffer.tsv --out $(HOLD_BAD_DIR) \
+		> $(HOLD_BAD_DIR)/other_buffer.txt
+	grep '^hold cells: FAIL tests/cases/hold_cells_other_buffer.tsv:5: rebuffer1010 (sg13g2_buf_1) is neither' \
+		$(HOLD_BAD_DIR)/other_buffer.txt
+	python3 scripts/hold_cells.py report $(HOLD_REMOVALS) --removals-only
+	cp -r $(HOLD_REMOVALS) $(HOLD_BAD_DIR)/cut_removal
+	sed -i '/^single\thold16855/s/\t[^\t]*$$//' $(HOLD_BAD_DIR)/cut_removal/removal_shift_fast.tsv
+	! python3 scripts/hold_cells.py report $(HOLD_BAD_DIR)/cut_removal --removals-only > $(HOLD_BAD_DIR)/cut_removal.txt
+	grep '^hold cells: FAIL $(HOLD_BAD_DIR)/cut_removal/removal_shift_fast.tsv:[0-9]*: cannot read the line .single' \
+		$(HOLD_BAD_DIR)/cut_removal.txt
+	cp -r $(HOLD_REMOVALS) $(HOLD_BAD_DIR)/put_back
+	sed -i '/^back\tahb_hresp/s/\t[^\t]*$$/\t0.5/' $(HOLD_BAD_DIR)/put_back/removal_capture_slow.tsv
+	! python3 scripts/hold_cells.py report $(HOLD_BAD_DIR)/put_back --removals-only > $(HOLD_BAD_DIR)/put_back.txt
+	grep '^hold cells: FAIL ahb_hresp times 0.5 once every removal was put back in capture_slow' $(HOLD_BAD_DIR)/put_back.txt
+	cp -r $(HOLD_REMOVALS) $(HOLD_BAD_DIR)/alone
+	sed -i '/^alone\thold15040/s/\t[^\t]*$$/\t0.1/' $(HOLD_BAD_DIR)/alone/removal_func_slow.tsv
+	! python3 scripts/hold_cells.py report $(HOLD_BAD_DIR)/alone --removals-only > $(HOLD_BAD_DIR)/alone.txt
+	grep '^hold cells: FAIL hold15040 times 0.1 taken out alone in func_slow' $(HOLD_BAD_DIR)/alone.txt
 
 # POWER BY UNIT
 # Grouped from the power step of the last sign-off run.

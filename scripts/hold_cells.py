@@ -7,8 +7,10 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
+HOLD_BUFFER = re.compile(r"^sg13g2_buf_")
 HOLD_NAME = re.compile(r"^hold\d+$")
 SPARE_NAME = re.compile(r"^spare_c\d+_")
+KINDS = {"delay": "delay cell", "buffer": "hold buffer"}
 MACROS = {
     "u_rxbuf.u_mem": "RXBUF",
     "u_sbuf.u_soft0.u_mem": "SOFT0",
@@ -30,7 +32,7 @@ PIN_GROUPS = {
     "REN": "chip and read enable",
 }
 GROUP_ORDER = ["address", "write data", "write enable and mask", "chip and read enable"]
-KIND_ORDER = ["sram", "scan", "port", "unit"]
+TARGET_ORDER = ["sram", "register", "clock gate", "output", "scan"]
 READ_MACROS = ("SOFT0", "SOFT1", "RXBUF")
 
 
@@ -45,6 +47,17 @@ def fail(message):
 
 def bare(name):
     return name.replace("\\", "")
+
+
+# Hold repair inserts delay cells and buffers, and names both hold<N>. It
+# also resizes buffers of other repairs into delay cells, which keep their
+# names, so a delay cell is known by its master alone.
+def kind_of(name, master):
+    if DELAY_CELL.match(master):
+        return "delay"
+    if HOLD_NAME.match(name) and HOLD_BUFFER.match(master):
+        return "buffer"
+    return None
 
 
 # DEF
@@ -92,10 +105,10 @@ def segment_of(inst, chains):
         return None
     chain, position = places[inst]
     if position is None:
-        return f"chain {chain} lockup"
+        return (chain, "lockup")
     for first, last, tree in segments[chain]:
         if first <= position <= last:
-            return f"chain {chain} {tree} ({first}-{last})"
+            return (chain, tree)
     return None
 
 
@@ -115,101 +128,116 @@ def read_paths(files):
             fields = line.split("\t")
             where = f"{file}:{number}"
             if fields[0] == "cell" and len(fields) == 5:
-                cells.setdefault(fields[1], fields[2:])
+                kind = kind_of(fields[1], fields[2])
+                if kind is None:
+                    fail(f"{where}: {fields[1]} ({fields[2]}) is neither a delay cell nor a hold buffer")
+                cells.setdefault(fields[1], {"kind": kind, "master": fields[2], "input": fields[3], "output": fields[4]})
             elif fields[0] == "path" and len(fields) == 5:
                 try:
                     slack = float(fields[4])
                 except ValueError:
                     fail(f"{where}: slack '{fields[4]}' of a path through {fields[1]} is no number")
                 if fields[1] not in cells:
-                    fail(f"{where}: path through {fields[1]}, which the table does not list as a delay cell")
+                    fail(f"{where}: path through {fields[1]}, which the table does not list as a hold cell")
                 paths.append((label, fields[1], fields[2], fields[3], slack))
             else:
                 fail(f"{where}: cannot read the line '{line}'")
     return cells, paths
 
 
-# The ordered rules: SRAM input, then scan-in, then a port at either end,
-# then the unit of the endpoint.
-def path_class(endpoint, startpoint, chains):
+# ENDPOINT GROUPS
+# A path is grouped by its endpoint: SRAM macro and pin group, scan input
+# by chain and clock tree, output port, or register and clock gate inputs
+# by unit. A path that starts at a port keeps the port as well.
+def port_name(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def endpoint_group(endpoint, startpoint, chains):
     inst, _, pin = endpoint.rpartition("/")
+    source = "" if "/" in startpoint else startpoint
     if inst in MACROS:
         match = re.match(r"^[AB]_([A-Z]+)", pin)
         if not match or match.group(1) not in PIN_GROUPS:
             raise Refused(f"SRAM pin {endpoint} is in no pin group")
-        return ("sram", MACROS[inst], PIN_GROUPS[match.group(1)])
-    if pin == "SCD" or inst.startswith("scan_lockup"):
+        target = ("sram", MACROS[inst], PIN_GROUPS[match.group(1)])
+    elif pin == "SCD" or inst.startswith("scan_lockup"):
         segment = segment_of(inst, chains)
         if segment is None:
             raise Refused(f"scan input {endpoint} lies on no known chain segment")
-        return ("scan", segment)
-    if "/" not in startpoint:
-        return ("port", re.sub(r"\[\d+\]$", "", startpoint))
-    if not inst:
-        return ("port", re.sub(r"\[\d+\]$", "", pin))
-    if pin not in ("D", "GATE", "RESET_B", "SET_B"):
-        raise Refused(f"endpoint {endpoint} is no SRAM, scan, port or register input")
-    return ("unit", inst.split(".")[0])
+        target = ("scan", *segment)
+    elif not inst:
+        target = ("output", port_name(pin))
+    elif pin in ("D", "RESET_B", "SET_B"):
+        target = ("register", inst.split(".")[0])
+    elif pin == "GATE":
+        target = ("clock gate", inst.split(".")[0])
+    else:
+        raise Refused(f"endpoint {endpoint} is no SRAM, scan, register or clock gate input and no port")
+    if source and target[0] != "scan":
+        source = port_name(source)
+    return (source,) + target
 
 
-def member_name(member):
-    kind = member[0]
+def target_name(group):
+    kind = group[1]
     if kind == "scan":
-        return f"scan-in {member[1]}"
-    if kind == "port":
-        return f"port {member[1]}"
-    if kind == "unit":
-        return f"{member[1]} D"
+        return f"chain {group[2]} lockup latch" if group[3] == "lockup" else f"chain {group[2]} {group[3]} scan inputs"
+    if kind == "output":
+        return f"{group[2]} output"
+    if kind == "register":
+        return f"{group[2]} registers"
+    if kind == "clock gate":
+        return f"{group[2]} clock gates"
     return None
 
 
-def member_rank(member):
-    kind = member[0]
+def group_rank(group):
+    kind = group[1]
     if kind == "sram":
-        return (0, GROUP_ORDER.index(member[2]), MACRO_ORDER.index(member[1]))
-    return (KIND_ORDER.index(kind), 0, member[1])
+        return (TARGET_ORDER.index(kind), group[0], GROUP_ORDER.index(group[3]), MACRO_ORDER.index(group[2]))
+    return (TARGET_ORDER.index(kind), group[0], 0, str(group[2:]))
 
 
-# A class is named by its members. Macros that share pin groups are
-# written together, e.g. SOFT0+SOFT1 write data.
-def class_name(members):
-    groups = defaultdict(set)
-    for member in members:
-        if member[0] == "sram":
-            groups[member[1]].add(member[2])
-    by_macros = defaultdict(list)
-    for macro in MACRO_ORDER:
-        if macro in groups:
-            key = tuple(sorted(groups[macro], key=GROUP_ORDER.index))
-            by_macros[key].append(macro)
-    parts = ["+".join(macros) + " " + ", ".join(key) for key, macros in by_macros.items()]
-    parts += [member_name(member) for member in sorted(members, key=member_rank) if member[0] != "sram"]
+# A class is named by its endpoint groups. Macros that share pin groups
+# are written together, e.g. SOFT0+SOFT1 write data.
+def class_name(groups):
+    sram = defaultdict(set)
+    for group in groups:
+        if group[1] == "sram":
+            sram[(group[0], group[2])].add(group[3])
+    joined = defaultdict(list)
+    for (source, macro), pins in sorted(sram.items(), key=lambda item: (item[0][0], MACRO_ORDER.index(item[0][1]))):
+        joined[(source, tuple(sorted(pins, key=GROUP_ORDER.index)))].append(macro)
+    parts = []
+    for (source, pins), macros in joined.items():
+        parts.append((f"{source} to " if source else "") + "+".join(macros) + " " + ", ".join(pins))
+    for group in sorted(groups, key=group_rank):
+        if group[1] != "sram":
+            parts.append((f"{group[0]} to " if group[0] else "") + target_name(group))
     return ", ".join(parts)
 
 
-def class_rank(members):
-    ordered = sorted(members, key=member_rank)
-    return (member_rank(ordered[0]), len(members) > 1, [member_rank(member) for member in ordered])
-
-
 def classify(cells, paths, chains):
-    members = defaultdict(set)
+    groups = defaultdict(set)
     ends = defaultdict(set)
     modes = defaultdict(set)
     for label, cell, endpoint, startpoint, slack in paths:
         modes[cell].add(label.split("_")[0])
         try:
-            members[cell].add(path_class(endpoint, startpoint, chains))
+            groups[cell].add(endpoint_group(endpoint, startpoint, chains))
         except Refused as error:
             fail(f"cannot class the path through {cell} ({label}): {error}")
         ends[cell].add(endpoint)
-    unclassed = sorted(cell for cell in cells if cell not in members)
+    unclassed = sorted(cell for cell in cells if cell not in groups)
     if unclassed:
-        fail(f"{len(unclassed)} delay cells have no hold path in the tables read, first {unclassed[0]}")
+        kinds = Counter(cells[cell]["kind"] for cell in unclassed)
+        fail(f"{len(unclassed)} hold cells ({kinds['delay']} delay cells, {kinds['buffer']} hold buffers) "
+             f"have no hold path in the tables read, first {unclassed[0]}")
     classes = defaultdict(list)
-    for cell, found in members.items():
+    for cell, found in groups.items():
         classes[frozenset(found)].append(cell)
-    ordered = sorted(classes, key=class_rank)
+    ordered = sorted(classes, key=lambda found: (-len(classes[found]), class_name(found)))
     table = []
     for number, found in enumerate(ordered, 1):
         class_cells = sorted(classes[found])
@@ -217,16 +245,17 @@ def classify(cells, paths, chains):
             "id": f"c{number:02d}",
             "name": class_name(found),
             "shared": len(found) > 1,
-            "members": found,
+            "groups": found,
             "cells": class_cells,
+            "kinds": Counter(cells[cell]["kind"] for cell in class_cells),
             "ends": sorted(set().union(*(ends[cell] for cell in class_cells))),
             "modes": sorted(set().union(*(modes[cell] for cell in class_cells))),
         })
-    return table
+    return table, ends
 
 
 # SPEF
-# Only the nets that a class touches are read back, each as a D_NET with
+# Only the nets that a removal touches are read back, each as a D_NET with
 # the name map entries it uses.
 class Spef:
     def __init__(self, path):
@@ -347,60 +376,105 @@ def survivor(spef, root, nets):
     return ports[0] if ports else root
 
 
-def fragments(table, cells, spefs, out):
+# Nets joined by the removed cells. Each load net points at the net that
+# drives it, so the root of a group is its driving net.
+class Removal:
+    def __init__(self, cells, removed):
+        self.parent = {}
+        self.inputs = {}
+        for cell in removed:
+            input_net, output_net = cells[cell]["input"], cells[cell]["output"]
+            if "-" in (input_net, output_net):
+                raise Refused(f"{cell} has an unconnected pin")
+            self.parent[self.find(output_net)] = self.find(input_net)
+            self.inputs[cell] = input_net
+        self.groups = defaultdict(set)
+        for net in list(self.parent):
+            self.groups[self.find(net)].add(net)
+
+    def find(self, net):
+        while self.parent.setdefault(net, net) != net:
+            net = self.parent[net]
+        return net
+
+    def closure(self, nets):
+        return set().union(*(self.groups.get(self.find(net), {net}) for net in nets)) if nets else set()
+
+    # The D_NETs of the given nets as they stand with the cells removed
+    def blocks(self, spef, nets):
+        found = []
+        done = set()
+        for net in sorted(nets):
+            root = self.find(net)
+            if root in done:
+                continue
+            done.add(root)
+            members = sorted(self.groups.get(root, {net}))
+            if len(members) == 1:
+                found.append(spef.block(net)[1])
+            else:
+                found.append(merged_net(spef, survivor(spef, root, members), members, self.inputs))
+        return found
+
+
+def nets_of(cells, names):
+    return {cells[name][pin] for name in names for pin in ("input", "output")}
+
+
+# FRAGMENTS
+# Each removal that a session makes has a fragment with the merged nets and
+# one that puts the nets back: every class with the others in place, every
+# class with the hold buffers out as well, and every cell alone.
+def fragments(table, cells, numbers, spefs, out):
+    buffers = sorted(name for name, cell in cells.items() if cell["kind"] == "buffer")
+    nothing = Removal(cells, [])
+    unbuffered = Removal(cells, buffers)
     for corner, spef in spefs.items():
         folder = Path(out) / "fragments" / corner
-        folder.mkdir(parents=True, exist_ok=True)
-        for entry in table:
-            removed = set(entry["cells"])
-            parent = {}
+        (folder / "cells").mkdir(parents=True, exist_ok=True)
 
-            def find(net):
-                while parent.setdefault(net, net) != net:
-                    net = parent[net]
-                return net
+        def write(name, removal, nets):
+            spef.write(folder / name, removal.blocks(spef, nets))
 
-            for cell in removed:
-                _, input_net, output_net = cells[cell]
-                if "-" in (input_net, output_net):
-                    fail(f"delay cell {cell} has an unconnected pin")
-                parent[find(output_net)] = find(input_net)
-            groups = defaultdict(list)
-            for net in list(parent):
-                groups[find(net)].append(net)
-            try:
-                originals = [spef.block(net)[1] for net in sorted(parent)]
-                inputs = {cell: cells[cell][1] for cell in removed}
-                merged = [merged_net(spef, survivor(spef, root, nets), sorted(nets), inputs)
-                          for root, nets in sorted(groups.items())]
-            except Refused as error:
-                fail(f"class {entry['id']} ({entry['name']}): {error}")
-            spef.write(folder / f"{entry['id']}.original.spef", originals)
-            spef.write(folder / f"{entry['id']}.merged.spef", merged)
+        try:
+            nets = nets_of(cells, buffers)
+            write("buffers.merged.spef", unbuffered, nets)
+            write("buffers.original.spef", nothing, nets)
+            for entry in table:
+                nets = nets_of(cells, entry["cells"])
+                write(f"{entry['id']}.merged.spef", Removal(cells, entry["cells"]), nets)
+                write(f"{entry['id']}.original.spef", nothing, nets)
+                delays = [cell for cell in entry["cells"] if cells[cell]["kind"] == "delay"]
+                if delays:
+                    both = Removal(cells, buffers + delays)
+                    nets = both.closure(nets_of(cells, delays))
+                    write(f"{entry['id']}.unbuffered.merged.spef", both, nets)
+                    write(f"{entry['id']}.unbuffered.restored.spef", unbuffered, nets)
+            for cell, number in numbers.items():
+                nets = nets_of(cells, [cell])
+                write(f"cells/{number}.merged.spef", Removal(cells, [cell]), nets)
+                write(f"cells/{number}.original.spef", nothing, nets)
+        except Refused as error:
+            fail(f"{corner} parasitics: {error}")
 
 
-# DEFINITION AND COUNTS
-# Hold repair names the cells it inserts hold<N>, and takes delay cells
-# and small buffers for them. It also resizes cells of other repairs
-# (port, rebuffer and slew buffers) into delay cells, which keep their
-# names. Spare cells are tied off and hold no delay cell.
+# COUNTS
+# Spare cells are tied off and hold no hold cell.
 def counts(components, cells):
-    delays = {name for name, master in components.items() if DELAY_CELL.match(master)}
-    inserted = {name for name in delays if HOLD_NAME.match(name)}
-    resized = Counter(re.sub(r"\d+$", "", name) for name in delays - inserted)
-    hold_buffers = Counter(master for name, master in components.items() if HOLD_NAME.match(name) and name not in delays)
-    spares = [name for name in delays if SPARE_NAME.match(name)]
+    held = {name for name, master in components.items() if kind_of(name, master)}
+    delays = {name for name in held if kind_of(name, components[name]) == "delay"}
+    spares = [name for name in held if SPARE_NAME.match(name)]
     if spares:
-        fail(f"spare cell {spares[0]} is a delay cell")
-    if delays != set(cells):
-        missing = sorted(delays ^ set(cells))
-        fail(f"the timing session and the DEF disagree on {len(missing)} delay cells, first {missing[0]}")
+        fail(f"spare cell {spares[0]} is a hold cell")
+    if held != set(cells):
+        missing = sorted(held ^ set(cells))
+        fail(f"the timing session and the DEF disagree on {len(missing)} hold cells, first {missing[0]}")
     return {
         "delay cells": len(delays),
         "masters": dict(Counter(components[name] for name in delays)),
-        "inserted": len(inserted),
-        "resized": dict(resized),
-        "hold buffers": dict(hold_buffers),
+        "inserted": len({name for name in delays if HOLD_NAME.match(name)}),
+        "resized": dict(Counter(re.sub(r"\d+$", "", name) for name in delays if not HOLD_NAME.match(name))),
+        "hold buffers": dict(Counter(components[name] for name in held - delays)),
     }
 
 
@@ -408,55 +482,57 @@ def read_macro_figures(table, cells, def_text):
     # The count of release 2.0: macro pins on nets that delay cells drive.
     pins = Counter()
     driving = set()
-    if def_text:
-        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", def_text, re.S | re.M)
-        for block in section.group(1).split(";"):
-            found = [(bare(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)]
-            drivers = [inst for inst, pin in found if inst in cells and pin == "X"]
-            if not drivers:
-                continue
-            for inst, pin in found:
-                if inst in MACROS and MACROS[inst] in READ_MACROS:
-                    pins[MACROS[inst]] += 1
-                    driving.update(drivers)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", def_text, re.S | re.M)
+    for block in section.group(1).split(";"):
+        found = [(bare(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)]
+        drivers = [inst for inst, pin in found if inst in cells and cells[inst]["kind"] == "delay" and pin == "X"]
+        if not drivers:
+            continue
+        for inst, pin in found:
+            if inst in MACROS and MACROS[inst] in READ_MACROS:
+                pins[MACROS[inst]] += 1
+                driving.update(drivers)
     classed = Counter()
     for entry in table:
-        macros = {member[1] for member in entry["members"] if member[0] == "sram"}
+        macros = {group[2] for group in entry["groups"] if group[1] == "sram"}
         if macros & set(READ_MACROS):
-            classed["+".join(macro for macro in READ_MACROS if macro in macros)] += len(entry["cells"])
+            classed["+".join(macro for macro in READ_MACROS if macro in macros)] += entry["kinds"]["delay"]
     return {"pins": dict(pins), "driving cells": len(driving), "classed": dict(classed)}
 
 
-def write_classes(table, path):
+def write_classes(table, cells, ends, numbers, path):
     with open(path, "w") as channel:
         for entry in table:
             channel.write(f"class\t{entry['id']}\t{entry['name']}\n")
             for cell in entry["cells"]:
-                channel.write(f"cell\t{entry['id']}\t{cell}\n")
+                channel.write(f"cell\t{entry['id']}\t{cell}\t{cells[cell]['kind']}\t{numbers[cell]}\n")
             for end in entry["ends"]:
                 channel.write(f"end\t{entry['id']}\t{end}\n")
+        for cell in sorted(cells):
+            for end in sorted(ends[cell]):
+                channel.write(f"reach\t{cell}\t{end}\n")
 
 
 def command_classify(arguments):
     cells, paths = read_paths(arguments.paths)
-    cells = {name: tuple(fields) for name, fields in cells.items()}
     chains = None
     if arguments.chains:
         try:
             chains = read_chains(Path(arguments.chains).read_text(), arguments.chain_summary)
         except (OSError, Refused) as error:
             fail(str(error))
-    table = classify(cells, paths, chains)
+    table, ends = classify(cells, paths, chains)
+    numbers = {cell: f"n{number:04d}" for number, cell in enumerate(sorted(cells), 1)}
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    summary = {}
+    summary = {"layout": arguments.layout}
     if arguments.layout:
         try:
             components, text = read_def(arguments.layout)
         except (OSError, Refused) as error:
             fail(str(error))
         summary["counts"] = counts(components, cells)
-        summary["read macros"] = read_macro_figures(table, set(cells), text)
+        summary["read macros"] = read_macro_figures(table, cells, text)
     if arguments.spef:
         spefs = {}
         for item in arguments.spef:
@@ -465,17 +541,19 @@ def command_classify(arguments):
                 spefs[corner] = Spef(path)
             except (OSError, Refused) as error:
                 fail(str(error))
-        fragments(table, cells, spefs, out)
-    write_classes(table, out / "classes.tsv")
+        fragments(table, cells, numbers, spefs, out)
+    write_classes(table, cells, ends, numbers, out / "classes.tsv")
+    summary["cells"] = {cell: {"kind": fields["kind"], "master": fields["master"]} for cell, fields in sorted(cells.items())}
     summary["classes"] = [
-        {"id": entry["id"], "name": entry["name"], "shared": entry["shared"], "cells": len(entry["cells"]),
+        {"id": entry["id"], "name": entry["name"], "shared": entry["shared"], "cells": entry["cells"],
+         "delay": entry["kinds"]["delay"], "buffer": entry["kinds"]["buffer"],
          "ends": len(entry["ends"]), "modes": entry["modes"],
-         "members": sorted(list(member) for member in entry["members"])}
+         "groups": sorted(list(group) for group in entry["groups"])}
         for entry in table
     ]
     (out / "classes.json").write_text(json.dumps(summary, indent=1))
-    total = sum(len(entry["cells"]) for entry in table)
-    print(f"hold cells: {total} delay cells in {len(table)} classes "
+    kinds = Counter(cell["kind"] for cell in cells.values())
+    print(f"hold cells: {kinds['delay']} delay cells and {kinds['buffer']} hold buffers in {len(table)} classes "
           f"({sum(1 for entry in table if entry['shared'])} shared)")
 
 
@@ -483,12 +561,7 @@ def command_classify(arguments):
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift", "capture")
-
-# One sg13g2_dlygate4sd3_1 at each corner, and the margin that repair
-# keeps, for the count that the next layout would need.
-CELL_DELAY = {"slow": 0.66, "fast": 0.29}
-HOLD_MARGIN = 0.05
-FLOW_SRAM_UNCERTAINTY = 0.1
+SESSIONS = [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]
 
 
 def number(text, where):
@@ -500,33 +573,88 @@ def number(text, where):
         fail(f"{where}: cannot read the slack '{text}'")
 
 
-def read_removals(folder, classes):
-    figures = {}
-    ends = defaultdict(dict)
-    removed_ends = defaultdict(dict)
-    labels = [(mode, corner) for mode in MODES for corner in CORNERS] + [("flow", "all")]
-    for mode, corner in labels:
-        label = "flow" if mode == "flow" else f"{mode}_{corner}"
-        path = Path(folder) / f"removal_{label}.tsv"
-        if not path.exists():
-            fail(f"no removal table {path}")
-        for count, line in enumerate(path.read_text().splitlines(), 1):
+def same(first, second):
+    if first is None or second is None:
+        return first is None and second is None
+    return abs(first - second) <= 1e-6
+
+
+# Each session writes the repair margin of the flow; every endpoint's slack
+# with every cell in place; for every class the worst slack of its
+# endpoints with its cells and without them, and the same with the hold
+# buffers out; for every cell the worst of the endpoints it reaches
+# without it, in its batch and for some cells alone; and every endpoint's
+# slack once all removals are put back.
+def read_removals(folder, sessions):
+    found = {kind: {} for kind in ("margin", "class", "unbuffered", "single", "alone", "with", "back")}
+    for session in sessions:
+        path = Path(folder) / f"removal_{session}.tsv"
+        try:
+            lines = path.read_text().splitlines()
+        except OSError as error:
+            fail(f"cannot read the removal table: {error}")
+        for count, line in enumerate(lines, 1):
             fields = line.split("\t")
             where = f"{path}:{count}"
-            if fields[0] == "class" and len(fields) == 8:
-                _, identifier, cells, with_slack, with_at, without, without_at, again = fields
-                figures[(identifier, mode, corner)] = (
-                    number(with_slack, where), with_at, number(without, where), without_at, number(again, where))
-            elif fields[0] in ("with", "without") and len(fields) == 4:
-                target = ends if fields[0] == "with" else removed_ends
-                target[(mode, corner)][(fields[1], fields[2])] = number(fields[3], where)
+            kind = fields[0]
+            if kind == "margin" and len(fields) == 2:
+                found["margin"][session] = number(fields[1], where)
+            elif kind == "class" and len(fields) == 7:
+                found["class"][(fields[1], session)] = (number(fields[3], where), fields[4], number(fields[5], where),
+                                                        fields[6])
+            elif kind == "unbuffered" and len(fields) == 6:
+                found["unbuffered"][(fields[1], session)] = (number(fields[2], where), fields[3],
+                                                             number(fields[4], where), fields[5])
+            elif kind == "single" and len(fields) == 7:
+                found["single"][(fields[1], session)] = (number(fields[2], where), fields[3], number(fields[4], where),
+                                                         fields[5], fields[6])
+            elif kind == "alone" and len(fields) == 3:
+                found["alone"][(fields[1], session)] = number(fields[2], where)
+            elif kind == "with" and len(fields) == 4:
+                found["with"].setdefault(session, {})[fields[2]] = number(fields[3], where)
+            elif kind == "back" and len(fields) == 3:
+                found["back"].setdefault(session, {})[fields[1]] = number(fields[2], where)
             else:
                 fail(f"{where}: cannot read the line '{line}'")
+    return found
+
+
+# Once every removal is put back, every endpoint must time as it did before
+# the first, and a cell taken out alone must time as it did in its batch.
+def check_put_back(found, sessions):
+    for session in sessions:
+        first = found["with"].get(session, {})
+        back = found["back"].get(session, {})
+        if set(first) != set(back):
+            missing = sorted(set(first) ^ set(back))
+            fail(f"{len(missing)} endpoints were timed before the removals but not after them in {session}, "
+                 f"or the reverse, first {missing[0]}")
+        for pin, slack in first.items():
+            if not same(slack, back[pin]):
+                fail(f"{pin} times {back[pin]} once every removal was put back in {session}, {slack} before")
+    for (cell, session), alone in found["alone"].items():
+        batch = found["single"].get((cell, session))
+        if batch is None or not same(alone, batch[2]):
+            fail(f"{cell} times {alone} taken out alone in {session}, "
+                 f"{None if batch is None else batch[2]} in its batch")
+
+
+def check_complete(found, classes, cells, sessions):
+    margins = set(found["margin"].values())
+    if len(found["margin"]) != len(sessions) or len(margins) != 1 or None in margins:
+        fail(f"the sessions give the repair margins {found['margin']}, one each and all equal expected")
     for entry in classes:
-        for mode, corner in labels:
-            if (entry["id"], mode, corner) not in figures:
-                fail(f"class {entry['id']} ({entry['name']}) was not timed in {mode} at {corner}")
-    return figures, ends, removed_ends
+        for session in sessions:
+            for kind in ("class", "unbuffered") if session in SESSIONS else ("class",):
+                if (entry["id"], session) not in found[kind]:
+                    fail(f"class {entry['id']} ({entry['name']}) has no {kind} figure in {session}")
+            if session in SESSIONS and (entry["cells"][0], session) not in found["alone"]:
+                fail(f"{entry['cells'][0]}, first of class {entry['id']}, was not taken out alone in {session}")
+    for cell in cells:
+        for session in SESSIONS:
+            if (cell, session) not in found["single"]:
+                fail(f"{cell} was not taken out in {session}")
+    return margins.pop()
 
 
 def signoff_slacks(folder, mode, corner):
@@ -544,6 +672,8 @@ def signoff_slacks(folder, mode, corner):
                     worst = float(line.split("\t")[2])
     except OSError as error:
         fail(f"cannot read sign-off timing: {error}")
+    if worst is None:
+        fail(f"{path} gives no worst hold slack")
     return slacks, worst
 
 
@@ -556,7 +686,21 @@ def show(value):
     return "--" if value is None else f"{value:+.3f}"
 
 
-# CAUSES
+def table_lines(header, body, totals=0):
+    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for count, line in enumerate(body):
+        if totals and count == len(body) - totals:
+            lines.append(rule)
+        lines.append("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+# CAUSES OF RELEASE 2.0
+# For comparison with the run record of release 2.0 only: the classes
+# above are named by their endpoints.
 HCLK_INPUTS = {"pt_in", "ahb_haddr", "ahb_hwdata", "ahb_hready", "ahb_hsize", "ahb_hwrite", "ahb_hsel", "ahb_htrans"}
 SAMPLE_INPUTS = {"rx_sample", "rx_sof"}
 
@@ -567,37 +711,26 @@ CAUSES = {
     "samples": "sample window, planned",
     "shift": "shift across clock trees",
     "estimate": "met on routed wires, estimate at repair",
+    "other": "none of the 2.0 causes",
 }
 
 
-# The flow's own view without the cells tells the classes that repair
-# padded on estimated wires, which the routed layout meets anyway.
-def cause_of(members, modes, flow_without):
-    kinds = {member[0] for member in members}
+def cause_of(groups, modes, flow_without, margin):
+    kinds = {group[1] for group in groups}
+    sources = {group[0] for group in groups}
     if "sram" in kinds:
         return "sram"
-    ports = {member[1] for member in members if member[0] == "port"}
-    if kinds == {"port"} and ports <= HCLK_INPUTS:
+    if "" not in sources and sources <= HCLK_INPUTS:
         return "hclk inputs"
-    if kinds == {"port"} and ports <= SAMPLE_INPUTS:
+    if "" not in sources and sources <= SAMPLE_INPUTS:
         return "samples"
-    if flow_without is not None and flow_without >= HOLD_MARGIN:
+    if flow_without is not None and flow_without >= margin:
         return "estimate"
-    if kinds == {"port"}:
+    if kinds == {"output"} and sources == {""}:
         return "outputs"
     if modes == {"shift"}:
         return "shift"
-    fail(f"no cause for the class of {sorted(members)}")
-
-
-# Whole sg13g2_dlygate4sd3_1 cells that one endpoint needs for a target
-# slack, at the corner that needs most.
-def needed(slacks, target):
-    count = 0
-    for corner, slack in slacks.items():
-        if slack is not None and slack < target:
-            count = max(count, int((target - slack) / CELL_DELAY[corner]) + 1)
-    return count
+    return "other"
 
 
 def command_report(arguments):
@@ -607,12 +740,13 @@ def command_report(arguments):
     except (OSError, ValueError) as error:
         fail(f"cannot read the classes: {error}")
     classes = summary["classes"]
-    figures, ends, removed_ends = read_removals(folder, classes)
-
-    # Restored classes must time as before
-    for (identifier, mode, corner), (with_slack, _, _, _, again) in figures.items():
-        if with_slack is not None and (again is None or abs(again - with_slack) > 1e-6):
-            fail(f"class {identifier} times {again} after it was put back in {mode} at {corner}, {with_slack} before")
+    cells = summary["cells"]
+    found = read_removals(folder, SESSIONS + ["flow"])
+    check_put_back(found, SESSIONS + ["flow"])
+    margin = check_complete(found, classes, cells, SESSIONS + ["flow"])
+    if arguments.removals_only:
+        print(f"hold cells: removal tables of {folder} read")
+        return
 
     # Against sign-off, endpoint by endpoint
     agreement = {}
@@ -621,62 +755,84 @@ def command_report(arguments):
         for corner in CORNERS:
             reference, worst_signoff[(mode, corner)] = signoff_slacks(arguments.signoff_timing, mode, corner)
             inside, ports = [], []
-            for (identifier, pin), slack in ends[(mode, corner)].items():
+            for pin, slack in found["with"][f"{mode}_{corner}"].items():
                 if pin not in reference:
                     fail(f"sign-off has no hold slack at {pin} in {mode} at {corner}")
                 (inside if "/" in pin else ports).append(reference[pin] - slack)
             agreement[(mode, corner)] = (inside, ports)
 
+    # Each cell alone
+    judged = {}
+    for cell in cells:
+        timed = [(found["single"][(cell, session)], session) for session in SESSIONS]
+        present = [(figures[2], session, figures[3]) for figures, session in timed if figures[2] is not None]
+        if not present:
+            fail(f"{cell} reaches no endpoint with a hold check in any session")
+        slack, session, pin = min(present)
+        judged[cell] = {"needed": slack < margin, "without": slack, "session": session, "pin": pin,
+                        "with": worst(figures[0] for figures, _ in timed)}
+    batches = {session: len({found["single"][(cell, session)][4] for cell in cells}) for session in SESSIONS}
+
     rows = []
     for entry in classes:
-        row = {"entry": entry, "flow": figures[(entry["id"], "flow", "all")][::2][:2]}
-        row["cause"] = cause_of([tuple(member) for member in entry["members"]], set(entry["modes"]), row["flow"][1])
+        row = {"entry": entry}
+        row["flow"] = found["class"][(entry["id"], "flow")][::2]
         for corner in CORNERS:
-            timed = [figures[(entry["id"], mode, corner)] for mode in MODES]
+            timed = [found["class"][(entry["id"], f"{mode}_{corner}")] for mode in MODES]
+            bare_timed = [found["unbuffered"][(entry["id"], f"{mode}_{corner}")] for mode in MODES]
             row[corner] = (worst(item[0] for item in timed), worst(item[2] for item in timed))
-            row[corner + " mode"] = min((item[2], mode) for item, mode in zip(timed, MODES) if item[2] is not None)[1] \
-                if any(item[2] is not None for item in timed) else "-"
-        pins = defaultdict(dict)
-        for corner in CORNERS:
-            for mode in MODES:
-                for (identifier, pin), slack in removed_ends[(mode, corner)].items():
-                    if identifier == entry["id"]:
-                        previous = pins[pin].get(corner)
-                        pins[pin][corner] = slack if previous is None else min(previous, slack)
-        row["needed"] = min(entry["cells"], sum(needed(slacks, HOLD_MARGIN) for slacks in pins.values()))
-        row["needed at"] = {target: sum(needed(slacks, target) for slacks in pins.values())
-                            for target in (HOLD_MARGIN + FLOW_SRAM_UNCERTAINTY / 2, HOLD_MARGIN + FLOW_SRAM_UNCERTAINTY)}
+            row[corner + " unbuffered"] = (worst(item[0] for item in bare_timed), worst(item[2] for item in bare_timed))
+        row["not needed"] = Counter(cells[cell]["kind"] for cell in entry["cells"] if not judged[cell]["needed"])
+        row["cause"] = cause_of([tuple(group) for group in entry["groups"]], set(entry["modes"]), row["flow"][1], margin)
         rows.append(row)
 
-    # TABLE
-    header = ["class", "cells", "slow with", "slow without", "fast with", "fast without", "flow without", "cause"]
-    body = [[row["entry"]["name"], str(row["entry"]["cells"]), show(row["slow"][0]), show(row["slow"][1]),
-             show(row["fast"][0]), show(row["fast"][1]), show(row["flow"][1]), CAUSES[row["cause"]]] for row in rows]
-    total = sum(row["entry"]["cells"] for row in rows)
-    body.append(["total", str(total)] + [""] * 6)
-    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    for line in body:
-        if line[0] == "total":
-            lines.append(rule)
-        lines.append("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
-    lines.append(rule)
-    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    # TABLE BY CLASS
+    header = ["class", "delay cells", "hold buffers", "not needed", "slow without", "fast without",
+              "slow, no buffers", "fast, no buffers", "flow's view"]
+    body = [[row["entry"]["name"], str(row["entry"]["delay"]), str(row["entry"]["buffer"]),
+             str(sum(row["not needed"].values())), show(row["slow"][1]), show(row["fast"][1]),
+             show(row["slow unbuffered"][1]), show(row["fast unbuffered"][1]), show(row["flow"][1])] for row in rows]
+    totals = {kind: sum(row["entry"][kind] for row in rows) for kind in KINDS}
+    spared = {kind: sum(row["not needed"][kind] for row in rows) for kind in KINDS}
+    body.append(["total", str(totals["delay"]), str(totals["buffer"]), str(sum(spared.values()))] + [""] * 5)
+    Path(arguments.out).write_text("\n".join(table_lines(header, body, totals=1)) + "\n")
+
+    # The same table for the record, with the layout that it was made from
+    tsv = [f"# make hold-cells (scripts/hold_cells.py report) on {summary.get('layout')}, "
+           f"hold slack in ns, worst over func, shift and capture",
+           "\t".join(["id"] + header[:1] + ["shared"] + header[1:] + ["slow with", "fast with"])]
+    for row in rows:
+        entry = row["entry"]
+        tsv.append("\t".join([entry["id"], entry["name"], "yes" if entry["shared"] else "no", str(entry["delay"]),
+                              str(entry["buffer"]), str(sum(row["not needed"].values())), show(row["slow"][1]),
+                              show(row["fast"][1]), show(row["slow unbuffered"][1]), show(row["fast unbuffered"][1]),
+                              show(row["flow"][1]), show(row["slow"][0]), show(row["fast"][0])]))
+    (folder / "classes_table.tsv").write_text("\n".join(tsv) + "\n")
+
+    # TABLE BY CELL
+    owner = {cell: entry for entry in classes for cell in entry["cells"]}
+    with open(folder / "cells.tsv", "w") as channel:
+        channel.write("\t".join(["cell", "kind", "master", "class", "needed", "without", "session", "endpoint",
+                                 "with"]) + "\n")
+        for cell in sorted(cells, key=lambda cell: (owner[cell]["id"], cell)):
+            verdict = judged[cell]
+            channel.write("\t".join([cell, KINDS[cells[cell]["kind"]], cells[cell]["master"], owner[cell]["id"],
+                                     "yes" if verdict["needed"] else "no", f"{verdict['without']:+.4f}",
+                                     verdict["session"], verdict["pin"], show(verdict["with"])]) + "\n")
 
     # SUMMARY
     text = []
     if "counts" in summary:
-        found = summary["counts"]
-        resized = ", ".join(f"{count} {name}<N>" for name, count in sorted(found["resized"].items()))
+        counted = summary["counts"]
+        resized = ", ".join(f"{count} {name}<N>" for name, count in sorted(counted["resized"].items()))
         text += [
-            f"Delay cells: {found['delay cells']} ("
-            + ", ".join(f"{count} {master}" for master, count in sorted(found["masters"].items())) + ").",
-            f"  {found['inserted']} were inserted by hold repair, which names them hold<N>.",
-            f"  {sum(found['resized'].values())} are buffers of other repairs that hold repair resized ({resized}).",
-            "  No spare cell is a delay cell.",
-            "  Hold repair also inserted " + ", ".join(f"{count} {master}" for master, count in sorted(found["hold buffers"].items()))
-            + " as hold<N>, which are not delay cells and stay in place here.",
+            f"Delay cells: {counted['delay cells']} ("
+            + ", ".join(f"{count} {master}" for master, count in sorted(counted["masters"].items())) + ").",
+            f"  {counted['inserted']} were inserted by hold repair, which names them hold<N>.",
+            f"  {sum(counted['resized'].values())} are buffers of other repairs that hold repair resized ({resized}).",
+            "Hold buffers (hold<N>): " + ", ".join(f"{count} {master}" for master, count in
+                                                   sorted(counted["hold buffers"].items())) + ".",
+            "  No spare cell is a hold cell.",
         ]
     if "read macros" in summary:
         read = summary["read macros"]
@@ -687,11 +843,23 @@ def command_report(arguments):
             f"  {sum(read['classed'].values())} delay cells have hold paths that end there ("
             + ", ".join(f"{name} {count}" for name, count in sorted(read["classed"].items())) + ").",
         ]
-    text.append(f"Classes: {len(rows)}, {sum(1 for row in rows if row['entry']['shared'])} shared, {total} cells.")
+    text.append(f"Classes: {len(rows)}, {sum(1 for row in rows if row['entry']['shared'])} shared, "
+                f"{totals['delay']} delay cells and {totals['buffer']} hold buffers.")
+    text.append(f"Not needed alone (every endpoint keeps {margin:.3f} ns or more without the cell, every other "
+                f"hold cell in place): {spared['delay']} of {totals['delay']} delay cells, "
+                f"{spared['buffer']} of {totals['buffer']} hold buffers.")
     for corner in CORNERS:
         least = min((row[corner][0], row["entry"]["name"]) for row in rows if row[corner][0] is not None)
         text.append(f"Worst hold slack of the classes' endpoints at {corner}, every cell in place: "
                     f"{least[0]:+.3f} ns ({least[1]})")
+    for corner in CORNERS:
+        least = min((row[corner + " unbuffered"][0], row["entry"]["name"]) for row in rows
+                    if row[corner + " unbuffered"][0] is not None)
+        text.append(f"Worst hold slack of the classes' endpoints at {corner}, every hold buffer out: "
+                    f"{least[0]:+.3f} ns ({least[1]})")
+    text.append("Batches of cells taken out together: " + ", ".join(f"{session} {count}" for session, count in
+                                                                   batches.items())
+                + f"; {len(found['alone'])} cells also taken out alone, with the same figures.")
     text.append("Agreement with sign-off at the classes' endpoints, every cell in place (sign-off less this run):")
     for mode in MODES:
         for corner in CORNERS:
@@ -700,36 +868,38 @@ def command_report(arguments):
             if ports:
                 line += f", {len(ports)} output ports {min(ports):+.3f} to {max(ports):+.3f} ns"
             text.append(line + f", sign-off worst hold {worst_signoff[(mode, corner)]:+.3f} ns")
-    text.append(f"By cause (expected: whole sg13g2_dlygate4sd3_1 per endpoint for {HOLD_MARGIN} ns "
-                f"without the cells; SRAM also for the flow's extra uncertainty, half and whole):")
+
+    # The causes of release 2.0, for comparison
     by_cause = defaultdict(list)
     for row in rows:
         by_cause[row["cause"]].append(row)
-    for cause, members in sorted(by_cause.items(), key=lambda item: -sum(row["entry"]["cells"] for row in item[1])):
-        cells = sum(row["entry"]["cells"] for row in members)
-        line = (f"  {CAUSES[cause]}: {cells} cells, expected {sum(row['needed'] for row in members)}, "
-                f"without them slow {show(worst(row['slow'][1] for row in members))}, "
-                f"fast {show(worst(row['fast'][1] for row in members))}, "
-                f"as the flow times them {show(worst(row['flow'][1] for row in members))}")
-        if cause == "sram":
-            for target in members[0]["needed at"]:
-                line += f", at {target:.2f} ns {sum(row['needed at'][target] for row in members)}"
-        text.append(line)
-    text.append("Classes (id, name, cells, endpoints, modes, slow with, without, mode, fast with, without, mode, "
-                "flow with, without, expected):")
+    cause_body = []
+    for cause, members in sorted(by_cause.items(), key=lambda item: -sum(row["entry"]["delay"] for row in item[1])):
+        cause_body.append([CAUSES[cause], str(sum(row["entry"]["delay"] for row in members)),
+                           str(sum(row["entry"]["buffer"] for row in members)),
+                           str(sum(sum(row["not needed"].values()) for row in members)),
+                           show(worst(row["slow"][1] for row in members)), show(worst(row["fast"][1] for row in members)),
+                           show(worst(row["flow"][1] for row in members))])
+    cause_lines = table_lines(["cause of release 2.0", "delay cells", "hold buffers", "not needed", "slow without",
+                               "fast without", "flow's view"], cause_body)
+    text.append("By the causes of release 2.0, for comparison:")
+    text += ["  " + line for line in cause_lines]
+    text.append("Classes (id, name, delay cells, hold buffers, not needed, endpoints, modes, slow with, without, "
+                "without and buffers, fast with, without, without and buffers, flow with, without):")
     for row in rows:
         entry = row["entry"]
-        text.append("  " + "\t".join([entry["id"], entry["name"], str(entry["cells"]), str(entry["ends"]),
-                    ",".join(entry["modes"]), show(row["slow"][0]), show(row["slow"][1]), row["slow mode"],
-                    show(row["fast"][0]), show(row["fast"][1]), row["fast mode"], show(row["flow"][0]),
-                    show(row["flow"][1]), str(row["needed"])]))
+        text.append("  " + "\t".join([entry["id"], entry["name"], str(entry["delay"]), str(entry["buffer"]),
+                    str(sum(row["not needed"].values())), str(entry["ends"]), ",".join(entry["modes"]),
+                    show(row["slow"][0]), show(row["slow"][1]), show(row["slow unbuffered"][1]),
+                    show(row["fast"][0]), show(row["fast"][1]), show(row["fast unbuffered"][1]),
+                    show(row["flow"][0]), show(row["flow"][1])]))
     (folder / "summary.txt").write_text("\n".join(text) + "\n")
     print("\n".join(line for line in text if "\t" not in line))
-    print(f"hold cells: table in {arguments.out}, classes in {folder / 'summary.txt'}")
+    print(f"hold cells: table in {arguments.out}, cells in {folder / 'cells.tsv'}, classes in {folder / 'summary.txt'}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Classes the hold delay cells of a layout by the endpoints of their paths.")
+    parser = argparse.ArgumentParser(description="Classes the hold cells of a layout by the endpoints of their paths.")
     commands = parser.add_subparsers(dest="command", required=True)
     classing = commands.add_parser("classify")
     classing.add_argument("paths", nargs="+")
@@ -740,12 +910,16 @@ def main():
     classing.add_argument("--out", required=True)
     reporting = commands.add_parser("report")
     reporting.add_argument("folder")
-    reporting.add_argument("--signoff-timing", required=True)
-    reporting.add_argument("--out", required=True)
+    reporting.add_argument("--signoff-timing")
+    reporting.add_argument("--out")
+    reporting.add_argument("--removals-only", action="store_true",
+                           help="read and check the removal tables, and write no report")
     arguments = parser.parse_args()
     if arguments.command == "classify":
         command_classify(arguments)
     else:
+        if not arguments.removals_only and not (arguments.signoff_timing and arguments.out):
+            parser.error("report needs --signoff-timing and --out")
         command_report(arguments)
 
 

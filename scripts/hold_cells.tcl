@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow views.tcl]
 
 set step $::env(HOLD_STEP)
+set session $::env(HOLD_SESSION)
 set out $::env(HOLD_OUT)
 file mkdir $out
 
@@ -13,33 +14,46 @@ proc spef_of {corner} {
     return $spef
 }
 
+# The flow names its own scenes, so each is matched to a corner by name.
+proc corner_of {scene} {
+    set found {}
+    foreach corner [dict keys $::CORNERS] {
+        if {$corner in [split $scene _]} {
+            lappend found $corner
+        }
+    }
+    if {[llength $found] != 1} {
+        error "scene $scene names no single corner of [dict keys $::CORNERS]"
+    }
+    return [lindex $found 0]
+}
+
 # LAYOUT AND CONSTRAINTS
 read_views
 read_db $::env(HOLD_DB)
-if {$step eq "flow"} {
-    # As the tree stage reads them before its hold repair: every mode and
-    # corner at once, first on ideal clocks and again on the built trees,
-    # with the flow's extra hold uncertainty on the SRAM clocks.
-    set label flow
+if {$session eq "flow"} {
+    # As the tree stage reads them before its hold repair, through the
+    # flow's own procs: first before the trees stand, then again after.
     read_timing
     set ::clock_tree_built 1
     read_constraints
     set scenes {}
-    foreach mode $MODES {
-        foreach corner [dict keys $CORNERS] {
-            lappend scenes [list ${mode}_$corner $corner]
-            read_spef -corner ${mode}_$corner [spef_of $corner]
-        }
+    foreach scene [get_scenes *] {
+        set name [get_name $scene]
+        set corner [corner_of $name]
+        lappend scenes [list $name $corner]
+        read_spef -corner $name [spef_of $corner]
+    }
+    if {![llength $scenes]} {
+        error "the flow's procs defined no scene"
     }
 } else {
     # One mode and one corner a session, as sign-off times them.
-    set mode $::env(HOLD_MODE)
-    set corner $::env(HOLD_CORNER)
+    lassign [split $session _] mode corner
     if {$mode ni $MODES || ![dict exists $CORNERS $corner]} {
         error "unknown mode $mode or corner $corner"
     }
-    set label ${mode}_$corner
-    set scene ${mode}_$corner
+    set scene $session
     set scenes [list [list $scene $corner]]
     set ::clock_tree_built 1
     set_mode $mode
@@ -48,11 +62,16 @@ if {$step eq "flow"} {
     read_sdc -mode $mode constraints/$mode.sdc
 }
 
-proc delay_cells {} {
+# Hold repair names its delay cells and buffers hold<N>. Buffers of other
+# repairs that it resized into delay cells keep their own names.
+proc hold_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-            lappend found [$inst getName]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_dlygate* $master]
+                || ([regexp {^hold[0-9]+$} $name] && [string match sg13g2_buf_* $master])} {
+            lappend found $name
         }
     }
     return [lsort $found]
@@ -89,13 +108,14 @@ proc worst_of {slacks} {
     list $worst $at
 }
 
-# PATHS THROUGH EACH DELAY CELL
+# PATHS THROUGH EACH HOLD CELL
 # The worst hold path to every endpoint that the cell's output reaches.
 # Paths that the constraints make false or leave unconstrained are not
 # found, so each endpoint listed has a hold or removal check in this mode.
 if {$step eq "paths"} {
-    set channel [open $out/paths_${mode}_$corner.tsv w]
-    foreach cell [delay_cells] {
+    set cells [hold_cells]
+    set channel [open $out/paths_$session.tsv w]
+    foreach cell $cells {
         set master [get_property [get_cells $cell] ref_name]
         puts $channel [join [list cell $cell $master [net_of $cell/A] [net_of $cell/X]] \t]
         foreach path [find_timing_paths -through [get_pins $cell/X] -scenes $scene -path_delay min \
@@ -105,25 +125,48 @@ if {$step eq "paths"} {
         }
     }
     close $channel
-    puts "hold cells: paths of [llength [delay_cells]] delay cells in $mode at $corner"
+    puts "hold cells: paths of [llength $cells] hold cells in $session"
     exit
 }
 
-# REMOVAL BY CLASS
-# Every cell of a class is taken out of the netlist in memory: its loads
-# move to the net that drives it. The merged nets get the classifier's
-# SPEF, which joins the extracted wires of both nets at the cell's place.
-# The class is then timed, put back with its own extracted nets and timed
-# again, which must give the first figure.
-if {$step ni {remove flow}} {
+# REMOVAL
+# A removed cell is taken out of the netlist in memory: its loads move to
+# the net that drives it. The merged nets get the classifier's SPEF, which
+# joins the extracted wires of both nets at the cell's place. Each removal
+# is timed at the endpoints that its cells reach, and put back with its own
+# extracted nets. Once every removal is back, every endpoint must time as
+# it did before the first.
+if {$step ne "remove"} {
     error "unknown step $step"
 }
 
 set classes [dict create]
+set kinds [dict create]
+set numbers [dict create]
+set reach [dict create]
 set channel [open $::env(HOLD_CLASSES)]
 while {[gets $channel line] >= 0} {
-    lassign [split $line \t] kind id name
-    dict lappend classes $id $kind $name
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        class {}
+        cell {
+            lassign $fields - id name kind number
+            dict lappend classes $id cell $name
+            dict set kinds $name $kind
+            dict set numbers $name $number
+        }
+        end {
+            lassign $fields - id name
+            dict lappend classes $id end $name
+        }
+        reach {
+            lassign $fields - name pin
+            dict lappend reach $name $pin
+        }
+        default {
+            error "cannot read the class line '$line'"
+        }
+    }
 }
 close $channel
 
@@ -166,35 +209,178 @@ proc put_back {moved} {
     }
 }
 
-proc read_fragments {id kind} {
+proc read_fragment {name} {
     foreach scene $::scenes {
-        lassign $scene name corner
-        read_spef -corner $name $::env(HOLD_FRAGMENTS)/$corner/$id.$kind.spef
+        lassign $scene label corner
+        read_spef -corner $label $::env(HOLD_FRAGMENTS)/$corner/$name.spef
     }
 }
 
-set results [open $out/removal_$label.tsv w]
-dict for {id entries} $classes {
-    set cells {}
-    set ends {}
-    foreach {kind name} $entries {
-        if {$kind eq "cell"} { lappend cells $name }
-        if {$kind eq "end"} { lappend ends $name }
-    }
-    set before [slacks_of $ends]
-    foreach {pin slack} $before {
-        puts $results [join [list with $id $pin $slack] \t]
-    }
+# Worst slack of the endpoints without the cells, and its pin
+proc without {cells ends merged original} {
     set moved [take_out $cells]
-    read_fragments $id merged
-    set after [slacks_of $ends]
-    foreach {pin slack} $after {
-        puts $results [join [list without $id $pin $slack] \t]
-    }
+    foreach name $merged { read_fragment $name }
+    set after [worst_of [slacks_of $ends]]
     put_back $moved
-    read_fragments $id original
-    set again [worst_of [slacks_of $ends]]
-    puts $results [join [list class $id [llength $cells] {*}[worst_of $before] {*}[worst_of $after] [lindex $again 0]] \t]
+    foreach name $original { read_fragment $name }
+    return $after
+}
+
+proc members {entries kind} {
+    set found {}
+    foreach {what name} $entries {
+        if {$what eq $kind} { lappend found $name }
+    }
+    return $found
+}
+
+set results [open $out/removal_$session.tsv w]
+puts $results [join [list margin $::HOLD_MARGIN] \t]
+
+# EVERY CELL IN PLACE
+set first [dict create]
+dict for {id entries} $classes {
+    foreach {pin slack} [slacks_of [members $entries end]] {
+        puts $results [join [list with $id $pin $slack] \t]
+        dict set first $pin $slack
+    }
+}
+
+# CLASSES, EVERY OTHER CELL IN PLACE
+dict for {id entries} $classes {
+    set cells [members $entries cell]
+    set ends [members $entries end]
+    set line [concat [worst_of [slacks_of $ends]] [without $cells $ends $id.merged $id.original]]
+    puts $results [join [list class $id [llength $cells] {*}$line] \t]
+}
+
+# EACH CELL ALONE
+# Sign-off's sessions judge every cell. The layout tool times the whole
+# block again after any netlist edit in shift and capture, so cells are
+# taken out in batches: a cell joins a batch only where no endpoint that
+# it reaches lies in the fanout of the driver of another member, and the
+# reverse, which is all that a removal can change. The first cell of each
+# class is also taken out alone to show that its batch did not change its
+# figure.
+proc driver_of {cell} {
+    set net [get_nets -of_objects [get_pins $cell/A]]
+    set found [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $found]} {
+        set found [get_ports -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $found] != 1} {
+        error "$cell has [llength $found] drivers on its input net"
+    }
+    return $found
+}
+
+# Endpoints in the fanout of the cell's driver. The walk stops at latches,
+# so it goes on from the outputs of each latch it meets.
+proc touched_by {cell} {
+    set pins [dict create]
+    set todo [list [driver_of $cell]]
+    while {[llength $todo]} {
+        set todo [lassign $todo from]
+        foreach pin [get_fanout -from $from -endpoints_only] {
+            set name [get_full_name $pin]
+            if {[dict exists $pins $name]} continue
+            dict set pins $name 1
+            if {[string first / $name] < 0} continue
+            set inst [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_dl[hl]} [get_property $inst ref_name]]} {
+                lappend todo [get_pins -of_objects $inst -filter "direction == output"]
+            }
+        }
+    }
+    return $pins
+}
+
+proc clashes {pins taken} {
+    foreach pin $pins {
+        if {[dict exists $taken $pin]} { return 1 }
+    }
+    return 0
+}
+
+if {$session ne "flow"} {
+    set batches {}
+    foreach cell [lsort [dict keys $numbers]] {
+        set touched [touched_by $cell]
+        set ends [dict get $reach $cell]
+        set chosen -1
+        for {set index 0} {$index < [llength $batches]} {incr index} {
+            lassign [lindex $batches $index] cells reached affected
+            if {![clashes $ends $affected] && ![clashes [dict keys $touched] $reached]} {
+                set chosen $index
+                break
+            }
+        }
+        if {$chosen < 0} {
+            lappend batches [list {} {} {}]
+            set chosen [expr {[llength $batches] - 1}]
+        }
+        lassign [lindex $batches $chosen] cells reached affected
+        lappend cells $cell
+        foreach pin $ends { dict set reached $pin 1 }
+        set affected [dict merge $affected $touched]
+        lset batches $chosen [list $cells $reached $affected]
+    }
+
+    set number 0
+    foreach batch $batches {
+        set cells [lindex $batch 0]
+        incr number
+        set moved [take_out $cells]
+        foreach cell $cells { read_fragment cells/[dict get $numbers $cell].merged }
+        foreach cell $cells {
+            set ends [dict get $reach $cell]
+            set before {}
+            foreach pin $ends {
+                if {[dict exists $first $pin]} { lappend before $pin [dict get $first $pin] }
+            }
+            set line [concat [worst_of $before] [worst_of [slacks_of $ends]] b$number]
+            puts $results [join [list single $cell {*}$line] \t]
+        }
+        put_back $moved
+        foreach cell $cells { read_fragment cells/[dict get $numbers $cell].original }
+    }
+
+    dict for {id entries} $classes {
+        set cell [lindex [members $entries cell] 0]
+        set number [dict get $numbers $cell]
+        set alone [without [list $cell] [dict get $reach $cell] cells/$number.merged cells/$number.original]
+        puts $results [join [list alone $cell [lindex $alone 0]] \t]
+    }
+}
+
+# CLASSES WITHOUT THE HOLD BUFFERS
+# With every hold buffer out, each class loses its delay cells too. A
+# class of buffers alone has nothing left to take out. Sign-off's sessions
+# only.
+if {$session ne "flow"} {
+    set buffers [lsort [dict keys [dict filter $kinds value buffer]]]
+    set unbuffered [take_out $buffers]
+    read_fragment buffers.merged
+    dict for {id entries} $classes {
+        set delays {}
+        foreach cell [members $entries cell] {
+            if {[dict get $kinds $cell] eq "delay"} { lappend delays $cell }
+        }
+        set ends [members $entries end]
+        set before [worst_of [slacks_of $ends]]
+        set after $before
+        if {[llength $delays]} {
+            set after [without $delays $ends $id.unbuffered.merged $id.unbuffered.restored]
+        }
+        puts $results [join [list unbuffered $id {*}$before {*}$after] \t]
+    }
+    put_back $unbuffered
+    read_fragment buffers.original
+}
+
+# EVERY CELL BACK
+foreach {pin slack} [slacks_of [dict keys $first]] {
+    puts $results [join [list back $pin $slack] \t]
 }
 close $results
-puts "hold cells: [dict size $classes] classes removed and restored, $label"
+puts "hold cells: [dict size $classes] classes and [dict size $numbers] cells removed and put back, $session"
