@@ -174,3 +174,103 @@ Not checked
   both of its nodes, as the layout tool warns. Only the two
   removals above were checked by hand.
 * The 745 hold buffers are not classed.
+
+Hold buffers and single cells
+-----------------------------
+
+For the review of the next release's hold repair we extended ``make
+hold-cells`` to the 745 hold buffers and to each cell on its own. The
+figures in this part come from commit 16319e2 on the same release 2.0
+record build, read only::
+
+    make hold-cells FLOW_DIR=<record build>/flow \
+        HOLD_CELLS_SPEF_DIR=<record build>/signoff/madura_ldec/parasitics \
+        HOLD_CELLS_TIMING=<record build>/signoff/madura_ldec/timing THREADS=4
+
+It ran in 6 minutes 22 seconds, against 3 minutes 13 seconds for the
+report above run again on the same machine. The per-class table it wrote
+is ``runs/hold-cells-2.0.tsv``, and the per-cell table is
+``cells.tsv`` in the build folder.
+
+Method
+~~~~~~
+
+* Cells. Every ``sg13g2_dlygate4sd*`` instance (1,782) and every ``hold<N>``
+  buffer (745: 734 sg13g2_buf_1, 7 buf_2, 4 buf_4) is classed. A buffer of
+  another repair is refused.
+* Classes. Each hold path is grouped by its endpoint alone: SRAM macro and
+  pin group, scan inputs by chain and clock tree, output port, or registers
+  and clock gates by unit. A path that starts at a port also names it, as
+  in ``pt_in to u_pt registers``. A cell whose paths fall in several groups
+  goes into a shared class named by all of them. The classes are ordered
+  by size. There are 76, 16 of them shared.
+* Classes removed. Each class is timed without its cells, first with every
+  other hold cell in place and again with every hold buffer out as well.
+* Cells removed one at a time. A cell is not needed when every endpoint it
+  reaches keeps the repair margin (0.05 ns) without it, with every other
+  hold cell in place, in all three modes at both corners. The layout tool
+  times the whole block again after every netlist edit in shift and
+  capture (0.3 s a time), so the sessions take the cells out in 18
+  batches. A cell joins a batch only where none of its endpoints lies in
+  the fanout of another member's driver, and the reverse, since a removal
+  changes timing only there. The first cell of each class is also taken
+  out alone, and the 456 figures agreed with those of the batches.
+* Put back. Once every removal is put back, every endpoint must time as it
+  did before the first, or the report fails.
+* Flow's view. The last session calls ``read_timing`` and
+  ``read_constraints`` as they stand in the flow and times each class
+  there, with the other cells in place.
+
+A trial of the same sessions that took every cell out on its own, one
+after another (up to 27 minutes a session in shift and capture), gave the
+same figure and endpoint as the batches for all 2,527 cells in all six
+sessions. For four cells in func at fast and capture at slow, a new
+session that took out that cell alone gave the same figures as well.
+
+Results
+~~~~~~~
+
+The classes summed by the kind of endpoint that they reach, with the worst
+hold slack in ns of their endpoints over the three modes:
+
+===========================  =====  =======  ==========  ========  ========  ==============  ==============
+endpoints                    delay  buffers  not needed  slow      fast      slow, buffers   fast, buffers
+                                                         without   without   out as well     out as well
+===========================  =====  =======  ==========  ========  ========  ==============  ==============
+SRAM inputs                  993    307      733         -0.799    -0.333    -0.799          -0.333
+port inputs to registers     641    39       674         -0.679    -0.018    -0.679          -0.018
+output ports                 82     232      252         +0.004    -0.056    +0.004          -0.056
+scan inputs                  18     101      119         +0.308    +0.074    +0.308          +0.074
+registers                    25     48       56          +0.193    +0.003    +0.193          +0.003
+SRAM inputs and registers    23     2        21          -0.274    -0.134    -0.274          -0.134
+registers and scan inputs    0      16       16          +0.414    +0.149    +0.414          +0.149
+total                        1,782  745      1,871
+===========================  =====  =======  ==========  ========  ========  ==============  ==============
+
+* None of the 745 hold buffers is needed on its own (the closest keeps
+  +0.051 ns without it). With all of them out the classes lose at most
+  0.076 ns at slow and 0.019 ns at fast, and the worst of all the classes'
+  endpoints is +0.040 ns at fast, on ``pt_out``, which the layout tool
+  reads 0.035 to 0.054 ns below sign-off.
+* 1,126 of the 1,782 delay cells are not needed on their own, far more
+  than we expected. The count is not a number of cells that could go
+  together. Most SRAM inputs carry two or three sd3 cells and keep +0.29
+  to +0.45 ns at fast, so each one alone can go but not all of them. On
+  APP0 ``A_BM[27]`` in capture at fast the two cells give +0.291 ns, and
+  either one alone leaves +0.060 ns, while the class without its cells
+  misses by 0.271 ns.
+* The 631 delay cells on the AHB and pass-through inputs and the 38 hold
+  buffers among them are all not needed, as their classes were before.
+* Where a class holds the same delay cells as before and no buffer (the
+  SOFT1 address, for one), its figures and its flow's view equal those of
+  the report above, and so does the sessions' agreement with sign-off.
+
+Not checked
+~~~~~~~~~~~
+
+* The judgement times only the endpoints that a cell reaches. A removal
+  that adds load to the driver makes the driver's other paths later,
+  which helps their hold, and these are not timed.
+* Cells not needed one at a time were not taken out together, so no count
+  of cells that could go at once is given.
+* The output port figures are the layout tool's, as above.
