@@ -523,13 +523,16 @@ Hold delay cells
 
 The netlist holds 1,782 hold delay cells (``sg13g2_dlygate4sd*``). A
 metal-only fix that moves a path near one of them should know why it is
-there. ``make hold-cells`` classes each cell by the endpoints of its hold
-paths in every mode at both corners, in this order: SRAM input pin by macro
-and pin group, scan-in pin by chain segment, port, then functional D pin by
-unit. A cell whose paths fall in several classes goes into a shared class,
-so the classes sum to the total. Each class is then timed without its cells
-on the extracted parasitics. The table sums the classes by cause, with the
-worst hold slack of their endpoints with and without the cells.
+there. ``make hold-cells`` classes each cell, and each of the 745 buffers
+that hold repair inserted, by the endpoints of its hold paths in every mode
+at both corners: SRAM macro and pin group, scan inputs by chain, output
+port, or registers by unit, with the start port where a path starts at one.
+A cell whose paths fall in several groups goes into a shared class, so the
+classes sum to the total. Each class is then timed without its cells on the
+extracted parasitics, and each cell on its own (run record hold-cells,
+"Hold buffers and single cells"). The table sums the classes by the causes
+found for release 2.0, with the worst hold slack of their endpoints without
+the delay cells.
 
 The figures come from ``make hold-cells`` on the release 2.0 layout (run
 record hold-cells), which release 2.0.1 rebuilds unchanged, in ns.
