@@ -265,6 +265,28 @@ total                        1,782  745      1,871
   SOFT1 address, for one), its figures and its flow's view equal those of
   the report above, and so does the sessions' agreement with sign-off.
 
+Flow's view of the next release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We also ran the flow's session alone, by hand, with the flow files of main
+at commit b2cbc4e (each mode and corner read as a session of its own, and
+the smaller SRAM hold uncertainty before routing) and the script of commit
+16319e2, on the classes and parasitics of the run above. It took 8 minutes
+17 seconds. Without their cells, the flow's view of the classes in ns:
+
+==================================  ==============  =======
+class                               2.0 flow files  b2cbc4e
+==================================  ==============  =======
+``pt_in to u_pt registers``         -1.519          +0.062
+``ahb_hwdata to u_regs registers``  -1.575          +0.056
+``ahb_haddr to u_regs registers``   -1.494          +0.083
+``APP3 write enable and mask``      -0.899          -0.869
+``SOFT0 address``                   -0.106          -0.059
+==================================  ==============  =======
+
+The AHB and pass-through inputs then keep the repair margin in the flow as
+they do at sign-off, and the SRAM classes gain 0.03 to 0.05 ns.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -274,3 +296,5 @@ Not checked
 * Cells not needed one at a time were not taken out together, so no count
   of cells that could go at once is given.
 * The output port figures are the layout tool's, as above.
+* The trial with the flow files of b2cbc4e ran its flow's session alone,
+  not through ``make hold-cells``.
