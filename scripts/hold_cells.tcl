@@ -32,11 +32,10 @@ proc corner_of {scene} {
 read_views
 read_db $::env(HOLD_DB)
 if {$session eq "flow"} {
-    # As the tree stage reads them before its hold repair, through the
-    # flow's own procs: first before the trees stand, then again after.
+    # Through the flow's own procs, as a stage with built trees reads them.
+    # The wires go in before the constraints are read again, because the
+    # port budgets pick their reference registers on them.
     read_timing
-    set ::clock_tree_built 1
-    read_constraints
     set scenes {}
     foreach scene [get_scenes *] {
         set name [get_name $scene]
@@ -47,6 +46,8 @@ if {$session eq "flow"} {
     if {![llength $scenes]} {
         error "the flow's procs defined no scene"
     }
+    set ::clock_tree_built 1
+    read_constraints
 } else {
     # One mode and one corner a session, as sign-off times them.
     lassign [split $session _] mode corner
