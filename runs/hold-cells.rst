@@ -180,17 +180,19 @@ Hold buffers and single cells
 
 For the review of the next release's hold repair we extended ``make
 hold-cells`` to the 745 hold buffers and to each cell on its own. The
-figures in this part come from commit 16319e2 on the same release 2.0
+figures in this part come from commit d4477a5 on the same release 2.0
 record build, read only::
 
     make hold-cells FLOW_DIR=<record build>/flow \
         HOLD_CELLS_SPEF_DIR=<record build>/signoff/madura_ldec/parasitics \
         HOLD_CELLS_TIMING=<record build>/signoff/madura_ldec/timing THREADS=4
 
-It ran in 6 minutes 22 seconds, against 3 minutes 13 seconds for the
-report above run again on the same machine. The per-class table it wrote
-is ``runs/hold-cells-2.0.tsv``, and the per-cell table is
-``cells.tsv`` in the build folder.
+It ran in 6 minutes 59 seconds, against 3 minutes 13 seconds for the
+report above run again on the same machine. The flow's session took 6
+minutes 24 seconds of it, and the six sessions of sign-off's modes and
+corners ran beside it. The per-class table that it wrote is
+``runs/hold-cells-2.0.tsv``, and the per-cell table is ``cells.tsv`` in
+the build folder.
 
 Method
 ~~~~~~
@@ -219,13 +221,18 @@ Method
   did before the first, or the report fails.
 * Flow's view. The last session calls ``read_timing`` and
   ``read_constraints`` as they stand in the flow and times each class
-  there, with the other cells in place.
+  there, with the other cells in place. The extracted wires are now read
+  before the constraints are read again, as a stage with built trees has
+  its wires, because the output budgets pick their reference registers on
+  them. ``pt_out`` without its cells then reads -0.055 ns there, against
+  -0.085 ns without wires in the report above.
 
-A trial of the same sessions that took every cell out on its own, one
-after another (up to 27 minutes a session in shift and capture), gave the
-same figure and endpoint as the batches for all 2,527 cells in all six
-sessions. For four cells in func at fast and capture at slow, a new
-session that took out that cell alone gave the same figures as well.
+An earlier version of the sessions took every cell out on its own, one
+after another, which took up to 27 minutes a session in shift and capture.
+It gave the same figure and endpoint as the batches of the run above for
+all 2,527 cells in all six sessions. For ``hold15435`` and ``hold15150`` in
+func at fast and capture at slow, a new session that took out only that
+cell gave the same figures as well.
 
 Results
 ~~~~~~~
@@ -262,30 +269,35 @@ total                        1,782  745      1,871
 * The 631 delay cells on the AHB and pass-through inputs and the 38 hold
   buffers among them are all not needed, as their classes were before.
 * Where a class holds the same delay cells as before and no buffer (the
-  SOFT1 address, for one), its figures and its flow's view equal those of
-  the report above, and so does the sessions' agreement with sign-off.
+  SOFT1 address, for one), its figures equal those of the report above,
+  and so does the sessions' agreement with sign-off. Only the output
+  classes' flow's view moved, as said under Method.
 
 Flow's view of the next release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We also ran the flow's session alone, by hand, with the flow files of main
-at commit b2cbc4e (each mode and corner read as a session of its own, and
-the smaller SRAM hold uncertainty before routing) and the script of commit
-16319e2, on the classes and parasitics of the run above. It took 8 minutes
-17 seconds. Without their cells, the flow's view of the classes in ns:
+at commit 09ea2d8 (each mode and corner read as a session of its own, and
+the SRAM hold uncertainty before routing at 0.052 ns at slow and 0.050 ns
+at fast) and the script of commit d4477a5, on the classes and parasitics
+of the run above. It took 7 minutes 55 seconds. Without their cells, the
+flow's view of the classes in ns:
 
 ==================================  ==============  =======
-class                               2.0 flow files  b2cbc4e
+class                               2.0 flow files  09ea2d8
 ==================================  ==============  =======
-``pt_in to u_pt registers``         -1.519          +0.062
-``ahb_hwdata to u_regs registers``  -1.575          +0.056
-``ahb_haddr to u_regs registers``   -1.494          +0.083
-``APP3 write enable and mask``      -0.899          -0.869
-``SOFT0 address``                   -0.106          -0.059
+``pt_in to u_pt registers``         -1.519          +0.058
+``ahb_hwdata to u_regs registers``  -1.575          +0.052
+``ahb_haddr to u_regs registers``   -1.494          +0.079
+``APP3 write enable and mask``      -0.899          -0.801
+``SOFT0 address``                   -0.106          -0.006
+``pt_out output``                   -0.055          -0.056
 ==================================  ==============  =======
 
-The AHB and pass-through inputs then keep the repair margin in the flow as
-they do at sign-off, and the SRAM classes gain 0.03 to 0.05 ns.
+With these files the flow's view of every class lies within 0.003 ns of
+the worst that sign-off's sessions give it. The AHB and pass-through
+inputs keep the repair margin there (+0.058 and +0.052 ns at fast), and
+the SRAM classes read only the 0.002 ns of extra uncertainty at slow.
 
 Not checked
 ~~~~~~~~~~~
@@ -296,5 +308,5 @@ Not checked
 * Cells not needed one at a time were not taken out together, so no count
   of cells that could go at once is given.
 * The output port figures are the layout tool's, as above.
-* The trial with the flow files of b2cbc4e ran its flow's session alone,
+* The trial with the flow files of 09ea2d8 ran its flow's session alone,
   not through ``make hold-cells``.
