@@ -9,6 +9,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 # Layout steps whose options are the layout tool's own
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
+# A timing session that runs beside others keeps to one thread.
+PNR_SESSION_RUN = $(PNR) -exit -no_splash -threads 1
+
 # SIMULATION
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
