@@ -11,7 +11,9 @@ full sign-off runs found. Rows C are from the review of the clock gating of
 release 1.1, rows S1 to S5 of their own section from the review of the
 spare cells of release 1.2, rows E from the review of the metal-only fix
 of release 1.3, and rows V from the review of the 130 MHz speed grade of
-release 2.0. M6 and S5 are restated for the 8-lane decoder. The
+release 2.0, rows H from the review of release 2.0.1 and rows J from the
+review of the hold repair of release 2.1. M6 and S5 are restated for the
+8-lane decoder. The
 specification, the interface specification and the plan carry the fixes.
 
 Bench runs are named as in the testbench. Sign-off runs are named by the
@@ -619,3 +621,84 @@ bench, views scripts, constraints and records before any of it was built.
      - ``make hold-cells`` inside ``make signoff`` and ``make
        hold-cells-bad-input`` in CI (run records hold-cells and
        release-2.0.1)
+
+Hold repair of release 2.1
+--------------------------
+
+The plan's section on release 2.1 was reviewed against the release 2.0.1
+hold-cell record and the flow's stage scripts before the flow was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - J1
+     - The flow gave the SRAM clock pins 0.1 ns of extra hold uncertainty
+       at every stage, the ECO stage included, so a margin meant for the
+       wires to come was paid again after routing. The kit's hold time
+       rises with clock slew, but at the 2.0 layout the slew at every SRAM
+       clock pin falls from the tree stage to the final layout.
+     - high
+     - The margin is set by stage and corner. Before routing it is the rise
+       of the SRAM hold time over the tree-to-final slew in the kit's
+       tables (0.002 ns at slow, none at fast). At the ECO stage it is the
+       measured difference between the flow's extraction and timing and
+       sign-off's at SRAM inputs (0.025 ns slow, 0.007 ns fast), after the
+       extraction took the LEF's via resistances and sign-off's corner
+       capacitance.
+     - ``make hold-margins``, sign-off hold at SRAM inputs and the SRAM
+       classes of ``make hold-cells`` (run records hold-margins and
+       release-2.1)
+   * - J2
+     - The 2.0 worst hold (+0.069 ns) lies at an OCC synchronizer that no
+       delay cell drives, so a correct 2.1 layout ends near the repair
+       margin and "hold does not shrink" cannot hold. The setup reference
+       was rounded above the record.
+     - medium
+     - Hold at both corners in every mode must be at least the repair
+       margin less the stated flow-to-sign-off difference. Setup at slow
+       stays at or above +0.20 ns in every mode.
+     - sign-off slack of the record run against both floors (run record
+       release-2.1)
+   * - J3
+     - A check of the flow's hold slack with one unsigned threshold would
+       need 0.19 ns to pass the output budgets and could not fail on an
+       input read 0.15 ns high. Its only planned bad input was the 1.3 to
+       1.6 ns error.
+     - medium
+     - Every mode and corner is a mode of its own in the flow, so the
+       reading equals a single-mode session's. Before each hold repair six
+       such sessions time the stage's database and wires, and the stage
+       stops on optimism over 0.01 ns at any endpoint, the deliberate SRAM
+       margin taken off first. Pessimism over 0.05 ns is reported. The
+       final layout is compared with sign-off's own slack.
+     - ``make hold-reading-bad-input`` in CI (the 2.0 reading, one
+       register 11 ps optimistic, a cut line), the comparison before every
+       hold repair of the flow and ``make flow-reading`` in ``make
+       signoff``
+   * - J4
+     - Any margin before routing places cells that routed wires do not
+       need, and the layout tool's hold repair also pads ends that meet
+       the margin narrowly.
+     - medium
+     - Repair places cells only at ends that miss. The target before
+       routing is chosen on layouts so that the ECO stage, which finishes
+       hold on extracted wires to 0.05 ns, adds under one cell in twenty.
+     - per-cell judgement of ``make hold-cells`` on the 2.1 layout and the
+       attempts table (run record release-2.1)
+   * - J5
+     - The hold-cell report tested SRAM first, removed whole classes only,
+       labelled cells with the 2.0 causes and left the 745 hold buffers
+       unclassed and in place.
+     - medium
+     - Delay cells and hold buffers are classed by endpoint and counted by
+       kind, each cell is judged on routed wires inside its class, and a
+       class is also timed with every hold buffer out.
+     - ``make hold-cells`` on the 2.0 and 2.1 layouts, side by side (run
+       records hold-cells and release-2.1), and ``make
+       hold-cells-bad-input`` in CI
