@@ -1773,3 +1773,51 @@ move shapes:
 
 Together these should bring the 1,782 delay cells to about 610, an estimate
 on the 2.0 layout.
+
+Release 2.1: hold repair as sign-off times it
+---------------------------------------------
+
+Release 2.1 is a full-mask release with the RTL, bench, constraints,
+floorplan, placement and clock trees of release 2.0. Only the flow's hold
+repair changes, so that it places the cells that sign-off needs and no
+more (design review, J1 to J5).
+
+* Timing in the flow. Every mode and corner is a mode of its own in the
+  layout sessions, and while its SDC is read the session lists its scene
+  alone. The port budgets' reference registers are then picked as a
+  session of one mode and corner picks them. The wires go in before the
+  constraints are read, and the constraints are read again before each
+  hold repair. The placement stages and the tree builder still read each
+  mode once with both corners. Before the tree no budget has a reference
+  register, and this keeps the placement and trees of release 2.0.
+* Check before each repair. The tree stage, global route and the ECO stage
+  write their database and wires, six sessions of one mode and corner time
+  them, and the stage stops where its own hold slack is better than the
+  session's by more than 0.01 ns at any endpoint. The deliberate SRAM
+  margin is taken off first, and pessimism over 0.05 ns is reported.
+* Extraction. The flow's extraction takes the via resistances of the
+  technology LEF (the database keeps a tenth of them from the platform's
+  wire estimates). Sign-off times the slow corner with 12% more
+  capacitance than its extraction and the fast corner with 12% less. Our
+  extraction of the 2.0 layout gave a net 7% more than sign-off's (median),
+  so the ECO stage reads one copy a corner scaled by 1.045 and 0.821.
+* Margins. Repair places cells only at ends that miss the stage's target.
+  The target is 0.05 ns at every stage. The SRAM clock pins take extra hold
+  uncertainty by stage and corner, derived under Memories.
+
+The target before routing was chosen on layouts. A derivation that assumed
+every repaired end lands on its target gave 0.078 ns, so that the ECO stage
+would take about one end in twenty. Cells land past their target by part
+of a delay cell, and at 0.05 ns the ECO stage still adds under one cell in
+twenty:
+
+================  ===========  ============  =========  ===========
+target before     delay cells  hold buffers  ECO cells  sign-off
+routing (ns)                                            hold (ns)
+================  ===========  ============  =========  ===========
+0.078             882          322           14         +0.050
+0.050             843          226           46         +0.044
+0.030             831          221           98         not timed
+================  ===========  ============  =========  ===========
+
+The release 2.0 layout holds 1,782 delay cells and 745 hold buffers.

@@ -208,3 +208,40 @@ Not checked
 * The kit's SOFT and CHK views differ from the platform's copies that
   the sessions read only in an output capacitance limit, not in their
   hold tables.
+
+What release 2.1 takes
+----------------------
+
+Layouts built with these values, and a second look at the ECO margin,
+changed two of the three figures. The values in ``flow/settings.tcl`` are:
+
+======================================  =================  ============================
+value                                   derived above      release 2.1
+======================================  =================  ============================
+hold target before routing              0.078 ns           0.05 ns
+SRAM hold margin before routing         0.070 / 0.053 ns   0.002 / 0.000 ns
+SRAM hold margin at the ECO stage       0.080 ns           0.025 / 0.007 ns
+======================================  =================  ============================
+
+* The first 2.1 layout used 0.070 and 0.053 ns before routing and kept
+  every SRAM input 0.114 ns or more at fast on sign-off's timing (p5
+  0.155 ns), against the 0.057 ns that the ECO stage aims at. The loss of
+  the estimate that the 95th percentile covers was already covered by the
+  overshoot of the delay cells. The margin before routing is now the slew
+  part alone, and the ECO stage finishes the rest.
+* The ECO figure of 0.080 ns came from the flow's extraction, which timed
+  both corners on one nominal SPEF and gave each via a tenth of the
+  technology LEF's resistance. The extraction now takes the LEF's via
+  resistances and writes a copy per corner with its capacitance scaled
+  (1.045 slow, 0.821 fast, fitted to sign-off's extraction of the 2.0
+  layout). Timed as the ECO stage times it, with every mode and corner as
+  a mode of its own, the 2.0 final layout then reads the SRAM inputs at
+  most 0.0245 ns (slow) and 0.0072 ns (fast) better than sign-off does.
+  Each corner takes its own figure.
+* The target before routing was chosen on layouts (plan, Release 2.1).
+
+``make hold-margins`` still derives the first column. Its ECO part reads the
+nominal copy of the extraction (``final_flow.spef``), not the corner
+copies, and times each mode with both corners loaded. The release 2.1
+figures come from ``scripts/hold_reading.py signoff`` on the flow's
+reading of the 2.0 final layout with the corner copies.
