@@ -32,22 +32,23 @@ proc corner_of {scene} {
 read_views
 read_db $::env(HOLD_DB)
 if {$session eq "flow"} {
-    # Through the flow's own procs, as a stage with built trees reads them.
-    # The wires go in before the constraints are read again, because the
-    # port budgets pick their reference registers on them.
-    read_timing
+    # Through the flow's own procs, as the ECO stage reads them: its SRAM
+    # margin, and the wires in before the constraints, because the port
+    # budgets pick their reference registers on them.
+    set ::clock_tree_built 1
+    set ::sram_hold_extra $SRAM_HOLD_EXTRA_ECO
     set scenes {}
-    foreach scene [get_scenes *] {
-        set name [get_name $scene]
-        set corner [corner_of $name]
-        lappend scenes [list $name $corner]
-        read_spef -corner $name [spef_of $corner]
+    read_timing {
+        foreach scene [get_scenes *] {
+            set name [get_name $scene]
+            set corner [corner_of $name]
+            lappend scenes [list $name $corner]
+            read_spef -corner $name [spef_of $corner]
+        }
     }
     if {![llength $scenes]} {
         error "the flow's procs defined no scene"
     }
-    set ::clock_tree_built 1
-    read_constraints
 } else {
     # One mode and one corner a session, as sign-off times them.
     lassign [split $session _] mode corner
