@@ -267,7 +267,9 @@ read-paths:
 # again with every hold buffer out, and each cell is timed alone, one mode
 # and corner a session. A last session times the classes as the flow's
 # hold repair sees them. The sessions run THREADS at a time, one thread
-# each.
+# each. Then the cells of each class are taken out one by one and kept out
+# where the class still holds the margin in all six sessions. These six
+# run at once, whatever THREADS, because each step waits for all of them.
 HOLD_CELLS_DIR ?= build/hold_cells
 HOLD_CELLS_DB ?= $(FLOW_DIR)/final.odb
 HOLD_CELLS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
@@ -296,6 +298,11 @@ hold-cells:
 		$(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(HOLD_CELLS_SPEF_DIR)/$(HOLD_SPEF_$(corner)).spef) \
 		--out $(HOLD_CELLS_DIR)
 	$(call HOLD_CELLS_RUN,remove,flow $(HOLD_SESSIONS))
+	$(HOLD_CELLS_SESSION) python3 scripts/hold_cells.py joint $(HOLD_CELLS_DIR) \
+		$(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(HOLD_CELLS_SPEF_DIR)/$(HOLD_SPEF_$(corner)).spef) \
+		--session 'timeout $(CHECK_TIMEOUT) $(PNR_SESSION_RUN) -log $(HOLD_CELLS_DIR)/joint_@.log scripts/hold_cells.tcl' \
+		--sessions $(HOLD_SESSIONS)
+	for session in $(HOLD_SESSIONS); do $(PNR_LOG_CHECK) $(HOLD_CELLS_DIR)/joint_$$session.log || exit 1; done
 	python3 scripts/hold_cells.py report $(HOLD_CELLS_DIR) --signoff-timing $(HOLD_CELLS_TIMING) --out $(HOLD_CELLS_DIR)/hold_cells.rst
 
 # Inside make signoff the classes are made after the sign-off run, whose
@@ -307,11 +314,12 @@ endif
 
 # The classes refuse a path table with a line cut short, one that leaves
 # hold cells without a hold path (the capture table alone) and one with a
-# buffer that hold repair did not insert. The removal tables of two
-# classes in tests/cases/hold_cells_removals are read as they stand, and
-# refused with a line cut short, with an endpoint that times otherwise
-# once every removal is put back, and with a cell that times otherwise
-# alone than in its batch.
+# buffer that hold repair did not insert. The removal and joint tables of
+# two classes in tests/cases/hold_cells_removals are read as they stand,
+# and refused with a line cut short, with an endpoint that times otherwise
+# once every removal is put back, with a cell that times otherwise alone
+# than in its batch, and with a class whose kept cells, taken out all at
+# once, time an end otherwise than when the last of them was kept.
 HOLD_BAD_DIR := build/hold_cells_bad
 HOLD_REMOVALS := tests/cases/hold_cells_removals
 
@@ -342,6 +350,11 @@ hold-cells-bad-input:
 	sed -i '/^alone\thold15040/s/\t[^\t]*$$/\t0.1/' $(HOLD_BAD_DIR)/alone/removal_func_slow.tsv
 	! python3 scripts/hold_cells.py report $(HOLD_BAD_DIR)/alone --removals-only > $(HOLD_BAD_DIR)/alone.txt
 	grep '^hold cells: FAIL hold15040 times 0.1 taken out alone in func_slow' $(HOLD_BAD_DIR)/alone.txt
+	cp -r $(HOLD_REMOVALS) $(HOLD_BAD_DIR)/all_at_once
+	sed -i '/^final\t[0-9]*\tc57\tu_rxbuf.u_mem\/B_MEN\t/s/\t[^\t]*$$/\t0.5/' $(HOLD_BAD_DIR)/all_at_once/joint_capture_fast.tsv
+	! python3 scripts/hold_cells.py report $(HOLD_BAD_DIR)/all_at_once --removals-only > $(HOLD_BAD_DIR)/all_at_once.txt
+	grep '^hold cells: FAIL class c57 with its 2 kept cells out all at once times 0.5 at u_rxbuf.u_mem/B_MEN in capture_fast' \
+		$(HOLD_BAD_DIR)/all_at_once.txt
 
 # HOLD MARGINS
 # The SRAM hold uncertainty and the hold target before routing, derived

@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
+import queue
 import re
+import shlex
+import subprocess
 import sys
-from collections import Counter, defaultdict
+import threading
+from collections import Counter, defaultdict, deque
 from pathlib import Path
 
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
@@ -543,7 +548,8 @@ def command_classify(arguments):
                 fail(str(error))
         fragments(table, cells, numbers, spefs, out)
     write_classes(table, cells, ends, numbers, out / "classes.tsv")
-    summary["cells"] = {cell: {"kind": fields["kind"], "master": fields["master"]} for cell, fields in sorted(cells.items())}
+    summary["cells"] = {cell: {key: fields[key] for key in ("kind", "master", "input", "output")}
+                        for cell, fields in sorted(cells.items())}
     summary["classes"] = [
         {"id": entry["id"], "name": entry["name"], "shared": entry["shared"], "cells": entry["cells"],
          "delay": entry["kinds"]["delay"], "buffer": entry["kinds"]["buffer"],
@@ -657,6 +663,477 @@ def check_complete(found, classes, cells, sessions):
     return margins.pop()
 
 
+# JOINT REMOVAL
+# The cells of a class are taken out in a fixed order and each stays out
+# only where every end of the class keeps the margin in all six sessions,
+# with the cells kept out before it still out. Hold buffers go first, by
+# name, then delay cells by the delay of their master (sd1, sd2, sd3) and
+# by name.
+def removal_order(cells, names):
+    def rank(name):
+        if cells[name]["kind"] == "buffer":
+            return (0, 0, name)
+        grade = re.search(r"sd(\d+)_", cells[name]["master"])
+        if not grade:
+            fail(f"{name} ({cells[name]['master']}) has no delay grade in its master's name")
+        return (1, int(grade.group(1)), name)
+    return sorted(names, key=rank)
+
+
+# The class's ends as the trial leaves them: the pins that the trial timed,
+# and every other end as it timed when the last cell was kept.
+def keeps_margin(timed, accepted, margin):
+    for session, pins in accepted.items():
+        view = dict(pins)
+        view.update(timed.get(session, {}))
+        if any(slack is not None and slack < margin for slack in view.values()):
+            return False
+    return True
+
+
+# A removal changes timing only in the fanout of the cell's first driver
+# upstream through hold cells. Cells of one class whose fanouts share no
+# end of the class are tried in the same step, since neither changes what
+# the other is judged on. A cell waits for every earlier cell of its class
+# that shares one.
+def ready_cells(undecided, checked):
+    ready = []
+    waiting = set()
+    for cell in undecided:
+        if not checked[cell] & waiting:
+            ready.append(cell)
+        waiting |= checked[cell]
+    return ready
+
+
+class Session:
+    def __init__(self, name, template):
+        self.name = name
+        self.tail = deque(maxlen=3)
+        self.lines = queue.Queue()
+        self.offset = 0
+        environment = dict(os.environ, HOLD_STEP="joint", HOLD_SESSION=name)
+        self.process = subprocess.Popen(shlex.split(template.replace("@", name)), env=environment,
+                                        stdin=subprocess.PIPE, stdout=subprocess.PIPE, text=True, bufsize=1)
+        threading.Thread(target=self.listen, daemon=True).start()
+
+    def listen(self):
+        for line in self.process.stdout:
+            self.tail.append(line.rstrip("\n"))
+            if line.startswith("hold cells: "):
+                self.lines.put(line.strip())
+        self.lines.put(None)
+
+    def failed(self, doing):
+        fail(f"the {self.name} session ended while {doing}: " + " | ".join(self.tail))
+
+    def expect(self, text):
+        while True:
+            line = self.lines.get()
+            if line is None:
+                self.failed(f"waiting for '{text}'")
+            if line == f"hold cells: {text}":
+                return
+
+    def send(self, *fields):
+        try:
+            self.process.stdin.write("\t".join(fields) + "\n")
+            self.process.stdin.flush()
+        except BrokenPipeError:
+            self.failed(f"reading '{fields[0]}'")
+
+    # Lines that the session wrote to its table since the last call
+    def read(self, folder):
+        with open(Path(folder) / f"joint_{self.name}.tsv", "rb") as channel:
+            channel.seek(self.offset)
+            data = channel.read()
+        if data and not data.endswith(b"\n"):
+            fail(f"the joint table of {self.name} ends in a cut line")
+        self.offset += len(data)
+        return [line.split("\t") for line in data.decode().splitlines()]
+
+    def finish(self):
+        self.send("quit")
+        self.process.stdin.close()
+        if self.process.wait() != 0:
+            self.failed("quitting")
+
+    def stop(self):
+        if self.process.poll() is None:
+            self.process.terminate()
+            try:
+                self.process.wait(timeout=30)
+            except subprocess.TimeoutExpired:
+                self.process.kill()
+
+
+def read_class_lines(path):
+    ends = defaultdict(set)
+    reach = defaultdict(set)
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the classes: {error}")
+    for line in lines:
+        fields = line.split("\t")
+        if fields[0] == "end":
+            ends[fields[1]].add(fields[2])
+        elif fields[0] == "reach":
+            reach[fields[1]].add(fields[2])
+    return ends, reach
+
+
+def command_joint(arguments):
+    folder = Path(arguments.folder)
+    try:
+        summary = json.loads((folder / "classes.json").read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the classes: {error}")
+    cells = summary["cells"]
+    if any("input" not in cell for cell in cells.values()):
+        fail("the classes give no nets of the cells")
+    ends, reach = read_class_lines(folder / "classes.tsv")
+    spefs = {}
+    for item in arguments.spef:
+        corner, _, path = item.partition("=")
+        try:
+            spefs[corner] = Spef(path)
+        except (OSError, Refused) as error:
+            fail(str(error))
+        (folder / "fragments" / corner / "joint").mkdir(parents=True, exist_ok=True)
+    sessions = [Session(name, arguments.session) for name in arguments.sessions]
+    try:
+        rounds = joint_removal(folder, summary, ends, reach, spefs, sessions)
+        for session in sessions:
+            session.finish()
+    finally:
+        for session in sessions:
+            session.stop()
+    kept = Counter()
+    for line in (folder / "joint.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "trial" and fields[4] == "out":
+            kept[cells[fields[3]]["kind"]] += 1
+    print(f"hold cells: {len(summary['classes'])} classes judged jointly in {rounds} steps, {kept['delay']} delay cells "
+          f"and {kept['buffer']} hold buffers out together")
+
+
+def joint_removal(folder, summary, ends, reach, spefs, sessions):
+    cells = summary["cells"]
+    classes = [entry["id"] for entry in summary["classes"]]
+    members = {entry["id"]: entry["cells"] for entry in summary["classes"]}
+    every_end = sorted(set().union(*ends.values()))
+
+    # Fanouts at the classes' ends, as every session lists them
+    for session in sessions:
+        session.expect("ready")
+    roots = defaultdict(set)
+    fanouts = defaultdict(set)
+    margins = set()
+    for session in sessions:
+        for fields in session.read(folder):
+            if fields[0] == "margin" and len(fields) == 2:
+                margins.add(fields[1])
+            elif fields[0] == "root" and len(fields) == 3:
+                roots[fields[1]].add(fields[2])
+            elif fields[0] == "fanout" and len(fields) == 3:
+                fanouts[fields[1]].add(fields[2])
+            else:
+                fail(f"cannot read the line '{' '.join(fields)}' of the {session.name} joint table")
+    if len(margins) != 1:
+        fail(f"the joint sessions give the repair margins {sorted(margins)}, one expected")
+    margin = float(margins.pop())
+    owner = {cell: id for id in classes for cell in members[id]}
+    checked = {}
+    for cell in cells:
+        if cell not in roots:
+            fail(f"no session gives the first driver upstream of {cell}")
+        checked[cell] = set().union(*(fanouts[root] for root in roots[cell])) & ends[owner[cell]]
+        outside = reach[cell] - checked[cell]
+        if outside:
+            fail(f"{cell} reaches {sorted(outside)[0]}, outside the fanout listed for it")
+    touched = {id: set().union(*(set().union(*(fanouts[root] for root in roots[cell])) for cell in members[id]))
+               for id in classes}
+
+    def clash(first, second):
+        return bool(ends[first] & touched[second] or ends[second] & touched[first])
+
+    def timed(rows, kind):
+        found = defaultdict(lambda: defaultdict(dict))
+        for session, lines in rows.items():
+            for fields in lines:
+                if fields[0] != kind:
+                    continue
+                found[tuple(fields[1:-2])][session][fields[-2]] = None if fields[-1] == "-" else float(fields[-1])
+        return found
+
+    # The command that takes out or puts back the cells named, with the
+    # fragment that gives their nets
+    def edit(number, kind, jobs, names):
+        for corner, spef in spefs.items():
+            try:
+                blocks = [block for removal, nets in jobs for block in removal.blocks(spef, nets)]
+            except Refused as error:
+                fail(f"{corner} parasitics: {error}")
+            spef.write(folder / "fragments" / corner / "joint" / f"{number}.{kind}.spef", blocks)
+        return (kind, f"joint/{number}.{kind}", *names)
+
+    def step(number, commands):
+        for session in sessions:
+            for command in commands:
+                session.send(*command)
+            session.send("sync", str(number))
+        for session in sessions:
+            session.expect(f"synced {number}")
+        return {session.name: session.read(folder) for session in sessions}
+
+    # Every cell in place
+    rows = step(0, [("time", f"with {id}", " ".join(sorted(ends[id]))) for id in classes])
+    first = timed(rows, "with")
+    state = {}
+    for id in classes:
+        state[id] = {"undecided": removal_order(cells, members[id]), "kept": [], "trials": [], "rejected": [],
+                     "phase": "waiting", "accepted": {session.name: dict(first[(id,)][session.name])
+                                                      for session in sessions}}
+
+    log = open(folder / "joint.tsv", "w")
+    nothing = Removal(cells, [])
+    pending = list(classes)
+    active = []
+    number = 0
+    while pending or active:
+        number += 1
+        backs, takes, times = [], [], []
+        restores, merges = [], []
+
+        # Classes timed all at once in the last step go back whole
+        for id in list(active):
+            entry = state[id]
+            if entry["phase"] == "final":
+                backs += entry["kept"]
+                restores.append((nothing, nets_of(cells, entry["kept"])))
+                entry["phase"] = "done"
+                active.remove(id)
+
+        # Classes whose every cell is judged are put back and their kept
+        # cells taken out all at once
+        for id in active:
+            entry = state[id]
+            if entry["undecided"]:
+                continue
+            backs += entry["rejected"] + entry["kept"]
+            restores.append((nothing, nets_of(cells, entry["rejected"] + entry["kept"])))
+            takes += entry["kept"]
+            merges.append((Removal(cells, entry["kept"]), nets_of(cells, entry["kept"])))
+            times.append(("time", f"final {number} {id}", " ".join(sorted(ends[id]))))
+            entry["rejected"] = []
+            entry["phase"] = "final"
+
+        # A class starts once no class before it that shares ends with it
+        # is left
+        blocked = list(active)
+        for id in list(pending):
+            if any(clash(id, other) for other in blocked):
+                blocked.append(id)
+                continue
+            pending.remove(id)
+            active.append(id)
+            blocked.append(id)
+            state[id]["phase"] = "trial"
+
+        for id in active:
+            entry = state[id]
+            if entry["phase"] != "trial":
+                continue
+            if entry["rejected"]:
+                backs += entry["rejected"]
+                restores.append((Removal(cells, entry["kept"]), nets_of(cells, entry["rejected"])))
+                entry["rejected"] = []
+            entry["trials"] = ready_cells(entry["undecided"], checked)
+            for cell in entry["trials"]:
+                takes.append(cell)
+                merges.append((Removal(cells, entry["kept"] + [cell]), nets_of(cells, [cell])))
+                times.append(("time", f"trial {number} {id} {cell}", " ".join(sorted(checked[cell]))))
+
+        commands = []
+        for kind, jobs, names in (("back", restores, backs), ("take", merges, takes)):
+            if names:
+                commands.append(edit(number, kind, jobs, names))
+        rows = step(number, commands + times)
+
+        # Each trial judged in the order of its class
+        trials = timed(rows, "trial")
+        for id in active:
+            entry = state[id]
+            if entry["phase"] == "final":
+                log.write(f"final\t{number}\t{id}\n")
+                continue
+            for cell in entry["trials"]:
+                slacks = trials[(str(number), id, cell)]
+                if len(slacks) != len(sessions):
+                    fail(f"{cell} was not timed in every session in step {number}")
+                out = keeps_margin(slacks, entry["accepted"], margin)
+                if out:
+                    entry["kept"].append(cell)
+                    for session, pins in slacks.items():
+                        entry["accepted"][session].update(pins)
+                else:
+                    entry["rejected"].append(cell)
+                entry["undecided"].remove(cell)
+                log.write(f"trial\t{number}\t{id}\t{cell}\t{'out' if out else 'needed'}\n")
+            entry["trials"] = []
+
+    # Every kept cell of every class out at once, for the figure only,
+    # since each class was judged with the others in place
+    everything = [cell for id in classes for cell in state[id]["kept"]]
+    nets = nets_of(cells, everything)
+    step(number + 1, [edit(number + 1, "take", [(Removal(cells, everything), nets)], everything),
+                      ("time", "together", " ".join(every_end))])
+
+    # Every cell back
+    step(number + 2, [edit(number + 2, "back", [(nothing, nets)], everything), ("time", "back", " ".join(every_end))])
+    log.close()
+    return number
+
+
+# JOINT RESULTS
+# Each joint session writes the margin, the first drivers and their fanout,
+# each class's ends with every cell in place, the pins of each trial, each
+# class's ends with its kept cells taken out all at once, every end with the
+# kept cells of every class out, and every end once all is back. joint.tsv
+# holds the judgement of each trial as the sessions were told it.
+def read_joint(folder, sessions):
+    found = {"margin": {}, "with": {}, "trial": defaultdict(dict), "final": defaultdict(dict), "back": {},
+             "together": {}, "steps": {}, "decisions": {}}
+    for session in sessions:
+        path = Path(folder) / f"joint_{session}.tsv"
+        try:
+            lines = path.read_text().splitlines()
+        except OSError as error:
+            fail(f"cannot read the joint table: {error}")
+        for count, line in enumerate(lines, 1):
+            fields = line.split("\t")
+            where = f"{path}:{count}"
+            kind = fields[0]
+            if kind == "margin" and len(fields) == 2:
+                found["margin"][session] = number(fields[1], where)
+            elif kind in ("root", "fanout") and len(fields) == 3:
+                continue
+            elif kind == "with" and len(fields) == 4:
+                found["with"].setdefault(session, {}).setdefault(fields[1], {})[fields[2]] = number(fields[3], where)
+            elif kind == "trial" and len(fields) == 6 and fields[1].isdigit():
+                key = (fields[2], fields[3])
+                if found["steps"].setdefault(key, int(fields[1])) != int(fields[1]):
+                    fail(f"{where}: {fields[3]} was tried in two steps")
+                found["trial"][key].setdefault(session, {})[fields[4]] = number(fields[5], where)
+            elif kind == "final" and len(fields) == 5:
+                found["final"][fields[2]].setdefault(session, {})[fields[3]] = number(fields[4], where)
+            elif kind in ("together", "back") and len(fields) == 3:
+                found[kind].setdefault(session, {})[fields[1]] = number(fields[2], where)
+            else:
+                fail(f"{where}: cannot read the line '{line}'")
+    path = Path(folder) / "joint.tsv"
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the joint judgement: {error}")
+    for count, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] == "trial" and len(fields) == 5 and fields[4] in ("out", "needed"):
+            found["decisions"][(fields[2], fields[3])] = fields[4] == "out"
+        elif fields[0] != "final" or len(fields) != 3:
+            fail(f"{path}:{count}: cannot read the line '{line}'")
+    return found
+
+
+# Before the first joint removal every end must time as in the removal
+# sessions, and once all is back as before the first. Each class's cells
+# are tried in its order, and a cell that shares an end with an earlier
+# one is tried after it. The judgement is made again from the
+# slacks, and the kept cells of each class, taken out all at once, must
+# time every end of the class as it timed when the last of them was kept.
+def check_joint(joint, found, classes, cells, margin):
+    if set(joint["margin"]) != set(SESSIONS) or set(joint["margin"].values()) != {margin}:
+        fail(f"the joint sessions give the repair margins {joint['margin']}, {margin} expected")
+    for session in SESSIONS:
+        first = {}
+        for pins in joint["with"].get(session, {}).values():
+            first.update(pins)
+        removal = found["with"].get(session, {})
+        for pin, slack in sorted(first.items()):
+            if slack is None and pin not in removal:
+                continue
+            if pin not in removal or not same(slack, removal[pin]):
+                fail(f"{pin} times {slack} in the joint {session} session with every cell in place, "
+                     f"{removal.get(pin)} in the removal session")
+        if set(joint["together"].get(session, {})) != set(first):
+            fail(f"the ends were not all timed with every kept cell out in the joint {session} session")
+        back = joint["back"].get(session, {})
+        if set(back) != set(first):
+            missing = sorted(set(back) ^ set(first))
+            fail(f"{len(missing)} ends were timed jointly before the removals but not after them in {session}, "
+                 f"or the reverse, first {missing[0]}")
+        for pin, slack in sorted(first.items()):
+            if not same(slack, back[pin]):
+                fail(f"{pin} times {back[pin]} once every joint removal was put back in {session}, {slack} before")
+
+    kept = {}
+    for entry in classes:
+        id = entry["id"]
+        order = removal_order(cells, entry["cells"])
+        accepted = {}
+        for session in SESSIONS:
+            if id not in joint["with"].get(session, {}):
+                fail(f"class {id} has no ends timed in the joint {session} session")
+            accepted[session] = dict(joint["with"][session][id])
+        pins = {}
+        for cell in order:
+            timed = joint["trial"].get((id, cell), {})
+            if (id, cell) not in joint["decisions"] or set(timed) != set(SESSIONS):
+                fail(f"{cell} of class {id} was not tried jointly in every session")
+            pins[cell] = set(timed[SESSIONS[0]])
+            if any(set(timed[session]) != pins[cell] for session in SESSIONS):
+                fail(f"the sessions timed {cell} of class {id} at different pins")
+            if not pins[cell] <= set(accepted[SESSIONS[0]]):
+                fail(f"{cell} was timed at pins outside class {id}")
+        steps = {cell: joint["steps"][(id, cell)] for cell in order}
+        for index, later in enumerate(order):
+            for earlier in order[:index]:
+                if pins[earlier] & pins[later] and steps[earlier] >= steps[later]:
+                    fail(f"{later} of class {id} was tried in step {steps[later]}, not after {earlier} "
+                         f"(step {steps[earlier]}), which shares an end with it")
+
+        first = order[0]
+        for session in SESSIONS:
+            alone = found["single"][(first, session)]
+            if alone[2] is not None and not same(joint["trial"][(id, first)][session].get(alone[3]), alone[2]):
+                fail(f"{first} times {joint['trial'][(id, first)][session].get(alone[3])} at {alone[3]} in its "
+                     f"joint trial in {session}, {alone[2]} taken out alone")
+
+        out = []
+        for cell in sorted(order, key=lambda cell: (steps[cell], order.index(cell))):
+            timed = joint["trial"][(id, cell)]
+            decision = keeps_margin(timed, accepted, margin)
+            if decision != joint["decisions"][(id, cell)]:
+                fail(f"{cell} of class {id} was judged {'out' if joint['decisions'][(id, cell)] else 'needed'}, "
+                     f"and its timing says {'out' if decision else 'needed'}")
+            if decision:
+                out.append(cell)
+                for session, slacks in timed.items():
+                    accepted[session].update(slacks)
+
+        final = joint["final"].get(id, {})
+        for session in SESSIONS:
+            if set(final.get(session, {})) != set(accepted[session]):
+                fail(f"class {id} was not timed at its ends with its kept cells out all at once in {session}")
+            for pin, slack in sorted(final[session].items()):
+                if not same(slack, accepted[session][pin]):
+                    fail(f"class {id} with its {len(out)} kept cells out all at once times {slack} at {pin} in "
+                         f"{session}, {accepted[session][pin]} when the last of them was kept")
+        kept[id] = out
+    return kept
+
+
 def signoff_slacks(folder, mode, corner):
     path = Path(folder) / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
     slacks = {}
@@ -744,8 +1221,10 @@ def command_report(arguments):
     found = read_removals(folder, SESSIONS + ["flow"])
     check_put_back(found, SESSIONS + ["flow"])
     margin = check_complete(found, classes, cells, SESSIONS + ["flow"])
+    joint = read_joint(folder, SESSIONS)
+    kept = check_joint(joint, found, classes, cells, margin)
     if arguments.removals_only:
-        print(f"hold cells: removal tables of {folder} read")
+        print(f"hold cells: removal and joint tables of {folder} read")
         return
 
     # Against sign-off, endpoint by endpoint
@@ -782,43 +1261,53 @@ def command_report(arguments):
             bare_timed = [found["unbuffered"][(entry["id"], f"{mode}_{corner}")] for mode in MODES]
             row[corner] = (worst(item[0] for item in timed), worst(item[2] for item in timed))
             row[corner + " unbuffered"] = (worst(item[0] for item in bare_timed), worst(item[2] for item in bare_timed))
-        row["not needed"] = Counter(cells[cell]["kind"] for cell in entry["cells"] if not judged[cell]["needed"])
+        row["not needed"] = Counter(cells[cell]["kind"] for cell in kept[entry["id"]])
+        row["alone"] = Counter(cells[cell]["kind"] for cell in entry["cells"] if not judged[cell]["needed"])
         row["cause"] = cause_of([tuple(group) for group in entry["groups"]], set(entry["modes"]), row["flow"][1], margin)
         rows.append(row)
 
     # TABLE BY CLASS
-    header = ["class", "delay cells", "hold buffers", "not needed", "slow without", "fast without",
-              "slow, no buffers", "fast, no buffers", "flow's view"]
+    header = ["class", "delay cells", "hold buffers", "not needed", "not needed alone", "slow without",
+              "fast without", "slow, no buffers", "fast, no buffers", "flow's view"]
     body = [[row["entry"]["name"], str(row["entry"]["delay"]), str(row["entry"]["buffer"]),
-             str(sum(row["not needed"].values())), show(row["slow"][1]), show(row["fast"][1]),
+             f"{row['not needed']['delay']}+{row['not needed']['buffer']}",
+             f"{row['alone']['delay']}+{row['alone']['buffer']}", show(row["slow"][1]), show(row["fast"][1]),
              show(row["slow unbuffered"][1]), show(row["fast unbuffered"][1]), show(row["flow"][1])] for row in rows]
     totals = {kind: sum(row["entry"][kind] for row in rows) for kind in KINDS}
     spared = {kind: sum(row["not needed"][kind] for row in rows) for kind in KINDS}
-    body.append(["total", str(totals["delay"]), str(totals["buffer"]), str(sum(spared.values()))] + [""] * 5)
+    alone = {kind: sum(row["alone"][kind] for row in rows) for kind in KINDS}
+    body.append(["total", str(totals["delay"]), str(totals["buffer"]), f"{spared['delay']}+{spared['buffer']}",
+                 f"{alone['delay']}+{alone['buffer']}"] + [""] * 5)
     Path(arguments.out).write_text("\n".join(table_lines(header, body, totals=1)) + "\n")
 
     # The same table for the record, with the layout that it was made from
     tsv = [f"# make hold-cells (scripts/hold_cells.py report) on {summary.get('layout')}, "
-           f"hold slack in ns, worst over func, shift and capture",
-           "\t".join(["id"] + header[:1] + ["shared"] + header[1:] + ["slow with", "fast with"])]
+           f"hold slack in ns, worst over func, shift and capture; not needed: cells of the class that can go "
+           f"together, as delay cells and hold buffers",
+           "\t".join(["id", "class", "shared", "delay cells", "hold buffers", "not needed", "not needed, delay cells",
+                      "not needed, hold buffers", "not needed alone"] + header[5:] + ["slow with", "fast with"])]
     for row in rows:
         entry = row["entry"]
         tsv.append("\t".join([entry["id"], entry["name"], "yes" if entry["shared"] else "no", str(entry["delay"]),
-                              str(entry["buffer"]), str(sum(row["not needed"].values())), show(row["slow"][1]),
+                              str(entry["buffer"]), str(sum(row["not needed"].values())),
+                              str(row["not needed"]["delay"]), str(row["not needed"]["buffer"]),
+                              str(sum(row["alone"].values())), show(row["slow"][1]),
                               show(row["fast"][1]), show(row["slow unbuffered"][1]), show(row["fast unbuffered"][1]),
                               show(row["flow"][1]), show(row["slow"][0]), show(row["fast"][0])]))
     (folder / "classes_table.tsv").write_text("\n".join(tsv) + "\n")
 
     # TABLE BY CELL
     owner = {cell: entry for entry in classes for cell in entry["cells"]}
+    out = {cell for cells_out in kept.values() for cell in cells_out}
     with open(folder / "cells.tsv", "w") as channel:
-        channel.write("\t".join(["cell", "kind", "master", "class", "needed", "without", "session", "endpoint",
-                                 "with"]) + "\n")
+        channel.write("\t".join(["cell", "kind", "master", "class", "needed jointly", "needed alone", "without",
+                                 "session", "endpoint", "with"]) + "\n")
         for cell in sorted(cells, key=lambda cell: (owner[cell]["id"], cell)):
             verdict = judged[cell]
             channel.write("\t".join([cell, KINDS[cells[cell]["kind"]], cells[cell]["master"], owner[cell]["id"],
-                                     "yes" if verdict["needed"] else "no", f"{verdict['without']:+.4f}",
-                                     verdict["session"], verdict["pin"], show(verdict["with"])]) + "\n")
+                                     "no" if cell in out else "yes", "yes" if verdict["needed"] else "no",
+                                     f"{verdict['without']:+.4f}", verdict["session"], verdict["pin"],
+                                     show(verdict["with"])]) + "\n")
 
     # SUMMARY
     text = []
@@ -845,13 +1334,26 @@ def command_report(arguments):
         ]
     text.append(f"Classes: {len(rows)}, {sum(1 for row in rows if row['entry']['shared'])} shared, "
                 f"{totals['delay']} delay cells and {totals['buffer']} hold buffers.")
+    text.append(f"Not needed jointly (out together with the cells of its class kept out before it, every end "
+                f"of the class keeps {margin:.3f} ns or more, every other hold cell in place): {spared['delay']} of "
+                f"{totals['delay']} delay cells, {spared['buffer']} of {totals['buffer']} hold buffers.")
     text.append(f"Not needed alone (every endpoint keeps {margin:.3f} ns or more without the cell, every other "
-                f"hold cell in place): {spared['delay']} of {totals['delay']} delay cells, "
-                f"{spared['buffer']} of {totals['buffer']} hold buffers.")
+                f"hold cell in place): {alone['delay']} of {totals['delay']} delay cells, "
+                f"{alone['buffer']} of {totals['buffer']} hold buffers.")
     for corner in CORNERS:
         least = min((row[corner][0], row["entry"]["name"]) for row in rows if row[corner][0] is not None)
         text.append(f"Worst hold slack of the classes' endpoints at {corner}, every cell in place: "
                     f"{least[0]:+.3f} ns ({least[1]})")
+    for corner in CORNERS:
+        together = [(slack, pin, f"{mode} {corner}") for mode in MODES
+                    for pin, slack in joint["together"][f"{mode}_{corner}"].items() if slack is not None]
+        missing = {pin for slack, pin, _ in together if slack < margin}
+        owners = sorted({entry["id"] for entry in classes for pin in missing
+                         if pin in joint["with"][SESSIONS[0]][entry["id"]]})
+        least = min(together)
+        text.append(f"Worst hold slack of the classes' endpoints at {corner}, every cell not needed jointly out at "
+                    f"once: {least[0]:+.3f} ns ({least[1]}, {least[2]}), {len(missing)} endpoints under {margin:.3f} ns"
+                    + (f" ({', '.join(owners)})" if owners else ""))
     for corner in CORNERS:
         least = min((row[corner + " unbuffered"][0], row["entry"]["name"]) for row in rows
                     if row[corner + " unbuffered"][0] is not None)
@@ -878,18 +1380,20 @@ def command_report(arguments):
         cause_body.append([CAUSES[cause], str(sum(row["entry"]["delay"] for row in members)),
                            str(sum(row["entry"]["buffer"] for row in members)),
                            str(sum(sum(row["not needed"].values()) for row in members)),
+                           str(sum(sum(row["alone"].values()) for row in members)),
                            show(worst(row["slow"][1] for row in members)), show(worst(row["fast"][1] for row in members)),
                            show(worst(row["flow"][1] for row in members))])
-    cause_lines = table_lines(["cause of release 2.0", "delay cells", "hold buffers", "not needed", "slow without",
-                               "fast without", "flow's view"], cause_body)
+    cause_lines = table_lines(["cause of release 2.0", "delay cells", "hold buffers", "not needed",
+                               "not needed alone", "slow without", "fast without", "flow's view"], cause_body)
     text.append("By the causes of release 2.0, for comparison:")
     text += ["  " + line for line in cause_lines]
-    text.append("Classes (id, name, delay cells, hold buffers, not needed, endpoints, modes, slow with, without, "
-                "without and buffers, fast with, without, without and buffers, flow with, without):")
+    text.append("Classes (id, name, delay cells, hold buffers, not needed jointly, alone, endpoints, modes, slow "
+                "with, without, without and buffers, fast with, without, without and buffers, flow with, without):")
     for row in rows:
         entry = row["entry"]
         text.append("  " + "\t".join([entry["id"], entry["name"], str(entry["delay"]), str(entry["buffer"]),
-                    str(sum(row["not needed"].values())), str(entry["ends"]), ",".join(entry["modes"]),
+                    str(sum(row["not needed"].values())), str(sum(row["alone"].values())), str(entry["ends"]),
+                    ",".join(entry["modes"]),
                     show(row["slow"][0]), show(row["slow"][1]), show(row["slow unbuffered"][1]),
                     show(row["fast"][0]), show(row["fast"][1]), show(row["fast unbuffered"][1]),
                     show(row["flow"][0]), show(row["flow"][1])]))
@@ -908,6 +1412,11 @@ def main():
     classing.add_argument("--chain-summary", help="chain summary with the segments by clock tree")
     classing.add_argument("--spef", action="append", help="CORNER=FILE, sign-off's parasitics")
     classing.add_argument("--out", required=True)
+    together = commands.add_parser("joint")
+    together.add_argument("folder")
+    together.add_argument("--spef", action="append", required=True, help="CORNER=FILE, sign-off's parasitics")
+    together.add_argument("--session", required=True, help="command of one timing session, @ for its name")
+    together.add_argument("--sessions", nargs="+", required=True)
     reporting = commands.add_parser("report")
     reporting.add_argument("folder")
     reporting.add_argument("--signoff-timing")
@@ -917,6 +1426,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "classify":
         command_classify(arguments)
+    elif arguments.command == "joint":
+        command_joint(arguments)
     else:
         if not arguments.removals_only and not (arguments.signoff_timing and arguments.out):
             parser.error("report needs --signoff-timing and --out")

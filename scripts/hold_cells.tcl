@@ -84,14 +84,23 @@ proc net_of {pin} {
     expr {[llength $net] ? [get_full_name $net] : "-"}
 }
 
-# Hold slack of each pin that has a hold check in this mode, as pin and
-# slack pairs, and the worst of them with its pin.
+# Hold slack of a pin, or - where it has no hold check in this mode
+proc slack_of {pin} {
+    set object [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+    set slack [get_property $object slack_min]
+    if {$slack eq "" || abs($slack) >= 1e20} {
+        return -
+    }
+    return $slack
+}
+
+# Pins with a hold check, as pin and slack pairs, and the worst of them
+# with its pin.
 proc slacks_of {pins} {
     set found {}
     foreach pin $pins {
-        set object [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
-        set slack [get_property $object slack_min]
-        if {$slack ne "" && abs($slack) < 1e20} {
+        set slack [slack_of $pin]
+        if {$slack ne "-"} {
             lappend found $pin $slack
         }
     }
@@ -138,7 +147,7 @@ if {$step eq "paths"} {
 # is timed at the endpoints that its cells reach, and put back with its own
 # extracted nets. Once every removal is back, every endpoint must time as
 # it did before the first.
-if {$step ne "remove"} {
+if {$step ni {remove joint}} {
     error "unknown step $step"
 }
 
@@ -236,6 +245,154 @@ proc members {entries kind} {
     return $found
 }
 
+# DRIVERS AND FANOUT
+proc driver_of {cell} {
+    set net [get_nets -of_objects [get_pins $cell/A]]
+    set found [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $found]} {
+        set found [get_ports -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $found] != 1} {
+        error "$cell has [llength $found] drivers on its input net"
+    }
+    return $found
+}
+
+# Endpoints in the fanout of a driver. The walk stops at latches, so it
+# goes on from the outputs of each latch it meets.
+proc fanout_of {driver} {
+    set pins [dict create]
+    set todo [list $driver]
+    while {[llength $todo]} {
+        set todo [lassign $todo from]
+        foreach pin [get_fanout -from $from -endpoints_only] {
+            set name [get_full_name $pin]
+            if {[dict exists $pins $name]} continue
+            dict set pins $name 1
+            if {[string first / $name] < 0} continue
+            set inst [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_dl[hl]} [get_property $inst ref_name]]} {
+                lappend todo [get_pins -of_objects $inst -filter "direction == output"]
+            }
+        }
+    }
+    return $pins
+}
+
+proc touched_by {cell} {
+    fanout_of [driver_of $cell]
+}
+
+proc clashes {pins taken} {
+    foreach pin $pins {
+        if {[dict exists $taken $pin]} { return 1 }
+    }
+    return 0
+}
+
+# JOINT REMOVAL
+# The cells of a class are taken out one after another, and each stays out
+# only where all six sessions keep the margin. The script that starts the
+# six decides, so a session only edits, reads parasitics and times as each
+# line on its standard input says, writes the slacks to its table and
+# answers each sync on standard output.
+#
+# A removal changes timing only in the fanout of the first driver that
+# lies upstream of the cell through other hold cells, since any of those
+# may be out already. The session lists that fanout at the classes' ends.
+proc root_of {cell} {
+    set driver [driver_of $cell]
+    while {[string first / [get_full_name $driver]] >= 0} {
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $::numbers $inst]} break
+        set driver [driver_of $inst]
+    }
+    return $driver
+}
+
+if {$step eq "joint"} {
+    set ends [dict create]
+    dict for {id entries} $classes {
+        foreach pin [members $entries end] { dict set ends $pin 1 }
+    }
+    set table [open $out/joint_$session.tsv w]
+    puts $table [join [list margin $::HOLD_MARGIN] \t]
+    set fanouts [dict create]
+    foreach cell [lsort [dict keys $numbers]] {
+        set root [root_of $cell]
+        set name [get_full_name $root]
+        puts $table [join [list root $cell $name] \t]
+        if {[dict exists $fanouts $name]} continue
+        dict set fanouts $name 1
+        foreach pin [lsort [dict keys [fanout_of $root]]] {
+            if {[dict exists $ends $pin]} {
+                puts $table [join [list fanout $name $pin] \t]
+            }
+        }
+    }
+    flush $table
+    puts "hold cells: ready"
+    flush stdout
+
+    # Cells go back latest first, since each removal moved the pins that
+    # the earlier ones left.
+    set taken [dict create]
+    set serial 0
+    while {[gets stdin line] >= 0} {
+        set arguments [lassign [split $line \t] command]
+        switch $command {
+            take {
+                set arguments [lassign $arguments fragment]
+                foreach cell $arguments {
+                    if {[dict exists $taken $cell]} {
+                        error "$cell is out already"
+                    }
+                    dict set taken $cell [list [incr serial] [take_out [list $cell]]]
+                }
+                read_fragment $fragment
+            }
+            back {
+                set arguments [lassign $arguments fragment]
+                set latest {}
+                foreach cell $arguments {
+                    if {![dict exists $taken $cell]} {
+                        error "$cell is not out"
+                    }
+                    lappend latest [dict get $taken $cell]
+                    dict unset taken $cell
+                }
+                foreach entry [lsort -integer -decreasing -index 0 $latest] {
+                    put_back [lindex $entry 1]
+                }
+                read_fragment $fragment
+            }
+            time {
+                lassign $arguments label pins
+                foreach pin [split $pins " "] {
+                    puts $table [join [concat [split $label " "] [list $pin [slack_of $pin]]] \t]
+                }
+            }
+            sync {
+                flush $table
+                puts "hold cells: synced [lindex $arguments 0]"
+                flush stdout
+            }
+            quit {
+                break
+            }
+            default {
+                error "unknown command '$line'"
+            }
+        }
+    }
+    if {[dict size $taken]} {
+        error "[dict size $taken] cells are still out at the end"
+    }
+    close $table
+    puts "hold cells: joint removal done, $session"
+    exit
+}
+
 set results [open $out/removal_$session.tsv w]
 puts $results [join [list margin $::HOLD_MARGIN] \t]
 
@@ -264,46 +421,6 @@ dict for {id entries} $classes {
 # reverse, which is all that a removal can change. The first cell of each
 # class is also taken out alone to show that its batch did not change its
 # figure.
-proc driver_of {cell} {
-    set net [get_nets -of_objects [get_pins $cell/A]]
-    set found [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {![llength $found]} {
-        set found [get_ports -quiet -of_objects $net -filter "direction == input"]
-    }
-    if {[llength $found] != 1} {
-        error "$cell has [llength $found] drivers on its input net"
-    }
-    return $found
-}
-
-# Endpoints in the fanout of the cell's driver. The walk stops at latches,
-# so it goes on from the outputs of each latch it meets.
-proc touched_by {cell} {
-    set pins [dict create]
-    set todo [list [driver_of $cell]]
-    while {[llength $todo]} {
-        set todo [lassign $todo from]
-        foreach pin [get_fanout -from $from -endpoints_only] {
-            set name [get_full_name $pin]
-            if {[dict exists $pins $name]} continue
-            dict set pins $name 1
-            if {[string first / $name] < 0} continue
-            set inst [get_cells -of_objects $pin]
-            if {[regexp {^sg13g2_dl[hl]} [get_property $inst ref_name]]} {
-                lappend todo [get_pins -of_objects $inst -filter "direction == output"]
-            }
-        }
-    }
-    return $pins
-}
-
-proc clashes {pins taken} {
-    foreach pin $pins {
-        if {[dict exists $taken $pin]} { return 1 }
-    }
-    return 0
-}
-
 if {$session ne "flow"} {
     set batches {}
     foreach cell [lsort [dict keys $numbers]] {
