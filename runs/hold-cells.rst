@@ -310,3 +310,128 @@ Not checked
 * The output port figures are the layout tool's, as above.
 * The trial with the flow files of 09ea2d8 ran its flow's session alone,
   not through ``make hold-cells``.
+
+Cells that can go together
+--------------------------
+
+A cell that is not needed on its own is not one that could go with the
+others of its class. An SRAM input with two sd3 cells and +0.29 ns can
+lose either of them but not both. ``make hold-cells`` therefore also judges
+the cells of each class jointly, and that count is now the "not needed"
+column of the table. The single-cell count stays beside it as "not needed
+alone". The figures in this part come from commit 6aa5fb1 on the release
+2.0 record build, read only, with the command above and
+``HOLD_CELLS_DIR`` outside the build. The run took 11 minutes 50 seconds
+at ``THREADS=4`` while other builds shared the machine (15 cores, load
+average 2.4 to 6.5). The flow's session took about 10.5 minutes of it and
+the joint step 41 seconds. The per-class table is
+``runs/hold-cells-2.0.tsv`` again.
+
+Method
+~~~~~~
+
+* Order. The cells of a class are tried in a fixed order: hold buffers by
+  name, then delay cells by master (sd1, sd2, sd3, whose delays rise in
+  that order) and by name.
+* Judgement. Each cell is taken out while the cells of its class kept out
+  before it stay out. It stays out only where every end of the class keeps
+  0.05 ns in all six sessions, and it is put back otherwise. The cells of
+  other classes stay in place.
+* Sessions. The six sessions of sign-off's modes and corners run at once
+  and take each step from ``scripts/hold_cells.py joint``, which writes the
+  merged SPEF of the step with the same removal code as before, times the
+  same way and judges. The flow's session takes no part.
+* Steps. A removal changes timing only in the fanout of the first driver
+  upstream of the cell through hold cells. Cells of a class whose fanouts
+  share no end of the class are tried in the same step, and a cell waits
+  for every earlier cell of its class that shares one, so the result is
+  that of one cell at a time. Classes run side by side only where the
+  batch rule of the single cells allows it, lifted to classes. The 2,527
+  cells took 61 steps.
+* Checks. Once a class is judged, its kept cells are put back and taken
+  out again all at once, and every end of the class must then time as it
+  did in the last step that kept a cell, or the report fails. The first
+  cell of each class must time as it did alone. Before the first removal
+  every end must time as in the removal sessions, and once all is back as
+  before. The report judges every trial again from the session tables and
+  must reach the same verdict. ``make hold-cells-bad-input`` shows it
+  refusing a class whose all-at-once timing differs from its last step::
+
+    hold cells: FAIL class c57 with its 2 kept cells out all at once times 0.5 at u_rxbuf.u_mem/B_MEN in capture_fast, 0.099881 when the last of them was kept
+
+In this run the all-at-once timing equalled the last step exactly at all
+7,244 ends and sessions timed. By hand, we also ran a copy of the joint
+step that tries one cell of a class at a time on five classes (``pt_out``,
+APP0 write enable and mask, the ``ahb_haddr`` registers, APP1 address and
+``rx_sof``, 355 cells). It gave the same verdict for every cell and the
+same slack at every pin timed.
+
+Results
+~~~~~~~
+
+The classes summed by the kind of endpoint that they reach, with the
+cells not needed jointly and alone as delay cells + hold buffers:
+
+===========================  =====  =======  ==========  ==========  ========  ========
+endpoints                    delay  buffers  not needed  not needed  slow      fast
+                                             jointly     alone       without   without
+===========================  =====  =======  ==========  ==========  ========  ========
+SRAM inputs                  993    307      279+307     426+307     -0.799    -0.333
+port inputs to registers     641    39       633+39      635+39      -0.679    -0.018
+output ports                 82     232      18+229      20+232      +0.004    -0.056
+scan inputs                  18     101      18+101      18+101      +0.308    +0.074
+registers                    25     48       8+48        8+48        +0.193    +0.003
+SRAM inputs and registers    23     2        11+2        19+2        -0.274    -0.134
+registers and scan inputs    0      16       0+16        0+16        +0.414    +0.149
+total                        1,782  745      967+742     1,126+745
+===========================  =====  =======  ==========  ==========  ========  ========
+
+* The SRAM inputs can lose 279 of their 993 delay cells, against 426 one
+  at a time, and all 307 hold buffers. APP0 write enable and mask loses
+  2 delay cells alone but none once its 44 buffers are out.
+* The AHB and pass-through inputs lose all 631 delay cells and 38 hold
+  buffers together, as their classes did. ``rx_sof`` keeps 2 of its 4
+  cells and ``rx_sample`` all 6.
+* Every hold buffer but 3 on ``pt_out`` can go with the others of its
+  class.
+* The counts add up class by class, and each class was judged with the
+  other classes' cells in place. With every cell not needed jointly out
+  at once, the classes' ends keep +0.142 ns at slow, but 9 of them fall
+  under the margin at fast, down to -0.006 ns on CHECK0 ``A_DIN[4]`` in
+  capture. They are ``A_DIN[4]``, ``A_DIN[9]`` and ``A_DIN[16]`` of CHECK0
+  and CHECK1, ``A_ADDR[4]`` of APP1 and APP2, and two request
+  synchronizers of ``u_rx_handshake`` in shift. Their classes reach each
+  other's ends, so they were judged one after the other.
+
+Flow's view at the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's session now reads the constraints as the ECO stage of the
+flow does: ``sram_hold_extra`` set to ``SRAM_HOLD_EXTRA_ECO`` (0.025 ns at
+slow, 0.007 ns at fast) before the flow's procs read timing, and the
+extracted wires given to ``read_timing`` as its wires script, so that they
+are read before the constraints. Without their cells, the flow's view of
+the SRAM classes lies exactly 0.025 ns (slow) or 0.007 ns (fast) below the
+worst of sign-off's sessions, the extra uncertainty, and every other class
+gives the same figure to 0.001 ns. We also ran the flow's session alone both
+ways, side by side, on the classes and fragments of this run. Against the
+reading of commit d6b1153 it moved only the SRAM classes, by the
+0.023 ns (slow) and 0.007 ns (fast) of added uncertainty. It took 547
+seconds and 11 GB, where the old reading took 556 seconds and 13 GB.
+
+Not checked
+~~~~~~~~~~~
+
+* The order is one of many. Another order, such as delay cells first,
+  can keep a different set out, so the count is what this order keeps and
+  not the most that could go.
+* Only the ends of the class are judged. A removal that adds load to a
+  driver also makes its other paths later, and those are not timed.
+* The totals are sums over classes judged apart. All of them out at once
+  miss the margin at 9 ends (see above).
+* An end that reads under the margin with every cell in place stops every
+  removal in its class, even where the cell does not reach it. No class of
+  release 2.0 has one.
+* The six joint sessions run at once whatever ``THREADS`` says. Four of
+  them (shift and capture) do most of the work.
+* The output port figures are the layout tool's, as above.
