@@ -16,6 +16,23 @@ the floorplan and clocking plan. The figure tables below are written from
 the build of a layout, which each table names, and are written again from
 the final layout before hand-off.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the function, ports, budgets, outline, floorplan,
+placement and clock trees of release 2.0 and changes only how the flow
+repairs hold. The block holds 843 hold delay cells and 226 hold buffers in
+place of 1,782 and 745, about 20,000 um2 less cell area, so every mask is
+new. The per-layer digests of the 2.1 GDS are recorded in
+``masks/release-2.1.txt``, and ``make signoff`` checks the GDS built from
+the checkout against them. Hold at sign-off keeps at least the 0.05 ns
+repair margin less the difference between the flow's reading and
+sign-off's (worst +0.044 ns, a pass-through input in capture at fast).
+The AHB and pass-through inputs lose the delay cells that the 2.0 flow
+placed on them, so their figures at the pin change (see Ports and budgets):
+they keep their 0 ns hold budget by +0.30 ns at slow and +0.08 ns at fast
+in place of +2.29 and +0.91 ns.
+
 Release 2.0
 -----------
 
@@ -83,20 +100,20 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of release-2.0.1.
+Figures of release-2.1.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
-func     dec_clk  dec_clk   1.78        2.35       0.38       0.78        1.01       0.14
-func     hclk     hclk      1.24        1.45       0.08       0.54        0.66       0.05
-func     rx_clk   rx_clk    1.74        2.03       0.10       0.79        0.91       0.04
-shift    dec_clk  scan_clk  1.77        2.34       0.38       0.78        1.00       0.14
-shift    hclk     scan_clk  1.74        2.00       0.08       0.75        0.89       0.05
-shift    rx_clk   scan_clk  1.90        2.19       0.10       0.85        0.98       0.04
-capture  dec_clk  dec_clk   1.78        2.35       0.38       0.78        1.01       0.14
-capture  hclk     scan_clk  1.74        2.00       0.08       0.75        0.89       0.05
-capture  rx_clk   rx_clk    1.74        2.03       0.10       0.79        0.91       0.04
+func     dec_clk  dec_clk   1.79        2.37       0.40       0.78        1.01       0.15
+func     hclk     hclk      1.24        1.45       0.08       0.55        0.65       0.05
+func     rx_clk   rx_clk    1.73        2.01       0.09       0.79        0.90       0.03
+shift    dec_clk  scan_clk  1.79        2.38       0.40       0.78        1.01       0.15
+shift    hclk     scan_clk  1.75        2.01       0.08       0.76        0.89       0.05
+shift    rx_clk   scan_clk  1.89        2.18       0.09       0.85        0.98       0.03
+capture  dec_clk  dec_clk   1.79        2.37       0.40       0.78        1.01       0.15
+capture  hclk     scan_clk  1.75        2.01       0.08       0.76        0.89       0.05
+capture  rx_clk   rx_clk    1.73        2.01       0.09       0.79        0.90       0.03
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 
 .. end of generated figures
@@ -188,24 +205,24 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of release-2.0.1.
+Figures of release-2.1.
 
-================  =========  ============  ================  ================  ===========  ============
-interface         direction  clock         at the pin, slow  at the pin, fast  slack, slow  slack, fast
-================  =========  ============  ================  ================  ===========  ============
-samples           input      rx_clk        1.09 / 0.40       0.36 / 0.24       9.37 / 0.47  10.06 / 0.68
-decoded stream    output     dec_clk       2.58 to 3.01      1.13 to 1.31      2.60 / 0.62  3.12 / 0.23
-decoded stream    input      dec_clk       -0.33 / 1.39      -0.23 / 0.66      1.65 / 0.50  2.76 / 0.15
-requests          input      dec_clk       0.55 / 1.38       0.15 / 0.65       0.75 / 0.54  2.38 / 0.16
-requests          output     dec_clk       2.61 to 2.96      1.14 to 1.29      2.65 / 0.65  3.14 / 0.24
-AHB-Lite          input      hclk          5.66 / -1.29      2.26 / -0.52      2.30 / 2.54  6.50 / 1.05
-AHB-Lite          output     hclk          2.45 to 5.97      1.04 to 2.29      4.84 / 1.13  7.74 / 0.41
-pass-through      input      hclk          2.65 / -1.04      0.98 / -0.38      4.31 / 2.29  6.77 / 0.91
-pass-through      output     hclk          2.25 to 3.54      0.94 to 1.37      6.27 / 0.92  7.67 / 0.31
-scan              input      7.5 ns bound  -                 -                 5.49 / -     6.82 / -
-scan              output     7.5 ns bound  -                 -                 4.88 / -     6.61 / -
-resets, triggers  input      7.5 ns bound  -                 -                 5.90 / -     6.88 / -
-================  =========  ============  ================  ================  ===========  ============
+================  =========  ============  ================  ================  ============  ============
+interface         direction  clock         at the pin, slow  at the pin, fast  slack, slow   slack, fast
+================  =========  ============  ================  ================  ============  ============
+samples           input      rx_clk        0.09 / 0.59       -0.05 / 0.34      10.38 / 0.28  10.47 / 0.58
+decoded stream    output     dec_clk       2.41 to 2.94      1.06 to 1.28      2.68 / 0.44   3.16 / 0.16
+decoded stream    input      dec_clk       -0.18 / 1.34      -0.18 / 0.65      1.50 / 0.56   2.71 / 0.16
+requests          input      dec_clk       0.48 / 1.40       0.11 / 0.66       0.82 / 0.52   2.42 / 0.15
+requests          output     dec_clk       2.45 to 2.79      1.09 to 1.22      2.83 / 0.48   3.21 / 0.18
+AHB-Lite          input      hclk          0.66 / 0.94       0.16 / 0.44       7.30 / 0.30   8.60 / 0.09
+AHB-Lite          output     hclk          2.00 to 5.64      0.86 to 2.17      5.16 / 0.67   7.87 / 0.23
+pass-through      input      hclk          0.29 / 0.94       0.05 / 0.45       6.67 / 0.30   7.71 / 0.08
+pass-through      output     hclk          1.94 to 3.59      0.84 to 1.38      6.21 / 0.62   7.65 / 0.22
+scan              input      7.5 ns bound  -                 -                 5.59 / -      6.85 / -
+scan              output     7.5 ns bound  -                 -                 4.95 / -      6.63 / -
+resets, triggers  input      7.5 ns bound  -                 -                 5.92 / -      6.88 / -
+================  =========  ============  ================  ================  ============  ============
 
 .. end of generated figures
 
@@ -229,14 +246,14 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of release-2.0.1.
+Figures of release-2.1.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
 ============================  ===========  ==========  ===========  ==========
-``pt_in`` to the first stage  4.31         2.29        6.77         0.91
-first stage to second         17.78        0.48        18.82        0.15
-second stage to ``pt_out``    6.27         0.92        7.67         0.31
+``pt_in`` to the first stage  6.67         0.30        7.71         0.08
+first stage to second         17.73        0.49        18.81        0.15
+second stage to ``pt_out``    6.21         0.62        7.65         0.22
 ============================  ===========  ==========  ===========  ==========
 
 .. end of generated figures
@@ -257,16 +274,16 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of release-2.0.1.
+Figures of release-2.1.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
 =======  =========  =======  ====================  ================
-``VDD``  TopMetal1  31       30.8                  2.3
-``VSS``  TopMetal1  31       30.8                  2.27
+``VDD``  TopMetal1  31       30.4                  2.75
+``VSS``  TopMetal1  31       30.4                  1.83
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 36.9 mW at 1.2 V, on its run test=workload,period_ns=7.692 in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 36.5 mW at 1.2 V, on its run test=workload,period_ns=7.692 in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
@@ -315,7 +332,7 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of release-2.0.1.
+Figures of release-2.1.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
@@ -382,25 +399,25 @@ Liberty views of shift and capture hold the same timing as arcs.
 
 .. generated figures: test-ports
 
-Figures of release-2.0.1.
+Figures of release-2.1.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
 =======  ================  ============  ============
-shift    samples           27.33 / 1.29  29.17 / 0.48
-shift    decoded stream    33.68 / 0.49  34.78 / 0.15
-shift    requests          32.77 / 0.52  34.39 / 0.16
-shift    AHB-Lite          22.03 / 0.94  26.39 / 0.33
-shift    pass-through      24.05 / 0.73  26.66 / 0.24
-shift    scan              26.78 / 0.35  28.49 / 0.07
-shift    resets, triggers  1.69 / -      5.10 / -
-capture  samples           7.40 / 1.25   9.17 / 0.49
-capture  decoded stream    1.65 / 0.50   2.76 / 0.15
-capture  requests          0.75 / 0.54   2.38 / 0.16
-capture  AHB-Lite          22.25 / 1.13  26.47 / 0.41
-capture  pass-through      24.26 / 0.92  26.75 / 0.31
-capture  scan              4.88 / -      6.61 / -
-capture  resets, triggers  1.69 / -      5.10 / -
+shift    samples           28.33 / 1.11  29.57 / 0.38
+shift    decoded stream    33.53 / 0.46  34.73 / 0.16
+shift    requests          32.84 / 0.49  34.43 / 0.15
+shift    AHB-Lite          25.38 / 0.44  27.95 / 0.15
+shift    pass-through      26.40 / 0.43  27.60 / 0.14
+shift    scan              26.85 / 0.33  28.52 / 0.07
+shift    resets, triggers  1.61 / -      5.16 / -
+capture  samples           8.42 / 1.06   9.59 / 0.38
+capture  decoded stream    1.50 / 0.44   2.71 / 0.16
+capture  requests          0.82 / 0.48   2.42 / 0.15
+capture  AHB-Lite          25.16 / 0.24  27.87 / 0.07
+capture  pass-through      26.21 / 0.25  27.65 / 0.06
+capture  scan              4.95 / -      6.63 / -
+capture  resets, triggers  1.61 / -      5.16 / -
 =======  ================  ============  ============
 
 .. end of generated figures
@@ -451,17 +468,17 @@ in ns, against 0.02 and 0.06 ns).
 
 .. generated figures: liberty
 
-Figures of release-2.0.1.
+Figures of release-2.1.
 
 =======  ===========================  =====================================  =========================================  =============  =============
 mode     SDC                          clocks (ns)                            bound only                                 gap, slow      gap, fast
 =======  ===========================  =====================================  =========================================  =============  =============
-func     ``madura_ldec_func.sdc``     dec_clk 7.692, hclk 20, rx_clk 20      resets, triggers, scan ports               0.001 / 0.009  0.001 / 0.004
-shift    ``madura_ldec_shift.sdc``    dec_clk 7.692, rx_clk 20, scan_clk 40  resets, triggers                           0.002 / 0.008  0.001 / 0.004
-capture  ``madura_ldec_capture.sdc``  dec_clk 7.692, rx_clk 20, scan_clk 40  ``scan_en``, resets, triggers, scan ports  0.001 / 0.008  0.001 / 0.004
+func     ``madura_ldec_func.sdc``     dec_clk 7.692, hclk 20, rx_clk 20      resets, triggers, scan ports               0.002 / 0.005  0.001 / 0.004
+shift    ``madura_ldec_shift.sdc``    dec_clk 7.692, rx_clk 20, scan_clk 40  resets, triggers                           0.002 / 0.005  0.001 / 0.004
+capture  ``madura_ldec_capture.sdc``  dec_clk 7.692, rx_clk 20, scan_clk 40  ``scan_en``, resets, triggers, scan ports  0.002 / 0.005  0.001 / 0.004
 =======  ===========================  =====================================  =========================================  =============  =============
 
-In capture, ``scan_en`` reaches its latest scan-enable pin (SCE of ``u_sbuf.u_load.load_data[14]$_DFF_PP0_``) 4.55 ns after its pin at the slow corner on the views' parasitics, setup included, which leaves the chip 2.95 ns of the 7.5 ns bound.
+In capture, ``scan_en`` reaches its latest scan-enable pin (SCE of ``u_dec.u_writeback.write_mask[89]$_DFF_PP0_``) 4.57 ns after its pin at the slow corner on the views' parasitics, setup included, which leaves the chip 2.93 ns of the 7.5 ns bound.
 
 .. end of generated figures
 
@@ -521,45 +538,48 @@ no longer counts as whole.
 Hold delay cells
 ----------------
 
-The netlist holds 1,782 hold delay cells (``sg13g2_dlygate4sd*``). A
-metal-only fix that moves a path near one of them should know why it is
-there. ``make hold-cells`` classes each cell, and each of the 745 buffers
-that hold repair inserted, by the endpoints of its hold paths in every mode
-at both corners: SRAM macro and pin group, scan inputs by chain, output
-port, or registers by unit, with the start port where a path starts at one.
-A cell whose paths fall in several groups goes into a shared class, so the
-classes sum to the total. Each class is then timed without its cells on the
-extracted parasitics, and each cell on its own (run record hold-cells,
-"Hold buffers and single cells"). The table sums the classes by the causes
-found for release 2.0, with the worst hold slack of their endpoints without
-the delay cells.
+The release 2.1 netlist holds 843 hold delay cells (``sg13g2_dlygate4sd*``)
+and 226 buffers that hold repair inserted (``hold<N>``). A metal-only fix
+that moves a path near one of them should know why it is there. ``make
+hold-cells`` classes every one of them by the endpoints of its hold paths
+in every mode at both corners: SRAM macro and pin group, scan inputs by
+chain, output port, or registers by unit, with the start port where a path
+starts at one. A cell whose paths fall in several groups goes into a shared
+class, so the classes sum to the total. Each class is timed without its
+cells on sign-off's parasitics, and again without every hold buffer, and
+its cells are judged one after another on routed wires, each kept out if
+every end of the class keeps 0.05 ns (run record hold-cells). The table
+sums the 54 classes of release 2.1 by kind of endpoint.
 
-The figures come from ``make hold-cells`` on the release 2.0 layout (run
-record hold-cells), which release 2.0.1 rebuilds unchanged, in ns.
+The figures come from ``make hold-cells`` (commit 6f08eb9) on the build of
+the release 2.1 record run. "Without" is the worst hold slack of a kind's
+endpoints with one class's cells out.
 
-==========================================  =====  =================  =================
-cause                                       cells  without, slow      without, fast
-==========================================  =====  =================  =================
-SRAM inputs                                 1,016  -0.799             -0.333
-AHB and pass-through inputs                 631    +0.198             +0.052
-``pt_out`` and ``ahb_hresp``                74     +0.004             -0.056
-met on routed wires                         34     +0.263             +0.056
-shift between clock trees                   17     +0.193             +0.003
-``rx_sample`` and ``rx_sof``                10     -0.679             -0.018
-==========================================  =====  =================  =================
+==============================  ======  =======  ==========  ============  ============
+endpoints                       delay   hold     not needed  without,      without,
+                                cells   buffers  jointly     slow (ns)     fast (ns)
+==============================  ======  =======  ==========  ============  ============
+SRAM inputs                     813     133      98 + 106    -0.817        -0.345
+AHB and pass-through inputs     3       8        0 + 5       +0.033        -0.007
+output ports                    4       68       0 + 0       -0.002        -0.055
+scan inputs                     2       9        0 + 9       +0.065        -0.019
+registers                       13      8        2 + 1       +0.197        -0.001
+``rx_sample`` and ``rx_sof``    8       0        1 + 0       -0.615        +0.015
+total                           843     226      101 + 121
+==============================  ======  =======  ==========  ============  ============
 
-The SRAM, output and sample classes are needed. The AHB and pass-through
-inputs and the 34 cells on routed wires are not needed at sign-off; the
-floorplan and clocking plan gives their causes and what the next full-mask
-release will change. A fix may leave them in place.
+The SRAM inputs need their cells at both corners. The classes that keep
+more than 0.05 ns without some of their cells are listed in the run
+record; a fix may leave those cells in place.
 
 Checks for a metal-only fix
 ---------------------------
 
-A metal-only fix of release 2.0 or 2.0.1 is checked against the recorded
-masks. ``make mask-compare MASK_GDS=<fix GDS>`` holds every layer outside
-Metal1 to Metal5 and Via1 to Via4 to the digests in
-``masks/release-2.0.txt`` and XORs each layer against the rebuilt base.
+A metal-only fix of release 2.1 is checked against the recorded masks.
+``make mask-compare MASK_GDS=<fix GDS>`` holds every layer outside Metal1
+to Metal5 and Via1 to Via4 to the digests in ``masks/release-2.1.txt`` and
+XORs each layer against the rebuilt base. A fix of release 2.0 or 2.0.1 is
+checked from the commit of that release against ``masks/release-2.0.txt``.
 ``make mask-bad-inputs`` shows the comparison refusing one Cont or Activ
 shape moved by a grid step and accepting one extra Metal2 wire. ``make
 spare-cells SPARES_USED=<list>`` holds each spare in use to its listed
@@ -570,7 +590,7 @@ the free spares for each change by wire length around the macros.
 
 The mask digests depend on how the installed KLayout writes polygons. A
 new version can make every layer differ, never pass falsely, and the record
-must then be written again from the release 2.0 GDS (``make mask-record``).
+must then be written again from the release 2.1 GDS (``make mask-record``).
 
 Building the block
 ------------------
@@ -591,8 +611,9 @@ that it reads. ``make views`` writes the views above, and ``make
 views-figures FIGURES_RUN=<run>`` writes the figure tables of these notes
 from the same build. ``make paths``, ``make read-paths``, ``make
 power-units`` and ``make hold-cells`` write the worst paths, the SOFT and
-RXBUF read paths by stage, power by group and the hold delay cells by
-cause. ``make model`` runs the protocol models and ``make line-rate`` the
+RXBUF read paths by stage, power by group and the hold cells by endpoint.
+``make flow-reading`` compares the flow's hold reading of the final layout
+with sign-off's own slack at every endpoint. ``make model`` runs the protocol models and ``make line-rate`` the
 line-rate search, both outside CI.
 
 Earlier releases are built from their own commits, each with the README and

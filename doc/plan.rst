@@ -438,6 +438,13 @@ flow, or sets the capture reference pins, and repairs hold on extracted
 wires only. That should remove the first class and the 34, each to about
 none. None is removed in release 2.0.1, which keeps the 2.0 masks.
 
+Release 2.1 reads every mode and corner as a session of its own, repairs
+hold only at ends that miss, and finishes it on extracted wires (see
+Release 2.1). It holds 843 delay cells and 226 hold buffers, 813 and 133 of
+them on SRAM inputs. The AHB and pass-through inputs keep 3 and 8, the
+outputs 4 and 68, and the registers, scan inputs and samples the rest
+(run record release-2.1).
+
 Gated register groups
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1114,6 +1121,22 @@ the cells every SRAM input keeps +0.18 ns or more at fast. Taking the
 flow's figure to 0.10 ns in the next full-mask release would need about 880
 of them, and the constraints' 0.05 ns about 590, both estimated on the 2.0
 layout.
+
+Release 2.1 derives the extra hold uncertainty on the SRAM clock pins by
+stage and corner (run record hold-margins). Before routing it covers the
+rise of the kit's hold time with the clock slew that the macro pins see
+between the tree and the final layout. On the 2.0 layout that slew falls at
+every macro (SOFT0 from 0.297 to 0.203 ns at slow), and the tables give at
+most +0.002 ns (APP3 and RXBUF ``B_CLK`` at slow), so the flow takes
+0.002 ns at slow and none at fast. The loss of the wire estimate is left
+to the ECO stage, because a first layout that also covered it (0.070 and
+0.053 ns, its 95th percentile) kept every SRAM input 0.114 ns or more at
+fast. On extracted wires the margin covers the difference between the
+flow's extraction and timing and sign-off's at SRAM inputs, 0.025 ns at
+slow and 0.007 ns at fast on the 2.0 layout, so every SRAM input keeps at
+least the 0.05 ns repair margin at sign-off. Release 2.1 places 813 delay
+cells and 133 hold buffers on SRAM inputs, and 98 and 106 of them could go
+class by class on routed wires (run record release-2.1).
 
 Spare cells
 -----------

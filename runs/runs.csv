@@ -23,3 +23,6 @@ release-1.3,b307cc6,sign-off,1.05,0,0.064,,0,2229703
 layout-2.0-first,0b72111,sign-off timing (--only),0.23,0,0.069,0,0,2232637
 release-2.0,3584469,sign-off,0.23,0,0.069,0,0,2232637
 release-2.0.1,0f2f695,sign-off,0.23,0,0.069,0,0,2232637
+layout-2.1-target-0.078,09ea2d8,sign-off timing (--only),0.237,0,0.050,,0,
+layout-2.1-target-0.050,d6b1153,sign-off timing (--only),0.230,0,0.044,1,0,2212561
+release-2.1,caf19eb,sign-off,0.230,0,0.044,1,0,2212561
