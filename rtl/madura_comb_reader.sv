@@ -34,6 +34,7 @@ module madura_comb_reader (
     logic [9:0] wr_binary;
     logic       flag_late;
     logic       reset_flag;
+    logic [3:0] start_hold;
 
     madura_sync #(
         .WIDTH (10)
@@ -44,17 +45,23 @@ module madura_comb_reader (
         .q     (wr_gray_sync)
     );
 
+    // After a reset of this domain the reader starts at the write pointer,
+    // as after the rx reset flag: start_hold keeps the flag raised until the
+    // synchronized pointer has reached wr_binary (four edges), so no word
+    // written before the reset is read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wr_gray_late <= '0;
             wr_binary    <= '0;
             flag_late    <= 1'b0;
+            start_hold   <= '1;
             reset_flag   <= 1'b0;
         end else begin
             wr_gray_late <= wr_gray_sync;
             wr_binary    <= gray_to_binary(wr_gray_late);
             flag_late    <= rx_reset_flag_dec;
-            reset_flag   <= flag_late;
+            start_hold   <= {start_hold[2:0], 1'b0};
+            reset_flag   <= flag_late | start_hold[3];
         end
     end
 
