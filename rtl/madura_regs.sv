@@ -74,12 +74,20 @@ module madura_regs (
     logic [3:0]   written_fade_min;
     logic [3:0]   written_max_iter;
 
+    logic [3:0]   config_fade_min;
+    logic [3:0]   config_max_iter;
+    logic         config_et_enable;
+    logic [3:0]   config_copy_limit;
+    logic [7:0]   config_age_limit;
+
     logic         data_phase_load;
     logic         data_phase_clk;
     logic         rx_config_load;
     logic         rx_config_clk;
     logic         dec_config_load;
     logic         dec_config_clk;
+    logic         apply_held_load;
+    logic         apply_held_clk;
     logic         snapshot_copy_load;
     logic         snapshot_copy_clk;
 
@@ -171,9 +179,9 @@ module madura_regs (
 
     always_ff @(posedge rx_config_clk or negedge rst_n) begin
         if (!rst_n) begin
-            apply_fade_min <= 4'd6;
+            config_fade_min <= 4'd6;
         end else begin
-            apply_fade_min <= written_fade_min;
+            config_fade_min <= written_fade_min;
         end
     end
 
@@ -187,22 +195,47 @@ module madura_regs (
 
     always_ff @(posedge dec_config_clk or negedge rst_n) begin
         if (!rst_n) begin
-            apply_max_iter   <= 4'd4;
-            apply_et_enable  <= 1'b1;
-            apply_copy_limit <= 4'd4;
-            apply_age_limit  <= 8'd128;
+            config_max_iter   <= 4'd4;
+            config_et_enable  <= 1'b1;
+            config_copy_limit <= 4'd4;
+            config_age_limit  <= 8'd128;
         end else begin
-            apply_max_iter   <= written_max_iter;
-            apply_et_enable  <= ahb_hwdata[4];
-            apply_copy_limit <= ahb_hwdata[11:8];
-            apply_age_limit  <= ahb_hwdata[23:16];
+            config_max_iter   <= written_max_iter;
+            config_et_enable  <= ahb_hwdata[4];
+            config_copy_limit <= ahb_hwdata[11:8];
+            config_age_limit  <= ahb_hwdata[23:16];
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            snapshot_clear <= 1'b0;
-        end else if (commit && snapshot_start) begin
+    // HELD FOR THE OTHER DOMAINS
+    // The configuration to apply and the clear bit cross to dec_clk and
+    // rx_clk, which load them while their synchronized request is high, up
+    // to two of their edges after this side's reset has dropped the request.
+    // So these registers have no reset, and their gate stays shut during
+    // reset: a reset of this side alone leaves them as they were, and the
+    // other domains load either the applied configuration or the written
+    // one, never the reset values or a mix of bits. Each loads only when a
+    // request starts, and every other domain reads it only on a request.
+    assign apply_held_load = apply_start;
+
+    madura_scan_clock_gate u_gate_apply_held (
+        .clk     (clk),
+        .rst_n   (1'b1),
+        .scan_en (scan_en),
+        .enable  (apply_held_load),
+        .gclk    (apply_held_clk)
+    );
+
+    always_ff @(posedge apply_held_clk) begin
+        apply_fade_min   <= config_fade_min;
+        apply_max_iter   <= config_max_iter;
+        apply_et_enable  <= config_et_enable;
+        apply_copy_limit <= config_copy_limit;
+        apply_age_limit  <= config_age_limit;
+    end
+
+    always_ff @(posedge clk) begin
+        if (snapshot_start) begin
             snapshot_clear <= ahb_hwdata[1];
         end
     end
@@ -270,8 +303,8 @@ module madura_regs (
         ahb_hrdata = 32'd0;
         case (data_address)
             ID:         ahb_hrdata = 32'h4C44_4543;
-            RX_CONFIG:  ahb_hrdata[3:0] = apply_fade_min;
-            DEC_CONFIG: ahb_hrdata = {8'd0, apply_age_limit, 4'd0, apply_copy_limit, 3'd0, apply_et_enable, apply_max_iter};
+            RX_CONFIG:  ahb_hrdata[3:0] = config_fade_min;
+            DEC_CONFIG: ahb_hrdata = {8'd0, config_age_limit, 4'd0, config_copy_limit, 3'd0, config_et_enable, config_max_iter};
             APPLY:      ahb_hrdata[0] = apply_busy;
             SNAPSHOT:   ahb_hrdata[0] = snapshot_busy;
             STATE:      ahb_hrdata[19:0] = state_copy;

@@ -73,22 +73,24 @@ module madura_rx_handshake (
 
     assign hist_clear = snapshot_take & clear_held;
 
+    // The copy crosses to hclk, which loads it when its synchronized
+    // acknowledge arrives, up to two of its edges after a reset of this side
+    // has dropped the acknowledge. So it has no reset, and its gate stays
+    // shut during reset: a reset of this side alone leaves it as it was, and
+    // hclk never loads a mix of old bits and reset values. It loads only on
+    // a request, and hclk reads it only on one.
     assign hist_held_load = snapshot_take;
 
     madura_scan_clock_gate u_gate_hist_held (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (1'b1),
         .scan_en (scan_en),
         .enable  (hist_held_load),
         .gclk    (hist_held_clk)
     );
 
-    always_ff @(posedge hist_held_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hist_held <= 256'd0;
-        end else begin
-            hist_held <= hist;
-        end
+    always_ff @(posedge hist_held_clk) begin
+        hist_held <= hist;
     end
 
 endmodule

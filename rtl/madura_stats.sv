@@ -276,28 +276,29 @@ module madura_stats (
 
     assign perf_clear = snapshot_take & clear_held;
 
+    // The copies cross to hclk, which loads them when its synchronized
+    // acknowledge arrives, up to two of its edges after a reset of this side
+    // has dropped the acknowledge. So they have no reset, and their gate
+    // stays shut during reset: a reset of this side alone leaves them as
+    // they were, and hclk never loads a mix of old bits and reset values.
+    // They load only on a request, and hclk reads them only on one.
     assign snapshot_copy_load = snapshot_take;
 
     madura_scan_clock_gate u_gate_snapshot_copy (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (1'b1),
         .scan_en (scan_en),
         .enable  (snapshot_copy_load),
         .gclk    (snapshot_copy_clk)
     );
 
-    always_ff @(posedge snapshot_copy_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            snapshot_counters <= '0;
-            snapshot_state    <= 20'd0;
-        end else begin
-            for (int event_index = 0; event_index < EVENTS; event_index++) begin
-                snapshot_counters[16*event_index +: 16] <= counters[event_index];
-            end
-            snapshot_counters[16*EVENTS +: 16]     <= iter_max;
-            snapshot_counters[16*EVENTS + 16 +: 16] <= load_max;
-            snapshot_state <= {last_depth, queue_count, held_count};
+    always_ff @(posedge snapshot_copy_clk) begin
+        for (int event_index = 0; event_index < EVENTS; event_index++) begin
+            snapshot_counters[16*event_index +: 16] <= counters[event_index];
         end
+        snapshot_counters[16*EVENTS +: 16]     <= iter_max;
+        snapshot_counters[16*EVENTS + 16 +: 16] <= load_max;
+        snapshot_state <= {last_depth, queue_count, held_count};
     end
 
 endmodule
