@@ -4,6 +4,7 @@ module madura_dec #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode, // holds the assertions off in shift and capture
     input  logic        scan_en,
 
     input  logic [3:0]  cfg_max_iter,
@@ -131,6 +132,7 @@ module madura_dec #(
     madura_dec_control u_control (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .scan_en        (scan_en),
         .cfg_max_iter   (cfg_max_iter),
         .cfg_et_enable  (cfg_et_enable),
@@ -166,6 +168,7 @@ module madura_dec #(
     madura_dec_perf u_perf (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .scan_en          (scan_en),
         .busy             (busy),
         .start            (start),
@@ -182,6 +185,7 @@ module madura_dec #(
     ) u_sequencer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .start             (start),
         .finish            (finish),
@@ -363,6 +367,7 @@ module madura_dec #(
     ) u_check (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .scan_en        (scan_en),
         .start          (start),
         .finish         (finish),
@@ -408,6 +413,7 @@ module madura_dec #(
     ) u_writeback (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .start             (start),
         .slot              (slot),

@@ -5,6 +5,7 @@ module madura_dec_check #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_mode, // holds the assertions off in shift and capture
     input  logic                scan_en,
 
     input  logic                start,
@@ -301,7 +302,7 @@ module madura_dec_check #(
 
     // The schedule keeps the prefetch and the write-back on different macros.
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (!(write_active && reading && (write_layer_held[0] == read_layer[0])));
         end
     end

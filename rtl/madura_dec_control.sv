@@ -2,6 +2,7 @@
 module madura_dec_control (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_mode, // holds the assertions off in shift and capture
     input  logic       scan_en,
 
     input  logic [3:0] cfg_max_iter,
@@ -185,7 +186,7 @@ module madura_dec_control (
 
     // CHECKS
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (!load_first || (load_valid && !loading && !decoding && !(&slot_busy)));
             assert (!load_valid || load_first || loading);
             assert (!iteration_end || decoding);

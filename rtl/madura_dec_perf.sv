@@ -2,6 +2,7 @@
 module madura_dec_perf (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode, // holds the assertions off in shift and capture
     input  logic        scan_en,
 
     input  logic        busy,
@@ -147,7 +148,7 @@ module madura_dec_perf (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (!(iteration_start && ended));
         end
     end

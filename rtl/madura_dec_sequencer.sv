@@ -4,6 +4,7 @@ module madura_dec_sequencer #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_mode, // holds the assertions off in shift and capture
     input  logic       scan_en,
 
     input  logic       start,
@@ -464,7 +465,7 @@ module madura_dec_sequencer #(
     // CHECKS
     // The idle reload of the lookahead registers relies on a start never meeting a decode in progress.
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (!(start && active));
         end
     end

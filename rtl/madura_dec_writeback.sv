@@ -5,6 +5,7 @@ module madura_dec_writeback #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_mode, // holds the assertions off in shift and capture
     input  logic               scan_en,
 
     input  logic               start,
@@ -229,7 +230,7 @@ module madura_dec_writeback #(
 
     // CHECKS
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (!u_active || (position == u_position));
             assert (!(i_valid && load_valid));
             assert (!(u_active && u_final_half && f_valid && last_in_layer));

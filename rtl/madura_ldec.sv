@@ -236,6 +236,7 @@ module madura_ldec (
     madura_sbuf u_sbuf (
         .clk              (dec_clk_root),
         .rst_n            (dec_rst_n_sync),
+        .test_mode        (test_mode),
         .scan_en          (scan_en),
         .cfg_copy_limit   (cfg_copy_limit),
         .cfg_age_limit    (cfg_age_limit),
@@ -285,6 +286,7 @@ module madura_ldec (
     ) u_dec (
         .clk              (dec_clk_root),
         .rst_n            (dec_rst_n_sync),
+        .test_mode        (test_mode),
         .scan_en          (scan_en),
         .cfg_max_iter     (cfg_max_iter),
         .cfg_et_enable    (cfg_et_enable),
@@ -319,6 +321,7 @@ module madura_ldec (
     madura_out u_out (
         .clk            (dec_clk_root),
         .rst_n          (dec_rst_n_sync),
+        .test_mode      (test_mode),
         .scan_en        (scan_en),
         .result_valid   (result_valid),
         .result_ok      (result_ok),

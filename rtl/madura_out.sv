@@ -3,6 +3,7 @@ module madura_out (
     input  logic        clk,
     /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,            // also disables the assertion below
+    input  logic        test_mode,        // holds the assertions off in shift and capture
     /* verilator lint_on SYNCASYNCNET */
     input  logic        scan_en,
 
@@ -142,7 +143,7 @@ module madura_out (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         !(pending_push && pending_count == 2'd2 && !pending_pop));
 
     // RELEASE RECORDS AND REQUESTS

@@ -2,6 +2,7 @@
 module madura_sbuf (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode, // holds the assertions off in shift and capture
     input  logic         scan_en,
     input  logic [3:0]   cfg_copy_limit,
     input  logic [7:0]   cfg_age_limit,
@@ -60,6 +61,7 @@ module madura_sbuf (
     madura_sbuf_control u_control (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .scan_en         (scan_en),
         .cfg_copy_limit  (cfg_copy_limit),
         .cfg_age_limit   (cfg_age_limit),
@@ -109,6 +111,7 @@ module madura_sbuf (
     madura_sbuf_queue u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .scan_en   (scan_en),
         .push      (queue_push),
         .push_desc (queue_push_desc),

@@ -2,6 +2,7 @@
 module madura_sbuf_control (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_mode, // holds the assertions off in shift and capture
     input  logic                  scan_en,
     input  logic [3:0]            cfg_copy_limit,
     input  logic [7:0]            cfg_age_limit,
@@ -296,11 +297,13 @@ module madura_sbuf_control (
             ev_late_copy <= 1'b0;
 
             // Protocol checks
-            assert (!(result_valid && result_pending));
-            assert (!(result_valid && (desc_state[result_desc] != BUSY)));
-            assert (!((state == PAGE_FIND) && free_valid));
-            assert (!(header_valid && header_pending));
-            assert (!(block_abandon && header_pending && block_active));
+            if (!test_mode) begin
+                assert (!(result_valid && result_pending));
+                assert (!(result_valid && (desc_state[result_desc] != BUSY)));
+                assert (!((state == PAGE_FIND) && free_valid));
+                assert (!(header_valid && header_pending));
+                assert (!(block_abandon && header_pending && block_active));
+            end
 
             // Incoming events
             if (header_valid) begin

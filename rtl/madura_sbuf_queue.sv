@@ -2,6 +2,7 @@
 module madura_sbuf_queue (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_mode, // holds the assertions off in shift and capture
     input  logic       scan_en,
     input  logic       push,
     input  logic [5:0] push_desc,
@@ -22,7 +23,7 @@ module madura_sbuf_queue (
 
     // PROTOCOL CHECKS
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (!(push && !pop && (count == 6'(DEPTH))));
             assert (!(pop && (count == 6'd0)));
         end
