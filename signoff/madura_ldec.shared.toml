@@ -129,14 +129,14 @@ reason = "four-phase handshakes with level request and acknowledge, each passing
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.apply_max_iter", "u_regs.apply_et_enable", "u_regs.apply_copy_limit", "u_regs.apply_age_limit", "u_regs.apply_fade_min"]
-reason = "the configuration to apply is held in hclk registers while the apply request is raised, and each domain loads it when its synchronized request arrives"
+reason = "the configuration to apply is held in hclk registers without reset, which load only when an apply starts, so it stays as it is while the apply request is raised, across hresetn too, and each domain loads it when its synchronized request arrives"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_stats.snapshot_counters", "u_stats.snapshot_state", "u_rx_handshake.hist_held"]
-reason = "the snapshot copies are held while the acknowledge is raised, and the hclk side loads them when the synchronized acknowledges arrive"
+reason = "the snapshot copies have no reset and load only when their domain takes a request, so they stay as they are while the acknowledge is raised, across a reset of their domain too, and the hclk side loads them when the synchronized acknowledges arrive"
 
 [[crossing]]
 scheme = "other"
 from = ["u_regs.snapshot_clear"]
-reason = "the clear bit changes only while no snapshot request is raised and is sampled every cycle on the other side, so it is settled two cycles before the synchronized request that uses it"
+reason = "the clear bit has no reset and changes only when a snapshot starts, while no snapshot request is raised, and is sampled every cycle on the other side, so it is settled two cycles before the synchronized request that uses it"
