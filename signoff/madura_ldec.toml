@@ -12,13 +12,10 @@ gds = "build/flow/final.gds"
 
 
 # POWER
-# The workload run opens with the release 1.3 run: reset, configuration,
-# its two D = 16 blocks and their tail from 0.7 us, then the bench's drain
-# value for that run's 41,000 dec_clk cycles, which end at 834.6 us at
-# 7.692 ns. The window covers that stretch alone, so the power figure
-# follows the same activity as in release 1.3. The six line-rate blocks
-# start at 854.6 us.
+# The workload run opens with two D = 16 blocks and their drain, which end
+# at 834.6 us, and then sends six D = 16 blocks back to back at line rate
+# from 854.6 us. The window runs from there to the end of the run, so the
+# figure is the power of the sustained line-rate workload.
 [power]
 workload = "test=workload,period_ns=7.692"
-from_ns = 0
-to_ns = 834500
+from_ns = 854600
