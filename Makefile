@@ -441,26 +441,26 @@ bad-inputs: $(NETLIST) $(FLOW_DIR)/place.odb
 	python3 scripts/scan_chains.py --expect-fail tests/cases/scan_chain_spare_flop.def \
 		| awk '/spare_/ { spare = 1 } /^  u_regs\.stray_reg is on no chain$$/ { found = 1 } END { exit spare || !found }'
 
-# The mutants take a quarter of an hour with the twelve runs of release
-# 2.0, so CI leaves them to sign-off and make mutants.
+# The mutants take about a quarter of an hour, the longest part of CI, so
+# test starts them first and they run beside the front end and the layout.
 front-end:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff-front/$(TOP)
 
 mutants:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants/$(TOP)
 
-# CI runs this with make -k, so that every part reports, and three jobs at
-# once, so that the sign-off front end runs beside the layout.
+# CI runs this with make -k, so that every part reports, and four jobs at
+# once, so that the mutants and the sign-off front end run beside the layout.
 # REFERENCE MODEL, CODE AND CASES
 model-test:
 	python3 model/check_code.py
 	python3 model/make_cases.py --check
 	python3 -m pytest -q tests
 
-test: design-check model-test hold-cells-bad-input hold-reading-bad-input hold-margins-bad-input front-end place equivalence early floorplan-check bad-inputs
+test: mutants design-check model-test hold-cells-bad-input hold-reading-bad-input hold-margins-bad-input front-end place equivalence early floorplan-check bad-inputs
 
 ci:
-	$(MAKE) -k -j3 test
+	$(MAKE) -k -j4 test
 
 # PROTOCOL MODELS
 model:
