@@ -236,21 +236,32 @@ def first_difference(reference, other):
     return f"lengths {len(reference)} and {len(other)}"
 
 
-def check_dec_resets(case):
-    """After a decoder reset the reader may start from RXBUF address 0, so no rx_sof may lie there."""
-    rx_resets, dec_resets = model.reset_windows(case.events)
+def rereadable_sof(case, line):
+    """Whether a reader restarting at RXBUF word 0 at this line would find an rx_sof written before it."""
+    rx_resets, _dec_resets = model.reset_windows(case.events)
     _visible, _histogram, segments = model.receive(case.lines, case.rx_config, rx_resets, model.TIMING_VARIANTS[0])
-    for line, _cycles in dec_resets:
-        if any(start <= line < start + cycles + 2 for start, cycles in rx_resets):
-            continue
-        written = model.write_pointer_at(line, segments)
-        distance = written % 1024
-        if distance > 480:
-            continue
-        first = next((start for start, end in segments if start <= line < end), 0)
-        oldest = first + model.WORD_SAMPLES * (written - distance)
-        if any(case.lines[index] & 8 for index in range(oldest, line)):
-            raise CaseError(f"{case.name}: an rx_sof lies in the RXBUF words a reset reader could reread")
+    written = model.write_pointer_at(line, segments)
+    distance = written % 1024
+    if distance > 480:
+        return False
+    first = next((start for start, end in segments if start <= line < end), 0)
+    oldest = first + model.WORD_SAMPLES * (written - distance)
+    return any(case.lines[index] & 8 for index in range(oldest, line))
+
+
+def record_end_line(case, tag, until):
+    """Latest line, over the timing variants, by which the decoded record of tag has left."""
+    lines = case.lines[:until]
+    events = [event for event in case.events if event[0] < until]
+    latest = 0
+    for timing in model.TIMING_VARIANTS:
+        outcome = model.simulate(lines, events, case.rx_config, case.dec_config, timing)
+        ends = [record.end for record in outcome.records
+                if not record.release and record.end is not None and record.beats[0] & 0xFF == tag]
+        if not ends:
+            raise CaseError(f"{case.name}: tag {tag} leaves no decoded record before line {until}")
+        latest = max(latest, math.ceil(max(ends) * model.DEC_PERIOD_NS / model.RX_PERIOD_NS))
+    return latest
 
 
 # FILES
@@ -261,8 +272,6 @@ def hex_lines(values, digits):
 def case_files(case):
     resets = any(code in (model.EVENT_DEC_RESET, model.EVENT_RX_RESET, model.EVENT_ALL_RESETS)
                  for _line, code, _argument in case.events)
-    if any(code in (model.EVENT_DEC_RESET, model.EVENT_ALL_RESETS) for _line, code, _argument in case.events):
-        check_dec_resets(case)
     result = expected(case, resets)
     flags = FLAG_COUNTERS | (FLAG_FIGURES if case.figures else 0) | (FLAG_EVENTS if case.events else 0)
     flags |= FLAG_LINE_RATE if case.line_rate else 0
@@ -503,10 +512,48 @@ def backpressure():
     return case
 
 
+# DEC_RST_N BEHIND AN OLD BLOCK
+# rx_rst_n and dec_rst_n together restart the writer and the reader at word
+# 0. Once the record of tag 20 has left, dec_rst_n alone falls with that block
+# still in the RXBUF words behind the write pointer, where a reader that
+# restarted at word 0 would find it and send it again. Tag 21 follows the
+# reset. The stretch runs on the reset configuration and keeps a channel of
+# its own, so the run's own blocks that follow keep their samples.
+OLD_BLOCK_LEAD = 100
+OLD_BLOCK_MARGIN = 100
+NEW_BLOCK_GAP = 2000
+
+
+def dec_reset_behind_block(case):
+    channel = case.channel
+    case.channel = model.Channel(7070)
+    case.event(0, model.EVENT_RX_RESET, 4)
+    case.event(0, model.EVENT_DEC_RESET, 4)
+    case.idle(OLD_BLOCK_LEAD)
+    case.block([(20, 1)], noise=CLEAN_NOISE)
+    case.idle(1500)
+    reset_line = record_end_line(case, 20, len(case.lines)) + OLD_BLOCK_MARGIN
+    if reset_line >= len(case.lines):
+        raise CaseError(f"{case.name}: the record of tag 20 leaves too late for the reset at line {reset_line}")
+    del case.lines[reset_line:]
+    case.event(reset_line, model.EVENT_DEC_RESET, 4)
+    if not rereadable_sof(case, reset_line):
+        raise CaseError(f"{case.name}: the reset at line {reset_line} has no old rx_sof behind the write pointer")
+    case.idle(NEW_BLOCK_GAP)
+    case.block([(21, 1)], noise=CLEAN_NOISE)
+    case.idle(1500)
+    apply_line = record_end_line(case, 21, len(case.lines)) + OLD_BLOCK_MARGIN
+    del case.lines[apply_line:]
+    case.event(apply_line, model.EVENT_APPLY, case.dec_config)
+    case.idle(300)
+    case.channel = channel
+
+
 @run
 def reset_dec():
     case = Case("reset_dec", 707, dec_config=dec_config(max_iter=3, copy_limit=1))
     case.masked.add("ABANDONED")
+    dec_reset_behind_block(case)
     case.block([(1, 1), (2, 1), (3, 1), (4, 1)], noise=["garbage", CLEAN_NOISE, CLEAN_NOISE, CLEAN_NOISE])
     start = case.block([(5, 1), (6, 1), (7, 1), (8, 1)], noise=CLEAN_NOISE)
     case.event(start + model.HEADER_SAMPLES + 1100, model.EVENT_DEC_RESET, 4)
