@@ -603,6 +603,24 @@ def iteration_probe(case, tags, iterations, first_seed, idle):
     case.channel = channel
 
 
+# The bench replays this block, the last of its case, in a sweep of hresetn
+# over an apply. It is a clean D = 1 codeword with no two weak samples in a
+# row, so no fade_min from 2 up erases any of its samples or counts a fade.
+def sweep_block(case, tag, first_seed):
+    for seed in range(first_seed, first_seed + PROBE_SEEDS):
+        probe = Case("probe", seed)
+        probe.block([(tag, 1)], noise=CLEAN_NOISE)
+        weak = [model.is_weak(model.sample_value(line)) for line in probe.lines]
+        if not any(first and second for first, second in zip(weak, weak[1:])):
+            break
+    else:
+        raise CaseError(f"no seed from {first_seed} gives a block of tag {tag} without two weak samples in a row")
+    channel = case.channel
+    case.channel = model.Channel(seed)
+    case.block([(tag, 1)], noise=CLEAN_NOISE)
+    case.channel = channel
+
+
 @run
 def reset_all():
     case = Case("reset_all", 909, dec_config=dec_config(max_iter=5))
@@ -629,6 +647,8 @@ def reset_all():
     case.event(len(case.lines) - 1000, model.EVENT_APPLY, case.dec_config)
     case.event(len(case.lines) - 200, model.EVENT_DEC_RESET, 4)
     iteration_probe(case, (24, 25), (5, 4), 5000, 0)
+    case.idle(300)
+    sweep_block(case, 30, 9090)
     case.finish()
     return case
 

@@ -206,18 +206,26 @@ module madura_ldec_tb;
         end
     end
 
+    // hclk and scan_clk stop low and start again in their own phase.
+    bit hclk_running = 1'b1;
+    bit scan_clk_running = 1'b1;
+    bit hclk_phase = 1'b0;
+    bit scan_clk_phase = 1'b0;
+
     initial begin
         #(HCLK_PERIOD / 8.0);
         forever begin
             #(HCLK_PERIOD / 2.0);
-            hclk = ~hclk;
+            hclk_phase = ~hclk_phase;
+            hclk = hclk_phase & hclk_running;
         end
     end
 
     initial begin
         forever begin
             #(SCAN_PERIOD / 2.0);
-            scan_clk = ~scan_clk;
+            scan_clk_phase = ~scan_clk_phase;
+            scan_clk = scan_clk_phase & scan_clk_running;
         end
     end
 
@@ -584,6 +592,10 @@ module madura_ldec_tb;
     task automatic h_reset(input int cycles, input bit read_after, input bit read_config = 1'b0);
         @(posedge hclk);
         #(SKEW);
+        h_reset_now(cycles, read_after, read_config);
+    endtask
+
+    task automatic h_reset_now(input int cycles, input bit read_after, input bit read_config = 1'b0);
         h_reset_holds++;
         ahb_reserved = 1'b1;
         hresetn = 1'b0;
@@ -969,6 +981,16 @@ module madura_ldec_tb;
         end
     endtask
 
+    // Records that a directed check reads itself, outside the expected stream
+    bit keep_records = 1'b0;
+    logic [32:0] kept_beats [$];
+    int kept_lengths [$];
+
+    task automatic keep_record();
+        for (int b = 0; b < got_count; b++) kept_beats.push_back(got[b]);
+        kept_lengths.push_back(got_count);
+    endtask
+
     task automatic take_request(input logic [7:0] tag);
         int index;
         index = next_request;
@@ -1036,7 +1058,8 @@ module madura_ldec_tb;
                         fail($sformatf("out_last is %b on beat %0d of a %0d-beat record", out_last, got_count - 1, got_length));
                     end
                     if (out_last === 1'b1 || got_count == got_length) begin
-                        take_record();
+                        if (keep_records) keep_record();
+                        else take_record();
                         got_count = 0;
                     end
                 end
@@ -1955,6 +1978,236 @@ module madura_ldec_tb;
         expect_read(ADDR_STATE, state, 32'hFFFF_FFFF, "STATE after dec_rst_n");
     endtask
 
+    // SHIFT
+    // Steps 1, 2 and 5 of Test and scan in the integration notes, then all
+    // three resets. In shift every register runs on scan_clk with scan data,
+    // so the bench's own output checks stay off until the resets are over.
+    localparam int SHIFT_CYCLES = 500;
+
+    task automatic scan_shift_probe();
+        dec_checks = 1'b0;
+        h_checks = 1'b0;
+        rx_sample = SAMPLE_IDLE;
+        rx_sof = 1'b0;
+
+        // enter test mode
+        hclk_running = 1'b0;
+        scan_clk_running = 1'b0;
+        #(SCAN_PERIOD);
+        if (hclk !== 1'b0 || scan_clk !== 1'b0) fail("hclk or scan_clk did not stop low before test_mode");
+        test_mode = 1'b1;
+        #(200.0);
+
+        // shift
+        scan_en = 1'b1;
+        #(100.0);
+        scan_clk_running = 1'b1;
+        repeat (SHIFT_CYCLES) begin
+            @(negedge scan_clk);
+            scan_in = 8'($urandom);
+        end
+
+        // leave test mode
+        scan_clk_running = 1'b0;
+        #(SCAN_PERIOD);
+        scan_en = 1'b0;
+        #(200.0);
+        test_mode = 1'b0;
+        scan_in = 8'h00;
+        hclk_running = 1'b1;
+        $display("[%t] %0d scan_clk cycles of shift", $realtime, SHIFT_CYCLES);
+
+        reset_domains(RESET_MIN_CYCLES, RESET_MIN_CYCLES, RESET_MIN_CYCLES, 1'b0);
+        dec_checks = 1'b1;
+        h_checks = 1'b1;
+    endtask
+
+    // APPLY CUT BY HRESETN
+    // An apply of max_iter 7 and fade_min 12 follows one of max_iter 2 and
+    // fade_min 3, both with early termination off, and hresetn falls at a
+    // sweep of moments after the APPLY write. The decoder and the receive
+    // unit must each end on one of the two, never on the reset values.
+    // The last block of the case, a clean D = 1 codeword, then runs exactly
+    // max_iter iterations (one on the reset values), and of two weak runs of
+    // 4 and 8 samples fade_min 3 counts both, 12 neither and 6 the second.
+    // Each block is sent while the previous one decodes, so the registers
+    // of a point must be in place before its block ends.
+    localparam logic [31:0] SWEEP_RX_BEFORE  = 32'h0000_0003;
+    localparam logic [31:0] SWEEP_DEC_BEFORE = 32'h00FF_0402;
+    localparam logic [31:0] SWEEP_RX_AFTER   = 32'h0000_000C;
+    localparam logic [31:0] SWEEP_DEC_AFTER  = 32'h00FF_0407;
+    localparam int SWEEP_STEP_NS = 5;
+    localparam int SWEEP_LAST_NS = 110;
+    localparam int SWEEP_POINTS = SWEEP_LAST_NS / SWEEP_STEP_NS + 1;
+    localparam int SWEEP_BLOCK_LINES = HEADER_SAMPLES + CODEWORD_SAMPLES;
+    localparam int SWEEP_GAP_LINES = 96;
+    localparam logic [31:0] ITERATION_FIELD = 32'h0000_3C00;
+
+    int sweep_first_line = -1;
+    int sweep_record = -1;
+    bit sweep_configured = 1'b0;
+    int sweep_point = 0;
+    int sweep_running = 0;
+    logic [31:0] sweep_fades [2:3];
+    int sweep_counts [0:3] = '{0, 0, 0, 0};
+
+    function automatic real sweep_offset(input int point);
+        return SKEW + real'(point * SWEEP_STEP_NS);
+    endfunction
+
+    task automatic find_sweep_block(output bit found);
+        found = 1'b0;
+        for (int line = 0; line < stim_lines; line++) begin
+            if (stim[line][3]) sweep_first_line = line;
+        end
+        foreach (record_first[i]) begin
+            if (!record_release[i]) sweep_record = i;
+        end
+        if (sweep_first_line < 0 || sweep_first_line + SWEEP_BLOCK_LINES > stim_lines) begin
+            fail("hresetn sweep: the case has no D = 1 block at its end to replay");
+        end else if (sweep_record < 0 || record_optional[sweep_record] || record_length[sweep_record] != DECODED_BEATS) begin
+            fail("hresetn sweep: the case has no decoded record for its last block");
+        end else begin
+            found = 1'b1;
+        end
+    endtask
+
+    task automatic sweep_stream(input int point);
+        for (int line = sweep_first_line; line < sweep_first_line + SWEEP_BLOCK_LINES; line++) begin
+            @(posedge rx_clk);
+            #(SKEW);
+            drive_line(line);
+        end
+        if (!sweep_configured) begin
+            fail($sformatf("hresetn sweep: the registers of point %0d were not in place when its block ended", point));
+        end
+        drive_samples(SAMPLE_STRONG, 24);
+        drive_samples(SAMPLE_IDLE, 4);
+        drive_samples(SAMPLE_STRONG, 24);
+        drive_samples(SAMPLE_IDLE, 8);
+        drive_samples(SAMPLE_STRONG, SWEEP_GAP_LINES - 60);
+    endtask
+
+    task automatic read_sweep_fades(output logic [31:0] fades [2:3], input string what);
+        int status;
+        take_snapshot(1'b0, what);
+        for (int n = 2; n <= 3; n++) begin
+            ahb_read(ADDR_HIST + 12'(4 * n), fades[n], status);
+            if (status != AHB_OKAY) fail($sformatf("%s: read of HIST[%0d] got %s", what, n, status_name(status)));
+        end
+    endtask
+
+    task automatic sweep_configure(input int point);
+        string what;
+        what = $sformatf("hresetn %0.1f ns after APPLY", sweep_offset(point));
+        apply_config(SWEEP_RX_BEFORE, SWEEP_DEC_BEFORE, what);
+        expect_write(ADDR_RX_CONFIG, SWEEP_RX_AFTER, AHB_OKAY, what);
+        expect_write(ADDR_DEC_CONFIG, SWEEP_DEC_AFTER, AHB_OKAY, what);
+        expect_write(ADDR_APPLY, 32'h1, AHB_OKAY, what);
+
+        // the data phase ends at this edge
+        @(posedge hclk);
+        #(sweep_offset(point));
+        h_reset_now(RESET_MIN_CYCLES + 1, 1'b1);
+        expect_read(ADDR_APPLY, 32'h0, 32'h1, {what, ", APPLY"});
+        expect_read(ADDR_DEC_CONFIG, DEC_CONFIG_RESET, DEC_CONFIG_FIELDS, what);
+        repeat (8) @(posedge rx_clk);
+        sweep_configured = 1'b1;
+    endtask
+
+    task automatic sweep_check(input int point);
+        string what;
+        logic [31:0] fades [2:3];
+        logic [31:0] counted [2:3];
+        logic [31:0] status;
+        logic [31:0] expected;
+        int base;
+        longint start;
+        int iterations;
+
+        what = $sformatf("hresetn %0.1f ns after APPLY", sweep_offset(point));
+        read_sweep_fades(fades, what);
+        for (int n = 2; n <= 3; n++) counted[n] = fades[n] - sweep_fades[n];
+        sweep_fades = fades;
+        if (counted[2] == 32'd1 && counted[3] == 32'd1) begin
+            sweep_counts[2]++;
+        end else if (counted[2] == 32'd0 && counted[3] == 32'd0) begin
+            sweep_counts[3]++;
+        end else begin
+            fail($sformatf("%s: weak runs of 4 and 8 counted %0d and %0d times, so fade_min is neither 3 nor 12",
+                           what, counted[2], counted[3]));
+        end
+
+        start = dec_cycle;
+        while (kept_lengths.size() <= point && dec_cycle - start < 8000) @(posedge dec_clk);
+        if (kept_lengths.size() <= point) begin
+            fail($sformatf("%s: no record within 8000 dec_clk cycles", what));
+            return;
+        end
+        base = 0;
+        for (int i = 0; i < point; i++) base += kept_lengths[i];
+        status = kept_beats[base][31:0];
+        expected = beats[record_first[sweep_record]][31:0];
+        iterations = int'(status[13:10]);
+        if (kept_lengths[point] != DECODED_BEATS || ((status ^ expected) & ~ITERATION_FIELD) != 32'h0) begin
+            fail($sformatf("%s: record status %s, %0d beats, expected %s", what, status_text(status),
+                           kept_lengths[point], status_text(expected)));
+            return;
+        end
+        for (int b = 1; b < DECODED_BEATS; b++) begin
+            if (kept_beats[base + b] !== beats[record_first[sweep_record] + b][32:0]) begin
+                fail($sformatf("%s: beat %0d of the record is %09h, expected %09h", what, b, kept_beats[base + b],
+                               beats[record_first[sweep_record] + b][32:0]));
+                return;
+            end
+        end
+        if (iterations == 2) begin
+            sweep_counts[0]++;
+        end else if (iterations == 7) begin
+            sweep_counts[1]++;
+        end else begin
+            fail($sformatf("%s: the clean codeword ran %0d iterations, so max_iter is neither 2 nor 7", what, iterations));
+        end
+    endtask
+
+    task automatic apply_reset_sweep();
+        bit found;
+
+        find_sweep_block(found);
+        if (!found) return;
+        keep_records = 1'b1;
+        kept_beats.delete();
+        kept_lengths.delete();
+        rx_sample = SAMPLE_STRONG;
+        rx_sof = 1'b0;
+        read_sweep_fades(sweep_fades, "hresetn sweep start");
+
+        // started apart and counted back, as the resets are
+        for (int point = 0; point < SWEEP_POINTS; point++) begin
+            sweep_configured = 1'b0;
+            sweep_point = point;
+            sweep_running = 2;
+            fork
+                begin
+                    sweep_stream(sweep_point);
+                    sweep_running--;
+                end
+                begin
+                    if (sweep_point > 0) sweep_check(sweep_point - 1);
+                    sweep_configure(sweep_point);
+                    sweep_running--;
+                end
+            join_none
+            while (sweep_running != 0) @(posedge rx_clk);
+        end
+        sweep_check(SWEEP_POINTS - 1);
+
+        keep_records = 1'b0;
+        rx_sample = SAMPLE_IDLE;
+        $display("hresetn at %0d moments after APPLY: decoder on max_iter 2 %0d times and 7 %0d times, receive unit on fade_min 3 %0d times and 12 %0d times",
+                 SWEEP_POINTS, sweep_counts[0], sweep_counts[1], sweep_counts[2], sweep_counts[3]);
+    endtask
+
     // MAIN
     // The resets fall before the first clock edge, so that no register is
     // clocked from an unknown state.
@@ -1986,6 +2239,7 @@ module madura_ldec_tb;
         if ($value$plusargs("max_iter=%d", iterations)) force_iterations(iterations);
         budget_ns = 400000.0 + 2.0 * RX_PERIOD * real'(stim_lines) + 1.5 * dec_period * real'(drain_cycles);
         if (test_name == "reset_rx") budget_ns += 8.0 * RX_PERIOD * real'(stim_lines < 2000 ? stim_lines : 2000);
+        if (test_name == "reset_all") budget_ns += 2.0 * RX_PERIOD * real'(SWEEP_POINTS * (SWEEP_BLOCK_LINES + SWEEP_GAP_LINES));
         fork
             begin
                 #(budget_ns);
@@ -2020,6 +2274,8 @@ module madura_ldec_tb;
             end
             "reset_rx": reset_rx_sequence(started);
             "reset_all": begin
+                apply_reset_sweep();
+                scan_shift_probe();
                 reset_all_sequence();
                 apply_config(rx_config, dec_config, "configuration");
             end
