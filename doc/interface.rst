@@ -116,15 +116,22 @@ first copy reusing the tag of a held      the held codeword is released (reason 
 codeword                                  new codeword takes a fresh descriptor
 release while the output is blocked       the release takes effect at once (pages freed);
                                           its record waits in the release FIFO
-two entries with one tag in one header    the first is judged by the usual rules, and every
-                                          later one is discarded and counted as a late
-                                          copy whatever its first-copy bit
+two entries with one tag in one header    the first is judged by the usual rules. Once an
+                                          entry has claimed the tag, as a new codeword or
+                                          as a pinned copy, every later one is discarded
+                                          and counted as a late copy whatever its
+                                          first-copy bit. An entry dropped for want of a
+                                          descriptor claims no tag, so a later entry of
+                                          that tag is judged again
 first copy for a tag whose codeword is    the entry is new and two codewords share the tag
 queued or in decode                       until one leaves. A later copy combines into the
                                           held one with the lowest descriptor. The far end
                                           must not reuse a tag this early
 request queue full, request accepted in   the accepted entry leaves, the new one is queued,
 the same cycle                            nothing is dropped
+apply that changes age_limit while a      the new value applies from the next descriptor,
+header ages the held codewords            and lower descriptors are judged against the old
+                                          one
 ========================================  =================================================
 
 Registers
@@ -172,12 +179,22 @@ address    name         type  content
 0x100+4n   HIST[n]      RO    fade-length histogram bin n, n = 0..15 (snapshot)
 =========  ===========  ====  =============================================
 
-Counters are 16 bits wide (bits 31:16 read 0) and saturate. They are kept in
-the ``dec_clk`` domain, the histogram in the ``rx_clk`` domain; the values read
-over AHB are those of the last completed snapshot (0 after ``hresetn``). The
-same holds for ITER_CYCLES, LOAD_INTVL and STATE. Configuration written over
-AHB takes effect in the other domains only through APPLY; until then both
-domains run with their reset values.
+Bits that the table does not list read 0, and writes to them are ignored.
+``copy_limit`` reads back as written (0 reads 0).
+
+Counters are 16 bits wide (bits 31:16 read 0) and saturate. ITER_CYCLES and
+LOAD_INTVL are 16 bits wide too, and LOAD_INTVL saturates. An iteration is far
+shorter than 65,535 cycles, so ITER_CYCLES never reaches the limit. Counters
+are kept in the ``dec_clk`` domain, the histogram in the ``rx_clk`` domain;
+the values read over AHB are those of the last completed snapshot (0 after
+``hresetn``). The same holds for ITER_CYCLES, LOAD_INTVL and STATE.
+Configuration written over AHB takes effect in the other domains only through
+APPLY; until then both domains run with their reset values.
+
+A snapshot copies every ``dec_clk`` field in the same cycle. An operation of
+several cycles (a header's entries and ageing, a decoder result, the queueing
+of a block) can therefore show in some fields before others, for example in
+the held count of STATE before HELD.
 
 HELD counts a codeword when it is held, even if its request is later dropped
 from the queue. RELEASED counts every release, including those whose record

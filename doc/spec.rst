@@ -75,9 +75,11 @@ A sample is *weak* when ``s`` is -1 or 0. A *fade* is a run of at least
 ``fade_min`` consecutive weak samples (configuration, 2..15, default 6). Every
 sample of a fade, including the first ``fade_min - 1``, is erased (LLR 0). The
 receive unit delays the stream by 16 samples to do this. ``rx_sof`` travels
-with its sample. If ``fade_min`` changes during a run of weak samples, the run
-is judged by its length against the new value. The contents of the delay line
-after reset are never packed.
+with its sample. Each weak sample is judged as it enters the delay line,
+against the ``fade_min`` in effect then. A run becomes a fade at its first
+sample that brings its length to at least ``fade_min``, and stays one until
+it ends, even if ``fade_min`` is raised meanwhile. The contents of the delay
+line after reset are never packed.
 
 The fade-length histogram has 16 saturating 16-bit bins. When a fade ends (a
 sample that is not weak follows it), bin ``min(floor(log2(length)), 15)`` is
@@ -233,7 +235,11 @@ is released to make room.
 When window 47 has been written and the last of its writes has landed in the
 soft buffer, every codeword of the block that was not dropped is appended to
 the decode queue in entry order, and becomes queued. A load therefore never
-reads a column ahead of its pending write.
+reads a column ahead of its pending write. The codewords are appended one at
+a time, an entry every two cycles, so the first load of a block that finds
+the decoder idle can start before the rest are queued. The interval after
+that load is then not measured in ``load_interval`` (a D = 2 block on an
+idle decoder leaves it at 0).
 
 When the decoder reports the result of a codeword:
 
@@ -269,8 +275,11 @@ overrun, or the rx reset flag) frees the pages and descriptors of its new
 codewords without any record, and counts one abandoned block. The pages are
 freed only after the block's pending writes have landed, so no write goes into
 a page that has been handed on. Held codewords that it matched stay held
-(their LLRs may hold part of the copy) with their raised copy count and age 0,
-and are unpinned. No new request is made for them.
+with their raised copy count and age 0, and are unpinned. No new request is
+made for them. When an ``rx_sof`` abandons the block, every window of the copy
+that ended before the ``rx_sof`` is combined into their LLRs, except that the
+last one may not be when the ``rx_sof`` follows its end within two RXBUF
+words.
 
 Decoder
 -------
@@ -509,8 +518,12 @@ Each codeword leaves as records on the decoded stream:
 ``out_last`` is set on the last beat of a record. Decoded records leave in
 decode order. When both APP slots hold finished decodes while ``out_ready`` is
 low, the results wait in a two-entry queue in arrival order, so the older
-decode is read and sent first. The order between a release record and other
-records is given in the interface specification.
+decode is read and sent first. The output unit copies a decoded codeword from
+its APP slot into a buffer of its own once the record before it has left the
+port, which frees the slot. While ``out_ready`` is low, up to three decoded
+codewords therefore wait (one in the buffer and one in each slot) before
+loads stop, and failed decodes go on while a slot is free. The order between
+a release record and other records is given in the interface specification.
 
 Protocol checks
 ---------------
