@@ -141,10 +141,10 @@ reset           minimum length     alone, it                                    
                 cycles             it in ABANDONED, keeps the held codewords,      the pin rises is kept
                                    and holds the ``dec_clk`` reader at the write
                                    pointer until its flag clears
-``dec_rst_n``   4 ``dec_clk``      discards the held codewords and any decode in   a stream or request handshake from the third
-                cycles             progress, and restores the applied              ``dec_clk`` edge; ``out_valid`` and
-                                   configuration to its reset values until the     ``req_valid`` are low until then
-                                   next apply
+``dec_rst_n``   4 ``dec_clk``      discards the held codewords, the block being    a stream or request handshake from the third
+                cycles             received and any decode in progress, and        ``dec_clk`` edge; ``out_valid`` and
+                                   restores the applied configuration to its       ``req_valid`` are low until then
+                                   reset values until the next apply
 ==============  =================  ==============================================  =================================================
 
 At power-up the three resets are asserted together and may be released in
@@ -153,10 +153,10 @@ any order. While a domain is in reset its ports accept nothing, and
 snapshot that a reset interrupts completes or is dropped cleanly, and an
 apply waits while the ``dec_clk`` or ``rx_clk`` domain is held in reset.
 
-After ``dec_rst_n`` alone the combiner starts again at RXBUF word 0 and can
-take an old block from the words written before the reset. We therefore
-assert ``rx_rst_n`` with ``dec_rst_n``, which restarts the writer at word 0
-too. The capture and staging registers of the receive unit are reset from
+After ``dec_rst_n`` alone the combiner starts reading at the write pointer
+and takes the next block that starts after the release, so no block written
+before the reset is taken again and ``dec_rst_n`` may be asserted on its own.
+The capture and staging registers of the receive unit are reset from
 the ``rx_rst_n`` pin itself, and the OCC control registers from their reset
 pins, so an OCC gives no capture pulses while its reset is low.
 

@@ -216,13 +216,15 @@ Resets
 ==========  ==================  ===============================================
 reset       minimum length      what it clears
 ==========  ==================  ===============================================
-dec_rst_n   4 dec_clk cycles    every dec_clk register: combiner, soft-buffer
-                                tables, decoder, output, counters, applied
-                                configuration (back to reset values). The dec
-                                OCC control is reset from the pin.
-rx_rst_n    4 rx_clk cycles     every rx_clk register: capture, fade state,
-                                histogram, write pointer, applied fade_min.
-                                Also sets the dec-side rx reset flag
+dec_rst_n   4 dec_clk cycles    every dec_clk register but the snapshot
+                                copies: combiner, soft-buffer tables, decoder,
+                                output, counters, applied configuration (back
+                                to reset values). The dec OCC control is reset
+                                from the pin.
+rx_rst_n    4 rx_clk cycles     every rx_clk register but the snapshot copy:
+                                capture, fade state, histogram, write pointer,
+                                applied fade_min. Also sets the dec-side rx
+                                reset flag
 hresetn     4 hclk cycles       AHB slave, configuration registers, snapshot
                                 copies, pass-through stages
 ==========  ==================  ===============================================
@@ -253,13 +255,23 @@ cleanly: the handshakes are four-phase with level request and acknowledge,
 each side returning to idle from its own reset. A domain that leaves reset
 while the other's request is still raised answers it as a new request.
 
+The configuration held for an apply on the ``hclk`` side and the snapshot
+copies held in the ``dec_clk`` domain (counters, performance registers and
+STATE) and the ``rx_clk`` domain (histogram) have no reset. They load only
+when a request starts, so a reset of one side alone leaves them as they were.
+An apply that ``hresetn`` interrupts therefore leaves each of the other
+domains with the configuration applied before it or with the one written,
+never with the reset values or a mix of the two. A snapshot with clear that
+``hresetn`` interrupts can still clear the histogram and the performance
+registers.
+
 An apply needs the acknowledge of both the ``dec_clk`` and the ``rx_clk``
 domain. While either domain is held in reset APPLY reads 1, and the apply
-completes after that domain leaves reset. A snapshot during which a domain is
-reset returns that domain's reset values (0), and within one synchronizer
-window of the reset edge some of them can still be old values.
+completes after that domain leaves reset. A snapshot that ``dec_rst_n`` or
+``rx_rst_n`` interrupts gives each field of that domain either 0 or the value
+it had before the reset. The copies that AHB reads are cleared by ``hresetn``.
 
-After ``dec_rst_n`` alone the combiner restarts at RXBUF word 0 and can find
-an old block among the words written before the reset. The blocks found
-before the reader reaches the write pointer, and ABANDONED for that stretch,
-are not specified.
+After ``dec_rst_n`` alone the combiner starts reading RXBUF at the write
+pointer, as it does after ``rx_rst_n``, and hunts for the next ``rx_sof``. No
+block written before the reset is taken again, and a block that starts after
+the release is received as usual.

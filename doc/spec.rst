@@ -116,10 +116,12 @@ the synchronized pointer in every cycle, so no word is read, and a block in
 progress is abandoned and counted. When the flag clears, the combiner hunts
 for the next ``rx_sof`` from the pointer's position.
 
-After ``dec_rst_n``, ``rd`` is 0 and the combiner hunts. If the pointer is
-then more than 480 words ahead, the overrun rule moves the reader up to it.
-Otherwise the reader passes over the words written before the reset, and an
-``rx_sof`` among them starts a block from old samples.
+After ``dec_rst_n`` the reader starts at the write pointer in the same way.
+The flag's path is held raised for the first four ``dec_clk`` cycles after
+the reset, which the synchronized pointer needs to reach its binary register,
+and the combiner then hunts for the next ``rx_sof``. No word written before
+the reset is read, and a block that starts after the release is received as
+usual.
 
 Block format
 ------------
