@@ -116,15 +116,22 @@ first copy reusing the tag of a held      the held codeword is released (reason 
 codeword                                  new codeword takes a fresh descriptor
 release while the output is blocked       the release takes effect at once (pages freed);
                                           its record waits in the release FIFO
-two entries with one tag in one header    the first is judged by the usual rules, and every
-                                          later one is discarded and counted as a late
-                                          copy whatever its first-copy bit
+two entries with one tag in one header    the first is judged by the usual rules. Once an
+                                          entry has claimed the tag, as a new codeword or
+                                          as a pinned copy, every later one is discarded
+                                          and counted as a late copy whatever its
+                                          first-copy bit. An entry dropped for want of a
+                                          descriptor claims no tag, so a later entry of
+                                          that tag is judged again
 first copy for a tag whose codeword is    the entry is new and two codewords share the tag
 queued or in decode                       until one leaves. A later copy combines into the
                                           held one with the lowest descriptor. The far end
                                           must not reuse a tag this early
 request queue full, request accepted in   the accepted entry leaves, the new one is queued,
 the same cycle                            nothing is dropped
+apply that changes age_limit while a      the new value applies from the next descriptor,
+header ages the held codewords            and lower descriptors are judged against the old
+                                          one
 ========================================  =================================================
 
 Registers
@@ -172,12 +179,22 @@ address    name         type  content
 0x100+4n   HIST[n]      RO    fade-length histogram bin n, n = 0..15 (snapshot)
 =========  ===========  ====  =============================================
 
-Counters are 16 bits wide (bits 31:16 read 0) and saturate. They are kept in
-the ``dec_clk`` domain, the histogram in the ``rx_clk`` domain; the values read
-over AHB are those of the last completed snapshot (0 after ``hresetn``). The
-same holds for ITER_CYCLES, LOAD_INTVL and STATE. Configuration written over
-AHB takes effect in the other domains only through APPLY; until then both
-domains run with their reset values.
+Bits that the table does not list read 0, and writes to them are ignored.
+``copy_limit`` reads back as written (0 reads 0).
+
+Counters are 16 bits wide (bits 31:16 read 0) and saturate. ITER_CYCLES and
+LOAD_INTVL are 16 bits wide too, and LOAD_INTVL saturates. An iteration is far
+shorter than 65,535 cycles, so ITER_CYCLES never reaches the limit. Counters
+are kept in the ``dec_clk`` domain, the histogram in the ``rx_clk`` domain;
+the values read over AHB are those of the last completed snapshot (0 after
+``hresetn``). The same holds for ITER_CYCLES, LOAD_INTVL and STATE.
+Configuration written over AHB takes effect in the other domains only through
+APPLY; until then both domains run with their reset values.
+
+A snapshot copies every ``dec_clk`` field in the same cycle. An operation of
+several cycles (a header's entries and ageing, a decoder result, the queueing
+of a block) can therefore show in some fields before others, for example in
+the held count of STATE before HELD.
 
 HELD counts a codeword when it is held, even if its request is later dropped
 from the queue. RELEASED counts every release, including those whose record
@@ -199,13 +216,15 @@ Resets
 ==========  ==================  ===============================================
 reset       minimum length      what it clears
 ==========  ==================  ===============================================
-dec_rst_n   4 dec_clk cycles    every dec_clk register: combiner, soft-buffer
-                                tables, decoder, output, counters, applied
-                                configuration (back to reset values). The dec
-                                OCC control is reset from the pin.
-rx_rst_n    4 rx_clk cycles     every rx_clk register: capture, fade state,
-                                histogram, write pointer, applied fade_min.
-                                Also sets the dec-side rx reset flag
+dec_rst_n   4 dec_clk cycles    every dec_clk register but the snapshot
+                                copies: combiner, soft-buffer tables, decoder,
+                                output, counters, applied configuration (back
+                                to reset values). The dec OCC control is reset
+                                from the pin.
+rx_rst_n    4 rx_clk cycles     every rx_clk register but the snapshot copy:
+                                capture, fade state, histogram, write pointer,
+                                applied fade_min. Also sets the dec-side rx
+                                reset flag
 hresetn     4 hclk cycles       AHB slave, configuration registers, snapshot
                                 copies, pass-through stages
 ==========  ==================  ===============================================
@@ -236,13 +255,23 @@ cleanly: the handshakes are four-phase with level request and acknowledge,
 each side returning to idle from its own reset. A domain that leaves reset
 while the other's request is still raised answers it as a new request.
 
+The configuration held for an apply on the ``hclk`` side and the snapshot
+copies held in the ``dec_clk`` domain (counters, performance registers and
+STATE) and the ``rx_clk`` domain (histogram) have no reset. They load only
+when a request starts, so a reset of one side alone leaves them as they were.
+An apply that ``hresetn`` interrupts therefore leaves each of the other
+domains with the configuration applied before it or with the one written,
+never with the reset values or a mix of the two. A snapshot with clear that
+``hresetn`` interrupts can still clear the histogram and the performance
+registers.
+
 An apply needs the acknowledge of both the ``dec_clk`` and the ``rx_clk``
 domain. While either domain is held in reset APPLY reads 1, and the apply
-completes after that domain leaves reset. A snapshot during which a domain is
-reset returns that domain's reset values (0), and within one synchronizer
-window of the reset edge some of them can still be old values.
+completes after that domain leaves reset. A snapshot that ``dec_rst_n`` or
+``rx_rst_n`` interrupts gives each field of that domain either 0 or the value
+it had before the reset. The copies that AHB reads are cleared by ``hresetn``.
 
-After ``dec_rst_n`` alone the combiner restarts at RXBUF word 0 and can find
-an old block among the words written before the reset. The blocks found
-before the reader reaches the write pointer, and ABANDONED for that stretch,
-are not specified.
+After ``dec_rst_n`` alone the combiner starts reading RXBUF at the write
+pointer, as it does after ``rx_rst_n``, and hunts for the next ``rx_sof``. No
+block written before the reset is taken again, and a block that starts after
+the release is received as usual.
