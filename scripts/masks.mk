@@ -1,6 +1,7 @@
 # MASKS
-# The per-layer digests of the release 2.1 GDS are the record of its masks
-# (masks/release-2.0.txt stays as the record of the 2.0 and 2.0.1 masks).
+# The per-layer digests of the release 2.2 GDS are the record of its masks
+# (masks/release-2.0.txt and release-2.1.txt stay as the records of the
+# earlier masks, checked from the commits of those releases).
 # A metal-only fix on it may change Metal1 to Metal5 and Via1 to Via4 only:
 # mask-compare holds every other layer of the fix's GDS (MASK_GDS) to the
 # record and XORs it against the base GDS. In sign-off, mask-record-check
@@ -8,7 +9,7 @@
 MASK_DIR ?= build/masks
 MASK_GDS ?= build/flow/final.gds
 MASK_BASE_GDS ?= build/flow/final.gds
-MASK_RECORD := masks/release-2.1.txt
+MASK_RECORD := masks/release-2.2.txt
 MASK_FREE := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py
 
@@ -21,7 +22,7 @@ mask-compare:
 	$(MASK_LAYERS) compare $(MASK_GDS) --digests $(MASK_RECORD) --base $(MASK_BASE_GDS) --free $(MASK_FREE) \
 		--figures $(MASK_DIR)/compare.txt
 
-# The record is written again only from the release 2.1 layout; MASK_SOURCE
+# The record is written again only from the release 2.2 layout; MASK_SOURCE
 # names its commit in the header.
 MASK_SOURCE ?=
 mask-record:
