@@ -3,7 +3,7 @@ Madura-LDEC integration notes
 
 Madura-LDEC is a flat hard block for IHP SG13G2 of about 2.3 x 1.75 mm
 (2,326.56 x 1,750.14 um from release 1.2, an outline fixed for the block,
-which releases 1.3 and 2.0 keep). It takes soft samples from the optical
+which later releases keep). It takes soft samples from the optical
 front end on its west edge, sends decoded data and retransmission requests
 from its east edge, is controlled over AHB-Lite from the north, and carries
 the transmit path's 144-bit packet bus from its north edge to its south
@@ -15,6 +15,27 @@ interface specification. The floorplan and the clock trees are derived in
 the floorplan and clocking plan. The figure tables below are written from
 the build of a layout, which each table names, and are written again from
 the final layout before hand-off.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the RTL of release 2.1 in three places and keeps its
+ports, register map, budgets, outline, floorplan and flow. The layout is
+built again from synthesis, so every mask is new. The per-layer digests of
+the 2.2 GDS are recorded in ``masks/release-2.2.txt``, and ``make signoff``
+checks the GDS built from the checkout against them.
+
+* ``dec_rst_n`` may be asserted alone. After its release the combiner
+  reads RXBUF from the write pointer and takes the next block that starts,
+  so no decoded codeword is sent twice (see Resets).
+* The configuration held for an apply and the snapshot copies in the
+  ``dec_clk`` and ``rx_clk`` domains have no reset and load only when a
+  request starts. An apply that ``hresetn`` interrupts leaves each domain
+  with the configuration applied before or with the one written, and a
+  snapshot that ``dec_rst_n`` or ``rx_rst_n`` interrupts gives each field 0
+  or its old value.
+* The design's assertions are off while ``test_mode`` is high, because the
+  registers hold scan data in shift and capture. This changes no netlist.
 
 Release 2.1
 -----------
@@ -575,11 +596,13 @@ record; a fix may leave those cells in place.
 Checks for a metal-only fix
 ---------------------------
 
-A metal-only fix of release 2.1 is checked against the recorded masks.
+A metal-only fix of release 2.2 is checked against the recorded masks.
 ``make mask-compare MASK_GDS=<fix GDS>`` holds every layer outside Metal1
-to Metal5 and Via1 to Via4 to the digests in ``masks/release-2.1.txt`` and
-XORs each layer against the rebuilt base. A fix of release 2.0 or 2.0.1 is
-checked from the commit of that release against ``masks/release-2.0.txt``.
+to Metal5 and Via1 to Via4 to the digests in ``masks/release-2.2.txt`` and
+XORs each layer against the rebuilt base. A fix of an earlier release is
+checked from the commit of that release against its own record
+(``masks/release-2.0.txt`` for 2.0 and 2.0.1, ``masks/release-2.1.txt``
+for 2.1).
 ``make mask-bad-inputs`` shows the comparison refusing one Cont or Activ
 shape moved by a grid step and accepting one extra Metal2 wire. ``make
 spare-cells SPARES_USED=<list>`` holds each spare in use to its listed
@@ -590,7 +613,7 @@ the free spares for each change by wire length around the macros.
 
 The mask digests depend on how the installed KLayout writes polygons. A
 new version can make every layer differ, never pass falsely, and the record
-must then be written again from the release 2.1 GDS (``make mask-record``).
+must then be written again from the release 2.2 GDS (``make mask-record``).
 
 Building the block
 ------------------
@@ -620,7 +643,8 @@ Earlier releases are built from their own commits, each with the README and
 run record of its time: release 1.0 from 24981d0, 1.1 from 6b724e3 and 1.2
 from bf12976 with ``make final``, release 1.3 from d7d4f9c with ``make final
 eco-layout eco-synth`` (the metal-only fix on the rebuilt 1.2 layout), and
-release 2.0 from 3584469. Releases before 2.0 take the layout's thread
+release 2.0 from 3584469 and release 2.1 from caf19eb, each with ``make
+final``. Releases before 2.0 take the layout's thread
 count from ``THREADS``, and their records were made with ``THREADS=8``.
 
 Known limits

@@ -229,6 +229,11 @@ Every ``ev_*`` pulse is registered once before it is counted. The hclk side
 raises an apply request only when the dec and rx acknowledges are both low,
 and the apply completes when both have risen. A snapshot is copied on the
 hclk side once both acknowledges are high. ``ahb_hreadyout`` is a register.
+The data that crosses with a handshake (the configuration to apply and the
+clear bit in ``madura_regs``, the snapshot copies in ``madura_stats`` and the
+rx side) sits in registers without reset that load only when a request
+starts, so a reset of one side cannot change it while the other side reads
+it.
 
 In the RTL ``scan_out`` is tied to 0. The chains are stitched in the layout
 flow.
