@@ -321,3 +321,29 @@ The other six survivors, 4, 12, 30, 90, 95 and 97, are those argued
 above, and their arguments stand, because the patches change no line that
 they touch. The base configuration signs off the release 1.2 sources with
 the locked bench, in which 110 stays a miss.
+
+Release 2.2
+-----------
+
+The mutant check on the release 2.2 RTL and bench (CI of commit 962426b,
+``signoff run --only mutants``, 1,195 s with the record run beside it)
+caught 27 of 30 and 16 of 20. The survivors are 4, 12, 30, 90, 95 and 97,
+argued above, and a new one in control logic::
+
+    100,control,survived,,"rtl/madura_comb_reader.sv:93: '!pin_valid' stuck at 1 in '!lost && (distance >= MIN_DISTANCE) && !pin_valid', in the logic of u_comb.u_reader.issue"
+
+The same mutant was caught on the release 2.1 RTL (run ``ahb``, in a
+``--only mutants`` run of commit b831154 with the same draw). With the
+term stuck, the reader issues a read while a word still waits in
+``pin_word``, and the new word overwrites it. That needs the write
+pointer three or more words ahead while a word waits. In release 2.1 this
+happened after ``dec_rst_n`` alone, when the reader restarted at word 0
+behind the writer. In release 2.2 the reader starts at the write pointer
+after every reset, and otherwise it reads a word as soon as the pointer is
+three words ahead and empties the word register in seven cycles, while the
+writer needs 7 ``rx_clk`` cycles (about 18 ``dec_clk`` cycles) a word. A
+word waits longer only while the combiner holds the reader with both
+staging buffers full, which the unit notes rule out at line rate (not
+shown by a test of our own). We found no input
+within the interface specification that shows the mutant, so it stays a
+survivor without a test, and the bar of 14 holds with 16.
