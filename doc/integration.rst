@@ -45,8 +45,7 @@ placement and clock trees of release 2.0 and changes only how the flow
 repairs hold. The block holds 843 hold delay cells and 226 hold buffers in
 place of 1,782 and 745, about 20,000 um2 less cell area, so every mask is
 new. The per-layer digests of the 2.1 GDS are recorded in
-``masks/release-2.1.txt``, and ``make signoff`` checks the GDS built from
-the checkout against them. Hold at sign-off keeps at least the 0.05 ns
+``masks/release-2.1.txt``. Hold at sign-off keeps at least the 0.05 ns
 repair margin less the difference between the flow's reading and
 sign-off's (worst +0.044 ns, a pass-through input in capture at fast).
 The AHB and pass-through inputs lose the delay cells that the 2.0 flow
@@ -121,20 +120,20 @@ these, and the Liberty views carry the same latency at each clock port.
 
 .. generated figures: clocks
 
-Figures of release-2.1.
+Figures of release-2.2.
 
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 mode     tree     clock     slow least  slow most  slow skew  fast least  fast most  fast skew
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
-func     dec_clk  dec_clk   1.79        2.37       0.40       0.78        1.01       0.15
-func     hclk     hclk      1.24        1.45       0.08       0.55        0.65       0.05
-func     rx_clk   rx_clk    1.73        2.01       0.09       0.79        0.90       0.03
-shift    dec_clk  scan_clk  1.79        2.38       0.40       0.78        1.01       0.15
-shift    hclk     scan_clk  1.75        2.01       0.08       0.76        0.89       0.05
-shift    rx_clk   scan_clk  1.89        2.18       0.09       0.85        0.98       0.03
-capture  dec_clk  dec_clk   1.79        2.37       0.40       0.78        1.01       0.15
-capture  hclk     scan_clk  1.75        2.01       0.08       0.76        0.89       0.05
-capture  rx_clk   rx_clk    1.73        2.01       0.09       0.79        0.90       0.03
+func     dec_clk  dec_clk   2.04        2.59       0.33       0.91        1.13       0.13
+func     hclk     hclk      1.28        1.48       0.07       0.55        0.66       0.05
+func     rx_clk   rx_clk    1.68        2.02       0.16       0.75        0.90       0.07
+shift    dec_clk  scan_clk  2.06        2.61       0.33       0.91        1.14       0.13
+shift    hclk     scan_clk  2.18        2.48       0.07       0.94        1.09       0.05
+shift    rx_clk   scan_clk  2.06        2.44       0.16       0.92        1.09       0.07
+capture  dec_clk  dec_clk   2.04        2.59       0.33       0.91        1.13       0.13
+capture  hclk     scan_clk  2.18        2.48       0.07       0.94        1.09       0.05
+capture  rx_clk   rx_clk    1.68        2.02       0.16       0.75        0.90       0.07
 =======  =======  ========  ==========  =========  =========  ==========  =========  =========
 
 .. end of generated figures
@@ -226,23 +225,23 @@ that the Liberty views hold.
 
 .. generated figures: ports
 
-Figures of release-2.1.
+Figures of release-2.2.
 
 ================  =========  ============  ================  ================  ============  ============
 interface         direction  clock         at the pin, slow  at the pin, fast  slack, slow   slack, fast
 ================  =========  ============  ================  ================  ============  ============
-samples           input      rx_clk        0.09 / 0.59       -0.05 / 0.34      10.38 / 0.28  10.47 / 0.58
-decoded stream    output     dec_clk       2.41 to 2.94      1.06 to 1.28      2.68 / 0.44   3.16 / 0.16
-decoded stream    input      dec_clk       -0.18 / 1.34      -0.18 / 0.65      1.50 / 0.56   2.71 / 0.16
-requests          input      dec_clk       0.48 / 1.40       0.11 / 0.66       0.82 / 0.52   2.42 / 0.15
-requests          output     dec_clk       2.45 to 2.79      1.09 to 1.22      2.83 / 0.48   3.21 / 0.18
-AHB-Lite          input      hclk          0.66 / 0.94       0.16 / 0.44       7.30 / 0.30   8.60 / 0.09
-AHB-Lite          output     hclk          2.00 to 5.64      0.86 to 2.17      5.16 / 0.67   7.87 / 0.23
-pass-through      input      hclk          0.29 / 0.94       0.05 / 0.45       6.67 / 0.30   7.71 / 0.08
-pass-through      output     hclk          1.94 to 3.59      0.84 to 1.38      6.21 / 0.62   7.65 / 0.22
-scan              input      7.5 ns bound  -                 -                 5.59 / -      6.85 / -
-scan              output     7.5 ns bound  -                 -                 4.95 / -      6.63 / -
-resets, triggers  input      7.5 ns bound  -                 -                 5.92 / -      6.88 / -
+samples           input      rx_clk        -0.26 / 0.73      -0.18 / 0.37      10.68 / 0.19  10.59 / 0.57
+decoded stream    output     dec_clk       2.62 to 3.11      1.14 to 1.34      2.76 / 0.42   3.19 / 0.15
+decoded stream    input      dec_clk       -0.25 / 1.67      -0.20 / 0.78      1.30 / 0.47   2.62 / 0.12
+requests          input      dec_clk       0.20 / 1.52       -0.02 / 0.72      0.88 / 0.60   2.45 / 0.18
+requests          output     dec_clk       2.66 to 3.03      1.16 to 1.33      2.84 / 0.46   3.21 / 0.16
+AHB-Lite          input      hclk          0.71 / 0.98       0.16 / 0.44       7.22 / 0.28   8.60 / 0.09
+AHB-Lite          output     hclk          1.93 to 5.77      0.81 to 2.23      5.06 / 0.58   7.80 / 0.18
+pass-through      input      hclk          0.18 / 0.97       -0.03 / 0.43      6.75 / 0.30   7.79 / 0.10
+pass-through      output     hclk          1.91 to 3.92      0.82 to 1.49      5.91 / 0.56   7.55 / 0.19
+scan              input      7.5 ns bound  -                 -                 5.63 / -      6.85 / -
+scan              output     7.5 ns bound  -                 -                 5.01 / -      6.65 / -
+resets, triggers  input      7.5 ns bound  -                 -                 6.39 / -      7.06 / -
 ================  =========  ============  ================  ================  ============  ============
 
 .. end of generated figures
@@ -267,14 +266,14 @@ of each stage against those budgets.
 
 .. generated figures: pass-through
 
-Figures of release-2.1.
+Figures of release-2.2.
 
 ============================  ===========  ==========  ===========  ==========
 path                          setup, slow  hold, slow  setup, fast  hold, fast
 ============================  ===========  ==========  ===========  ==========
-``pt_in`` to the first stage  6.67         0.30        7.71         0.08
-first stage to second         17.73        0.49        18.81        0.15
-second stage to ``pt_out``    6.21         0.62        7.65         0.22
+``pt_in`` to the first stage  6.75         0.30        7.79         0.10
+first stage to second         17.62        0.42        18.76        0.13
+second stage to ``pt_out``    5.91         0.56        7.55         0.19
 ============================  ===========  ==========  ===========  ==========
 
 .. end of generated figures
@@ -295,16 +294,16 @@ to ``VDD`` inside the block.
 
 .. generated figures: power
 
-Figures of release-2.1.
+Figures of release-2.2.
 
 =======  =========  =======  ====================  ================
 pin      layer      stripes  average current (mA)  static drop (mV)
 =======  =========  =======  ====================  ================
-``VDD``  TopMetal1  31       30.4                  2.75
-``VSS``  TopMetal1  31       30.4                  1.83
+``VDD``  TopMetal1  31       36.9                  2.16
+``VSS``  TopMetal1  31       36.9                  1.98
 =======  =========  =======  ====================  ================
 
-The current is sign-off's average power of 36.5 mW at 1.2 V, on its run test=workload,period_ns=7.692 in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
+The current is sign-off's average power of 44.3 mW at 1.2 V, on its run test=workload,period_ns=7.692 in mode func at typ_1p20V_25C. The drop is static, with every stripe held at its rail.
 
 .. end of generated figures
 
@@ -353,19 +352,19 @@ order of every chain is in the scan definition.
 
 .. generated figures: scan
 
-Figures of release-2.1.
+Figures of release-2.2.
 
 =====  ==============  ===============  =====  ==============================  ===============
 chain  in              out              cells  trees (cells from ``scan_in``)  lockup latches
 =====  ==============  ===============  =====  ==============================  ===============
-0      ``scan_in[0]``  ``scan_out[0]``  1717   rx_clk 1-698, dec_clk 699-1717  scan_lockup_0_0
-1      ``scan_in[1]``  ``scan_out[1]``  1717   dec_clk 1-1717                  -
-2      ``scan_in[2]``  ``scan_out[2]``  1717   dec_clk 1-1717                  -
-3      ``scan_in[3]``  ``scan_out[3]``  1717   dec_clk 1-1717                  -
-4      ``scan_in[4]``  ``scan_out[4]``  1717   dec_clk 1-1717                  -
-5      ``scan_in[5]``  ``scan_out[5]``  1717   dec_clk 1-1717                  -
-6      ``scan_in[6]``  ``scan_out[6]``  1717   dec_clk 1-1717                  -
-7      ``scan_in[7]``  ``scan_out[7]``  1717   dec_clk 1-925, hclk 926-1717    scan_lockup_7_1
+0      ``scan_in[0]``  ``scan_out[0]``  1720   rx_clk 1-698, dec_clk 699-1720  scan_lockup_0_0
+1      ``scan_in[1]``  ``scan_out[1]``  1720   dec_clk 1-1720                  -
+2      ``scan_in[2]``  ``scan_out[2]``  1720   dec_clk 1-1720                  -
+3      ``scan_in[3]``  ``scan_out[3]``  1720   dec_clk 1-1720                  -
+4      ``scan_in[4]``  ``scan_out[4]``  1720   dec_clk 1-1720                  -
+5      ``scan_in[5]``  ``scan_out[5]``  1720   dec_clk 1-1720                  -
+6      ``scan_in[6]``  ``scan_out[6]``  1720   dec_clk 1-1720                  -
+7      ``scan_in[7]``  ``scan_out[7]``  1721   dec_clk 1-908, hclk 909-1721    scan_lockup_7_1
 =====  ==============  ===============  =====  ==============================  ===============
 
 .. end of generated figures
@@ -420,25 +419,25 @@ Liberty views of shift and capture hold the same timing as arcs.
 
 .. generated figures: test-ports
 
-Figures of release-2.1.
+Figures of release-2.2.
 
 =======  ================  ============  ============
 mode     interface         slack, slow   slack, fast
 =======  ================  ============  ============
-shift    samples           28.33 / 1.11  29.57 / 0.38
-shift    decoded stream    33.53 / 0.46  34.73 / 0.16
-shift    requests          32.84 / 0.49  34.43 / 0.15
-shift    AHB-Lite          25.38 / 0.44  27.95 / 0.15
-shift    pass-through      26.40 / 0.43  27.60 / 0.14
-shift    scan              26.85 / 0.33  28.52 / 0.07
-shift    resets, triggers  1.61 / -      5.16 / -
-capture  samples           8.42 / 1.06   9.59 / 0.38
-capture  decoded stream    1.50 / 0.44   2.71 / 0.16
-capture  requests          0.82 / 0.48   2.42 / 0.15
-capture  AHB-Lite          25.16 / 0.24  27.87 / 0.07
-capture  pass-through      26.21 / 0.25  27.65 / 0.06
-capture  scan              4.95 / -      6.63 / -
-capture  resets, triggers  1.61 / -      5.16 / -
+shift    samples           28.57 / 1.02  29.68 / 0.36
+shift    decoded stream    33.32 / 0.43  34.63 / 0.12
+shift    requests          32.89 / 0.47  34.46 / 0.16
+shift    AHB-Lite          25.09 / 0.21  27.81 / 0.06
+shift    pass-through      25.94 / 0.23  27.56 / 0.07
+shift    scan              26.89 / 0.28  28.54 / 0.06
+shift    resets, triggers  2.00 / -      5.30 / -
+capture  samples           8.74 / 0.94   9.71 / 0.37
+capture  decoded stream    1.30 / 0.42   2.62 / 0.12
+capture  requests          0.88 / 0.46   2.45 / 0.16
+capture  AHB-Lite          25.06 / 0.19  27.80 / 0.05
+capture  pass-through      25.91 / 0.20  27.55 / 0.06
+capture  scan              5.01 / -      6.65 / -
+capture  resets, triggers  2.00 / -      5.30 / -
 =======  ================  ============  ============
 
 .. end of generated figures
@@ -489,17 +488,17 @@ in ns, against 0.02 and 0.06 ns).
 
 .. generated figures: liberty
 
-Figures of release-2.1.
+Figures of release-2.2.
 
 =======  ===========================  =====================================  =========================================  =============  =============
 mode     SDC                          clocks (ns)                            bound only                                 gap, slow      gap, fast
 =======  ===========================  =====================================  =========================================  =============  =============
-func     ``madura_ldec_func.sdc``     dec_clk 7.692, hclk 20, rx_clk 20      resets, triggers, scan ports               0.002 / 0.005  0.001 / 0.004
-shift    ``madura_ldec_shift.sdc``    dec_clk 7.692, rx_clk 20, scan_clk 40  resets, triggers                           0.002 / 0.005  0.001 / 0.004
-capture  ``madura_ldec_capture.sdc``  dec_clk 7.692, rx_clk 20, scan_clk 40  ``scan_en``, resets, triggers, scan ports  0.002 / 0.005  0.001 / 0.004
+func     ``madura_ldec_func.sdc``     dec_clk 7.692, hclk 20, rx_clk 20      resets, triggers, scan ports               0.003 / 0.005  0.001 / 0.004
+shift    ``madura_ldec_shift.sdc``    dec_clk 7.692, rx_clk 20, scan_clk 40  resets, triggers                           0.004 / 0.007  0.001 / 0.003
+capture  ``madura_ldec_capture.sdc``  dec_clk 7.692, rx_clk 20, scan_clk 40  ``scan_en``, resets, triggers, scan ports  0.003 / 0.007  0.001 / 0.003
 =======  ===========================  =====================================  =========================================  =============  =============
 
-In capture, ``scan_en`` reaches its latest scan-enable pin (SCE of ``u_dec.u_writeback.write_mask[89]$_DFF_PP0_``) 4.57 ns after its pin at the slow corner on the views' parasitics, setup included, which leaves the chip 2.93 ns of the 7.5 ns bound.
+In capture, ``scan_en`` reaches its latest scan-enable pin (SCE of ``u_sbuf.u_load.column[2]$_DFF_PP0_``) 4.52 ns after its pin at the slow corner on the views' parasitics, setup included, which leaves the chip 2.98 ns of the 7.5 ns bound.
 
 .. end of generated figures
 
@@ -534,8 +533,8 @@ cluster, every output is open, and no spare is on a scan chain or a clock
 tree, so the chip sees them only as leakage. An ECO finds them by name,
 ``spare_c<cluster>_<type>_<index>``, and the spare-cell map of the views
 lists them. Release 2.0 places the clusters by the same rule on the same
-outline and uses none of them. The map of release 2.0 (record run
-release-2.0) sums up as:
+outline and uses none of them, and so do releases 2.1 and 2.2. The map of
+release 2.2 (record run release-2.2) sums up as:
 
 ==============================  ================================================
 clusters                        114, each of 26 cells in 23.04 x 15.12 um
@@ -547,7 +546,7 @@ cells                           2,964 (228 sg13g2_sdfrbpq_1, 456 sg13g2_inv_2,
                                 684 sg13g2_tielo)
 area                            38,472.5 um2
 tie nets                        684, at most eight spare inputs each
-farthest cell from a cluster    194.7 um (Manhattan, to the cluster's far cell)
+farthest cell from a cluster    194.9 um (Manhattan, to the cluster's far cell)
 ==============================  ================================================
 
 A fix takes spares from the cluster nearest its logic, cuts their inputs
@@ -559,8 +558,8 @@ no longer counts as whole.
 Hold delay cells
 ----------------
 
-The release 2.1 netlist holds 843 hold delay cells (``sg13g2_dlygate4sd*``)
-and 226 buffers that hold repair inserted (``hold<N>``). A metal-only fix
+The release 2.2 netlist holds 793 hold delay cells (``sg13g2_dlygate4sd*``)
+and 213 buffers that hold repair inserted (``hold<N>``). A metal-only fix
 that moves a path near one of them should know why it is there. ``make
 hold-cells`` classes every one of them by the endpoints of its hold paths
 in every mode at both corners: SRAM macro and pin group, scan inputs by
@@ -570,24 +569,25 @@ class, so the classes sum to the total. Each class is timed without its
 cells on sign-off's parasitics, and again without every hold buffer, and
 its cells are judged one after another on routed wires, each kept out if
 every end of the class keeps 0.05 ns (run record hold-cells). The table
-sums the 54 classes of release 2.1 by kind of endpoint.
+sums the 46 classes of release 2.2 by kind of endpoint.
 
-The figures come from ``make hold-cells`` (commit 6f08eb9) on the build of
-the release 2.1 record run. "Without" is the worst hold slack of a kind's
-endpoints with one class's cells out.
+The figures come from ``make hold-cells`` in the release 2.2 record run.
+"Without" is the worst hold slack of a kind's endpoints with one class's
+cells out.
 
 ==============================  ======  =======  ==========  ============  ============
 endpoints                       delay   hold     not needed  without,      without,
                                 cells   buffers  jointly     slow (ns)     fast (ns)
 ==============================  ======  =======  ==========  ============  ============
-SRAM inputs                     813     133      98 + 106    -0.817        -0.345
-AHB and pass-through inputs     3       8        0 + 5       +0.033        -0.007
-output ports                    4       68       0 + 0       -0.002        -0.055
-scan inputs                     2       9        0 + 9       +0.065        -0.019
-registers                       13      8        2 + 1       +0.197        -0.001
-``rx_sample`` and ``rx_sof``    8       0        1 + 0       -0.615        +0.015
-total                           843     226      101 + 121
+SRAM inputs                     764     184      58 + 133    -0.722        -0.301
+AHB and pass-through inputs     11      25       0 + 1       -0.022        -0.028
+scan inputs                     0       1        0 + 0       +0.243        +0.044
+registers                       10      3        4 + 2       +0.119        +0.024
+``rx_sample`` and ``rx_sof``    8       0        0 + 0       -0.619        +0.025
+total                           793     213      62 + 136
 ==============================  ======  =======  ==========  ============  ============
+
+No hold cell of release 2.2 serves an output port.
 
 The SRAM inputs need their cells at both corners. The classes that keep
 more than 0.05 ns without some of their cells are listed in the run

@@ -443,7 +443,10 @@ hold only at ends that miss, and finishes it on extracted wires (see
 Release 2.1). It holds 843 delay cells and 226 hold buffers, 813 and 133 of
 them on SRAM inputs. The AHB and pass-through inputs keep 3 and 8, the
 outputs 4 and 68, and the registers, scan inputs and samples the rest
-(run record release-2.1).
+(run record release-2.1). Release 2.2, laid out again from its own
+synthesis with the same flow, holds 793 delay cells and 213 hold buffers,
+764 and 184 of them on SRAM inputs, and none at an output (run record
+release-2.2).
 
 Gated register groups
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1185,7 +1188,8 @@ sites, 23.04 x 15.12 um, and the cluster is fixed in place.
   check leave that pattern out, and each still fails on a functional
   register with no chain or no clock (tests/cases).
 * Spare flip-flops are on no chain and no clock tree, so the chains stay
-  8 x 1,717 and the spares take only leakage.
+  balanced (seven of 1,720 and one of 1,721 in release 2.2) and the spares
+  take only leakage.
 * The cells and their tie nets are marked do-not-touch, so that placement
   repair and timing repair leave them alone.
 
@@ -1219,7 +1223,7 @@ created before the outline is sized, so the starting utilization counts
 them, and they are placed and fixed as soon as the rows exist, ahead of the
 power grid, the placer and the tree builder. The floorplan stops if the
 cover needs more clusters than the settings give. The largest distance from a placed cell of the final
-layout to a whole cluster is 194.7 um (own check spare-cells).
+layout to a whole cluster is 194.9 um in release 2.2 (own check spare-cells).
 
 Fill and decoupling
 -------------------

@@ -26,3 +26,5 @@ release-2.0.1,0f2f695,sign-off,0.23,0,0.069,0,0,2232637
 layout-2.1-target-0.078,09ea2d8,sign-off timing (--only),0.237,0,0.050,,0,
 layout-2.1-target-0.050,d6b1153,sign-off timing (--only),0.230,0,0.044,1,0,2212561
 release-2.1,caf19eb,sign-off,0.230,0,0.044,1,0,2212561
+layout-2.2-first,88abb89,sign-off timing (--only),0.224,0,0.053,4,0,2214157
+release-2.2,962426b,sign-off,0.224,0,0.053,4,0,2214157
