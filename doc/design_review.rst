@@ -702,3 +702,46 @@ hold-cell record and the flow's stage scripts before the flow was changed.
      - ``make hold-cells`` on the 2.0 and 2.1 layouts, side by side (run
        records hold-cells and release-2.1), and ``make
        hold-cells-bad-input`` in CI
+
+Resets and test mode, release 2.2
+---------------------------------
+
+Three faults were found in the release 2.1 RTL, each with an input that the
+interface specification or the integration notes allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - ``dec_rst_n`` alone with the RXBUF write pointer at or below 480
+       words: the reader restarts at word 0, finds the last block again and
+       sends its decoded record a second time.
+     - high
+     - The reader starts at the write pointer after reset, as after the
+       rx reset flag, and hunts for the next ``rx_sof``.
+     - run ``reset_dec`` (a block sent, ``dec_rst_n`` alone, the next
+       block expected once)
+   * - K2
+     - ``hresetn`` 20 to 70 ns after an APPLY write: the other domains
+       take the reset values of RX_CONFIG and DEC_CONFIG on a request that
+       their synchronizers still show, or a mix of bits at the reset edge.
+       The snapshot copies had the same fault in the other direction.
+     - high
+     - The configuration to apply, the clear bit and the snapshot copies
+       sit in registers without reset that load only when a request
+       starts, behind gates that stay shut in reset.
+     - run ``reset_all`` (``hresetn`` at 23 moments of an apply); bit
+       mixes are not visible in simulation
+   * - K3
+     - Steps 1 and 2 of Test and scan: with ``scan_en`` opening every
+       clock gate in RTL simulation, a decoder assertion fails after about
+       60 ``scan_clk`` cycles.
+     - low
+     - Every assertion is off while ``test_mode`` is high.
+     - run ``reset_all`` (500 ``scan_clk`` cycles of shift)
