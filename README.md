@@ -69,7 +69,7 @@ the others are checks of the sign-off command.
 | OCC: two pulses a trigger, none under half a period, clean return (own) | as specified | 5 of 5 triggers at 7.692 ns | same | met |
 | no unknown control output after reset (own) | none | 1,641 checks on RTL and both netlists | same | met |
 | testbench, coverage, mutants | 12 runs; 90% lines and branches; 26/30, 14/20 | 12 of 12; 99.1% / 97.0%; 27/30, 16/20 | 12 of 12; 99.1% / 96.9%; 27/30, 17/20 | met |
-| mutants in CI | every landing, CI within about 20 minutes | run by `make ci`; CI took 1,198 s (commit 962426b) and 1,093 s (commit f87be36), each with a sign-off run beside it | not run in CI | met |
+| mutants in CI | every landing, CI within about 20 minutes | run by `make ci`; CI took 1,198 s (commit 962426b) and 1,093 s (f87be36) with a sign-off run beside it, and 1,143 s alone (eb1c371) | not run in CI | met |
 | netlist against RTL and synthesis | proved | proved | proved | met |
 | masks against the release record (own) | equal | 34 of 34 layers equal to release 2.2 | 34 of 34 equal to release 2.1 | met |
 | hand-off views against flat timing (own) | model at most 0.02 ns optimistic | nine Liberty views, at most 0.004 ns | at most 0.002 ns | met |
@@ -100,9 +100,8 @@ the others are checks of the sign-off command.
   interrupts, bits mixed at a reset edge (which simulation cannot show),
   and the specification's bound of two RXBUF words for the last window of
   an abandoned copy.
-* CI took 1,093 to 1,198 s with a sign-off run on the same machine; the
-  mutant check takes nearly all of it and sets the time, so CI sits at the
-  20-minute aim with little to spare.
+* CI took 1,093 to 1,198 s; the mutant check takes nearly all of it and
+  sets the time, so CI sits at the 20-minute aim with little to spare.
 * The spare cells are not exercised by any test, and the decap cells'
   effect on density is not checked.
 * The held-codeword budget at D = 2 with five iterations keeps 568 cycles
