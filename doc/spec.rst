@@ -280,8 +280,32 @@ a page that has been handed on. Held codewords that it matched stay held
 with their raised copy count and age 0, and are unpinned. No new request is
 made for them. When an ``rx_sof`` abandons the block, every window of the copy
 that ended before the ``rx_sof`` is combined into their LLRs, except that the
-last one may not be when the ``rx_sof`` follows its end within two RXBUF
-words.
+last one can be missing from some or all of them when the ``rx_sof`` follows
+its end within 46 samples. The bound holds for ``dec_clk`` at 115 MHz or
+faster and ``rx_clk`` periods of 19.7 ns or longer (41 samples at 130 MHz).
+
+The bound comes from the write-out of the last window. Its D staged words
+go into the soft buffer one entry at a time, and the abandon clears the
+staging, so an entry not yet taken from it misses the window. An entry taken
+in the cycle of the ``rx_sof`` is still written. At D = 16 the last entry is
+taken at most 99 ``dec_clk`` cycles after the combiner takes the window's
+last sample:
+
+* 4 cycles to the first entry and 6 for each of the other 15, the length of
+  a read-add-write (94);
+* 2 for a page taken for a new entry at the first window of a page group;
+* 2 for a decode result, which the sequencer handles first;
+* 1 for a decoder load, which takes the bank in every other cycle and
+  leaves the write engine in step after one wait. Two loads, or two
+  results, are at least a load and an iteration apart (428 cycles), so
+  at most one of each falls in the write-out.
+
+The reader takes a word's samples one a cycle once the pointer shows two
+more words behind it. An ``rx_sof`` that is ``7 k + m`` samples after the
+window's last sample (``m`` below 7) therefore reaches the combiner at least
+``floor(7 k Trx / Tdec) - 1 + m`` cycles after it. The 1 allows for the
+pointer synchronizer taking a change one edge late. With ``Tdec`` 8.696 ns
+and ``Trx`` 19.7 ns this reaches 99 cycles at 47 samples (``k`` 6, ``m`` 5).
 
 Decoder
 -------

@@ -177,3 +177,47 @@ to the end of the run, the six line-rate D = 16 blocks.
 
 Not run for this release: ``make read-paths``, ``make power-units``, the
 protocol models and the line-rate search.
+
+Correction after the release: last window of an abandoned copy
+---------------------------------------------------------------
+
+Release 2.2 added a sentence to the specification (Pages and descriptors)
+saying that when an ``rx_sof`` abandons a copy, only the copy's last window
+may be left out of the held codewords' LLRs, and only when the ``rx_sof``
+follows that window's end within two RXBUF words (14 samples). The bound
+is false. It counted the
+reader's look-ahead of two words and left out the write-out of the window
+itself. The staging hands the window's D words to the soft buffer one
+entry at a time, six ``dec_clk`` cycles for each held codeword's
+read-add-write, and the abandon clears the staging, so the entries that
+are still waiting miss the window. At D = 16 with every entry held that
+is 94 cycles from the window's last sample to the last entry, while two
+RXBUF words last about 36 cycles at 130 MHz and 20 ns samples. An
+``rx_sof`` some 20 to 40 samples after the window's end can therefore
+leave the window out of the last several entries.
+
+The design stays as it is. The copy is abandoned anyway, no
+decoded data is wrong, and a codeword that misses the window stays held
+for its next copy. The specification now gives the bound from the RTL
+for the worst case it allows (D = 16, a page taken, a decode result and a
+decoder load in the write-out, ``dec_clk`` at 115 MHz and ``rx_clk`` at
+19.7 ns): 99 cycles, reached by the ``rx_sof`` 47 samples after the
+window's end, so the window can be missing when the ``rx_sof`` is within
+46 samples.
+
+===============================  ==============  ==============================
+figure                           release 2.2     now
+===============================  ==============  ==============================
+window can be missing within     14 samples      46 samples (41 at 130 MHz)
+write-out of the last window     not counted     at most 99 ``dec_clk`` cycles
+===============================  ==============  ==============================
+
+The bound was derived by reading ``madura_comb``, ``madura_comb_stage``,
+``madura_comb_reader``, ``madura_sbuf_control``, ``madura_sbuf_rmw``,
+``madura_sbuf_arbiter``, ``madura_sbuf_load`` and the decoder's load
+handshake. It was not simulated, and no bench run tests it. The reference
+model combines a window into every entry two cycles after its last sample,
+so a case with an ``rx_sof`` inside the bound would need the model to
+follow the write-out first. Only documents changed (the specification
+paragraph, the README's open item and this record). The RTL, the bench,
+the layout and the sign-off record are those of release 2.2.

@@ -98,8 +98,12 @@ the others are checks of the sign-off command.
   guide; the new reset and test-mode tests add about 4 s.
 * Not tested by the bench: a snapshot that `dec_rst_n` or `rx_rst_n`
   interrupts, bits mixed at a reset edge (which simulation cannot show),
-  and the specification's bound of two RXBUF words for the last window of
-  an abandoned copy.
+  and the specification's bound of 46 samples for the last window of an
+  abandoned copy. That bound is derived from the RTL and was not
+  simulated (run record Release 2.2, Correction after the release). The
+  reference model combines a window into every entry two cycles after its
+  last sample, so it does not follow the write-out and would disagree with
+  the RTL on an `rx_sof` within the bound.
 * CI took 1,093 to 1,198 s; the mutant check takes nearly all of it and
   sets the time, so CI sits at the 20-minute aim with little to spare.
 * The spare cells are not exercised by any test, and the decap cells'
